@@ -1,0 +1,387 @@
+Charlock-CPE interface
+======================
+
+Charlock-CPE receives one dark- and flat-corrected spectrum of 512 pixels for each measurement point of a line,
+correlates it with one of two templates around its coarse maximum, and returns the interpolated peak position and
+amplitude as one 32-bit result word. A line has 128 points. This document gives everything that can be seen at the
+ports and registers, in enough detail to verify the block from it. The arithmetic is also fixed, bit for bit, by the
+reference model in ``model/``.
+
+All datapath logic runs on ``clk``. Only the APB bridge runs on ``pclk``, which is asynchronous to ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 117.5 MHz (8.51 ns).
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low. Asserts asynchronously, released through a two-stage synchronizer on ``clk``.
+   * - ``pclk``
+     - in
+     - 
+     - APB clock, 50 MHz (20 ns), asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low. Asserts asynchronously, released through a two-stage synchronizer on ``pclk``.
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - clk
+     - Four pixels of a spectrum, unsigned 16 bits each. Pixel ``4w+i`` of beat ``w`` is in bits ``16i+15:16i``.
+   * - ``s_axis_tvalid``
+     - in
+     - clk
+     - Beat valid.
+   * - ``s_axis_tuser``
+     - in
+     - clk
+     - Start of line. Set on the first beat of the first spectrum of a line.
+   * - ``s_axis_tlast``
+     - in
+     - clk
+     - End of spectrum. Set on beat 127 of every spectrum.
+   * - ``s_axis_tready``
+     - out
+     - clk
+     - Beat accepted when ``s_axis_tvalid`` and ``s_axis_tready`` are both high at a rising edge of ``clk``. Driven
+       straight from a flip-flop.
+   * - ``m_axis_tdata[31:0]``
+     - out
+     - clk
+     - Result word (see `Result word`_).
+   * - ``m_axis_tvalid``
+     - out
+     - clk
+     - Result valid. Once set, it stays set with stable data until the word is accepted.
+   * - ``m_axis_tlast``
+     - out
+     - clk
+     - Last result of a line: the result of point 127, or a line-abort word.
+   * - ``m_axis_tready``
+     - in
+     - clk
+     - Result accepted when ``m_axis_tvalid`` and ``m_axis_tready`` are both high at a rising edge of ``clk``.
+   * - ``line_sync``
+     - out
+     - clk
+     - High for exactly one ``clk`` cycle, in the cycle after a word with ``m_axis_tlast`` set is accepted.
+   * - ``apb_paddr[11:0]``
+     - in
+     - pclk
+     - APB byte address. Bits 1:0 are ignored.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - pclk
+     - APB3 control.
+   * - ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - APB write data.
+   * - ``apb_prdata[31:0]``
+     - out
+     - pclk
+     - APB read data, valid in the cycle in which ``apb_pready`` is high.
+   * - ``apb_pready``
+     - out
+     - pclk
+     - Ends the access phase. Every access has wait states, because it is carried out in the ``clk`` domain.
+   * - ``apb_pslverr``
+     - out
+     - pclk
+     - Error response, valid with ``apb_pready``.
+   * - ``scan_en``
+     - in
+     - 
+     - Scan shift enable. Held at 0 in functional operation.
+   * - ``test_mode``
+     - in
+     - 
+     - Test mode. Bypasses the reset synchronizers. Held at 0 in functional operation.
+   * - ``scan_in[7:0]``
+     - in
+     - 
+     - Scan chain inputs. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``.
+   * - ``scan_out[7:0]``
+     - out
+     - 
+     - Scan chain outputs.
+
+Spectrum input
+--------------
+
+A spectrum is 128 beats, beat ``w`` carrying pixels ``4w`` to ``4w+3``. ``s_axis_tlast`` is set on beat 127 and
+``s_axis_tuser`` on beat 0 of point 0. Points of a line are numbered 0 to 127 in order of arrival. The source may
+insert idle cycles anywhere. At the full rate, with a beat on every cycle, the block keeps ``s_axis_tready`` high:
+it accepts a spectrum every 128 cycles without stalling.
+
+``s_axis_tready`` is low while the core is in reset and while ``CTRL.ENABLE`` is 0. Otherwise it falls only when a
+spectrum buffer word that the next beat needs is still to be read by the MAC array, or when the array has more work
+queued than one point's start-up allows (see `Throughput and latency`_). Neither happens at the full rate with the
+result port ready.
+
+Framing
+~~~~~~~
+
+The input stage counts beats (0 to 127) and points (0 to 127). After a core reset it discards beats until the next
+start of line. A line is *open* from its accepted start-of-line beat until its point 127 spectrum has been accepted,
+or until it is interrupted. Each accepted beat is checked in this order:
+
+1. A beat with ``s_axis_tuser`` set starts a new line, and is beat 0 of point 0. If a line was still open, the old
+   line is interrupted and ``STATUS.FRAME_ERROR`` is set. A start of line after a complete line, after a reset or
+   after an interrupted line is no error.
+2. A beat without ``s_axis_tuser`` while no line is open is discarded. If it is the first beat after a complete
+   line (a 129th spectrum, or a line without start-of-line mark), ``STATUS.FRAME_ERROR`` is set. Beats discarded after
+   a reset or after an error set no further flag.
+3. ``s_axis_tlast`` set on a beat other than beat 127, or clear on beat 127, interrupts the line and sets
+   ``STATUS.FRAME_ERROR``. The beat itself is discarded.
+
+When a line is interrupted, the spectrum in progress is dropped, the input stage discards beats until the next
+start of line, and the rest of the line gives no results. If at least one spectrum of the line was complete, the
+results of those points are followed by one line-abort word (``0x00000000`` with ``m_axis_tlast`` set), and
+``STATUS.LINE_ABORT`` is set. A receiver that counts results from one ``m_axis_tlast`` to the next therefore never
+merges an interrupted line with the next one. An interrupted line whose first spectrum was not complete has sent
+nothing, and gives no abort word.
+
+Examples:
+
+* A line of 127 spectra, then a new start of line: the 128th spectrum's first beat carries ``s_axis_tuser`` at
+  point 127, beat 0. The flag is set, the old line gets its 127 results and an abort word, and the marked spectrum is
+  point 0 of the new line.
+* A spectrum of 127 beats ending in ``s_axis_tlast``: the flag is set, the points of the line before it give their
+  results and an abort word, and all beats up to the next start of line are discarded.
+* A start-of-line mark in the middle of a spectrum of point 5: the flag is set, points 0 to 4 give their results and
+  an abort word, and the marked beat is beat 0 of point 0 of the new line.
+
+Result output
+-------------
+
+Results leave in point order, one word per point, with ``m_axis_tlast`` on point 127's result. The result port
+holds up to four finished results. A point starts in the MAC array only when an output place is reserved for its
+result, so backpressure on ``m_axis_tready`` stops the array and then the input, and no result is ever lost.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - ``valid``
+     - 1 when the peak is inside the lag window and reaches the threshold.
+   * - 30:16
+     - ``amplitude``
+     - Peak correlation scaled by ``AMP_SHIFT``, unsigned 15 bits.
+   * - 15:0
+     - ``position``
+     - Peak position in pixels, unsigned Q9.7.
+
+An invalid point carries its amplitude and position as computed, with ``valid`` clear. At the window edge its offset
+is zero. The line-abort word is all zeros, which no point's result can be, because a position is at least 16 pixels.
+
+Arithmetic
+----------
+
+Let ``x[0..511]`` be the pixels of a spectrum, ``p`` the point number and ``tap_T[0..31]`` the signed 12-bit taps of
+template ``T``. All sums are exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Quantity
+     - Definition
+   * - coarse maximum ``c``
+     - index of the largest pixel; the lowest index wins a tie
+   * - half ``h``
+     - 1 when ``c >= 256``, else 0
+   * - template ``T``
+     - ``2p + h``
+   * - window base ``b``
+     - ``c - 48``, clamped to the range 0 to 417
+   * - correlation ``C[L]``
+     - ``sum over t = 0..31 of tap_T[t] * x[b + L + t]``, for lags ``L = 0..63`` (34-bit signed)
+   * - peak lag ``K``
+     - the lag of the largest ``C[L]``; the lowest lag wins a tie
+   * - edge
+     - ``K = 0`` or ``K = 63``
+   * - numerator ``n``
+     - ``C[K+1] - C[K-1]`` (not at the edge)
+   * - denominator ``d``
+     - ``2 C[K] - C[K-1] - C[K+1]``, never negative because ``C[K]`` is the largest
+   * - offset ``q``
+     - 0 at the edge or when ``d = 0``; otherwise ``sign(n) * floor((128 |n| + d) / (2d))``, that is ``64 n / d``
+       rounded to nearest with ties away from zero, then clamped to the range -64 to 64 (half a pixel)
+   * - position
+     - ``128 (b + K + 16) + q``, unsigned 16 bits (Q9.7)
+   * - amplitude
+     - ``C[K]`` shifted right arithmetically by ``s = AMP_SHIFT``, rounded half up
+       (``(C[K] + 2^(s-1)) >> s`` for ``s > 0``), then saturated to 0 .. 32767
+   * - valid
+     - not at the edge, and ``C[K] >= THRESHOLD`` (``THRESHOLD`` unsigned, ``C[K]`` signed)
+
+Tap 16 is the template's reference tap, so the position is the pixel that faces tap 16 at the peak lag, plus the
+offset. Since ``|n| <= d`` whenever ``d > 0``, the clamp only matters as a guard. Example: ``C[K-1] = 100``,
+``C[K] = 200``, ``C[K+1] = 150`` gives ``n = 50``, ``d = 150`` and ``64 n / d = 21.33``, so ``q = 21``; with
+``C[K+1] = 100`` and ``C[K-1] = 150`` it gives ``q = -21``. With ``n = 3`` and ``d = 128`` the exact value is 1.5, and
+``q = 2`` (or -2 for ``n = -3``).
+
+Each point uses the ``THRESHOLD`` and ``AMP_SHIFT`` values in force when the last beat of its spectrum is accepted.
+
+Templates
+---------
+
+The template store holds 256 templates of 32 taps in four SRAMs of 512 words of 64 bits. Template ``T`` occupies
+words ``8T`` to ``8T+7`` of a flat 2048-word template space, that is SRAM ``T[7:6]``, SRAM words ``{T[5:0], j}`` for
+``j = 0..7``. Word ``j`` holds taps ``4j`` to ``4j+3`` in bits 11:0, 23:12, 35:24 and 47:36, as two's complement. Bits
+63:48 are stored but not used. The templates are not cleared by either reset, and power up unknown.
+
+Templates are written and read through the indirect registers ``TPL_ADDR``, ``TPL_WDATA_LO``, ``TPL_WDATA_HI``,
+``TPL_RDATA_LO`` and ``TPL_RDATA_HI``. A 64-bit word is written atomically: ``TPL_WDATA_LO`` only holds the low
+half, and the write to ``TPL_WDATA_HI`` stores both halves in one SRAM write.
+
+The MAC array reads one template word every four cycles, always from one SRAM. A register access to a template word
+waits for a cycle in which its SRAM is not read by the array, which costs at most one cycle. A template word that is
+rewritten while a point uses that template gives the point the old or the new word, depending on whether the write
+lands before or after the array's read of that word; each of the point's eight words is taken whole, and the order of
+the write and the read is free. Software loads templates before traffic, or rewrites a template only while no point
+of its number is in flight.
+
+Registers
+---------
+
+Registers are 32 bits, at word addresses. They live in the ``clk`` domain and are cleared by the core reset. An access
+to an address not listed ends with ``apb_pslverr`` set, reads as 0 and changes nothing. Writes to read-only registers
+are ignored without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4350_0110
+     - 31:16 0x4350, 15:8 version 0x01, 7:0 number of lanes (16)
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``ENABLE``: input accepted while set
+   * - 0x008
+     - ``STATUS``
+     - RW1C / RO
+     - 0
+     - 0 ``FRAME_ERROR`` (sticky, write 1 to clear), 1 ``LINE_ABORT`` (sticky, write 1 to clear), 8 ``BUSY`` (RO)
+   * - 0x00C
+     - ``THRESHOLD``
+     - RW
+     - 0
+     - 31:0 least peak correlation of a valid point
+   * - 0x010
+     - ``AMP_SHIFT``
+     - RW
+     - 0
+     - 4:0 right shift of the amplitude
+   * - 0x020
+     - ``TPL_ADDR``
+     - RW
+     - 0
+     - 10:0 template word address ``{T[7:0], j[2:0]}``
+   * - 0x024
+     - ``TPL_WDATA_LO``
+     - RW
+     - 0
+     - 31:0 low half of the next template word to write
+   * - 0x028
+     - ``TPL_WDATA_HI``
+     - WO
+     - 
+     - a write stores ``{pwdata, TPL_WDATA_LO}`` at ``TPL_ADDR``, then increments ``TPL_ADDR``; reads as 0
+   * - 0x02C
+     - ``TPL_RDATA_LO``
+     - RO
+     - 
+     - a read fetches the word at ``TPL_ADDR``, returns bits 31:0 and keeps bits 63:32 for ``TPL_RDATA_HI``
+   * - 0x030
+     - ``TPL_RDATA_HI``
+     - RO
+     - 0
+     - returns the kept bits 63:32, then increments ``TPL_ADDR``
+
+``TPL_ADDR`` wraps from 2047 to 0. ``STATUS.BUSY`` is set while a spectrum is being received, a complete spectrum
+waits, a point is in the MAC array or the peak stage, or a result waits in the result port. A read of ``STATUS`` that
+meets a flag being set returns the flag set or clear; a write of 1 that meets a new event in the same cycle leaves
+the flag set.
+
+APB access
+~~~~~~~~~~
+
+The bridge takes an access when ``apb_psel`` is high, whether or not it saw the setup phase, passes it to the
+``clk`` domain by a request and acknowledge handshake over two-stage synchronizers, and holds ``apb_pready`` low
+until the answer is back. An access takes about eight ``pclk`` cycles. Accesses are carried out one at a time, in
+order, and each register access is atomic with respect to the core.
+
+Resets
+------
+
+Both clocks must run while either reset is asserted. Each reset asserts asynchronously and is released through a
+two-stage synchronizer of its own clock. A reset never reaches the other domain's asynchronous reset pins; each
+domain sees the other's reset as a synchronized level and treats it as a synchronous abort.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears every register of the ``clk`` domain, so ``CTRL.ENABLE`` returns to 0 and the configuration to its reset
+       values. Drops the spectrum in progress, every queued or running point and every result not yet accepted. Holds
+       ``s_axis_tready`` and ``m_axis_tvalid`` low. Leaves the templates unchanged, also when the reset meets a
+       template write (the write is then either done whole or not at all). An APB access in flight, and every access
+       made while the core is in reset, ends with ``apb_pslverr`` set and has no effect, or the effect of a single
+       complete access. After the reset the input stage discards beats until the next start of line, and a receiver
+       must drop any partial line that it holds.
+   * - ``presetn``
+     - Clears the bridge. An access in flight is abandoned; its register write is either done or not done, never
+       partial, and a pending template write is done whole or not at all. The core's registers, templates and traffic
+       are unaffected. An access that starts in the first cycle after ``presetn`` rises waits with ``apb_pready`` low
+       until the bridge leaves reset, then completes normally.
+
+The minimum length of each reset is 60 ns, three ``pclk`` cycles: long enough for the other domain to see the level
+through its synchronizer and abort, for the core to clear every pipeline and handshake, and for the bridge to drop a
+request before the core leaves reset. A request that was pending when the core entered reset is never carried out
+after it: the core acts on a request only after it has seen the request level low since its own reset ended.
+
+Throughput and latency
+----------------------
+
+Cycle 0 is the cycle in which the last beat of a spectrum is accepted. With ``m_axis_tready`` held high, its result is
+accepted by cycle 160. At the full input rate the block takes one spectrum every 128 cycles with
+``s_axis_tready`` always high, and gives one result every 128 cycles on average.
+
+To keep that latency after a stall of the result port, the input stage accepts the first beat of a spectrum only
+while the array work still to be done for the running point and any complete spectrum waiting for the array is at
+most 140 cycles. At the full rate the work then left is about 137 cycles, so this rule never stops the input; after a
+result-port stall it holds back the next spectrum until the backlog has shrunk to one point.
