@@ -1,0 +1,374 @@
+Charlock-CPE specification
+==========================
+
+Charlock-CPE is the peak engine of a chromatic confocal line sensor. For each of the 128 measurement points of a
+line it receives a dark- and flat-corrected spectrum of 512 pixels, correlates it with a template around the
+spectrum's coarse maximum, and returns the peak position to a fraction of a pixel together with its amplitude. With
+16 MAC lanes a point takes 128 core cycles in the array, as long as its spectrum takes to arrive, so at 117.5 MHz the
+block keeps up with lines at 117.5 MHz / (128 x 128) = 7.17 kHz. It is one flat hard macro, ``charlock_cpe``, in IHP
+SG13G2, with about 31,000 standard cells and six SRAMs.
+
+What is seen at the ports and registers, including the exact arithmetic, is given in :doc:`interface`, which is
+part of this specification. The Python reference model in ``model/`` computes the same results bit for bit.
+
+Block diagram
+-------------
+
+Spectra enter on the west edge. The input stage registers each beat, finds the coarse maximum while the spectrum
+streams in, and writes the pixels into two spectrum buffers that form a ping-pong pair. Once a spectrum is complete
+and a place for its result is reserved, the point sequencer starts the point. The pixel window reads the spectrum
+back four pixels a cycle, and the template store reads the point's template. Each cycle the tap broadcast sends one
+tap to all 16 lanes of the MAC array, and each lane multiplies it with its own pixel from the window. The peak stage
+picks the largest lag, interpolates, and hands the result word to the output stage on the east edge. The register
+file and the template store are loaded over APB through a bridge in the ``pclk`` domain.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Module
+     - Function
+   * - input stage
+     - ``cpe_input``
+     - registers beats with no logic ahead of the first flops, coarse maximum (lowest index wins a tie), beat and
+       point counts, framing, writes port A of both spectrum buffers, drives ``s_axis_tready`` from a flop
+   * - spectrum buffers
+     - ``cpe_sram_2p_256x32`` x2
+     - two-port 256x32 SRAMs, words 0 to 127 form half 0 and words 128 to 255 half 1
+   * - point sequencer
+     - ``cpe_sequencer``
+     - starts points, keeps a running and a next address context, counts passes and taps
+   * - template store
+     - ``cpe_template_store``, ``cpe_sram_1p_512x64`` x4
+     - one word every four cycles for the array, register accesses in the other cycles
+   * - tap broadcast
+     - ``cpe_tap_broadcast``
+     - selects the tap from the template word, registered and replicated for each group of four lanes
+   * - pixel window
+     - ``cpe_window``
+     - reads port B ahead, preloads each pass's first sixteen pixels, shifts one pixel a cycle
+   * - MAC array
+     - ``cpe_mac_array``, ``cpe_lane`` x16
+     - registered 12x16 signed by unsigned product, 34-bit accumulator, pass sum register
+   * - peak stage
+     - ``cpe_peak``, ``cpe_divider``
+     - largest of 64 lags (lowest lag wins a tie), parabolic offset, rounding, clamp, amplitude, checks
+   * - output
+     - ``cpe_output``
+     - result FIFO of four words, AXI4-Stream master, ``line_sync``
+   * - register file
+     - ``cpe_regs``
+     - control, status, error flags, indirect template access
+   * - APB bridge
+     - ``cpe_apb_bridge``
+     - APB slave on ``pclk``, one request and acknowledge handshake for each access
+   * - wrappers
+     - ``cpe_clock_gate``, ``cpe_sync``, ``cpe_reset_sync`` and the SRAM wrappers
+     - the only modules that name kit cells or macros
+
+Point computation
+-----------------
+
+A point is computed in four passes of 32 cycles. In pass ``p`` (0 to 3), lane ``k`` (0 to 15) works on lag
+``L = 16p + k`` and accumulates ``tap[t] * x[b + L + t]`` for ``t`` = 0 to 31, one tap per cycle. The tap is the same
+for every lane in a cycle, and the window hands lane ``k`` the pixel ``k`` places above lane 0's, so the window only
+shifts between neighbouring lanes. At the end of a pass each lane copies its accumulator into its sum register and
+restarts from zero with the next pass. Four passes give the 64 lags that the peak stage searches.
+
+The window base ``b`` is the coarse maximum less 48, clamped to 0 to 417. The upper bound keeps the last pixel used,
+``b + 63 + 31``, inside the spectrum. The template is number ``2 x point + h``, where ``h`` selects the half of the
+wavelength range in which the coarse maximum lies. Its eight words sit in one SRAM, and a pass reads each of them
+once, one word every four cycles. The exact formulas for the coarse maximum, the correlation, the offset, the
+rounding and the result fields are in the Arithmetic and Templates sections of :doc:`interface`.
+
+As an example, point 5 with its coarse maximum at pixel 300 has ``b = 252`` and ``h = 1``, so it uses template 11,
+which is words 88 to 95 of template SRAM 0. Its lags cover first pixels 252 to 315, and tap 16 faces pixels 268 to
+331, which bounds the reported position.
+
+Schedule and latency
+--------------------
+
+We count cycles from cycle 0, the cycle in which the spectrum's last beat is accepted. The result must be accepted
+by cycle 160, which is the array time of 128 cycles plus 32. The schedule below leaves a margin of ten cycles.
+
+=============================================================== ====== =======
+Step                                                            Cycles Ends at
+=============================================================== ====== =======
+final coarse maximum, window base and template address               2       2
+first five port B reads, window preload, tap registers               6       8
+operands, product and first accumulation                             2      10
+four passes                                                        128     138
+maximum over the last pass's sums and their neighbours               3     141
+offset by the divider (two quotient bits a cycle) and rounding       6     147
+amplitude, threshold, position and output register                   3     150
+=============================================================== ====== =======
+
+The peak stage scans the sums of the first three passes during the pass that follows each of them. The last pass's
+sixteen sums must be taken in parallel, because scanning them one a cycle would cost sixteen cycles and break the
+budget. The sequencer starts the next point during the running point's last pass, from its second address context,
+so the new point's first accumulation comes on the cycle after the old point's last. At the full input rate the
+array therefore accumulates on every cycle.
+
+Memories
+--------
+
+Spectrum buffers
+~~~~~~~~~~~~~~~~
+
+Beat ``w`` of a spectrum is written across both spectrum SRAMs in one cycle. SRAM 0 takes pixels ``4w`` and
+``4w + 1``, and SRAM 1 pixels ``4w + 2`` and ``4w + 3``. Words 0 to 127 of both SRAMs form half 0 and words 128 to
+255 half 1, so the two halves hold alternate spectra. The input stage writes through port A and the pixel window
+reads through port B.
+
+Ownership is tracked by word rather than by half. The input stage may write word ``k`` of a half only when the
+array has finished with that half, or when the lowest word that the array still has to read there is above ``k``.
+We need this because ``s_axis_tready`` comes from a flop and must be decided one cycle ahead. Handing over a whole
+half would be one cycle late and cost a cycle per spectrum. At the full rate the writer of the next-but-one spectrum
+reaches word ``k`` in cycle ``130 + k``, while the last pass of the point still in that half reads only words 12 and
+above (its first pixel is at least 48) and is done near cycle 133. The rule therefore never stops the input at the
+full rate. When a point starts late, after a stall of the result port, the writer waits rather than overtaking the
+reader.
+
+The SRAMs have no collision logic, so the two ports of a spectrum SRAM must never address one word in the same cycle.
+The word ownership rule guarantees this, and RTL assertions check both.
+
+Template store
+~~~~~~~~~~~~~~
+
+The array reads at most one template word every four cycles, and always from one SRAM. A register-file write or
+read of a template word waits for a cycle in which its SRAM is not read by the array, which is at most one cycle. A
+template that is rewritten while a point uses it gives that point each word whole, old or new, as described in
+:doc:`interface`.
+
+Input admission and output slots
+--------------------------------
+
+A point starts in the array only when a place in the four-word result FIFO is reserved for it. A stall of the
+result port therefore stops the array and then the input, and no result is lost.
+
+After such a stall, two complete spectra can be waiting, one in each half, while the writer fills the freed words of
+the first half. Without a further rule, once the port is released with input at the full rate, every later point
+waits about 128 extra cycles for the array and takes about 270 cycles, because the input and the array both need 128
+cycles a point and the backlog never drains.
+
+The input stage therefore accepts the first beat of a spectrum only while the array work left for the running point
+and for any complete spectrum that waits is at most 140 cycles. At the full rate the work left at a first beat is
+about 137 cycles (the running point's last few cycles and the 128 cycles of the point that has just completed), so
+``s_axis_tready`` stays high. After a stall the rule holds back one spectrum until the backlog is down to one point.
+
+We chose 140 so that the limit holds for an admitted spectrum. Its first beat is accepted no earlier than cycle
+-127, so the array is free by about cycle 13 and the point's first accumulation comes by cycle 14. The result is then
+ready by about cycle 154 against 160. The same limit serves at 8 lanes, where a point ends by about cycle 282 against
+288.
+
+Clocks, resets and crossings
+----------------------------
+
+============ =================== ========================= ==================================================
+Clock        Period              Uncertainty               Domain
+============ =================== ========================= ==================================================
+``clk``      8.51 ns (117.5 MHz) 255 ps setup, 50 ps hold  datapath, register file, template store
+``pclk``     20 ns (50 MHz)      600 ps setup, 50 ps hold  APB bridge only, asynchronous to ``clk``
+============ =================== ========================= ==================================================
+
+The only crossings are the bridge's request (address, write data, direction) and its answer (read data, error).
+Each is qualified by a level handshake through a two-stage synchronizer, and the data registers hold steady while the
+level crosses. The crossing paths are bounded by ``set_max_delay`` of 8.0 ns with ``-ignore_clock_latency`` and have
+their hold checks removed. This bound is under one core period, so the held data settles before the synchronized
+level enables its capture. The bridge raises a new request only after the previous answer level has fallen.
+
+Each reset asserts asynchronously and is released through a two-stage synchronizer of its own clock, which
+``test_mode`` bypasses. A reset never drives the other domain's asynchronous reset pins. Each domain sees the other
+domain's reset as a level through a two-stage synchronizer and treats it as a synchronous abort, so no flop changes
+while the other side samples it. What each reset clears is given in the Resets section of :doc:`interface`.
+
+Registers that hold data across the boundary and registers that drive SRAM pins have no asynchronous reset, so an
+access is never cut inside an SRAM's hold window. For the template SRAMs this extends to the whole input cone of the
+pin registers. Every register in that cone has no asynchronous reset and is cleared synchronously by a synchronously
+asserted copy of the core reset. An asynchronous reset further upstream can only cancel or start a whole access one
+cycle later. Otherwise address and request flops cleared at slightly different times could write a word that nobody
+addressed.
+
+The minimum length of each reset is 60 ns. It follows from the bridge's side of a core reset, which is the slowest
+handshake to clear. The bridge sees the asserted core reset after at most two ``pclk`` cycles of its synchronizer
+(40 ns, counting the arbitrary phase of the assertion), and drops its request in the next cycle (20 ns). The core
+only leaves reset two ``clk`` cycles after ``rst_n`` rises, through its own two-stage release, which adds about 17 ns
+that we keep as margin. An APB reset alone reaches the core after two ``clk`` cycles and is acted on in the next, well
+inside 60 ns. No order between the two resets is required, but both clocks must run while either is asserted.
+
+Test
+----
+
+Every flop is a mux-D scan flop, swapped in after the floorplan and stitched by location after the first global
+placement. There are eight chains, seven on ``clk`` and one on ``pclk``, so no chain changes clock. Clock gates are
+``sg13g2_slgcp_1`` cells behind ``cpe_clock_gate``, one on each register group that has an enable (lanes, window,
+tap registers, sum registers, template capture, divider, FIFO and configuration), with their test enable on
+``scan_en``. The lanes are gated only between points, so the accumulator loop carries no enable mux.
+
+========== ===================== ============================================================================
+Mode       Clocks                Case analysis and budgets
+========== ===================== ============================================================================
+``func``   8.51 ns and 20 ns     ``scan_en`` = 0, ``test_mode`` = 0
+``shift``  both 40 ns (25 MHz)   ``scan_en`` = 1, ``test_mode`` = 1, resets held inactive, ports at 16 ns
+========== ===================== ============================================================================
+
+Timing budgets
+--------------
+
+All timing must hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. A ``clk``
+path has 8.51 ns less 255 ps of uncertainty, that is 8.255 ns, and with the 5% late derate a data path of about
+7.86 ns in the slow Liberty fills it. The paths below set the clock. No timing exception may touch the accumulator
+loops, and the closing report gives the worst slack of each lane's loop at the slow corner.
+
+.. list-table:: Critical paths at the slow corner
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Path
+     - Estimate
+     - Design
+   * - template SRAM clock to output
+     - 6.42 to 6.73 ns, 7.07 ns derated
+     - capture register at the SRAM pins with no logic ahead of it, SRAM clock balanced with the capture registers
+       or early, leaving about 1.2 ns
+   * - spectrum SRAM clock to output
+     - 5.25 to 5.57 ns, 5.85 ns derated
+     - the same, leaving about 2.4 ns
+   * - accumulator loop
+     - about 3.5 ns
+     - 34-bit parallel-prefix adder, the pass clear gates the feedback operand
+   * - 12x16 multiplier
+     - 5 to 7 ns
+     - one registered stage, split into a carry-save stage if the first placement misses
+   * - tap broadcast, window shift
+     - fanout and wire
+     - registered, one copy for each group of four lanes
+   * - spectrum input
+     - 8.51 - 5.53 - 0.255 = 2.725 ns
+     - input flops and the ``s_axis_tready`` flop by the west pins, no logic after the TREADY flop
+   * - results
+     - 8.51 - 3.83 - 0.255 = 4.425 ns
+     - output register and FIFO by the east pins
+   * - APB
+     - 20 - 8 - 0.6 = 11.4 ns
+     - bridge registers by the south pins
+
+The SRAM figures are taken from the kit's slow Liberty views and are estimates until the first routed timing. Port
+budgets count from the mean clock arrival at the registers, so flops on port paths are clocked close to that mean and
+get no useful skew.
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle, wider than tall, because the data flows from west to east. Utilization counts standard
+cells and macros over the core area and starts at 53% on the synthesized netlist.
+
+=================================== ========================= ================
+Item                                Size                      Area
+=================================== ========================= ================
+template SRAMs, 1P 512x64           4 x 784.48 x 191.34 um    0.600 mm2
+spectrum SRAMs, 2P 256x32           2 x 702.83 x 136.97 um    0.193 mm2
+standard cells, about 31,000                                  about 0.5 mm2
+core at 53% utilization             about 1913 x 1276 um      about 2.44 mm2
+=================================== ========================= ================
+
+The core area is (0.793 + 0.5) / 0.53 = 2.44 mm2, and a 1.5:1 rectangle of that area is about 1913 by 1276 um.
+
+The template SRAMs form a row along the north edge (R0, pins facing south) and one along the south edge (MX, pins
+facing north), two side by side in each, 40 um apart and pushed to the east edge. Each row is 1609 um long, so about
+304 um stay free at the west end, and the south-west corner is left to the APB, clock, reset and test pins. The
+spectrum SRAMs sit at the west end of the middle band, one near its top facing south and one near its bottom facing
+north. Each stands 80 um clear of the template row behind it, because the west template SRAMs' clock, address,
+enable and data pins lie along that edge, and because the southern gap is the way out of the south-west pin corner.
+The input stage lies between the two spectrum SRAMs, by the west pins, in a gap of 1276 - 2 x (191.34 + 80 + 136.97)
+= 459 um.
+
+The MAC array fills the middle band east of the spectrum SRAMs. Its lanes are placed in lag order in two rows, so the
+window shifts only between neighbours, and the tap broadcast starts from the array's centre. The peak stage and the
+output stage sit at the east end by the result pins. Macros are never rotated by 90 degrees, because their supply pins
+run upright on Metal4.
+
+======= ================================================================================= =====
+Edge    Ports                                                                             Count
+======= ================================================================================= =====
+west    ``s_axis_*``                                                                         68
+east    ``m_axis_*``                                                                         35
+south   ``apb_*``, ``line_sync``, clocks, resets, ``scan_en``, ``test_mode``, scan chains    104
+======= ================================================================================= =====
+
+Signals are routed on Metal1 to Metal5. The power grid uses Metal1 rails, horizontal Metal5 straps that also cross the
+SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the
+chip. The static IR drop must stay within 3% on each rail.
+
+Size
+----
+
+================================================= ==============
+Unit                                              Cells
+================================================= ==============
+MAC array, 16 lanes                               18,500
+pixel window and tap broadcast                    2,500
+input stage and sequencer                         1,800
+peak stage and divider                            3,000
+template store logic, register file, APB bridge   2,700
+output and buffers added by the flow              2,500
+total                                             about 31,000
+================================================= ==============
+
+The lane count dominates the area. We build 16 lanes. The only other lane count that divides the 64 lags within the
+accepted range of 8 to 16 is 8, and it is taken only if the first synthesis lands far above the estimated size. A point
+then takes 2048 / 8 = 256 array cycles, the latency limit becomes 288 cycles and the line rate halves to about
+3.6 kHz. Otherwise, if the first synthesis counts far from 31,000 cells, the estimate above is corrected and the
+design is neither padded nor cut.
+
+Verification
+------------
+
+This specification and the bit-exact reference model come before the RTL. The model writes the test vectors into
+``tests/cases/`` from a committed generator. The self-checking top-level testbench is written from this
+specification and :doc:`interface` by an engineer other than the RTL's author.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - back-to-back spectra at the full rate, results against the model, ``s_axis_tready`` high throughout, prints
+       ``FIGURE cycles_per_point`` (goal 128) and ``FIGURE latency_cycles`` (worst point, limit 160)
+   * - ``backpressure``
+     - stalls of ``m_axis_tready``, no lost or reordered result, latency of the points after a stall
+   * - ``framing``
+     - short, long and misflagged spectra, early and missing start of line, abort words
+   * - ``corners``
+     - threshold, window-edge, clamp and saturation cases
+   * - ``config``
+     - changes of ``THRESHOLD`` and ``AMP_SHIFT`` in traffic
+   * - ``registers``
+     - every register and template word written and read back, error responses
+   * - ``core_reset``
+     - core reset alone in mid-traffic at minimum length, first access and first beat after it
+   * - ``apb_reset``
+     - APB reset alone during accesses, access in the first cycle after it
+   * - ``both_resets``
+     - both resets together from a random start state
+   * - ``reset_in_transfer``
+     - each reset in each cycle of an APB transfer and of a template write, then a read-back of every template word
+       and register
+
+RTL assertions check that the two ports of a spectrum SRAM never address one word in one cycle and that the writer
+never overwrites a word that the array still has to read.
+
+Project scripts check what the sign-off run does not measure. A scan shift simulation passes a pattern through every
+chain. A short four-state simulation shows that no control output is unknown after reset. A timing script reports the
+worst slack of the accumulator loop in each lane. Further scripts hold the placed design and the flow settings to the
+utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains stated here, and a netlist check
+shows that no flop in the input cone of the template SRAM pin registers uses an asynchronous reset.
+
+Status
+------
+
+The outline is not yet fixed. It is fixed at RTL freeze from the measured area, and the sizes above are estimates
+until then. Measured figures are kept in the README and in ``runs/``.
