@@ -38,10 +38,10 @@ Pins
      - 16 ns in ``shift``
 
 The budget is the part of the clock period that the chip may use outside the macro, counted from the mean clock
-arrival at the macro's port registers. In ``shift`` every port has 16 ns. The spectrum input is given 65% of the period because the correction block's
-output flops are placed across the die, beside the sensor receiver. Inside the macro the input pins go straight to
-flops, and ``s_axis_tready`` comes straight from a flop. The APB, clock, reset and test pins are grouped at the west
-end of the south edge.
+arrival at the macro's port registers. In ``shift`` every port has 16 ns. The spectrum input is given 65% of the
+period because the correction block's output flops are placed across the die, beside the sensor receiver. Inside
+the macro the input pins go straight to flops, and ``s_axis_tready`` comes straight from a flop. The APB, clock,
+reset and test pins are grouped at the west end of the south edge.
 
 Clocks
 ------
