@@ -145,7 +145,9 @@ or until it is interrupted. Each accepted beat is checked in this order:
    line (a 129th spectrum, or a line without start-of-line mark), ``STATUS.FRAME_ERROR`` is set. Beats discarded after
    a reset or after an error set no further flag.
 3. ``s_axis_tlast`` set on a beat other than beat 127, or clear on beat 127, interrupts the line and sets
-   ``STATUS.FRAME_ERROR``. The beat itself is discarded.
+   ``STATUS.FRAME_ERROR``. The beat itself is discarded. This also applies to a beat that has just opened a line by
+   rule 1, so a beat with both ``s_axis_tuser`` and ``s_axis_tlast`` set opens a line and interrupts it at once.
+   That line has no complete spectrum, so it gives no abort word.
 
 When a line is interrupted, the spectrum in progress is dropped, the input stage discards beats until the next
 start of line, and the rest of the line gives no results. If at least one spectrum of the line was complete, the
@@ -223,9 +225,9 @@ template ``T``. All sums are exact.
    * - numerator ``n``
      - ``C[K+1] - C[K-1]`` (not at the edge)
    * - denominator ``d``
-     - ``2 C[K] - C[K-1] - C[K+1]``, never negative because ``C[K]`` is the largest
+     - ``2 C[K] - C[K-1] - C[K+1]``, at least 1, because ``C[K]`` is the largest and ``C[K-1]`` is smaller
    * - offset ``q``
-     - 0 at the edge or when ``d = 0``; otherwise ``sign(n) * floor((128 |n| + d) / (2d))``, that is ``64 n / d``
+     - 0 at the edge; otherwise ``sign(n) * floor((128 |n| + d) / (2d))``, that is ``64 n / d``
        rounded to nearest with ties away from zero, then clamped to the range -64 to 64 (half a pixel)
    * - position
      - ``128 (b + K + 16) + q``, unsigned 16 bits (Q9.7)
@@ -236,10 +238,11 @@ template ``T``. All sums are exact.
      - not at the edge, and ``C[K] >= THRESHOLD`` (``THRESHOLD`` unsigned, ``C[K]`` signed)
 
 Tap 16 is the template's reference tap, so the position is the pixel that faces tap 16 at the peak lag, plus the
-offset. Since ``|n| <= d`` whenever ``d > 0``, the clamp only matters as a guard. Example: ``C[K-1] = 100``,
-``C[K] = 200``, ``C[K+1] = 150`` gives ``n = 50``, ``d = 150`` and ``64 n / d = 21.33``, so ``q = 21``; with
-``C[K+1] = 100`` and ``C[K-1] = 150`` it gives ``q = -21``. With ``n = 3`` and ``d = 128`` the exact value is 1.5, and
-``q = 2`` (or -2 for ``n = -3``).
+offset. Since ``|n| <= d``, the clamp is only a guard: ``q = 64`` needs ``C[K+1] = C[K]``, and ``q = -64`` a rounding
+tie at -63.5. Example: ``C[K-1] = 100``, ``C[K] = 200``, ``C[K+1] = 150`` gives ``n = 50``, ``d = 150`` and
+``64 n / d = 21.33``, so ``q = 21``; with ``C[K+1] = 100`` and ``C[K-1] = 150`` it gives ``q = -21``. Note that ``n``
+and ``d`` always have the same parity. With ``n = 2`` and ``d = 256`` the exact value is 0.5, and ``q = 1`` (or -1
+for ``n = -2``).
 
 Each point uses the ``THRESHOLD`` and ``AMP_SHIFT`` values in force when the last beat of its spectrum is accepted.
 
