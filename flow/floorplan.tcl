@@ -1,0 +1,149 @@
+# Floorplan: outline from the synthesized area, macros, pins and keep-outs
+
+set stage_input netlist
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measured area of cells and macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Core height from the target utilization, with the die kept at its aspect ratio around an even margin
+set row_height 3.78
+set site_width 0.48
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {(-$core_margin + sqrt($core_margin ** 2 + 4 * $die_aspect * $core_target)) / (2 * $die_aspect)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {round($die_height * $die_aspect / $site_width) * $site_width}]
+set core_left [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_margin [expr {$core_left + $core_width}] [expr {$core_margin + $core_height}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Macros by master, in the order of their instance names
+set templates {}
+set spectra {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_1P_512x64* $master]} { lappend templates [$inst getName] }
+    if {[string match RM_IHPSG13_2P_256x32* $master]} { lappend spectra [$inst getName] }
+}
+set templates [lsort -dictionary $templates]
+set spectra [lsort -dictionary $spectra]
+if {[llength $templates] != 4 || [llength $spectra] != 2} {
+    error "expected four template and two spectrum SRAMs, found [llength $templates] and [llength $spectra]"
+}
+
+# Template SRAMs, two on each long edge, pushed east. Banks 0 and 1 take the north row and banks 2 and 3 the south,
+# each row in bank order from west to east.
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set template_master [[$block findInst [lindex $templates 0]] getMaster]
+set template_width [expr {[$template_master getWidth] / double($dbu)}]
+set template_height [expr {[$template_master getHeight] / double($dbu)}]
+set east_x [expr {floor(($core_x1 - $template_width) / $site_width) * $site_width}]
+set west_x [expr {floor(($east_x - $template_gap - $template_width) / $site_width) * $site_width}]
+set north_y [expr {floor(($core_y1 - $template_height) / 0.42) * 0.42}]
+set south_y $core_y0
+foreach name $templates x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+        orient {R0 R0 MX MX} {
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# Spectrum SRAMs at the west end of the middle band, each clear of the template row behind it
+set spectrum_master [[$block findInst [lindex $spectra 0]] getMaster]
+set spectrum_width [expr {[$spectrum_master getWidth] / double($dbu)}]
+set spectrum_height [expr {[$spectrum_master getHeight] / double($dbu)}]
+set upper_y [expr {floor(($north_y - $spectrum_clearance - $spectrum_height) / 0.42) * 0.42}]
+set lower_y [expr {ceil(($south_y + $template_height + $spectrum_clearance) / 0.42) * 0.42}]
+foreach name $spectra y [list $upper_y $lower_y] orient {R0 MX} {
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($core_x0 * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts [format "macro %s %s at %.2f %.2f to %.2f %.2f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Keep-outs: rows cut around every macro, and none left in the gap between the template SRAMs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set gap_x0 [expr {round(($west_x + $template_width) * $dbu)}]
+set gap_x1 [expr {round($east_x * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_x0 && [$box xMax] <= $gap_x1} { odb::dbRow_destroy $row }
+}
+foreach {y0 y1} [list $north_y $core_y1 $south_y [expr {$south_y + $template_height}]] {
+    odb::dbBlockage_create $block $gap_x0 [expr {round($y0 * $dbu)}] $gap_x1 [expr {round($y1 * $dbu)}]
+}
+
+# The channels behind the spectrum SRAMs carry the west template SRAMs' pins and the way out of the pin corner,
+# so placement may fill them only partly.
+set spectrum_east [expr {$core_x0 + $spectrum_width}]
+foreach {y0 y1} [list [expr {$upper_y + $spectrum_height + $macro_halo}] [expr {$north_y - $macro_halo}] \
+                      [expr {$south_y + $template_height + $macro_halo}] [expr {$lower_y - $macro_halo}]] {
+    set channel [odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($spectrum_east * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $channel setMaxDensity $channel_density
+}
+
+# Pins by side: spectrum input west between the spectrum SRAMs, results east, the rest in the south-west corner
+set spectrum_pins {}
+set result_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[string match s_axis_* $name]} {
+        lappend spectrum_pins $name
+    } elseif {[string match m_axis_* $name]} {
+        lappend result_pins $name
+    } else {
+        lappend south_pins $name
+    }
+}
+set west_low [expr {round($lower_y + $spectrum_height + $macro_halo)}]
+set west_high [expr {round($upper_y - $macro_halo)}]
+set_io_pin_constraint -pin_names $spectrum_pins -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names $result_pins \
+    -region right:[expr {round($south_y + $template_height)}]-[expr {round($north_y)}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {round($core_x0)}]-[expr {round($west_x - $macro_halo)}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96 -corner_avoidance 0
+
+write_db $build/2_1_floorplan.odb
+write_def $build/2_1_floorplan.def

@@ -1,0 +1,165 @@
+# Scan stitching by location after the first global placement: seven chains on clk and one on pclk
+
+set stage_input 3_1_global_place
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} { set next [$inst findITerm A] }
+        if {$next eq "NULL"} break
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# Scan flip-flops by clock
+set flops [dict create clk {} pclk {}]
+set domain [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set clock [clock_port [$inst findITerm CLK]]
+    if {![dict exists $flops $clock]} { error "[$inst getName] is clocked from '$clock', which has no chain" }
+    dict lappend flops $clock $inst
+    dict set domain [$inst getName] $clock
+}
+
+# A synchronizer's first stage is named as the wrappers name it, or takes D straight from a flip-flop of the other
+# clock, a port or a tie cell. It goes into the chain right before the flip-flop that it feeds, so that it never
+# ends a chain or feeds another one.
+proc data_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+            if {[string match sg13g2_buf_* $master]} { lappend nets [[$inst findITerm X] getNet] }
+        }
+    }
+    return $found
+}
+set first_stages [dict create]
+foreach clock {clk pclk} {
+    foreach inst [dict get $flops $clock] {
+        set net [[$inst findITerm D] getNet]
+        set foreign [string match $synchronizer_first_stage [$inst getName]]
+        if {$net ne "NULL" && !$foreign} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set foreign [expr {[llength [$net getBTerms]] > 0}]
+            } else {
+                set source [[$driver getInst] getName]
+                set master [[[$driver getInst] getMaster] getName]
+                set foreign [expr {[string match sg13g2_tie* $master] ||
+                                   ([dict exists $domain $source] && [dict get $domain $source] ne $clock)}]
+            }
+        }
+        if {!$foreign} continue
+        set seconds [lmap load [data_loads [[$inst findITerm Q] getNet]] {
+            expr {[dict exists $domain [$load getName]] ? [$load getName] : [continue]}
+        }]
+        if {[llength $seconds] == 1} { dict set first_stages [$inst getName] [lindex $seconds 0] }
+    }
+}
+dict for {first second} $first_stages {
+    if {[dict exists $first_stages $second]} { dict unset first_stages $first }
+}
+puts "scan: [dict size $first_stages] synchronizer first stages"
+
+# Order by location: the flip-flops of a clock are cut into columns of equal count, one a chain. Each chain climbs
+# its column's west half and comes down its east half in bands, so that it starts and ends near the south pins.
+proc location_order {insts dbu} {
+    set band [expr {30 * $dbu}]
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend keyed [list $inst $x $y]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set order {}
+    foreach part [list [lrange $keyed 0 $half-1] [lrange $keyed $half end]] direction {up down} {
+        set rows [dict create]
+        foreach item $part { dict lappend rows [expr {[lindex $item 2] / $band}] $item }
+        set bands [lsort -integer [dict keys $rows]]
+        if {$direction eq "down"} { set bands [lreverse $bands] }
+        set flip 0
+        foreach row $bands {
+            set items [lsort -integer -index 1 [dict get $rows $row]]
+            if {$flip} { set items [lreverse $items] }
+            foreach item $items { lappend order [lindex $item 0] }
+            set flip [expr {!$flip}]
+        }
+    }
+    return $order
+}
+
+set chains {}
+foreach clock {clk pclk} count [list $scan_chains_clk $scan_chains_pclk] {
+    set free {}
+    foreach inst [dict get $flops $clock] {
+        if {![dict exists $first_stages [$inst getName]]} { lappend free $inst }
+    }
+    set free [lsort -integer -index 1 [lmap inst $free { list $inst {*}[$inst getLocation] }]]
+    set size [expr {int(ceil([llength $free] / double($count)))}]
+    for {set i 0} {$i < $count} {incr i} {
+        set column [lmap item [lrange $free [expr {$i * $size}] [expr {($i + 1) * $size - 1}]] { lindex $item 0 }]
+        set order {}
+        foreach inst [location_order $column $dbu] {
+            dict for {first second} $first_stages {
+                if {$second eq [$inst getName]} { lappend order [$block findInst $first] }
+            }
+            lappend order $inst
+        }
+        lappend chains $order
+    }
+}
+
+set stitched [concat {*}$chains]
+if {[llength $stitched] != [dict size $domain] || [llength [lsort -unique $stitched]] != [dict size $domain]} {
+    error "scan: [llength $stitched] chain places for [dict size $domain] flip-flops"
+}
+
+# Stitch scan_in[i] through chain i to scan_out[i]; the tie cells that held the outputs go
+set report [open $build/scan_chains.txt w]
+for {set i 0} {$i < [llength $chains]} {incr i} {
+    set chain [lindex $chains $i]
+    set previous [[$block findBTerm "scan_in\[$i\]"] getNet]
+    foreach inst $chain {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    set output [$block findBTerm "scan_out\[$i\]"]
+    set old [$output getNet]
+    $output disconnect
+    $output connect $previous
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+        set tie [[lindex [$old getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old
+    }
+    set clock [dict get $domain [[lindex $chain 0] getName]]
+    puts $report "chain $i clock $clock length [llength $chain]"
+    foreach inst $chain { puts $report "  [$inst getName]" }
+    puts "scan: chain $i on $clock, [llength $chain] flip-flops"
+}
+close $report
+
+write_db $build/3_2_scan_stitch.odb
+write_def $build/3_2_scan_stitch.def

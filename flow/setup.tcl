@@ -1,0 +1,34 @@
+# Libraries, corners and parasitics shared by every stage
+
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count $::env(FLOW_THREADS)
+
+# Slow and fast corners, macros' views in both. The platform's copies come first, as sign-off reads them.
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Design, from the netlist at the floorplan and from the previous stage after it
+if {$stage_input eq "netlist"} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+    read_verilog $build/synth.v
+    link_design charlock_cpe
+} else {
+    read_db $build/$stage_input.odb
+}
+if {![info exists sdc_file]} { set sdc_file $::env(FUNC_SDC) }
+read_sdc $sdc_file
+
+# Wire parasitics
+source $platform/setRC.tcl
+set_dont_use {sg13g2_decap_* sg13g2_fill_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
