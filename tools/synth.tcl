@@ -6,14 +6,14 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(FLOW_THREADS)
 
-# Libraries, slow corner, macros last; the platform's copies where it has them, as sign-off reads them
+# Libraries, slow corner, macros last; the cells' views are the platform's, as sign-off reads them
 read_liberty -dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*} \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
-read_lef -library $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # Registers as written, so that sign-off pairs them by name with the RTL

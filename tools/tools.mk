@@ -31,7 +31,7 @@ EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
 KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 EQ_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-          $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+          $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
           $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 define equivalence_check
