@@ -1,0 +1,141 @@
+# The project's own checks beside sign-off
+
+include tools/checks-tools.mk
+
+CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 3
+FLOW_BUILD ?= build/flow
+FINAL_BUILD ?= $(FLOW_BUILD)/final
+SIGNOFF_BUILD ?= build/signoff/charlock_cpe
+
+CHECK_NETLIST ?= $(FINAL_BUILD)/charlock_cpe.v
+CHECK_DEF ?= $(FINAL_BUILD)/charlock_cpe.def
+CHECK_GDS ?= $(FINAL_BUILD)/charlock_cpe.gds
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/2_1_floorplan.def
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+LANE_SPEF ?= $(SIGNOFF_BUILD)/parasitics/slow_1p08V_125C.spef
+LANE_SDC ?= constraints/func.sdc
+LANE_PATTERN ?= u_mac_array.g_lane[%d].u_lane.accumulator[*]*
+
+PLACED_NETLIST_FILE = $(FLOW_BUILD)/3_3_place.v
+PLACED_DEF_FILE = $(FLOW_BUILD)/3_3_place.def
+
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+RUN_CHECK = scripts/run_check.sh
+CHECK_PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/verilog/$(name).v) \
+              $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SLOW_LIBERTY = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+             $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
+
+.PHONY: checks checks-bad checks-placed scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
+        scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
+
+checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check
+
+checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
+
+# The checks that the placed design can take before the final layout exists
+checks-placed:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-check xcheck sram-cone-check CHECK_NETLIST=$(PLACED_NETLIST_FILE)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-slack utilization CHECK_DEF=$(PLACED_DEF_FILE) LANE_SPEF=
+
+# Scan shift through every chain, lengths from the stitching record
+scan_shift = $(RUN_CHECK) scan-check $(2)/scan_check.log '^chain' \
+	$(CHECK_SIM) --top scan_shift_tb scripts/scan_shift_tb.sv $(1) $(CELL_MODELS) \
+	$$(awk '/^chain/ {printf "+length%s=%s ", $$2, $$6}' $(SCAN_CHAINS))
+
+scan-check:
+	@$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_BUILD))
+
+# One link of chain 3 cut in a copy
+scan-check-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) scripts/tie_pin.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/scan_cut.v \
+	  "$$(awk '/^chain/ {chain = $$2; next} chain == 3 && ++n == 300 {print $$1}' $(SCAN_CHAINS))" SCD 0
+	@! $(call scan_shift,$(CHECKS_BUILD)/bad/scan_cut.v,$(CHECKS_BUILD)/bad)
+	@grep -q "^chain 3: .* wrong" $(CHECKS_BUILD)/bad/scan_check.log
+	@echo "PASS scan-check-bad: the scan check fails on chain 3 cut at its 300th flop"
+
+# Control outputs after a minimum-length reset from X
+reset_x = $(RUN_CHECK) xcheck $(2)/xcheck.log '^unknown' \
+	$(CHECK_SIM) --top xcheck_tb scripts/xcheck_tb.sv $(1) $(CELL_MODELS)
+
+xcheck:
+	@$(call reset_x,$(CHECK_NETLIST),$(CHECKS_BUILD))
+
+# The APB bridge's state flop without its reset in a copy
+xcheck-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) scripts/tie_pin.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/reset_tied.v 'u_apb_bridge.state[0]*' RESET_B 1
+	@! $(call reset_x,$(CHECKS_BUILD)/bad/reset_tied.v,$(CHECKS_BUILD)/bad)
+	@grep -q "^unknown .*apb_pready x" $(CHECKS_BUILD)/bad/xcheck.log
+	@echo "PASS xcheck-bad: the reset X check fails with the bridge's state flop not reset"
+
+# Accumulator loop slack per lane, slow corner; an empty LANE_SPEF takes the placement estimate
+lane_slack = $(RUN_CHECK) lane-slack $(2)/lane_slack.log '^[0-9]|^lane|^Accum|^Layout' \
+	env LANE_DEF=$(CHECK_DEF) LANE_SPEF=$(LANE_SPEF) LANE_SDC=$(3) LANE_PATTERN='$(4)' LANE_REPORT=$(2)/lane_slack.txt \
+	$(CHECK_OPENROAD) scripts/lane_slack.tcl
+
+lane-slack:
+	@$(call lane_slack,,$(CHECKS_BUILD),$(LANE_SDC),$(LANE_PATTERN))
+
+# A lane pattern that matches nothing, and a clock tightened to 6 ns
+lane-slack-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@! $(call lane_slack,,$(CHECKS_BUILD)/bad,$(LANE_SDC),u_mac_array.g_lane[%d].u_lane.acumulator[*]*)
+	@grep -q "^lane 15: no register matches" $(CHECKS_BUILD)/bad/lane_slack.log
+	sed 's/-period 8.51 /-period 6.0 /' $(LANE_SDC) > $(CHECKS_BUILD)/bad/func_6ns.sdc
+	@grep -q -- "-period 6.0 " $(CHECKS_BUILD)/bad/func_6ns.sdc
+	@! $(call lane_slack,,$(CHECKS_BUILD)/bad,$(CHECKS_BUILD)/bad/func_6ns.sdc,$(LANE_PATTERN))
+	@grep -q "^lane [0-9]*: slack -" $(CHECKS_BUILD)/bad/lane_slack.log
+	@echo "PASS lane-slack-bad: the lane slack check fails on a wrong lane pattern and on a 6 ns clock"
+
+# Utilization at the floorplan and on the final layout
+utilization = $(RUN_CHECK) utilization $(2)/utilization.log '\.def:' \
+	$(CHECK_PYTHON) scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --floorplan $(1) --final $(CHECK_DEF)
+
+utilization:
+	@$(call utilization,$(FLOORPLAN_DEF),$(CHECKS_BUILD))
+
+# The placed layout, after scan and repair, given as the floorplan
+utilization-bad:
+	@! $(call utilization,$(PLACED_DEF_FILE),$(CHECKS_BUILD)/bad)
+	@grep -q "^FAIL utilization: floorplan" $(CHECKS_BUILD)/bad/utilization.log
+	@echo "PASS utilization-bad: the utilization check fails on a floorplan away from 53%"
+
+# Flops in the template SRAMs' address, data and enable cone
+sram_cone = $(RUN_CHECK) sram-cone-check $(2)/sram_cone.log '^asynchronous|instances of' \
+	$(CHECK_PYTHON) scripts/sram_cone.py $(1) $(addprefix --liberty ,$(SLOW_LIBERTY))
+
+sram-cone-check:
+	@$(call sram_cone,$(CHECK_NETLIST),$(CHECKS_BUILD))
+
+sram-cone-check-bad:
+	@! $(call sram_cone,tests/bad/sram_cone_reset.v,$(CHECKS_BUILD)/bad)
+	@grep -q "^asynchronous reset in use: address_reg_0 " $(CHECKS_BUILD)/bad/sram_cone.log
+	@echo "PASS sram-cone-check-bad: the SRAM cone check fails on an address flop with a reset"
+
+# TopMetal2 outside the SRAMs, and its wide-line spacing where there is any
+tm2_check = $(RUN_CHECK) tm2-check $(2)/tm2_check.log '^space|shapes' \
+	$(KLAYOUT_PYTHON) scripts/tm2_check.py $(1)
+
+tm2-check:
+	@$(call tm2_check,$(CHECK_GDS),$(CHECKS_BUILD))
+
+tm2-check-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(KLAYOUT_PYTHON) tests/bad/tm2_lines.py $(CHECKS_BUILD)/bad/tm2_lines.gds
+	@! $(call tm2_check,$(CHECKS_BUILD)/bad/tm2_lines.gds,$(CHECKS_BUILD)/bad)
+	@grep -q "^space 3.000 um over 100.0 um" $(CHECKS_BUILD)/bad/tm2_check.log
+	@echo "PASS tm2-check-bad: the TopMetal2 check fails on wide lines 3 um apart"
