@@ -11,8 +11,9 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: help test ci model-test vectors bench signoff-quick signoff-early
+.PHONY: help test ci model-test vectors bench signoff signoff-early
 
 help:
 	@echo "make test      the checks that CI runs (model, bench, mutants, coverage, flow to placement, equivalence, early sign-off, floorplan)"
@@ -39,3 +40,11 @@ test ci: model-test
 
 signoff-early:
 	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+# Whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks.
+# The checks run even when the sign-off command fails, and either failure fails the target.
+signoff: final views
+	status=0; \
+	signoff run $(CONFIG) -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
