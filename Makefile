@@ -32,14 +32,16 @@ vectors:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
+CI_JOBS ?= 8
+
 test ci: model-test
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS)
 	$(MAKE) flow-ci
 	$(MAKE) eqcheck
 	$(MAKE) signoff-early
 
 signoff-early:
-	signoff run $(CONFIG) --early $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
 
 # Whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks.
 # The checks run even when the sign-off command fails, and either failure fails the target.
