@@ -78,3 +78,74 @@ floorplan-check-bad: $(FLOW_BUILD)/3_3_place.odb
 	grep -q "is R0, not MX" $(FLOW_BUILD)/floorplan_bad.log
 	grep -q "chain 3: 0 scan loads after scan_in" $(FLOW_BUILD)/floorplan_bad.log
 	grep "^FAIL" $(FLOW_BUILD)/floorplan_bad.log
+
+# Clock trees, routing and the final layout
+CTS_ODB := $(FLOW_BUILD)/4_1_cts.odb
+GRT_ODB := $(FLOW_BUILD)/5_1_grt.odb
+ROUTED_ODB := $(FLOW_BUILD)/5_2_route.odb
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_ODB := $(FINAL_DIR)/charlock_cpe.odb
+FINAL_GDS := $(FINAL_DIR)/charlock_cpe.gds
+STAGE_SETUP := flow/setup.tcl flow/settings.tcl
+
+.PHONY: cts route final views picture
+
+$(CTS_ODB): $(FLOW_BUILD)/3_3_place.odb flow/cts.tcl $(STAGE_SETUP)
+	$(PNR) -log $(FLOW_BUILD)/4_1_cts.log flow/cts.tcl
+
+$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl
+	$(PNR) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
+
+$(ROUTED_ODB): $(GRT_ODB) flow/detail_route.tcl
+	$(PNR) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
+
+$(FINAL_ODB): $(ROUTED_ODB) flow/finish.tcl
+	$(PNR) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
+
+cts: $(CTS_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_GDS)
+
+# GDS: the routed DEF streamed by KLayout with the platform's layer properties, and merged with the layouts of the
+# cells and SRAMs. The technology file names its LEFs relative to the DEF's folder, or the vias are lost. Warnings
+# on the SRAM LEFs' bit-cell kit cells, which have no layout, and on blockages, which have no layer, are expected.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+             $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+PYTHON_EXE ?= python3
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FINAL_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(FINAL_DIR) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=charlock_cpe \
+	  -rd in_def=$(FINAL_DIR)/charlock_cpe.def -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	! grep -v -e "Matches GDS_ALLOW_EMPTY" -e "purpose 'BLOCKAGE'" $(FINAL_DIR)/gds.log | grep -iE "error|warning"
+
+# Hand-off views, one session a corner, from the constraints without the driving cells, which would otherwise be
+# counted into every arc of the timing model
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEW_SDC := $(VIEWS_DIR)/charlock_cpe_views.sdc
+
+views: $(VIEWS_DIR)/charlock_cpe_slow.lib $(VIEWS_DIR)/charlock_cpe_fast.lib $(FINAL_GDS)
+	cp $(FINAL_DIR)/charlock_cpe.v $(FINAL_DIR)/charlock_cpe.sdc $(FINAL_GDS) $(VIEWS_DIR)/
+	ls $(VIEWS_DIR)
+
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/charlock_cpe_%.lib: $(FINAL_ODB) $(VIEW_SDC) flow/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
+
+# Picture of the routed layout, drawn by KLayout from the GDS
+picture: runs/layout.png
+
+runs/layout.png: $(FINAL_GDS) scripts/layout_picture.py
+	mkdir -p runs
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $(PLATFORM_DIR)/sg13g2.lyp $@ 1000

@@ -29,3 +29,21 @@ set synchronizer_first_stage {*.stage1_q*}
 
 # Placement
 set placement_density 0.65
+
+# Clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.12
+set sram_clock_reach 150.0
+set sram_clock_advance 0.3
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set setup_margin 0.3
+set hold_margin 0.15
+
+# Routing
+set route_layer_bottom Metal2
+set route_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Finish
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}

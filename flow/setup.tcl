@@ -9,13 +9,20 @@ set_thread_count $::env(FLOW_THREADS)
 # Slow and fast corners, macros' views in both. The cells' views are the platform's, which sign-off reads. The
 # SRAMs' are the kit's, since the platform's 1P Liberty gives DOUT a capacitance limit of 6.4e-14 pF, which
 # would put a buffer on every read data pin.
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+set liberty [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+
+# A view of one corner is written in a session that loads that corner alone
+if {![info exists corners]} { set corners [dict keys $liberty] }
+define_corners {*}$corners
+foreach corner $corners {
+    foreach file [dict get $liberty $corner] { read_liberty -corner $corner $file }
+}
 
 # Design, from the netlist at the floorplan and from the previous stage after it
 if {$stage_input eq "netlist"} {

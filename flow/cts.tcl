@@ -1,0 +1,137 @@
+# Clock trees for clk and pclk, then setup and hold repair against the built trees
+
+set stage_input 3_3_place
+source flow/setup.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+
+# Port buffers. The test controls are held by case analysis, which buffer_ports leaves out.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port -net_name ${port}_port
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Trees. Liberty's fanout limit of 8 binds the clock nets too, so clusters keep to it.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# A clock of few registers may be left without a tree, so its port then gets a buffer of its own
+set block [ord::get_db_block]
+foreach clock {clk pclk} {
+    set bare 0
+    foreach load [[[$block findBTerm $clock] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] ni $clock_buffers} { set bare 1 }
+    }
+    if {$bare} { insert_buffer -buffer_cell sg13g2_buf_8 -net $clock -buffer_name ${clock}_root -net_name ${clock}_root }
+}
+
+# The SRAMs' read paths bind, so their clock pins are clocked early. Each moves from its leaf to a net of the same
+# tree that arrives at least sram_clock_advance sooner and passes within reach of the pin, with room under the
+# fanout limit. Of those, the latest is taken. Hold at the SRAMs' inputs gains from it too.
+proc tree_root {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set tree_nets {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend tree_nets [list $net [tree_root $net] [pin_arrival $driver]]
+}
+set moves {}
+set taken {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set leaf [$iterm getNet]
+        set root [tree_root $leaf]
+        set latest [expr {[pin_arrival $iterm] - $sram_clock_advance}]
+        set best NULL
+        set best_arrival 0.0
+        foreach item $tree_nets {
+            lassign $item net net_root arrival
+            if {$net_root ne $root || $arrival > $latest || $arrival <= $best_arrival} continue
+            set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+            if {[llength $loads] >= $clock_cluster_size || ([dict exists $taken $net] && [dict get $taken $net] ne [$inst getName])} continue
+            set near 0
+            foreach load $loads {
+                lassign [$load getAvgXY] found x y
+                if {abs($x - $pin_x) + abs($y - $pin_y) <= $sram_clock_reach * $dbu} { set near 1 }
+            }
+            if {!$near} continue
+            set best $net
+            set best_arrival $arrival
+        }
+        if {$best eq "NULL"} {
+            puts "clock: [$inst getName]/[[$iterm getMTerm] getName] stays on its leaf"
+            continue
+        }
+        lappend moves $iterm $best
+        dict set taken $best [$inst getName]
+    }
+}
+set pins {}
+foreach {iterm net} $moves {
+    set leaf [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    dict lappend pins [[$iterm getInst] getName] $name
+    puts "clock: $name moved from [$leaf getName] to [$net getName]"
+}
+
+# The branch to a moved pin can be long, so a buffer at the macro keeps its clock edge sharp
+dict for {inst names} $pins {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -buffer_name ${inst}_clock -net_name ${inst}_clock
+}
+detailed_placement
+
+# Port budgets now count from the mean arrival at the built trees
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair at both corners; hold keeps a margin for the SRAMs' data and address pins
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers can be slow at the SRAMs' data pins, so slew is repaired again and both checks after it
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Timing after the tree
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner slow -path_delay max -fields {slew cap fanout}
+report_checks -corner fast -path_delay min -group_path_count 5 -format end
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build/4_1_cts.odb
+write_def $build/4_1_cts.def

@@ -1,0 +1,35 @@
+# Fill, supply connections, checks of the routed layout, and the final database, DEF and netlist
+
+set stage_input 5_2_route
+set ::clock_tree_built 1
+source flow/setup.tcl
+set_propagated_clock [all_clocks]
+
+# Fill cells only; the kit's decap cells break rule M1.b
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Router's rule check and antennas on the final wiring
+drt::check_drc -output_file $build/6_final_drc.rpt
+check_antennas -report_file $build/6_final_antennas.rpt
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+set final $build/final
+file mkdir $final
+write_db $final/charlock_cpe.odb
+write_def $final/charlock_cpe.def
+write_verilog -remove_cells $filler_cells $final/charlock_cpe.v
+write_sdc $final/charlock_cpe.sdc
+
+# Timing on the extracted wiring
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner fast -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,20 @@
+# Hand-off views of one corner: Liberty and SPEF, and at the slow corner the LEF abstract
+
+set corners [list $::env(VIEW_CORNER)]
+set stage_input final/charlock_cpe
+set sdc_file $::env(VIEW_SDC)
+set ::clock_tree_built 1
+source flow/setup.tcl
+set_propagated_clock [all_clocks]
+
+set views $build/views
+set corner [lindex $corners 0]
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics
+write_spef $views/charlock_cpe_$corner.spef
+extract_parasitics -for_timing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_timing_model -corner $corner -library_name charlock_cpe_$corner $views/charlock_cpe_$corner.lib
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $views/charlock_cpe.lef }
