@@ -47,7 +47,8 @@
       "+test=core_reset +seed=2",
       "+test=apb_reset +seed=3",
       "+test=both_resets +seed=4",
-      "+test=reset_in_transfer"
+      "+test=reset_in_transfer",
+      "+test=stalls +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
