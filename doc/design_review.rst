@@ -3,7 +3,8 @@ Design review
 
 The architecture was reviewed twice against the targets of the specification. Each row below is a fault that was
 shown with a concrete failing case, together with its fix and the run that covers it. Cycle 0 is the cycle of a
-spectrum's last beat. A row is closed when the run that covers it has passed.
+spectrum's last beat. A row is closed when the run that covers it has passed, and the status names that run
+(see ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ spectrum's last beat. A row is closed when the run that covers it has passed.
      - Each spectrum SRAM stands 80 um clear of the template row behind it, and the southern gap leads out of the
        pin corner.
      - floorplan target script, global route overflow of the CI flow, layout picture
-     - open
+     - closed (R2, R5)
    * - DR-2
      - high
      - A reset of one domain drove the other domain's asynchronous reset pins. A core reset just before the bridge's
@@ -32,36 +33,36 @@ spectrum's last beat. A row is closed when the run that covers it has passed.
        registers have no asynchronous reset. A new request waits for the answer level to fall. Minimum reset length
        60 ns.
      - ``reset_in_transfer``, ``core_reset``, ``apb_reset``, ``both_resets``
-     - open
+     - closed (R3)
    * - DR-3
      - medium
      - Starting a point only when the array was free put ten start-up cycles between points, so a point took 136 to
        138 cycles and lines ran at 6.65 kHz.
      - The sequencer starts the next point during the last pass from a second address context.
      - ``workload`` (``FIGURE cycles_per_point`` 128)
-     - open
+     - closed (R3)
    * - DR-4
      - medium
      - Handing a whole half back before the next-but-one spectrum's first beat was one cycle late for a registered
        ``s_axis_tready``, so each spectrum slipped by a cycle.
      - Ownership is tracked by word. The writer reaches word ``k`` at cycle ``130 + k``, and the last pass reads only
        words 12 and above.
-     - ``workload`` (``s_axis_tready`` never low), word ownership assertion
-     - open
+     - ``workload`` (``s_axis_tready`` never low), word ownership assertion in every run
+     - closed (R3)
    * - DR-5
      - medium
      - A core reset in mid-line restarted the point count while the source carried on, so later spectra took wrong
        point numbers and templates, and the line lost its ``m_axis_tlast`` and ``line_sync``.
      - After a core reset or a framing error the input stage discards beats until the next start of line.
      - ``core_reset``, ``framing``
-     - open
+     - closed (R3)
    * - DR-6
      - medium
      - At 8 lanes, back-to-back spectra made queued points wait about 128 cycles each, so latencies rose past the
        288-cycle limit (278, 406, 407).
      - Replaced by the first-beat rule of SR-2, which also covers 8 lanes.
-     - ``workload`` (``FIGURE latency_cycles``), ``backpressure``
-     - open
+     - ``workload`` (``FIGURE latency_cycles``), ``stalls``
+     - closed (R3)
    * - SR-1
      - high
      - A core reset during a template write could write a word that nobody addressed, because the address and request
@@ -70,31 +71,36 @@ spectrum's last beat. A row is closed when the run that covers it has passed.
      - Every register in the input cone of the template SRAM pin registers has no asynchronous reset and is cleared
        synchronously by a synchronously asserted core reset. An asynchronous reset upstream can only cancel or start
        a whole access one cycle later.
-     - ``reset_in_transfer`` (logic), netlist check that no flop in that cone uses an asynchronous reset (not yet
-       written)
-     - open
+     - ``reset_in_transfer`` (logic), ``make sram-cone-check`` on the synthesized and routed netlists (no flop in
+       that cone uses an asynchronous reset)
+     - closed (R3, R6)
    * - SR-2
      - high
      - After one stall of the result port, two complete spectra wait. With input at the full rate the backlog never
        drains, so every later point takes about 270 cycles against 160.
      - The input stage accepts a spectrum's first beat only while the array work left for the running point and any
        waiting spectrum is at most 140 cycles, at any lane count.
-     - ``backpressure`` (latency after the stall, to be added), ``workload``
-     - open
+     - ``stalls`` (latency of every point admitted after a release of the result port), ``workload``
+     - closed (R3)
    * - SR-3
      - medium
      - An interrupted line merged with the next good line at the result port, because nothing marked its end.
      - A line-abort word (all zeros with ``m_axis_tlast``) follows the results of the interrupted line's complete
        points, and the receiver drops its partial line on a core reset.
-     - ``framing``
-     - open
+     - ``framing``, ``stalls`` (an abort while a complete spectrum waits behind a stalled result port)
+     - closed (R3)
    * - SR-4
      - medium
      - An early or missing start of line had no defined outcome.
      - The framing rules in :doc:`interface`. A start-of-line mark always starts a new line at point 0,
        a missing mark after a complete line is an error, and so is a misplaced ``s_axis_tlast``.
      - ``framing``
-     - open
+     - closed (R3)
+
+Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
+the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant
+of its compare cannot be seen at the ports. It stays as a guard, for the 8-lane build, and its RTL assertion runs in
+every bench run.
 
 The first review also corrected the port budgets to 2.725 ns on the spectrum input and 4.425 ns on the result port,
 after the 255 ps of uncertainty.

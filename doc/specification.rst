@@ -104,6 +104,12 @@ offset by the divider (two quotient bits a cycle) and rounding       6     147
 amplitude, threshold, position and output register                   3     150
 =============================================================== ====== =======
 
+The implementation keeps to this budget with a different split. The sequencer starts a point's array work at a
+fixed 13 cycles after its last beat, so that results leave exactly 128 cycles apart at the full rate, and the peak
+stage takes 12 cycles from the last pass's sums to the result (4 for the maximum tree, 2 for the neighbours, 1 for
+the divider's operands, 4 for the divider and 1 for the result word). The bench measures 156 cycles from the last
+beat to the accepted result for every point, which leaves four cycles of margin.
+
 The peak stage scans the sums of the first three passes during the pass that follows each of them. The last pass's
 sixteen sums must be taken in parallel, because scanning them one a cycle would cost sixteen cycles and break the
 budget. The sequencer starts the next point during the running point's last pass, from its second address context,
@@ -128,7 +134,9 @@ half would be one cycle late and cost a cycle per spectrum. At the full rate the
 reaches word ``k`` in cycle ``130 + k``, while the last pass of the point still in that half reads only words 12 and
 above (its first pixel is at least 48) and is done near cycle 133. The rule therefore never stops the input at the
 full rate. When a point starts late, after a stall of the result port, the writer waits rather than overtaking the
-reader.
+reader. Note that at 16 lanes the first-beat rule below admits a spectrum only when the running point has about 12
+cycles left, when it reads only words 12 and above, so the word rule never binds there. It stays as a guard and for
+the 8-lane build, and the RTL assertion checks it in every run.
 
 The SRAMs have no collision logic, so the two ports of a spectrum SRAM must never address one word in the same cycle.
 The word ownership rule guarantees this, and RTL assertions check both.
@@ -203,8 +211,9 @@ Test
 Every flop is a mux-D scan flop, swapped in after the floorplan and stitched by location after the first global
 placement. There are eight chains, seven on ``clk`` and one on ``pclk``, so no chain changes clock. Clock gates are
 ``sg13g2_slgcp_1`` cells behind ``cpe_clock_gate``, one on each register group that has an enable (lanes, window,
-tap registers, sum registers, template capture, divider, FIFO and configuration), with their test enable on
-``scan_en``. The lanes are gated only between points, so the accumulator loop carries no enable mux.
+tap registers, sum registers, template capture, peak stage, divider and FIFO), with their test enable on
+``scan_en``. The register file's configuration registers (about 70 flops) use enable multiplexers instead, since
+they change only on a register write. The lanes are gated only between points, so the accumulator loop carries no enable mux.
 
 ========== ===================== ============================================================================
 Mode       Clocks                Case analysis and budgets
@@ -297,24 +306,34 @@ east    ``m_axis_*``                                                            
 south   ``apb_*``, ``line_sync``, clocks, resets, ``scan_en``, ``test_mode``, scan chains    104
 ======= ================================================================================= =====
 
-Signals are routed on Metal1 to Metal5. The power grid uses Metal1 rails, horizontal Metal5 straps that also cross the
-SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the
-chip. The static IR drop must stay within 3% on each rail.
+Signals are routed on Metal1 to Metal5. The power grid uses Metal1 rails, vertical TopMetal1 straps that carry the
+block's supply pins, and horizontal Metal5 straps over the six SRAMs that cross their Metal4 supply pins. TopMetal2
+is left to the chip. The static IR drop must stay within 3% on each rail.
+
+The first plan also had horizontal Metal5 straps over the standard cells. Metal5 runs in the same direction as the
+Metal1 rails, so such straps cannot tap the rails, and the grid generator then found bands of rails without a via
+stack to TopMetal1 and stopped. The rails therefore go straight up to the TopMetal1 straps, which sign-off's static
+drop analysis accepts (see the README for the figure).
 
 Size
 ----
 
-================================================= ==============
-Unit                                              Cells
-================================================= ==============
-MAC array, 16 lanes                               18,500
-pixel window and tap broadcast                    2,500
-input stage and sequencer                         1,800
-peak stage and divider                            3,000
-template store logic, register file, APB bridge   2,700
-output and buffers added by the flow              2,500
-total                                             about 31,000
-================================================= ==============
+================================================= ============== ==============
+Unit                                              Estimate       Synthesized
+================================================= ============== ==============
+MAC array, 16 lanes                               18,500         16,649
+pixel window and tap broadcast                    2,500          2,477
+input stage and sequencer                         1,800          1,604
+peak stage and divider                            3,000          6,126
+template store logic, register file, APB bridge   2,700          2,293
+output, top level, wrappers, synchronizers        2,500          1,050
+total                                             about 31,000   30,199
+================================================= ============== ==============
+
+The first synthesis counted 30,199 cells (run R1), within 3% of the estimate, so the design keeps 16 lanes. The peak
+stage is twice its estimate, because each 34-bit compare of its 16-way maximum and each subtractor of a divider that
+delivers two quotient bits a cycle is large in this library. The flow later adds clock-tree, hold and port buffers,
+and the routed block holds about 36,000 cells.
 
 The lane count dominates the area. We build 16 lanes. The only other lane count that divides the 64 lags within the
 accepted range of 8 to 16 is 8, and it is taken only if the first synthesis lands far above the estimated size. A point
