@@ -62,3 +62,45 @@ reason = "held in the bridge from before the request level rises until the answe
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
 reason = "held in the register file from before the acknowledge level rises until the request falls"
+
+# Static drop with the supply taken in where a chip TopMetal2 grid of about 635 um pitch would cross each
+# TopMetal1 strap (y = 320 and 955 um), not along the straps' whole length
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+sources.VDD = [
+    ["TopMetal1", 58.44, 320.0], ["TopMetal1", 118.44, 320.0], ["TopMetal1", 178.44, 320.0], ["TopMetal1", 238.44, 320.0],
+    ["TopMetal1", 298.44, 320.0], ["TopMetal1", 358.44, 320.0], ["TopMetal1", 418.44, 320.0], ["TopMetal1", 478.44, 320.0],
+    ["TopMetal1", 538.44, 320.0], ["TopMetal1", 598.44, 320.0], ["TopMetal1", 658.44, 320.0], ["TopMetal1", 718.44, 320.0],
+    ["TopMetal1", 778.44, 320.0], ["TopMetal1", 838.44, 320.0], ["TopMetal1", 898.44, 320.0], ["TopMetal1", 958.44, 320.0],
+    ["TopMetal1", 1018.44, 320.0], ["TopMetal1", 1078.44, 320.0], ["TopMetal1", 1138.44, 320.0], ["TopMetal1", 1198.44, 320.0],
+    ["TopMetal1", 1258.44, 320.0], ["TopMetal1", 1318.44, 320.0], ["TopMetal1", 1378.44, 320.0], ["TopMetal1", 1438.44, 320.0],
+    ["TopMetal1", 1498.44, 320.0], ["TopMetal1", 1558.44, 320.0], ["TopMetal1", 1618.44, 320.0], ["TopMetal1", 1678.44, 320.0],
+    ["TopMetal1", 1738.44, 320.0], ["TopMetal1", 1798.44, 320.0], ["TopMetal1", 1858.44, 320.0], ["TopMetal1", 58.44, 955.0],
+    ["TopMetal1", 118.44, 955.0], ["TopMetal1", 178.44, 955.0], ["TopMetal1", 238.44, 955.0], ["TopMetal1", 298.44, 955.0],
+    ["TopMetal1", 358.44, 955.0], ["TopMetal1", 418.44, 955.0], ["TopMetal1", 478.44, 955.0], ["TopMetal1", 538.44, 955.0],
+    ["TopMetal1", 598.44, 955.0], ["TopMetal1", 658.44, 955.0], ["TopMetal1", 718.44, 955.0], ["TopMetal1", 778.44, 955.0],
+    ["TopMetal1", 838.44, 955.0], ["TopMetal1", 898.44, 955.0], ["TopMetal1", 958.44, 955.0], ["TopMetal1", 1018.44, 955.0],
+    ["TopMetal1", 1078.44, 955.0], ["TopMetal1", 1138.44, 955.0], ["TopMetal1", 1198.44, 955.0], ["TopMetal1", 1258.44, 955.0],
+    ["TopMetal1", 1318.44, 955.0], ["TopMetal1", 1378.44, 955.0], ["TopMetal1", 1438.44, 955.0], ["TopMetal1", 1498.44, 955.0],
+    ["TopMetal1", 1558.44, 955.0], ["TopMetal1", 1618.44, 955.0], ["TopMetal1", 1678.44, 955.0], ["TopMetal1", 1738.44, 955.0],
+    ["TopMetal1", 1798.44, 955.0], ["TopMetal1", 1858.44, 955.0],
+]
+sources.VSS = [
+    ["TopMetal1", 28.44, 320.0], ["TopMetal1", 88.44, 320.0], ["TopMetal1", 148.44, 320.0], ["TopMetal1", 208.44, 320.0],
+    ["TopMetal1", 268.44, 320.0], ["TopMetal1", 328.44, 320.0], ["TopMetal1", 388.44, 320.0], ["TopMetal1", 448.44, 320.0],
+    ["TopMetal1", 508.44, 320.0], ["TopMetal1", 568.44, 320.0], ["TopMetal1", 628.44, 320.0], ["TopMetal1", 688.44, 320.0],
+    ["TopMetal1", 748.44, 320.0], ["TopMetal1", 808.44, 320.0], ["TopMetal1", 868.44, 320.0], ["TopMetal1", 928.44, 320.0],
+    ["TopMetal1", 988.44, 320.0], ["TopMetal1", 1048.44, 320.0], ["TopMetal1", 1108.44, 320.0], ["TopMetal1", 1168.44, 320.0],
+    ["TopMetal1", 1228.44, 320.0], ["TopMetal1", 1288.44, 320.0], ["TopMetal1", 1348.44, 320.0], ["TopMetal1", 1408.44, 320.0],
+    ["TopMetal1", 1468.44, 320.0], ["TopMetal1", 1528.44, 320.0], ["TopMetal1", 1588.44, 320.0], ["TopMetal1", 1648.44, 320.0],
+    ["TopMetal1", 1708.44, 320.0], ["TopMetal1", 1768.44, 320.0], ["TopMetal1", 1828.44, 320.0], ["TopMetal1", 1888.44, 320.0],
+    ["TopMetal1", 28.44, 955.0], ["TopMetal1", 88.44, 955.0], ["TopMetal1", 148.44, 955.0], ["TopMetal1", 208.44, 955.0],
+    ["TopMetal1", 268.44, 955.0], ["TopMetal1", 328.44, 955.0], ["TopMetal1", 388.44, 955.0], ["TopMetal1", 448.44, 955.0],
+    ["TopMetal1", 508.44, 955.0], ["TopMetal1", 568.44, 955.0], ["TopMetal1", 628.44, 955.0], ["TopMetal1", 688.44, 955.0],
+    ["TopMetal1", 748.44, 955.0], ["TopMetal1", 808.44, 955.0], ["TopMetal1", 868.44, 955.0], ["TopMetal1", 928.44, 955.0],
+    ["TopMetal1", 988.44, 955.0], ["TopMetal1", 1048.44, 955.0], ["TopMetal1", 1108.44, 955.0], ["TopMetal1", 1168.44, 955.0],
+    ["TopMetal1", 1228.44, 955.0], ["TopMetal1", 1288.44, 955.0], ["TopMetal1", 1348.44, 955.0], ["TopMetal1", 1408.44, 955.0],
+    ["TopMetal1", 1468.44, 955.0], ["TopMetal1", 1528.44, 955.0], ["TopMetal1", 1588.44, 955.0], ["TopMetal1", 1648.44, 955.0],
+    ["TopMetal1", 1708.44, 955.0], ["TopMetal1", 1768.44, 955.0], ["TopMetal1", 1828.44, 955.0], ["TopMetal1", 1888.44, 955.0],
+]
