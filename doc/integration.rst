@@ -65,9 +65,12 @@ Power
 -----
 
 The supply pins, ``VDD`` and ``VSS``, are vertical TopMetal1 straps over the whole height of the macro. Inside, the grid
-runs from those straps through horizontal Metal5 straps to the Metal1 rails and the SRAMs' Metal4 supply pins. The
+runs from those straps down to the Metal1 rails, and through horizontal Metal5 straps over the SRAMs to their Metal4
+supply pins. The
 macro uses no TopMetal2, which is left free for the chip's own grid and routing over the macro. The macro keeps its
-static IR drop within 3% of each rail, measured from its TopMetal1 pins. The chip's own drop adds to this, so the
+static IR drop within 3% of each rail. Sign-off computes it with each TopMetal1 strap fed at two points, 635 um apart,
+as a chip TopMetal2 grid of that pitch would join it, and reads less than 0.1%. A chip grid that joins each strap at
+least that often keeps the macro's share of the drop at that level. The chip's own drop adds to this, so the
 chip's share of the supply budget must be set with that in mind.
 
 Upstream correction block
@@ -130,9 +133,11 @@ Hand-off views
    * - netlist
      - final Verilog netlist with scan
    * - SPEF
-     - parasitics of the routed macro
+     - parasitics of the routed macro, at the slow and fast corners
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
 
-Every view is built by make from a clean checkout. The make targets that build them are not fixed yet and will be
-listed in the README.
+Every view is built by ``make views`` from a clean checkout, into ``build/flow/views/``. The Liberty views are written
+one corner to a session, from constraints without the driving cells, so that the fast view carries the fast
+clock-to-output delays. They leave out the bounds between the two clocks, so they are a little tighter than the macro
+on those paths.
