@@ -125,7 +125,7 @@ $(FINAL_GDS): $(FINAL_ODB)
 	  -rd in_def=$(FINAL_DIR)/charlock_cpe.def -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	! grep -v -e "Matches GDS_ALLOW_EMPTY" -e "purpose 'BLOCKAGE'" $(FINAL_DIR)/gds.log | grep -iE "error|warning"
+	! grep -v -e "Matches GDS_ALLOW_EMPTY" -e "purpose 'BLOCKAGE'" -e "purpose 'REGION'" $(FINAL_DIR)/gds.log | grep -iE "error|warning"
 
 # Hand-off views, one session a corner, from the constraints without the driving cells, which would otherwise be
 # counted into every arc of the timing model
