@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that decided something. Setup is the worst slack of ``func`` at the slow corner, hold the
+worst of ``func`` at the fast corner. Figures before the clock tree use ideal clocks and estimated wires. The record
+of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 17 9 7 9 11 7 13 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - R1
+     - ``29c8eba``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30,199
+     - ``r01_first_synthesis.rst``
+   * - R2
+     - ``816f3f8``
+     - placement
+     - +0.264
+     - 0
+     - -0.705
+     - 
+     - 
+     - 57.0% placed
+     - ``r02_placement.rst``
+   * - R3
+     - ``7d62ef3``
+     - bench, coverage, mutants on RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r03_function.rst``
+   * - R4
+     - ``d14b31d``
+     - clock tree (five tries)
+     - +1.06
+     - 0
+     - +0.10
+     - 
+     - 
+     - 
+     - ``r04_clock_tree.rst``
+   * - R5
+     - ``d14b31d``
+     - routed, timing groups of sign-off
+     - +0.419
+     - 0
+     - +0.079
+     - 0 (36 tracks over reduced capacity)
+     - 0
+     - 36,269, 58.0%
+     - ``r05_route.rst``
+   * - R6
+     - ``24f4a5a``
+     - whole sign-off, stopped in extra DRC
+     - +0.419
+     - 0
+     - +0.079
+     - 0
+     - 0 (main rules)
+     - 36,269, 58.0%
+     - ``r06_signoff_first.rst``
+   * - R7
+     - ``46f313a``
+     - whole sign-off, FAIL in electrical
+     - +0.363
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 36,060, 57.9%
+     - ``r07_signoff_second.rst``
+   * - R8
+     - ``21b461f``
+     - whole sign-off, SIGNOFF PASS
+     - +0.557
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 35,926, 57.9%
+     - ``r08_signoff_pass.rst``

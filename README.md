@@ -1,0 +1,96 @@
+# Charlock-CPE
+
+Charlock-CPE is the matched-filter peak extractor of a chromatic confocal line sensor. For each of the 128 points
+of a line it takes a corrected spectrum of 512 pixels on a 64-bit AXI4-Stream input, correlates it with one of 256
+templates around the spectrum's coarse maximum in a 16-lane MAC array, interpolates the peak, and returns position
+and amplitude as one 32-bit word on an AXI4-Stream output, one point every 128 cycles. It is one flat hard macro,
+`charlock_cpe`, in IHP SG13G2 at 117.5 MHz, with about 36,000 placed cells, six SRAMs, full scan and clock gating.
+
+![Routed layout](runs/layout.png)
+
+The routed layout, 1911 x 1274 um: template SRAMs along the north and south edges, spectrum SRAMs at the west end of
+the middle band, the MAC array between them and the peak and output stages by the east edge.
+
+## Targets and results
+
+Each figure comes from run R8 (`runs/r08_signoff_pass.rst`), the whole sign-off of the layout built from commit
+`21b461f` with the RTL frozen at `be6ce7c`, unless the run column says otherwise. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and parasitics extracted from the layout; hold is also checked at the fast corner.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty | WNS +0.557 ns, TNS 0 | R8 |
+| hold, all corners | 50 ps uncertainty | WNS +0.099 ns (fast corner) | R8 |
+| APB clock `pclk` | 20 ns, 600 ps uncertainty, asynchronous | met, crossings bounded at 8.0 ns | R8 |
+| scan shift mode `shift` | 25 MHz | setup +5.93 ns, hold +0.099 ns | R8 |
+| accumulator loop, every lane | no exception, slack listed | worst +0.948 ns (lane 1), all 16 met | R8, `make lane-slack` |
+| spectrum input budget | 5.53 ns in and out | met | R8 |
+| result and `line_sync` budget | 3.83 ns in and out | met | R8 |
+| APB budget | 8 ns in and out | met | R8 |
+| throughput | 128 cycles a point | 128 | R8 bench, workload |
+| latency after the last beat | 160 cycles | 156 | R8 bench, workload |
+| starting utilization | 53% | 53.00% (57.95% routed) | R8, `make utilization` |
+| outline | 1.5:1 | 1910.88 x 1273.86 um, 2.434 mm2 | R8 |
+| signal layers | Metal1 to Metal5 | signals on Metal1 to Metal5 only, TopMetal2 empty | R8, `make tm2-check` |
+| power grid | Metal5 and TopMetal1 | Metal1 rails to TopMetal1 straps, Metal5 over the SRAMs | R2 |
+| static IR drop | 3% a rail | 0.069% (supply at chip-grid crossings) | R8 |
+| size | about 31,000 cells | 30,137 synthesized, 35,926 placed | R1, R8 |
+| full scan | every flop | 4,347 flops in 8 chains, shift simulated | R8, `make scan-check` |
+| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean | R8 |
+| power | | 41.3 mW at typical over two lines | R8 |
+| coverage | 90% of lines and branches | 99.4% and 98.6% | R8 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R8 |
+
+## Status
+
+The block is signed off: run R8 gave SIGNOFF PASS on every check that applies, and the project's own checks
+(`make checks`: scan shift, reset X, lane loop slack, utilization, template SRAM pin cone, TopMetal2) pass on the
+same layout. The RTL is frozen at `be6ce7c`.
+
+What the sign-off leaves out, and known weaknesses:
+
+- The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a release of over 10,000 cells does).
+  Four of their six parts ran clean on the previous layout (R6); the front-end and latch-up parts had not ended
+  after 55 minutes on one core each. Density rules are not checked, since metal fill is left to the chip.
+- The planned Metal5 straps over the standard cells could not be built (R2): Metal5 runs parallel to the Metal1
+  rails. The rails go straight to the TopMetal1 straps, and the drop stays under 0.1%.
+- Four mutants survive within the bars. Two of them show that at 16 lanes the spectrum buffer's word-ownership rule
+  never binds, because the first-beat rule already holds the input back (see the design review).
+- From a random start state without a reset, some RTL assertions fire before the first reset; the sign-off runs
+  start from reset, and netlist runs have no assertions.
+- The register file's configuration registers use enable multiplexers rather than a clock gate.
+- Scan is checked by shifting every chain; no ATPG pattern set or fault coverage is produced.
+
+## Building and checking
+
+| Command | What it does |
+|---|---|
+| `make test` | what CI runs: model tests, the bench on the RTL with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make bench` | the sign-off command's design and bench checks on the RTL |
+| `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`) |
+| `make vectors` | the test vectors in `tests/cases/` from the reference model |
+
+The hand-off views land in `build/flow/views/`: GDS, LEF, Liberty at the slow and fast corners, the final netlist,
+SPEF at both corners and the SDC. `build/` is never committed; every result rebuilds from this checkout.
+
+The project needs the sign-off command `signoff` (installed on the build machine; `signoff help` describes it),
+the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD,
+KLayout, Yosys, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow scripts' IHP platform in
+`$FLOW_HOME`, and Python 3 with pytest. `.ci/run` installs pytest and checks that the tools are present.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the specification (`specification.rst`, `interface.rst`), the design review table and integration notes |
+| `model/` | the bit-exact Python reference model |
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `tests/` | the case generator, generated vectors in `tests/cases/`, model tests and bad inputs for the own checks |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | the layout flow's Tcl stages and settings, driven by `flow/flow.mk` |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
+| `runs/` | the run table, a record of each run that decided something, and the layout picture |
