@@ -9,7 +9,8 @@ and amplitude as one 32-bit word on an AXI4-Stream output, one point every 128 c
 ![Routed layout](runs/layout.png)
 
 The routed layout, 1911 x 1274 um: template SRAMs along the north and south edges, spectrum SRAMs at the west end of
-the middle band, the MAC array between them and the peak and output stages by the east edge.
+the middle band, the MAC array between them and the peak and output stages by the east edge. `make picture` draws it
+from the GDS.
 
 ## Targets and results
 
@@ -69,6 +70,7 @@ What the sign-off leaves out, and known weaknesses:
 | `make bench` | the sign-off command's design and bench checks on the RTL |
 | `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`) |
+| `make checks-bad` | each of the project's own checks run on a damaged copy of its input, where it must fail |
 | `make vectors` | the test vectors in `tests/cases/` from the reference model |
 
 The hand-off views land in `build/flow/views/`: GDS, LEF, Liberty at the slow and fast corners, the final netlist,
