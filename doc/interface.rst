@@ -364,7 +364,9 @@ domain sees the other's reset as a synchronized level and treats it as a synchro
        ``s_axis_tready`` and ``m_axis_tvalid`` low. Leaves the templates unchanged, also when the reset meets a
        template write (the write is then either done whole or not at all). An APB access in flight, and every access
        made while the core is in reset, ends with ``apb_pslverr`` set and has no effect, or the effect of a single
-       complete access. After the reset the input stage discards beats until the next start of line, and a receiver
+       complete access. The bridge sees the core leave reset through its synchronizer, up to about 80 ns (four
+       ``pclk`` cycles) after ``rst_n`` rises, and an access that starts before then also ends with
+       ``apb_pslverr``. After the reset the input stage discards beats until the next start of line, and a receiver
        must drop any partial line that it holds.
    * - ``presetn``
      - Clears the bridge. An access in flight is abandoned; its register write is either done or not done, never
