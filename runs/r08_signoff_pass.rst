@@ -44,8 +44,9 @@ Verdict lines of the run::
 
 Notes of the run that say what was left out or estimated:
 
-* The kit's extra DRC rules were not run (``extra_rules = false``, as a release of over 10,000 cells). R6 ran four of
-  their six parts clean on the previous layout; the other two did not end in 55 minutes.
+* The kit's extra DRC rules were not run (``extra_rules = false``, as a release of over 10,000 cells). A DRC run
+  with them followed on the same layout (R9) and passed in 6534 s; the latch-up part alone took most of that time
+  on one core, and the front-end part about 78 minutes.
 * Density rules were not checked: the block carries fill cells but no metal fill, which the chip adds.
 * The comparison with the RTL rests on 64 random runs of 20,000 cycles for 352 of 14,851 points, the bits of the
   lanes' multiplier products, which synthesis restructures. The placed netlist is also proved equal to the RTL by the
@@ -82,3 +83,12 @@ The project's checks on this layout: scan shift through the eight chains (PASS, 
 outputs known after a 60 ns reset from X (PASS), accumulator loop slack in every lane (PASS, 0.948 to 1.433 ns),
 utilization (PASS), no asynchronous reset in the template SRAM pin cone (PASS, 112 flops), nothing on TopMetal2
 (PASS).
+
+R9: DRC with the kit's extra rules
+----------------------------------
+
+The same layout, ``signoff run --only drc`` with a copy of the configuration that keeps the extra rules::
+
+    PASS  drc          3 of 3 items passed, 6534 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+          note: density was not checked

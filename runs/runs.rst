@@ -99,3 +99,13 @@ of each run is in the file named in the last column.
      - 0
      - 35,926, 57.9%
      - ``r08_signoff_pass.rst``
+   * - R9
+     - ``21b461f``
+     - DRC with the kit's extra rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r08_signoff_pass.rst``

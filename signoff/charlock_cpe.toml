@@ -105,8 +105,8 @@ sources.VSS = [
     ["TopMetal1", 1708.44, 955.0], ["TopMetal1", 1768.44, 955.0], ["TopMetal1", 1828.44, 955.0], ["TopMetal1", 1888.44, 955.0],
 ]
 
-# The kit's extra rules run flat on one core. On this 2.4 mm2 layout four of their six parts ended clean in 6 to
-# 12 minutes, and the front-end and latch-up parts had not ended after 55 minutes, so they are left out as at a
-# release of over 10,000 cells.
+# The kit's extra rules run flat, one part to a core, and take almost two hours on this 2.4 mm2 layout, the latch-up
+# part most of it. They are left out of the routine run as at a release of over 10,000 cells; a DRC run with them
+# passed on the signed-off layout (run R9).
 [decks]
 extra_rules = false

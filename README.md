@@ -37,7 +37,7 @@ Each figure comes from run R8 (`runs/r08_signoff_pass.rst`), the whole sign-off 
 | static IR drop | 3% a rail | 0.069% (supply at chip-grid crossings) | R8 |
 | size | about 31,000 cells | 30,137 synthesized, 35,926 placed | R1, R8 |
 | full scan | every flop | 4,347 flops in 8 chains, shift simulated | R8, `make scan-check` |
-| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean | R8 |
+| DRC and LVS | clean, no waiver | 0 markers with the extra rules, LVS clean | R8, R9 |
 | power | | 41.3 mW at typical over two lines | R8 |
 | coverage | 90% of lines and branches | 99.4% and 98.6% | R8 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R8 |
@@ -50,9 +50,9 @@ same layout. The RTL is frozen at `be6ce7c`.
 
 What the sign-off leaves out, and known weaknesses:
 
-- The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a release of over 10,000 cells does).
-  Four of their six parts ran clean on the previous layout (R6); the front-end and latch-up parts had not ended
-  after 55 minutes on one core each. Density rules are not checked, since metal fill is left to the chip.
+- The kit's extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as a release of over
+  10,000 cells does), since they take almost two hours. A DRC run with them passed on the same layout (R9, 109
+  minutes). Density rules are not checked, since metal fill is left to the chip.
 - The planned Metal5 straps over the standard cells could not be built (R2): Metal5 runs parallel to the Metal1
   rails. The rails go straight to the TopMetal1 straps, and the drop stays under 0.1%.
 - Four mutants survive within the bars. Two of them show that at 16 lanes the spectrum buffer's word-ownership rule
