@@ -37,7 +37,7 @@ CI_JOBS ?= 8
 test ci: model-test
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS)
 	$(MAKE) flow-ci
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) signoff-early
 
 signoff-early:

@@ -7,7 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PLACED_DEF := $(FLOW_BUILD)/3_3_place.def
 export FLOW_BUILD FUNC_SDC SHIFT_SDC
 
-.PHONY: synth floorplan place flow-ci eqcheck floorplan-check-bad
+.PHONY: synth floorplan place flow-ci equivalence floorplan-check-bad
 
 $(FLOW_BUILD):
 	mkdir -p $@
@@ -54,7 +54,7 @@ $(FLOW_BUILD)/check_%.ok: CHECK_MODE = $*
 # Equivalence of the last netlist of the flow with the RTL
 PLACED_NETLIST := $(FLOW_BUILD)/3_3_place.v
 
-eqcheck: $(FLOW_BUILD)/3_3_place.odb
+equivalence: $(FLOW_BUILD)/3_3_place.odb
 	$(equivalence_check)
 
 # Floorplan and scan targets, at the floorplan and on the placed design
