@@ -4,14 +4,6 @@ set stage_input 3_3_place
 source flow/setup.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
-# Port buffers. The test controls are held by case analysis, which buffer_ports leaves out.
-buffer_ports -inputs -outputs
-foreach port {scan_en test_mode} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port -net_name ${port}_port
-}
-detailed_placement
-estimate_parasitics -placement
-
 # Trees. Liberty's fanout limit of 8 binds the clock nets too, so clusters keep to it.
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
@@ -89,13 +81,18 @@ foreach {iterm net} $moves {
     $iterm disconnect
     $iterm connect $net
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    dict lappend pins [[$iterm getInst] getName] $name
+    dict lappend pins [list [[$iterm getInst] getName] [$net getName]] $name
     puts "clock: $name moved from [$leaf getName] to [$net getName]"
 }
 
-# The branch to a moved pin can be long, so a buffer at the macro keeps its clock edge sharp
-dict for {inst names} $pins {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -buffer_name ${inst}_clock -net_name ${inst}_clock
+# The branch to a moved pin can be long, so a buffer at the macro keeps its clock edge sharp. A two-port SRAM
+# whose pins moved to two nets gets a buffer on each.
+set buffers {}
+dict for {key names} $pins {
+    lassign $key inst net
+    set name ${inst}_clock[expr {[dict exists $buffers $inst] ? "_[dict get $buffers $inst]" : ""}]
+    dict incr buffers $inst
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -buffer_name $name -net_name $name
 }
 detailed_placement
 

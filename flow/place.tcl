@@ -4,6 +4,27 @@ set stage_input 3_2_scan_stitch
 source flow/setup.tcl
 
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+
+# Port buffers. The test controls are held by case analysis, which buffer_ports leaves out.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port -net_name ${port}_port
+}
+
+# Registered outputs. The spectrum interface allows no logic after the s_axis_tready flop, and the other outputs
+# come straight from their flops too, so the nets from each such flop through its port buffer to the pin are kept
+# out of repair and placement. Nothing is inserted there, though the flop and the port buffer may still be resized.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set port_buffer [[[$port getNet] getFirstOutput] getInst]
+    set flop_net [[$port_buffer findITerm A] getNet]
+    if {[[[[$flop_net getFirstOutput] getInst] getMaster] isSequential]} {
+        set_dont_touch [get_nets [list [$flop_net getName] [[$port getNet] getName]]]
+    }
+}
+
+# Timing-driven placement buffers long paths as it goes, so the ports' nets are kept before it starts
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 
 # Electrical repair; scan_en is held by case analysis in the functional constraints, so its tree is built here

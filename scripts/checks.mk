@@ -38,12 +38,12 @@ SLOW_LIBERTY = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
 
-.PHONY: checks checks-bad checks-placed scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
-        scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
+.PHONY: checks checks-bad checks-placed scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path \
+        port-path-bad scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
 
-checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check
+checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path
 
-checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
+checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
@@ -139,3 +139,15 @@ tm2-check-bad:
 	@! $(call tm2_check,$(CHECKS_BUILD)/bad/tm2_lines.gds,$(CHECKS_BUILD)/bad)
 	@grep -q "^space 3.000 um over 100.0 um" $(CHECKS_BUILD)/bad/tm2_check.log
 	@echo "PASS tm2-check-bad: the TopMetal2 check fails on wide lines 3 um apart"
+
+# One buffer between each output pin and its flip-flop, as the spectrum interface demands for s_axis_tready
+port_path = $(RUN_CHECK) port-path $(2)/port_path.log '^wrong|^ports' \
+	$(CHECK_PYTHON) scripts/port_path.py $(1)
+
+port-path:
+	@$(call port_path,$(CHECK_NETLIST),$(CHECKS_BUILD))
+
+port-path-bad:
+	@! $(call port_path,tests/bad/port_path_extra_buffer.v,$(CHECKS_BUILD)/bad)
+	@grep -q "^wrong path s_axis_tready: sg13g2_buf_1 output1 <- sg13g2_buf_2 rebuffer1" $(CHECKS_BUILD)/bad/port_path.log
+	@echo "PASS port-path-bad: the port path check fails on a ready output behind two buffers"
