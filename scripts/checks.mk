@@ -38,12 +38,12 @@ SLOW_LIBERTY = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
 
-.PHONY: checks checks-bad checks-placed scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path \
-        port-path-bad scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
+.PHONY: checks checks-bad checks-placed scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds \
+        port-path-bad cell-kinds-bad scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
 
-checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path
+checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds
 
-checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad
+checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad cell-kinds-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
@@ -151,3 +151,19 @@ port-path-bad:
 	@! $(call port_path,tests/bad/port_path_extra_buffer.v,$(CHECKS_BUILD)/bad)
 	@grep -q "^wrong path s_axis_tready: sg13g2_buf_1 output1 <- sg13g2_buf_2 rebuffer1" $(CHECKS_BUILD)/bad/port_path.log
 	@echo "PASS port-path-bad: the port path check fails on a ready output behind two buffers"
+
+# Placed cells against the synthesized netlist, by the step that added them
+SYNTH_NETLIST ?= $(FLOW_BUILD)/synth.v
+cell_kinds = $(RUN_CHECK) cell-kinds $(2)/cell_kinds.log '^synth|^  |^added|^placed|^fill|^unknown' \
+	$(CHECK_PYTHON) scripts/cell_kinds.py $(SYNTH_NETLIST) $(1)
+
+cell-kinds:
+	@$(call cell_kinds,$(CHECK_DEF),$(CHECKS_BUILD))
+
+# A hold buffer renamed so that no step's pattern matches it
+cell-kinds-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	sed '0,/^\( *- \)hold\([0-9]*\) /s//\1unnamed\2 /' $(CHECK_DEF) > $(CHECKS_BUILD)/bad/cell_kinds.def
+	@! $(call cell_kinds,$(CHECKS_BUILD)/bad/cell_kinds.def,$(CHECKS_BUILD)/bad)
+	@grep -q "^unknown kind: unnamed" $(CHECKS_BUILD)/bad/cell_kinds.log
+	@echo "PASS cell-kinds-bad: the cell count fails on a cell that no step's name pattern matches"

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Placed cells of the final layout against the synthesized netlist, by the kind of step that added them."""
+import argparse
+import collections
+import re
+import sys
+
+# Instance name patterns of the layout steps, first match wins
+KINDS = [
+    ("port buffers", r"^(input|output)\d+$|^(scan_en|test_mode)_port\d*$"),
+    ("clock tree", r"^clkbuf_|^clkload|_clock(_\d+)?\d*$|^(clk|pclk)_root$"),
+    ("setup repair", r"^(rebuffer|split|remap|gate_clone|sizeup)\d+"),
+    ("hold buffers", r"^hold\d+"),
+    ("slew, capacitance and fanout repair", r"^(fanout|load_slew|max_cap|max_length|wire)\d+"),
+    ("antenna diodes", r"^ANTENNA_"),
+    ("tie cells", None),
+]
+FILL = re.compile(r"^sg13g2_(fill|decap)_")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("synth")
+parser.add_argument("def_file")
+args = parser.parse_args()
+
+# Synthesized instances
+synth = {}
+for cell, name in re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(", open(args.synth).read(), re.M):
+    synth[name.lstrip("\\")] = cell
+if not synth:
+    print(f"FAIL cell-kinds: no cells read from {args.synth}")
+    sys.exit(1)
+
+# Placed instances
+placed = {}
+in_components = False
+for line in open(args.def_file):
+    if line.startswith("COMPONENTS"):
+        in_components = True
+    elif line.startswith("END COMPONENTS"):
+        in_components = False
+    elif in_components and line.lstrip().startswith("- "):
+        fields = line.split()
+        placed[fields[1].replace("\\", "")] = fields[2]
+if not placed:
+    print(f"FAIL cell-kinds: no components read from {args.def_file}")
+    sys.exit(1)
+
+# Kinds
+fill = sum(1 for cell in placed.values() if FILL.match(cell))
+kept = sum(1 for name, cell in placed.items() if name in synth)
+removed = sum(1 for name in synth if name not in placed)
+added = collections.Counter()
+unknown = []
+for name, cell in placed.items():
+    if name in synth or FILL.match(cell):
+        continue
+    for kind, pattern in KINDS:
+        if pattern is None:
+            if cell.startswith("sg13g2_tie"):
+                break
+        elif re.search(pattern, name):
+            break
+    else:
+        unknown.append(f"{name} {cell}")
+        continue
+    added[kind] += 1
+
+total = len(placed) - fill
+print(f"{'synthesized cells':40s} {len(synth):7d}")
+print(f"{'  removed by the layout steps':40s} {-removed:7d}")
+print(f"{'  kept (some resized or swapped for scan)':40s} {kept:7d}")
+for kind, _ in KINDS:
+    print(f"{'added: ' + kind:40s} {added[kind]:7d}")
+print(f"{'placed cells, fill excluded':40s} {total:7d}")
+print(f"{'fill cells':40s} {fill:7d}")
+for entry in unknown[:20]:
+    print(f"unknown kind: {entry}")
+if unknown or kept + sum(added.values()) != total:
+    print(f"FAIL cell-kinds: {len(unknown)} added cells of no known kind")
+    sys.exit(1)
+print(f"PASS cell-kinds: {total} placed cells, {total - len(synth):+d} against synthesis")
