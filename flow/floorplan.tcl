@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macros, pins and keep-outs
+# Floorplan: the fixed outline, macros, pins and keep-outs
 
 set stage_input netlist
 source flow/setup.tcl
@@ -19,16 +19,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core height from the target utilization, with the die kept at its aspect ratio around an even margin
-set row_height 3.78
+# The fixed outline, with the core centred on the sites' grid
 set site_width 0.48
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {(-$core_margin + sqrt($core_margin ** 2 + 4 * $die_aspect * $core_target)) / (2 * $die_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {round($die_height * $die_aspect / $site_width) * $site_width}]
-set core_left [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+set core_left [expr {floor(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_margin [expr {$core_left + $core_width}] [expr {$core_margin + $core_height}]]

@@ -1,8 +1,10 @@
 # Charlock-CPE flow settings, by stage
 
-# Floorplan
-set core_utilization 0.53
-set die_aspect 1.5
+# Floorplan. The outline was fixed at RTL freeze, from 53% starting utilization at a 1.5:1 aspect.
+set die_width 1910.88
+set die_height 1273.86
+set core_width 1883.52
+set core_height 1251.18
 set core_margin 11.34
 set macro_halo 5.0
 set template_gap 40.0

@@ -6,8 +6,10 @@ set failures {}
 proc fail {text} { lappend ::failures $text }
 
 # Settings against the targets
-if {$core_utilization != 0.53} { fail "settings: core utilization $core_utilization, target 0.53" }
-if {$die_aspect != 1.5} { fail "settings: die aspect $die_aspect, target 1.5" }
+set fixed_width $die_width
+set fixed_height $die_height
+if {$die_width * $die_height > 2434200} { fail "settings: die $die_width x $die_height um over the fixed 2,434,200 um2" }
+if {abs($die_width / $die_height - 1.5) > 0.005} { fail "settings: die aspect [format %.4f [expr {$die_width / $die_height}]], target 1.5" }
 if {$spectrum_clearance < 80} { fail "settings: spectrum SRAM clearance $spectrum_clearance um, target 80 um" }
 if {$signal_layer_bottom ne "Metal1" || $signal_layer_top ne "Metal5"} {
     fail "settings: signal layers $signal_layer_bottom to $signal_layer_top, target Metal1 to Metal5"
@@ -33,6 +35,9 @@ set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - 1.5) > 0.005} { fail "die aspect [format %.4f $aspect], target 1.5" }
+if {abs($die_width - $fixed_width) > 0.005 || abs($die_height - $fixed_height) > 0.005} {
+    fail "die [format {%.2f x %.2f} $die_width $die_height] um, fixed at $fixed_width x $fixed_height um"
+}
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
