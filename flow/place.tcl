@@ -11,17 +11,21 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port -net_name ${port}_port
 }
 
-# Registered outputs. The spectrum interface allows no logic after the s_axis_tready flop, and the other outputs
-# come straight from their flops too, so the nets from each such flop through its port buffer to the pin are kept
-# out of repair and placement. Nothing is inserted there, though the flop and the port buffer may still be resized.
+# Registered outputs. The spectrum interface allows no logic after the s_axis_tready flop, and the other functional
+# outputs come straight from their flops too, so the nets from each such flop through its port buffer to the pin are
+# kept out of repair and placement. Nothing is inserted there, though the flop and the port buffer may be resized.
+# A scan chain ends on a functional flop whose own loads may need buffers, so the scan outputs keep only the net
+# from the port buffer to the pin.
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
     if {[$port getIoType] ne "OUTPUT"} continue
     set port_buffer [[[$port getNet] getFirstOutput] getInst]
     set flop_net [[$port_buffer findITerm A] getNet]
-    if {[[[[$flop_net getFirstOutput] getInst] getMaster] isSequential]} {
-        set_dont_touch [get_nets [list [$flop_net getName] [[$port getNet] getName]]]
+    set kept [list [[$port getNet] getName]]
+    if {![string match scan_out* [$port getName]] && [[[[$flop_net getFirstOutput] getInst] getMaster] isSequential]} {
+        lappend kept [$flop_net getName]
     }
+    set_dont_touch [get_nets $kept]
 }
 
 # Timing-driven placement buffers long paths as it goes, so the ports' nets are kept before it starts

@@ -141,7 +141,7 @@ tm2-check-bad:
 	@echo "PASS tm2-check-bad: the TopMetal2 check fails on wide lines 3 um apart"
 
 # One buffer between each output pin and its flip-flop, as the spectrum interface demands for s_axis_tready
-port_path = $(RUN_CHECK) port-path $(2)/port_path.log '^wrong|^ports' \
+port_path = $(RUN_CHECK) port-path $(2)/port_path.log '^wrong|^scan|^ports' \
 	$(CHECK_PYTHON) scripts/port_path.py $(1)
 
 port-path:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Every output port of the final netlist is driven by one buffer from a flip-flop, with no logic between."""
+"""Every functional output port of the final netlist is driven by one buffer from a flip-flop, with no logic between.
+Scan outputs are listed, not held to it, since a chain ends on a functional flop whose own loads may be buffered."""
 import argparse
 import collections
 import re
@@ -60,6 +61,9 @@ for port in ports:
     kinds[" <- ".join(cells)] += 1
     if len(cells) == 2 and BUFFER.match(cells[0]) and FLOP.match(cells[1]):
         continue
+    if port.startswith("scan_out"):
+        print(f"scan path {port}: " + " <- ".join(f"{cell} {name}" for name, cell in path))
+        continue
     failures += 1
     print(f"wrong path {port}: " + " <- ".join(f"{cell} {name}" for name, cell in path))
 
@@ -68,4 +72,4 @@ for kind, count in sorted(kinds.items()):
 if failures:
     print(f"FAIL port-path: {failures} of {len(ports)} output ports have more than one buffer or logic before their flop")
     sys.exit(1)
-print(f"PASS port-path: each of {len(ports)} output ports is one buffer from its flip-flop")
+print(f"PASS port-path: each functional output port is one buffer from its flip-flop ({len(ports)} ports read)")
