@@ -127,21 +127,34 @@ $(FINAL_GDS): $(FINAL_ODB)
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	! grep -v -e "Matches GDS_ALLOW_EMPTY" -e "purpose 'BLOCKAGE'" -e "purpose 'REGION'" $(FINAL_DIR)/gds.log | grep -iE "error|warning"
 
-# Hand-off views, one session a corner, from the constraints without the driving cells, which would otherwise be
-# counted into every arc of the timing model
+# Hand-off views. The constraints of both modes are written for the chip without the sign-off command's helper.
+# Liberty is written one session a corner, from the functional constraints without the driving cells, which would
+# otherwise be counted into every arc of the timing model.
 VIEWS_DIR := $(FLOW_BUILD)/views
-VIEW_SDC := $(VIEWS_DIR)/charlock_cpe_views.sdc
+HANDOFF_SDC := $(VIEWS_DIR)/charlock_cpe_func.sdc $(VIEWS_DIR)/charlock_cpe_shift.sdc
+MODEL_SDC := $(FLOW_BUILD)/timing_model.sdc
+VIEW_FILES := $(VIEWS_DIR)/charlock_cpe.gds $(VIEWS_DIR)/charlock_cpe.v $(HANDOFF_SDC) \
+              $(VIEWS_DIR)/charlock_cpe_slow.lib $(VIEWS_DIR)/charlock_cpe_fast.lib
 
-views: $(VIEWS_DIR)/charlock_cpe_slow.lib $(VIEWS_DIR)/charlock_cpe_fast.lib $(FINAL_GDS)
-	cp $(FINAL_DIR)/charlock_cpe.v $(FINAL_DIR)/charlock_cpe.sdc $(FINAL_GDS) $(VIEWS_DIR)/
+views: $(VIEW_FILES)
 	ls $(VIEWS_DIR)
 
-$(VIEW_SDC): $(FUNC_SDC)
+$(VIEWS_DIR)/charlock_cpe_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl
 	mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(FUNC_SDC) > $@
+	tclsh flow/handoff_sdc.tcl $< $@
 
-$(VIEWS_DIR)/charlock_cpe_%.lib: $(FINAL_ODB) $(VIEW_SDC) flow/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
+$(MODEL_SDC): $(VIEWS_DIR)/charlock_cpe_func.sdc
+	grep -v set_driving_cell $< > $@
+
+# The slow session also writes the LEF abstract, and each session its corner's SPEF
+$(VIEWS_DIR)/charlock_cpe_%.lib: $(FINAL_ODB) $(MODEL_SDC) flow/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) $(PNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/charlock_cpe.gds: $(FINAL_GDS)
+	cp $< $@
+
+$(VIEWS_DIR)/charlock_cpe.v: $(FINAL_ODB)
+	cp $(FINAL_DIR)/charlock_cpe.v $@
 
 # Picture of the routed layout, drawn by KLayout from the GDS
 picture: runs/layout.png

@@ -3,7 +3,6 @@
 set corners [list $::env(VIEW_CORNER)]
 set stage_input final/charlock_cpe
 set sdc_file $::env(VIEW_SDC)
-set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
