@@ -139,3 +139,55 @@ tm2-check-bad:
 	@! $(call tm2_check,$(CHECKS_BUILD)/bad/tm2_lines.gds,$(CHECKS_BUILD)/bad)
 	@grep -q "^space 3.000 um over 100.0 um" $(CHECKS_BUILD)/bad/tm2_check.log
 	@echo "PASS tm2-check-bad: the TopMetal2 check fails on wide lines 3 um apart"
+
+# Hand-off views read back in fresh sessions as the chip reads them: the LEF against the die and the pin plan, the
+# Liberty of each corner against the port budgets, the netlist against the routed database, and the SPEF of each
+# corner against the netlist
+VIEWS_REPORT ?= $(CHECKS_BUILD)/views
+VIEWS_BAD ?= $(CHECKS_BUILD)/bad/views
+
+views_lef = $(RUN_CHECK) views-lef $(2)/views_lef.log '^\|' \
+	env VIEWS_LEF=$(1)/charlock_cpe.lef VIEWS_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/views_lef.tcl
+
+views_timing = $(RUN_CHECK) views-$(2) $(3)/views_$(2).log '^\|' \
+	env VIEWS_DIR=$(1) VIEW_CORNER=$(2) VIEWS_REPORT=$(3) $(CHECK_OPENROAD) scripts/views_timing.tcl
+
+views_netlist = { $(RUN_CHECK) views-netlist $(2)/views_netlist_read.log '^\|' \
+	env NETLIST_SOURCE=verilog NETLIST_FILE=$(1)/charlock_cpe.v NETLIST_DUMP=$(2)/netlist_records.txt \
+	$(CHECK_OPENROAD) scripts/views_netlist.tcl && \
+	$(RUN_CHECK) views-netlist $(2)/views_netlist.log '^\||^only' \
+	env NETLIST_SOURCE=db NETLIST_FILE=$(FINAL_BUILD)/charlock_cpe.odb NETLIST_DUMP=$(2)/netlist_records.txt \
+	$(PNR) scripts/views_netlist.tcl; }
+
+views_spef = $(RUN_CHECK) views-spef-$(2) $(3)/views_spef_$(2).log '^\||^unannotated' \
+	env VIEWS_DIR=$(1) VIEW_CORNER=$(2) $(CHECK_OPENROAD) scripts/views_spef.tcl
+
+.PHONY: views-check views-check-bad
+
+views-check:
+	@mkdir -p $(VIEWS_REPORT)
+	@status=0; \
+	$(call views_lef,$(VIEWS_DIR),$(VIEWS_REPORT)) || status=1; \
+	$(call views_timing,$(VIEWS_DIR),slow,$(VIEWS_REPORT)) || status=1; \
+	$(call views_timing,$(VIEWS_DIR),fast,$(VIEWS_REPORT)) || status=1; \
+	$(call views_netlist,$(VIEWS_DIR),$(VIEWS_REPORT)) || status=1; \
+	$(call views_spef,$(VIEWS_DIR),slow,$(VIEWS_REPORT)) || status=1; \
+	$(call views_spef,$(VIEWS_DIR),fast,$(VIEWS_REPORT)) || status=1; \
+	exit $$status
+
+# A pin moved to the east edge, a setup arc 3 ns too long, the slow view under the fast name, two swapped NAND
+# inputs and a net without parasitics, each in a copy made from the real views
+views-check-bad:
+	$(CHECK_PYTHON) tests/bad/views_damage.py $(VIEWS_DIR) $(VIEWS_BAD)
+	@! $(call views_lef,$(VIEWS_BAD),$(VIEWS_BAD))
+	@grep -q "^FAIL views-lef: pin s_axis_tdata\[0\] on the east edge, planned west" $(VIEWS_BAD)/views_lef.log
+	@grep -q "^FAIL views-lef: 67 pins on the west edge, planned 68" $(VIEWS_BAD)/views_lef.log
+	@! $(call views_timing,$(VIEWS_BAD),slow,$(VIEWS_BAD))
+	@grep -q "^FAIL views-slow: spectrum in: setup misses its share" $(VIEWS_BAD)/views_slow.log
+	@! $(call views_timing,$(VIEWS_BAD),fast,$(VIEWS_BAD))
+	@grep -q "^FAIL views-fast: results out: fast .* the slow corner's delay" $(VIEWS_BAD)/views_fast.log
+	@! $(call views_netlist,$(VIEWS_BAD),$(VIEWS_BAD))
+	@grep -q "^FAIL views-netlist: the netlist and the routed database differ in 4 records" $(VIEWS_BAD)/views_netlist.log
+	@! $(call views_spef,$(VIEWS_BAD),slow,$(VIEWS_BAD))
+	@grep -q "^FAIL views-spef-slow: 1 loaded nets unannotated" $(VIEWS_BAD)/views_spef_slow.log
+	@echo "PASS views-check-bad: each part of the views readback fails on its damaged view"
