@@ -71,10 +71,11 @@ What the sign-off leaves out, and known weaknesses:
 | `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`) |
 | `make checks-bad` | each of the project's own checks run on a damaged copy of its input, where it must fail |
+| `make views-check` | the hand-off views read back: LEF against the die and pin plan, Liberty against the port budgets, netlist against the routed database, SPEF against the netlist (`views-check-bad` shows it failing) |
 | `make vectors` | the test vectors in `tests/cases/` from the reference model |
 
 The hand-off views land in `build/flow/views/`: GDS, LEF, Liberty at the slow and fast corners, the final netlist,
-SPEF at both corners and the SDC. `build/` is never committed; every result rebuilds from this checkout.
+SPEF at both corners and the SDC of the `func` and `shift` modes. `build/` is never committed; every result rebuilds from this checkout.
 
 The project needs the sign-off command `signoff` (installed on the build machine; `signoff help` describes it),
 the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD,
