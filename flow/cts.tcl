@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
     }
 }
 set pins {}
+set left {}
 foreach {iterm net} $moves {
     set leaf [$iterm getNet]
     $iterm disconnect
@@ -83,6 +84,16 @@ foreach {iterm net} $moves {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     dict lappend pins [list [[$iterm getInst] getName] [$net getName]] $name
     puts "clock: $name moved from [$leaf getName] to [$net getName]"
+    lappend left $leaf
+}
+
+# A leaf that served only an SRAM pin is left driving nothing, so its buffer goes
+foreach leaf [lsort -unique $left] {
+    if {[llength [$leaf getITerms]] > 1} continue
+    set buffer [[$leaf getFirstOutput] getInst]
+    puts "clock: [$buffer getName] drives nothing and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
 }
 
 # The branch to a moved pin can be long, so a buffer at the macro keeps its clock edge sharp. A two-port SRAM

@@ -106,10 +106,11 @@ foreach {y0 y1} [list $north_y $core_y1 $south_y [expr {$south_y + $template_hei
 }
 
 # The channels behind the spectrum SRAMs carry the west template SRAMs' pins and the way out of the pin corner,
-# so placement may fill them only partly.
+# so placement may fill them only partly. The legal placer takes such a blockage as a full one, which leaves the
+# channels to routing. The band along the template SRAMs' pin edge stays open for their capture registers.
 set spectrum_east [expr {$core_x0 + $spectrum_width}]
-foreach {y0 y1} [list [expr {$upper_y + $spectrum_height + $macro_halo}] [expr {$north_y - $macro_halo}] \
-                      [expr {$south_y + $template_height + $macro_halo}] [expr {$lower_y - $macro_halo}]] {
+foreach {y0 y1} [list [expr {$upper_y + $spectrum_height + $macro_halo}] [expr {$north_y - $macro_halo - $capture_band}] \
+                      [expr {$south_y + $template_height + $macro_halo + $capture_band}] [expr {$lower_y - $macro_halo}]] {
     set channel [odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($spectrum_east * $dbu)}] [expr {round($y1 * $dbu)}]]
     $channel setMaxDensity $channel_density

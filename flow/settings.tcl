@@ -12,6 +12,7 @@ set spectrum_clearance 80.0
 set channel_density 30.0
 set template_sram_pattern {u_template_store.u_sram*.u_macro}
 set capture_band 25.0
+set capture_reach 10.0
 
 # Layers
 set signal_layer_bottom Metal1
