@@ -38,7 +38,7 @@ SLOW_LIBERTY = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
 
-.PHONY: checks checks-bad checks-placed scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds \
+.PHONY: checks checks-bad checks-placed path-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds \
         port-path-bad cell-kinds-bad scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
 
 checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds
@@ -219,3 +219,11 @@ views-check-bad:
 	@! $(call views_spef,$(VIEWS_BAD),slow,$(VIEWS_BAD))
 	@grep -q "^FAIL views-spef-slow: 1 loaded nets unannotated" $(VIEWS_BAD)/views_spef_slow.log
 	@echo "PASS views-check-bad: each part of the views readback fails on its damaged view"
+
+# Worst setup path of each group of the closing report, slow corner, extracted (a report, not a check)
+PATHS_SPEF ?= $(SIGNOFF_BUILD)/parasitics/slow_1p08V_125C.spef
+
+path-groups:
+	@$(RUN_CHECK) path-groups $(CHECKS_BUILD)/path_groups.log '^[a-z]' \
+	  env PATHS_DEF=$(CHECK_DEF) PATHS_SPEF=$(PATHS_SPEF) PATHS_SDC=constraints/func.sdc \
+	  PATHS_REPORT=$(CHECKS_BUILD)/path_groups.rpt $(CHECK_OPENROAD) scripts/path_groups.tcl
