@@ -310,10 +310,13 @@ Signals are routed on Metal1 to Metal5. The power grid uses Metal1 rails, vertic
 block's supply pins, and horizontal Metal5 straps over the six SRAMs that cross their Metal4 supply pins. TopMetal2
 is left to the chip. The static IR drop must stay within 3% on each rail.
 
-The first plan also had horizontal Metal5 straps over the standard cells. Metal5 runs in the same direction as the
-Metal1 rails, so such straps cannot tap the rails, and the grid generator then found bands of rails without a via
-stack to TopMetal1 and stopped. The rails therefore go straight up to the TopMetal1 straps, which sign-off's static
-drop analysis accepts (see the README for the figure).
+The first plan also had horizontal Metal5 straps over the standard cells. Two tries of it failed in run R2, with
+straps at a 50.4 um pitch and with straps at 52.92 um laid between the rails. Both times the grid generator stopped
+beside the spectrum SRAMs (PDN-0179), having found bands of Metal1 rails without a via stack to TopMetal1
+(PDN-0178). Metal5 runs parallel to the rails, so a Metal5 strap taps none of them, and the rails under the straps
+were left without a stack of their own. Straps laid exactly over the rails, or a Metal4 layer between the rails and
+Metal5, were not tried, because the rails fed straight from the TopMetal1 straps keep the static drop under 0.1%
+(see the README for the figure).
 
 Size
 ----

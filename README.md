@@ -53,8 +53,10 @@ What the sign-off leaves out, and known weaknesses:
 - The kit's extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as a release of over
   10,000 cells does), since they take almost two hours. A DRC run with them passed on the same layout (R9, 109
   minutes). Density rules are not checked, since metal fill is left to the chip.
-- The planned Metal5 straps over the standard cells could not be built (R2): Metal5 runs parallel to the Metal1
-  rails. The rails go straight to the TopMetal1 straps, and the drop stays under 0.1%.
+- The planned Metal5 straps over the standard cells are not built. Two tries failed (R2): straps at 50.4 um and at
+  52.92 um between the rails both stopped the grid generator (PDN-0179), because Metal5 runs parallel to the Metal1
+  rails, taps none of them, and left bands of rails without a via stack to TopMetal1. Straps laid over the rails
+  themselves were not tried, since the rails fed straight from TopMetal1 keep the drop under 0.1%.
 - Four mutants survive within the bars. Two of them show that at 16 lanes the spectrum buffer's word-ownership rule
   never binds, because the first-beat rule already holds the input back (see the design review).
 - From a random start state without a reset, some RTL assertions fire before the first reset; the sign-off runs
