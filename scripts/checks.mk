@@ -39,15 +39,17 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
 
 .PHONY: checks checks-bad checks-placed scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
-        scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
+        clock-gating scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad \
+        clock-gating-bad
 
-checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check
+checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check clock-gating
 
-checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad
+checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad clock-gating-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-check xcheck sram-cone-check CHECK_NETLIST=$(PLACED_NETLIST_FILE)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-check xcheck sram-cone-check clock-gating \
+	  CHECK_NETLIST=$(PLACED_NETLIST_FILE)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-slack utilization CHECK_DEF=$(PLACED_DEF_FILE) LANE_SPEF=
 
 # Scan shift through every chain, lengths from the stitching record
@@ -139,3 +141,21 @@ tm2-check-bad:
 	@! $(call tm2_check,$(CHECKS_BUILD)/bad/tm2_lines.gds,$(CHECKS_BUILD)/bad)
 	@grep -q "^space 3.000 um over 100.0 um" $(CHECKS_BUILD)/bad/tm2_check.log
 	@echo "PASS tm2-check-bad: the TopMetal2 check fails on wide lines 3 um apart"
+
+# Register groups held on enable multiplexers, and the share of flops behind a clock gate
+clock_gating = $(RUN_CHECK) clock-gating $(2)/clock_gating.log '^[a-z0-9 ]' \
+	$(CHECK_PYTHON) scripts/clock_gating.py $(1) $(addprefix --liberty ,$(SLOW_LIBERTY)) --ungated $(3)
+
+clock-gating:
+	@$(call clock_gating,$(CHECK_NETLIST),$(CHECKS_BUILD),scripts/ungated_groups.txt)
+
+# Eight flops held on a multiplexer beside eight behind a gate, and the gated group listed as ungated
+clock-gating-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) tests/bad/clock_gating_netlist.py $(CHECKS_BUILD)/bad/clock_gating.v
+	echo "gated_q_reg stays on its multiplexers" > $(CHECKS_BUILD)/bad/ungated_groups.txt
+	@! $(call clock_gating,$(CHECKS_BUILD)/bad/clock_gating.v,$(CHECKS_BUILD)/bad,$(CHECKS_BUILD)/bad/ungated_groups.txt)
+	@grep -q "^ungated: held_q_reg, 8 of 8 bits" $(CHECKS_BUILD)/bad/clock_gating.log
+	@grep -q "^listed but not held: gated_q_reg" $(CHECKS_BUILD)/bad/clock_gating.log
+	@grep -q "^share: 8 of 16 flops" $(CHECKS_BUILD)/bad/clock_gating.log
+	@echo "PASS clock-gating-bad: the clock gating check fails on an ungated group of eight held bits and on a wrong listing"
