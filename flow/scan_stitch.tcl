@@ -35,8 +35,9 @@ foreach inst [$block getInsts] {
 }
 
 # A synchronizer's first stage is named as the wrappers name it, or takes D straight from a flip-flop of the other
-# clock, a port or a tie cell. It goes into the chain right before the flip-flop that it feeds, so that it never
-# ends a chain or feeds another one.
+# clock, a port or a tie cell. It goes into the chain right before the flip-flop of its own clock that it feeds, so
+# that it never ends a chain or feeds another one. A held register loaded straight from the ports, such as the
+# bridge's request, feeds only the other clock, so it stays in a chain of its own clock.
 proc data_loads {net} {
     set found {}
     set nets [list $net]
@@ -70,7 +71,8 @@ foreach clock {clk pclk} {
         }
         if {!$foreign} continue
         set seconds [lmap load [data_loads [[$inst findITerm Q] getNet]] {
-            expr {[dict exists $domain [$load getName]] ? [$load getName] : [continue]}
+            set name [$load getName]
+            expr {[dict exists $domain $name] && [dict get $domain $name] eq $clock ? $name : [continue]}
         }]
         if {[llength $seconds] == 1} { dict set first_stages [$inst getName] [lindex $seconds 0] }
     }
