@@ -182,7 +182,8 @@ Clock        Period              Uncertainty               Domain
 
 The only crossings are the bridge's request (address, write data, direction) and its answer (read data, error).
 Each is qualified by a level handshake through a two-stage synchronizer, and the data registers hold steady while the
-level crosses. The crossing paths are bounded by ``set_max_delay`` of 8.0 ns with ``-ignore_clock_latency`` and have
+level crosses. The capturing registers on each side load through a clock gate that the synchronized level opens
+(``u_regs.u_access_gate`` for the request and ``u_apb_bridge.u_answer_gate`` for the answer). The crossing paths are bounded by ``set_max_delay`` of 8.0 ns with ``-ignore_clock_latency`` and have
 their hold checks removed. This bound is under one core period, so the held data settles before the synchronized
 level enables its capture. The bridge raises a new request only after the previous answer level has fallen.
 
@@ -209,11 +210,7 @@ Test
 ----
 
 Every flop is a mux-D scan flop, swapped in after the floorplan and stitched by location after the first global
-placement. There are eight chains, seven on ``clk`` and one on ``pclk``, so no chain changes clock. Clock gates are
-``sg13g2_slgcp_1`` cells behind ``cpe_clock_gate``, one on each register group that has an enable (lanes, window,
-tap registers, sum registers, template capture, peak stage, divider and FIFO), with their test enable on
-``scan_en``. The register file's configuration registers (about 70 flops) use enable multiplexers instead, since
-they change only on a register write. The lanes are gated only between points, so the accumulator loop carries no enable mux.
+placement. There are eight chains, seven on ``clk`` and one on ``pclk``, so no chain changes clock.
 
 ========== ===================== ============================================================================
 Mode       Clocks                Case analysis and budgets
@@ -221,6 +218,130 @@ Mode       Clocks                Case analysis and budgets
 ``func``   8.51 ns and 20 ns     ``scan_en`` = 0, ``test_mode`` = 0
 ``shift``  both 40 ns (25 MHz)   ``scan_en`` = 1, ``test_mode`` = 1, resets held inactive, ports at 16 ns
 ========== ===================== ============================================================================
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``cpe_clock_gate``, with their test enable on ``scan_en`` so that
+every gate is open during shift. A register group that loads on a condition takes its clock from a gate opened by
+that condition, so the flops behind it need no multiplexer back from their own output. The lanes are gated only
+between points, so the accumulator loop carries no enable multiplexer either. The bridge's two gates take ``pclk``.
+
+Where a gated register is also cleared synchronously, the clear is part of the gate's enable. The template request
+registers (``tpl_write``, ``tpl_address``, ``tpl_wdata``) are in the template SRAMs' pin cone and have no
+asynchronous reset, so their gates open on ``core_srst`` as well as on a template request. A gated register with an
+asynchronous reset keeps it, since the reset does not need the clock.
+
+Every group of more than four bits that keeps its value under some condition is either gated or listed with its
+reason, and ``make clock-gating`` checks this on a netlist. It takes a flop as held where its next state, worked out
+from its own output and the nets around it, equals that output under some condition. A counter bit, whose next
+state can also be the inverse, counts as held too. A flop counts as gated where its clock pin is reached from a
+gate's output through buffers and inverters only. Groups of four bits or fewer
+(status flags, handshake levels, state machines and small counters) stay on enable multiplexers, where a gate would
+stop few clock edges for its own cost.
+
+.. list-table:: Register groups with an enable
+   :header-rows: 1
+   :widths: 16 34 8 42
+
+   * - Unit
+     - Registers
+     - Bits
+     - Gate and its enable, or the reason for none
+   * - register file
+     - ``cfg_threshold``
+     - 32
+     - ``u_threshold_gate``, a write to THRESHOLD
+   * - register file
+     - ``cfg_enable``, ``cfg_amp_shift``
+     - 6
+     - ``u_control_gate``, a write to CTRL or AMP_SHIFT (each keeps its own select behind the shared gate)
+   * - register file
+     - ``wdata_low``
+     - 32
+     - ``u_wdata_low_gate``, a write to TPL_WDATA_LO
+   * - register file
+     - ``template_address``
+     - 11
+     - ``u_template_address_gate``, a write to TPL_ADDR, a completed template write or a read of TPL_RDATA_HI
+   * - register file
+     - ``rdata_high``
+     - 32
+     - ``u_rdata_high_gate``, a completed template read
+   * - register file
+     - ``access_address``, ``access_write``, ``access_wdata``
+     - 43
+     - ``u_access_gate``, the start of an access
+   * - register file
+     - ``tpl_write``, ``tpl_address``
+     - 12
+     - ``u_tpl_request_gate``, a template request or ``core_srst``
+   * - register file
+     - ``tpl_wdata``
+     - 64
+     - ``u_tpl_wdata_gate``, a template write request or ``core_srst``
+   * - register file
+     - ``ack_rdata``, ``ack_error``
+     - 33
+     - ``u_answer_gate``, the end of an access that is still requested
+   * - APB bridge
+     - ``req_address``, ``req_write``, ``req_wdata``
+     - 43
+     - ``u_request_gate`` on ``pclk``, an access taken while the core runs
+   * - APB bridge
+     - ``apb_prdata``, ``apb_pslverr``
+     - 33
+     - ``u_answer_gate`` on ``pclk``, every completion of an access
+   * - input stage
+     - ``max_value_q``, ``max_index_q``
+     - 25
+     - ``u_max_gate``, a beat that raises the running maximum or starts a spectrum
+   * - input stage
+     - ``point_count_q``
+     - 7
+     - ``u_point_count_gate``, a line start, a framing error or a completed spectrum
+   * - input stage
+     - ``done_half_q``, ``done_point_q``
+     - 8
+     - ``u_done_gate``, a completed spectrum
+   * - input stage
+     - ``beat_count_q``
+     - 7
+     - none, since it advances with every beat and the gate would stay open through a spectrum
+   * - point sequencer
+     - ``preload_busy_q``, ``preload_count_q``, ``preload_word_q``
+     - 11
+     - ``u_preload_gate``, a committed point or a preload in progress
+   * - point sequencer
+     - the point fields of each half (``threshold_q``, ``amp_shift_q``, ``base_q``, ``template_q``, ``slot_q``,
+       ``last_q``)
+     - 57 x2
+     - ``u_fields_gate``, the half's spectrum completing or its point being committed
+   * - point sequencer
+     - ``lead_q``
+     - 7
+     - none, since it advances in every cycle while a point runs
+   * - point sequencer
+     - ``stream_word_q``
+     - 7
+     - none, since it loads in at least one cycle of four while a point runs and a gate would save little on seven
+       flops
+   * - output
+     - ``out_data_q``, ``out_last_q``
+     - 33
+     - ``u_out_gate``, the output register taking a filled entry
+   * - output
+     - ``entry_data_q``, ``entry_last_q``
+     - 33 x4
+     - ``u_entry_gate``, a reservation or a result
+   * - MAC array, window, tap broadcast, template store, peak stage, divider
+     - accumulators, products, sums, pixel window, tap and template capture, peak search and divider registers
+     - 3,187
+     - their own gates, opened while the unit works on a point
+
+Measured by ``make clock-gating`` on the final netlist of the layout, 3,858 of the 4,347 flops (88.8%) take their
+clock from a gate: 3,782 of 4,259 on ``clk`` and 76 of 88 on ``pclk``. Before the register file, the bridge and the
+groups above were gated, the same measure gave 79.0% on the synthesized netlist, with no flop of ``pclk`` gated.
 
 Timing budgets
 --------------

@@ -37,6 +37,7 @@ Each figure comes from run R8 (`runs/r08_signoff_pass.rst`), the whole sign-off 
 | static IR drop | 3% a rail | 0.069% (supply at chip-grid crossings) | R8 |
 | size | about 31,000 cells | 30,137 synthesized, 35,926 placed | R1, R8 |
 | full scan | every flop | 4,347 flops in 8 chains, shift simulated | R8, `make scan-check` |
+| clock gating | throughout | 88.8% of flops behind a gate, every group of more than four held bits gated or listed | `make clock-gating` |
 | DRC and LVS | clean, no waiver | 0 markers with the extra rules, LVS clean | R8, R9 |
 | power | | 41.3 mW at typical over two lines | R8 |
 | coverage | 90% of lines and branches | 99.4% and 98.6% | R8 |
@@ -45,8 +46,9 @@ Each figure comes from run R8 (`runs/r08_signoff_pass.rst`), the whole sign-off 
 ## Status
 
 The block is signed off: run R8 gave SIGNOFF PASS on every check that applies, and the project's own checks
-(`make checks`: scan shift, reset X, lane loop slack, utilization, template SRAM pin cone, TopMetal2) pass on the
-same layout. The RTL is frozen at `be6ce7c`.
+(`make checks`: scan shift, reset X, lane loop slack, utilization, template SRAM pin cone, TopMetal2, clock gating)
+pass on the same layout. The RTL was frozen at `be6ce7c`; since then only clock gates have been added, on the
+register file, the APB bridge and the rarely loaded groups of the input, sequencer and output.
 
 What the sign-off leaves out, and known weaknesses:
 
@@ -56,10 +58,11 @@ What the sign-off leaves out, and known weaknesses:
 - The planned Metal5 straps over the standard cells could not be built (R2): Metal5 runs parallel to the Metal1
   rails. The rails go straight to the TopMetal1 straps, and the drop stays under 0.1%.
 - Four mutants survive within the bars. Two of them show that at 16 lanes the spectrum buffer's word-ownership rule
-  never binds, because the first-beat rule already holds the input back (see the design review).
+  never binds, because the first-beat rule already holds the input back (see the design review). One inverts the
+  clock of the template read-back register's gate, which then loads half a cycle early, in the half cycle of the
+  read's completion in which nothing reads it.
 - From a random start state without a reset, some RTL assertions fire before the first reset; the sign-off runs
   start from reset, and netlist runs have no assertions.
-- The register file's configuration registers use enable multiplexers rather than a clock gate.
 - Scan is checked by shifting every chain; no ATPG pattern set or fault coverage is produced.
 
 ## Building and checking
