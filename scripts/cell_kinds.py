@@ -8,7 +8,7 @@ import sys
 # Instance name patterns of the layout steps, first match wins
 KINDS = [
     ("port buffers", r"^(input|output)\d+$|^(scan_en|test_mode)_port\d*$"),
-    ("clock tree", r"^clkbuf_|^clkload|_clock(_\d+)?\d*$|^(clk|pclk)_root$"),
+    ("clock tree", r"^clkbuf_|^clkload|_clock(_\d+)?\d*$|^(clk|pclk)_root\d*$"),
     ("setup repair", r"^(rebuffer|split|remap|gate_clone|sizeup)\d+"),
     ("hold buffers", r"^hold\d+"),
     ("slew, capacitance and fanout repair", r"^(fanout|load_slew|max_cap|max_length|wire)\d+"),
@@ -66,16 +66,16 @@ for name, cell in placed.items():
     added[kind] += 1
 
 total = len(placed) - fill
-print(f"{'synthesized cells':40s} {len(synth):7d}")
+print(f"{'synthesized instances, SRAMs included':40s} {len(synth):7d}")
 print(f"{'  removed by the layout steps':40s} {-removed:7d}")
 print(f"{'  kept (some resized or swapped for scan)':40s} {kept:7d}")
 for kind, _ in KINDS:
     print(f"{'added: ' + kind:40s} {added[kind]:7d}")
-print(f"{'placed cells, fill excluded':40s} {total:7d}")
+print(f"{'placed instances, fill excluded':40s} {total:7d}")
 print(f"{'fill cells':40s} {fill:7d}")
 for entry in unknown[:20]:
     print(f"unknown kind: {entry}")
 if unknown or kept + sum(added.values()) != total:
     print(f"FAIL cell-kinds: {len(unknown)} added cells of no known kind")
     sys.exit(1)
-print(f"PASS cell-kinds: {total} placed cells, {total - len(synth):+d} against synthesis")
+print(f"PASS cell-kinds: {total} placed instances, {total - len(synth):+d} against synthesis")
