@@ -83,12 +83,13 @@ floorplan-check-bad: $(FLOW_BUILD)/3_3_place.odb
 CTS_ODB := $(FLOW_BUILD)/4_1_cts.odb
 GRT_ODB := $(FLOW_BUILD)/5_1_grt.odb
 ROUTED_ODB := $(FLOW_BUILD)/5_2_route.odb
+ECO_ODB := $(FLOW_BUILD)/5_3_eco.odb
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/charlock_cpe.odb
 FINAL_GDS := $(FINAL_DIR)/charlock_cpe.gds
 STAGE_SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: cts route final views picture
+.PHONY: cts route eco final views picture
 
 $(CTS_ODB): $(FLOW_BUILD)/3_3_place.odb flow/cts.tcl $(STAGE_SETUP)
 	$(PNR) -log $(FLOW_BUILD)/4_1_cts.log flow/cts.tcl
@@ -99,11 +100,16 @@ $(GRT_ODB): $(CTS_ODB) flow/global_route.tcl
 $(ROUTED_ODB): $(GRT_ODB) flow/detail_route.tcl
 	$(PNR) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
 
-$(FINAL_ODB): $(ROUTED_ODB) flow/finish.tcl
+# Closing repairs on the routed layout, which leave a passing one as it is
+$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl $(STAGE_SETUP)
+	$(PNR) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+
+$(FINAL_ODB): $(ECO_ODB) flow/finish.tcl
 	$(PNR) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
 
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_GDS)
 
 # GDS: the routed DEF streamed by KLayout with the platform's layer properties, and merged with the layouts of the

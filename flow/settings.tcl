@@ -47,5 +47,8 @@ set route_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# ECO on the routed layout
+set eco_setup_margin 0.05
+
 # Finish
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}

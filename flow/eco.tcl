@@ -1,0 +1,183 @@
+# Closing repairs on the routed database, timed on the extracted wiring
+
+set stage_input 5_2_route
+set ::clock_tree_built 1
+source flow/setup.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+
+# Setup at the slow corner, hold at the fast one, and the limit violators of both. Returns the count of failing
+# items, a negative slack counting as one.
+proc eco_report {file} {
+    set setup_wns [sta::worst_slack_scene $::slow max]
+    set hold_wns [sta::worst_slack_scene $::fast min]
+    set lines [list \
+        "setup WNS slow [sta::format_time $setup_wns 3]" \
+        "setup TNS slow [sta::format_time [sta::total_negative_slack_scene_cmd $::slow max] 3]" \
+        "hold WNS fast [sta::format_time $hold_wns 3]" \
+        "hold TNS fast [sta::format_time [sta::total_negative_slack_scene_cmd $::fast min] 3]" \
+        "slew violators [set slews [sta::max_slew_violation_count]]" \
+        "capacitance violators [set caps [sta::max_capacitance_violation_count]]" \
+        "fanout violators [set fanouts [sta::max_fanout_violation_count]]"]
+    set channel [open $file w]
+    foreach line $lines {
+        puts "eco: $line"
+        puts $channel $line
+    }
+    close $channel
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 >> $file
+    report_checks -corner slow -path_delay max -group_path_count 5 -format end >> $file
+    report_checks -corner fast -path_delay min -group_path_count 5 -format end >> $file
+    return [expr {($setup_wns < 0) + ($hold_wns < 0) + $slews + $caps + $fanouts}]
+}
+
+# Master, place and orientation of a cell, and the pins of a net
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+}
+
+# Every cell and signal net, to find what a repair changed
+proc layout_state {} {
+    set cells {}
+    foreach inst [$::block getInsts] { dict set cells [$inst getName] [cell_state $inst] }
+    set nets {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} { dict set nets [$net getName] [net_pins $net] }
+    }
+    return [list $cells $nets]
+}
+
+# Cells added, resized or moved since a state was taken
+proc changed_cells {state} {
+    set cells [lindex $state 0]
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_state $inst]} { lappend changed $inst }
+    }
+    return $changed
+}
+
+# Legal places for the changed cells alone. The others are locked so that the legalizer leaves them.
+proc place_changed {state} {
+    set changed {}
+    foreach inst [changed_cells $state] { dict set changed $inst 1 }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Wires of the nets whose pins changed or moved are removed, so that the incremental route draws them anew
+proc unroute_changed {state} {
+    set nets [lindex $state 1]
+    set touched {}
+    foreach inst [changed_cells $state] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]} {
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    return [dict keys $touched]
+}
+
+# Timing before
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+set failing [eco_report $build/5_3_eco_before.rpt]
+
+if {$failing == 0} {
+    puts "eco: nothing fails, the routed database is written unchanged"
+    write_db $build/5_3_eco.odb
+    write_def $build/5_3_eco.def
+    exit
+}
+puts "eco: $failing items fail, repairing"
+
+# Routing layers and capacities as at global routing, for the incremental route
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Repairs, each only where its check fails. Cells other than the new and resized ones stay where they are.
+set before [layout_state]
+global_route -start_incremental
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+    repair_design
+}
+if {[sta::worst_slack_scene $slow max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+}
+if {[sta::worst_slack_scene $fast min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+}
+place_changed $before
+check_placement -verbose
+set rerouted [unroute_changed $before]
+global_route -end_incremental
+detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+    -output_drc $build/5_3_eco_drc.rpt
+
+# Antennas on the new wiring, with diodes and a second route where any remain
+if {[check_antennas -report_file $build/5_3_eco_antennas.rpt] > 0} {
+    set before_antennas [layout_state]
+    global_route -start_incremental
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    place_changed $before_antennas
+    lappend rerouted {*}[unroute_changed $before_antennas]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+        -output_drc $build/5_3_eco_drc.rpt
+    check_antennas -report_file $build/5_3_eco_antennas.rpt
+}
+
+write_db $build/5_3_eco.odb
+write_def $build/5_3_eco.def
+
+# Changed cells and nets
+set cells [lindex $before 0]
+set channel [open $build/5_3_eco_changes.txt w]
+foreach inst [changed_cells $before] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells $name]} {
+        puts $channel "cell added $name $master"
+    } elseif {[lindex [dict get $cells $name] 0] ne $master} {
+        puts $channel "cell resized $name [lindex [dict get $cells $name] 0] $master"
+    } else {
+        puts $channel "cell moved $name $master"
+    }
+}
+dict for {name state} $cells {
+    if {[$block findInst $name] eq "NULL"} { puts $channel "cell removed $name [lindex $state 0]" }
+}
+foreach name [lsort -unique $rerouted] {
+    puts $channel "net rerouted $name"
+}
+close $channel
+puts "eco: [llength [changed_cells $before]] cells changed, [llength [lsort -unique $rerouted]] nets rerouted"
+
+# Timing after. What still fails is left to sign-off, which judges the final layout.
+extract_parasitics -for_timing
+set failing [eco_report $build/5_3_eco_after.rpt]
+if {$failing > 0} { puts "eco: $failing items still fail after the repair" }
