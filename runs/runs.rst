@@ -109,3 +109,13 @@ of each run is in the file named in the last column.
      - 0
      - 
      - ``r08_signoff_pass.rst``
+   * - R10
+     - ``c2d799f`` on ``46f313a``
+     - ECO stage on the R7 layout, sign-off slack, electrical, routing, antenna, DRC
+     - +0.196
+     - 0
+     - +0.051
+     - 
+     - 0
+     - 36,064
+     - ``r10_eco_stage.rst``

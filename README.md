@@ -91,7 +91,7 @@ KLayout, Yosys, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow 
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | the case generator, generated vectors in `tests/cases/`, model tests and bad inputs for the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | the layout flow's Tcl stages and settings, driven by `flow/flow.mk` |
+| `flow/` | the layout flow's Tcl stages (floorplan, scan, power grid, placement, clock trees, global and detailed routing, ECO, finish) and settings, driven by `flow/flow.mk` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
