@@ -23,6 +23,12 @@ proc clock_port {iterm} {
     return ""
 }
 
+# A clock pin fed by a clock gate
+proc behind_gate {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
 # Scan flip-flops by clock
 set flops [dict create clk {} pclk {}]
 set domain [dict create]
@@ -120,14 +126,29 @@ foreach clock {clk pclk} count [list $scan_chains_clk $scan_chains_pclk] {
     set size [expr {int(ceil([llength $free] / double($count)))}]
     for {set i 0} {$i < $count} {incr i} {
         set column [lmap item [lrange $free [expr {$i * $size}] [expr {($i + 1) * $size - 1}]] { lindex $item 0 }]
-        set order {}
-        foreach inst [location_order $column $dbu] {
-            dict for {first second} $first_stages {
-                if {$second eq [$inst getName]} { lappend order [$block findInst $first] }
-            }
-            lappend order $inst
+        set order [location_order $column $dbu]
+
+        # The chain's ends are port registers in the functional mode, held to the mean clock arrival, so each end
+        # is the nearest flip-flop on the free tree rather than one behind a clock gate, whose clock comes later.
+        # The head is no synchronizer's second stage, which would bring its first stage to the scan input.
+        set seconds [dict values $first_stages]
+        set free_tree [lmap inst $order { expr {[behind_gate $inst] ? [continue] : $inst} }]
+        set heads [lmap inst $free_tree { expr {[$inst getName] in $seconds ? [continue] : $inst} }]
+        if {[llength $heads] >= 1 && [llength $free_tree] >= 2} {
+            set head [lindex $heads 0]
+            set tail [lindex $free_tree end]
+            if {$tail eq $head} { set tail [lindex $free_tree end-1] }
+            set order [list $head {*}[lmap inst $order { expr {$inst in [list $head $tail] ? [continue] : $inst} }] $tail]
         }
-        lappend chains $order
+
+        set paired {}
+        foreach inst $order {
+            dict for {first second} $first_stages {
+                if {$second eq [$inst getName]} { lappend paired [$block findInst $first] }
+            }
+            lappend paired $inst
+        }
+        lappend chains $paired
     }
 }
 
