@@ -44,9 +44,10 @@ signoff-early:
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
 
 # Whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks.
-# The checks run even when the sign-off command fails, and either failure fails the target.
+# The checks run even when the sign-off command fails, and either failure fails the target. SIGNOFF_FLAGS passes
+# --record or --release to the sign-off command.
 signoff: final views
 	status=0; \
-	signoff run $(CONFIG) -j $(FLOW_THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

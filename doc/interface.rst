@@ -56,7 +56,7 @@ Ports
      - out
      - clk
      - Beat accepted when ``s_axis_tvalid`` and ``s_axis_tready`` are both high at a rising edge of ``clk``. Driven
-       straight from a flip-flop.
+       by the flip-flop ``u_input.ready_q`` through one port buffer and nothing else.
    * - ``m_axis_tdata[31:0]``
      - out
      - clk
@@ -117,6 +117,12 @@ Ports
      - out
      - 
      - Scan chain outputs.
+
+Every functional output comes from a flip-flop through one port buffer, with no logic between. For
+``s_axis_tready`` the final netlist (run R12) has the flop ``u_input.ready_q`` (``sg13g2_sdfrbpq_2``), whose output
+net goes to its scan neighbour's scan data pin and to a few loads inside the input stage, and to one port buffer
+(``sg13g2_buf_1``) that drives the pin alone. The layout keeps both nets free of inserted cells, and
+``make port-path`` checks every functional output of the final netlist in this way.
 
 Spectrum input
 --------------

@@ -513,13 +513,20 @@ shows that no flop in the input cone of the template SRAM pin registers uses an 
 Status
 ------
 
-The RTL is frozen at commit ``be6ce7c``. Later changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit ``be6ce7c``. One change followed, for clock gating throughout (commit ``88e8232``): the
+register file, the bridge and the rarely loaded groups of the input stage, the sequencer and the output stage now
+take gated clocks (see Clock gating above). Later changes need a reason from a report, a review or a failing test.
 
-The outline was fixed from the measured design at that commit. Synthesis gave 456,010 um2 of standard cells, and
-the six macros take 792,943 um2. At 53% starting utilization the core needs (456,010 + 792,943) / 0.53 =
-2,356,515 um2. With rows of 3.78 um, sites of 0.48 um, a margin of 11.34 um around the core and the die held at
-1.5:1, the floorplan script rounds this to a core of 1883.52 x 1251.18 um and a die of 1910.88 x 1273.86 um, that is
-2,434,194 um2 (aspect 1.5001). The core is slightly smaller than the rounded estimate of 1913 x 1276 um above,
-because the cells came in below 0.5 mm2.
+The outline was fixed from the measured design at ``be6ce7c`` and is now a setting of the flow, which no later
+netlist changes. Synthesis gave 456,010 um2 of standard cells, and the six macros take 792,943 um2. At 53% starting
+utilization the core needs (456,010 + 792,943) / 0.53 = 2,356,515 um2. With rows of 3.78 um, sites of 0.48 um, a
+margin of 11.34 um around the core and the die held at 1.5:1, this was rounded to a core of 1883.52 x 1251.18 um and
+a die of 1910.88 x 1273.86 um, that is 2,434,194 um2 (aspect 1.5001). The core is slightly smaller than the rounded
+estimate of 1913 x 1276 um above, because the cells came in below 0.5 mm2.
 
-The routed block passes the whole sign-off run (run R8). Measured figures are kept in the README and in ``runs/``.
+The 53% counts the synthesized netlist before the scan swap, as the plan does. The scan flops are larger, so the
+netlist that placement starts from filled more of the core: 519,107 um2 of cells, or 55.68%, at ``be6ce7c``. With the
+clock gates the synthesized netlist has 449,788 um2 (52.73%) and the scan netlist 512,886 um2 (55.41%) in the same
+outline, and the routed layout 57.88% (``make utilization``, run R12).
+
+The routed block passes the whole sign-off run (run R12). Measured figures are kept in the README and in ``runs/``.

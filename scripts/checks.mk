@@ -12,6 +12,7 @@ CHECK_NETLIST ?= $(FINAL_BUILD)/charlock_cpe.v
 CHECK_DEF ?= $(FINAL_BUILD)/charlock_cpe.def
 CHECK_GDS ?= $(FINAL_BUILD)/charlock_cpe.gds
 FLOORPLAN_DEF ?= $(FLOW_BUILD)/2_1_floorplan.def
+SCAN_DEF ?= $(FLOW_BUILD)/2_2_scan.def
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 LANE_SPEF ?= $(SIGNOFF_BUILD)/parasitics/slow_1p08V_125C.spef
 LANE_SDC ?= constraints/func.sdc
@@ -77,13 +78,14 @@ reset_x = $(RUN_CHECK) xcheck $(2)/xcheck.log '^unknown' \
 xcheck:
 	@$(call reset_x,$(CHECK_NETLIST),$(CHECKS_BUILD))
 
-# The APB bridge's state flop without its reset in a copy
+# The APB bridge's error flag without its reset in a copy. It loads only behind its clock gate at the end of an
+# access, so it stays unknown after reset.
 xcheck-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
-	$(CHECK_PYTHON) scripts/tie_pin.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/reset_tied.v 'u_apb_bridge.state[0]*' RESET_B 1
+	$(CHECK_PYTHON) scripts/tie_pin.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/reset_tied.v 'u_apb_bridge.apb_pslverr*' RESET_B 1
 	@! $(call reset_x,$(CHECKS_BUILD)/bad/reset_tied.v,$(CHECKS_BUILD)/bad)
-	@grep -q "^unknown .*apb_pready x" $(CHECKS_BUILD)/bad/xcheck.log
-	@echo "PASS xcheck-bad: the reset X check fails with the bridge's state flop not reset"
+	@grep -q "^unknown .*apb_pslverr x" $(CHECKS_BUILD)/bad/xcheck.log
+	@echo "PASS xcheck-bad: the reset X check fails with the bridge's error flag not reset"
 
 # Accumulator loop slack per lane, slow corner; an empty LANE_SPEF takes the placement estimate
 lane_slack = $(RUN_CHECK) lane-slack $(2)/lane_slack.log '^[0-9]|^lane|^Accum|^Layout' \
@@ -106,7 +108,7 @@ lane-slack-bad:
 
 # Utilization at the floorplan and on the final layout
 utilization = $(RUN_CHECK) utilization $(2)/utilization.log '\.def:' \
-	$(CHECK_PYTHON) scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --floorplan $(1) --final $(CHECK_DEF)
+	$(CHECK_PYTHON) scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --floorplan $(1) --scan $(SCAN_DEF) --final $(CHECK_DEF)
 
 utilization:
 	@$(call utilization,$(FLOORPLAN_DEF),$(CHECKS_BUILD))

@@ -12,6 +12,7 @@ PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "ENDCAP", "CORE ENDCAP"}
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--floorplan", required=True, help="DEF at the floorplan, from the synthesized netlist")
+parser.add_argument("--scan", help="DEF after the scan swap, the netlist that placement starts from (reported only)")
 parser.add_argument("--final", required=True, help="DEF of the final layout")
 parser.add_argument("--target", type=float, default=53.0)
 parser.add_argument("--tolerance", type=float, default=0.5)
@@ -96,7 +97,7 @@ def utilization(path, masters, sites):
     return percent
 
 
-for path in args.lef + [args.floorplan, args.final]:
+for path in args.lef + [args.floorplan, args.final] + ([args.scan] if args.scan else []):
     if not os.path.isfile(path):
         sys.exit(f"FAIL utilization: {path} is missing")
 
@@ -106,9 +107,13 @@ for lef in args.lef:
     read_lef(lef, masters, sites)
 
 floorplan = utilization(args.floorplan, masters, sites)
+scan = utilization(args.scan, masters, sites) if args.scan else None
 final = utilization(args.final, masters, sites)
 
-summary = f"floorplan {floorplan:.2f}% (target {args.target:g}% within {args.tolerance:g} point), final {final:.2f}%"
+summary = f"floorplan {floorplan:.2f}% (target {args.target:g}% within {args.tolerance:g} point), "
+if scan is not None:
+    summary += f"with scan flops {scan:.2f}%, "
+summary += f"final {final:.2f}%"
 if abs(floorplan - args.target) > args.tolerance:
     print(f"FAIL utilization: {summary}")
     sys.exit(1)
