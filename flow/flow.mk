@@ -145,22 +145,24 @@ VIEW_FILES := $(VIEWS_DIR)/charlock_cpe.gds $(VIEWS_DIR)/charlock_cpe.v $(HANDOF
 views: $(VIEW_FILES)
 	ls $(VIEWS_DIR)
 
-$(VIEWS_DIR)/charlock_cpe_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl
-	mkdir -p $(VIEWS_DIR)
+$(VIEWS_DIR)/charlock_cpe_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl | $(VIEWS_DIR)
 	tclsh flow/handoff_sdc.tcl $< $@
 
 $(MODEL_SDC): $(VIEWS_DIR)/charlock_cpe_func.sdc
 	grep -v set_driving_cell $< > $@
 
 # The slow session also writes the LEF abstract, and each session its corner's SPEF
-$(VIEWS_DIR)/charlock_cpe_%.lib: $(FINAL_ODB) $(MODEL_SDC) flow/views.tcl
+$(VIEWS_DIR)/charlock_cpe_%.lib: $(FINAL_ODB) $(MODEL_SDC) flow/views.tcl | $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) $(PNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
 
-$(VIEWS_DIR)/charlock_cpe.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/charlock_cpe.gds: $(FINAL_GDS) | $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/charlock_cpe.v: $(FINAL_ODB)
+$(VIEWS_DIR)/charlock_cpe.v: $(FINAL_ODB) | $(VIEWS_DIR)
 	cp $(FINAL_DIR)/charlock_cpe.v $@
+
+$(VIEWS_DIR):
+	mkdir -p $@
 
 # Picture of the routed layout, drawn by KLayout from the GDS
 picture: runs/layout.png
