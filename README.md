@@ -4,7 +4,7 @@ Charlock-CPE is the matched-filter peak extractor of a chromatic confocal line s
 of a line it takes a corrected spectrum of 512 pixels on a 64-bit AXI4-Stream input, correlates it with one of 256
 templates around the spectrum's coarse maximum in a 16-lane MAC array, interpolates the peak, and returns position
 and amplitude as one 32-bit word on an AXI4-Stream output, one point every 128 cycles. It is one flat hard macro,
-`charlock_cpe`, in IHP SG13G2 at 117.5 MHz, with about 36,000 placed cells, six SRAMs, full scan and clock gating.
+`charlock_cpe`, in IHP SG13G2 at 117.5 MHz, with about 35,000 placed cells, six SRAMs, full scan and clock gating.
 
 ![Routed layout](runs/layout.png)
 
@@ -14,55 +14,63 @@ from the GDS.
 
 ## Targets and results
 
-Each figure comes from run R8 (`runs/r08_signoff_pass.rst`), the whole sign-off of the layout built from commit
-`21b461f` with the RTL frozen at `be6ce7c`, unless the run column says otherwise. Timing is at the slow corner
+Each figure comes from run R12 (`runs/r12_closure.rst`), the whole sign-off with `make signoff` of the layout built
+from a clean checkout of commit `cbf1f86`, unless the run column says otherwise. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and parasitics extracted from the layout; hold is also checked at the fast corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty | WNS +0.557 ns, TNS 0 | R8 |
-| hold, all corners | 50 ps uncertainty | WNS +0.099 ns (fast corner) | R8 |
-| APB clock `pclk` | 20 ns, 600 ps uncertainty, asynchronous | met, crossings bounded at 8.0 ns | R8 |
-| scan shift mode `shift` | 25 MHz | setup +5.93 ns, hold +0.099 ns | R8 |
-| accumulator loop, every lane | no exception, slack listed | worst +0.948 ns (lane 1), all 16 met | R8, `make lane-slack` |
-| spectrum input budget | 5.53 ns in and out | met | R8 |
-| result and `line_sync` budget | 3.83 ns in and out | met | R8 |
-| APB budget | 8 ns in and out | met | R8 |
-| throughput | 128 cycles a point | 128 | R8 bench, workload |
-| latency after the last beat | 160 cycles | 156 | R8 bench, workload |
-| starting utilization | 53% | 53.00% (57.95% routed) | R8, `make utilization` |
-| outline | 1.5:1 | 1910.88 x 1273.86 um, 2.434 mm2 | R8 |
-| signal layers | Metal1 to Metal5 | signals on Metal1 to Metal5 only, TopMetal2 empty | R8, `make tm2-check` |
-| power grid | Metal5 and TopMetal1 | Metal1 rails to TopMetal1 straps, Metal5 over the SRAMs | R2 |
-| static IR drop | 3% a rail | 0.069% (supply at chip-grid crossings) | R8 |
-| size | about 31,000 cells | 30,137 synthesized, 35,926 placed | R1, R8 |
-| full scan | every flop | 4,347 flops in 8 chains, shift simulated | R8, `make scan-check` |
-| clock gating | throughout | 88.8% of flops behind a gate, every group of more than four held bits gated or listed | `make clock-gating` |
-| DRC and LVS | clean, no waiver | 0 markers with the extra rules, LVS clean | R8, R9 |
-| power | | 41.3 mW at typical over two lines | R8 |
-| coverage | 90% of lines and branches | 99.4% and 98.6% | R8 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R8 |
+| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty | WNS +0.841 ns, TNS 0 (a lane product register) | R12 |
+| hold, all corners | 50 ps uncertainty | WNS +0.082 ns (fast corner, spectrum SRAM data pin) | R12 |
+| APB clock `pclk` | 20 ns, 600 ps uncertainty, asynchronous | met, crossings bounded at 8.0 ns | R12 |
+| scan shift mode `shift` | 25 MHz | setup +5.90 ns, hold +0.082 ns | R12 |
+| accumulator loop, every lane | no exception, slack listed | worst +1.057 ns (lane 15), all 16 met, table in R12 | R12, `make lane-slack` |
+| spectrum input budget | 5.53 ns in and out | met; views leave the chip 1.40 ns beyond its share | R12, R13 readback |
+| result and `line_sync` budget | 3.83 ns in and out | met | R12 |
+| APB budget | 8 ns in and out | met | R12 |
+| no logic after the `s_axis_tready` flop | one buffer at most | one port buffer on every functional output | R12, `make port-path` |
+| throughput | 128 cycles a point | 128 | R12 bench, workload |
+| latency after the last beat | 160 cycles | 156 | R12 bench, workload |
+| starting utilization | 53% | 52.73% synthesized, 55.41% with scan flops, 57.88% routed | R12, `make utilization` |
+| outline | 1.5:1, fixed at RTL freeze (at most 2,434,200 um2) | 1910.88 x 1273.86 um, 2,434,194 um2 | R12 |
+| signal layers | Metal1 to Metal5 | signals on Metal1 to Metal5 only, TopMetal2 empty | R12, `make tm2-check` |
+| power grid | Metal5 and TopMetal1 | Metal1 rails to TopMetal1 straps, Metal5 over the SRAMs | R2, R12 |
+| static IR drop | 3% a rail | 0.069% (supply at chip-grid crossings) | R12 |
+| size | about 31,000 cells | 29,364 synthesized, 35,461 placed (+6,097, by kind in R12) | R12, `make cell-kinds` |
+| full scan | every flop | 4,347 flops in 8 chains, shift simulated | R12, `make scan-check` |
+| clock gating | throughout | 88.8% of flops behind a gate, every group of more than four held bits gated or listed | R12, `make clock-gating` |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules in R13 | R12, R13 |
+| power | | 39.0 mW at typical over two lines, clock 5.5 mW | R12 |
+| coverage | 90% of lines and branches | 99.4% and 98.6% | R12 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | R12 |
 
 ## Status
 
-The block is signed off: run R8 gave SIGNOFF PASS on every check that applies, and the project's own checks
-(`make checks`: scan shift, reset X, lane loop slack, utilization, template SRAM pin cone, TopMetal2, clock gating)
-pass on the same layout. The RTL was frozen at `be6ce7c`; since then only clock gates have been added, on the
-register file, the APB bridge and the rarely loaded groups of the input, sequencer and output.
+The block is signed off: run R12 gave SIGNOFF PASS on every check that applies, on a layout rebuilt from a clean
+checkout, and the project's own checks (`make checks`: scan shift, reset X, lane loop slack, utilization, template
+SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating) pass on the same layout. The RTL was frozen at
+`be6ce7c`; since then only clock gates have been added (`88e8232`), on the register file, the APB bridge and the
+rarely loaded groups of the input, sequencer and output.
 
 What the sign-off leaves out, and known weaknesses:
 
 - The kit's extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as a release of over
-  10,000 cells does), since they take almost two hours. A DRC run with them passed on the same layout (R9, 109
-  minutes). Density rules are not checked, since metal fill is left to the chip.
+  10,000 cells does), since they take almost two hours. A DRC run with them is made on the released layout (R13).
+  Density rules are not checked, since metal fill is left to the chip.
 - The planned Metal5 straps over the standard cells are not built. Two tries failed (R2): straps at 50.4 um and at
   52.92 um between the rails both stopped the grid generator (PDN-0179), because Metal5 runs parallel to the Metal1
   rails, taps none of them, and left bands of rails without a via stack to TopMetal1. Straps laid over the rails
   themselves were not tried, since the rails fed straight from TopMetal1 keep the drop under 0.1%.
 - Four mutants survive within the bars. Two of them show that at 16 lanes the spectrum buffer's word-ownership rule
-  never binds, because the first-beat rule already holds the input back (see the design review). One inverts the
-  clock of the template read-back register's gate, which then loads half a cycle early, in the half cycle of the
-  read's completion in which nothing reads it.
+  never binds, because the first-beat rule already holds the input back (see the design review). One keeps the
+  synchronous clear of the template SRAM pin registers from asserting, so a template write that meets a core reset
+  is always finished; the interface allows it to be done whole or not at all, so no legal test can tell. One inverts the clock of the
+  template read-back register's gate, which then loads half a cycle early; every input of that register changes
+  only at rising edges, so no cycle-based test can tell the two apart.
+- The hold repair margin of 0.15 ns puts 624 hold buffers in, 514 more than a margin of 0.05 ns, which still closed
+  hold at +0.035 ns (R11). Most go into the lanes' result registers, and the flow keeps the larger margin for the
+  SRAM input pins.
+- The hand-off SPEF files are one extraction at nominal wire values for both corners (see the integration notes).
 - From a random start state without a reset, some RTL assertions fire before the first reset; the sign-off runs
   start from reset, and netlist runs have no assertions.
 - Scan is checked by shifting every chain; no ATPG pattern set or fault coverage is produced.
