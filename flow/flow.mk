@@ -152,7 +152,7 @@ $(MODEL_SDC): $(VIEWS_DIR)/charlock_cpe_func.sdc
 	grep -v set_driving_cell $< > $@
 
 # The slow session also writes the LEF abstract, and each session its corner's SPEF
-$(VIEWS_DIR)/charlock_cpe_%.lib: $(FINAL_ODB) $(MODEL_SDC) flow/views.tcl | $(VIEWS_DIR)
+$(VIEWS_DIR)/charlock_cpe_%.lib: $(FINAL_ODB) $(MODEL_SDC) flow/views.tcl flow/spef_scale.tcl | $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) $(PNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/charlock_cpe.gds: $(FINAL_GDS) | $(VIEWS_DIR)

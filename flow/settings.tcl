@@ -55,3 +55,6 @@ set eco_setup_margin 0.05
 
 # Finish
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# Views
+set corner_capacitance {slow 1.12 fast 0.88}

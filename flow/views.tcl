@@ -6,12 +6,17 @@ set sdc_file $::env(VIEW_SDC)
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
+# Parasitics at the corner's wiring, from the nominal extraction, and the timing model on them
+source flow/spef_scale.tcl
 set views $build/views
 set corner [lindex $corners 0]
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics
-write_spef $views/charlock_cpe_$corner.spef
-extract_parasitics -for_timing
+write_spef $views/nominal_$corner.spef
+set nets [scale_spef $views/nominal_$corner.spef $views/charlock_cpe_$corner.spef [dict get $corner_capacitance $corner]]
+file delete $views/nominal_$corner.spef
+puts "views: $nets nets in charlock_cpe_$corner.spef at [dict get $corner_capacitance $corner] times the nominal capacitance"
+read_spef $views/charlock_cpe_$corner.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
