@@ -119,3 +119,23 @@ of each run is in the file named in the last column.
      - 0
      - 36,064
      - ``r10_eco_stage.rst``
+   * - R11
+     - ``6c3ae9e``
+     - hold repair margin 0.05 ns against 0.15 ns, sign-off slack and electrical
+     - +0.927
+     - 0
+     - +0.035
+     - 0
+     - 
+     - 35,287
+     - ``r11_hold_margin.rst``
+   * - R12
+     - ``10998cf``
+     - whole sign-off from a clean checkout, SIGNOFF PASS, recorded
+     - +0.841
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 35,461, 57.9%
+     - ``r12_closure.rst``

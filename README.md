@@ -25,7 +25,7 @@ from a clean checkout of commit `cbf1f86`, unless the run column says otherwise.
 | APB clock `pclk` | 20 ns, 600 ps uncertainty, asynchronous | met, crossings bounded at 8.0 ns | R12 |
 | scan shift mode `shift` | 25 MHz | setup +5.90 ns, hold +0.082 ns | R12 |
 | accumulator loop, every lane | no exception, slack listed | worst +1.057 ns (lane 15), all 16 met, table in R12 | R12, `make lane-slack` |
-| spectrum input budget | 5.53 ns in and out | met; views leave the chip 1.40 ns beyond its share | R12, R13 readback |
+| spectrum input budget | 5.53 ns in and out | met; the views leave 1.38 ns beyond the block's share | R12, R13 readback |
 | result and `line_sync` budget | 3.83 ns in and out | met | R12 |
 | APB budget | 8 ns in and out | met | R12 |
 | no logic after the `s_axis_tready` flop | one buffer at most | one port buffer on every functional output | R12, `make port-path` |
@@ -36,7 +36,7 @@ from a clean checkout of commit `cbf1f86`, unless the run column says otherwise.
 | signal layers | Metal1 to Metal5 | signals on Metal1 to Metal5 only, TopMetal2 empty | R12, `make tm2-check` |
 | power grid | Metal5 and TopMetal1 | Metal1 rails to TopMetal1 straps, Metal5 over the SRAMs | R2, R12 |
 | static IR drop | 3% a rail | 0.069% (supply at chip-grid crossings) | R12 |
-| size | about 31,000 cells | 29,364 synthesized, 35,461 placed (+6,097, by kind in R12) | R12, `make cell-kinds` |
+| size | about 31,000 cells | 29,364 synthesized, 35,455 placed (+6,091, by kind in R12) | R12, `make cell-kinds` |
 | full scan | every flop | 4,347 flops in 8 chains, shift simulated | R12, `make scan-check` |
 | clock gating | throughout | 88.8% of flops behind a gate, every group of more than four held bits gated or listed | R12, `make clock-gating` |
 | DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules in R13 | R12, R13 |
@@ -70,7 +70,8 @@ What the sign-off leaves out, and known weaknesses:
 - The hold repair margin of 0.15 ns puts 624 hold buffers in, 514 more than a margin of 0.05 ns, which still closed
   hold at +0.035 ns (R11). Most go into the lanes' result registers, and the flow keeps the larger margin for the
   SRAM input pins.
-- The hand-off SPEF files are one extraction at nominal wire values for both corners (see the integration notes).
+- The hand-off SPEF files scale one nominal extraction to the corners (capacitance at 1.12 and 0.88 times), as
+  sign-off does, since the platform has no extraction rules by corner (see the integration notes).
 - From a random start state without a reset, some RTL assertions fire before the first reset; the sign-off runs
   start from reset, and netlist runs have no assertions.
 - Scan is checked by shifting every chain; no ATPG pattern set or fault coverage is produced.
