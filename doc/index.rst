@@ -10,4 +10,5 @@ IHP SG13G2.
    specification
    interface
    integration
+   release_notes
    design_review

@@ -1,54 +1,119 @@
 Charlock-CPE integration notes
 ==============================
 
-Charlock-CPE is delivered as one flat hard macro, ``charlock_cpe``, of about 1913 x 1276 um until the outline is
-fixed at RTL freeze. These notes give what the chip needs around it. Ports, registers and their behaviour are
-specified in :doc:`interface`, and the design itself in :doc:`specification`.
+Charlock-CPE is delivered as one flat hard macro, ``charlock_cpe``, of 1910.88 x 1273.86 um in IHP SG13G2. These
+notes give what the chip needs around it, as the released layout was built and read back (run R13). Ports,
+registers and their behaviour are specified in :doc:`interface`, and the design itself in :doc:`specification`.
 
-Pins
-----
+Outline and pins
+----------------
+
+The die is 1910.88 x 1273.86 um (2.434 mm2), with the core inset by 13.44 um on the west, 13.92 um on the east and
+11.34 um at the top and bottom. Every signal pin is a 0.20 x 0.72 um shape on the die edge. Coordinates are from the
+macro's lower left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 62 12 14
+   :widths: 10 48 10 10 22
 
    * - Edge
      - Ports
      - Count
-     - Budget outside
+     - Layer
+     - Span
    * - west
-     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tready``
+     - ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tdata[63:0]``
      - 68
-     - 5.53 ns
+     - Metal3
+     - y 425.04 to 524.58 um
    * - east
-     - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[31:0]``
      - 35
-     - 3.83 ns
+     - Metal3
+     - y 277.62 to 389.76 um
    * - south
-     - ``apb_*``
-     - 81
-     - 8 ns on ``pclk``
-   * - south
-     - ``line_sync``
-     - 1
-     - 3.83 ns
-   * - south
-     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 22
-     - 16 ns in ``shift``
+     - ``apb_*``, ``line_sync``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 104
+     - Metal2
+     - x 13.92 to 282.72 um
+   * - north
+     - none
+     - 0
+     -
+     -
 
-The budget is the part of the clock period that the chip may use outside the macro, counted from the mean clock
-arrival at the macro's port registers. In ``shift`` every port has 16 ns. The spectrum input is given 65% of the
-period because the correction block's output flops are placed across the die, beside the sensor receiver. Inside
-the macro the input pins go straight to flops, and ``s_axis_tready`` comes straight from a flop. The APB, clock,
-reset and test pins are grouped at the west end of the south edge.
+The exact place of each pin is in the LEF. The south pins are placed by the pin placer within the west end of the
+south edge, west of the two southern template SRAMs, so the APB bits are mixed with the clock, reset and test pins
+there.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps, 4.0 um wide, over the whole core height (y 11.12 to 1262.74 um).
+Both have a pitch of 60 um: ``VSS`` has 32 straps from x = 28.44 um and ``VDD`` 31 straps from x = 58.44 um (strap
+centres). Inside, the grid runs from those straps down to the Metal1 rails, and through horizontal Metal5 straps
+over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 or TopMetal2.
+
+The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each
+rail by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um,
+as a chip TopMetal2 grid of about 635 um pitch would cross it, and reads 0.069% (0.82 mV on ``VSS``, 0.067% on ``VDD``) of the supply at the worst
+instance (run R12). A chip grid that joins each strap at least that often keeps the macro's share of the drop at
+that level. The chip's own drop adds to this, so the chip's budget for the supply must leave the macro that share.
+
+Chip straps on TopMetal2 may run over the macro. Where such a strap is wider than 5 um and runs beside another for
+over 50 um, the two must stand at least 5 um apart (the kit's TM2.bR). The macro adds no TopMetal2 shape of its own,
+so this is a rule of the chip's grid alone.
 
 Clocks
 ------
 
-``clk`` runs at 117.5 MHz and ``pclk`` at 50 MHz. The two are asynchronous, and no phase or frequency relation between
-them is assumed, as long as ``pclk`` is no faster than 50 MHz. In scan shift both clocks run at 25 MHz with
-``scan_en`` and ``test_mode`` high. Scan chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``.
+``clk`` runs at 117.5 MHz and ``pclk`` at 50 MHz. The two are asynchronous, and no phase or frequency relation
+between them is assumed, as long as ``pclk`` is no faster than 50 MHz. Inside the macro both clocks have their own
+trees, and the registers behind clock gates and the SRAMs, which are clocked early on purpose, spread the insertion
+delay. The Liberty views give the spread as the clock pins' minimum and maximum clock tree paths:
+
+========= ============================ ============================
+Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
+========= ============================ ============================
+``clk``   0.854 to 1.708 ns            0.353 to 0.701 ns
+``pclk``  0.564 to 0.605 ns            0.234 to 0.256 ns
+========= ============================ ============================
+
+The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
+registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
+The macro's port registers sit at the late end of the spread: their mean arrival, to which the port budgets count,
+is 1.652 ns at the slow corner and 0.705 ns at the fast one for ``clk`` (run R12). The port budgets in the next
+section then hold with the margins that the readback found. A tree that balances
+``clk`` to its earliest register instead leaves the spectrum input and the result ready input short of hold at the
+fast corner (by 83 and 89 ps in run R13).
+
+Port budgets
+------------
+
+Each budget is the part of the period that the chip may use outside the macro, counted from the chip's clock edge
+at a macro balanced as above. The macro's own share is the rest of the period less the setup uncertainty. Inside,
+the input pins go straight to flops, and every functional output comes from a flop through one port buffer. The
+spectrum input is given 65% of the period because the correction block's output flops are placed across the die,
+beside the sensor receiver.
+
+============================== ========= ============ ===================== =====================
+Group                          Clock     Outside      Setup slack, slow     Hold slack, fast
+============================== ========= ============ ===================== =====================
+spectrum input                 ``clk``   5.53 ns      1.381 ns              0.264 ns
+``s_axis_tready``              ``clk``   5.53 ns      1.443 ns              0.368 ns
+``m_axis_tready``              ``clk``   3.83 ns      2.451 ns              0.259 ns
+results and ``line_sync``      ``clk``   3.83 ns      3.173 ns              0.143 ns
+APB inputs                     ``pclk``  8 ns         9.842 ns              0.155 ns
+APB outputs                    ``pclk``  8 ns         10.659 ns             0.171 ns
+============================== ========= ============ ===================== =====================
+
+The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every
+input through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (run R13).
+The hold column assumes an outside path of at least 0 ns.
+
+The resets and the test ports have no budget in the functional mode. ``rst_n`` and ``presetn`` are bounded only by
+an 8 ns maximum delay from the pin to their synchronizers. In ``shift`` every port has 16 ns of the 40 ns period.
 
 Resets
 ------
@@ -61,17 +126,40 @@ required. In ``shift`` both resets must be held high.
 The templates survive both resets. After a core reset they are still valid, but ``CTRL.ENABLE`` and the
 configuration registers are cleared and must be written again.
 
-Power
+Scan
+----
+
+The macro has full scan in eight chains of muxed scan flops, stitched by location. Chains 0 to 6 are clocked by
+``clk`` and chain 7 by ``pclk``. Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``, and its first and
+last flop are clocked straight from the tree, not through a clock gate.
+
+======= ========= ======== ======= ======= ======= ======= ======= =======
+Chain   0         1        2       3       4       5       6       7
+======= ========= ======== ======= ======= ======= ======= ======= =======
+Clock   ``clk``   ``clk``  ``clk`` ``clk`` ``clk`` ``clk`` ``clk`` ``pclk``
+Length  610       609      609     608     608     608     607     88
+======= ========= ======== ======= ======= ======= ======= ======= =======
+
+=============== ============= ============== ==========================================================
+Mode            ``scan_en``   ``test_mode``  Notes
+=============== ============= ============== ==========================================================
+functional      0             0              both resets through their synchronizers
+shift           1             1              both clocks at up to 25 MHz, ``rst_n`` and ``presetn`` high
+capture         0             1              reset synchronizers bypassed, so the reset pins act at once
+=============== ============= ============== ==========================================================
+
+Every clock gate's test enable is ``scan_en``, so all gates are open during shift. Shift has been simulated through
+every chain on the final netlist. No ATPG pattern set has been made, and no fault coverage is claimed. Timing is
+signed off in the functional and shift modes only; capture cycles at speed are not timed.
+
+SRAMs
 -----
 
-The supply pins, ``VDD`` and ``VSS``, are vertical TopMetal1 straps over the whole height of the macro. Inside, the grid
-runs from those straps down to the Metal1 rails, and through horizontal Metal5 straps over the SRAMs to their Metal4
-supply pins. The
-macro uses no TopMetal2, which is left free for the chip's own grid and routing over the macro. The macro keeps its
-static IR drop within 3% of each rail. Sign-off computes it with each TopMetal1 strap fed at two points, 635 um apart,
-as a chip TopMetal2 grid of that pitch would join it, and reads less than 0.1%. A chip grid that joins each strap at
-least that often keeps the macro's share of the drop at that level. The chip's own drop adds to this, so the
-chip's share of the supply budget must be set with that in mind.
+The six SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (four, templates) and
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (two, spectrum buffers). Their built-in self-test ports are tied off inside the
+macro. Every ``*_BIST_*`` input (enable, clock, memory, write and read enables, address, data and mask) is tied
+low, the bit masks ``*_BM`` are tied high, and ``A_DLY`` and ``B_DLY`` are tied high as the SRAM datasheet asks. The SRAMs are not reached by scan
+and have no memory test of their own in this macro. Their contents are checked only by the functional tests.
 
 Upstream correction block
 -------------------------
@@ -123,21 +211,33 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - full layout of the macro in IHP SG13G2
+     - full layout of the macro, without metal fill
    * - LEF
-     - abstract with pins, obstructions on Metal1 to TopMetal1, and the supply straps
-   * - Liberty, slow
-     - timing at 1.08 V and 125 C
-   * - Liberty, fast
-     - timing at 1.32 V
+     - abstract with the pins above, obstructions on Metal1 to TopMetal1 over the whole macro, and the supply straps
+   * - Liberty, slow and fast
+     - timing models at 1.08 V and 125 C, and at 1.32 V and -40 C, from the functional constraints
    * - netlist
-     - final Verilog netlist with scan
-   * - SPEF
-     - parasitics of the routed macro, at the slow and fast corners
+     - final Verilog netlist with scan, fill cells left out
+   * - SPEF, slow and fast
+     - parasitics of the routed macro, at 1.12 and 0.88 times the nominal capacitance
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - constraints of the ``func`` and ``shift`` modes, with the budgets given against the clocks themselves
 
-Every view is built by ``make views`` from a clean checkout, into ``build/flow/views/``. The Liberty views are written
-one corner to a session, from constraints without the driving cells, so that the fast view carries the fast
-clock-to-output delays. They leave out the bounds between the two clocks, so they are a little tighter than the macro
-on those paths.
+Every view is built by ``make views`` from a clean checkout, into ``build/flow/views/``, and ``make views-check``
+reads each back in a fresh session as listed in the release record. The Liberty views are written one corner to a
+session, from constraints without the driving cells, so that the fast view carries the fast delays. They leave out
+the bounds between the two clocks, so they are a little tighter than the macro on those paths.
+
+The platform's extraction rules hold one nominal model, so both SPEF files come from one extraction: the slow file
+has every capacitance at 1.12 times the nominal and the fast file at 0.88 times, as sign-off takes the corners'
+wiring, with the resistances as extracted. Each Liberty view is timed on its own file. Sign-off's extraction also
+sets the kit's via resistances, so the views' wire delays can differ a little from sign-off's.
+
+What was not checked here
+-------------------------
+
+- Metal density and fill: the GDS has no fill, and the kit's density rules were not run. Fill is the chip's.
+- ATPG and fault coverage: scan is checked by shifting every chain only.
+- SRAM test: the SRAMs' built-in self-test ports are tied off, and no memory test reaches them.
+- Capture timing at speed: only the functional and shift modes are timed.
+- The kit's extra DRC rules run in a separate DRC run of the released layout, not in the routine sign-off run.

@@ -1,0 +1,51 @@
+Charlock-CPE release 1.0
+========================
+
+Release 1.0 is the first hand-off of ``charlock_cpe``, the matched-filter peak extractor of the chromatic confocal
+line sensor, as one flat hard macro in IHP SG13G2. It takes dark- and flat-corrected spectra of 512 pixels on a
+64-bit AXI4-Stream input, one every 128 cycles of ``clk`` at 117.5 MHz, and returns one 32-bit result per point,
+with the peak position in Q9.7 pixels and a 15-bit amplitude, on a 32-bit AXI4-Stream output. Templates are loaded
+over APB on ``pclk`` at up to 50 MHz. The behaviour at the ports and registers is specified in :doc:`interface`,
+and what the chip must provide around the macro in :doc:`integration`.
+
+The released layout was built from a clean checkout of the release commit, which the README's Release 1.0 section
+and the release record (run R13) name, and signed off by the whole sign-off run in release mode, with the kit's
+extra DRC rules run on the same layout. The README lists every target against its measured figure.
+
+Views
+-----
+
+The macro is 1910.88 x 1273.86 um, with its supply on vertical TopMetal1 straps and nothing on TopMetal2.
+
+============== ==========================================================================================
+View           File in ``build/flow/views/``
+============== ==========================================================================================
+layout         ``charlock_cpe.gds``
+abstract       ``charlock_cpe.lef``
+timing         ``charlock_cpe_slow.lib`` (1.08 V, 125 C), ``charlock_cpe_fast.lib`` (1.32 V, -40 C)
+netlist        ``charlock_cpe.v``, with scan, fill cells left out
+parasitics     ``charlock_cpe_slow.spef``, ``charlock_cpe_fast.spef``
+constraints    ``charlock_cpe_func.sdc``, ``charlock_cpe_shift.sdc``
+============== ==========================================================================================
+
+The views are not kept in the repository. From a checkout of the release commit, on a machine with the tools named
+in the README and the IHP SG13G2 kit, ``make views`` builds the layout and every view (about two minutes at eight
+threads), ``make views-check`` reads each view back in a fresh session, and ``make signoff`` adds the whole
+sign-off run and the project's own checks (about 20 minutes). The flow gives the same layout at the same thread
+count, eight by default (``FLOW_THREADS``).
+
+Known limitations
+-----------------
+
+- Metal fill and the kit's density rules are left to the chip. The GDS has no fill.
+- No ATPG pattern set is delivered. Scan is eight chains, checked by shifting every chain on the final netlist.
+- The SRAMs' built-in self-test ports are tied off, and no memory test reaches the SRAMs.
+- The capture mode of scan is not timed; only the functional and shift modes are signed off.
+- The two SPEF files scale one nominal extraction to the corners (capacitance at 1.12 and 0.88 times), as sign-off
+  does, rather than extracting each corner with rules of its own, which the platform does not have.
+- The chip's clock tree must balance each clock pin to the view's largest insertion delay (:doc:`integration`).
+  Balanced to the earliest register instead, the spectrum input misses hold at the fast corner by 83 ps.
+- The Liberty views leave out the bounds between ``clk`` and ``pclk``, so they are a little tighter than the macro
+  on those paths.
+- The register file's template word is written over two APB accesses. A template must not be rewritten while a
+  point that uses it is in flight.
