@@ -29,9 +29,9 @@ constraints    ``charlock_cpe_func.sdc``, ``charlock_cpe_shift.sdc``
 ============== ==========================================================================================
 
 The views are not kept in the repository. From a checkout of the release commit, on a machine with the tools named
-in the README and the IHP SG13G2 kit, ``make views`` builds the layout and every view (about two minutes at eight
+in the README and the IHP SG13G2 kit, ``make views`` builds the layout and every view (about three minutes at eight
 threads), ``make views-check`` reads each view back in a fresh session, and ``make signoff`` adds the whole
-sign-off run and the project's own checks (about 20 minutes). The flow gives the same layout at the same thread
+sign-off run and the project's own checks (about 16 minutes). The flow gives the same layout at the same thread
 count, eight by default (``FLOW_THREADS``).
 
 Known limitations
