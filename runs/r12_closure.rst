@@ -9,7 +9,6 @@ figures, ``make path-groups`` and ``make checks-bad`` were also run.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  electrical   19 of 19 items passed, 124 s
     PASS  slack        36 of 36 items passed, 125 s
     PASS  coverage     3 of 3 items passed, 197 s
