@@ -139,3 +139,13 @@ of each run is in the file named in the last column.
      - 0
      - 35,461, 57.9%
      - ``r12_closure.rst``
+   * - R13
+     - ``abc71a8``
+     - release sign-off from a clean checkout, SIGNOFF PASS; extra DRC rules; views read back
+     - +0.841
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 35,461, 57.9%
+     - ``r13_release.rst``

@@ -39,7 +39,7 @@ from a clean checkout of commit `cbf1f86`, unless the run column says otherwise.
 | size | about 31,000 cells | 29,364 synthesized, 35,455 placed (+6,091, by kind in R12) | R12, `make cell-kinds` |
 | full scan | every flop | 4,347 flops in 8 chains, shift simulated | R12, `make scan-check` |
 | clock gating | throughout | 88.8% of flops behind a gate, every group of more than four held bits gated or listed | R12, `make clock-gating` |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules in R13 | R12, R13 |
+| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules, LVS clean | R12, R13 |
 | power | | 39.0 mW at typical over two lines, clock 5.5 mW | R12 |
 | coverage | 90% of lines and branches | 99.4% and 98.6% | R12 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | R12 |
@@ -64,9 +64,9 @@ What the sign-off leaves out, and known weaknesses:
 - Four mutants survive within the bars. Two of them show that at 16 lanes the spectrum buffer's word-ownership rule
   never binds, because the first-beat rule already holds the input back (see the design review). One keeps the
   synchronous clear of the template SRAM pin registers from asserting, so a template write that meets a core reset
-  is always finished; the interface allows it to be done whole or not at all, so no legal test can tell. One inverts the clock of the
-  template read-back register's gate, which then loads half a cycle early; every input of that register changes
-  only at rising edges, so no cycle-based test can tell the two apart.
+  is always finished; the interface allows it to be done whole or not at all, so no legal test can tell. One
+  inverts the clock of the template read-back register's gate, which then loads half a cycle early; every input of
+  that register changes only at rising edges, so no cycle-based test can tell the two apart.
 - The hold repair margin of 0.15 ns puts 624 hold buffers in, 514 more than a margin of 0.05 ns, which still closed
   hold at +0.035 ns (R11). Most go into the lanes' result registers, and the flow keeps the larger margin for the
   SRAM input pins.
@@ -76,6 +76,22 @@ What the sign-off leaves out, and known weaknesses:
   start from reset, and netlist runs have no assertions.
 - Scan is checked by shifting every chain; no ATPG pattern set or fault coverage is produced.
 
+## Release 1.0
+
+Release 1.0 is the layout built from a clean checkout of commit `abc71a8` by `make signoff SIGNOFF_FLAGS=--release`
+(run R13, `runs/r13_release.rst`): SIGNOFF PASS with nothing open, `make checks` and `make views-check` passing.
+Its figures are those recorded in `runs/signoff.csv` by R12 (commit `e313818`), which the release run compared and
+matched; the final DEF is the same byte for byte. The kit's extra DRC rules passed on the same layout (R13). The
+chip team's notes are `doc/release_notes.rst` and `doc/integration.rst`.
+
+Closed: every sign-off check at the slow, typical and fast corners in the functional and shift modes, the locked
+outline, DRC with the kit's main and extra rules, LVS, static IR drop, power, coverage and mutants, equivalence with
+the RTL, the project's own checks, and the readback of every hand-off view.
+
+Open or unchecked, each as listed under Status: metal fill and density (the chip's), ATPG and fault coverage, a
+memory test of the SRAMs, timing of the scan capture mode, corner extraction of the SPEF views (scaled from one
+nominal extraction), four surviving mutants, and assertions from a random start state.
+
 ## Building and checking
 
 | Command | What it does |
@@ -83,13 +99,16 @@ What the sign-off leaves out, and known weaknesses:
 | `make test` | what CI runs: model tests, the bench on the RTL with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `make bench` | the sign-off command's design and bench checks on the RTL |
 | `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`) |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run |
+| `make checks` | the project's own checks on the final layout: scan shift, reset X, lane loop slack, utilization, SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating |
 | `make checks-bad` | each of the project's own checks run on a damaged copy of its input, where it must fail |
 | `make views-check` | the hand-off views read back: LEF against the die and pin plan, Liberty against the port budgets, netlist against the routed database, SPEF against the netlist (`views-check-bad` shows it failing) |
+| `make path-groups` | the worst setup path of each group of the closing report, on the sign-off parasitics |
 | `make vectors` | the test vectors in `tests/cases/` from the reference model |
 
 The hand-off views land in `build/flow/views/`: GDS, LEF, Liberty at the slow and fast corners, the final netlist,
-SPEF at both corners and the SDC of the `func` and `shift` modes. `build/` is never committed; every result rebuilds from this checkout.
+SPEF at both corners and the SDC of the `func` and `shift` modes. `build/` is never committed; every result
+rebuilds from this checkout, and the flow gives the same layout at the same thread count (`FLOW_THREADS`, 8).
 
 The project needs the sign-off command `signoff` (installed on the build machine; `signoff help` describes it),
 the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD,
@@ -100,7 +119,7 @@ KLayout, Yosys, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow 
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`specification.rst`, `interface.rst`), the design review table and integration notes |
+| `doc/` | the specification (`specification.rst`, `interface.rst`), the design review table, integration notes and release notes |
 | `model/` | the bit-exact Python reference model |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench |
