@@ -530,4 +530,5 @@ netlist that placement starts from filled more of the core: 519,107 um2 of cells
 clock gates the synthesized netlist has 449,788 um2 (52.73%) and the scan netlist 512,886 um2 (55.41%) in the same
 outline, and the routed layout 57.88% (``make utilization``, run R12).
 
-The routed block passes the whole sign-off run (run R12). Measured figures are kept in the README and in ``runs/``.
+The routed block passes the whole sign-off run (run R12) and was released as 1.0 after the release run (R13).
+Measured figures are kept in the README and in ``runs/``.
