@@ -106,15 +106,81 @@ amplitude, threshold, position and output register                   3     150
 
 The implementation keeps to this budget with a different split. The sequencer starts a point's array work at a
 fixed 13 cycles after its last beat, so that results leave exactly 128 cycles apart at the full rate, and the peak
-stage takes 12 cycles from the last pass's sums to the result (4 for the maximum tree, 2 for the neighbours, 1 for
-the divider's operands, 4 for the divider and 1 for the result word). The bench measures 156 cycles from the last
-beat to the accepted result for every point, which leaves four cycles of margin.
+stage takes 12 cycles from the last pass's sums to the result (see Peak stage below). The bench measures 156 cycles
+from the last beat to the accepted result for every point, which leaves four cycles of margin.
 
-The peak stage scans the sums of the first three passes during the pass that follows each of them. The last pass's
-sixteen sums must be taken in parallel, because scanning them one a cycle would cost sixteen cycles and break the
-budget. The sequencer starts the next point during the running point's last pass, from its second address context,
-so the new point's first accumulation comes on the cycle after the old point's last. At the full input rate the
-array therefore accumulates on every cycle.
+The sequencer starts the next point during the running point's last pass, from its second address context, so the
+new point's first accumulation comes on the cycle after the old point's last. At the full input rate the array
+therefore accumulates on every cycle, and the sums of consecutive passes arrive exactly 32 cycles apart.
+
+Peak stage
+----------
+
+The peak stage finds the largest of a point's 64 sums, takes its two neighbours and turns the three into the result
+word. Each pass's sixteen sums stay in the lanes' sum registers for 32 cycles, so the stage scans them four lanes a
+cycle with the same hardware for every pass. This needs four 34-bit comparators, where release 1.0 had a tree of
+fifteen that took all sixteen sums at once, and its divider delivers one quotient bit a cycle instead of two. The
+stage keeps release 1.0's 12 cycles from the last pass's sums to the result.
+
+We count peak-stage cycles from cycle 0, the cycle in which a pass's sums are valid (``sums_valid``). Between
+cycle 5 of one pass and cycle 0 of the next, the scan and the merge are idle and every register keeps its value.
+
+Scan. In cycle ``s`` (0 to 3) the stage selects lanes ``4s`` to ``4s + 3``. Two comparators take the larger of
+lanes ``4s`` and ``4s + 1`` and the larger of lanes ``4s + 2`` and ``4s + 3``, and a third takes the larger of the
+two. A higher lane wins only with a strictly larger sum, so the lower lag wins a tie. At the end of cycle ``s`` the
+group's winner is registered with its lane, its left neighbour and, for lanes ``4s`` to ``4s + 2``, its right
+neighbour. The left neighbour of lane ``4s`` is lane ``4s - 1``, which the stage keeps in a register loaded in each
+scan cycle with the group's last lane. For lane 0 that register holds lane 15 of the previous pass, loaded in cycle 3
+of that pass and kept until cycle 0 of the next.
+
+Merge. In cycle ``s + 1`` the fourth comparator compares the group's winner with the peak held from the lower lags,
+that is from the earlier groups and passes. The winner replaces the peak only with a strictly larger sum, except for
+the first group of pass 0, which always loads. The peak register holds the sum ``P``, the lag ``16p + lane``, the left
+neighbour ``L`` and the right neighbour ``R``. When the new peak is lane ``4s + 3`` with ``s`` below 3, ``R`` is lane
+``4s + 4``, which the scan selects in that same cycle. When it is lane 15, ``R`` is lane 0 of the next pass: a pending
+flag is set, and in cycle 0 of the next pass the stage loads ``R`` from lane 0 and clears the flag, before that
+pass's first merge in cycle 1 can replace the peak. The flag is also set for lag 63, where it is harmless, because
+the next point's first merge always loads.
+
+Window edges. Lags 0 and 63 have only one neighbour inside the window. Such a point is marked invalid and its offset
+is forced to zero, so the missing neighbour is never used, and the ``L`` or ``R`` register may hold any value,
+including an unknown one after reset.
+
+Divider. The sums are below 2^32 in magnitude (32 products of a 12-bit signed tap and a 16-bit pixel), so off the
+window edges ``n = |R - L|`` is below 2^33 and ``d = 2P - L - R`` below 2^34, and both fit 35-bit unsigned values.
+Off the edges ``L < P`` and ``R <= P``, because the lower lag wins a tie, so ``d > 0`` and ``n <= d``. A restoring
+divider delivers ``q = min(floor(128 n / d), 127)`` one bit a cycle, most significant first, from a 35-bit remainder
+and a 36-bit trial subtraction. It reads ``d`` from the peak registers, which hold their values until the result is
+formed, so no copy of the divisor is kept. In cycle 5, after the last pass's final merge in cycle 4, the stage forms
+``n`` and ``d`` and the first quotient bit from ``2n - d`` in one step. Bits 2 to 6 follow in cycles 6 to 10 and the
+last bit in cycle 11. For ``n = d`` every step subtracts, so ``q`` is 127 rather than 128. The offset magnitude
+``q / 2 + q[0]`` is ``64 n / d`` rounded to nearest with ties away from zero, and it is never above 64, so the clamp
+to half a pixel needs no logic. The offset is negative when ``R < L``, which the stage reads from the held ``L``
+and ``R``.
+
+Result. In cycle 11 the last quotient bit, the amplitude, the threshold test and the position form the result word,
+which is registered and offered to the output FIFO in cycle 12. The position is the peak pixel plus or minus the
+offset, and the part that does not depend on the last quotient bit can be formed before it arrives. The configuration
+of the point (base, threshold, amplitude shift, last and slot) is taken with each pass's sums and used only after the
+last.
+
+================================================ ====== ===============
+Step after the last pass's sums                  Cycles Ends in cycle
+================================================ ====== ===============
+scan of the four groups                          4      3
+merge of the last group                          1      4
+offsets' operands and first quotient bit         1      5
+quotient bits 2 to 6                             5      10
+last quotient bit and result word                1      11
+================================================ ====== ===============
+
+Every step is a single-cycle path with no timing exception. The scan step is the longest, a 4:1 selection of the
+group followed by two comparator levels and the selection of the neighbours, about 6.5 to 7 ns of the 8.26 ns left
+after the clock uncertainty at the slow corner. The first and last divider cycles hold a 35-bit subtraction and the
+three-operand addition that forms ``d`` ahead of the trial subtraction, and the last adds the offset to the position.
+The next sums come no earlier than 32 cycles after the last pass's, so the held peak, neighbours and configuration
+are never overwritten before the result word is formed in cycle 11. RTL assertions check that spacing, the order of
+the passes, and ``L < P``, ``R <= P`` and ``n <= d`` off the window edges.
 
 Memories
 --------
