@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Placed cells of the final layout against the synthesized netlist, by the kind of step that added them."""
+"""Placed cells of the final layout against the synthesized netlist, by the kind of step that added them, and the
+endpoints behind the hold buffers."""
 import argparse
 import collections
 import re
@@ -73,6 +74,71 @@ for kind, _ in KINDS:
     print(f"{'added: ' + kind:40s} {added[kind]:7d}")
 print(f"{'placed instances, fill excluded':40s} {total:7d}")
 print(f"{'fill cells':40s} {fill:7d}")
+# Hold buffers by the endpoints that they serve, found by following each one's output through buffers, inverters and
+# delay cells to the pins it reaches
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+loads = collections.defaultdict(list)
+drives = {}
+in_nets = False
+statement = []
+for line in open(args.def_file):
+    if line.startswith("NETS"):
+        in_nets = True
+        continue
+    if line.startswith("END NETS"):
+        break
+    if not in_nets:
+        continue
+    statement.append(line)
+    if ";" not in line:
+        continue
+    text = re.split(r"\s\+\s", " ".join(statement))[0]
+    statement = []
+    name_match = re.match(r"\s*-\s+(\S+)", text)
+    if not name_match:
+        continue
+    net = name_match.group(1)
+    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
+        inst = inst.replace("\\", "")
+        if pin in OUTPUT_PINS:
+            drives[inst] = net
+        else:
+            loads[net].append((inst, pin))
+
+
+def endpoint_kind(inst, pin):
+    cell = placed.get(inst, "")
+    if cell.startswith("RM_IHPSG13"):
+        return "SRAM input pins"
+    base = re.sub(r"(\[\d+\])+", "", re.sub(r"\$.*", "", inst))
+    register = base.split(".")[-1]
+    unit = base.split(".")[0]
+    return f"{unit} {register}, {'scan input' if pin == 'SCD' else 'data input'}"
+
+
+hold_kinds = collections.Counter()
+hold_buffers = [name for name in placed if re.match(r"^hold\d+$", name)]
+for name in hold_buffers:
+    seen = set()
+    stack = [drives.get(name)]
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in loads.get(net, []):
+            if REPEATER.match(placed.get(inst, "")) and inst in drives:
+                stack.append(drives[inst])
+            else:
+                hold_kinds[endpoint_kind(inst, pin)] += 1
+print(f"hold buffers {len(hold_buffers)}, endpoints behind them:")
+ranked = hold_kinds.most_common()
+for kind, count in ranked[:12]:
+    print(f"  {count:6d}  {kind}")
+if len(ranked) > 12:
+    print(f"  {sum(count for _, count in ranked[12:]):6d}  {len(ranked) - 12} other registers")
+
 for entry in unknown[:20]:
     print(f"unknown kind: {entry}")
 if unknown or kept + sum(added.values()) != total:

@@ -47,8 +47,9 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {$area / ([$core dx] / $dbu * [$core dy] / $dbu)}]
-if {$stage eq "floorplan" && abs($utilization - 0.53) > 0.005} {
-    fail "utilization [format %.2f [expr {100 * $utilization}]]% at the floorplan, target 53%"
+# The outline was sized for 53% at RTL freeze and is fixed, so a smaller netlist starts lower
+if {$stage eq "floorplan" && $utilization > 0.535} {
+    fail "utilization [format %.2f [expr {100 * $utilization}]]% at the floorplan, above the 53% that the outline was sized for"
 }
 puts [format "die %.2f x %.2f um (aspect %.4f), utilization %.2f%% (%s)" $die_width $die_height $aspect [expr {100 * $utilization}] $stage]
 

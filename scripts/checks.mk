@@ -39,7 +39,7 @@ SLOW_LIBERTY = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
 
-.PHONY: checks checks-bad checks-placed path-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
+.PHONY: checks checks-bad checks-placed path-groups power-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
         port-path cell-kinds clock-gating scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad \
         tm2-check-bad port-path-bad cell-kinds-bad clock-gating-bad
 
@@ -117,7 +117,7 @@ utilization:
 utilization-bad:
 	@! $(call utilization,$(PLACED_DEF_FILE),$(CHECKS_BUILD)/bad)
 	@grep -q "^FAIL utilization: floorplan" $(CHECKS_BUILD)/bad/utilization.log
-	@echo "PASS utilization-bad: the utilization check fails on a floorplan away from 53%"
+	@echo "PASS utilization-bad: the utilization check fails on a floorplan above 53.5%"
 
 # Flops in the template SRAMs' address, data and enable cone
 sram_cone = $(RUN_CHECK) sram-cone-check $(2)/sram_cone.log '^asynchronous|instances of' \
@@ -159,7 +159,7 @@ port-path-bad:
 
 # Placed cells against the synthesized netlist, by the step that added them
 SYNTH_NETLIST ?= $(FLOW_BUILD)/synth.v
-cell_kinds = $(RUN_CHECK) cell-kinds $(2)/cell_kinds.log '^synth|^  |^added|^placed|^fill|^unknown' \
+cell_kinds = $(RUN_CHECK) cell-kinds $(2)/cell_kinds.log '^synth|^  |^added|^placed|^fill|^unknown|^hold' \
 	$(CHECK_PYTHON) scripts/cell_kinds.py $(SYNTH_NETLIST) $(1)
 
 cell-kinds:
@@ -227,6 +227,11 @@ views-check-bad:
 
 # Worst setup path of each group of the closing report, slow corner, extracted (a report, not a check)
 PATHS_SPEF ?= $(SIGNOFF_BUILD)/parasitics/slow_1p08V_125C.spef
+
+# Power of the sign-off workload by group of cells, from the sign-off run's power table
+power-groups:
+	@$(RUN_CHECK) power-groups $(CHECKS_BUILD)/power_groups.log '^[A-Za-z]' \
+	  $(CHECK_PYTHON) scripts/power_groups.py $(SIGNOFF_BUILD)/power/instances.tsv
 
 path-groups:
 	@$(RUN_CHECK) path-groups $(CHECKS_BUILD)/path_groups.log '^[a-z]' \

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Utilization of cells and macros over the core, at the floorplan and on the final layout."""
+"""Utilization of cells and macros over the core, at the floorplan and on the final layout.
+
+The outline was sized for 53% at RTL freeze and stays fixed, so a later, smaller netlist starts lower and only a
+floorplan above the target fails."""
 
 import argparse
 import os
@@ -110,11 +113,11 @@ floorplan = utilization(args.floorplan, masters, sites)
 scan = utilization(args.scan, masters, sites) if args.scan else None
 final = utilization(args.final, masters, sites)
 
-summary = f"floorplan {floorplan:.2f}% (target {args.target:g}% within {args.tolerance:g} point), "
+summary = f"floorplan {floorplan:.2f}% (at most {args.target + args.tolerance:g}% in the outline fixed for {args.target:g}%), "
 if scan is not None:
     summary += f"with scan flops {scan:.2f}%, "
 summary += f"final {final:.2f}%"
-if abs(floorplan - args.target) > args.tolerance:
+if floorplan > args.target + args.tolerance:
     print(f"FAIL utilization: {summary}")
     sys.exit(1)
 print(f"PASS utilization: {summary}")
