@@ -105,6 +105,23 @@ sources.VSS = [
     ["TopMetal1", 1708.44, 955.0], ["TopMetal1", 1768.44, 955.0], ["TopMetal1", 1828.44, 955.0], ["TopMetal1", 1888.44, 955.0],
 ]
 
+# Area and power of release 1.1, against 35,455 cells, 571,111 um2 and 39.0 mW (5.5 mW of clock) in release 1.0
+[[goal]]
+figure = "placed_cells"
+max = 31000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 530000
+
+[[goal]]
+figure = "power_mw"
+max = 37.0
+
+[[goal]]
+figure = "clock_power"
+value = "clock_power_mw"
+
 # The kit's extra rules run flat, one part to a core, and take almost two hours on this 2.4 mm2 layout, the latch-up
 # part most of it. They are left out of the routine run as at a release of over 10,000 cells; a DRC run with them
 # passed on the signed-off layout (run R9).
