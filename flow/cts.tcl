@@ -5,7 +5,9 @@ source flow/setup.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
 # Trees. Liberty's fanout limit of 8 binds the clock nets too, so clusters keep to it.
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+# Leaf buffers are the smallest that drive a cluster; larger ones cost 0.6 mW more in the leaves' own switching.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+    -sink_clustering_buffer $clock_leaf_buffer
 
 # A clock of few registers may be left without a tree, so its port then gets a buffer of its own
 set block [ord::get_db_block]
@@ -105,6 +107,39 @@ dict for {key names} $pins {
     dict incr buffers $inst
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -buffer_name $name -net_name $name
 }
+
+# Each lane's sum register takes the accumulator through a plain wire, each behind its own clock gate. The tree
+# balanced the two gates only coarsely and hung the sum gate up to 90 ps later than the MAC gate, which cost 307 hold
+# buffers on the sum registers in R12. The sum gate now hangs on the MAC gate's own tree net, and its smaller subtree
+# then clocks the sum registers a little before the accumulator.
+set sum_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *u_sum_gate.u_cell [string map {\\ {}} [$inst getName]]]} { lappend sum_gates $inst }
+}
+set moved_gates 0
+foreach inst $sum_gates {
+    set name [$inst getName]
+    set lane [string map {\\ {} .u_sum_gate.u_cell {}} $name]
+    set mac_gate [$block findInst [string map [list u_sum_gate u_mac_gate] $name]]
+    set mac_net [[$mac_gate findITerm CLK] getNet]
+    set sum_clock [$inst findITerm CLK]
+    set loads [llength [lmap load [$mac_net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]]
+    if {$loads >= $clock_cluster_size} {
+        puts "clock: $lane keeps its sum gate on [[$sum_clock getNet] getName], [$mac_net getName] is full"
+        continue
+    }
+    set old_net [$sum_clock getNet]
+    $sum_clock disconnect
+    $sum_clock connect $mac_net
+    incr moved_gates
+    if {[llength [$old_net getITerms]] == 1} {
+        set buffer [[$old_net getFirstOutput] getInst]
+        puts "clock: [$buffer getName] drives nothing and is removed"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+    }
+}
+puts "clock: $moved_gates sum gates moved to their MAC gate's net"
 detailed_placement
 
 # Port budgets now count from the mean arrival at the built trees
@@ -116,10 +151,14 @@ report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair at both corners; hold keeps a margin for the SRAMs' data and address pins
+# Repair at both corners, with the wider hold margin at the SRAMs
+sram_hold_uncertainty
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Cells are sized down where slack allows, for power, and the second round restores the margins
+repair_timing -recover_power 100
 
 # Hold buffers can be slow at the SRAMs' data pins, so slew is repaired again and both checks after it
 repair_design

@@ -100,9 +100,21 @@ proc unroute_changed {state} {
     return [dict keys $touched]
 }
 
-# Timing before
+# Extracted wiring at each corner as sign-off scales it (flow/spef_scale.tcl). Timed on the nominal extraction at
+# both corners, a layout read 0.40 ns of setup slack where sign-off found -0.11 ns, on a path of long wires.
+source flow/spef_scale.tcl
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+proc corner_parasitics {name} {
+    extract_parasitics
+    write_spef $::build/${name}_nominal.spef
+    dict for {corner factor} $::corner_capacitance {
+        scale_spef $::build/${name}_nominal.spef $::build/${name}_$corner.spef $factor
+        read_spef -corner $corner $::build/${name}_$corner.spef
+    }
+}
+
+# Timing before
+corner_parasitics 5_3_eco_before
 set failing [eco_report $build/5_3_eco_before.rpt]
 
 if {$failing == 0} {
@@ -178,6 +190,6 @@ close $channel
 puts "eco: [llength [changed_cells $before]] cells changed, [llength [lsort -unique $rerouted]] nets rerouted"
 
 # Timing after. What still fails is left to sign-off, which judges the final layout.
-extract_parasitics -for_timing
+corner_parasitics 5_3_eco_after
 set failing [eco_report $build/5_3_eco_after.rpt]
 if {$failing > 0} { puts "eco: $failing items still fail after the repair" }

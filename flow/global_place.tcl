@@ -55,6 +55,56 @@ foreach macro [$block getInsts] {
     }
 }
 
+# Lanes on a 4 x 4 grid east of the spectrum SRAMs, each tap group in one quadrant, and each lane with its window
+# and preload registers. Consecutive lanes sit side by side, so the window shifts between neighbours, and lane 15,
+# which takes the stream pixels, sits on the west edge beside the spectrum SRAMs. Left free, the lanes of a group
+# spread over 600 um each, and the window's registers bunched 750 um from some of their lanes (R12). The fences
+# hold for the first placement and the timing-driven one, and are taken away before repair (flow/place.tcl).
+set spectrum_east 0
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]]} {
+        set spectrum_east [expr {max($spectrum_east, [[$inst getBBox] xMax])}]
+    }
+}
+set core [$block getCoreArea]
+set lane_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_mac_array\.g_lane\[(\d+)\]\.} $name -> lane] || [regexp {^u_window\.(?:window|preload)_q\[(\d+)\]} $name -> lane]} {
+        dict lappend lane_cells $lane $inst
+    }
+}
+set lane_area 0.0
+dict for {lane members} $lane_cells {
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set lane_area [expr {max($lane_area, $area)}]
+}
+set side [expr {round(sqrt($lane_area / $lane_density))}]
+set grid_x0 [expr {$spectrum_east + $halo + round($lane_grid_gap * $dbu)}]
+set grid_y0 [expr {([$core yMin] + [$core yMax]) / 2 - 2 * $side}]
+set lane_slots {
+    15 {0 2}  14 {0 3}  13 {1 3}  12 {1 2}
+    11 {2 2}  10 {2 3}   9 {3 3}   8 {3 2}
+     7 {3 1}   6 {3 0}   5 {2 0}   4 {2 1}
+     3 {1 1}   2 {1 0}   1 {0 0}   0 {0 1}
+}
+dict for {lane members} $lane_cells {
+    lassign [dict get $lane_slots $lane] column row
+    set x0 [expr {$grid_x0 + $column * $side}]
+    set y0 [expr {$grid_y0 + $row * $side}]
+    set region [odb::dbRegion_create $block "lane_$lane"]
+    odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
+    set group [odb::dbGroup_create $region "lane_$lane"]
+    foreach inst $members { $group addInst $inst }
+    puts [format "lane %2d: %d cells in x %.2f to %.2f um, y %.2f to %.2f um" $lane [llength $members] \
+        [expr {$x0 / double($dbu)}] [expr {($x0 + $side) / double($dbu)}] \
+        [expr {$y0 / double($dbu)}] [expr {($y0 + $side) / double($dbu)}]]
+}
+
 global_placement -density $placement_density -pad_left 1 -pad_right 1
 
 write_db $build/3_1_global_place.odb

@@ -16,7 +16,9 @@ global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+sram_hold_uncertainty
 global_route -start_incremental
+repair_timing -recover_power 100
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

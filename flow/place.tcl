@@ -28,12 +28,167 @@ foreach port [$block getBTerms] {
     set_dont_touch [get_nets $kept]
 }
 
-# Timing-driven placement buffers long paths as it goes, so the ports' nets are kept before it starts
-global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+# Timing-driven placement, within the lanes' fences. Its own buffering is left out: it buffers at an overflow of 0.3
+# and 0.18, while the cells are still spreading, and repair after it has the final places and the lanes' room.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $placement_density -pad_left 1 -pad_right 1
 
-# Electrical repair; scan_en is held by case analysis in the functional constraints, so its tree is built here
+# The fences of the lanes and of the capture bands have served. Buffers and legalization may now use the room inside
+# them, which a fence keeps every cell but its own out of; a repair buffer left inside one fails the legality check.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+set db [ord::get_db]
+
+# Scan enable tree. The scan enable is held by case analysis in the functional constraints and shifts at 25 MHz,
+# so its tree needs only the fanout limit and sharp enough edges. It is built here by place, level by level, each
+# buffer driving at most $scan_enable_fanout pins of one region found by halving the pins' spread, and its nets are
+# kept out of repair. Repair built it with 780 to 880 buffers in R12 and later runs, against 630 here.
+proc split_groups {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set items [lsort -integer -index $axis $items]
+    set first [expr {$size * int(ceil([llength $items] / double($size) / 2.0))}]
+    return [concat [split_groups [lrange $items 0 [expr {$first - 1}]] $size] \
+                   [split_groups [lrange $items $first end] $size]]
+}
+
+set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_root [[$scan_port_buffer findITerm X] getNet]
+set items {}
+foreach iterm [$scan_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $x $y $iterm]
+}
+set level 0
+set scan_buffers 0
+while {[llength $items] > $scan_enable_fanout} {
+    incr level
+    set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers]) - 1}]]]
+    set next {}
+    foreach group [split_groups $items $scan_enable_fanout] {
+        set name scan_en_tree_${level}_[llength $next]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm X] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item x y iterm
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set_dont_touch [get_nets ${name}_out]
+        lappend next [list $x $y [$buffer findITerm A]]
+        incr scan_buffers
+    }
+    set items $next
+}
+if {$level > 0} {
+    foreach item $items { [lindex $item 2] connect $scan_root }
+}
+puts "scan enable: $scan_buffers buffers in $level levels"
+
+# Electrical repair
 estimate_parasitics -placement
 repair_design
+
+# Shared tie cells. Electrical repair gives every tied pin a tie cell of its own, and buffers the constant of the
+# flip-flops without a reset, all of whose reset pins are tied, as a tree: 1,336 tie cells in R12, nearly all on the
+# SRAMs' tied mask, test and delay pins, and about 700 buffers behind the one tie of the reset pins. Here the tie
+# cells and every buffer and inverter behind them go, the pins that they held are grouped along x, at most
+# $tie_fanout (the library's fanout limit) within 2 x $tie_reach um in x and $tie_reach um in y, and each group gets
+# one tie cell of its constant at its centre. The shared nets are kept out of later repair, which would split them.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($tie_reach * $dbu)}]
+
+# Tied pins by constant, through buffers and inverters
+set loads [dict create]
+set removed {}
+set pending {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_tiehi"} { lappend pending [list $inst 1] }
+    if {$master eq "sg13g2_tielo"} { lappend pending [list $inst 0] }
+}
+set tie_count [llength $pending]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item driver value
+    set net [[$driver getFirstOutput] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $driver} continue
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend pending [list $inst $value]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            lappend pending [list $inst [expr {!$value}]]
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { set box [$inst getBBox]; set x [$box xCenter]; set y [$box yCenter] }
+            dict lappend loads $value [list $x $y $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] { error "tie net [$net getName] reaches port [$bterm getName]" }
+    lappend removed $driver
+}
+foreach inst $removed {
+    set net [[$inst getFirstOutput] getNet]
+    foreach iterm [$net getITerms] { if {[$iterm getInst] ne $inst} { $iterm disconnect } }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+# Groups from the westmost pin on, then a tie cell at each group's centre
+set count 0
+dict for {value members} $loads {
+    set master [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+    set port [expr {$value ? "L_HI" : "L_LO"}]
+    set members [lsort -integer -index 0 $members]
+    while {[llength $members] > 0} {
+        lassign [lindex $members 0] x0 y0
+        set cluster {}
+        set rest {}
+        foreach load $members {
+            lassign $load x y
+            if {[llength $cluster] < $tie_fanout && abs($x - $x0) <= 2 * $reach && abs($y - $y0) <= $reach} {
+                lappend cluster $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $cluster {
+            lassign $load x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set tie [odb::dbInst_create $block $master "tie_shared_$count"]
+        set net [odb::dbNet_create $block "tie_shared_${count}_out"]
+        [$tie findITerm $port] connect $net
+        foreach load $cluster { [lindex $load 2] connect $net }
+        $tie setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+        $tie setPlacementStatus PLACED
+        set_dont_touch [get_nets "tie_shared_${count}_out"]
+        incr count
+        set members $rest
+    }
+}
+puts "tie cells: $tie_count, and [expr {[llength $removed] - $tie_count}] buffers and inverters behind them, replaced by $count shared ones"
+
+# Supplies of the new tie cells and scan enable buffers
+global_connect
 detailed_placement
 check_placement -verbose
 

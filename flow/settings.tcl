@@ -28,12 +28,18 @@ set strap_tm1_width 4.0
 set strap_tm1_pitch 60.0
 
 # Scan
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set scan_chains_clk 7
 set scan_chains_pclk 1
 set synchronizer_first_stage {*.stage1_q*}
 
 # Placement
 set placement_density 0.65
+set lane_density 0.6
+set lane_grid_gap 20.0
+set tie_fanout 8
+set tie_reach 30.0
 
 # Clock tree
 set clock_cluster_size 8
@@ -41,8 +47,11 @@ set clock_max_skew 0.12
 set sram_clock_reach 150.0
 set sram_clock_advance 0.3
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_buffer sg13g2_buf_2
 set setup_margin 0.3
-set hold_margin 0.15
+set hold_margin 0.05
+set sram_hold_margin 0.15
+set hold_uncertainty 0.05
 
 # Routing
 set route_layer_bottom Metal2

@@ -41,3 +41,13 @@ read_sdc $sdc_file
 # Wire parasitics
 source $platform/setRC.tcl
 set_dont_use {sg13g2_decap_* sg13g2_fill_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Hold repair keeps a wider margin at the SRAMs, whose data and address pins are the worst hold endpoints after
+# extraction (R11). The repair stages give the SRAMs' clock pins the difference as extra hold uncertainty, which
+# no written constraint or view carries.
+proc sram_hold_uncertainty {} {
+    set pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
+    set pins [lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] *_CLK]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] [get_pins $pins]
+    puts "hold: [llength $pins] SRAM clock pins repaired to a margin of $::sram_hold_margin ns"
+}
