@@ -9,6 +9,7 @@ import sys
 # Instance name patterns of the layout steps, first match wins
 KINDS = [
     ("port buffers", r"^(input|output)\d+$|^(scan_en|test_mode)_port\d*$"),
+    ("scan enable tree", r"^scan_en_tree_\d+_\d+$"),
     ("clock tree", r"^clkbuf_|^clkload|_clock(_\d+)?\d*$|^(clk|pclk)_root\d*$"),
     ("setup repair", r"^(rebuffer|split|remap|gate_clone|sizeup)\d+"),
     ("hold buffers", r"^hold\d+"),
