@@ -116,28 +116,14 @@ foreach {y0 y1} [list [expr {$upper_y + $spectrum_height + $macro_halo}] [expr {
     $channel setMaxDensity $channel_density
 }
 
-# Pins by side: spectrum input west between the spectrum SRAMs, results east, the rest in the south-west corner
-set spectrum_pins {}
-set result_pins {}
-set south_pins {}
+# Pins as released in 1.0, which a later release keeps so that the chip's wiring to the macro stands: spectrum input
+# west between the spectrum SRAMs, results east, the rest in the south-west corner. The plan was placed by the pin
+# placer within those spans at release 1.0 and is written out by scripts/pin_plan.py.
+source flow/pin_plan.tcl
 foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[string match s_axis_* $name]} {
-        lappend spectrum_pins $name
-    } elseif {[string match m_axis_* $name]} {
-        lappend result_pins $name
-    } else {
-        lappend south_pins $name
-    }
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "pin [$bterm getName] is not in the pin plan" }
 }
-set west_low [expr {round($lower_y + $spectrum_height + $macro_halo)}]
-set west_high [expr {round($upper_y - $macro_halo)}]
-set_io_pin_constraint -pin_names $spectrum_pins -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names $result_pins \
-    -region right:[expr {round($south_y + $template_height)}]-[expr {round($north_y)}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {round($core_x0)}]-[expr {round($west_x - $macro_halo)}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96 -corner_avoidance 0
 
 write_db $build/2_1_floorplan.odb
 write_def $build/2_1_floorplan.def

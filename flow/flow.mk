@@ -7,7 +7,11 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PLACED_DEF := $(FLOW_BUILD)/3_3_place.def
 export FLOW_BUILD FUNC_SDC SHIFT_SDC
 
-.PHONY: synth floorplan place flow-ci equivalence floorplan-check-bad
+.PHONY: synth floorplan place flow-ci equivalence floorplan-check-bad pin-plan
+
+# The pin plan of release 1.0, written again from its abstract (RELEASE_LEF, built from a checkout of abc71a8)
+pin-plan:
+	$(PYTHON) scripts/pin_plan.py $(RELEASE_LEF) "1.0 (commit abc71a8)" flow/pin_plan.tcl
 
 $(FLOW_BUILD):
 	mkdir -p $@
@@ -21,7 +25,7 @@ $(FLOW_BUILD)/synth.v: tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) | $(FLOW_BUILD)
 # Stages, each from the database of the one before
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/setup.tcl flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC)
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pin_plan.tcl $(FUNC_SDC)
 	$(PNR) -log $(FLOW_BUILD)/2_1_floorplan.log flow/floorplan.tcl
 
 $(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_swap.tcl
