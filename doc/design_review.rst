@@ -1,7 +1,8 @@
 Design review
 =============
 
-The architecture was reviewed twice against the targets of the specification. Each row below is a fault that was
+The architecture was reviewed twice against the targets of the specification, and the peak stage of release 1.1
+once more, on its section of the specification alone, before its RTL was written (rows PR-1 to PR-3). Each row below is a fault that was
 shown with a concrete failing case, together with its fix and the run that covers it. Cycle 0 is the cycle of a
 spectrum's last beat. A row is closed when the run that covers it has passed, and the status names that run
 (see ``runs/``).
@@ -96,6 +97,32 @@ spectrum's last beat. A row is closed when the run that covers it has passed, an
        a missing mark after a complete line is an error, and so is a misplaced ``s_axis_tlast``.
      - ``framing``
      - closed (R3)
+   * - PR-1
+     - high
+     - The first plan of the scanning peak stage took 14 cycles, two more than release 1.0, for a latency of 158 at
+       the full rate. After a stall of the result port, the first-beat rule admits a spectrum with up to three
+       cycles more work ahead of it than at the full rate, so every point of a backlog would take 161 cycles against
+       the limit of 160.
+     - The stage keeps 12 cycles: the divider forms its first quotient bit in the same cycle as its operands, and the
+       last in the cycle that forms the result word.
+     - ``workload`` (``FIGURE latency_cycles`` 156), ``backpressure`` (160 cycles checked for every point admitted
+       after a release)
+     - closed (R15)
+   * - PR-2
+     - low
+     - The text called the implementation's schedule the plan's, with a peak stage of three cycles and a divider of
+       two bits a cycle, while the new stage was longer, and the size section still explained the old maximum tree.
+     - The schedule, the peak stage's cycle table and the size section were rewritten for the scanning stage.
+     - :doc:`specification`, Schedule and latency, Peak stage and Size
+     - closed
+   * - PR-3
+     - low
+     - The divider's result was given as ``floor(128 n / d)``, which is 128 for a right neighbour equal to the peak
+       (``n = d``), one more than seven bits hold. Truncated, it would give an offset of 0 instead of 64.
+     - The quotient is defined as ``min(floor(128 n / d), 127)``. The restoring divider gives 127 there, which
+       rounds to the offset of 64 that the interface requires.
+     - ``corners``, whose vectors hold seven points whose right neighbour equals the peak
+     - closed (R15)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

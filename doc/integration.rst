@@ -2,7 +2,8 @@ Charlock-CPE integration notes
 ==============================
 
 Charlock-CPE is delivered as one flat hard macro, ``charlock_cpe``, of 1910.88 x 1273.86 um in IHP SG13G2. These
-notes give what the chip needs around it, as the released layout was built and read back (run R13). Ports,
+notes give what the chip needs around it, as the layout of release 1.1 was built and read back (runs R15 and R16);
+what changed since release 1.0 is in :doc:`release_notes`. Ports,
 registers and their behaviour are specified in :doc:`interface`, and the design itself in :doc:`specification`.
 
 Outline and pins
@@ -43,9 +44,10 @@ macro's lower left corner.
      -
      -
 
-The exact place of each pin is in the LEF. The south pins are placed by the pin placer within the west end of the
+The exact place of each pin is in the LEF. The south pins were placed by the pin placer within the west end of the
 south edge, west of the two southern template SRAMs, so the APB bits are mixed with the clock, reset and test pins
-there.
+there. Release 1.1 keeps every pin and supply strap of release 1.0 in place, shape for shape: its floorplan takes
+the pin plan written from the 1.0 abstract, so a chip wired to 1.0 takes 1.1 unchanged.
 
 Power
 -----
@@ -57,8 +59,8 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each
 rail by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um,
-as a chip TopMetal2 grid of about 635 um pitch would cross it, and reads 0.069% (0.82 mV on ``VSS``, 0.067% on ``VDD``) of the supply at the worst
-instance (run R12). A chip grid that joins each strap at least that often keeps the macro's share of the drop at
+as a chip TopMetal2 grid of about 635 um pitch would cross it, and reads 0.077% (0.92 mV on ``VDD``, 0.073% on ``VSS``) of the supply at the worst
+instance (run R15). A chip grid that joins each strap at least that often keeps the macro's share of the drop at
 that level. The chip's own drop adds to this, so the chip's budget for the supply must leave the macro that share.
 
 Chip straps on TopMetal2 may run over the macro. Where such a strap is wider than 5 um and runs beside another for
@@ -76,17 +78,17 @@ delay. The Liberty views give the spread as the clock pins' minimum and maximum 
 ========= ============================ ============================
 Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
 ========= ============================ ============================
-``clk``   0.854 to 1.708 ns            0.353 to 0.701 ns
-``pclk``  0.564 to 0.605 ns            0.234 to 0.256 ns
+``clk``   1.173 to 1.847 ns            0.479 to 0.737 ns
+``pclk``  0.495 to 0.610 ns            0.203 to 0.254 ns
 ========= ============================ ============================
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
 registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
 The macro's port registers sit at the late end of the spread: their mean arrival, to which the port budgets count,
-is 1.652 ns at the slow corner and 0.705 ns at the fast one for ``clk`` (run R12). The port budgets in the next
+is 1.798 ns at the slow corner and 0.770 ns at the fast one for ``clk`` (run R15). The port budgets in the next
 section then hold with the margins that the readback found. A tree that balances
 ``clk`` to its earliest register instead leaves the spectrum input and the result ready input short of hold at the
-fast corner (by 83 and 89 ps in run R13).
+fast corner (by 112 and 83 ps in the readback of release 1.1).
 
 Port budgets
 ------------
@@ -100,16 +102,16 @@ beside the sensor receiver.
 ============================== ========= ============ ===================== =====================
 Group                          Clock     Outside      Setup slack, slow     Hold slack, fast
 ============================== ========= ============ ===================== =====================
-spectrum input                 ``clk``   5.53 ns      1.381 ns              0.264 ns
-``s_axis_tready``              ``clk``   5.53 ns      1.443 ns              0.368 ns
-``m_axis_tready``              ``clk``   3.83 ns      2.451 ns              0.259 ns
-results and ``line_sync``      ``clk``   3.83 ns      3.173 ns              0.143 ns
-APB inputs                     ``pclk``  8 ns         9.842 ns              0.155 ns
-APB outputs                    ``pclk``  8 ns         10.659 ns             0.171 ns
+spectrum input                 ``clk``   5.53 ns      1.821 ns              0.145 ns
+``s_axis_tready``              ``clk``   5.53 ns      1.847 ns              0.254 ns
+``m_axis_tready``              ``clk``   3.83 ns      2.003 ns              0.175 ns
+results and ``line_sync``      ``clk``   3.83 ns      2.866 ns              0.100 ns
+APB inputs                     ``pclk``  8 ns         9.732 ns              0.064 ns
+APB outputs                    ``pclk``  8 ns         10.662 ns             0.139 ns
 ============================== ========= ============ ===================== =====================
 
 The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every
-input through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (run R13).
+input through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (``make views-check`` on the views of run R15).
 The hold column assumes an outside path of at least 0 ns.
 
 The resets and the test ports have no budget in the functional mode. ``rst_n`` and ``presetn`` are bounded only by

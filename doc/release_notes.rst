@@ -1,5 +1,35 @@
-Charlock-CPE release 1.0
-========================
+Charlock-CPE releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is a drop-in replacement for release 1.0, with the same function, clock, outline, pins and supply straps.
+It places 30,829 cells against 35,455, with 511,570 um2 of cell area against 571,111, and draws 36.98 mW against
+39.05 mW on the bench's workload, 4.82 mW of it in the clock tree (5.54 mW). The peak stage now scans four lanes a
+cycle and divides one bit a cycle, the template SRAMs' pin registers and the lanes' flags lose clock edges that they
+did not need, and the layout places the lanes on a grid beside their window registers, shares its tie cells and
+repairs hold to 0.05 ns away from the SRAMs. The latency stays at 156 cycles and the interface is unchanged. The
+release record is run R16, and the closing report R15.
+
+What changes for the chip:
+
+- The LEF differs from release 1.0's only in its obstructions: every signal pin and supply strap is the same shape
+  at the same place.
+- The clock insertion delay of ``clk`` rises from 0.854 to 1.708 ns to 1.173 to 1.847 ns at the slow corner, and
+  from 0.353 to 0.701 ns to 0.479 to 0.737 ns at the fast one, with the mean at the port registers at 1.798 and
+  0.770 ns (1.652 and 0.705 ns before). A chip that balanced ``clk`` to 1.0's largest insertion delay must move its
+  balance point by 0.139 ns at the slow corner and 0.036 ns at the fast one. ``pclk`` moves by 5 ps or less.
+- The port timing arcs move with the tree: the spectrum input's setup margin beyond the block's share grows from
+  1.381 to 1.821 ns, the result ready input's shrinks from 2.451 to 2.003 ns, and the result outputs' from 3.173
+  to 2.866 ns. At the fast corner the hold margins of the result outputs and the APB inputs shrink to 0.100 and
+  0.064 ns (0.143 and 0.155 ns before). The integration notes give every port group.
+- The static IR drop is 0.077% at the worst instance (0.069% before), with the supply fed as before.
+- The limitations of release 1.0 below still hold. Balanced to the earliest register instead of the largest
+  insertion delay, the spectrum input would now miss hold at the fast corner by 112 ps (83 ps in 1.0).
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of ``charlock_cpe``, the matched-filter peak extractor of the chromatic confocal
 line sensor, as one flat hard macro in IHP SG13G2. It takes dark- and flat-corrected spectra of 512 pixels on a
@@ -13,7 +43,7 @@ and the release record (run R13) name, and signed off by the whole sign-off run 
 extra DRC rules run on the same layout. The README lists every target against its measured figure.
 
 Views
------
+~~~~~
 
 The macro is 1910.88 x 1273.86 um, with its supply on vertical TopMetal1 straps and nothing on TopMetal2.
 
@@ -35,7 +65,7 @@ sign-off run and the project's own checks (about 16 minutes). The flow gives the
 count, eight by default (``FLOW_THREADS``).
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - Metal fill and the kit's density rules are left to the chip. The GDS has no fill.
 - No ATPG pattern set is delivered. Scan is eight chains, checked by shifting every chain on the final netlist.

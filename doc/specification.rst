@@ -151,16 +151,18 @@ window edges ``n = |R - L|`` is below 2^33 and ``d = 2P - L - R`` below 2^34, an
 Off the edges ``L < P`` and ``R <= P``, because the lower lag wins a tie, so ``d > 0`` and ``n <= d``. A restoring
 divider delivers ``q = min(floor(128 n / d), 127)`` one bit a cycle, most significant first, from a 35-bit remainder
 and a 36-bit trial subtraction. It reads ``d`` from the peak registers, which hold their values until the result is
-formed, so no copy of the divisor is kept. In cycle 5, after the last pass's final merge in cycle 4, the stage forms
+formed, so no copy of the divisor is kept, and no adder of its own forms it either: each step takes ``2r - d`` as one
+sum of the four terms ``2r``, ``-2P``, ``L`` and ``R``. In cycle 5, after the last pass's final merge in cycle 4, the stage forms
 ``n`` and ``d`` and the first quotient bit from ``2n - d`` in one step. Bits 2 to 6 follow in cycles 6 to 10 and the
 last bit in cycle 11. For ``n = d`` every step subtracts, so ``q`` is 127 rather than 128. The offset magnitude
 ``q / 2 + q[0]`` is ``64 n / d`` rounded to nearest with ties away from zero, and it is never above 64, so the clamp
-to half a pixel needs no logic. The offset is negative when ``R < L``, which the stage reads from the held ``L``
-and ``R``.
+to half a pixel needs no logic. The offset is negative when ``R < L``, which the stage registers in cycle 5 from the
+held ``L`` and ``R``, so that no subtraction lies ahead of the position in cycle 11.
 
 Result. In cycle 11 the last quotient bit, the amplitude, the threshold test and the position form the result word,
 which is registered and offered to the output FIFO in cycle 12. The position is the peak pixel plus or minus the
-offset, and the part that does not depend on the last quotient bit can be formed before it arrives. The configuration
+offset. Both candidate positions, for a last quotient bit of 0 and of 1, are formed before the bit arrives, which
+then only selects one. The configuration
 of the point (base, threshold, amplitude shift, last and slot) is taken with each pass's sums and used only after the
 last.
 
@@ -176,8 +178,8 @@ last quotient bit and result word                1      11
 
 Every step is a single-cycle path with no timing exception. The scan step is the longest, a 4:1 selection of the
 group followed by two comparator levels and the selection of the neighbours, about 6.5 to 7 ns of the 8.26 ns left
-after the clock uncertainty at the slow corner. The first and last divider cycles hold a 35-bit subtraction and the
-three-operand addition that forms ``d`` ahead of the trial subtraction, and the last adds the offset to the position.
+after the clock uncertainty at the slow corner; after placement it arrived at 6.9 ns. Each divider cycle holds the
+four-term sum, and the last one the selection between the two positions after it.
 The next sums come no earlier than 32 cycles after the last pass's, so the held peak, neighbours and configuration
 are never overwritten before the result word is formed in cycle 11. RTL assertions check that spacing, the order of
 the passes, and ``L < P``, ``R <= P`` and ``n <= d`` off the window edges.
@@ -293,6 +295,13 @@ every gate is open during shift. A register group that loads on a condition take
 that condition, so the flops behind it need no multiplexer back from their own output. The lanes are gated only
 between points, so the accumulator loop carries no enable multiplexer either. The bridge's two gates take ``pclk``.
 
+The template SRAMs' write data and address registers load through gates since release 1.1. They were clocked in
+every cycle, although they change only for an access, and the sign-off power table put 0.53 mW on them in a workload
+without template writes (run R14). They now load exactly when their SRAM's enable register is set, so the SRAM sees
+the same pins in every cycle in which it is enabled. The lanes' pipeline flags (the point's activity, the first
+and last tap one cycle behind the operands, and the sum capture) are registered once for each group of four lanes,
+as the tap registers are, instead of once a lane.
+
 Where a gated register is also cleared synchronously, the clear is part of the gate's enable. The template request
 registers (``tpl_write``, ``tpl_address``, ``tpl_wdata``) are in the template SRAMs' pin cone and have no
 asynchronous reset, so their gates open on ``core_srst`` as well as on a template request. A gated register with an
@@ -400,6 +409,14 @@ stop few clock edges for its own cost.
      - ``entry_data_q``, ``entry_last_q``
      - 33 x4
      - ``u_entry_gate``, a reservation or a result
+   * - template store
+     - ``write_data_q``
+     - 64
+     - ``u_write_gate``, a template write that starts (release 1.1)
+   * - template store
+     - ``address_q`` of each SRAM
+     - 9 x4
+     - ``g_address[s].u_address_gate``, an array read or a register access of that SRAM (release 1.1)
    * - MAC array, window, tap broadcast, template store, peak stage, divider
      - accumulators, products, sums, pixel window, tap and template capture, peak search and divider registers
      - 3,187
@@ -481,9 +498,16 @@ enable and data pins lie along that edge, and because the southern gap is the wa
 The input stage lies between the two spectrum SRAMs, by the west pins, in a gap of 1276 - 2 x (191.34 + 80 + 136.97)
 = 459 um.
 
-The MAC array fills the middle band east of the spectrum SRAMs. Its lanes are placed in lag order in two rows, so the
-window shifts only between neighbours, and the tap broadcast starts from the array's centre. The peak stage and the
-output stage sit at the east end by the result pins. Macros are never rotated by 90 degrees, because their supply pins
+The MAC array fills the middle band east of the spectrum SRAMs. Its lanes stand on a 4 x 4 grid of square fences,
+each tap group in one quadrant, with lanes 15 to 12 in the north-west, 11 to 8 in the north-east, 7 to 4 in the
+south-east and 3 to 0 in the south-west. Consecutive lanes share an edge, so the window shifts only between
+neighbours, and lane 15, which takes the stream pixels, lies on the west edge of the grid next to the spectrum
+SRAMs. Each lane's window and preload registers stand in its fence, and a fence is sized for its lane at 60%
+density. The fences hold through both global placements and are then removed, since a fence keeps out every other
+cell and the repair buffers of the lanes' own nets would be pushed outside. Release 1.0 placed the lanes freely: the
+lanes of a group then spread over about 600 um each and the window's registers gathered up to 750 um from some of
+their lanes, with a multiplier operand crossing the array (run R12). The peak stage and the output stage sit at the
+east end by the result pins. Macros are never rotated by 90 degrees, because their supply pins
 run upright on Metal4.
 
 ======= ================================================================================= =====
@@ -493,6 +517,9 @@ west    ``s_axis_*``                                                            
 east    ``m_axis_*``                                                                         35
 south   ``apb_*``, ``line_sync``, clocks, resets, ``scan_en``, ``test_mode``, scan chains    104
 ======= ================================================================================= =====
+
+The pin placer placed the pins within these spans at release 1.0. Later releases keep those places, which the
+floorplan takes from a plan written from the 1.0 abstract (``flow/pin_plan.tcl``).
 
 Signals are routed on Metal1 to Metal5. The power grid uses Metal1 rails, vertical TopMetal1 straps that carry the
 block's supply pins, and horizontal Metal5 straps over the six SRAMs that cross their Metal4 supply pins. TopMetal2
@@ -509,22 +536,26 @@ Metal5, were not tried, because the rails fed straight from the TopMetal1 straps
 Size
 ----
 
-================================================= ============== ==============
-Unit                                              Estimate       Synthesized
-================================================= ============== ==============
-MAC array, 16 lanes                               18,500         16,649
-pixel window and tap broadcast                    2,500          2,477
-input stage and sequencer                         1,800          1,604
-peak stage and divider                            3,000          6,126
-template store logic, register file, APB bridge   2,700          2,293
-output, top level, wrappers, synchronizers        2,500          1,050
-total                                             about 31,000   30,199
-================================================= ============== ==============
+================================================= ============== ============== ==============
+Unit                                              Estimate       R1             Release 1.1
+================================================= ============== ============== ==============
+MAC array, 16 lanes                               18,500         16,649         16,576
+pixel window and tap broadcast                    2,500          2,477          2,468
+input stage and sequencer                         1,800          1,604          1,592
+peak stage and divider                            3,000          6,126          3,442
+template store logic, register file, APB bridge   2,700          2,293          1,645
+output, top level, wrappers, synchronizers        2,500          1,050          1,015
+total                                             about 31,000   30,199         26,738
+================================================= ============== ============== ==============
 
 The first synthesis counted 30,199 cells (run R1), within 3% of the estimate, so the design keeps 16 lanes. The peak
-stage is twice its estimate, because each 34-bit compare of its 16-way maximum and each subtractor of a divider that
-delivers two quotient bits a cycle is large in this library. The flow later adds clock-tree, hold and port buffers,
-and the routed block holds about 36,000 cells.
+stage was twice its estimate, because each 34-bit compare of a 16-way maximum and each subtractor of a divider that
+delivered two quotient bits a cycle is large in this library. Release 1.1 scans four lanes a cycle and divides one
+bit a cycle (see Peak stage), which brings it to 3,442 cells; of these, the three comparators of the scan and their
+selects take about 815, the selection of a group about 520, the amplitude about 320 and the neighbours' selects
+about 240. The register file and template store lost their enable multiplexers to clock gates after R1. The column
+for release 1.1 is ``build/flow/synth_cells_by_unit.txt`` of the synthesis of run R15. The layout adds clock-tree,
+hold, tie and repair cells to these (``make cell-kinds``).
 
 The lane count dominates the area. We build 16 lanes. The only other lane count that divides the 64 lags within the
 accepted range of 8 to 16 is 8, and it is taken only if the first synthesis lands far above the estimated size. A point
@@ -580,9 +611,18 @@ shows that no flop in the input cone of the template SRAM pin registers uses an 
 Status
 ------
 
-The RTL was frozen at commit ``be6ce7c``. One change followed, for clock gating throughout (commit ``88e8232``): the
-register file, the bridge and the rarely loaded groups of the input stage, the sequencer and the output stage now
-take gated clocks (see Clock gating above). Later changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit ``be6ce7c``. One change followed for release 1.0, for clock gating throughout (commit
+``88e8232``): the register file, the bridge and the rarely loaded groups of the input stage, the sequencer and the
+output stage now take gated clocks (see Clock gating above). Later changes need a reason from a report, a review or
+a failing test.
+
+Release 1.1 changed three units, with the function, the interface and the schedule unchanged:
+
+- The peak stage scans four lanes a cycle and divides one bit a cycle (``92433d6``, ``6b225af``), from R1's unit
+  table, where it stood at twice its estimate. Its plan was written here first (``a7b787c``) and reviewed before the
+  RTL (rows PR-1 to PR-3 of the design review).
+- The template SRAMs' write data and address registers load through clock gates (``5eefe3f``, ``79b0724``), and the
+  lanes' pipeline flags are registered once a group (``d8f1d4f``), both from the sign-off power table (run R14).
 
 The outline was fixed from the measured design at ``be6ce7c`` and is now a setting of the flow, which no later
 netlist changes. Synthesis gave 456,010 um2 of standard cells, and the six macros take 792,943 um2. At 53% starting
@@ -594,7 +634,8 @@ estimate of 1913 x 1276 um above, because the cells came in below 0.5 mm2.
 The 53% counts the synthesized netlist before the scan swap, as the plan does. The scan flops are larger, so the
 netlist that placement starts from filled more of the core: 519,107 um2 of cells, or 55.68%, at ``be6ce7c``. With the
 clock gates the synthesized netlist has 449,788 um2 (52.73%) and the scan netlist 512,886 um2 (55.41%) in the same
-outline, and the routed layout 57.88% (``make utilization``, run R12).
+outline, and the routed layout 57.88% (``make utilization``, run R12). Release 1.1 keeps the outline, so its smaller
+netlist starts lower: 51.29% synthesized, 53.80% with scan flops and 55.36% routed (run R15).
 
-The routed block passes the whole sign-off run (run R12) and was released as 1.0 after the release run (R13).
-Measured figures are kept in the README and in ``runs/``.
+The routed block of release 1.0 passed the whole sign-off run (run R12) and the release run (R13). Release 1.1
+passed the whole run in R15, and its release run is recorded as R16. Measured figures are kept in the README and in ``runs/``.

@@ -149,3 +149,24 @@ of each run is in the file named in the last column.
      - 0
      - 35,461, 57.9%
      - ``r13_release.rst``
+   * - R14
+     - ``509578e`` to ``79b0724``
+     - area and power recovery, scratch layouts and partial sign-off runs
+     - +0.556
+     - 0
+     - +0.052
+     - 
+     - 0
+     - 35,455 to 30,862
+     - ``r14_area_power.rst``
+   * - R15
+     - ``c297bf3``
+     - whole sign-off from a clean checkout, SIGNOFF PASS, recorded (a first run of ``79b0724`` passed with moved
+       pins)
+     - +0.601
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 30,835, 55.4%
+     - ``r15_closure.rst``
