@@ -14,8 +14,8 @@ release record is run R16, and the closing report R15.
 
 What changes for the chip:
 
-- The LEF differs from release 1.0's only in its obstructions: every signal pin and supply strap is the same shape
-  at the same place.
+- The LEF has release 1.0's pins, supply straps and obstructions, shape for shape. Only the pins' antenna figures
+  differ, since they describe the wiring and gates behind each pin.
 - The clock insertion delay of ``clk`` rises from 0.854 to 1.708 ns to 1.173 to 1.847 ns at the slow corner, and
   from 0.353 to 0.701 ns to 0.479 to 0.737 ns at the fast one, with the mean at the port registers at 1.798 and
   0.770 ns (1.652 and 0.705 ns before). A chip that balanced ``clk`` to 1.0's largest insertion delay must move its

@@ -170,3 +170,13 @@ of each run is in the file named in the last column.
      - 0
      - 30,835, 55.4%
      - ``r15_closure.rst``
+   * - R16
+     - ``68c3af8``
+     - release sign-off from a clean checkout, SIGNOFF PASS; extra DRC rules; views read back
+     - +0.601
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 30,835, 55.4%
+     - ``r16_release.rst``

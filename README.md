@@ -90,11 +90,22 @@ What the sign-off leaves out, and known weaknesses:
 
 ## Release 1.1
 
-Release 1.1 is the layout built from a clean checkout of the release commit named in the release record
-(`runs/r16_release.rst`) by `make signoff SIGNOFF_FLAGS=--release`, with the figures that run R15 recorded in
-`runs/signoff.csv` from commit `c297bf3`. It is a drop-in replacement for release 1.0: the same outline, pins, supply
-straps and abstract pins, with only the LEF's obstructions and the timing views changed. What changed for the chip
-is in `doc/release_notes.rst` and `doc/integration.rst`.
+Release 1.1 is the layout built from a clean checkout of commit `68c3af8` by `make signoff SIGNOFF_FLAGS=--release`
+(run R16, `runs/r16_release.rst`): SIGNOFF PASS with nothing open, `make checks`, `make views-check` and
+`make views-check-bad` passing. Its figures are those that run R15 recorded in `runs/signoff.csv`, committed in
+`68c3af8`, which the release run compared and matched; the final DEF is R15's byte for byte. It is a drop-in
+replacement for release 1.0: its LEF has 1.0's pins, supply straps and obstructions shape for shape, and differs
+only in the pins' antenna figures, which describe the new wiring behind them. What changed for the chip is in
+`doc/release_notes.rst` and `doc/integration.rst`.
+
+Closed: every sign-off check at the slow, typical and fast corners in the functional and shift modes, the locked
+outline and testbench, the goals of release 1.1, DRC with the kit's main rules, LVS, static IR drop, power, coverage
+and mutants, equivalence with the RTL, the project's own checks, and the readback of every hand-off view. The kit's
+extra DRC rules run on the same layout in R16.
+
+Open or unchecked, each as listed under Status: metal fill and density (the chip's), ATPG and fault coverage, a
+memory test of the SRAMs, timing of the scan capture mode, corner extraction of the SPEF views (scaled from one
+nominal extraction), six surviving mutants, and assertions from a random start state.
 
 ## Release 1.0
 
