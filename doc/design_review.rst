@@ -1,10 +1,10 @@
 Design review
 =============
 
-The architecture was reviewed twice against the targets of the specification, and the peak stage of release 1.1
-once more, on its section of the specification alone, before its RTL was written (rows PR-1 to PR-3). Each row below is a fault that was
-shown with a concrete failing case, together with its fix and the run that covers it. Cycle 0 is the cycle of a
-spectrum's last beat. A row is closed when the run that covers it has passed, and the status names that run
+The architecture was reviewed twice against the targets of the specification, and the peak stage of release 1.1 once
+more, on its section of the specification alone, before its RTL was written (rows PR-1 to PR-3). Each row below is a
+fault that was shown with a concrete failing case, together with its fix and the run that covers it. Cycle 0 is the
+cycle of a spectrum's last beat. A row is closed when the run that covers it has passed, and the status names that run
 (see ``runs/``).
 
 .. list-table::
@@ -132,7 +132,7 @@ every bench run.
 The first review also corrected the port budgets to 2.725 ns on the spectrum input and 4.425 ns on the result port,
 after the 255 ps of uncertainty.
 
-Neither review reached the following: the static IR drop with real currents and strap pitch, clock tree insertion
+None of the reviews reached the following: the static IR drop with real currents and strap pitch, clock tree insertion
 delay and skew, scan chain balance and the timing of the switch into test mode, ``line_sync`` against
 ``m_axis_tready``, the atomicity of a 64-bit template word written over the 32-bit APB, lines of more than 128
 spectra, and traffic below the full rate.

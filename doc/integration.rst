@@ -57,11 +57,12 @@ Both have a pitch of 60 um: ``VSS`` has 32 straps from x = 28.44 um and ``VDD`` 
 centres). Inside, the grid runs from those straps down to the Metal1 rails, and through horizontal Metal5 straps
 over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 or TopMetal2.
 
-The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each
-rail by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um,
-as a chip TopMetal2 grid of about 635 um pitch would cross it, and reads 0.077% (0.92 mV on ``VDD``, 0.073% on ``VSS``) of the supply at the worst
-instance (run R15). A chip grid that joins each strap at least that often keeps the macro's share of the drop at
-that level. The chip's own drop adds to this, so the chip's budget for the supply must leave the macro that share.
+The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
+by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
+TopMetal2 grid of about 635 um pitch would cross it, and reads 0.077% (0.92 mV on ``VDD``, 0.073% on ``VSS``) of the
+supply at the worst instance (run R15). A chip grid that joins each strap at least that often keeps the macro's share
+of the drop at that level. The chip's own drop adds to this, so the chip's budget for the supply must leave the macro
+that share.
 
 Chip straps on TopMetal2 may run over the macro. Where such a strap is wider than 5 um and runs beside another for
 over 50 um, the two must stand at least 5 um apart (the kit's TM2.bR). The macro adds no TopMetal2 shape of its own,
@@ -110,9 +111,9 @@ APB inputs                     ``pclk``  8 ns         9.732 ns              0.06
 APB outputs                    ``pclk``  8 ns         10.662 ns             0.139 ns
 ============================== ========= ============ ===================== =====================
 
-The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every
-input through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (``make views-check`` on the views of run R15).
-The hold column assumes an outside path of at least 0 ns.
+The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every input
+through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (``make
+views-check`` on the views of run R15). The hold column assumes an outside path of at least 0 ns.
 
 The resets and the test ports have no budget in the functional mode. ``rst_n`` and ``presetn`` are bounded only by
 an 8 ns maximum delay from the pin to their synchronizers. In ``shift`` every port has 16 ns of the 40 ns period.

@@ -147,24 +147,23 @@ is forced to zero, so the missing neighbour is never used, and the ``L`` or ``R`
 including an unknown one after reset.
 
 Divider. The sums are below 2^32 in magnitude (32 products of a 12-bit signed tap and a 16-bit pixel), so off the
-window edges ``n = |R - L|`` is below 2^33 and ``d = 2P - L - R`` below 2^34, and both fit 35-bit unsigned values.
-Off the edges ``L < P`` and ``R <= P``, because the lower lag wins a tie, so ``d > 0`` and ``n <= d``. A restoring
-divider delivers ``q = min(floor(128 n / d), 127)`` one bit a cycle, most significant first, from a 35-bit remainder
-and a 36-bit trial subtraction. It reads ``d`` from the peak registers, which hold their values until the result is
-formed, so no copy of the divisor is kept, and no adder of its own forms it either: each step takes ``2r - d`` as one
-sum of the four terms ``2r``, ``-2P``, ``L`` and ``R``. In cycle 5, after the last pass's final merge in cycle 4, the stage forms
-``n`` and ``d`` and the first quotient bit from ``2n - d`` in one step. Bits 2 to 6 follow in cycles 6 to 10 and the
-last bit in cycle 11. For ``n = d`` every step subtracts, so ``q`` is 127 rather than 128. The offset magnitude
+window edges ``n = |R - L|`` is below 2^33 and ``d = 2P - L - R`` below 2^34, and both fit 35-bit unsigned values. Off
+the edges ``L < P`` and ``R <= P``, because the lower lag wins a tie, so ``d > 0`` and ``n <= d``. A restoring divider
+delivers ``q = min(floor(128 n / d), 127)`` one bit a cycle, most significant first, from a 35-bit remainder and a
+36-bit trial subtraction. It reads ``d`` from the peak registers, which hold their values until the result is formed,
+so no copy of the divisor is kept, and no adder of its own forms it either: each step takes ``2r - d`` as one sum of
+the four terms ``2r``, ``-2P``, ``L`` and ``R``. In cycle 5, after the last pass's final merge in cycle 4, the stage
+forms ``n`` and ``d`` and the first quotient bit from ``2n - d`` in one step. Bits 2 to 6 follow in cycles 6 to 10 and
+the last bit in cycle 11. For ``n = d`` every step subtracts, so ``q`` is 127 rather than 128. The offset magnitude
 ``q / 2 + q[0]`` is ``64 n / d`` rounded to nearest with ties away from zero, and it is never above 64, so the clamp
 to half a pixel needs no logic. The offset is negative when ``R < L``, which the stage registers in cycle 5 from the
 held ``L`` and ``R``, so that no subtraction lies ahead of the position in cycle 11.
 
 Result. In cycle 11 the last quotient bit, the amplitude, the threshold test and the position form the result word,
 which is registered and offered to the output FIFO in cycle 12. The position is the peak pixel plus or minus the
-offset. Both candidate positions, for a last quotient bit of 0 and of 1, are formed before the bit arrives, which
-then only selects one. The configuration
-of the point (base, threshold, amplitude shift, last and slot) is taken with each pass's sums and used only after the
-last.
+offset. Both candidate positions, for a last quotient bit of 0 and of 1, are formed before the bit arrives, which then
+only selects one. The configuration of the point (base, threshold, amplitude shift, last and slot) is taken with each
+pass's sums and used only after the last.
 
 ================================================ ====== ===============
 Step after the last pass's sums                  Cycles Ends in cycle
@@ -176,13 +175,13 @@ quotient bits 2 to 6                             5      10
 last quotient bit and result word                1      11
 ================================================ ====== ===============
 
-Every step is a single-cycle path with no timing exception. The scan step is the longest, a 4:1 selection of the
-group followed by two comparator levels and the selection of the neighbours, about 6.5 to 7 ns of the 8.26 ns left
-after the clock uncertainty at the slow corner; after placement it arrived at 6.9 ns. Each divider cycle holds the
-four-term sum, and the last one the selection between the two positions after it.
-The next sums come no earlier than 32 cycles after the last pass's, so the held peak, neighbours and configuration
-are never overwritten before the result word is formed in cycle 11. RTL assertions check that spacing, the order of
-the passes, and ``L < P``, ``R <= P`` and ``n <= d`` off the window edges.
+Every step is a single-cycle path with no timing exception. The scan step is the longest, a 4:1 selection of the group
+followed by two comparator levels and the selection of the neighbours, about 6.5 to 7 ns of the 8.26 ns left after the
+clock uncertainty at the slow corner; after placement it arrived at 6.9 ns. Each divider cycle holds the four-term
+sum, and the last one the selection between the two positions after it. The next sums come no earlier than 32 cycles
+after the last pass's, so the held peak, neighbours and configuration are never overwritten before the result word is
+formed in cycle 11. RTL assertions check that spacing, the order of the passes, and ``L < P``, ``R <= P`` and ``n <=
+d`` off the window edges.
 
 Memories
 --------
@@ -637,5 +636,6 @@ clock gates the synthesized netlist has 449,788 um2 (52.73%) and the scan netlis
 outline, and the routed layout 57.88% (``make utilization``, run R12). Release 1.1 keeps the outline, so its smaller
 netlist starts lower: 51.29% synthesized, 53.80% with scan flops and 55.36% routed (run R15).
 
-The routed block of release 1.0 passed the whole sign-off run (run R12) and the release run (R13). Release 1.1
-passed the whole run in R15, and its release run is recorded as R16. Measured figures are kept in the README and in ``runs/``.
+The routed block of release 1.0 passed the whole sign-off run (run R12) and the release run (R13). Release 1.1 passed
+the whole run in R15, and its release run is recorded as R16. Measured figures are kept in the README and in
+``runs/``.

@@ -78,7 +78,7 @@ and 40% density (L5, L4: global route overflow of 1,475, up to 9,227 setup repai
 cell but its own out, so the buffers of the lanes' own nets and their clock trees were legalized outside and long
 wires followed. With the fences removed after timing-driven placement (q7), the grid keeps each lane and its window
 registers within one fence's square and the buffers go where they are needed: 283 fewer cells than r2 at the same
-power. The vectorless power test of the placer (``set_power_test -vectorless``, p1) raised the power to 39.2 mW
+power. Letting placement and repair weigh power on random inputs (p1) raised the power to 39.2 mW
 against 38.5 mW and was dropped.
 
 Synthesis and repair. With placement's own repair passes left out and the synthesized buffers removed before
