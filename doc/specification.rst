@@ -421,10 +421,10 @@ stop few clock edges for its own cost.
      - 3,187
      - their own gates, opened while the unit works on a point
 
-Measured by ``make clock-gating`` on the final netlist of the layout of run R12, 3,858 of the 4,347 flops (88.8%)
-take their clock from a gate: 3,782 of 4,259 on ``clk`` and 76 of 88 on ``pclk``. Before the register file, the
-bridge and the groups above were gated, the same measure gave 79.0% on the synthesized netlist, with no flop of
-``pclk`` gated.
+Measured by ``make clock-gating`` on the final netlist of release 1.1 (run R15), 3,726 of the 4,066 flops (91.6%)
+take their clock from a gate: 3,650 of 3,978 on ``clk`` and 76 of 88 on ``pclk``. Release 1.0 had 3,858 of 4,347
+(88.8%, run R12). Before the register file, the bridge and the groups above were gated, the same measure gave 79.0%
+on the synthesized netlist, with no flop of ``pclk`` gated.
 
 Timing budgets
 --------------
