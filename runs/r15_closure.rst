@@ -250,4 +250,5 @@ Own checks
     PASS cell-kinds: 30835 placed instances, +4097 against synthesis
     PASS clock gating: every group of more than 4 held bits is gated or listed, 91.6% of flops behind a clock gate
 
-Not run or not checked here: the kit's extra DRC rules (run R16 on the same layout), density rules and fill, ATPG.
+Not run or not checked here: the kit's extra DRC rules (passed in R16 on the same layout), density rules and fill,
+ATPG.

@@ -42,7 +42,7 @@ Release 1.0's figures are in R12 and `runs/r12_closure.rst`.
 | power (release 1.1) | at most 37.0 mW, bench workload | 36.98 mW at typical, clock 4.82 mW | R15, `make power-groups` |
 | full scan | every flop | 4,066 flops in 8 chains, shift simulated | R15, `make scan-check` |
 | clock gating | throughout | 91.6% of flops behind a gate, every group of more than four held bits gated or listed | R15, `make clock-gating` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean | R15 |
+| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules, LVS clean | R15, R16 |
 | coverage | 90% of lines and branches | 99.4% and 98.6% | R15 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | R15 |
 
@@ -63,7 +63,7 @@ and sizes cells down for power where slack allows.
 What the sign-off leaves out, and known weaknesses:
 
 - The kit's extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as a release of over
-  10,000 cells does), since they take almost two hours. A DRC run with them is made on the released layout (R16).
+  10,000 cells does), since they take over two hours. A DRC run with them passed on the released layout (R16).
   Density rules are not checked, since metal fill is left to the chip.
 - The planned Metal5 straps over the standard cells are not built. Two tries failed (R2): straps at 50.4 um and at
   52.92 um between the rails both stopped the grid generator (PDN-0179), because Metal5 runs parallel to the Metal1
@@ -100,8 +100,8 @@ only in the pins' antenna figures, which describe the new wiring behind them. Wh
 
 Closed: every sign-off check at the slow, typical and fast corners in the functional and shift modes, the locked
 outline and testbench, the goals of release 1.1, DRC with the kit's main rules, LVS, static IR drop, power, coverage
-and mutants, equivalence with the RTL, the project's own checks, and the readback of every hand-off view. The kit's
-extra DRC rules run on the same layout in R16.
+and mutants, equivalence with the RTL, the project's own checks, the readback of every hand-off view, and DRC with
+the kit's extra rules on the same layout (862 rules, no violation, R16).
 
 Open or unchecked, each as listed under Status: metal fill and density (the chip's), ATPG and fault coverage, a
 memory test of the SRAMs, timing of the scan capture mode, corner extraction of the SPEF views (scaled from one
