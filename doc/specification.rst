@@ -8,6 +8,10 @@ spectrum's coarse maximum, and returns the peak position to a fraction of a pixe
 block keeps up with lines at 117.5 MHz / (128 x 128) = 7.17 kHz. It is one flat hard macro, ``charlock_cpe``, in IHP
 SG13G2, with about 31,000 standard cells and six SRAMs.
 
+Since release 1.2 the block is closed at 7.60 ns (131.6 MHz), a speed grade for an 8 kHz line rate, since
+131.6 MHz / (128 x 128) = 8.03 kHz. The same layout serves 117.5 MHz, and every period from 7.60 to 8.51 ns, with the
+port budgets unchanged in nanoseconds.
+
 What is seen at the ports and registers, including the exact arithmetic, is given in :doc:`interface`, which is
 part of this specification. The Python reference model in ``model/`` computes the same results bit for bit.
 
@@ -44,7 +48,7 @@ file and the template store are loaded over APB through a bridge in the ``pclk``
      - one word every four cycles for the array, register accesses in the other cycles
    * - tap broadcast
      - ``cpe_tap_broadcast``
-     - selects the tap from the template word, registered and replicated for each group of four lanes
+     - selects the tap from the template word, registered and replicated for each pair of lanes
    * - pixel window
      - ``cpe_window``
      - reads port B ahead, preloads each pass's first sixteen pixels, shifts one pixel a cycle
@@ -243,16 +247,18 @@ Clocks, resets and crossings
 ============ =================== ========================= ==================================================
 Clock        Period              Uncertainty               Domain
 ============ =================== ========================= ==================================================
-``clk``      8.51 ns (117.5 MHz) 255 ps setup, 50 ps hold  datapath, register file, template store
+``clk``      7.60 ns (131.6 MHz) 255 ps setup, 50 ps hold  datapath, register file, template store
 ``pclk``     20 ns (50 MHz)      600 ps setup, 50 ps hold  APB bridge only, asynchronous to ``clk``
 ============ =================== ========================= ==================================================
 
 The only crossings are the bridge's request (address, write data, direction) and its answer (read data, error).
 Each is qualified by a level handshake through a two-stage synchronizer, and the data registers hold steady while the
 level crosses. The capturing registers on each side load through a clock gate that the synchronized level opens
-(``u_regs.u_access_gate`` for the request and ``u_apb_bridge.u_answer_gate`` for the answer). The crossing paths are bounded by ``set_max_delay`` of 8.0 ns with ``-ignore_clock_latency`` and have
-their hold checks removed. This bound is under one core period, so the held data settles before the synchronized
-level enables its capture. The bridge raises a new request only after the previous answer level has fallen.
+(``u_regs.u_access_gate`` for the request and ``u_apb_bridge.u_answer_gate`` for the answer). The crossing paths
+are bounded by ``set_max_delay`` of 7.5 ns with ``-ignore_clock_latency`` and have their hold checks removed. This
+bound is under one core period of the 7.60 ns grade, so the held data settles before the synchronized level enables
+its capture. Releases 1.0 and 1.1 used 8.0 ns, under their 8.51 ns period. The bridge raises a new request only after
+the previous answer level has fallen. The resets' spread is bounded by the same 7.5 ns.
 
 Each reset asserts asynchronously and is released through a two-stage synchronizer of its own clock, which
 ``test_mode`` bypasses. A reset never drives the other domain's asynchronous reset pins. Each domain sees the other
@@ -269,8 +275,8 @@ addressed.
 The minimum length of each reset is 60 ns. It follows from the bridge's side of a core reset, which is the slowest
 handshake to clear. The bridge sees the asserted core reset after at most two ``pclk`` cycles of its synchronizer
 (40 ns, counting the arbitrary phase of the assertion), and drops its request in the next cycle (20 ns). The core
-only leaves reset two ``clk`` cycles after ``rst_n`` rises, through its own two-stage release, which adds about 17 ns
-that we keep as margin. An APB reset alone reaches the core after two ``clk`` cycles and is acted on in the next, well
+only leaves reset two ``clk`` cycles after ``rst_n`` rises, through its own two-stage release, which adds about 15 ns
+at 7.60 ns that we keep as margin. An APB reset alone reaches the core after two ``clk`` cycles and is acted on in the next, well
 inside 60 ns. No order between the two resets is required, but both clocks must run while either is asserted.
 
 Test
@@ -282,7 +288,7 @@ placement. There are eight chains, seven on ``clk`` and one on ``pclk``, so no c
 ========== ===================== ============================================================================
 Mode       Clocks                Case analysis and budgets
 ========== ===================== ============================================================================
-``func``   8.51 ns and 20 ns     ``scan_en`` = 0, ``test_mode`` = 0
+``func``   7.60 ns and 20 ns     ``scan_en`` = 0, ``test_mode`` = 0
 ``shift``  both 40 ns (25 MHz)   ``scan_en`` = 1, ``test_mode`` = 1, resets held inactive, ports at 16 ns
 ========== ===================== ============================================================================
 
@@ -297,9 +303,10 @@ between points, so the accumulator loop carries no enable multiplexer either. Th
 The template SRAMs' write data and address registers load through gates since release 1.1. They were clocked in
 every cycle, although they change only for an access, and the sign-off power table put 0.53 mW on them in a workload
 without template writes (run R14). They now load exactly when their SRAM's enable register is set, so the SRAM sees
-the same pins in every cycle in which it is enabled. The lanes' pipeline flags (the point's activity, the first
-and last tap one cycle behind the operands, and the sum capture) are registered once for each group of four lanes,
-as the tap registers are, instead of once a lane.
+the same pins in every cycle in which it is enabled. The lanes' pipeline flags (the point's activity, the last tap
+one cycle behind the operands, and the sum capture) are registered once for each group of four lanes instead of once
+a lane. The first-tap flag behind the operands is registered once a lane again since release 1.2 (see Timing
+budgets), and the tap once for each pair of lanes.
 
 Where a gated register is also cleared synchronously, the clear is part of the gate's enable. The template request
 registers (``tpl_write``, ``tpl_address``, ``tpl_wdata``) are in the template SRAMs' pin cone and have no
@@ -430,9 +437,10 @@ Timing budgets
 --------------
 
 All timing must hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. A ``clk``
-path has 8.51 ns less 255 ps of uncertainty, that is 8.255 ns, and with the 5% late derate a data path of about
-7.86 ns in the slow Liberty fills it. The paths below set the clock. No timing exception may touch the accumulator
-loops, and the closing report gives the worst slack of each lane's loop at the slow corner.
+path has 7.60 ns less 255 ps of uncertainty, that is 7.345 ns, and with the 5% late derate a data path of about
+7.0 ns in the slow Liberty fills it. Releases 1.0 and 1.1 were closed at 8.51 ns, which left 8.255 ns. The paths below
+set the clock. No timing exception may touch the accumulator loops, and the closing report gives the worst slack of
+each lane's loop at the slow corner.
 
 .. list-table:: Critical paths at the slow corner
    :header-rows: 1
@@ -444,28 +452,49 @@ loops, and the closing report gives the worst slack of each lane's loop at the s
    * - template SRAM clock to output
      - 6.42 to 6.73 ns, 7.07 ns derated
      - capture register at the SRAM pins with no logic ahead of it, SRAM clock balanced with the capture registers
-       or early, leaving about 1.2 ns
+       or early, leaving about 0.3 ns at 7.60 ns, which is why the grade stops there
    * - spectrum SRAM clock to output
      - 5.25 to 5.57 ns, 5.85 ns derated
-     - the same, leaving about 2.4 ns
+     - the same, leaving about 1.5 ns
    * - accumulator loop
      - about 3.5 ns
-     - 34-bit parallel-prefix adder, the pass clear gates the feedback operand
+     - 34-bit parallel-prefix adder, the pass clear gates the feedback operand, first-tap flag once a lane
    * - 12x16 multiplier
      - 5 to 7 ns
-     - one registered stage, split into a carry-save stage if the first placement misses
+     - one registered stage, the tap's operand recoding shared by a pair of lanes
    * - tap broadcast, window shift
      - fanout and wire
-     - registered, one copy for each group of four lanes
+     - registered, one tap copy for each pair of lanes, window registers in their lane's fence
    * - spectrum input
-     - 8.51 - 5.53 - 0.255 = 2.725 ns
+     - 7.60 - 5.53 - 0.255 = 1.815 ns
      - input flops and the ``s_axis_tready`` flop by the west pins, no logic after the TREADY flop
    * - results
-     - 8.51 - 3.83 - 0.255 = 4.425 ns
+     - 7.60 - 3.83 - 0.255 = 3.515 ns
      - output register and FIFO by the east pins
    * - APB
      - 20 - 8 - 0.6 = 11.4 ns
      - bridge registers by the south pins
+
+The port budgets are flop and wire delay outside the block, so they stay in nanoseconds when the period shrinks. At
+7.60 ns the block's share of the spectrum input is 2.07 ns before uncertainty, against 2.98 ns at 8.51 ns.
+
+Two register copies were added for the grade, both from the closing report of release 1.1 (run R15) and a layout of
+that RTL at 7.60 ns (run R17), without a change of function or schedule:
+
+- The multiplier's operand recoding is shared by every lane that reads one tap register. With one tap register for
+  four lanes, R15's worst product path ran from the tap register through an ``sg13g2_inv_1`` with a fanout of six and
+  a repair buffer across the group's quadrant, and its slack was the lowest of all datapath groups after the
+  accumulators' (+0.601 ns at 8.51 ns, +0.356 ns at 7.60 ns). The tap broadcast now keeps eight copies of the tap,
+  one for each pair of neighbouring lanes, all loaded by the same gate in the same cycle, so each recoding serves
+  two lanes placed side by side.
+- The first-tap flag one cycle behind the operands selects the accumulator's feedback. With one flag register for
+  four lanes it reached 136 multiplexer selects through an ``sg13g2_buf_4`` and an inverter ahead of the 34-bit carry
+  chain (+0.647 ns at 8.51 ns, +0.282 ns at 7.60 ns). It is now registered once a lane, from the group's flag, so
+  each copy drives the 34 selects of its own lane. The other three flags stay shared, since they only enable clock
+  gates and the sum capture.
+
+Both copies take the same value as the register that they replace in every cycle, which the equivalence check of
+each netlist against the RTL and the unchanged testbench results show. They add 48 tap flops and 12 flag flops.
 
 The SRAM figures are taken from the kit's slow Liberty views and are estimates until the first routed timing. Port
 budgets count from the mean clock arrival at the registers, so flops on port paths are clocked close to that mean and
