@@ -23,7 +23,8 @@ Ports
    * - ``clk``
      - in
      - 
-     - Core clock, 117.5 MHz (8.51 ns).
+     - Core clock, at most 131.6 MHz (7.60 ns); 117.5 MHz (8.51 ns) and any period in between are served by the
+       same layout
    * - ``rst_n``
      - in
      - async

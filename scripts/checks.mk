@@ -100,7 +100,7 @@ lane-slack-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
 	@! $(call lane_slack,,$(CHECKS_BUILD)/bad,$(LANE_SDC),u_mac_array.g_lane[%d].u_lane.acumulator[*]*)
 	@grep -q "^lane 15: no register matches" $(CHECKS_BUILD)/bad/lane_slack.log
-	sed 's/-period 8.51 /-period 6.0 /' $(LANE_SDC) > $(CHECKS_BUILD)/bad/func_6ns.sdc
+	sed 's/-period 7.60 /-period 6.0 /' $(LANE_SDC) > $(CHECKS_BUILD)/bad/func_6ns.sdc
 	@grep -q -- "-period 6.0 " $(CHECKS_BUILD)/bad/func_6ns.sdc
 	@! $(call lane_slack,,$(CHECKS_BUILD)/bad,$(CHECKS_BUILD)/bad/func_6ns.sdc,$(LANE_PATTERN))
 	@grep -q "^lane [0-9]*: slack -" $(CHECKS_BUILD)/bad/lane_slack.log

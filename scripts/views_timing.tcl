@@ -51,7 +51,7 @@ link_design charlock_chip
 # The macro's clock pins are driven straight from the chip's clock ports, and the budgets count from virtual
 # clocks of the chip's registers. Figures are first taken with those registers clocked at the macro's clock pin,
 # and the insertion delay that the chip's tree balances is added after.
-set clocks {clk {8.51 0.255 0.05} pclk {20.0 0.6 0.05}}
+set clocks {clk {7.60 0.255 0.05} pclk {20.0 0.6 0.05}}
 dict for {clock figures} $clocks {
     lassign $figures period setup_uncertainty hold_uncertainty
     create_clock -name $clock -period $period [get_ports $clock]

@@ -3,7 +3,7 @@
 
 module xcheck_tb;
 
-  localparam real CLK_PERIOD = 8.51;
+  localparam real CLK_PERIOD = 7.60;
   localparam real PCLK_PERIOD = 20.0;
   localparam real RESET_LENGTH = 60.0;
   localparam int SETTLE_CYCLES = 3;

@@ -105,18 +105,23 @@ sources.VSS = [
     ["TopMetal1", 1708.44, 955.0], ["TopMetal1", 1768.44, 955.0], ["TopMetal1", 1828.44, 955.0], ["TopMetal1", 1888.44, 955.0],
 ]
 
-# Area and power of release 1.1, against 35,455 cells, 571,111 um2 and 39.0 mW (5.5 mW of clock) in release 1.0
+# The 7.60 ns grade of release 1.2, with area and power against release 1.1's 30,829 cells, 511,570 um2 and
+# 36.98 mW at 8.51 ns
+[[goal]]
+figure = "period_ns"
+max = 7.60
+
 [[goal]]
 figure = "placed_cells"
-max = 31000
+max = 32000
 
 [[goal]]
 figure = "cell_area_um2"
-max = 530000
+max = 545000
 
 [[goal]]
 figure = "power_mw"
-max = 37.0
+max = 42.5
 
 [[goal]]
 figure = "clock_power"
