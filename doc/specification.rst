@@ -181,7 +181,10 @@ last quotient bit and result word                1      11
 
 Every step is a single-cycle path with no timing exception. The scan step is the longest, a 4:1 selection of the group
 followed by two comparator levels and the selection of the neighbours, about 6.5 to 7 ns of the 8.26 ns left after the
-clock uncertainty at the slow corner; after placement it arrived at 6.9 ns. Each divider cycle holds the four-term
+clock uncertainty at the slow corner at 8.51 ns; after placement it arrived at 6.9 ns. At 7.60 ns only 7.345 ns are
+left, and the peak stage holds the worst path of the block in a layout of the 1.1 RTL (+0.227 ns, run R17, see Timing
+budgets). If it ever misses, the 4:1 group selection can be registered, since the sums are held for 32 cycles, at
+the cost of one cycle of latency (157 of 160). Each divider cycle holds the four-term
 sum, and the last one the selection between the two positions after it. The next sums come no earlier than 32 cycles
 after the last pass's, so the held peak, neighbours and configuration are never overwritten before the result word is
 formed in cycle 11. RTL assertions check that spacing, the order of the passes, and ``L < P``, ``R <= P`` and ``n <=
@@ -255,10 +258,12 @@ The only crossings are the bridge's request (address, write data, direction) and
 Each is qualified by a level handshake through a two-stage synchronizer, and the data registers hold steady while the
 level crosses. The capturing registers on each side load through a clock gate that the synchronized level opens
 (``u_regs.u_access_gate`` for the request and ``u_apb_bridge.u_answer_gate`` for the answer). The crossing paths
-are bounded by ``set_max_delay`` of 7.5 ns with ``-ignore_clock_latency`` and have their hold checks removed. This
-bound is under one core period of the 7.60 ns grade, so the held data settles before the synchronized level enables
-its capture. Releases 1.0 and 1.1 used 8.0 ns, under their 8.51 ns period. The bridge raises a new request only after
-the previous answer level has fallen. The resets' spread is bounded by the same 7.5 ns.
+are bounded by ``set_max_delay`` of 7.0 ns with ``-ignore_clock_latency`` and have their hold checks removed. The
+bound is the period less twice the setup uncertainty, rounded down (7.60 - 2 x 0.255 = 7.09 ns), as 8.0 ns was at
+8.51 ns in releases 1.0 and 1.1, so it stays under one core period with room for the capturing flop's setup. The held
+data is captured at least two core periods after the first synchronizer stage sees the level, so the bound is ample.
+The bridge raises a new request only after the previous answer level has fallen. The resets' spread is bounded by the
+same 7.0 ns.
 
 Each reset asserts asynchronously and is released through a two-stage synchronizer of its own clock, which
 ``test_mode`` bypasses. A reset never drives the other domain's asynchronous reset pins. Each domain sees the other
@@ -275,9 +280,10 @@ addressed.
 The minimum length of each reset is 60 ns. It follows from the bridge's side of a core reset, which is the slowest
 handshake to clear. The bridge sees the asserted core reset after at most two ``pclk`` cycles of its synchronizer
 (40 ns, counting the arbitrary phase of the assertion), and drops its request in the next cycle (20 ns). The core
-only leaves reset two ``clk`` cycles after ``rst_n`` rises, through its own two-stage release, which adds about 15 ns
-at 7.60 ns that we keep as margin. An APB reset alone reaches the core after two ``clk`` cycles and is acted on in the next, well
-inside 60 ns. No order between the two resets is required, but both clocks must run while either is asserted.
+only leaves reset one to two ``clk`` cycles after ``rst_n`` rises, through its own two-stage release, which adds 7.6
+to 15.2 ns at 7.60 ns that we keep as margin. An APB reset alone reaches the core after two ``clk`` cycles and is
+acted on in the next, well inside 60 ns. No order between the two resets is required, but both clocks must run while
+either is asserted.
 
 Test
 ----
@@ -437,8 +443,9 @@ Timing budgets
 --------------
 
 All timing must hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. A ``clk``
-path has 7.60 ns less 255 ps of uncertainty, that is 7.345 ns, and with the 5% late derate a data path of about
-7.0 ns in the slow Liberty fills it. Releases 1.0 and 1.1 were closed at 8.51 ns, which left 8.255 ns. The paths below
+path has 7.60 ns less 255 ps of uncertainty, that is 7.345 ns. With the 5% late derate and a capturing scan flop's
+setup of about 0.31 ns (``sg13g2_sdfrbpq_1`` at the slow corner), a data path of about 6.7 ns in the slow Liberty
+fills it. Releases 1.0 and 1.1 were closed at 8.51 ns, which left 8.255 ns. The paths below
 set the clock. No timing exception may touch the accumulator loops, and the closing report gives the worst slack of
 each lane's loop at the slow corner.
 
@@ -451,20 +458,25 @@ each lane's loop at the slow corner.
      - Design
    * - template SRAM clock to output
      - 6.42 to 6.73 ns, 7.07 ns derated
-     - capture register at the SRAM pins with no logic ahead of it, SRAM clock balanced with the capture registers
-       or early, leaving about 0.3 ns at 7.60 ns, which is why the grade stops there
+     - capture register at the SRAM pins with no logic ahead of it, SRAM clock early; with the capture flop's
+       setup the worst output leaves nothing and a pin load of 8 fF about 0.2 ns, which is why the grade stops at
+       7.60 ns (+0.408 ns measured in R17, with the SRAM clock 0.3 ns early)
    * - spectrum SRAM clock to output
      - 5.25 to 5.57 ns, 5.85 ns derated
-     - the same, leaving about 1.5 ns
+     - the same, leaving about 1.2 ns (+0.777 ns in R17)
    * - accumulator loop
      - about 3.5 ns
-     - 34-bit parallel-prefix adder, the pass clear gates the feedback operand, first-tap flag once a lane
+     - 34-bit adder, the pass clear gates the feedback operand, first-tap flag once a lane (+0.282 ns from the
+       group's flag in R17, +0.618 ns from the accumulator itself)
    * - 12x16 multiplier
      - 5 to 7 ns
-     - one registered stage, the tap's operand recoding shared by a pair of lanes
+     - one registered stage, the tap's operand recoding shared by a pair of lanes (+0.356 ns in R17)
    * - tap broadcast, window shift
      - fanout and wire
      - registered, one tap copy for each pair of lanes, window registers in their lane's fence
+   * - peak stage scan
+     - about 6.9 ns
+     - single-cycle steps (see Peak stage), +0.227 ns in R17, the block's worst path
    * - spectrum input
      - 7.60 - 5.53 - 0.255 = 1.815 ns
      - input flops and the ``s_axis_tready`` flop by the west pins, no logic after the TREADY flop
@@ -493,8 +505,22 @@ that RTL at 7.60 ns (run R17), without a change of function or schedule:
   each copy drives the 34 selects of its own lane. The other three flags stay shared, since they only enable clock
   gates and the sum capture.
 
-Both copies take the same value as the register that they replace in every cycle, which the equivalence check of
-each netlist against the RTL and the unchanged testbench results show. They add 48 tap flops and 12 flag flops.
+Each copy has the D input, the clock gate and the reset of the register that it replaces: the eight tap copies load
+from the one selected tap through the one tap gate, and the sixteen flag copies from their group's first-tap flag,
+on the ungated clock with the same asynchronous reset. So every copy holds the value of the register that it replaces
+in every cycle from the first load after reset. RTL assertions check that every tap copy equals the first one after
+each load and that the four flag copies of a group are equal. The register-name pairing of the equivalence check
+compares each netlist with this RTL only, so the netlist is also counted for the copies (96 tap and 16 flag flops),
+since synthesis that merged equal registers would undo them unseen. The copies add 48 tap flops and 12 flag flops and
+four more operand recoders, about 160 cells. No proof compares this RTL with that of release 1.1; the locked
+testbench's unchanged results stand for it.
+
+The tap copies double the load of the tap clock gate to 96 clock pins, which the clock tree buffers behind the gate.
+The fences of the lane grid take each lane's flag copy, and each pair's tap copy goes into the fence of the pair's
+odd lane, so that the copies start beside the lanes that read them.
+
+A layout of the 1.1 RTL at 7.60 ns drew 40.75 mW on the bench workload (run R17), against 36.98 mW at 8.51 ns
+(R15), within the goal of 42.5 mW. The copies add an estimated 0.3 to 0.4 mW.
 
 The SRAM figures are taken from the kit's slow Liberty views and are estimates until the first routed timing. Port
 budgets count from the mean clock arrival at the registers, so flops on port paths are clocked close to that mean and
