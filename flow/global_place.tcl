@@ -56,10 +56,11 @@ foreach macro [$block getInsts] {
 }
 
 # Lanes on a 4 x 4 grid east of the spectrum SRAMs, each tap group in one quadrant, and each lane with its window
-# and preload registers. Consecutive lanes sit side by side, so the window shifts between neighbours, and lane 15,
-# which takes the stream pixels, sits on the west edge beside the spectrum SRAMs. Left free, the lanes of a group
-# spread over 600 um each, and the window's registers bunched 750 um from some of their lanes (R12). The fences
-# hold for the first placement and the timing-driven one, and are taken away before repair (flow/place.tcl).
+# and preload registers, its first-tap flag and, in an odd lane, its pair's tap copy. Consecutive lanes sit side by
+# side, so the window shifts between neighbours, and lane 15, which takes the stream pixels, sits on the west edge
+# beside the spectrum SRAMs. Left free, the lanes of a group spread over 600 um each, and the window's registers
+# bunched 750 um from some of their lanes (R12). The fences hold for the first placement and the timing-driven one,
+# and are taken away before repair (flow/place.tcl).
 set spectrum_east 0
 foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]]} {
@@ -70,8 +71,12 @@ set core [$block getCoreArea]
 set lane_cells [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_mac_array\.g_lane\[(\d+)\]\.} $name -> lane] || [regexp {^u_window\.(?:window|preload)_q\[(\d+)\]} $name -> lane]} {
+    if {[regexp {^u_mac_array\.g_lane\[(\d+)\]\.} $name -> lane] || [regexp {^u_window\.(?:window|preload)_q\[(\d+)\]} $name -> lane]
+            || [regexp {^u_mac_array\.product_first_q\[(\d+)\]} $name -> lane]} {
         dict lappend lane_cells $lane $inst
+    }
+    if {[regexp {^u_tap_broadcast\.tap_q\[(\d+)\]} $name -> bit]} {
+        dict lappend lane_cells [expr {2 * ($bit / 12) + 1}] $inst
     }
 }
 set lane_area 0.0
