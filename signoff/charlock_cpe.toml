@@ -27,6 +27,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
 
+[[extra_bench]]
+top = "template_access_tb"
+files = ["tests/template_access_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
