@@ -547,22 +547,25 @@ The template SRAMs form a row along the north edge (R0, pins facing south) and o
 facing north), two side by side in each, 40 um apart and pushed to the east edge. Each row is 1609 um long, so about
 304 um stay free at the west end, and the south-west corner is left to the APB, clock, reset and test pins. The
 spectrum SRAMs sit at the west end of the middle band, one near its top facing south and one near its bottom facing
-north. Each stands 80 um clear of the template row behind it, because the west template SRAMs' clock, address,
-enable and data pins lie along that edge, and because the southern gap is the way out of the south-west pin corner.
-The input stage lies between the two spectrum SRAMs, by the west pins, in a gap of 1276 - 2 x (191.34 + 80 + 136.97)
-= 459 um.
+north, 40 um from the core's west edge since release 1.2, so that the nets from the south-west pin corner to the
+input stage can pass them (run R18). Each stands 80 um clear of the template row behind it, because the west template
+SRAMs' clock, address, enable and data pins lie along that edge, and because the southern gap is the way out of the
+south-west pin corner. The input stage lies between the two spectrum SRAMs, by the west pins, in a gap of 1276 - 2 x
+(191.34 + 80 + 136.97) = 459 um.
 
-The MAC array fills the middle band east of the spectrum SRAMs. Its lanes stand on a 4 x 4 grid of square fences,
-each tap group in one quadrant, with lanes 15 to 12 in the north-west, 11 to 8 in the north-east, 7 to 4 in the
-south-east and 3 to 0 in the south-west. Consecutive lanes share an edge, so the window shifts only between
-neighbours, and lane 15, which takes the stream pixels, lies on the west edge of the grid next to the spectrum
-SRAMs. Each lane's window and preload registers stand in its fence, and a fence is sized for its lane at 60%
-density. The fences hold through both global placements and are then removed, since a fence keeps out every other
-cell and the repair buffers of the lanes' own nets would be pushed outside. Release 1.0 placed the lanes freely: the
-lanes of a group then spread over about 600 um each and the window's registers gathered up to 750 um from some of
-their lanes, with a multiplier operand crossing the array (run R12). The peak stage and the output stage sit at the
-east end by the result pins. Macros are never rotated by 90 degrees, because their supply pins
-run upright on Metal4.
+The MAC array fills the middle band east of the spectrum SRAMs, 80 um from their east ends. That gap is kept for
+routing, like the channels behind the spectrum SRAMs, because the west template SRAMs' capture words rise through it
+to the tap and read-back multiplexers. Its lanes stand on a 4 x 4 grid of square fences, each tap group in one
+quadrant, with lanes 15 to 12 in the north-west, 11 to 8 in the north-east, 7 to 4 in the south-east and 3 to 0 in
+the south-west. Consecutive lanes share an edge, so the window shifts only between neighbours, and lane 15, which
+takes the stream pixels, lies on the west edge of the grid next to the spectrum SRAMs. Each lane's window and preload
+registers and its first-tap flag stand in its fence, with its pair's tap copy in an odd lane's, and a fence is sized
+for its lane at 60% density. The fences hold through both global
+placements and are then removed, since a fence keeps out every other cell and the repair buffers of the lanes' own
+nets would be pushed outside. Release 1.0 placed the lanes freely: the lanes of a group then spread over about 600 um
+each and the window's registers gathered up to 750 um from some of their lanes, with a multiplier operand crossing
+the array (run R12). The peak stage and the output stage sit at the east end by the result pins. Macros are never
+rotated by 90 degrees, because their supply pins run upright on Metal4.
 
 ======= ================================================================================= =====
 Edge    Ports                                                                             Count

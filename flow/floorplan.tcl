@@ -72,16 +72,20 @@ foreach name $templates x [list $west_x $east_x $west_x $east_x] y [list $north_
     $inst setPlacementStatus FIRM
 }
 
-# Spectrum SRAMs at the west end of the middle band, each clear of the template row behind it
+# Spectrum SRAMs at the west end of the middle band, each clear of the template row behind it. A channel is left
+# between them and the west edge, since the nets from the south-west pin corner to the input stage pass there; flush
+# with the core's edge, the lower SRAM left 13 um for them, where global routing overflowed by six tracks a gcell
+# (run R17).
 set spectrum_master [[$block findInst [lindex $spectra 0]] getMaster]
 set spectrum_width [expr {[$spectrum_master getWidth] / double($dbu)}]
 set spectrum_height [expr {[$spectrum_master getHeight] / double($dbu)}]
 set upper_y [expr {floor(($north_y - $spectrum_clearance - $spectrum_height) / 0.42) * 0.42}]
 set lower_y [expr {ceil(($south_y + $template_height + $spectrum_clearance) / 0.42) * 0.42}]
+set spectrum_x [expr {ceil(($core_x0 + $spectrum_west_channel) / $site_width) * $site_width}]
 foreach name $spectra y [list $upper_y $lower_y] orient {R0 MX} {
     set inst [$block findInst $name]
     $inst setOrient $orient
-    $inst setLocation [expr {round($core_x0 * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setLocation [expr {round($spectrum_x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
 }
 
@@ -108,7 +112,17 @@ foreach {y0 y1} [list $north_y $core_y1 $south_y [expr {$south_y + $template_hei
 # The channels behind the spectrum SRAMs carry the west template SRAMs' pins and the way out of the pin corner,
 # so placement may fill them only partly. The legal placer takes such a blockage as a full one, which leaves the
 # channels to routing. The band along the template SRAMs' pin edge stays open for their capture registers.
-set spectrum_east [expr {$core_x0 + $spectrum_width}]
+set spectrum_east [expr {$spectrum_x + $spectrum_width}]
+
+# The west template SRAMs' capture words rise past the spectrum SRAMs' east ends to the tap and read-back
+# multiplexers, beside a supply strap's via stacks, so the gap between those ends and the lane grid is kept for
+# routing in the same way.
+foreach y0 [list $upper_y $lower_y] {
+    set gap [odb::dbBlockage_create $block [expr {round($spectrum_east * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round(($spectrum_east + $lane_grid_gap) * $dbu)}] [expr {round(($y0 + $spectrum_height) * $dbu)}]]
+    $gap setMaxDensity $channel_density
+}
+
 foreach {y0 y1} [list [expr {$upper_y + $spectrum_height + $macro_halo}] [expr {$north_y - $macro_halo - $capture_band}] \
                       [expr {$south_y + $template_height + $macro_halo + $capture_band}] [expr {$lower_y - $macro_halo}]] {
     set channel [odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

@@ -9,6 +9,7 @@ set core_margin 11.34
 set macro_halo 5.0
 set template_gap 40.0
 set spectrum_clearance 80.0
+set spectrum_west_channel 40.0
 set channel_density 30.0
 set template_sram_pattern {u_template_store.u_sram*.u_macro}
 set capture_band 25.0
@@ -37,13 +38,13 @@ set synchronizer_first_stage {*.stage1_q*}
 # Placement
 set placement_density 0.65
 set lane_density 0.6
-set lane_grid_gap 20.0
+set lane_grid_gap 80.0
 set tie_fanout 8
 set tie_reach 30.0
 
 # Clock tree
 set clock_cluster_size 8
-set clock_max_skew 0.12
+set clock_max_skew 0.08
 set sram_clock_reach 150.0
 set sram_clock_advance 0.3
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -89,7 +89,7 @@ set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst $spectra {
     set box [$inst getBBox]
     set name [$inst getName]
-    if {[$box xMin] > [$core xMin] + 1 * $dbu} { fail "spectrum SRAM $name is not at the west end" }
+    if {[$box xMin] > [$core xMin] + ($spectrum_west_channel + 1) * $dbu} { fail "spectrum SRAM $name is not at the west end" }
     if {[$box yMin] > $middle} {
         set expected R0
         set behind [lindex [lsort -integer [lmap t $north { [$t getBBox] yMin }]] 0]
