@@ -593,17 +593,17 @@ Metal5, were not tried, because the rails fed straight from the TopMetal1 straps
 Size
 ----
 
-================================================= ============== ============== ==============
-Unit                                              Estimate       R1             Release 1.1
-================================================= ============== ============== ==============
-MAC array, 16 lanes                               18,500         16,649         16,576
-pixel window and tap broadcast                    2,500          2,477          2,468
-input stage and sequencer                         1,800          1,604          1,592
-peak stage and divider                            3,000          6,126          3,442
-template store logic, register file, APB bridge   2,700          2,293          1,645
-output, top level, wrappers, synchronizers        2,500          1,050          1,015
-total                                             about 31,000   30,199         26,738
-================================================= ============== ============== ==============
+================================================= ============== ============== ============== ==============
+Unit                                              Estimate       R1             Release 1.1    Release 1.2
+================================================= ============== ============== ============== ==============
+MAC array, 16 lanes                               18,500         16,649         16,576         16,849
+pixel window and tap broadcast                    2,500          2,477          2,468          2,514
+input stage and sequencer                         1,800          1,604          1,592          1,596
+peak stage and divider                            3,000          6,126          3,442          3,535
+template store logic, register file, APB bridge   2,700          2,293          1,645          1,656
+output, top level, wrappers, synchronizers        2,500          1,050          1,015          1,030
+total                                             about 31,000   30,199         26,738         27,180
+================================================= ============== ============== ============== ==============
 
 The first synthesis counted 30,199 cells (run R1), within 3% of the estimate, so the design keeps 16 lanes. The peak
 stage was twice its estimate, because each 34-bit compare of a 16-way maximum and each subtractor of a divider that
@@ -611,7 +611,9 @@ delivered two quotient bits a cycle is large in this library. Release 1.1 scans 
 bit a cycle (see Peak stage), which brings it to 3,442 cells; of these, the three comparators of the scan and their
 selects take about 815, the selection of a group about 520, the amplitude about 320 and the neighbours' selects
 about 240. The register file and template store lost their enable multiplexers to clock gates after R1. The column
-for release 1.1 is ``build/flow/synth_cells_by_unit.txt`` of the synthesis of run R15. The layout adds clock-tree,
+for release 1.1 is ``build/flow/synth_cells_by_unit.txt`` of the synthesis of run R15, and that for release 1.2
+the same file of run R19, synthesized at 7.60 ns with the register copies (about 160 cells of the MAC array and the
+tap broadcast); the rest of its growth is synthesis meeting the shorter clock. The layout adds clock-tree,
 hold, tie and repair cells to these (``make cell-kinds``).
 
 The lane count dominates the area. We build 16 lanes. The only other lane count that divides the 64 lags within the
@@ -680,6 +682,13 @@ Release 1.1 changed three units, with the function, the interface and the schedu
   RTL (rows PR-1 to PR-3 of the design review).
 - The template SRAMs' write data and address registers load through clock gates (``5eefe3f``, ``79b0724``), and the
   lanes' pipeline flags are registered once a group (``d8f1d4f``), both from the sign-off power table (run R14).
+
+Release 1.2 closes the same block at 7.60 ns, with the function, the interface, the schedule, the outline, the pins
+and the supply straps unchanged. The RTL gained two register copies from the closing report of release 1.1 and a
+layout of its RTL at 7.60 ns (runs R15 and R17): one tap copy for each pair of lanes and the first-tap flag once a
+lane (``b6a639b``), planned here first (``e5ecd2f``, ``5210db5``) and reviewed before the RTL (rows GR-1 to GR-8 of
+the design review). The flow moved the spectrum SRAMs 40 um from the west edge, keeps the gap between them and the
+lane grid for routing, and builds the clock tree to a skew limit of 0.08 ns (run R18).
 
 The outline was fixed from the measured design at ``be6ce7c`` and is now a setting of the flow, which no later
 netlist changes. Synthesis gave 456,010 um2 of standard cells, and the six macros take 792,943 um2. At 53% starting

@@ -180,3 +180,23 @@ of each run is in the file named in the last column.
      - 0
      - 30,835, 55.4%
      - ``r16_release.rst``
+   * - R17
+     - ``64ab6d4``, clock of ``da20205``
+     - routed in a scratch copy at 7.60 ns; sign-off timing and power only
+     - +0.227
+     - 0
+     - +0.053
+     - 91
+     - 0
+     - 31,382, 56%
+     - ``r17_grade_baseline.rst``
+   * - R18
+     - ``64ab6d4`` to ``ba7ed8c``
+     - routed trials of floorplan, clock tree and register copies; sign-off timing and power only
+     - +0.059 to +0.477
+     - 0
+     - +0.033 to +0.061
+     - 12 to 91
+     - 0
+     - 31,146 to 31,382
+     - ``r18_grade_trials.rst``

@@ -148,7 +148,7 @@ KLayout, Yosys, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow 
 | `model/` | the bit-exact Python reference model |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the case generator, generated vectors in `tests/cases/`, model tests and bad inputs for the own checks |
+| `tests/` | the case generator, generated vectors in `tests/cases/`, model tests, the template access testbench (`template_access_tb.sv`) and bad inputs for the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout flow's Tcl stages (floorplan, scan, power grid, placement, clock trees, global and detailed routing, ECO, finish) and settings, driven by `flow/flow.mk` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
