@@ -547,7 +547,7 @@ The template SRAMs form a row along the north edge (R0, pins facing south) and o
 facing north), two side by side in each, 40 um apart and pushed to the east edge. Each row is 1609 um long, so about
 304 um stay free at the west end, and the south-west corner is left to the APB, clock, reset and test pins. The
 spectrum SRAMs sit at the west end of the middle band, one near its top facing south and one near its bottom facing
-north, 40 um from the core's west edge since release 1.2, so that the nets from the south-west pin corner to the
+north, 60 um from the core's west edge since release 1.2, so that the nets from the south-west pin corner to the
 input stage can pass them (run R18). Each stands 80 um clear of the template row behind it, because the west template
 SRAMs' clock, address, enable and data pins lie along that edge, and because the southern gap is the way out of the
 south-west pin corner. The input stage lies between the two spectrum SRAMs, by the west pins, in a gap of 1276 - 2 x

@@ -75,7 +75,8 @@ foreach name $templates x [list $west_x $east_x $west_x $east_x] y [list $north_
 # Spectrum SRAMs at the west end of the middle band, each clear of the template row behind it. A channel is left
 # between them and the west edge, since the nets from the south-west pin corner to the input stage pass there; flush
 # with the core's edge, the lower SRAM left 13 um for them, where global routing overflowed by six tracks a gcell
-# (run R17).
+# (run R17). The channel's rows reach the first VDD strap, since rows with none would get a strap of their own,
+# which the abstract of releases 1.0 and 1.1 does not have.
 set spectrum_master [[$block findInst [lindex $spectra 0]] getMaster]
 set spectrum_width [expr {[$spectrum_master getWidth] / double($dbu)}]
 set spectrum_height [expr {[$spectrum_master getHeight] / double($dbu)}]

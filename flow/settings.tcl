@@ -9,7 +9,7 @@ set core_margin 11.34
 set macro_halo 5.0
 set template_gap 40.0
 set spectrum_clearance 80.0
-set spectrum_west_channel 40.0
+set spectrum_west_channel 60.0
 set channel_density 30.0
 set template_sram_pattern {u_template_store.u_sram*.u_macro}
 set capture_band 25.0
