@@ -130,15 +130,15 @@ when the run that covers it has passed, and the status names that run (see ``run
        the worst clock-to-output, 7.345 - 7.07 - 0.31 = -0.02 ns, not the 0.3 ns stated.
      - The budgets count the setup. The SRAM clock stays 0.3 ns early and the capture registers stay at the pins.
        The measured slack is given.
-     - sign-off setup at the slow corner, the template SRAM read group of ``make path-groups``
-     - open until R20
+     - sign-off setup at the slow corner, the template SRAM read group of ``make path-groups`` (+0.435 ns)
+     - closed (R19)
    * - GR-2
      - medium
      - The peak stage's scan step, about 6.9 ns after placement at 8.51 ns, was not named at 7.60 ns, where 7.345 ns
        is left. It may limit the grade.
      - It is named with its measured slack, and registering its group selection (latency 157 of 160) is the fallback.
-     - the ``all`` group of ``make path-groups``, sign-off setup
-     - open until R20
+     - the ``all`` group of ``make path-groups``, sign-off setup (the peak stage is no longer the worst group)
+     - closed (R19)
    * - GR-3
      - medium
      - The equivalence check compares each netlist with the new RTL only. A flag copy on another gate would miss the
@@ -146,27 +146,28 @@ when the run that covers it has passed, and the status names that run (see ``run
        neither would show there.
      - Each copy's D, gate and reset are those of the register it replaces. RTL assertions check the copies after
        each load, and the netlist is counted for 96 tap and 16 flag flops.
-     - assertions ``a_tap_copy`` and ``a_first_copy`` in every bench run, netlist count in R20, locked bench results
-     - open until R20
+     - assertions ``a_tap_copy`` and ``a_first_copy`` in every bench run, netlist count (96 and 16 flops), locked
+       bench results; no proof against the 1.1 RTL
+     - closed (R19)
    * - GR-4
      - medium
      - The tap copies belong to the tap broadcast, outside the lane fences, so a pair's copy would start a fence
        width or two from the inner lane of its quadrant, the crossing that R15 had.
      - Each lane's fence takes its flag copy, and each odd lane's fence its pair's tap copy.
      - ``flow/global_place.tcl``, product register group of ``make path-groups``
-     - open until R20
+     - closed (R19)
    * - GR-5
      - low
      - The tap clock gate drives 96 clock pins instead of 48, 0.264 pF of pins against 0.3 pF at its output.
      - The clock tree buffers behind the gate, as behind every gate, and its slew and capacitance are signed off.
      - sign-off clocks and electrical checks
-     - open until R20
+     - closed (R19)
    * - GR-6
      - low
      - The plan gave no power figure at 7.60 ns against the 42.5 mW goal.
      - R17's 40.75 mW at 7.60 ns on the 1.1 RTL is given, with the copies' estimated cost.
      - sign-off power at 7.60 ns
-     - open until R20
+     - closed (R19)
    * - GR-7
      - low
      - A crossing and reset bound of 7.5 ns, "under one core period", was looser than the 7.345 ns of every other
@@ -174,21 +175,21 @@ when the run that covers it has passed, and the status names that run (see ``run
      - The bound is 7.0 ns, the period less twice the setup uncertainty as 8.0 ns was at 8.51 ns, and the release
        is given as 7.6 to 15.2 ns.
      - sign-off constrained and sdc checks
-     - open until R20
+     - closed (R19)
    * - GR-8
      - low
      - Text left stale: the interface's clock row, the count of grouped flags, the gating table, the size table and
        the status section.
      - Updated with the figures of the closing run.
      - :doc:`specification`, :doc:`interface`
-     - open until R20
+     - closed (R19)
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant
 of its compare cannot be seen at the ports. It stays as a guard, for the 8-lane build, and its RTL assertion runs in
 every bench run.
 
 The first review also corrected the port budgets to 2.725 ns on the spectrum input and 4.425 ns on the result port,
-after the 255 ps of uncertainty.
+after the 255 ps of uncertainty. At the 7.60 ns grade they are 1.815 and 3.515 ns.
 
 None of the reviews reached the following: the static IR drop with real currents and strap pitch, clock tree insertion
 delay and skew, scan chain balance and the timing of the switch into test mode, ``line_sync`` against

@@ -2,8 +2,8 @@ Charlock-CPE integration notes
 ==============================
 
 Charlock-CPE is delivered as one flat hard macro, ``charlock_cpe``, of 1910.88 x 1273.86 um in IHP SG13G2. These
-notes give what the chip needs around it, as the layout of release 1.1 was built and read back (runs R15 and R16);
-what changed since release 1.0 is in :doc:`release_notes`. Ports,
+notes give what the chip needs around it, as the layout of release 1.2 was built and read back (runs R19 and R20);
+what changed since releases 1.0 and 1.1 is in :doc:`release_notes`. Ports,
 registers and their behaviour are specified in :doc:`interface`, and the design itself in :doc:`specification`.
 
 Outline and pins
@@ -46,8 +46,8 @@ macro's lower left corner.
 
 The exact place of each pin is in the LEF. The south pins were placed by the pin placer within the west end of the
 south edge, west of the two southern template SRAMs, so the APB bits are mixed with the clock, reset and test pins
-there. Release 1.1 keeps every pin and supply strap of release 1.0 in place, shape for shape: its floorplan takes
-the pin plan written from the 1.0 abstract, so a chip wired to 1.0 takes 1.1 unchanged.
+there. Releases 1.1 and 1.2 keep every pin and supply strap of release 1.0 in place, shape for shape: their
+floorplan takes the pin plan written from the 1.0 abstract, so a chip wired to 1.0 takes 1.1 and 1.2 unchanged.
 
 Power
 -----
@@ -59,8 +59,8 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
 by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
-TopMetal2 grid of about 635 um pitch would cross it, and reads 0.077% (0.92 mV on ``VDD``, 0.073% on ``VSS``) of the
-supply at the worst instance (run R15). A chip grid that joins each strap at least that often keeps the macro's share
+TopMetal2 grid of about 635 um pitch would cross it, and reads 0.089% (1.06 mV on ``VDD``, 0.086% on ``VSS``) of the
+supply at the worst instance (run R19). A chip grid that joins each strap at least that often keeps the macro's share
 of the drop at that level. The chip's own drop adds to this, so the chip's budget for the supply must leave the macro
 that share.
 
@@ -71,31 +71,36 @@ so this is a rule of the chip's grid alone.
 Clocks
 ------
 
-``clk`` runs at 117.5 MHz and ``pclk`` at 50 MHz. The two are asynchronous, and no phase or frequency relation
-between them is assumed, as long as ``pclk`` is no faster than 50 MHz. Inside the macro both clocks have their own
-trees, and the registers behind clock gates and the SRAMs, which are clocked early on purpose, spread the insertion
-delay. The Liberty views give the spread as the clock pins' minimum and maximum clock tree paths:
+``clk`` runs at up to 131.6 MHz (7.60 ns), the speed grade of release 1.2, and ``pclk`` at up to 50 MHz. The macro is
+signed off at 7.60 ns, and it runs at any period from 7.60 to 8.51 ns (117.5 MHz) with the same port budgets in
+nanoseconds, since a longer period only adds to the macro's share. The two clocks are asynchronous, and no phase or
+frequency relation between them is assumed, as long as ``pclk`` is no faster than 50 MHz. Inside the macro both
+clocks have their own trees, and the registers behind clock gates and the SRAMs, which are clocked early on purpose,
+spread the insertion delay. The Liberty views give the spread as the clock pins' minimum and maximum clock tree
+paths:
 
 ========= ============================ ============================
 Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
 ========= ============================ ============================
-``clk``   1.173 to 1.847 ns            0.479 to 0.737 ns
-``pclk``  0.495 to 0.610 ns            0.203 to 0.254 ns
+``clk``   1.111 to 1.867 ns            0.441 to 0.733 ns
+``pclk``  0.699 to 0.867 ns            0.280 to 0.349 ns
 ========= ============================ ============================
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
 registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
-The macro's port registers sit at the late end of the spread: their mean arrival, to which the port budgets count,
-is 1.798 ns at the slow corner and 0.770 ns at the fast one for ``clk`` (run R15). The port budgets in the next
-section then hold with the margins that the readback found. A tree that balances
-``clk`` to its earliest register instead leaves the spectrum input and the result ready input short of hold at the
-fast corner (by 112 and 83 ps in the readback of release 1.1).
+The macro's port registers sit at the late end of the spread: their mean arrival, to which the port budgets count, is
+1.869 ns at the slow corner and 0.787 ns at the fast one for ``clk`` (run R19). The port budgets in the next section
+then hold with the margins that the readback found. A tree that balances ``clk`` to its earliest register instead
+leaves the spectrum input and the result ready input short of hold at the fast corner (by 163 and 48 ps in the
+readback of release 1.2), and ``pclk`` balanced to its earliest register leaves the APB inputs 13 ps short.
 
 Port budgets
 ------------
 
 Each budget is the part of the period that the chip may use outside the macro, counted from the chip's clock edge
-at a macro balanced as above. The macro's own share is the rest of the period less the setup uncertainty. Inside,
+at a macro balanced as above. The budgets are fixed in nanoseconds. The macro's own share is the rest of the period
+less the setup uncertainty: at 7.60 ns that is 1.815 ns on the spectrum input and ``s_axis_tready`` (2.725 ns at
+8.51 ns), 3.515 ns on the result port (4.425 ns) and 11.4 ns on APB. Inside,
 the input pins go straight to flops, and every functional output comes from a flop through one port buffer. The
 spectrum input is given 65% of the period because the correction block's output flops are placed across the die,
 beside the sensor receiver.
@@ -103,20 +108,22 @@ beside the sensor receiver.
 ============================== ========= ============ ===================== =====================
 Group                          Clock     Outside      Setup slack, slow     Hold slack, fast
 ============================== ========= ============ ===================== =====================
-spectrum input                 ``clk``   5.53 ns      1.821 ns              0.145 ns
-``s_axis_tready``              ``clk``   5.53 ns      1.847 ns              0.254 ns
-``m_axis_tready``              ``clk``   3.83 ns      2.003 ns              0.175 ns
-results and ``line_sync``      ``clk``   3.83 ns      2.866 ns              0.100 ns
-APB inputs                     ``pclk``  8 ns         9.732 ns              0.064 ns
-APB outputs                    ``pclk``  8 ns         10.662 ns             0.139 ns
+spectrum input                 ``clk``   5.53 ns      0.954 ns              0.130 ns
+``s_axis_tready``              ``clk``   5.53 ns      0.939 ns              0.264 ns
+``m_axis_tready``              ``clk``   3.83 ns      0.846 ns              0.244 ns
+results and ``line_sync``      ``clk``   3.83 ns      1.963 ns              0.139 ns
+APB inputs                     ``pclk``  8 ns         8.994 ns              0.057 ns
+APB outputs                    ``pclk``  8 ns         9.886 ns              0.146 ns
 ============================== ========= ============ ===================== =====================
 
 The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every input
 through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (``make
-views-check`` on the views of run R15). The hold column assumes an outside path of at least 0 ns.
+views-check`` on the views of run R19, at 7.60 ns). The hold column assumes an outside path of at least 0 ns. At a
+longer period the setup slacks grow by the difference.
 
-The resets and the test ports have no budget in the functional mode. ``rst_n`` and ``presetn`` are bounded only by
-an 8 ns maximum delay from the pin to their synchronizers. In ``shift`` every port has 16 ns of the 40 ns period.
+The resets and the test ports have no budget in the functional mode. ``rst_n`` and ``presetn`` are bounded only by a
+7.0 ns maximum delay from the pin to their synchronizers (8.0 ns in releases 1.0 and 1.1). In ``shift`` every port
+has 16 ns of the 40 ns period.
 
 Resets
 ------

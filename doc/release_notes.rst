@@ -1,6 +1,40 @@
 Charlock-CPE releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade of ``charlock_cpe`` for an 8 kHz line rate: the same block, closed at 7.60 ns
+(131.6 MHz) instead of 8.51 ns, with the same function, interface, schedule, outline, pins and supply straps. A line
+of 128 points then takes 128 x 128 x 7.60 ns = 124.5 us, or 8.03 kHz. The macro runs at any period from 7.60 to
+8.51 ns with the same port budgets in nanoseconds, so one layout serves both 117.5 MHz and the grade. It places
+31,393 cells with 522,359 um2 of cell area (30,829 and 511,570 um2 in 1.1) and draws 41.98 mW at 7.60 ns on the
+bench's workload, 5.42 mW of it in the clock tree (36.98 and 4.82 mW at 8.51 ns). Two register copies were added,
+one tap register for each pair of lanes and the first-tap flag in each lane, and the layout moved the spectrum
+SRAMs 60 um from the west edge and the lane grid 80 um from them. The latency stays at 156 cycles. The release
+record is run R20, and the closing report R19.
+
+What changes for the chip:
+
+- The ``clk`` period may be as short as 7.60 ns. The port budgets stay at 5.53 ns on the spectrum input and
+  ``s_axis_tready``, 3.83 ns on the result port and 8 ns on APB, and the macro's share of the spectrum input falls
+  to 1.815 ns after the uncertainty (2.725 ns at 8.51 ns).
+- The LEF has the pins, supply straps and obstructions of releases 1.0 and 1.1, shape for shape. Only the pins'
+  antenna figures differ.
+- The clock insertion delay of ``clk`` is 1.111 to 1.867 ns at the slow corner and 0.441 to 0.733 ns at the fast one
+  (1.173 to 1.847 and 0.479 to 0.737 ns in 1.1), with the mean at the port registers at 1.869 and 0.787 ns. A chip
+  balanced to 1.1's largest insertion delay moves its balance point 0.020 ns later at the slow corner and 0.004 ns
+  earlier at the fast one. ``pclk``'s largest insertion delay rises from 0.610 to 0.867 ns at the slow corner and
+  from 0.254 to 0.349 ns at the fast one.
+- At 7.60 ns the Liberty views leave 0.954 ns beyond the macro's share on the spectrum input, 0.939 ns on
+  ``s_axis_tready``, 0.846 ns on ``m_axis_tready`` and 1.963 ns on the result outputs. At a longer period each grows
+  by the difference. The fast corner's hold margins are 0.130 ns and more on ``clk`` and 0.057 ns on the APB inputs.
+  The integration notes give every port group.
+- The resets' bound from the pin to their synchronizers is 7.0 ns (8.0 ns before).
+- The static IR drop is 0.089% at the worst instance (0.077% in 1.1), with the supply fed as before.
+- The limitations of release 1.0 below still hold. Balanced to the earliest register instead of the largest
+  insertion delay, the spectrum input would now miss hold at the fast corner by 163 ps.
+
 Release 1.1
 -----------
 

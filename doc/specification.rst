@@ -431,13 +431,14 @@ stop few clock edges for its own cost.
      - ``g_address[s].u_address_gate``, an array read or a register access of that SRAM (release 1.1)
    * - MAC array, window, tap broadcast, template store, peak stage, divider
      - accumulators, products, sums, pixel window, tap and template capture, peak search and divider registers
-     - 3,187
+     - 3,235
      - their own gates, opened while the unit works on a point
 
-Measured by ``make clock-gating`` on the final netlist of release 1.1 (run R15), 3,726 of the 4,066 flops (91.6%)
-take their clock from a gate: 3,650 of 3,978 on ``clk`` and 76 of 88 on ``pclk``. Release 1.0 had 3,858 of 4,347
-(88.8%, run R12). Before the register file, the bridge and the groups above were gated, the same measure gave 79.0%
-on the synthesized netlist, with no flop of ``pclk`` gated.
+Measured by ``make clock-gating`` on the final netlist of release 1.2 (run R19), 3,774 of the 4,126 flops (91.5%)
+take their clock from a gate: 3,698 of 4,038 on ``clk`` and 76 of 88 on ``pclk``. The 48 added tap copies load
+through the tap gate, and the 12 added flag copies, like the flags they copy, through none. Release 1.1 had 3,726 of
+4,066 (91.6%, run R15) and release 1.0 3,858 of 4,347 (88.8%, run R12). Before the register file, the bridge and the
+groups above were gated, the same measure gave 79.0% on the synthesized netlist, with no flop of ``pclk`` gated.
 
 Timing budgets
 --------------
@@ -701,8 +702,10 @@ The 53% counts the synthesized netlist before the scan swap, as the plan does. T
 netlist that placement starts from filled more of the core: 519,107 um2 of cells, or 55.68%, at ``be6ce7c``. With the
 clock gates the synthesized netlist has 449,788 um2 (52.73%) and the scan netlist 512,886 um2 (55.41%) in the same
 outline, and the routed layout 57.88% (``make utilization``, run R12). Release 1.1 keeps the outline, so its smaller
-netlist starts lower: 51.29% synthesized, 53.80% with scan flops and 55.36% routed (run R15).
+netlist starts lower: 51.29% synthesized, 53.80% with scan flops and 55.36% routed (run R15). Release 1.2 has
+51.55%, 54.09% and 55.81% (run R19).
 
 The routed block of release 1.0 passed the whole sign-off run (run R12) and the release run (R13). Release 1.1 passed
-the whole run in R15, and its release run is recorded as R16. Measured figures are kept in the README and in
+the whole run in R15, and its release run is recorded as R16. Release 1.2 passed the whole run at 7.60 ns in R19, and
+its release run is recorded as R20. Measured figures are kept in the README and in
 ``runs/``.

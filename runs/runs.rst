@@ -200,3 +200,14 @@ of each run is in the file named in the last column.
      - 0
      - 31,146 to 31,382
      - ``r18_grade_trials.rst``
+   * - R19
+     - ``0be96c4``
+     - whole sign-off from a clean checkout at 7.60 ns, SIGNOFF PASS, figures recorded; a first run of ``ba7ed8c``
+       passed too, with two supply strap pieces that 1.1's abstract lacks
+     - +0.339
+     - 0
+     - +0.045
+     - 22
+     - 0
+     - 31,393, 55.8%
+     - ``r19_closing.rst``

@@ -3,17 +3,17 @@ charlock_cpe,bench_cycles_per_point,128
 charlock_cpe,bench_latency_cycles,156
 charlock_cpe,bench_traffic_end_ns,1.02918e+06
 charlock_cpe,bench_traffic_start_ns,778955
-charlock_cpe,cell_area_um2,517779
-charlock_cpe,clock_power,5.33684
+charlock_cpe,cell_area_um2,522359
+charlock_cpe,clock_power,5.4202
 charlock_cpe,core_area_um2,2.35662e+06
 charlock_cpe,die_area_um2,2.43419e+06
 charlock_cpe,excepted_endpoints,330
 charlock_cpe,exceptions,16
-charlock_cpe,hold_slack_ns,0.033894
+charlock_cpe,hold_slack_ns,0.044994
 charlock_cpe,max_delays_ns,15
 charlock_cpe,period_ns,7.6
-charlock_cpe,power_mw,41.4993
-charlock_cpe,setup_slack_ns,0.27664
+charlock_cpe,power_mw,41.9835
+charlock_cpe,setup_slack_ns,0.33919
 charlock_cpe,synth_cells,27174
 charlock_cpe,timed_endpoints,18054
-charlock_cpe,wire_length_um,2.49993e+06
+charlock_cpe,wire_length_um,2.50506e+06
