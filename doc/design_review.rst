@@ -183,10 +183,13 @@ when the run that covers it has passed, and the status names that run (see ``run
      - Updated with the figures of the closing run.
      - :doc:`specification`, :doc:`interface`
      - closed (R19)
+
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant
 of its compare cannot be seen at the ports. It stays as a guard, for the 8-lane build, and its RTL assertion runs in
-every bench run.
+every bench run. A third survivor of release 1.1, a template address register that followed every array read, is
+caught by the template access testbench of release 1.2, which makes register-file accesses to template SRAMs while
+the array reads others, as the locked testbench never does (R19).
 
 The first review also corrected the port budgets to 2.725 ns on the spectrum input and 4.425 ns on the result port,
 after the 255 ps of uncertainty. At the 7.60 ns grade they are 1.815 and 3.515 ns.

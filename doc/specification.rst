@@ -688,7 +688,7 @@ Release 1.2 closes the same block at 7.60 ns, with the function, the interface, 
 and the supply straps unchanged. The RTL gained two register copies from the closing report of release 1.1 and a
 layout of its RTL at 7.60 ns (runs R15 and R17): one tap copy for each pair of lanes and the first-tap flag once a
 lane (``b6a639b``), planned here first (``e5ecd2f``, ``5210db5``) and reviewed before the RTL (rows GR-1 to GR-8 of
-the design review). The flow moved the spectrum SRAMs 40 um from the west edge, keeps the gap between them and the
+the design review). The flow moved the spectrum SRAMs 60 um from the west edge, keeps the gap between them and the
 lane grid for routing, and builds the clock tree to a skew limit of 0.08 ns (run R18).
 
 The outline was fixed from the measured design at ``be6ce7c`` and is now a setting of the flow, which no later

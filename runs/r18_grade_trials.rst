@@ -16,7 +16,7 @@ along the west edge, between the die edge and the lower spectrum SRAM, flush wit
 nets there were the register file's access address and write data, the APB request synchronizer, the scan chains'
 inputs, the scan enable tree and the clock, on their way from the south-west pin corner to the input stage between
 the spectrum SRAMs. A channel of 40 um between the west edge and both spectrum SRAMs (``spectrum_west_channel``)
-emptied that column.
+emptied that column. The release uses 60 um, so that the channel's rows reach the first ``VDD`` strap (R19).
 
 The rest sat at the lower spectrum SRAM's north-east corner and the upper one's south-east corner. There the words of
 the two west template SRAMs' capture registers (below and above the spectrum SRAMs) rise past the spectrum SRAMs'
@@ -37,6 +37,7 @@ r1 and the 40 um gap kept for routing (r2)                    40           +0.33
 r1 with a Metal2 adjustment of 0.50 instead of 0.55 (r3)      35           +0.284 ns
 r1 and an 80 um gap kept for routing (r4)                     20
 the same in the flow at eight threads                         20           +0.418 ns
+60 um west channel, ``buf_2`` clock leaves (R19)              22           +0.339 ns
 ============================================================ ============ =============
 
 What is left lies at the east edge of the lane grid at its middle height, where the 544 wires of the lanes' sum
@@ -60,9 +61,10 @@ leaves picked by the tree builder, skew 0.12 (c1)    1.67 ns       0.31 ns    +0
 ``buf_4`` to ``buf_16`` only, skew 0.12 (c2)         1.81 ns       0.28 ns    +0.182 ns
 ``buf_4`` leaves, skew 0.08 (c3)                     1.52 ns       0.27 ns    +0.378 ns
 ``buf_4`` leaves, skew 0.05 (c4)                     2.07 ns       0.20 ns    +0.277 ns
-``buf_16`` root and ``buf_8`` tree (r5)              1.75 to 1.86 ns at the tree builder, stopped
-buffers at most 250 um apart (r6)                    2.88 to 2.98 ns at the tree builder, stopped
 ==================================================== ============= ========== ============
+
+Two more trees were stopped after the tree builder's own report: a ``buf_16`` root with a ``buf_8`` tree (r5) had
+1.75 to 1.86 ns there, and buffers at most 250 um apart (r6) 2.88 to 2.98 ns.
 
 A tighter skew limit gave a shorter tree down to 0.08 ns; at 0.05 ns the builder padded every branch to the
 slowest. Larger trunk buffers or a shorter distance between buffers made it longer. Then, with the register copies,

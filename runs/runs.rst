@@ -211,3 +211,13 @@ of each run is in the file named in the last column.
      - 0
      - 31,393, 55.8%
      - ``r19_closing.rst``
+   * - R20
+     - ``b958610``
+     - release sign-off from a clean checkout at 7.60 ns, SIGNOFF PASS; views read back; extra DRC rules
+     - +0.339
+     - 0
+     - +0.045
+     - 22
+     - 0
+     - 31,393, 55.8%
+     - ``r20_release.rst``

@@ -94,12 +94,24 @@ What the sign-off leaves out, and known weaknesses:
 
 ## Release 1.2
 
-Release 1.2 is the layout built from a clean checkout of the commit that records R19's figures by `make signoff SIGNOFF_FLAGS=--release`
-(run R20, `runs/r20_release.rst`). Its layout is that of commit `0be96c4`, whose closing run R19 recorded its figures
-in `runs/signoff.csv`, and the release run compares them. It is a drop-in
-replacement for releases 1.0 and 1.1 at any `clk` period from 7.60 to 8.51 ns: its LEF has their pins, supply straps
-and obstructions shape for shape, and only the pins' antenna figures differ. What changed for the chip is in
-`doc/release_notes.rst` and `doc/integration.rst`.
+Release 1.2 is the layout built from a clean checkout of commit `b958610` by `make signoff SIGNOFF_FLAGS=--release`
+(run R20, `runs/r20_release.rst`): SIGNOFF PASS with nothing open at 7.60 ns, `make checks`, `make views-check` and
+`make views-check-bad` passing. Its layout is that of commit `0be96c4`, whose closing run R19 recorded the figures in
+`runs/signoff.csv`, committed in `b958610`; the release run compared them and matched, and its final DEF is R19's
+byte for byte. It is a drop-in replacement for releases 1.0 and 1.1 at any `clk` period from 7.60 to 8.51 ns: its
+LEF has their pins, supply straps and obstructions shape for shape, and only the pins' antenna figures differ. What
+changed for the chip is in `doc/release_notes.rst` and `doc/integration.rst`.
+
+Closed: every sign-off check at the slow, typical and fast corners in the functional and shift modes at 7.60 ns, the
+locked outline and testbench, the goals of release 1.2, DRC with the kit's main rules, LVS, static IR drop, power,
+coverage and mutants, equivalence with the RTL, the project's own checks and the readback of every hand-off view.
+The kit's extra DRC rules on the same layout are not yet recorded as run to their end (R20).
+
+Open or unchecked, each as listed under Status: the clock tree's insertion delay and skew against release 1.0's,
+global routing that leaves 22 tracks over its adjusted capacity, metal fill and density (the chip's), ATPG and fault
+coverage, a memory test of the SRAMs, timing of the scan capture mode, corner extraction of the SPEF views (scaled
+from one nominal extraction), surviving mutants (six at a release, where the second testbench does not count), no
+proof of the register copies against the 1.1 RTL, and assertions from a random start state.
 
 ## Release 1.1
 
@@ -114,7 +126,9 @@ only in the pins' antenna figures, which describe the new wiring behind them. Wh
 Closed: every sign-off check at the slow, typical and fast corners in the functional and shift modes, the locked
 outline and testbench, the goals of release 1.1, DRC with the kit's main rules, LVS, static IR drop, power, coverage
 and mutants, equivalence with the RTL, the project's own checks, the readback of every hand-off view, and DRC with
-the kit's extra rules on the same layout (862 rules, no violation, R16).
+the kit's extra rules on the same layout (862 rules, no violation, R16). To rebuild it, check out `68c3af8` in a
+clean clone and run `make final views` (or `make signoff SIGNOFF_FLAGS=--release`) at eight threads; the final DEF
+is byte for byte the released one (its MD5 sum begins `eeba9e22`, checked again during release 1.2).
 
 Open or unchecked, each as listed under Status: metal fill and density (the chip's), ATPG and fault coverage, a
 memory test of the SRAMs, timing of the scan capture mode, corner extraction of the SPEF views (scaled from one
