@@ -659,6 +659,13 @@ specification and :doc:`interface` by an engineer other than the RTL's author.
      - each reset in each cycle of an APB transfer and of a template write, then a read-back of every template word
        and register
 
+A second testbench of the same top, ``tests/template_access_tb.sv``, was written from this specification and
+:doc:`interface` for release 1.2. It sends one line three times at the full rate, the first time quietly and then with
+about 200 register-file reads and writes of template words a line, three in four of them to a template SRAM that the
+array is not reading, and checks every read, every rewritten word and every result word, which it computes itself. It
+fails unless each pair of accessed and read SRAMs gets at least five reads and three writes. The sign-off run counts
+it for coverage and mutants; a release counts only the testbench above.
+
 RTL assertions check that the two ports of a spectrum SRAM never address one word in one cycle and that the writer
 never overwrites a word that the array still has to read.
 
