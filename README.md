@@ -79,7 +79,7 @@ What the sign-off leaves out, and known weaknesses:
 - Global routing still leaves 22 tracks over the adjusted capacity in 17 gcell edges (91 in R17), at the east edge
   of the lane grid where the lanes' sums enter the peak stage and at one spectrum SRAM corner; each has free tracks,
   and detailed routing ends clean, but detailed routing does not start from none (R18).
-- Five mutants survive the locked testbench within the bars (R19): two of the spectrum buffer's word-ownership rule,
+- Five mutants survive both testbenches within the bars (R19): two of the spectrum buffer's word-ownership rule,
   which the first-beat rule hides at 16 lanes (see the design review), the synchronous clear of the template SRAM pin
   registers, a gate's clock inversion, and the reset of a lane group's last-tap flag. The template address register
   that followed every array read (mutant 105 in 1.1) is caught by the second testbench, which sign-off counts in the
