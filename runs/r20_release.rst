@@ -57,7 +57,16 @@ DRC with the kit's extra rules
 
 The routine run leaves the extra rules out for a layout of over 10,000 cells, so they run on their own
 (``signoff run --only drc`` with a copy of the configuration without ``extra_rules = false``, four jobs) on R19's
-layout, the same GDS. The run had not ended when this record was written; its result is not yet part of it.
+layout, the same GDS::
+
+    PASS  drc          3 of 3 items passed, 6880 s
+            gds/wires   0 shapes of the database are missing from the GDS
+            gds/cells   0 cells differ between the GDS and the database
+            deck        ran 862 KLayout rules, 0 markers in any of the nine report databases
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist
+            note: density was not checked
+
+The run took 115 minutes, most of it in the latch-up part of the extra rules, which runs on one core.
 
 Views read back
 ---------------

@@ -46,7 +46,7 @@ figures of releases 1.1 and 1.0 are in R15 and R12.
 | power (release 1.2) | at most 42.5 mW, bench workload at 7.60 ns | 41.98 mW at typical, clock 5.42 mW | R19, `make power-groups` |
 | full scan | every flop | 4,126 flops in 8 chains, shift simulated | R19, `make scan-check` |
 | clock gating | throughout | 91.5% of flops behind a gate, every group of more than four held bits gated or listed | R19, `make clock-gating` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules in R20 | R19, R20 |
+| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules, LVS clean | R19, R20 |
 | coverage | 90% of lines and branches | 99.4% and 98.6% | R19 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (18 of 20 by the locked testbench alone) | R19 |
 
@@ -67,7 +67,7 @@ makes register-file accesses to template SRAMs while the array reads others.
 What the sign-off leaves out, and known weaknesses:
 
 - The kit's extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as a release of over
-  10,000 cells does), since they take about two hours; a DRC run with them is made on the released layout (R20).
+  10,000 cells does), since they take about two hours. A DRC run with them passed on the released layout (R20).
   Density rules are not checked, since metal fill is left to the chip.
 - The planned Metal5 straps over the standard cells are not built. Two tries failed (R2): straps at 50.4 um and at
   52.92 um between the rails both stopped the grid generator (PDN-0179), because Metal5 runs parallel to the Metal1
@@ -104,8 +104,8 @@ changed for the chip is in `doc/release_notes.rst` and `doc/integration.rst`.
 
 Closed: every sign-off check at the slow, typical and fast corners in the functional and shift modes at 7.60 ns, the
 locked outline and testbench, the goals of release 1.2, DRC with the kit's main rules, LVS, static IR drop, power,
-coverage and mutants, equivalence with the RTL, the project's own checks and the readback of every hand-off view.
-The kit's extra DRC rules on the same layout are not yet recorded as run to their end (R20).
+coverage and mutants, equivalence with the RTL, the project's own checks, the readback of every hand-off view, and
+DRC with the kit's extra rules on the same layout (862 rules, no violation, R20).
 
 Open or unchecked, each as listed under Status: the clock tree's insertion delay and skew against release 1.0's,
 global routing that leaves 22 tracks over its adjusted capacity, metal fill and density (the chip's), ATPG and fault
