@@ -16,7 +16,6 @@ beside both spectrum SRAMs. Their 40 um channel held rows that reached the ``VSS
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 3 s
