@@ -291,8 +291,8 @@ are ignored without error.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4350_0110
-     - 31:16 0x4350, 15:8 version 0x01, 7:0 number of lanes (16)
+     - 0x4350_0210
+     - 31:16 0x4350, 15:8 version 0x02 (0x01 before release 1.3), 7:0 number of lanes (16)
    * - 0x004
      - ``CTRL``
      - RW
@@ -302,7 +302,8 @@ are ignored without error.
      - ``STATUS``
      - RW1C / RO
      - 0
-     - 0 ``FRAME_ERROR`` (sticky, write 1 to clear), 1 ``LINE_ABORT`` (sticky, write 1 to clear), 8 ``BUSY`` (RO)
+     - 0 ``FRAME_ERROR`` (sticky, write 1 to clear), 1 ``LINE_ABORT`` (sticky, write 1 to clear),
+       2 ``AMP_SATURATED`` (sticky, write 1 to clear, release 1.3), 8 ``BUSY`` (RO)
    * - 0x00C
      - ``THRESHOLD``
      - RW
@@ -313,6 +314,12 @@ are ignored without error.
      - RW
      - 0
      - 4:0 right shift of the amplitude
+   * - 0x014
+     - ``LINE_STATS``
+     - RO
+     - 0
+     - 7:0 ``VALID_POINTS``, 15:8 ``POINTS``, 16 ``ABORTED``, 31:24 ``LINES`` of the last line ended (release 1.3,
+       see `Line statistics and amplitude saturation`_)
    * - 0x020
      - ``TPL_ADDR``
      - RW
@@ -343,6 +350,60 @@ are ignored without error.
 waits, a point is in the MAC array or the peak stage, or a result waits in the result port. A read of ``STATUS`` that
 meets a flag being set returns the flag set or clear; a write of 1 that meets a new event in the same cycle leaves
 the flag set.
+
+Line statistics and amplitude saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``STATUS.AMP_SATURATED`` and ``LINE_STATS``, so that software can see clipping and the length of a
+line without counting result words. Release 1.2 and earlier answer 0x014 with ``apb_pslverr`` and never set
+``STATUS`` bit 2; software tells the releases apart by the version in ``ID``.
+
+``STATUS.AMP_SATURATED`` is set when a point's amplitude is saturated to 32767, that is when ``C[K]`` shifted by
+``AMP_SHIFT`` and rounded exceeds 32767, whether or not the point is valid. An amplitude of exactly 32767 that needed
+no clamping does not set it, and neither does a negative ``C[K]`` clamped to 0. The flag is set when the peak stage
+hands the point's result to the result port, which can be several cycles before the word is accepted. Like the other
+sticky flags it is cleared by writing 1 and by the core reset, and the race rules above apply to it.
+
+``LINE_STATS`` describes the last line that the result port has ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``VALID_POINTS``
+     - Point results of the line with ``valid`` set.
+   * - 15:8
+     - ``POINTS``
+     - Point results of the line: 128 for a complete line, 1 to 127 for an interrupted one. The line-abort word is
+       not a point.
+   * - 16
+     - ``ABORTED``
+     - 1 when the line ended with the line-abort word.
+   * - 31:24
+     - ``LINES``
+     - Lines ended since the core reset, modulo 256.
+
+Words count when they are accepted. All fields change together, in the cycle after the word with ``m_axis_tlast``
+is accepted, which is the cycle in which ``line_sync`` is high. A read returns the fields of one line: a read that
+meets the update returns either the old line's fields or the new line's, never a mix. A line interrupted before its
+first complete spectrum sends nothing and leaves ``LINE_STATS`` unchanged. The core reset clears the register and the
+count of the line in progress, whose accepted words are then never reported, while ``presetn`` leaves both as they
+are. ``m_axis_tready`` held low holds the count, so a line's last word waiting at the port is counted only once it
+is accepted.
+
+Examples:
+
+* A complete line with 120 valid points, the fifth line since the reset: ``LINE_STATS`` reads 0x0500_8078
+  (``LINES`` 5, ``ABORTED`` 0, ``POINTS`` 128, ``VALID_POINTS`` 120).
+* The sixth line is interrupted during point 5, and three of points 0 to 4 are valid: 0x0601_0503.
+* The 256th line since the reset reads ``LINES`` 0, and the 257th reads 1.
+* With ``AMP_SHIFT`` 4, ``C[K]`` = 524,280 gives (524,280 + 8) >> 4 = 32,768, which is clamped to 32767 and sets
+  ``AMP_SATURATED``. ``C[K]`` = 524,279 gives exactly 32,767 and does not. With ``AMP_SHIFT`` 0 the limit is
+  ``C[K]`` above 32,767.
 
 APB access
 ~~~~~~~~~~

@@ -675,6 +675,53 @@ worst slack of the accumulator loop in each lane. Further scripts hold the place
 utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains stated here, and a netlist check
 shows that no flop in the input cone of the template SRAM pin registers uses an asynchronous reset.
 
+Release 1.3: line statistics and amplitude saturation
+------------------------------------------------------
+
+Release 1.3 adds ``STATUS.AMP_SATURATED``, the read-only register ``LINE_STATS`` at 0x014 and version 0x02 in
+``ID`` (see Line statistics and amplitude saturation in :doc:`interface`). Ports, pins, the result word, the port
+budgets, the throughput of 128 cycles, the latency of 156 cycles and the resets are those of release 1.2. The change
+is made as an engineering change order on the routed database of release 1.2, so the RTL and the flow of release 1.2
+stay as they are, and the change is kept as patches in ``eco/``.
+
+Saturation. The peak stage already forms the clamp condition for the amplitude: the shifted peak is not negative,
+and either its bits above 15 are not all zero or the rounded value reaches 32768. A new flop ``amp_saturated_q``
+takes that condition ANDed with ``quotient_valid`` on every cycle, so it pulses together with ``result_valid`` for a
+point whose amplitude was clamped high. The register file sets its sticky ``amp_saturated_flag`` from that pulse with
+the rule of the other two flags: a clearing write in the cycle of a new event leaves the flag set.
+
+Line statistics. A new unit, ``u_line_stats`` (``cpe_line_stats``), watches the result port. A word counts when
+``m_axis_tvalid`` and ``m_axis_tready`` are both high. Two running counts of 7 bits, ``point_count_q`` and
+``valid_count_q``, count the words of the line in progress before its last word, which are at most 127. A word
+without ``m_axis_tlast`` adds one point, and its bit 31 to the valid count. The word with ``m_axis_tlast`` loads the
+four fields of ``LINE_STATS`` in one edge and returns both counts to zero: ``POINTS`` is the point count plus one
+unless the word is the line-abort word, which is the only word of value zero, ``VALID_POINTS`` is the valid count
+plus the word's bit 31, ``ABORTED`` is 1 for the abort word, and ``LINES`` counts up by one, wrapping at 256. The
+fields are flops of the ``clk`` domain cleared by the core reset, and the register file reads them in the cycle of
+the access, so a read takes all four from the same edge.
+
+Clocking. The running counts load on the accepted handshake, so they are port registers of ``m_axis_tready`` like
+the output stage's ``out_valid_q``. They take the ungated ``clk`` with an enable in logic, so their clock arrives
+with the other result-port registers, and they hang on clock-tree leaves that drive fewer than eight pins, which is
+the kit's fanout limit. The 25 flops of ``LINE_STATS`` load only at the end of a line and take a new clock gate,
+``u_stats_gate``, enabled by the accepted last word. Only the gate's enable sees ``m_axis_tready``; the gate's clock
+pin hangs on a leaf like the running counts, and the gate drives its flops through clock buffers of its own, at most
+eight pins each. The saturation pulse and the sticky flag are single flops on the ungated ``clk``, like the other
+status flags.
+
+Size. The change adds 41 flops, one clock gate, about 30 cells of counting and compare logic, and the read
+multiplexer's two new inputs, about 200 cells before the clock buffers. Cells that the patched netlist has in common
+with the database, such as the amplitude clamp and the unchanged parts of the read multiplexer, are taken from the
+database instead of being copied.
+
+Method. ``make eco`` applies the patches to a copy of the sources, synthesizes the patched RTL with the script of
+release 1.2, and runs the change on the routed database of release 1.2: the fan-in cones of the registers whose
+next state changed are copied in from the new netlist (register names match), cells that then drive nothing are
+removed, the new flops become scan flops stitched into the ``clk`` chains by location, the new cells are placed with
+every other cell locked, and only the changed nets are routed again. No cell of the existing clock trees is resized
+or moved. Release 1.3 has its own sign-off configuration, ``signoff/charlock_cpe_eco1.toml``, with the limits and
+goals of release 1.2 and a frozen table against the database of release 1.2.
+
 Status
 ------
 
