@@ -12,6 +12,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: help test ci model-test vectors bench signoff signoff-early
 

@@ -3,6 +3,7 @@
 include tools/checks-tools.mk
 
 CHECKS_BUILD ?= build/checks
+UNGATED_GROUPS ?= scripts/ungated_groups.txt
 CHECK_THREADS ?= 3
 FLOW_BUILD ?= build/flow
 FINAL_BUILD ?= $(FLOW_BUILD)/final
@@ -243,7 +244,7 @@ clock_gating = $(RUN_CHECK) clock-gating $(2)/clock_gating.log '^[a-z0-9 ]' \
 	$(CHECK_PYTHON) scripts/clock_gating.py $(1) $(addprefix --liberty ,$(SLOW_LIBERTY)) --ungated $(3)
 
 clock-gating:
-	@$(call clock_gating,$(CHECK_NETLIST),$(CHECKS_BUILD),scripts/ungated_groups.txt)
+	@$(call clock_gating,$(CHECK_NETLIST),$(CHECKS_BUILD),$(UNGATED_GROUPS))
 
 # Eight flops held on a multiplexer beside eight behind a gate, and the gated group listed as ungated
 clock-gating-bad:

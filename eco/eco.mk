@@ -1,0 +1,73 @@
+# Release 1.3: the change of eco/ on the routed database of release 1.2
+
+ECO_BUILD := build/eco1
+RELEASE_BUILD := build/flow
+ECO_SRC := $(ECO_BUILD)/src
+ECO_CONFIG := signoff/charlock_cpe_eco1.toml
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/template_access.patch
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/*.sv model/*.py)
+ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+           $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: eco-src eco-synth eco eco-final eco-views eco-bench eco-test eco-signoff eco-checks
+
+# Patched copy of the sources; the frozen design's own files stay as they are
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# Synthesis of the patched RTL with the script of release 1.2
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/.patched tools/synth.tcl $(FUNC_SDC)
+	$(synthesize)
+
+$(ECO_BUILD)/synth.v: FLOW_BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/synth.v: RTL_FILES = $(ECO_RTL_FILES)
+
+# The edits: changed cones copied in, dead cells out, new flops stitched and clocked
+$(ECO_BUILD)/plan.tcl: $(ECO_BUILD)/synth.v $(RELEASE_BUILD)/synth.v $(RELEASE_BUILD)/final/charlock_cpe.odb \
+                       eco/eco_plan.py
+	$(PYTHON) eco/eco_plan.py $(RELEASE_BUILD)/synth.v $(ECO_BUILD)/synth.v $(RELEASE_BUILD)/final/charlock_cpe.v \
+	  $(RELEASE_BUILD)/final/charlock_cpe.def $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@ $(ECO_BUILD)/plan.json \
+	  $(ECO_LEFS) | tee $(ECO_BUILD)/plan.log
+
+# Edits, placement of the new cells and routing of the changed nets, written where the flow's closing stage
+# starts, so that the closing repairs, fill and views of release 1.2 run on it unchanged
+$(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/plan.tcl eco/eco1_patch.tcl eco/eco_state.tcl $(STAGE_SETUP)
+	rm -rf $(ECO_BUILD)/5_3_eco.* $(ECO_BUILD)/final $(ECO_BUILD)/views
+	FLOW_BUILD=$(ECO_BUILD) ECO_PLAN=$(ECO_BUILD)/plan.tcl $(PNR) -log $(ECO_BUILD)/5_2_route.log eco/eco1_patch.tcl
+
+eco: $(ECO_BUILD)/5_2_route.odb
+
+eco-final: $(ECO_BUILD)/5_2_route.odb
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/5_2_route.odb final
+
+eco-views: eco-final
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/5_2_route.odb views
+
+# Checks of the patched design on its RTL, as CI runs them
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/charlock_cpe_eco1-bench
+
+eco-test: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	  --out build/signoff/charlock_cpe_eco1-ci
+
+# Whole sign-off of the change and the project's checks on its layout
+eco-signoff: eco-views
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+eco-checks:
+	$(MAKE) --no-print-directory checks FLOW_BUILD=$(ECO_BUILD) CHECKS_BUILD=build/checks-eco1 \
+	  SIGNOFF_BUILD=build/signoff/charlock_cpe_eco1 FLOORPLAN_DEF=$(RELEASE_BUILD)/2_1_floorplan.def \
+	  SCAN_DEF=$(RELEASE_BUILD)/2_2_scan.def SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt UNGATED_GROUPS=eco/ungated_groups.txt
