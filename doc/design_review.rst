@@ -4,7 +4,9 @@ Design review
 The architecture was reviewed twice against the targets of the specification, and the peak stage of release 1.1 once
 more, on its section of the specification alone, before its RTL was written (rows PR-1 to PR-3). The register
 copies and budgets of the 7.60 ns grade of release 1.2 were reviewed on the requirements and the specification
-alone, before their RTL (rows GR-1 to GR-8). Each row below is a fault that was shown with a concrete failing case,
+alone, before their RTL (rows GR-1 to GR-8). The change of release 1.3 (line statistics, the saturation flag and
+the ``ID`` version) was reviewed on the requirements, the specification and the change request alone, before its
+patch (rows EC-1 to EC-5). Each row below is a fault that was shown with a concrete failing case,
 together with its fix and the run that covers it. Cycle 0 is the cycle of a spectrum's last beat. A row is closed
 when the run that covers it has passed, and the status names that run (see ``runs/``).
 
@@ -183,6 +185,46 @@ when the run that covers it has passed, and the status names that run (see ``run
      - Updated with the figures of the closing run.
      - :doc:`specification`, :doc:`interface`
      - closed (R19)
+   * - EC-1
+     - medium
+     - The two running counts of the line statistics (7 bits each) keep their value on the ungated clock with an
+       enable in logic, and the LINE_STATS fields sit behind a new gate, but the gating table listed neither, so
+       ``make clock-gating`` would fail on the change's netlist or pass on an unwritten exemption.
+     - Both groups are in the gating table with their reasons (the counts are port registers of
+       ``m_axis_tready``), and the change's check reads its own list of ungated groups.
+     - ``make clock-gating`` on the change's final netlist
+     - open
+   * - EC-2
+     - low
+     - ``LINES`` was defined as the lines ended since the core reset, while a line cut before its first spectrum
+       leaves ``LINE_STATS`` unchanged. A complete line, a line cut at beat 10 of point 0 and another complete line
+       read ``LINES`` 2, where the field table gave 3.
+     - ``LINES`` counts the lines ended by a word with ``m_axis_tlast``, in the field table and the design text.
+     - ``framing`` run of the patched testbench
+     - open
+   * - EC-3
+     - low
+     - The documents did not say what a driver of release 1.2 sees on release 1.3. One that waits for ``STATUS``
+       bits 7:0 to read 0 hangs once an amplitude is clamped, one that compares ``ID`` with 0x4350_0110 rejects the
+       block, and a write to 0x014 no longer ends with an error.
+     - Bits not listed read 0 and are ignored by software, the block is identified by ``ID`` bits 31:16, and the
+       release and integration notes name ``STATUS`` bit 2 and 0x014 as the changes that 1.2 software can see.
+     - ``registers`` run of the patched testbench (``ID``, ``STATUS`` bit 2, writes to 0x014)
+     - open
+   * - EC-4
+     - low
+     - The size estimate of about 200 cells did not follow from its items, and its 30 cells of counting logic were
+       below the 55 that two counters with clear, two adders, the line counter and a 32-bit zero compare need.
+     - The estimate is given item by item (130 to 200 cells), and the run record gives the synthesized figures.
+     - run record of the change
+     - open
+   * - EC-5
+     - low
+     - The table of testbench runs listed 10 runs where the bench has 11, and named no run for any check of
+       release 1.3, so the limit of one new run could not be checked from the specification.
+     - The table lists all runs and the run that holds each check of release 1.3.
+     - the design check's count of runs
+     - open
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

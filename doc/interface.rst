@@ -277,7 +277,9 @@ Registers
 
 Registers are 32 bits, at word addresses. They live in the ``clk`` domain and are cleared by the core reset. An access
 to an address not listed ends with ``apb_pslverr`` set, reads as 0 and changes nothing. Writes to read-only registers
-are ignored without error.
+are ignored without error. Bits not listed read 0, and software must write them as 0 and ignore them when read,
+because a later release may give them a meaning. Software identifies the block by ``ID`` bits 31:16 and reads the
+number of lanes from bits 7:0; a version above 0x01 only adds registers and fields.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +358,8 @@ Line statistics and amplitude saturation
 
 Release 1.3 adds ``STATUS.AMP_SATURATED`` and ``LINE_STATS``, so that software can see clipping and the length of a
 line without counting result words. Release 1.2 and earlier answer 0x014 with ``apb_pslverr`` and never set
-``STATUS`` bit 2; software tells the releases apart by the version in ``ID``.
+``STATUS`` bit 2; software tells the releases apart by the version in ``ID``. A driver of release 1.2 that tests
+``STATUS`` against a whole byte must mask bit 2, which now sets whenever an amplitude is clamped.
 
 ``STATUS.AMP_SATURATED`` is set when a point's amplitude is saturated to 32767, that is when ``C[K]`` shifted by
 ``AMP_SHIFT`` and rounded exceeds 32767, whether or not the point is valid. An amplitude of exactly 32767 that needed
@@ -385,7 +388,7 @@ sticky flags it is cleared by writing 1 and by the core reset, and the race rule
      - 1 when the line ended with the line-abort word.
    * - 31:24
      - ``LINES``
-     - Lines ended since the core reset, modulo 256.
+     - Lines ended by a word with ``m_axis_tlast`` since the core reset, modulo 256.
 
 Words count when they are accepted. All fields change together, in the cycle after the word with ``m_axis_tlast``
 is accepted, which is the cycle in which ``line_sync`` is high. A read returns the fields of one line: a read that

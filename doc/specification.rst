@@ -429,6 +429,15 @@ stop few clock edges for its own cost.
      - ``address_q`` of each SRAM
      - 9 x4
      - ``g_address[s].u_address_gate``, an array read or a register access of that SRAM (release 1.1)
+   * - line statistics (release 1.3)
+     - ``point_count_q``, ``valid_count_q``
+     - 7 x2
+     - none, since they load on the accepted handshake and are port registers of ``m_axis_tready``, whose clock
+       must arrive with the other result-port registers
+   * - line statistics (release 1.3)
+     - ``valid_points_q``, ``points_q``, ``aborted_q``, ``lines_q``
+     - 25
+     - ``u_stats_gate``, the accepted last word of a line
    * - MAC array, window, tap broadcast, template store, peak stage, divider
      - accumulators, products, sums, pixel window, tap and template capture, peak search and divider registers
      - 3,235
@@ -696,7 +705,8 @@ Line statistics. A new unit, ``u_line_stats`` (``cpe_line_stats``), watches the 
 without ``m_axis_tlast`` adds one point, and its bit 31 to the valid count. The word with ``m_axis_tlast`` loads the
 four fields of ``LINE_STATS`` in one edge and returns both counts to zero: ``POINTS`` is the point count plus one
 unless the word is the line-abort word, which is the only word of value zero, ``VALID_POINTS`` is the valid count
-plus the word's bit 31, ``ABORTED`` is 1 for the abort word, and ``LINES`` counts up by one, wrapping at 256. The
+plus the word's bit 31, ``ABORTED`` is 1 for the abort word, and ``LINES`` counts up by one, wrapping at 256. A
+line interrupted before its first complete spectrum sends no word, so it is not counted in ``LINES``. The
 fields are flops of the ``clk`` domain cleared by the core reset, and the register file reads them in the cycle of
 the access, so a read takes all four from the same edge.
 
@@ -709,10 +719,12 @@ pin hangs on a leaf like the running counts, and the gate drives its flops throu
 eight pins each. The saturation pulse and the sticky flag are single flops on the ungated ``clk``, like the other
 status flags.
 
-Size. The change adds 41 flops, one clock gate, about 30 cells of counting and compare logic, and the read
-multiplexer's two new inputs, about 200 cells before the clock buffers. Cells that the patched netlist has in common
-with the database, such as the amplitude clamp and the unchanged parts of the read multiplexer, are taken from the
-database instead of being copied.
+Size. The change adds 41 flops (7 + 7 running counts, 8 + 8 + 1 + 8 fields, the saturation pulse and flag), one
+clock gate, about 55 to 110 cells of counting and compare logic (two 7-bit counters with hold and clear, two 8-bit
+adders, the 8-bit line counter and a 32-bit zero compare) and about 30 to 50 cells for the read multiplexer's new
+inputs, so about 130 to 200 cells before the clock buffers. Cells that the patched netlist has in common with the
+database, such as the amplitude clamp and the unchanged parts of the read multiplexer, are taken from the database
+instead of being copied.
 
 Method. ``make eco`` applies the patches to a copy of the sources, synthesizes the patched RTL with the script of
 release 1.2, and runs the change on the routed database of release 1.2: the fan-in cones of the registers whose

@@ -22,15 +22,24 @@ puts "eco: $fill fill cells removed"
 set before [layout_state]
 
 # Edits of the plan
+# Names as the netlist reader stores them, with escaped brackets
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc find_inst {name} {
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+    return $inst
+}
 proc eco_remove {name} {
-    set inst [$::block findInst $name]
+    set inst [find_inst $name]
     if {$inst eq "NULL"} { error "eco: no cell $name to remove" }
     odb::dbInst_destroy $inst
 }
 proc eco_add {name master x y} {
     set cell [$::db findMaster $master]
     if {$cell eq "NULL"} { error "eco: no master $master" }
-    set inst [odb::dbInst_create $::block $cell $name]
+    set inst [odb::dbInst_create $::block $cell [db_name $name]]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
 }
@@ -38,11 +47,12 @@ proc eco_net {name} {
     odb::dbNet_create $::block $name
 }
 proc eco_connect {inst_name pin net_name} {
-    set inst [$::block findInst $inst_name]
+    set inst [find_inst $inst_name]
     if {$inst eq "NULL"} { error "eco: no cell $inst_name" }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco: no pin $inst_name/$pin" }
-    set net [$::block findNet $net_name]
+    set net [$::block findNet [db_name $net_name]]
+    if {$net eq "NULL"} { set net [$::block findNet $net_name] }
     if {$net eq "NULL"} { error "eco: no net $net_name" }
     set held [$net isDoNotTouch]
     if {$held} { $net setDoNotTouch 0 }
@@ -81,9 +91,62 @@ global_route -start_incremental
 set rerouted [unroute_changed $before]
 global_route -end_incremental
 detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
-    -output_drc $build/1_patch_drc.rpt
+    -output_drc $build/5_2_route_drc.rpt
 puts "eco: [llength $rerouted] nets routed again"
 
-write_changes $before $rerouted $build/1_patch_changes.txt
-write_db $build/1_patch.odb
-write_def $build/1_patch.def
+# Antennas on the new wiring, with diodes and a second route where any remain
+if {[check_antennas -report_file $build/5_2_route_antennas.rpt] > 0} {
+    set before_antennas [layout_state]
+    global_route -start_incremental
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    place_changed $before_antennas
+    lappend rerouted {*}[unroute_changed $before_antennas]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+        -output_drc $build/5_2_route_drc.rpt
+    check_antennas -report_file $build/5_2_route_antennas.rpt
+}
+
+# Scan chains as stitched now, for the shift check
+proc chain_step {net} {
+    set nets [list $net]
+    set port ""
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set current [lindex $nets $index]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { set port [$bterm getName] }
+        }
+        foreach iterm [$current getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[$iterm getInst] getMaster]
+            if {$pin eq "SCD"} { return [list flop [$iterm getInst]] }
+            if {$pin ne "A"} continue
+            if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    if {$port ne ""} { return [list port $port] }
+    error "eco: scan chain ends at net [$net getName]"
+}
+set channel [open $build/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains_clk + $scan_chains_pclk} {incr chain} {
+    set members {}
+    set step [chain_step [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {[lindex $step 0] eq "flop"} {
+        set flop [lindex $step 1]
+        lappend members [$flop getName]
+        set step [chain_step [[$flop findITerm Q] getNet]]
+    }
+    set clock [expr {$chain < $scan_chains_clk ? "clk" : "pclk"}]
+    puts $channel "chain $chain clock $clock length [llength $members]"
+    foreach name $members { puts $channel "  $name" }
+    puts "eco: chain $chain to [lindex $step 1], [llength $members] flip-flops"
+}
+close $channel
+
+write_changes $before $rerouted $build/5_2_route_changes.txt
+write_db $build/5_2_route.odb
+write_def $build/5_2_route.def

@@ -19,6 +19,7 @@ import sys
 from collections import defaultdict
 
 MAX_FANOUT = 8
+GATE_FANOUT = 4
 VECTORS = 1 << 15
 ROUNDS = 8
 PREFIX = "eco1_"
@@ -470,13 +471,42 @@ def main():
         else:
             raise SystemExit(f"eco_plan: clock of {inst} comes from {driver}")
 
-    # Places: routed cells where they are, new cells at the mean of what they connect to
+    # Places. New registers and gates go to the mean of the existing cells and ports that their data and enable
+    # come from, so that the line statistics sit beside the result port; new logic goes to the mean of its loads.
+    # Every routed cell stays where it is.
     def source_place(source):
         if source[0] == "inst":
             return places.get(source[1])
         if source[0] == "new":
             return new_cells[source[1]].get("place")
+        if source[0] == "port":
+            for inst, pin in routed.loads.get(source[1], []):
+                if inst != "PORT" and inst in places:
+                    return places[inst]
         return None
+
+    def mean(points):
+        points = [p for p in points if p]
+        if not points:
+            return None
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def leaves(name, seen):
+        """Existing sources reached from a new cell's inputs through new logic."""
+        found = []
+        cell = new_cells[name]
+        sequential_cell = is_flop(cell["master"]) or is_gate(cell["master"])
+        for pin, source in cell["pins"].items():
+            if sequential_cell and pin not in ("D", "GATE"):
+                continue
+            if source[0] == "new" and source[1] in new_cells and not (is_flop(new_cells[source[1]]["master"])
+                                                                    or is_gate(new_cells[source[1]]["master"])):
+                if source[1] not in seen:
+                    seen.add(source[1])
+                    found.extend(leaves(source[1], seen))
+            elif source[0] != "new":
+                found.append(source)
+        return found
 
     sinks_of = defaultdict(list)
     for name, cell in new_cells.items():
@@ -486,13 +516,26 @@ def main():
     for (inst, pin), source in connect.items():
         if source[0] == "new":
             sinks_of[source[1]].append(inst)
-    for _ in range(6):
+    sequential = [n for n in new_cells if is_flop(new_cells[n]["master"]) or is_gate(new_cells[n]["master"])]
+    for name in sequential:
+        new_cells[name]["place"] = mean(source_place(s) for s in leaves(name, set()))
+    for _ in range(4):
+        for name in sequential:
+            found = mean(source_place(s) for s in leaves(name, set()))
+            points = [found] + [source_place(s) for p, s in new_cells[name]["pins"].items()
+                                if p in ("D", "GATE") and s[0] == "new" and s[1] in sequential and s[1] != name]
+            new_cells[name]["place"] = mean(points) or found
+    for name in sequential:
+        if new_cells[name]["place"] is None:
+            unit = name.split(".")[0]
+            new_cells[name]["place"] = mean(new_cells[n]["place"] for n in sequential
+                                            if n.split(".")[0] == unit and new_cells[n]["place"])
+    for _ in range(12):
         for name, cell in new_cells.items():
-            points = [source_place(s) for s in cell["pins"].values()]
-            points += [places.get(s) or new_cells.get(s, {}).get("place") for s in sinks_of[name]]
-            points = [p for p in points if p]
-            if points:
-                cell["place"] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if name in sequential:
+                continue
+            cell["place"] = mean(places.get(s) or new_cells.get(s, {}).get("place") for s in sinks_of[name]) \
+                or cell.get("place")
     for name, cell in new_cells.items():
         if "place" not in cell:
             raise SystemExit(f"eco_plan: no place for {name}")
@@ -508,7 +551,18 @@ def main():
     load_buffers = []
     clone_inputs = []
 
-    def net_for(source, place, clock_leaf=False):
+    def is_leaf_net(net):
+        loads = routed.loads.get(net, [])
+        return (all(l[0] != "PORT" and not is_buffer(routed.cells[l[0]][0]) for l in loads)
+                and any(l[1] == "CLK" and is_flop(routed.cells[l[0]][0]) for l in loads))
+
+    def is_parent_net(net):
+        for inst, pin in routed.loads.get(net, []):
+            if inst != "PORT" and is_buffer(routed.cells[inst][0]) and is_leaf_net(routed.cells[inst][1].get("X")):
+                return True
+        return False
+
+    def net_for(source, place, clock_leaf=False, clock_parent=False):
         if source[0] == "new":
             name, pin = source[1], source[2]
             key = (name, pin)
@@ -525,10 +579,9 @@ def main():
         if source[0] == "port":
             candidates = candidates[1:]
         if clock_leaf:
-            candidates = [n for n in candidates
-                          if all(l[0] != "PORT" and not is_buffer(routed.cells[l[0]][0]) for l in routed.loads[n])
-                          and any(l[1] == "CLK" and is_flop(routed.cells[l[0]][0]) for l in routed.loads[n])
-                          and not any(is_gate(routed.cells[l[0]][0]) and l[1] == "GCLK" for l in routed.loads[n])]
+            candidates = [n for n in candidates if is_leaf_net(n)]
+        if clock_parent:
+            candidates = [n for n in candidates if is_parent_net(n)]
         best = None
         for net in candidates:
             if load_count.get(net, 0) >= MAX_FANOUT:
@@ -543,7 +596,7 @@ def main():
             distance = min(abs(p[0] - place[0]) + abs(p[1] - place[1]) for p in points)
             if best is None or distance < best[0]:
                 best = (distance, net)
-        if best is None and source[0] == "inst" and not clock_leaf:
+        if best is None and source[0] == "inst" and not clock_leaf and not clock_parent:
             return relieve(source, place)
         if best is None:
             raise SystemExit(f"eco_plan: no net of {source} takes another load")
@@ -579,47 +632,76 @@ def main():
         routed.loads[root].remove(moved)
         return buffer_net
 
+    # Resets of the new flops come through buffers of their own, one load on the reset tree for each eight flops,
+    # so that the reset nets of the existing flops keep their load
+    reset_groups = defaultdict(list)
     for name in list(new_cells):
         cell = new_cells[name]
         for pin, source in list(cell["pins"].items()):
+            if pin == "RESET_B" and source[0] == "inst" and is_flop(cell["master"]):
+                reset_groups[source].append(name)
+                continue
             edits_connect.append((name, pin, net_for(source, cell["place"])))
-    for (inst, pin), source in sorted(connect.items()):
-        edits_connect.append((inst, pin, net_for(source, places[inst])))
-
-    # Clock connections
-    gate_sinks = defaultdict(list)
-    for inst in new_regs:
-        kind, origin = clock_of[inst]
-        if kind == "port":
-            if origin != "clk":
-                raise SystemExit(f"eco_plan: {inst} is clocked from port {origin}")
-            leaf = net_for(("port", "clk"), new_cells[inst]["place"], clock_leaf=True)
-            edits_connect.append((inst, "CLK", leaf))
-        else:
-            gate_sinks[origin].append(inst)
-    clock_buffers = []
-    for gate, sinks in sorted(gate_sinks.items()):
-        gate_net = net_for(("new", gate, "GCLK"), new_cells[gate]["place"])
-        if len(sinks) <= MAX_FANOUT:
-            for sink in sinks:
-                edits_connect.append((sink, "CLK", gate_net))
-            continue
-        ordered = sorted(sinks, key=lambda s: (new_cells[s]["place"][1], new_cells[s]["place"][0]))
+    reset_buffers = []
+    for source, members in sorted(reset_groups.items()):
+        ordered = sorted(members, key=lambda m: (new_cells[m]["place"][0], new_cells[m]["place"][1]))
         groups = math.ceil(len(ordered) / MAX_FANOUT)
         size = math.ceil(len(ordered) / groups)
         for index in range(groups):
-            members = ordered[index * size:(index + 1) * size]
-            buffer = f"{PREFIX}clkbuf_{len(clock_buffers)}"
-            clock_buffers.append(buffer)
-            place = (sum(new_cells[m]["place"][0] for m in members) / len(members),
-                     sum(new_cells[m]["place"][1] for m in members) / len(members))
-            new_cells[buffer] = {"master": CLOCK_BUFFER, "pins": {}, "synth": None, "place": place}
-            edits_connect.append((buffer, "A", gate_net))
-            buffer_net = f"{PREFIX}clknet_{len(clock_buffers) - 1}"
+            group = ordered[index * size:(index + 1) * size]
+            place = mean(new_cells[m]["place"] for m in group)
+            buffer = f"{PREFIX}reset_buf_{len(reset_buffers)}"
+            reset_buffers.append(buffer)
+            new_cells[buffer] = {"master": "sg13g2_buf_2", "pins": {}, "synth": None, "place": place}
+            edits_connect.append((buffer, "A", net_for(source, place)))
+            buffer_net = f"{PREFIX}reset_{len(reset_buffers) - 1}"
             new_nets[(buffer, "X")] = buffer_net
             edits_connect.append((buffer, "X", buffer_net))
+            for member in group:
+                edits_connect.append((member, "RESET_B", buffer_net))
+    for (inst, pin), source in sorted(connect.items()):
+        edits_connect.append((inst, pin, net_for(source, places[inst])))
+
+    # Clock connections. New flops on clk take a leaf of its tree, like the result-port registers. A new gate drives
+    # at most four flops, with copies for more, since the kit's only gate with a test enable is a weak cell, and it
+    # takes the net one level above the leaves, so that its delay stands in for a leaf buffer's and its flops are
+    # clocked about with the rest.
+    gate_sinks = defaultdict(list)
+    for inst in new_regs:
+        kind, origin = clock_of[inst]
+        if kind == "gate":
+            gate_sinks[origin].append(inst)
+        elif origin != "clk":
+            raise SystemExit(f"eco_plan: {inst} is clocked from port {origin}")
+        elif not is_gate(new_cells[inst]["master"]):
+            edits_connect.append((inst, "CLK", net_for(("port", "clk"), new_cells[inst]["place"], clock_leaf=True)))
+    gate_copies = []
+    for gate, sinks in sorted(gate_sinks.items()):
+        ordered = sorted(sinks, key=lambda s: (new_cells[s]["place"][1], new_cells[s]["place"][0]))
+        groups = math.ceil(len(ordered) / GATE_FANOUT)
+        size = math.ceil(len(ordered) / groups)
+        gate_pins = [(pin, net) for inst, pin, net in edits_connect if inst == gate]
+        for index in range(groups):
+            members = ordered[index * size:(index + 1) * size]
+            place = mean(new_cells[m]["place"] for m in members)
+            if index == 0:
+                copy = gate
+                new_cells[gate]["place"] = place
+            else:
+                copy = f"{gate}_{index}"
+                gate_copies.append(copy)
+                new_cells[copy] = {"master": new_cells[gate]["master"], "pins": {}, "synth": None, "place": place}
+                for pin, net in gate_pins:
+                    edits_connect.append((copy, pin, net))
+            edits_connect.append((copy, "CLK", net_for(("port", "clk"), place, clock_parent=True)))
+            gate_net = f"{PREFIX}gclk_{copy.replace('.', '_')}"
+            new_nets[(copy, "GCLK")] = gate_net
+            edits_connect.append((copy, "GCLK", gate_net))
             for member in members:
-                edits_connect.append((member, "CLK", buffer_net))
+                edits_connect.append((member, "CLK", gate_net))
+    for gate in [i for i in new_regs if is_gate(new_cells[i]["master"])]:
+        if gate not in gate_sinks:
+            raise SystemExit(f"eco_plan: gate {gate} drives no new flop")
 
     edits_connect.extend(clone_inputs)
     clone_inputs.clear()
@@ -651,6 +733,29 @@ def main():
             net = pins["A"] if is_buffer(master) else pins.get("CLK")
         return None
 
+    # Chain of each flop, traced from its scan input through buffers and inverters, so that the new flops are
+    # shared out over the clk chains
+    chain_of = {}
+    for port in routed.inputs:
+        match = re.match(r"scan_in\[(\d+)\]$", port)
+        if not match:
+            continue
+        nets = [port]
+        while nets:
+            net = nets.pop()
+            for inst, pin in routed.loads.get(net, []):
+                if inst == "PORT":
+                    continue
+                master, pins = routed.cells[inst]
+                if pin == "SCD":
+                    chain_of[inst] = int(match.group(1))
+                    nets.append(pins["Q"])
+                elif pin == "A" and (is_buffer(master) or master.startswith("sg13g2_inv")):
+                    nets.extend(pins[p] for p in outputs[master] if p in pins)
+    clk_chains = sorted(set(chain_of[i] for i in chain_of if clock_port(i) == "clk"))
+    new_flop_count = sum(1 for i in new_regs if is_flop(new_cells[i]["master"]))
+    chain_share = math.ceil(new_flop_count / max(1, len(clk_chains)))
+    added_to = defaultdict(int)
     taken = set()
     scan_edits = []
     for inst in new_regs:
@@ -663,7 +768,9 @@ def main():
         for previous, (following, feed_net) in scan_next.items():
             if previous in taken or previous not in places or "stage" in previous:
                 continue
-            if clock_port(previous) != "clk":
+            if clock_port(previous) != "clk" or previous not in chain_of:
+                continue
+            if added_to[chain_of[previous]] >= chain_share:
                 continue
             p = places[previous]
             distance = abs(p[0] - place[0]) + abs(p[1] - place[1])
@@ -671,6 +778,7 @@ def main():
                 best = (distance, previous, following, feed_net)
         _, previous, following, feed_net = best
         taken.add(previous)
+        added_to[chain_of[previous]] += 1
         q_net = new_nets.get((inst, "Q"))
         if q_net is None:
             q_net = f"{PREFIX}net_{len(new_nets)}"
@@ -754,9 +862,11 @@ def main():
         "new_registers": new_regs,
         "new_flops": flops,
         "new_gates": new_gates,
-        "clock_buffers": clock_buffers,
-        "cells_copied": len([n for n in new_cells if n not in new_regs and n not in clock_buffers
-                             and n not in tie_cells]),
+        "gate_copies": gate_copies,
+        "reset_buffers": reset_buffers,
+        "cells_copied": len([n for n in new_cells if n not in new_regs and n not in gate_copies
+                             and n not in tie_cells and n not in clones and n not in load_buffers
+                             and n not in reset_buffers]),
         "cells_taken_from_database": len(reused),
         "tie_cells": tie_cells,
         "clones": clones,
@@ -767,7 +877,8 @@ def main():
     json.dump(summary, open(out_json, "w"), indent=1)
     print(f"eco_plan: {len(changed)} changed endpoints, {len(new_regs)} new registers, "
           f"{summary['cells_copied']} cells copied, {len(reused)} taken from the database, "
-          f"{len(clock_buffers)} clock buffers, {len(tie_cells)} ties, {len(removed)} cells removed")
+          f"{len(gate_copies)} gate copies, {len(clones)} clones, {len(load_buffers)} load buffers, "
+          f"{len(tie_cells)} ties, {len(removed)} cells removed")
 
 
 if __name__ == "__main__":

@@ -15,6 +15,7 @@ KINDS = [
     ("hold buffers", r"^hold\d+"),
     ("slew, capacitance and fanout repair", r"^(fanout|load_slew|max_cap|max_length|wire)\d+"),
     ("antenna diodes", r"^ANTENNA_"),
+    ("functional change", r"^eco\d+_|\.u_stats_gate\.u_cell_\d+$"),
     ("tie cells", None),
 ]
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
@@ -22,12 +23,15 @@ FILL = re.compile(r"^sg13g2_(fill|decap)_")
 parser = argparse.ArgumentParser()
 parser.add_argument("synth")
 parser.add_argument("def_file")
+parser.add_argument("--also", action="append", default=[],
+                    help="the synthesized netlist of the release that a functional change starts from")
 args = parser.parse_args()
 
 # Synthesized instances
 synth = {}
-for cell, name in re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(", open(args.synth).read(), re.M):
-    synth[name.lstrip("\\")] = cell
+for path in [args.synth] + args.also:
+    for cell, name in re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(", open(path).read(), re.M):
+        synth[name.lstrip("\\")] = cell
 if not synth:
     print(f"FAIL cell-kinds: no cells read from {args.synth}")
     sys.exit(1)

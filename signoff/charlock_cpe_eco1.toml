@@ -153,8 +153,8 @@ figure = "rerouted"
 value = "nets_rerouted"
 
 # The change is made on the routed database of release 1.2. Removed are the cells of the replaced cones, added
-# are the new flops, the statistics clock gate and its own clock buffers; every other start cell keeps its place,
-# and the clock trees keep their cells and sinks.
+# are the new flops and the statistics clock gate with its copies; every other start cell keeps its place, and the
+# clock trees keep their cells and sinks.
 [frozen]
 start = "build/flow/final/charlock_cpe.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -162,9 +162,119 @@ except = [
     "u_line_stats.*",
     "u_peak.amp_saturated_q*",
     "u_regs.amp_saturated_flag*",
-    "eco1_clkbuf_*",
+    # Removed cells, written by eco/frozen_except.py from the patch plan
+    "fanout24884",
+    "fanout24885",
+    "u_regs._0626_",
+    "u_regs._0627_",
+    "u_regs._0628_",
+    "u_regs._0629_",
+    "u_regs._0630_",
+    "u_regs._0675_",
+    "u_regs._0676_",
+    "u_regs._0677_",
+    "u_regs._0678_",
+    "u_regs._0679_",
+    "u_regs._0680_",
+    "u_regs._0681_",
+    "u_regs._0686_",
+    "u_regs._0689_",
+    "u_regs._0690_",
+    "u_regs._0693_",
+    "u_regs._0696_",
+    "u_regs._0699_",
+    "u_regs._0700_",
+    "u_regs._0701_",
+    "u_regs._0703_",
+    "u_regs._0704_",
+    "u_regs._0710_",
+    "u_regs._0711_",
+    "u_regs._0712_",
+    "u_regs._0717_",
+    "u_regs._0718_",
+    "u_regs._0719_",
+    "u_regs._0720_",
+    "u_regs._0721_",
+    "u_regs._0726_",
+    "u_regs._0727_",
+    "u_regs._0728_",
+    "u_regs._0729_",
+    "u_regs._0730_",
+    "u_regs._0731_",
+    "u_regs._0734_",
+    "u_regs._0735_",
+    "u_regs._0737_",
+    "u_regs._0738_",
+    "u_regs._0741_",
+    "u_regs._0745_",
+    "u_regs._0746_",
+    "u_regs._0747_",
+    "u_regs._0748_",
+    "u_regs._0749_",
+    "u_regs._0750_",
+    "u_regs._0753_",
+    "u_regs._0756_",
+    "u_regs._0757_",
+    "u_regs._0758_",
+    "u_regs._0759_",
+    "u_regs._0762_",
+    "u_regs._0763_",
+    "u_regs._0764_",
+    "u_regs._0765_",
+    "u_regs._0766_",
+    "u_regs._0767_",
+    "u_regs._0768_",
+    "u_regs._0771_",
+    "u_regs._0772_",
+    "u_regs._0773_",
+    "u_regs._0776_",
+    "u_regs._0777_",
+    "u_regs._0778_",
+    "u_regs._0781_",
+    "u_regs._0782_",
+    "u_regs._0783_",
+    "u_regs._0786_",
+    "u_regs._0787_",
+    "u_regs._0788_",
+    "u_regs._0791_",
+    "u_regs._0792_",
+    "u_regs._0793_",
+    "u_regs._0796_",
+    "u_regs._0829_",
+    "u_regs._0830_",
+    "u_regs._0831_",
+    "u_regs._0833_",
+    "u_regs._0834_",
+    "u_regs._0835_",
+    "u_regs._0836_",
+    "u_regs._0838_",
+    "u_regs._0839_",
+    "u_regs._0840_",
+    "u_regs._0843_",
+    "u_regs._0844_",
+    "u_regs._0845_",
+    "u_regs._0848_",
+    "u_regs._0849_",
+    "u_regs._0852_",
+    "u_regs._0853_",
+    "u_regs._0854_",
+    "u_regs._0855_",
+    "u_regs._0858_",
+    "u_regs._0859_",
+    "u_regs._0860_",
+    "u_regs._0861_",
+    "u_regs._0863_",
+    "u_regs._0864_",
+    "u_regs._0867_",
+    "u_regs._0868_",
+    "u_regs._0869_",
+    "u_regs._1137_",
+    "u_regs._1138_",
+    "u_regs._1139_",
+    "u_regs._1140_",
+    # End of removed cells
 ]
-reason = "a functional change: the new flops and gate join the clk tree, and the cells of the replaced cones go"
+reason = "a functional change: the new flops and the statistics gate with its copies join the clk tree, and the cells of the replaced cones go"
 
 # The kit's extra rules run flat, one part to a core, and take almost two hours on this 2.4 mm2 layout, the latch-up
 # part most of it. They are left out of the routine run as at a release of over 10,000 cells; a DRC run with them
