@@ -69,7 +69,8 @@
       "+test=apb_reset +seed=3",
       "+test=both_resets +seed=4",
       "+test=reset_in_transfer",
-      "+test=stalls +seed=5"
+      "+test=stalls +seed=5",
+      "+test=line_stats +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_
            $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 .PHONY: eco-src eco-synth eco eco-final eco-views eco-bench eco-test eco-signoff eco-checks eco-lef-check \
-        eco-lef-check-bad
+        eco-lef-check-bad eco-views-check
 
 # Patched copy of the sources; the frozen design's own files stay as they are
 eco-src: $(ECO_SRC)/.patched
@@ -68,6 +68,7 @@ eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/charlock_cpe_eco1-bench
 
 eco-test: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out build/signoff/charlock_cpe_eco1-ci
 
@@ -97,3 +98,8 @@ eco-lef-check-bad:
 	  > build/checks-eco1/bad/lef_compare.log
 	grep -q "^FAIL lef: pin m_axis_tdata\[0\] differs in its shapes" build/checks-eco1/bad/lef_compare.log
 	@echo "PASS eco-lef-check-bad: the abstract compare fails on a pin moved by 1 um"
+
+# The change's hand-off views read back as the chip reads them, and its abstract against release 1.2's
+eco-views-check: eco-views
+	$(MAKE) --no-print-directory views-check FLOW_BUILD=$(ECO_BUILD) CHECKS_BUILD=build/checks-eco1
+	$(MAKE) --no-print-directory eco-lef-check

@@ -46,8 +46,8 @@ proc eco_report {file} {
 # The cells and nets of release 1.2 that the change left as they were
 set changed [dict create]
 foreach line [split [string trim [exec cat $build/5_2_route_changes.txt]] "\n"] {
-    lassign $line kind what name
-    dict set changed $name $kind
+    lassign [split $line " "] kind what name
+    dict set changed $name $what
 }
 set held_cells 0
 set held_nets 0
@@ -94,7 +94,29 @@ set before [layout_state]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+# New scan links end on flops behind the new gates. Their hold is repaired to twice the flow's margin, since the
+# first trial left 0.023 ns at sign-off against 0.033 ns here; held endpoints of release 1.2 cannot take buffers.
+repair_timing -hold -hold_margin [expr {2 * $hold_margin}] -skip_cell_moves -skip_placing_again
+
+# The repair leaves a new flop's input alone where the driver is a held cell of release 1.2, so a delay cell goes
+# in front of each such input that is still under the margin: a long one on a scan input, a short one on a data
+# input with setup to spare
+set delayed 0
+dict for {name what} $changed {
+    if {$what ne "added"} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    foreach {pin_name cell setup_needed} {SCD sg13g2_dlygate4sd3_1 0.0 D sg13g2_dlygate4sd1_1 0.6} {
+        set pin [get_pins -quiet "[string map {\\[ [ \\] ]} $name]/$pin_name"]
+        if {$pin eq ""} { error "eco: no pin $name/$pin_name" }
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $hold >= 2 * $hold_margin || ($setup ne "" && $setup < $setup_needed)} continue
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco1_hold -net_name eco1_hold_net
+        incr delayed
+    }
+}
+puts "eco: $delayed delay cells in front of new flops"
 place_changed $before
 check_placement -verbose
 set rerouted [unroute_changed $before]

@@ -8,7 +8,9 @@ is taken instead of a copy, and cells that then drive nothing are removed. New f
 stitched into the nearest chain of their clock, and take their clock, reset and scan enable from the nearest net of
 the right tree with a free load.
 
-usage: eco_plan.py OLD_SYNTH NEW_SYNTH ROUTED_V ROUTED_DEF LIBERTY OUT_TCL OUT_JSON LEF...
+usage: eco_plan.py OLD_SYNTH NEW_SYNTH ROUTED_V ROUTED_DEF LIBERTY OUT_TCL OUT_JSON LEF... [-v] [--no-reuse]
+
+-v lists the changed endpoints; --no-reuse copies every cone whole, to count what taking routed nets saves.
 """
 
 import json
@@ -20,6 +22,9 @@ from collections import defaultdict
 
 MAX_FANOUT = 8
 GATE_FANOUT = 4
+SEGMENT_REACH = 300.0
+FAR_LOAD = 400.0
+CLOCK_SINKS_ADDED = 2
 VECTORS = 1 << 15
 ROUNDS = 8
 PREFIX = "eco1_"
@@ -259,7 +264,7 @@ def read_places(path):
 
 def main():
     old_path, new_path, routed_path, def_path, lib_path, out_tcl, out_json = sys.argv[1:8]
-    outputs = read_lefs([a for a in sys.argv[8:] if a != "-v"])
+    outputs = read_lefs([a for a in sys.argv[8:] if not a.startswith("-")])
     functions = read_functions(lib_path)
     old = Netlist(old_path, outputs)
     new = Netlist(new_path, outputs)
@@ -402,7 +407,7 @@ def main():
                 stack.pop()
                 continue
             value = new_signature[current]
-            if value in routed_by_value:
+            if value in routed_by_value and "--no-reuse" not in sys.argv:
                 mapped[current] = routed_by_value[value]
                 reused.add(current)
                 stack.pop()
@@ -455,6 +460,11 @@ def main():
             if pin in outputs[master] or pin == "CLK" or pin in new_cells[inst]["pins"]:
                 continue
             new_cells[inst]["pins"][pin] = map_net(net)
+
+    if "--no-reuse" in sys.argv:
+        copied = [n for n in new_cells if n not in new_regs]
+        print(f"eco_plan: without routed nets taken, {len(copied)} cells would be copied")
+        return
 
     # Clocks of the new registers: a port clock from the nearest leaf of its ungated tree, a new gate's clock
     # from the gate, through buffers of its own where it has more than eight loads
@@ -550,6 +560,10 @@ def main():
     clones = []
     load_buffers = []
     clone_inputs = []
+    far_buffers = {}
+    far_list = []
+    clock_added = defaultdict(int)
+    best_span_for_log = []
 
     def is_leaf_net(net):
         loads = routed.loads.get(net, [])
@@ -586,6 +600,8 @@ def main():
         for net in candidates:
             if load_count.get(net, 0) >= MAX_FANOUT:
                 continue
+            if (clock_leaf or clock_parent) and clock_added[net] >= CLOCK_SINKS_ADDED:
+                continue
             points = [places.get(l[0]) for l in routed.loads.get(net, []) if l[0] != "PORT"]
             driver = routed.drivers.get(net)
             if driver and driver[0] != "PORT":
@@ -593,15 +609,41 @@ def main():
             points = [p for p in points if p]
             if not points:
                 continue
-            distance = min(abs(p[0] - place[0]) + abs(p[1] - place[1]) for p in points)
-            if best is None or distance < best[0]:
-                best = (distance, net)
+            span, point = min((abs(p[0] - place[0]) + abs(p[1] - place[1]), p) for p in points)
+            if best is None or span < best[0]:
+                best = (span, net, point)
         if best is None and source[0] == "inst" and not clock_leaf and not clock_parent:
             return relieve(source, place)
         if best is None:
             raise SystemExit(f"eco_plan: no net of {source} takes another load")
+        if best[0] > FAR_LOAD and not (clock_leaf or clock_parent):
+            best_span_for_log[:] = [best[0]]
+            return far_net(source, best[1], best[2])
         load_count[best[1]] = load_count.get(best[1], 0) + 1
+        if clock_leaf or clock_parent:
+            clock_added[best[1]] += 1
         return best[1]
+
+    def far_net(source, net, point):
+        """A load far from every net of an existing source hangs on a buffer beside that net, so that the source's
+        own wires keep their length."""
+        for buffer, buffer_net in far_buffers.get(source, []):
+            if load_count[buffer_net] < MAX_FANOUT:
+                load_count[buffer_net] += 1
+                return buffer_net
+        buffer = f"{PREFIX}far_{len(far_list)}"
+        far_list.append(buffer)
+        new_cells[buffer] = {"master": "sg13g2_buf_2", "pins": {}, "synth": None, "place": point}
+        load_count[net] = load_count.get(net, 0) + 1
+        clone_inputs.append((buffer, "A", net))
+        buffer_net = f"{PREFIX}far_net_{len(far_list) - 1}"
+        new_nets[(buffer, "X")] = buffer_net
+        clone_inputs.append((buffer, "X", buffer_net))
+        load_count[buffer_net] = 1
+        far_buffers.setdefault(source, []).append((buffer, buffer_net))
+        if "-v" in sys.argv:
+            print("far", source, net, round(best_span_for_log[0], 1) if best_span_for_log else "")
+        return buffer_net
 
     def relieve(source, place):
         """A source whose every net has eight loads: a logic cell is cloned, and a register or macro output gets
@@ -662,7 +704,8 @@ def main():
     for (inst, pin), source in sorted(connect.items()):
         edits_connect.append((inst, pin, net_for(source, places[inst])))
 
-    # Clock connections. New flops on clk take a leaf of its tree, like the result-port registers. A new gate drives
+    # Clock connections. New flops on clk take a leaf of its tree, like the result-port registers, at most two on
+    # a leaf, so that no leaf's arrival moves much. A new gate drives
     # at most four flops, with copies for more, since the kit's only gate with a test enable is a weak cell, and it
     # takes the net one level above the leaves, so that its delay stands in for a leaf buffer's and its flops are
     # clocked about with the rest.
@@ -711,14 +754,16 @@ def main():
         if not any(e[0] == name and e[1] == pin for e in edits_connect):
             edits_connect.append((name, pin, net))
 
-    # Scan: the new flops become scan flops, each placed into the nearest clk chain after a flop whose scan
-    # output feeds another flop
+    # Scan: the new flops become scan flops. Flops that lie together form one segment, ordered by location, which
+    # goes into the clk chain that passes nearest, after an existing flop there. Only that flop's scan link is cut,
+    # and the new scan wires stay short, so no long wire hangs on an existing flop's output.
     scan_next = {}
     for inst, (master, pins) in routed.cells.items():
         if "SCD" in pins:
             source = routed_source(pins["SCD"])
             if source[0] == "inst":
                 scan_next[source[1]] = (inst, pins["SCD"])
+
     def clock_port(inst):
         if "CLK" not in routed.cells[inst][1]:
             return None
@@ -733,60 +778,57 @@ def main():
             net = pins["A"] if is_buffer(master) else pins.get("CLK")
         return None
 
-    # Chain of each flop, traced from its scan input through buffers and inverters, so that the new flops are
-    # shared out over the clk chains
-    chain_of = {}
-    for port in routed.inputs:
-        match = re.match(r"scan_in\[(\d+)\]$", port)
-        if not match:
-            continue
-        nets = [port]
-        while nets:
-            net = nets.pop()
-            for inst, pin in routed.loads.get(net, []):
-                if inst == "PORT":
-                    continue
-                master, pins = routed.cells[inst]
-                if pin == "SCD":
-                    chain_of[inst] = int(match.group(1))
-                    nets.append(pins["Q"])
-                elif pin == "A" and (is_buffer(master) or master.startswith("sg13g2_inv")):
-                    nets.extend(pins[p] for p in outputs[master] if p in pins)
-    clk_chains = sorted(set(chain_of[i] for i in chain_of if clock_port(i) == "clk"))
-    new_flop_count = sum(1 for i in new_regs if is_flop(new_cells[i]["master"]))
-    chain_share = math.ceil(new_flop_count / max(1, len(clk_chains)))
-    added_to = defaultdict(int)
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    flops = [i for i in new_regs if is_flop(new_cells[i]["master"])]
+    for inst in flops:
+        new_cells[inst]["master"] = SCAN_TWIN[new_cells[inst]["master"]]
+    segments = []
+    for inst in sorted(flops, key=lambda i: new_cells[i]["place"]):
+        place = new_cells[inst]["place"]
+        for segment in segments:
+            if distance(mean(new_cells[m]["place"] for m in segment), place) < SEGMENT_REACH:
+                segment.append(inst)
+                break
+        else:
+            segments.append([inst])
     taken = set()
     scan_edits = []
-    for inst in new_regs:
-        master = new_cells[inst]["master"]
-        if not is_flop(master):
-            continue
-        new_cells[inst]["master"] = SCAN_TWIN[master]
-        place = new_cells[inst]["place"]
+    for segment in segments:
+        centre = mean(new_cells[m]["place"] for m in segment)
         best = None
         for previous, (following, feed_net) in scan_next.items():
             if previous in taken or previous not in places or "stage" in previous:
                 continue
-            if clock_port(previous) != "clk" or previous not in chain_of:
+            if clock_port(previous) != "clk":
                 continue
-            if added_to[chain_of[previous]] >= chain_share:
-                continue
-            p = places[previous]
-            distance = abs(p[0] - place[0]) + abs(p[1] - place[1])
-            if best is None or distance < best[0]:
-                best = (distance, previous, following, feed_net)
+            span = distance(places[previous], centre)
+            if best is None or span < best[0]:
+                best = (span, previous, following, feed_net)
         _, previous, following, feed_net = best
         taken.add(previous)
-        added_to[chain_of[previous]] += 1
-        q_net = new_nets.get((inst, "Q"))
-        if q_net is None:
-            q_net = f"{PREFIX}net_{len(new_nets)}"
-            new_nets[(inst, "Q")] = q_net
-            edits_connect.append((inst, "Q", q_net))
-        scan_edits.append((inst, "SCD", feed_net))
-        scan_edits.append((following, "SCD", q_net))
-        scan_edits.append((inst, "SCE", net_for(("port", "scan_en"), place)))
+        order = []
+        left = list(segment)
+        here = places[previous]
+        while left:
+            nearest = min(left, key=lambda m: distance(new_cells[m]["place"], here))
+            order.append(nearest)
+            left.remove(nearest)
+            here = new_cells[nearest]["place"]
+        feed = feed_net
+        for inst in order:
+            q_net = new_nets.get((inst, "Q"))
+            if q_net is None:
+                q_net = f"{PREFIX}net_{len(new_nets)}"
+                new_nets[(inst, "Q")] = q_net
+                edits_connect.append((inst, "Q", q_net))
+            scan_edits.append((inst, "SCD", feed))
+            scan_edits.append((inst, "SCE", net_for(("port", "scan_en"), new_cells[inst]["place"])))
+            feed = q_net
+        scan_edits.append((following, "SCD", feed))
+    scan_edits.extend(clone_inputs)
+    clone_inputs.clear()
     new_gates = [i for i in new_regs if is_gate(new_cells[i]["master"])]
     for gate in new_gates:
         if "SCE" not in new_cells[gate]["pins"]:
@@ -866,11 +908,12 @@ def main():
         "reset_buffers": reset_buffers,
         "cells_copied": len([n for n in new_cells if n not in new_regs and n not in gate_copies
                              and n not in tie_cells and n not in clones and n not in load_buffers
-                             and n not in reset_buffers]),
+                             and n not in reset_buffers and n not in far_list]),
         "cells_taken_from_database": len(reused),
         "tie_cells": tie_cells,
         "clones": clones,
         "load_buffers": load_buffers,
+        "far_buffers": far_list,
         "cells_removed": sorted(removed),
         "cells_added": sorted(new_cells),
     }
@@ -878,6 +921,7 @@ def main():
     print(f"eco_plan: {len(changed)} changed endpoints, {len(new_regs)} new registers, "
           f"{summary['cells_copied']} cells copied, {len(reused)} taken from the database, "
           f"{len(gate_copies)} gate copies, {len(clones)} clones, {len(load_buffers)} load buffers, "
+          f"{len(far_list)} buffers for far loads, "
           f"{len(tie_cells)} ties, {len(removed)} cells removed")
 
 
