@@ -21,7 +21,7 @@ import sys
 from collections import defaultdict
 
 MAX_FANOUT = 8
-GATE_FANOUT = 4
+GATE_FANOUT = 3
 SEGMENT_REACH = 300.0
 FAR_LOAD = 400.0
 CLOCK_SINKS_ADDED = 2
@@ -705,10 +705,10 @@ def main():
         edits_connect.append((inst, pin, net_for(source, places[inst])))
 
     # Clock connections. New flops on clk take a leaf of its tree, like the result-port registers, at most two on
-    # a leaf, so that no leaf's arrival moves much. A new gate drives
-    # at most four flops, with copies for more, since the kit's only gate with a test enable is a weak cell, and it
-    # takes the net one level above the leaves, so that its delay stands in for a leaf buffer's and its flops are
-    # clocked about with the rest.
+    # a leaf, so that no leaf's arrival moves much. A new gate drives at most three flops, with copies for more,
+    # since the kit's only gate with a test enable is a weak cell (four gave 154 ps of clock slew), and it takes the
+    # net one level above the leaves, so that its delay stands in for a leaf buffer's. Gates on leaves clocked their
+    # flops 0.4 to 0.6 ns late, and gates two levels up or on distant nets moved existing leaves by up to 0.3 ns.
     gate_sinks = defaultdict(list)
     for inst in new_regs:
         kind, origin = clock_of[inst]

@@ -52,7 +52,7 @@ diff -ruN a/rtl/charlock_cpe.sv b/rtl/charlock_cpe.sv
 diff -ruN a/rtl/cpe_line_stats.sv b/rtl/cpe_line_stats.sv
 --- a/rtl/cpe_line_stats.sv
 +++ b/rtl/cpe_line_stats.sv
-@@ -0,0 +1,86 @@
+@@ -0,0 +1,89 @@
 +// Line statistics of the result port. We count the accepted words of the line in progress and, with the word that
 +// carries m_axis_tlast, load the line's point count, valid count, abort flag and line number into one register for
 +// the register file. The running counts load on the accepted handshake, so they take the ungated clock with an
@@ -84,19 +84,22 @@ diff -ruN a/rtl/cpe_line_stats.sv b/rtl/cpe_line_stats.sv
 +  assign word_point_valid = word_data[31];
 +
 +  // Running counts of the line in progress
++  // m_axis_tready comes late from the port, so it only selects the next counts, which are formed from registers.
 +  logic [6:0] point_count_q;
 +  logic [6:0] valid_count_q;
++  logic [6:0] point_count_next;
++  logic [6:0] valid_count_next;
++
++  assign point_count_next = word_last ? 7'd0 : point_count_q + 7'd1;
++  assign valid_count_next = word_last ? 7'd0 : valid_count_q + 7'(word_point_valid);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      point_count_q <= '0;
 +      valid_count_q <= '0;
-+    end else if (line_end) begin
-+      point_count_q <= '0;
-+      valid_count_q <= '0;
 +    end else if (accept) begin
-+      point_count_q <= point_count_q + 7'd1;
-+      valid_count_q <= valid_count_q + 7'(word_point_valid);
++      point_count_q <= point_count_next;
++      valid_count_q <= valid_count_next;
 +    end
 +  end
 +

@@ -213,6 +213,8 @@ except = [
     "u_regs._0749_",
     "u_regs._0750_",
     "u_regs._0753_",
+    "u_regs._0754_",
+    "u_regs._0755_",
     "u_regs._0756_",
     "u_regs._0757_",
     "u_regs._0758_",
@@ -247,6 +249,7 @@ except = [
     "u_regs._0834_",
     "u_regs._0835_",
     "u_regs._0836_",
+    "u_regs._0837_",
     "u_regs._0838_",
     "u_regs._0839_",
     "u_regs._0840_",
