@@ -192,16 +192,17 @@ when the run that covers it has passed, and the status names that run (see ``run
        ``make clock-gating`` would fail on the change's netlist or pass on an unwritten exemption.
      - Both groups are in the gating table with their reasons (the counts are port registers of
        ``m_axis_tready``), and the change's check reads its own list of ungated groups.
-     - ``make clock-gating`` on the change's final netlist
-     - open
+     - ``make clock-gating`` on the change's final netlist (3,799 of 4,167 flops gated, 91.2%)
+     - closed (R21)
    * - EC-2
      - low
      - ``LINES`` was defined as the lines ended since the core reset, while a line cut before its first spectrum
        leaves ``LINE_STATS`` unchanged. A complete line, a line cut at beat 10 of point 0 and another complete line
        read ``LINES`` 2, where the field table gave 3.
      - ``LINES`` counts the lines ended by a word with ``m_axis_tlast``, in the field table and the design text.
-     - ``framing`` run of the patched testbench
-     - open
+     - ``line_stats`` run of the patched testbench (a line opened and cut by one beat leaves ``LINE_STATS``
+       unchanged), ``framing`` run
+     - closed (R21)
    * - EC-3
      - low
      - The documents did not say what a driver of release 1.2 sees on release 1.3. One that waits for ``STATUS``
@@ -209,22 +210,23 @@ when the run that covers it has passed, and the status names that run (see ``run
        block, and a write to 0x014 no longer ends with an error.
      - Bits not listed read 0 and are ignored by software, the block is identified by ``ID`` bits 31:16, and the
        release and integration notes name ``STATUS`` bit 2 and 0x014 as the changes that 1.2 software can see.
-     - ``registers`` run of the patched testbench (``ID``, ``STATUS`` bit 2, writes to 0x014)
-     - open
+     - ``registers`` run of the patched testbench (``ID``, writes to 0x014 ignored without error), ``line_stats``
+       run (``STATUS`` bit 2), :doc:`interface`, :doc:`integration`
+     - closed (R21)
    * - EC-4
      - low
      - The size estimate of about 200 cells did not follow from its items, and its 30 cells of counting logic were
        below the 55 that two counters with clear, two adders, the line counter and a 32-bit zero compare need.
      - The estimate is given item by item (130 to 200 cells), and the run record gives the synthesized figures.
-     - run record of the change
-     - open
+     - run record of the change (139 cells in the line statistics unit, 50 more in the register file)
+     - closed (R21)
    * - EC-5
      - low
      - The table of testbench runs listed 10 runs where the bench has 11, and named no run for any check of
        release 1.3, so the limit of one new run could not be checked from the specification.
      - The table lists all runs and the run that holds each check of release 1.3.
-     - the design check's count of runs
-     - open
+     - the design check's count of runs (12 of 12), :doc:`specification`
+     - closed (R21)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

@@ -2,8 +2,8 @@ Charlock-CPE integration notes
 ==============================
 
 Charlock-CPE is delivered as one flat hard macro, ``charlock_cpe``, of 1910.88 x 1273.86 um in IHP SG13G2. These
-notes give what the chip needs around it, as the layout of release 1.2 was built and read back (runs R19 and R20);
-what changed since releases 1.0 and 1.1 is in :doc:`release_notes`. Ports,
+notes give what the chip needs around it, as the layout of release 1.3 was built and read back (runs R21 and R22);
+what changed since earlier releases is in :doc:`release_notes`. Ports,
 registers and their behaviour are specified in :doc:`interface`, and the design itself in :doc:`specification`.
 
 Outline and pins
@@ -59,8 +59,9 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
 by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
-TopMetal2 grid of about 635 um pitch would cross it, and reads 0.089% (1.06 mV on ``VDD``, 0.086% on ``VSS``) of the
-supply at the worst instance (run R19). A chip grid that joins each strap at least that often keeps the macro's share
+TopMetal2 grid of about 635 um pitch would cross it, and reads 0.089% (1.07 mV on ``VDD``, 0.087% on ``VSS``) of the
+supply at the worst instance (run R21; 1.06 mV in R19). The block draws 42.26 mW at 7.60 ns on the bench's workload
+at the typical corner, 5.60 mW of it in the clock trees (41.98 and 5.42 mW in release 1.2). A chip grid that joins each strap at least that often keeps the macro's share
 of the drop at that level. The chip's own drop adds to this, so the chip's budget for the supply must leave the macro
 that share.
 
@@ -71,7 +72,7 @@ so this is a rule of the chip's grid alone.
 Clocks
 ------
 
-``clk`` runs at up to 131.6 MHz (7.60 ns), the speed grade of release 1.2, and ``pclk`` at up to 50 MHz. The macro is
+``clk`` runs at up to 131.6 MHz (7.60 ns), the speed grade since release 1.2, and ``pclk`` at up to 50 MHz. The macro is
 signed off at 7.60 ns, and it runs at any period from 7.60 to 8.51 ns (117.5 MHz) with the same port budgets in
 nanoseconds, since a longer period only adds to the macro's share. The two clocks are asynchronous, and no phase or
 frequency relation between them is assumed, as long as ``pclk`` is no faster than 50 MHz. Inside the macro both
@@ -82,17 +83,23 @@ paths:
 ========= ============================ ============================
 Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
 ========= ============================ ============================
-``clk``   1.111 to 1.867 ns            0.441 to 0.733 ns
-``pclk``  0.699 to 0.867 ns            0.280 to 0.349 ns
+``clk``   1.113 to 2.044 ns            0.441 to 0.804 ns
+``pclk``  0.700 to 0.867 ns            0.280 to 0.349 ns
 ========= ============================ ============================
+
+These are the figures of release 1.3 (run R21). Release 1.2 had 1.111 to 1.867 ns and 0.441 to 0.733 ns on ``clk``.
+The largest insertion delay of release 1.3 is that of the 25 ``LINE_STATS`` flops, which are clocked one gate delay
+after the leaf of the tree above their gates.
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
 registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
-The macro's port registers sit at the late end of the spread: their mean arrival, to which the port budgets count, is
-1.869 ns at the slow corner and 0.787 ns at the fast one for ``clk`` (run R19). The port budgets in the next section
-then hold with the margins that the readback found. A tree that balances ``clk`` to its earliest register instead
-leaves the spectrum input and the result ready input short of hold at the fast corner (by 163 and 48 ps in the
-readback of release 1.2), and ``pclk`` balanced to its earliest register leaves the APB inputs 13 ps short.
+The macro's port registers sit near the late end of the spread: their mean arrival, to which the port budgets count,
+is 1.878 ns at the slow corner and 0.791 ns at the fast one for ``clk`` in release 1.3 (1.869 and 0.787 ns in 1.2).
+A chip balanced to release 1.2's largest insertion delay moves its balance point 0.177 ns later at the slow corner
+and 0.071 ns later at the fast one for release 1.3. The port budgets in the next section then hold with the margins
+that the readback found. A tree that balances ``clk`` to its earliest register instead leaves the spectrum input and
+the result ready input short of hold at the fast corner (by 169 and 57 ps in the readback of release 1.3), and
+``pclk`` balanced to its earliest register leaves the APB inputs 13 ps short.
 
 Port budgets
 ------------
@@ -108,18 +115,23 @@ beside the sensor receiver.
 ============================== ========= ============ ===================== =====================
 Group                          Clock     Outside      Setup slack, slow     Hold slack, fast
 ============================== ========= ============ ===================== =====================
-spectrum input                 ``clk``   5.53 ns      0.954 ns              0.130 ns
-``s_axis_tready``              ``clk``   5.53 ns      0.939 ns              0.264 ns
-``m_axis_tready``              ``clk``   3.83 ns      0.846 ns              0.244 ns
-results and ``line_sync``      ``clk``   3.83 ns      1.963 ns              0.139 ns
-APB inputs                     ``pclk``  8 ns         8.994 ns              0.057 ns
-APB outputs                    ``pclk``  8 ns         9.886 ns              0.146 ns
+spectrum input                 ``clk``   5.53 ns      0.786 ns (0.954)      0.194 ns (0.130)
+``s_axis_tready``              ``clk``   5.53 ns      1.068 ns (0.939)      0.207 ns (0.264)
+``m_axis_tready``              ``clk``   3.83 ns      0.145 ns (0.846)      0.306 ns (0.244)
+results and ``line_sync``      ``clk``   3.83 ns      2.073 ns (1.963)      0.105 ns (0.139)
+APB inputs                     ``pclk``  8 ns         8.983 ns (8.994)      0.056 ns (0.057)
+APB outputs                    ``pclk``  8 ns         9.875 ns (9.886)      0.146 ns (0.146)
 ============================== ========= ============ ===================== =====================
 
 The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every input
 through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (``make
-views-check`` on the views of run R19, at 7.60 ns). The hold column assumes an outside path of at least 0 ns. At a
-longer period the setup slacks grow by the difference.
+eco-views-check`` on the views of release 1.3, run R21, at 7.60 ns; release 1.2's in parentheses, run R19). The hold
+column assumes an outside path of at least 0 ns. At a longer period the setup slacks grow by the difference.
+
+Release 1.3 spends most of the margin on ``m_axis_tready``. The line statistics count the accepted words, so the
+handshake now also reaches the running counts and the statistics gates, and its net inside the output stage carries
+their loads. The worst path from the pin lost 0.524 ns, and the later balance point above takes 0.177 ns more, which
+every input pays. The budget of 3.83 ns outside still holds with 0.145 ns to spare.
 
 The resets and the test ports have no budget in the functional mode. ``rst_n`` and ``presetn`` are bounded only by a
 7.0 ns maximum delay from the pin to their synchronizers (8.0 ns in releases 1.0 and 1.1). In ``shift`` every port
@@ -147,8 +159,12 @@ last flop are clocked straight from the tree, not through a clock gate.
 Chain   0         1        2       3       4       5       6       7
 ======= ========= ======== ======= ======= ======= ======= ======= =======
 Clock   ``clk``   ``clk``  ``clk`` ``clk`` ``clk`` ``clk`` ``clk`` ``pclk``
-Length  610       609      609     608     608     608     607     88
+Length  582       577      577     577     577     577     612     88
 ======= ========= ======== ======= ======= ======= ======= ======= =======
+
+These are the chains of release 1.3. Its 41 new flops are spliced into chain 6 (40, beside the result port) and
+chain 0 (the sticky saturation flag beside the register file); release 1.2 had 581, 577, 577, 577, 577, 577, 572
+and 88.
 
 =============== ============= ============== ==========================================================
 Mode            ``scan_en``   ``test_mode``  Notes
@@ -198,8 +214,9 @@ the input. The latency of 160 cycles from a spectrum's last beat to its accepted
 Programming sequence
 --------------------
 
-1. Release both resets and read ``ID`` (0x4350_0110). An access that ends with ``apb_pslverr`` was made while the
-   core was still in reset and is repeated.
+1. Release both resets and read ``ID`` (0x4350_0210 in release 1.3, 0x4350_0110 before). Identify the block by
+   bits 31:16 and the lane count by bits 7:0. An access that ends with ``apb_pslverr`` was made while the core was
+   still in reset and is repeated.
 2. Write ``TPL_ADDR`` with 0, then write ``TPL_WDATA_LO`` and ``TPL_WDATA_HI`` for each of the 2048 template words.
    The address increments after each ``TPL_WDATA_HI`` write.
 3. Optionally read the templates back through ``TPL_RDATA_LO`` and ``TPL_RDATA_HI`` in the same way.
@@ -207,8 +224,10 @@ Programming sequence
 5. Set ``CTRL.ENABLE``, then start the spectrum input.
 
 An APB access takes about eight ``pclk`` cycles, so a full template load of 4097 writes takes about 0.66 ms at
-50 MHz. ``STATUS.FRAME_ERROR`` and ``STATUS.LINE_ABORT`` are sticky and are cleared by writing 1. A template must
-not be rewritten while a point that uses it is in flight. The safe way is to clear ``CTRL.ENABLE`` and wait for
+50 MHz. ``STATUS.FRAME_ERROR``, ``STATUS.LINE_ABORT`` and, since release 1.3, ``STATUS.AMP_SATURATED`` are sticky and
+are cleared by writing 1; software that tests ``STATUS`` against a whole byte must mask bit 2. ``LINE_STATS`` can be
+read after each ``line_sync`` pulse, or at any time, to see how many points of the last line were valid and whether
+it was cut short. A template must not be rewritten while a point that uses it is in flight. The safe way is to clear ``CTRL.ENABLE`` and wait for
 ``STATUS.BUSY`` to fall.
 
 Hand-off views
@@ -234,7 +253,10 @@ Hand-off views
      - constraints of the ``func`` and ``shift`` modes, with the budgets given against the clocks themselves
 
 Every view is built by ``make views`` from a clean checkout, into ``build/flow/views/``, and ``make views-check``
-reads each back in a fresh session as listed in the release record. The Liberty views are written one corner to a
+reads each back in a fresh session as listed in the release record. The views of release 1.3 are built by ``make
+eco-views`` into ``build/eco1/views/``, and ``make eco-views-check`` reads them back the same way and compares the LEF
+with release 1.2's: the pins, supply straps and obstructions are equal shape for shape, and only the pins' antenna
+figures differ. The Liberty views are written one corner to a
 session, from constraints without the driving cells, so that the fast view carries the fast delays. They leave out
 the bounds between the two clocks, so they are a little tighter than the macro on those paths.
 

@@ -1,6 +1,37 @@
 Charlock-CPE releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the amplitude saturation flag ``STATUS.AMP_SATURATED``, the read-only register ``LINE_STATS`` at
+0x014 (valid points, points, abort flag and line count of the last line ended) and version 0x02 in ``ID``
+(0x4350_0210). Ports, pins, the result word, the port budgets, the throughput of 128 cycles and the latency of 156
+cycles are those of release 1.2. The change was made as an engineering change order on the routed database of
+release 1.2: the frozen design's RTL and flow are unchanged, the change is kept as patches in ``eco/``, and a
+scripted stage copied the changed cones into the routed layout with every other cell in its place. It adds 413
+cells and removes 112, so the block places 31,694 cells with 527,504 um2 of cell area and draws 42.26 mW at
+7.60 ns on the bench's workload, 5.60 mW of it in the clock tree (41.98 and 5.42 mW in 1.2). The release
+record is run R22, and the change's closing report R21.
+
+What changes for the chip:
+
+- ``STATUS`` bit 2 (``AMP_SATURATED``) and ``LINE_STATS`` at 0x014 are the only changes that software of release 1.2
+  can see: a driver that tests ``STATUS`` against a whole byte must mask bit 2, which now sets whenever an
+  amplitude is clamped, and a write to 0x014 no longer ends with ``apb_pslverr``. ``ID`` reads 0x4350_0210; its bits
+  31:16 and 7:0 are those of release 1.2.
+- The LEF has the pins, supply straps and obstructions of release 1.2, shape for shape. Only the pins' antenna
+  figures differ.
+- The largest insertion delay of ``clk`` rises from 1.867 to 2.044 ns at the slow corner and from 0.733 to 0.804 ns
+  at the fast one, set by the 25 ``LINE_STATS`` flops behind the new clock gate. A chip balanced to the largest
+  insertion delay moves its balance point by that much. The mean arrival at the port registers is 1.878 and
+  0.791 ns (1.869 and 0.787 ns in 1.2).
+- ``m_axis_tready`` now also feeds the line statistics: the Liberty view leaves 0.145 ns beyond the macro's share on
+  it at 7.60 ns (0.846 ns in 1.2). The spectrum input keeps 0.786 ns (0.954), ``s_axis_tready`` 1.068 ns (0.939)
+  and the result outputs 2.073 ns (1.963). The integration notes give every port group.
+- Scan chain 6 holds 612 flops (572 in 1.2) and chain 0 582 (581), so a shift takes 612 cycles.
+- The static IR drop is 0.089% at the worst instance, as in 1.2, with the supply fed as before.
+
 Release 1.2
 -----------
 

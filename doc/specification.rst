@@ -667,6 +667,19 @@ specification and :doc:`interface` by an engineer other than the RTL's author.
    * - ``reset_in_transfer``
      - each reset in each cycle of an APB transfer and of a template write, then a read-back of every template word
        and register
+   * - ``stalls``
+     - template writes beside running points, result-port stalls released while the next spectrum arrives, lines
+       interrupted while a point waits for a result place, latency after each stall
+   * - ``line_stats`` (release 1.3)
+     - lines cut after one point, during a spectrum and before any result, a two-point line, saturation by a valid
+       and by an invalid point, no saturation at exactly 32767 or on negative peaks, write 1 to clear and its race
+       with a new event swept over a cycle, ``LINE_STATS`` read swept over the update cycle, ``rst_n`` in mid-line
+       and around the accepting edge, ``presetn`` in mid-line, and ``LINES`` past 255
+
+In release 1.3 the other runs check the new fields too: ``workload`` the valid counts of complete lines against the
+model, ``registers`` ``ID``, the read-only ``LINE_STATS`` and its value after an abort word, ``framing`` lines cut
+after 2, 3, 5 and 127 points and lines cut before any result, the reset runs ``LINE_STATS`` and ``STATUS`` bit 2
+after every reset, and ``corners`` and ``framing`` the saturation flag against the bench's own arithmetic.
 
 A second testbench of the same top, ``tests/template_access_tb.sv``, was written from this specification and
 :doc:`interface` for release 1.2. It sends one line three times at the full rate, the first time quietly and then with
@@ -712,27 +725,35 @@ the access, so a read takes all four from the same edge.
 
 Clocking. The running counts load on the accepted handshake, so they are port registers of ``m_axis_tready`` like
 the output stage's ``out_valid_q``. They take the ungated ``clk`` with an enable in logic, so their clock arrives
-with the other result-port registers, and they hang on clock-tree leaves that drive fewer than eight pins, which is
-the kit's fanout limit. The 25 flops of ``LINE_STATS`` load only at the end of a line and take a new clock gate,
-``u_stats_gate``, enabled by the accepted last word. Only the gate's enable sees ``m_axis_tready``; the gate's clock
-pin hangs on a leaf like the running counts, and the gate drives its flops through clock buffers of its own, at most
-eight pins each. The saturation pulse and the sticky flag are single flops on the ungated ``clk``, like the other
-status flags.
+with the other result-port registers. They hang on clock-tree leaves that drive fewer than eight pins, the kit's
+fanout limit, at most two new pins a leaf, so that no leaf's arrival or slew moves much. The handshake only selects
+the next counts, which are formed from registers, because ``m_axis_tready`` arrives late in the cycle. The 25 flops
+of ``LINE_STATS`` load only at the end of a line and take a new clock gate, ``u_stats_gate``, enabled by the
+accepted last word. Only the gate's enable sees ``m_axis_tready``. The kit's only gate with a test enable is a weak
+cell, so the gate is copied, one copy for three flops (four gave 154 ps of clock slew against the limit of 150), and
+each copy takes a tree net one level above the leaves, so that its own delay stands in for a leaf buffer's. The
+saturation pulse and the sticky flag are single flops on the ungated ``clk``, like the other status flags.
 
 Size. The change adds 41 flops (7 + 7 running counts, 8 + 8 + 1 + 8 fields, the saturation pulse and flag), one
 clock gate, about 55 to 110 cells of counting and compare logic (two 7-bit counters with hold and clear, two 8-bit
 adders, the 8-bit line counter and a 32-bit zero compare) and about 30 to 50 cells for the read multiplexer's new
-inputs, so about 130 to 200 cells before the clock buffers. Cells that the patched netlist has in common with the
-database, such as the amplitude clamp and the unchanged parts of the read multiplexer, are taken from the database
-instead of being copied.
+inputs, so about 130 to 200 cells before the clock gate copies and buffers. Synthesis of the patched RTL gave 139
+cells for the line statistics unit and 50 more in the register file (run R21). Cells that the patched netlist has in
+common with the database, such as the amplitude clamp and the unchanged parts of the read multiplexer, are taken from
+the database instead of being copied.
 
 Method. ``make eco`` applies the patches to a copy of the sources, synthesizes the patched RTL with the script of
-release 1.2, and runs the change on the routed database of release 1.2: the fan-in cones of the registers whose
-next state changed are copied in from the new netlist (register names match), cells that then drive nothing are
-removed, the new flops become scan flops stitched into the ``clk`` chains by location, the new cells are placed with
-every other cell locked, and only the changed nets are routed again. No cell of the existing clock trees is resized
-or moved. Release 1.3 has its own sign-off configuration, ``signoff/charlock_cpe_eco1.toml``, with the limits and
-goals of release 1.2 and a frozen table against the database of release 1.2.
+release 1.2, and runs the change on the routed database of release 1.2. The endpoints whose function changed are
+found by simulating both synthesized netlists on the same random vectors, with registers, gates, macros and ports as
+inputs. Their fan-in cones are copied in from the new netlist (register names match), and wherever a routed net has
+the function of a cone's net, that net is taken instead of a copy. Cells that then drive nothing are removed. The new
+flops become scan flops, spliced as one segment into the ``clk`` chain that passes nearest, so that only one scan link
+of the release is cut. The new cells are placed with every other cell locked, and only the changed nets are routed
+again. A load far from every net of an existing source hangs on a buffer of its own beside that net. Timing repair
+holds every cell and net of release 1.2, and no cell of the existing clock trees is resized or moved. The final
+netlist is proved equal to the synthesized patched RTL by the sign-off run. Release 1.3 has its own sign-off
+configuration, ``signoff/charlock_cpe_eco1.toml``, with the limits and goals of release 1.2 and a frozen table against
+the database of release 1.2.
 
 Status
 ------
