@@ -60,10 +60,10 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
 by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
 TopMetal2 grid of about 635 um pitch would cross it, and reads 0.089% (1.07 mV on ``VDD``, 0.087% on ``VSS``) of the
-supply at the worst instance (run R21; 1.06 mV in R19). The block draws 42.26 mW at 7.60 ns on the bench's workload
-at the typical corner, 5.60 mW of it in the clock trees (41.98 and 5.42 mW in release 1.2). A chip grid that joins each strap at least that often keeps the macro's share
-of the drop at that level. The chip's own drop adds to this, so the chip's budget for the supply must leave the macro
-that share.
+supply at the worst instance (run R21; 1.06 mV in R19). The block draws 42.26 mW at 7.60 ns on the bench's workload at
+the typical corner, 5.60 mW of it in the clock trees (41.98 and 5.42 mW in release 1.2). A chip grid that joins each
+strap at least that often keeps the macro's share of the drop at that level. The chip's own drop adds to this, so the
+chip's budget for the supply must leave the macro that share.
 
 Chip straps on TopMetal2 may run over the macro. Where such a strap is wider than 5 um and runs beside another for
 over 50 um, the two must stand at least 5 um apart (the kit's TM2.bR). The macro adds no TopMetal2 shape of its own,
@@ -183,9 +183,10 @@ SRAMs
 
 The six SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (four, templates) and
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (two, spectrum buffers). Their built-in self-test ports are tied off inside the
-macro. Every ``*_BIST_*`` input (enable, clock, memory, write and read enables, address, data and mask) is tied
-low, the bit masks ``*_BM`` are tied high, and ``A_DLY`` and ``B_DLY`` are tied high as the SRAM datasheet asks. The SRAMs are not reached by scan
-and have no memory test of their own in this macro. Their contents are checked only by the functional tests.
+macro. Every ``*_BIST_*`` input (enable, clock, memory, write and read enables, address, data and mask) is tied low,
+the bit masks ``*_BM`` are tied high, and ``A_DLY`` and ``B_DLY`` are tied high as the SRAM datasheet asks. The SRAMs
+are not reached by scan and have no memory test of their own in this macro. Their contents are checked only by the
+functional tests.
 
 Upstream correction block
 -------------------------
@@ -223,12 +224,12 @@ Programming sequence
 4. Write ``THRESHOLD`` and ``AMP_SHIFT``.
 5. Set ``CTRL.ENABLE``, then start the spectrum input.
 
-An APB access takes about eight ``pclk`` cycles, so a full template load of 4097 writes takes about 0.66 ms at
-50 MHz. ``STATUS.FRAME_ERROR``, ``STATUS.LINE_ABORT`` and, since release 1.3, ``STATUS.AMP_SATURATED`` are sticky and
-are cleared by writing 1; software that tests ``STATUS`` against a whole byte must mask bit 2. ``LINE_STATS`` can be
-read after each ``line_sync`` pulse, or at any time, to see how many points of the last line were valid and whether
-it was cut short. A template must not be rewritten while a point that uses it is in flight. The safe way is to clear ``CTRL.ENABLE`` and wait for
-``STATUS.BUSY`` to fall.
+An APB access takes about eight ``pclk`` cycles, so a full template load of 4097 writes takes about 0.66 ms at 50 MHz.
+``STATUS.FRAME_ERROR``, ``STATUS.LINE_ABORT`` and, since release 1.3, ``STATUS.AMP_SATURATED`` are sticky and are
+cleared by writing 1; software that tests ``STATUS`` against a whole byte must mask bit 2. ``LINE_STATS`` can be read
+after each ``line_sync`` pulse, or at any time, to see how many points of the last line were valid and whether it was
+cut short. A template must not be rewritten while a point that uses it is in flight. The safe way is to clear
+``CTRL.ENABLE`` and wait for ``STATUS.BUSY`` to fall.
 
 Hand-off views
 --------------

@@ -443,6 +443,8 @@ stop few clock edges for its own cost.
      - 3,235
      - their own gates, opened while the unit works on a point
 
+Release 1.3 has 3,799 of 4,167 flops (91.2%) behind a gate on its final netlist (run R21): its 25 statistics flops
+behind the new gate, and its running counts, saturation pulse and sticky flag on the ungated clock.
 Measured by ``make clock-gating`` on the final netlist of release 1.2 (run R19), 3,774 of the 4,126 flops (91.5%)
 take their clock from a gate: 3,698 of 4,038 on ``clk`` and 76 of 88 on ``pclk``. The 48 added tap copies load
 through the tap gate, and the 12 added flag copies, like the flags they copy, through none. Release 1.1 had 3,726 of
@@ -778,6 +780,11 @@ lane (``b6a639b``), planned here first (``e5ecd2f``, ``5210db5``) and reviewed b
 the design review). The flow moved the spectrum SRAMs 60 um from the west edge, keeps the gap between them and the
 lane grid for routing, and builds the clock tree to a skew limit of 0.08 ns (run R18).
 
+Release 1.3 adds ``STATUS.AMP_SATURATED``, ``LINE_STATS`` and ``ID`` version 0x02 as a change on the routed database
+of release 1.2 (see the section above), planned here first (``0bae2c7``) and reviewed before its patch (rows EC-1 to
+EC-5 of the design review). The RTL, constraints and flow of release 1.2 are unchanged; the change is the patches
+in ``eco/`` and the scripted stages that apply them (run R21).
+
 The outline was fixed from the measured design at ``be6ce7c`` and is now a setting of the flow, which no later
 netlist changes. Synthesis gave 456,010 um2 of standard cells, and the six macros take 792,943 um2. At 53% starting
 utilization the core needs (456,010 + 792,943) / 0.53 = 2,356,515 um2. With rows of 3.78 um, sites of 0.48 um, a
@@ -790,9 +797,9 @@ netlist that placement starts from filled more of the core: 519,107 um2 of cells
 clock gates the synthesized netlist has 449,788 um2 (52.73%) and the scan netlist 512,886 um2 (55.41%) in the same
 outline, and the routed layout 57.88% (``make utilization``, run R12). Release 1.1 keeps the outline, so its smaller
 netlist starts lower: 51.29% synthesized, 53.80% with scan flops and 55.36% routed (run R15). Release 1.2 has
-51.55%, 54.09% and 55.81% (run R19).
+51.55%, 54.09% and 55.81% (run R19), and release 1.3 56.03% routed (run R21).
 
 The routed block of release 1.0 passed the whole sign-off run (run R12) and the release run (R13). Release 1.1 passed
 the whole run in R15, and its release run is recorded as R16. Release 1.2 passed the whole run at 7.60 ns in R19, and
-its release run is recorded as R20. Measured figures are kept in the README and in
-``runs/``.
+its release run is recorded as R20. Release 1.3 passed the whole run, together with release 1.2 rebuilt, in R21,
+and its release run is recorded as R22. Measured figures are kept in the README and in ``runs/``.

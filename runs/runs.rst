@@ -221,3 +221,14 @@ of each run is in the file named in the last column.
      - 0
      - 31,393, 55.8%
      - ``r20_release.rst``
+   * - R21
+     - ``9afdb6a``
+     - release 1.2 rebuilt and release 1.3's change on its database, both whole sign-offs from a clean checkout,
+       SIGNOFF PASS for both
+     - +0.155
+     - 0
+     - +0.045
+     - 
+     - 0
+     - 31,694, 56.0%
+     - ``r21_eco.rst``
