@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Plan of a functional change on the routed database.
 
-Compares the synthesized netlists before and after the change, register by register, and writes the edits that
-bring the routed netlist to the new function: the fan-in cones of the changed registers, clock gates, macro pins
-and outputs are copied from the new netlist, each cell that the routed netlist already has with the same inputs
-is taken instead of a copy, and cells that then drive nothing are removed. New flip-flops become scan flops,
-stitched into the nearest chain of their clock, and take their clock, reset and scan enable from the nearest net of
-the right tree with a free load.
+Simulates the synthesized netlists before and after the change, and the routed netlist, on the same random vectors,
+with registers, clock gates, macros and ports as inputs. Every register, gate and macro input or output port whose
+function changed gets the fan-in cone of the new netlist, copied bottom up into the routed netlist; wherever a
+routed net already has a cone net's function, that net is taken instead of a copy. Cells that then drive nothing
+are removed. New flip-flops become scan flops, spliced as segments into the nearest chain, and take their clock,
+reset and scan enable from the nearest net of the right tree with a free load. The final netlist is proved by the
+sign-off run, not here.
 
 usage: eco_plan.py OLD_SYNTH NEW_SYNTH ROUTED_V ROUTED_DEF LIBERTY OUT_TCL OUT_JSON LEF... [-v] [--no-reuse]
 
@@ -28,7 +29,6 @@ CLOCK_SINKS_ADDED = 2
 VECTORS = 1 << 15
 ROUNDS = 8
 PREFIX = "eco1_"
-CLOCK_BUFFER = "sg13g2_buf_2"
 TIE = {"hi": ("sg13g2_tiehi", "L_HI"), "lo": ("sg13g2_tielo", "L_LO")}
 SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -563,7 +563,6 @@ def main():
     far_buffers = {}
     far_list = []
     clock_added = defaultdict(int)
-    best_span_for_log = []
 
     def is_leaf_net(net):
         loads = routed.loads.get(net, [])
@@ -617,7 +616,6 @@ def main():
         if best is None:
             raise SystemExit(f"eco_plan: no net of {source} takes another load")
         if best[0] > FAR_LOAD and not (clock_leaf or clock_parent):
-            best_span_for_log[:] = [best[0]]
             return far_net(source, best[1], best[2])
         load_count[best[1]] = load_count.get(best[1], 0) + 1
         if clock_leaf or clock_parent:
@@ -642,7 +640,7 @@ def main():
         load_count[buffer_net] = 1
         far_buffers.setdefault(source, []).append((buffer, buffer_net))
         if "-v" in sys.argv:
-            print("far", source, net, round(best_span_for_log[0], 1) if best_span_for_log else "")
+            print("far", source, net)
         return buffer_net
 
     def relieve(source, place):
