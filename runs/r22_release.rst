@@ -74,4 +74,17 @@ and ``make views-check-bad`` showed each part of the readback failing on its dam
 Extra DRC rules
 ---------------
 
-EXTRA_DRC_RESULT
+``signoff run --only drc`` with a configuration that differs from ``signoff/charlock_cpe_eco1.toml`` only in leaving
+out ``[decks] extra_rules = false`` and in reading a copy of the change's final DEF and GDS, at four cores (120
+minutes)::
+
+    PASS  drc          3 of 3 items passed, 7209 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    gds/wires   0 shapes of the database are missing from the GDS
+    gds/cells   0 cells differ between the GDS and the database
+    deck        ran 862 KLayout rules
+
+The kit's main and extra rules found no violation on release 1.3's layout, as on release 1.2's (R20). The planning
+script of the final commit ``b00c0ec`` differs from R21's in its description only; run on R21's inputs it writes the
+same plan byte for byte, so that commit rebuilds this layout.

@@ -232,3 +232,13 @@ of each run is in the file named in the last column.
      - 0
      - 31,694, 56.0%
      - ``r21_eco.rst``
+   * - R22
+     - ``1294709``
+     - release sign-off of release 1.3 on R21's build, SIGNOFF PASS, nothing open; views read back; extra DRC rules
+     - +0.155
+     - 0
+     - +0.045
+     - 
+     - 0
+     - 31,694, 56.0%
+     - ``r22_release.rst``

@@ -51,7 +51,7 @@ also checked at the fast corner. The figures of release 1.2 are in R19, those of
 | release 1.2 rebuilt | its figures unchanged | final DEF byte for byte R19's, SIGNOFF PASS | R21 |
 | full scan | every flop | 4,167 flops in 8 chains, shift simulated | R21, `make scan-check` |
 | clock gating | throughout | 91.2% of flops behind a gate, every group of more than four held bits gated or listed | R21, `make clock-gating` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules as listed in R22 | R21, R22 |
+| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules (862), LVS clean | R21, R22 |
 | coverage | 90% of lines and branches | 99.4% and 98.7% by the locked testbench with its patch | R21 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20; the drawn mutant of the new unit caught | R21 |
 
@@ -82,8 +82,8 @@ What the sign-off leaves out, and known weaknesses:
 - The endpoints whose function changed are found by random simulation of the two synthesized netlists, which
   proves nothing; the sign-off run's `equiv` and `rtl` checks prove the final netlist equal to the patched RTL.
 - The kit's extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as a release of over
-  10,000 cells does), since they take about two hours. A DRC run with them on release 1.3's layout is recorded in
-  R22, and one passed on release 1.2's (R20).
+  10,000 cells does), since they take about two hours. A DRC run with them passed on release 1.3's layout (R22)
+  and on release 1.2's (R20).
   Density rules are not checked, since metal fill is left to the chip.
 - The planned Metal5 straps over the standard cells are not built. Two tries failed (R2): straps at 50.4 um and at
   52.92 um between the rails both stopped the grid generator (PDN-0179), because Metal5 runs parallel to the Metal1
@@ -127,8 +127,8 @@ pins, supply straps and obstructions shape for shape. What changed for the chip 
 
 Closed: every sign-off check of `signoff/charlock_cpe_eco1.toml` (the locked limits, the goals of release 1.2, the
 frozen table against release 1.2's database and the change's own goals), the same for release 1.2 rebuilt, the
-project's checks on both layouts, the readback of every hand-off view, and the patched testbenches, coverage and
-mutants in CI.
+project's checks on both layouts, the readback of every hand-off view, DRC with the kit's extra rules on the same
+layout (862 rules, no violation, R22), and the patched testbenches, coverage and mutants in CI.
 
 Open or unchecked, each as listed under Status: the smaller margin on `m_axis_tready` and the later balance point
 of `clk`, the clock tree's insertion delay and skew, global routing that leaves tracks over its adjusted capacity in
