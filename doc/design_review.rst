@@ -6,7 +6,9 @@ more, on its section of the specification alone, before its RTL was written (row
 copies and budgets of the 7.60 ns grade of release 1.2 were reviewed on the requirements and the specification
 alone, before their RTL (rows GR-1 to GR-8). The change of release 1.3 (line statistics, the saturation flag and
 the ``ID`` version) was reviewed on the requirements, the specification and the change request alone, before its
-patch (rows EC-1 to EC-5). Each row below is a fault that was shown with a concrete failing case,
+patch (rows EC-1 to EC-5). The request for release 1.4 was reviewed against the released figures and the flow
+(rows CR4-1 to CR4-5), and its design in the specification was reviewed before the RTL changed (rows BR-1 to BR-4).
+Each row below is a fault that was shown with a concrete failing case,
 together with its fix and the run that covers it. Cycle 0 is the cycle of a spectrum's last beat. A row is closed
 when the run that covers it has passed, and the status names that run (see ``runs/``).
 
@@ -227,6 +229,75 @@ when the run that covers it has passed, and the status names that run (see ``run
      - The table lists all runs and the run that holds each check of release 1.3.
      - the design check's count of runs (12 of 12), :doc:`specification`
      - closed (R21)
+   * - CR4-1
+     - high
+     - Skew over every ``clk`` sink takes in the SRAM clock pins, which the tree feeds at least 0.3 ns early on
+       purpose, and the gate pins: release 1.2 then spreads 1.111 to 1.867 ns against a goal of 0.25 ns, and meeting
+       it would cost the template SRAM read 0.3 ns of its +0.435 ns.
+     - The skew is taken over the flops at the slow corner, with the SRAM and gate pins reported beside it.
+     - ``make clock-tree``, run record
+     - R24_STATUS_CR41
+   * - CR4-2
+     - high
+     - Spare flops with tied clock pins can never be clocked: the leaves are full at eight sinks, a frozen tree takes
+       no new buffer, and extra loads on a tree net cost up to 0.13 ns at its leaves (R21).
+     - Each group's flops sit behind a spare gate of their own on the tree, with its enables tied low.
+     - ``make spare-check``, the ``clocks`` and ``constrained`` checks of the sign-off run
+     - closed (R24)
+   * - CR4-3
+     - high
+     - The placement stage deletes every tie cell by master name and rebuilds shared ties for loaded pins only, so
+       the unused half of each version bit's pair vanishes and the used half joins a shared tie net.
+     - The version cells are exempt by instance path, kept through synthesis, and placed side by side in one row.
+     - the views readback (the netlist of the routed database), ``ID`` read on the final netlist (``gatesim``)
+     - closed (R24)
+   * - CR4-4
+     - medium
+     - Spares left out of the scan, cell-kind and clock-gating checks by name stay left out once a change uses them,
+       so a used spare flop outside every chain would pass the scan check.
+     - The stitching and the checks find spares by connectivity: outputs that drive nothing, a clock gate whose
+       enables come from tie cells.
+     - ``make spare-check``, ``make scan-check``, ``make clock-gating``
+     - closed (R24)
+   * - CR4-5
+     - medium
+     - A goal of 32,600 placed cells left about 870 cells unexplained against release 1.3's synthesis and release
+       1.2's layout.
+     - The goal stays at 32,000 cells.
+     - the ``goals`` check
+     - closed (R24)
+   * - BR-1
+     - medium
+     - The statistics counted from the live handshake, so ``m_axis_tready`` enabled 14 running-count flops and the
+       statistics gate besides the output stage, and the views left 0.145 ns beyond the port's share (R21).
+     - The statistics count from a registered handshake, one cycle later; :doc:`interface` gives the new update
+       cycle.
+     - ``make port-margin``, ``line_stats`` run of the locked testbench
+     - R24_STATUS_BR1
+   * - BR-2
+     - medium
+     - Spare groups placed on the global placement's control cells left a control cell 262 to 385 um from every
+       spare flop on the final layout, because the tree builder moves clock gates to their registers and repair moved
+       one inverter 650 um (R23).
+     - Clock gates count at the middle of their registers, and the groups are placed again after the tree's repairs.
+     - ``make spare-check``
+     - closed (R24)
+   * - BR-3
+     - medium
+     - The router's own antenna check credits a driver that only a higher metal joins, and passed Metal2 runs into
+       SRAM address pins with ratios of 232 to 321 against 200 by the sign-off rule (R23).
+     - The routed layout is checked by the sign-off rule in the open timer, and the closing repair puts a diode
+       beside each pin that breaks it.
+     - the ``antenna`` check of the sign-off run
+     - closed (R24)
+   * - BR-4
+     - low
+     - With the registered handshake, a read of ``LINE_STATS`` started in the cycle in which ``line_sync`` is high
+       returns the line before, where release 1.3 returned the new one; a driver that reads on ``line_sync`` alone
+       sees the previous line.
+     - :doc:`interface` and the integration notes state the update cycle; such a driver waits one cycle.
+     - ``line_stats`` run (reads swept over the update)
+     - closed (R24)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

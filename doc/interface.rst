@@ -294,7 +294,9 @@ number of lanes from bits 7:0; a version above 0x01 only adds registers and fiel
      - ``ID``
      - RO
      - 0x4350_0210
-     - 31:16 0x4350, 15:8 version 0x02 (0x01 before release 1.3), 7:0 number of lanes (16)
+     - 31:16 0x4350, 15:8 version 0x02 (0x01 before release 1.3), 7:0 number of lanes (16). Since release 1.4
+       the version comes from tie cells that a metal-only change can reconnect, so a later revision of the same
+       masks can read another version.
    * - 0x004
      - ``CTRL``
      - RW
@@ -390,8 +392,9 @@ sticky flags it is cleared by writing 1 and by the core reset, and the race rule
      - ``LINES``
      - Lines ended by a word with ``m_axis_tlast`` since the core reset, modulo 256.
 
-Words count when they are accepted. All fields change together, in the cycle after the word with ``m_axis_tlast``
-is accepted, which is the cycle in which ``line_sync`` is high. A read returns the fields of one line: a read that
+Words count when they are accepted. All fields change together, at the end of the cycle in which ``line_sync`` is
+high, so a read sees the new line from the second cycle after the word with ``m_axis_tlast`` is accepted (release 1.3
+changed them one cycle earlier, with ``line_sync``). A read returns the fields of one line: a read that
 meets the update returns either the old line's fields or the new line's, never a mix. A line interrupted before its
 first complete spectrum sends nothing and leaves ``LINE_STATS`` unchanged. The core reset clears the register and the
 count of the line in progress, whose accepted words are then never reported, while ``presetn`` leaves both as they

@@ -565,9 +565,11 @@ SRAMs' clock, address, enable and data pins lie along that edge, and because the
 south-west pin corner. The input stage lies between the two spectrum SRAMs, by the west pins, in a gap of 1276 - 2 x
 (191.34 + 80 + 136.97) = 459 um.
 
-The MAC array fills the middle band east of the spectrum SRAMs, 80 um from their east ends. That gap is kept for
-routing, like the channels behind the spectrum SRAMs, because the west template SRAMs' capture words rise through it
-to the tap and read-back multiplexers. Its lanes stand on a 4 x 4 grid of square fences, each tap group in one
+The MAC array fills the middle band east of the spectrum SRAMs, 120 um from their east ends since release 1.4 (80 um
+before). That gap is kept for routing, like the channels behind the spectrum SRAMs, because the west template SRAMs'
+capture words and the register file's template write data pass through it between the middle band and the south
+row. The spectrum SRAMs' east edges end 0.37 um short of a boundary of the global router's 7.2 um gcells, since a
+gcell that a macro covers in part keeps only part of its tracks (run R23). Its lanes stand on a 4 x 4 grid of square fences, each tap group in one
 quadrant, with lanes 15 to 12 in the north-west, 11 to 8 in the north-east, 7 to 4 in the south-east and 3 to 0 in
 the south-west. Consecutive lanes share an edge, so the window shifts only between neighbours, and lane 15, which
 takes the stream pixels, lies on the west edge of the grid next to the spectrum SRAMs. Each lane's window and preload
@@ -576,7 +578,10 @@ for its lane at 60% density. The fences hold through both global
 placements and are then removed, since a fence keeps out every other cell and the repair buffers of the lanes' own
 nets would be pushed outside. Release 1.0 placed the lanes freely: the lanes of a group then spread over about 600 um
 each and the window's registers gathered up to 750 um from some of their lanes, with a multiplier operand crossing
-the array (run R12). The peak stage and the output stage sit at the east end by the result pins. Macros are never
+the array (run R12). The peak stage and the output stage sit at the east end by the result pins. The first gates of
+the peak stage's group multiplexer stand in a strip 40 um wide along the grid's east edge, each at the height of the
+grid row whose two lanes it reads, so that the 544 wires of the lanes' sums run east at their own rows' heights
+(release 1.4, run R23). Macros are never
 rotated by 90 degrees, because their supply pins run upright on Metal4.
 
 ======= ================================================================================= =====
@@ -756,6 +761,157 @@ holds every cell and net of release 1.2, and no cell of the existing clock trees
 netlist is proved equal to the synthesized patched RTL by the sign-off run. Release 1.3 has its own sign-off
 configuration, ``signoff/charlock_cpe_eco1.toml``, with the limits and goals of release 1.2 and a frozen table against
 the database of release 1.2.
+
+Release 1.4: base layout for metal-only changes
+-----------------------------------------------
+
+Release 1.4 takes the function of release 1.3 into the design's own sources and lays the block out anew from
+synthesis at 7.60 ns, as the base that the chip's next mask set starts from. Later changes are to be made in metal
+alone on its routed database, so the layout carries spare cells and a version field that metal can set. The ports,
+pins, result word, port budgets, schedule, resets and registers are those of release 1.3, and the abstract has its
+pins, supply straps and obstructions.
+
+Sources. The RTL, the model and its tests, the second testbench and ``design.json`` take release 1.3's patches. The
+RTL differs from release 1.3's patched RTL in three places, each for a finding of this release:
+
+- The line statistics count from a registered handshake. Four flops take ``m_axis_tvalid & m_axis_tready``, the
+  output register's ``m_axis_tlast``, its bit 31 and whether the word is non-zero on every edge, and the running
+  counts and the four fields load one cycle later from those. ``m_axis_tready`` then reaches the output stage's
+  handshake registers and one flop of the statistics, as in release 1.2, where in release 1.3 it also enabled the
+  14 running-count flops and the statistics gate, which took 0.52 ns of its margin (run R21). The fields change at
+  the end of the cycle in which ``line_sync`` is high, one cycle later than in release 1.3 (see :doc:`interface`). The
+  locked testbench accepts either value of a read that meets the update, and its ``line_stats`` run sweeps such
+  reads over the update. The running counts are no longer port registers, so they load through a gate of their own,
+  ``u_count_gate``, opened by the registered handshake.
+- ``ID`` bits 15:8 come from ``cpe_version_ties`` in the register file (see below) instead of a constant.
+- The top instantiates twelve spare groups, ``g_spare[0..11].u_group`` (``cpe_spare_group``).
+
+Spare cells. The set is sized for a change of up to 16 new flops and 120 gates anywhere in the control logic (register
+file, sequencer, input, peak and output stages, line statistics), with each cell of that logic within about 200 um of
+a group with a flop. Twelve groups meet that distance over the control logic as placed, so a group needs two flops and
+ten gates. We give each group 12 gates, since a change seldom draws evenly on all groups, and one delay cell and one
+antenna diode, which a change with the fill and the cells frozen could not add otherwise. The mix follows what a
+small change of control logic needs: inverting gates of two inputs for conditions and enables, an AOI and an OAI for a
+set-or-hold term, an XOR for a counter bit or a compare, a multiplexer for a select, and a buffer and a delay cell for
+the repair of a long or a fast path.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 26 8 40 26
+
+   * - Cell
+     - Count
+     - Inputs tied to
+     - Leakage state (typical)
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - all low: ``RESET_B`` held, so ``Q`` holds 0
+     - lowest of the cell
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - ``GATE`` and ``SCE`` low, so ``GCLK`` stays low
+     - the only state in which it cannot toggle
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``A`` high, ``B`` low
+     - lowest
+   * - ``sg13g2_nor2_1``
+     - 2
+     - both high
+     - lowest
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+     - lowest
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``A1`` high, ``A2`` and ``B1`` low
+     - lowest
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - all low
+     - lowest
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``A`` high, ``B`` low
+     - lowest
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``A0`` and ``S`` low, ``A1`` high
+     - lowest
+   * - ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - high
+     - lowest
+   * - ``sg13g2_antennanp``
+     - 1
+     - none, a diode has no gate
+     -
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 2
+     - at most eight pins each, the kit's fanout limit
+     -
+
+The twelve groups hold 24 flops, 12 gates, 144 logic gates, 12 diodes and 60 tie cells, 252 cells and about 3,540 um2
+of cells, and the version field adds 16 tie cells. Every output of a spare is left open. The states come from the
+typical Liberty's leakage tables, lowest of each cell, for example 43.4 of 49.1 to 164.8 for the NAND2 with ``A``
+high and ``B`` low.
+
+Spare clocking. The kit's leaves are full at eight sinks, and a change with the clock tree frozen cannot add a clock
+buffer, so each group's flops sit behind the group's own spare gate, which hangs on a leaf of the ``clk`` tree. Both
+of the gate's enables are tied low, so the spare flops see no edge in any mode and never toggle. A change that takes a
+spare flop moves the gate's ``GATE`` tie to the enable it needs and its ``SCE`` tie to ``scan_en``, connects the flop's
+``D``, ``RESET_B`` and scan pins, and takes its ``Q``. The timer treats the tied gate as a stopped clock, so the spare
+flops are unclocked registers with no timed path, which the sign-off run accepts. The spares stay out of the scan
+chains. The stitching, the clock tree measure and the spare check find them by connectivity alone: a flop behind a
+clock gate whose enables come from tie cells, with its output driving nothing, and a gate whose outputs drive
+nothing. A spare that a change takes is then checked like any other cell.
+
+Spare placement. The groups are placed by query after the timing-driven global placement. Twelve centres are chosen
+by farthest-point selection over the control units' cells, a clock gate counted at the middle of its registers,
+where the tree builder moves it, and refined to the middle of the cells nearest to each. The tree and its repairs
+then move some control cells, one inverter by 650 um in run R23, so the clock tree stage places the groups again
+on the cells as they stand and hangs each spare gate on the nearest leaf with room under the fanout limit. Synthesis
+keeps the groups as instantiated (``set_dont_touch``), and placement keeps the spare gates, ties and diodes out of
+repair. ``make spare-check`` reports the spares by kind and fails where a control-logic cell lies more than 210 um
+from the nearest spare flop.
+
+Version field. ``cpe_version_ties`` holds, for each bit of ``ID`` 15:8, one ``sg13g2_tiehi`` and one
+``sg13g2_tielo`` and takes the bit from the one that the parameter selects. A metal-only change sets any version by
+moving that connection. Synthesis keeps all sixteen cells (``set_dont_touch``). Placement leaves them out of its
+shared-tie step by instance path and sets them side by side in one row, in bit order, high before low, on the row
+nearest the register file's read data registers of bits 15:8, clear of every blockage, held in place from then on.
+The hand-off netlist read back gives ``ID`` 0x4350_0210 in the bench's ``registers`` run.
+
+Clock tree. The skew is taken over the flops, as the spread of their clock arrival at the slow corner on the
+extracted layout, with the SRAM clock pins, which the tree feeds at least 0.3 ns early on purpose, and the clock
+gates' pins reported beside it (``make clock-tree``). What sets it is the lanes' sum registers, which release 1.0 hung
+one level early on purpose (their gate takes the MAC gate's own tree net, so that the plain-wire capture of the
+accumulator keeps its hold), against the latest gated branches. Splitting each lane's MAC gate in two brought the
+spread to 0.22 ns, but the tree grew a level, to 2.10 ns of insertion delay, and repair took 1,100 more cells
+(run R23), so the lanes keep one MAC gate. The results are in the Status section below.
+
+Routing. Global routing overflowed in two places in release 1.2 (run R18): at the middle of the lane grid's east edge,
+where the lanes' 544 sum wires met the peak stage's group multiplexer, and at the inner corner of the lower spectrum
+SRAM, where the template words and the register file's write data turn between the gap and the middle band. The group
+multiplexer's first gates now stand in row strips along the grid's east edge (see Floorplan), which cleared the
+first place without cost. The multiplexer in a gap between the grid's middle columns cleared it too, but its 400 um
+to the comparators cost about 500 cells of repair and 0.08 mW over the power goal (run R23). At the corner, the gap
+between the spectrum SRAMs and the grid is 120 um and the SRAMs' east edges end at a gcell boundary.
+
+Result port margin. The registered handshake takes the statistics off ``m_axis_tready``. The remaining paths from the
+port are the output stage's handshake registers and ``line_sync``'s register, which stands by its south pin, 765 um
+from the output stage, with an unbuffered wire that the placement estimate took for fast. The flow repairs those
+paths against a budget 0.85 ns tighter than the written one, in the closing repair on the extracted wiring too, so
+that the views keep the planned margin.
+
+Antennas. The router's own antenna check credits a driver that only a higher metal joins, and passed long Metal2 runs
+into SRAM address pins whose ratio reached 232 to 321 against 200 by the rule that sign-off applies (run R23). The
+flow checks the routed layout by that rule in the open timer and puts a diode beside each pin that breaks it in the
+closing repair.
+
+A metal-only change on this base keeps the fill and every cell, and connects spares and version ties in metal. How it
+is made is in :doc:`integration`.
 
 Status
 ------
