@@ -2,6 +2,8 @@
   "top": "charlock_cpe",
   "files": [
     "rtl/cpe_clock_gate.sv",
+    "rtl/cpe_version_ties.sv",
+    "rtl/cpe_spare_group.sv",
     "rtl/cpe_sync.sv",
     "rtl/cpe_reset_sync.sv",
     "rtl/cpe_srst_gen.sv",
@@ -19,6 +21,7 @@
     "rtl/cpe_output.sv",
     "rtl/cpe_regs.sv",
     "rtl/cpe_apb_bridge.sv",
+    "rtl/cpe_line_stats.sv",
     "rtl/charlock_cpe.sv"
   ],
   "inc": [],
@@ -48,7 +51,8 @@
       "+test=apb_reset +seed=3",
       "+test=both_resets +seed=4",
       "+test=reset_in_transfer",
-      "+test=stalls +seed=5"
+      "+test=stalls +seed=5",
+      "+test=line_stats +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

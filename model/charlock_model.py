@@ -105,12 +105,19 @@ def offset(numerator, denominator):
     return min(max(rounded, -OFFSET_LIMIT), OFFSET_LIMIT)
 
 
-def amplitude(peak, shift):
+def scaled_peak(peak, shift):
     if shift > 0:
-        scaled = (peak + (1 << (shift - 1))) >> shift
-    else:
-        scaled = peak
-    return min(max(scaled, 0), AMPLITUDE_MAX)
+        return (peak + (1 << (shift - 1))) >> shift
+    return peak
+
+
+def amplitude(peak, shift):
+    return min(max(scaled_peak(peak, shift), 0), AMPLITUDE_MAX)
+
+
+def amplitude_saturated(peak, shift):
+    """STATUS.AMP_SATURATED condition: the amplitude was clamped high, not merely 32767."""
+    return scaled_peak(peak, shift) > AMPLITUDE_MAX
 
 
 def result_word(valid, amplitude_value, position):
@@ -133,6 +140,7 @@ class Point:
     position: int
     amplitude: int
     valid: bool
+    saturated: bool = False
 
 
 def point_result(pixels, template_memory, point, threshold, amp_shift):
@@ -170,10 +178,11 @@ def point_result(pixels, template_memory, point, threshold, amp_shift):
 
     position = 128 * (base + peak_lag + 16) + fraction
     amplitude_value = amplitude(peak, amp_shift & 0x1F)
+    saturated = amplitude_saturated(peak, amp_shift & 0x1F)
     valid = not edge and peak >= (threshold & 0xFFFFFFFF)
     word = result_word(valid, amplitude_value, position)
     return Point(word, coarse, half, template, base, correlation, peak_lag, edge, numerator,
-                 denominator, fraction, position, amplitude_value, valid)
+                 denominator, fraction, position, amplitude_value, valid, saturated)
 
 
 # Input framing and result stream
@@ -184,6 +193,16 @@ class StreamResult:
     frame_errors: int = 0
     line_aborts: int = 0
     points: list = field(default_factory=list)
+
+    @property
+    def amp_saturated(self):
+        """True when some point of the stream sets STATUS.AMP_SATURATED."""
+        return any(point.saturated for point in self.points)
+
+    @property
+    def line_stats(self):
+        """LINE_STATS after each line that the results end, from the core reset on."""
+        return line_stats(self.results)
 
 
 def run_stream(beats, template_memory, threshold, amp_shift, config_changes=None):
@@ -257,6 +276,33 @@ def run_stream(beats, template_memory, threshold, amp_shift, config_changes=None
         stream.frame_errors += error
 
     return stream
+
+
+# Line statistics
+
+def line_stats_word(valid_points, points, aborted, lines):
+    return (lines & 0xFF) << 24 | int(aborted) << 16 | (points & 0xFF) << 8 | (valid_points & 0xFF)
+
+
+def line_stats(results, lines=0):
+    """LINE_STATS values, one for each word with tlast, from (word, last) pairs as they are accepted.
+
+    A line-abort word is not a point; every other word is, and counts as valid with its bit 31.
+    """
+    values = []
+    points = 0
+    valid_points = 0
+    for word, last in results:
+        aborted = last and word == LINE_ABORT_WORD
+        if not aborted:
+            points += 1
+            valid_points += word >> 31 & 1
+        if last:
+            lines = (lines + 1) % 256
+            values.append(line_stats_word(valid_points, points, aborted, lines))
+            points = 0
+            valid_points = 0
+    return values
 
 
 # Case files

@@ -304,3 +304,64 @@ def test_regenerate_gives_committed_results(tmp_path):
         assert handle.read() == expected
     with open(os.path.join(folder, "counts.hex")) as handle:
         assert handle.read() == counts
+
+
+# Release 1.3: saturation flag and line statistics
+
+@pytest.mark.parametrize("peak, shift, saturated", [
+    (524_280, 4, True),
+    (524_279, 4, False),
+    (32_768, 0, True),
+    (32_767, 0, False),
+    (-5_000_000, 0, False),
+    (-1, 4, False),
+    (2**31 - 2**15, 16, True),
+    (2**31 - 2**15 - 1, 16, False),
+])
+def test_amplitude_saturation_condition(peak, shift, saturated):
+    assert model.amplitude_saturated(peak, shift) == saturated
+    if saturated:
+        assert model.amplitude(peak, shift) == model.AMPLITUDE_MAX
+
+
+def test_saturated_point_valid_or_not():
+    memory = empty_memory()
+    load_template(memory, 0, one_tap(16, 8))
+    pixels = [100] * model.PIXELS
+    pixels[200] = 0xFFFF
+    point = model.point_result(pixels, memory, 0, 0, 4)
+    assert point.valid and point.saturated and point.amplitude == model.AMPLITUDE_MAX
+    point = model.point_result(pixels, memory, 0, 600_000, 4)
+    assert not point.valid and point.saturated
+
+
+def test_line_stats_worked_examples():
+    assert model.line_stats_word(120, 128, False, 5) == 0x0500_8078
+    assert model.line_stats_word(3, 5, True, 6) == 0x0601_0503
+    complete = [(0x8000_1000 if i < 120 else 0x1000, i == 127) for i in range(128)]
+    cut = [(0x8000_1000 if i < 3 else 0x1000, False) for i in range(5)] + [(model.LINE_ABORT_WORD, True)]
+    assert model.line_stats(complete, lines=4) == [0x0500_8078]
+    assert model.line_stats(complete + cut, lines=4) == [0x0500_8078, 0x0601_0503]
+
+
+def test_line_stats_count_wraps():
+    one_point = [(0x8000_1000, False), (model.LINE_ABORT_WORD, True)]
+    values = model.line_stats(one_point * 257)
+    assert values[254] >> 24 == 255
+    assert values[255] >> 24 == 0
+    assert values[256] == 0x0101_0101
+
+
+def test_line_stats_of_cases():
+    for name in ("workload", "framing"):
+        templates, beats, threshold, shift = model.read_case(os.path.join(HERE, "cases", name))
+        stream = model.run_stream(beats, templates, threshold, shift)
+        values = stream.line_stats
+        assert len(values) == sum(last for _, last in stream.results)
+        for value in values:
+            assert (value & 0xFF) <= (value >> 8 & 0xFF) <= 128
+    templates, beats, threshold, shift = model.read_case(os.path.join(HERE, "cases", "workload"))
+    stream = model.run_stream(beats, templates, threshold, shift)
+    first_line = sum(word >> 31 for word, _ in stream.results[:128])
+    assert stream.line_stats[0] == model.line_stats_word(first_line, 128, False, 1)
+    assert not stream.amp_saturated
