@@ -26,6 +26,9 @@ set_flatten_separator .
 # Design and constraints
 read_rtl -top charlock_cpe $rtl_files
 link_design charlock_cpe
+
+# Spare cells and the version ties drive nothing or a constant, and stay as instantiated
+set_dont_touch [get_cells {g_spare[*].u_group u_regs/u_version}]
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc_file
 
 synthesize -effort medium -stages $out_dir/stages
