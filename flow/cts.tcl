@@ -146,6 +146,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+tighten_result_ready
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3
@@ -164,6 +165,49 @@ repair_timing -recover_power 100
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The tree and the repairs moved control logic, a cell at times by hundreds of microns (R23), so the spare groups are
+# placed again on the cells as they now stand. Each spare gate's clock pin moves to the nearest leaf of the clk tree
+# with room under the fanout limit, so that its wire stays short.
+set spare_groups [place_spare_groups]
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]] || [tree_root $net] ne [[$block findBTerm clk] getNet]} continue
+    set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+    if {[llength $loads] >= $clock_cluster_size} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend leaves [list $net $x $y [llength $loads]]
+}
+dict for {index members} $spare_groups {
+    foreach inst $members {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        lassign [$inst getLocation] gate_x gate_y
+        set best -1
+        set best_distance inf
+        for {set i 0} {$i < [llength $leaves]} {incr i} {
+            lassign [lindex $leaves $i] net x y count
+            if {$count >= $clock_cluster_size} continue
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$distance < $best_distance} {
+                set best $i
+                set best_distance $distance
+            }
+        }
+        if {$best < 0} { error "no clk leaf with room for [$inst getName]" }
+        lassign [lindex $leaves $best] net x y count
+        set clock_pin [$inst findITerm CLK]
+        set old_net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        if {[llength [$old_net getITerms]] == 1 && [set driver [$old_net getFirstOutput]] ne "NULL"} {
+            puts "clock: [[$driver getInst] getName] drives nothing and is removed"
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old_net
+        }
+        lset leaves $best 3 [expr {$count + 1}]
+        puts [format "clock: spare gate of group %d on %s, %.1f um from its buffer" $index [$net getName] [expr {$best_distance / double($dbu)}]]
+    }
+}
 detailed_placement
 check_placement -verbose
 

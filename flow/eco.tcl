@@ -4,6 +4,7 @@ set stage_input 5_2_route
 set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
+tighten_result_ready
 set block [ord::get_db_block]
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
@@ -113,9 +114,14 @@ proc corner_parasitics {name} {
     }
 }
 
+# Pins that break sign-off's antenna rule (flow/antenna_check.tcl)
+set channel [open $build/5_2_antenna_pins.txt]
+set antenna_pins [lsearch -all -inline -not [split [read $channel] \n] {}]
+close $channel
+
 # Timing before
 corner_parasitics 5_3_eco_before
-set failing [eco_report $build/5_3_eco_before.rpt]
+set failing [expr {[eco_report $build/5_3_eco_before.rpt] + [llength $antenna_pins]}]
 
 if {$failing == 0} {
     puts "eco: nothing fails, the routed database is written unchanged"
@@ -134,6 +140,23 @@ foreach {layer adjustment} $route_adjustments {
 # Repairs, each only where its check fails. Cells other than the new and resized ones stay where they are.
 set before [layout_state]
 global_route -start_incremental
+
+# A diode beside each pin that breaks the antenna rule, joined to its net low in the stack
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set count 0
+foreach item $antenna_pins {
+    lassign $item net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master "antenna_eco_$count"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    puts "eco: diode antenna_eco_$count at $inst_name/$pin_name on $net_name"
+    incr count
+}
+if {$count} { global_connect }
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
     repair_design
 }

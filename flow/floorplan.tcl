@@ -82,7 +82,14 @@ set spectrum_width [expr {[$spectrum_master getWidth] / double($dbu)}]
 set spectrum_height [expr {[$spectrum_master getHeight] / double($dbu)}]
 set upper_y [expr {floor(($north_y - $spectrum_clearance - $spectrum_height) / 0.42) * 0.42}]
 set lower_y [expr {ceil(($south_y + $template_height + $spectrum_clearance) / 0.42) * 0.42}]
+
 set spectrum_x [expr {ceil(($core_x0 + $spectrum_west_channel) / $site_width) * $site_width}]
+
+# The SRAMs' east edges end just short of a boundary of the global router's gcells. A gcell that an SRAM covers in
+# part keeps only part of its tracks, and with the edge 3 um into one, the column of gcells beside the lower SRAM
+# had half the vertical tracks of its neighbours and overflowed at its corner (R23).
+set spectrum_edge [expr {ceil(($spectrum_x + $spectrum_width) / $route_gcell) * $route_gcell}]
+set spectrum_x [expr {floor(($spectrum_edge - $spectrum_width) / $site_width) * $site_width}]
 foreach name $spectra y [list $upper_y $lower_y] orient {R0 MX} {
     set inst [$block findInst $name]
     $inst setOrient $orient
@@ -122,6 +129,15 @@ foreach y0 [list $upper_y $lower_y] {
     set gap [odb::dbBlockage_create $block [expr {round($spectrum_east * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round(($spectrum_east + $lane_grid_gap) * $dbu)}] [expr {round(($y0 + $spectrum_height) * $dbu)}]]
     $gap setMaxDensity $channel_density
+}
+
+# Those words turn east into the tap and read-back multiplexers at the spectrum SRAMs' inner corners, where global
+# routing overflowed (R19, R23). The cells are kept as sparse in a band past each inner corner.
+foreach {y0 y1} [list [expr {$lower_y + $spectrum_height}] [expr {$lower_y + $spectrum_height + $corner_band}] \
+                      [expr {$upper_y - $corner_band}] $upper_y] {
+    set corner [odb::dbBlockage_create $block [expr {round(($spectrum_east - $corner_band) * $dbu)}] \
+        [expr {round($y0 * $dbu)}] [expr {round(($spectrum_east + $lane_grid_gap) * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $corner setMaxDensity $channel_density
 }
 
 foreach {y0 y1} [list [expr {$upper_y + $spectrum_height + $macro_halo}] [expr {$north_y - $macro_halo - $capture_band}] \

@@ -104,8 +104,16 @@ $(GRT_ODB): $(CTS_ODB) flow/global_route.tcl
 $(ROUTED_ODB): $(GRT_ODB) flow/detail_route.tcl
 	$(PNR) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
 
+# Antennas of the routed layout by sign-off's rule, in the open timer, which reads the DEF
+ANTENNA_PINS := $(FLOW_BUILD)/5_2_antenna_pins.txt
+
+$(ANTENNA_PINS): $(ROUTED_ODB) flow/antenna_check.tcl
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/antenna_check.tcl > $(FLOW_BUILD)/5_2_antenna_check.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/5_2_antenna_check.log; exit 1; }
+	grep "^antennas:" $(FLOW_BUILD)/5_2_antenna_check.log
+
 # Closing repairs on the routed layout, which leave a passing one as it is
-$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl $(STAGE_SETUP)
+$(ECO_ODB): $(ROUTED_ODB) $(ANTENNA_PINS) flow/eco.tcl $(STAGE_SETUP)
 	$(PNR) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 
 $(FINAL_ODB): $(ECO_ODB) flow/finish.tcl

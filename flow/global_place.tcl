@@ -110,6 +110,40 @@ dict for {lane members} $lane_cells {
         [expr {$y0 / double($dbu)}] [expr {($y0 + $side) / double($dbu)}]]
 }
 
+# The peak stage's group multiplexer takes each of its four words from one lane of every quadrant, 544 wires in all.
+# Left free, its gates gathered beside the comparators at the middle of the grid's east edge, and global routing
+# overflowed where the sums met there (R18, R23). Each first gate reads two lanes of one row of the grid, so it is
+# held in a strip along the grid's east edge at that row's height, and each sum runs east at its lane's own height
+# with the comparators beside the strip. In a gap between the grid's middle columns the multiplexer cleared the
+# overflow too, but 400 um from the comparators it cost about 500 cells of repair (R23).
+set mux_width [expr {round($group_mux_width * $dbu)}]
+set strip_x0 [expr {$grid_x0 + 4 * $side}]
+set row_gates [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_mac_array\.g_lane\[(\d+)\]\.u_lane\.sum_q} [string map {\\ {}} [$inst getName]] -> lane]} continue
+    set row [lindex [dict get $lane_slots $lane] 1]
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match u_peak.* [$load getName]]} continue
+        dict lappend row_gates [$load getName] $row
+    }
+}
+set row_members [dict create]
+dict for {name rows} $row_gates {
+    set rows [lsort -unique $rows]
+    if {[llength $rows] == 1} { dict lappend row_members [lindex $rows 0] [$block findInst $name] }
+}
+foreach row [lsort [dict keys $row_members]] {
+    set y0 [expr {$grid_y0 + $row * $side}]
+    set region [odb::dbRegion_create $block group_mux_$row]
+    odb::dbBox_create $region $strip_x0 $y0 [expr {$strip_x0 + $mux_width}] [expr {$y0 + $side}]
+    set group [odb::dbGroup_create $region group_mux_$row]
+    foreach inst [dict get $row_members $row] { $group addInst $inst }
+    puts [format "group multiplexer, row %d: %d gates in x %.2f to %.2f um, y %.2f to %.2f um" $row \
+        [llength [dict get $row_members $row]] [expr {$strip_x0 / double($dbu)}] \
+        [expr {($strip_x0 + $mux_width) / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {($y0 + $side) / double($dbu)}]]
+}
+
 global_placement -density $placement_density -pad_left 1 -pad_right 1
 
 write_db $build/3_1_global_place.odb

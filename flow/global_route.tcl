@@ -4,13 +4,14 @@ set stage_input 4_1_cts
 set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
+tighten_result_ready
 
 # Metal2 is kept light because the cells' pins crowd it, which also speeds detailed routing
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+global_route -congestion_report_file $build/5_1_congestion.rpt -congestion_iterations 50 -verbose
 
 # Repair on the global routes' parasitics. Hold into the SRAMs reads worse here than on the placement.
 estimate_parasitics -global_routing
@@ -23,7 +24,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations 50
 
 # Antennas, with diodes beside the gates
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -38,6 +38,79 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Spare groups among the control logic (flow/setup.tcl)
+place_spare_groups
+
+# Version ties, side by side in one row beside the register file's read data registers of the version field,
+# held there through later legal placement
+set read_x 0
+set read_y 0
+for {set bit 8} {$bit < 16} {incr bit} {
+    set flop [$block findInst "u_regs.ack_rdata\\\[$bit\\\]\$_DFF_P_"]
+    if {$flop eq "NULL"} { error "no read data register for ID bit $bit" }
+    lassign [$flop getLocation] x y
+    incr read_x $x
+    incr read_y $y
+}
+set read_x [expr {$read_x / 8}]
+set read_y [expr {$read_y / 8}]
+set version_width 0
+foreach bit {0 1 2 3 4 5 6 7} {
+    foreach half {high low} {
+        incr version_width [[[$block findInst "u_regs.u_version.g_bit\\\[$bit\\\].u_$half"] getMaster] getWidth]
+    }
+}
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set version_row NULL
+set version_x 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + max(0, ($read_x - [$box xMin]) / $site) * $site}]
+    if {$x + $version_width > [$box xMax]} continue
+    set clear 1
+    foreach blocked $blockages {
+        if {$x < [$blocked xMax] && $x + $version_width > [$blocked xMin] &&
+            [$box yMin] < [$blocked yMax] && [$box yMax] > [$blocked yMin]} { set clear 0 }
+    }
+    if {!$clear} continue
+    set distance [expr {abs($x - $read_x) + abs([$box yMin] - $read_y)}]
+    if {$version_row eq "NULL" || $distance < $best_distance} {
+        set version_row $row
+        set version_x $x
+        set best_distance $distance
+    }
+}
+set row_box [$version_row getBBox]
+set x $version_x
+for {set bit 0} {$bit < 8} {incr bit} {
+    foreach half {high low} {
+        set inst [$block findInst "u_regs.u_version.g_bit\\\[$bit\\\].u_$half"]
+        $inst setOrient [$version_row getOrient]
+        $inst setLocation $x [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+}
+puts [format "version ties: 16 cells from %.2f %.2f um" [expr {$version_x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}]]
+
+# Spares and version ties stay as they are through repair, but for the spare flip-flops and gates, which the clock
+# tree must be free to reach
+set kept {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match g_spare* $name] && ![string match u_regs.u_version.* $name]} continue
+    if {[[$inst getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_slgcp_1}} continue
+    lappend kept $inst
+}
+foreach inst $kept {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
+    }
+}
 
 # Scan enable tree. The scan enable is held by case analysis in the functional constraints and shifts at 25 MHz,
 # so its tree needs only the fanout limit and sharp enough edges. It is built here by place, level by level, each
@@ -118,6 +191,7 @@ set removed {}
 set pending {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match g_spare* [$inst getName]] || [string match u_regs.u_version.* [$inst getName]]} continue
     if {$master eq "sg13g2_tiehi"} { lappend pending [list $inst 1] }
     if {$master eq "sg13g2_tielo"} { lappend pending [list $inst 0] }
 }

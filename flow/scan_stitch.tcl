@@ -29,11 +29,33 @@ proc behind_gate {inst} {
     return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
 }
 
+# A spare flip-flop drives nothing and is clocked by a gate whose enables come from tie cells. Spares stay out of
+# the chains, and one that a metal-only change takes is found as any other flip-flop.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return 0 }
+    return [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+}
+proc spare_flop {inst} {
+    set q [[$inst findITerm Q] getNet]
+    if {$q ne "NULL" && ([llength [$q getITerms]] > 1 || [llength [$q getBTerms]] > 0)} { return 0 }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [set driver [$clock getFirstOutput]] eq "NULL"} { return 0 }
+    set gate [$driver getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} { return 0 }
+    return [expr {[tied [$gate findITerm GATE]] && [tied [$gate findITerm SCE]]}]
+}
+
 # Scan flip-flops by clock
 set flops [dict create clk {} pclk {}]
 set domain [dict create]
+set spares 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[spare_flop $inst]} {
+        incr spares
+        continue
+    }
     set clock [clock_port [$inst findITerm CLK]]
     if {![dict exists $flops $clock]} { error "[$inst getName] is clocked from '$clock', which has no chain" }
     dict lappend flops $clock $inst
@@ -86,7 +108,7 @@ foreach clock {clk pclk} {
 dict for {first second} $first_stages {
     if {[dict exists $first_stages $second]} { dict unset first_stages $first }
 }
-puts "scan: [dict size $first_stages] synchronizer first stages"
+puts "scan: [dict size $first_stages] synchronizer first stages, $spares spare flip-flops left out"
 
 # Order by location: the flip-flops of a clock are cut into columns of equal count, one a chain. Each chain climbs
 # its column's west half and comes down its east half in bands, so that it starts and ends near the south pins.

@@ -10,7 +10,9 @@ set macro_halo 5.0
 set template_gap 40.0
 set spectrum_clearance 80.0
 set spectrum_west_channel 60.0
+set route_gcell 7.2
 set channel_density 30.0
+set corner_band 40.0
 set template_sram_pattern {u_template_store.u_sram*.u_macro}
 set capture_band 25.0
 set capture_reach 10.0
@@ -38,7 +40,8 @@ set synchronizer_first_stage {*.stage1_q*}
 # Placement
 set placement_density 0.65
 set lane_density 0.6
-set lane_grid_gap 80.0
+set lane_grid_gap 120.0
+set group_mux_width 40.0
 set tie_fanout 8
 set tie_reach 30.0
 
@@ -50,6 +53,7 @@ set sram_clock_advance 0.3
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2
 set setup_margin 0.3
+set ready_margin 0.85
 set hold_margin 0.05
 set sram_hold_margin 0.15
 set hold_uncertainty 0.05

@@ -51,3 +51,112 @@ proc sram_hold_uncertainty {} {
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] [get_pins $pins]
     puts "hold: [llength $pins] SRAM clock pins repaired to a margin of $::sram_hold_margin ns"
 }
+
+# The result port's ready input reaches the output stage's handshake registers and line_sync's register within the
+# same cycle. Repair is given a budget tighter by ready_margin than the written one, so that the hand-off views leave
+# the chip that margin beyond the block's share. On the written budget alone the views left 0.58 to 0.69 ns (R23),
+# with line_sync's register 765 um from the output stage on an unbuffered wire that the placement estimate took for
+# fast. The closing repair on the extracted wiring applies it too. The views are written from the constraints as
+# they stand.
+proc tighten_result_ready {} {
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {3.83 + $::ready_margin}] [get_ports m_axis_tready]
+}
+
+# Spare groups among the control logic. The group centres are chosen by farthest-point selection over the control
+# units' cells as placed, and refined a few rounds to the middle of the cells nearest to each, which keeps down the
+# largest distance from a control cell to its nearest group. A group's cells start at its centre and are spread by
+# legal placement. Returns the spare groups' cells by group.
+proc nearest {centres x y} {
+    set best 0
+    set best_distance inf
+    for {set i 0} {$i < [llength $centres]} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+proc place_spare_groups {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set control_units {u_regs u_sequencer u_input u_peak u_output u_line_stats}
+    set control {}
+    foreach inst [$block getInsts] {
+        if {[lindex [split [string map {\\ {}} [$inst getName]] .] 0] ni $control_units} continue
+        lassign [$inst getLocation] x y
+
+        # The tree builder moves a clock gate to the middle of its registers, so a gate counts there
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                incr sum_x $load_x
+                incr sum_y $load_y
+                incr count
+            }
+            if {$count} {
+                set x [expr {$sum_x / $count}]
+                set y [expr {$sum_y / $count}]
+            }
+        }
+        lappend control [list $x $y]
+    }
+    set spare_groups [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^g_spare\[(\d+)\]\.u_group\.} $name -> index]} { dict lappend spare_groups $index $inst }
+    }
+    set centres [list [lindex $control 0]]
+    while {[llength $centres] < [dict size $spare_groups]} {
+        set farthest {}
+        set farthest_distance -1
+        foreach point $control {
+            set distance [lindex [nearest $centres {*}$point] 1]
+            if {$distance > $farthest_distance} {
+                set farthest $point
+                set farthest_distance $distance
+            }
+        }
+        lappend centres $farthest
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set boxes [dict create]
+        foreach point $control {
+            lassign $point x y
+            set index [lindex [nearest $centres $x $y] 0]
+            if {![dict exists $boxes $index]} { dict set boxes $index [list $x $y $x $y] }
+            lassign [dict get $boxes $index] x0 y0 x1 y1
+            dict set boxes $index [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+        dict for {index box} $boxes {
+            lassign $box x0 y0 x1 y1
+            lset centres $index [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+    }
+    set worst 0.0
+    foreach point $control { set worst [expr {max($worst, [lindex [nearest $centres {*}$point] 1])}] }
+    set centres [lsort -integer -index 0 $centres]
+    set index 0
+    foreach centre $centres {
+        lassign $centre x y
+        set members [dict get $spare_groups $index]
+        set column 0
+        foreach inst $members {
+            $inst setLocation [expr {$x + ($column % 6) * 3 * $dbu}] [expr {$y + ($column / 6) * 4 * $dbu}]
+            $inst setPlacementStatus PLACED
+            incr column
+        }
+        puts [format "spare group %d: %d cells at %.1f %.1f um" $index [llength $members] [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}]]
+        incr index
+    }
+    puts [format "spare groups: largest distance from a control cell to a group centre %.1f um" [expr {$worst / $dbu}]]
+    return $spare_groups
+}
