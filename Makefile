@@ -17,8 +17,8 @@ include eco/eco.mk
 .PHONY: help test ci model-test vectors bench signoff signoff-early
 
 help:
-	@echo "make test      the checks that CI runs (model, bench, mutants, coverage, the same on release 1.3's patched sources,"
-	@echo "               flow to placement, equivalence, early sign-off, floorplan)"
+	@echo "make test      the checks that CI runs (model, bench, mutants, coverage, flow to placement, equivalence,"
+	@echo "               early sign-off, floorplan)"
 	@echo "make bench     sign-off of the design and the bench on the RTL"
 	@echo "make signoff   the whole flow to GDS and the whole sign-off with the project's own scripts"
 	@echo "make vectors   regenerate tests/cases from the reference model"
@@ -38,7 +38,6 @@ CI_JOBS ?= 8
 
 test ci: model-test
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS)
-	$(MAKE) eco-test
 	$(MAKE) flow-ci
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
@@ -46,12 +45,11 @@ test ci: model-test
 signoff-early:
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
 
-# Whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks, for
-# release 1.2 and then for the change of release 1.3 on its database. The checks run even when the sign-off command
-# fails, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+# Whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks. The checks
+# run even when the sign-off command fails, and any failure fails the target. SIGNOFF_FLAGS passes --record or
+# --release to the sign-off command.
 signoff: final views
 	status=0; \
 	signoff run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the abstract of the change with that of release 1.2: every pin's shapes, the supply straps and the
+"""Compares a layout's abstract with an earlier release's: every pin's shapes, the supply straps and the
 obstructions must be equal. Antenna figures of the pins may differ, since routes behind the pins change; they are
 counted, not compared.
 
@@ -53,9 +53,9 @@ pins = [n for n in release if n.startswith("pin ")]
 supply = [n for n in pins if n in ("pin VDD", "pin VSS")]
 shapes = sum(len(release[n]) for n in release)
 print(f"{len(pins)} pins ({len(supply)} supply pins with their straps), obstructions, {shapes} lines compared")
-print(f"antenna lines: {release_antenna} in release 1.2, {changed_antenna} in the change (not compared)")
+print(f"antenna lines: {release_antenna} in the earlier release, {changed_antenna} in this one (not compared)")
 for failure in failures:
     print(f"FAIL lef: {failure}")
 if failures:
     sys.exit(1)
-print("PASS lef: pins, supply straps and obstructions equal to release 1.2")
+print("PASS lef: pins, supply straps and obstructions equal to the earlier release")
