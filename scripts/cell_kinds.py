@@ -14,8 +14,8 @@ KINDS = [
     ("setup repair", r"^(rebuffer|split|remap|gate_clone|sizeup)\d+"),
     ("hold buffers", r"^hold\d+"),
     ("slew, capacitance and fanout repair", r"^(fanout|load_slew|max_cap|max_length|wire)\d+"),
-    ("antenna diodes", r"^ANTENNA_"),
-    ("functional change", r"^eco\d+_|\.u_stats_gate\.u_cell_\d+$"),
+    ("antenna diodes", r"^(ANTENNA_|antenna_eco_)"),
+    ("functional change", r"^eco\d+_"),
     ("tie cells", None),
 ]
 FILL = re.compile(r"^sg13g2_(fill|decap)_")

@@ -41,13 +41,19 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
 
 .PHONY: checks checks-bad checks-placed path-groups power-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
-        port-path cell-kinds clock-gating scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad \
-        tm2-check-bad port-path-bad cell-kinds-bad clock-gating-bad
+        port-path cell-kinds clock-gating spare-check clock-tree overflow port-margin scan-check-bad xcheck-bad \
+        lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad cell-kinds-bad clock-gating-bad \
+        spare-check-bad clock-tree-bad overflow-bad port-margin-bad
 
-checks: scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating
+# Each check runs, and any failure fails the target at the end
+CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
+          clock-tree overflow views-check port-margin
+
+checks:
+	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad \
-            cell-kinds-bad clock-gating-bad
+            cell-kinds-bad clock-gating-bad spare-check-bad clock-tree-bad overflow-bad views-check-bad port-margin-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
@@ -256,3 +262,70 @@ clock-gating-bad:
 	@grep -q "^listed but not held: gated_q_reg" $(CHECKS_BUILD)/bad/clock_gating.log
 	@grep -q "^share: 8 of 16 flops" $(CHECKS_BUILD)/bad/clock_gating.log
 	@echo "PASS clock-gating-bad: the clock gating check fails on an ungated group of eight held bits and on a wrong listing"
+
+# Spare cells by kind, and the farthest control-logic cell from a spare flop
+SPARE_DISTANCE_UM ?= 210
+spare_check = $(RUN_CHECK) spare-check $(2)/spare_cells.log '^[a-z]' \
+	$(CHECK_PYTHON) scripts/spare_cells.py $(1) $(addprefix --lef ,$(CHECK_LEFS)) --max-distance $(SPARE_DISTANCE_UM)
+
+spare-check:
+	@$(call spare_check,$(CHECK_DEF),$(CHECKS_BUILD))
+
+# The layout with the spare group nearest the farthest control-logic cell taken out
+spare-check-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) tests/bad/spare_group_removed.py $(CHECK_DEF) $(CHECKS_BUILD)/bad/spare_removed.def
+	@! $(call spare_check,$(CHECKS_BUILD)/bad/spare_removed.def,$(CHECKS_BUILD)/bad)
+	@grep -q "^FAIL spare cells: a control-logic cell lies" $(CHECKS_BUILD)/bad/spare_cells.log
+	@echo "PASS spare-check-bad: the spare check fails with one spare group taken out"
+
+# The clk tree at each corner on the sign-off extraction: skew over the flops and the largest insertion delay at the
+# slow corner, and the worst slew on the tree at every corner
+TREE_MAX_SKEW ?= 0.25
+TREE_MAX_INSERTION ?= 1.87
+TREE_MAX_SLEW ?= 0.130
+TREE_SPEF = $(SIGNOFF_BUILD)/parasitics/$(1).spef
+clock_tree = $(RUN_CHECK) clock-tree-$(1) $(3)/clock_tree_$(1).log '^[a-z ]' \
+	env TREE_CORNER=$(1) TREE_DEF=$(CHECK_DEF) TREE_SPEF=$(2) TREE_SDC=constraints/func.sdc TREE_MAX_SKEW=$(TREE_MAX_SKEW) \
+	TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) TREE_MAX_SLEW=$(TREE_MAX_SLEW) $(CHECK_OPENROAD) scripts/clock_tree.tcl
+
+clock-tree:
+	@status=0; \
+	$(call clock_tree,slow,$(call TREE_SPEF,slow_1p08V_125C),$(CHECKS_BUILD)) || status=1; \
+	$(call clock_tree,typical,$(call TREE_SPEF,typ_1p20V_25C),$(CHECKS_BUILD)) || status=1; \
+	$(call clock_tree,fast,$(call TREE_SPEF,fast_1p32V_m40C),$(CHECKS_BUILD)) || status=1; \
+	exit $$status
+
+# The skew bar halved in a copy of the call, which the layout's tree must then miss
+clock-tree-bad:
+	@! $(MAKE) --no-print-directory clock-tree TREE_MAX_SKEW=0.125 CHECKS_BUILD=$(CHECKS_BUILD)/bad > /dev/null
+	@grep -q "^FAIL clock tree: skew" $(CHECKS_BUILD)/bad/clock_tree_slow.log
+	@echo "PASS clock-tree-bad: the clock tree check fails on a skew bar of 0.125 ns"
+
+# Global routing ends with no track over the adjusted capacity
+GRT_LOG ?= $(FLOW_BUILD)/5_1_grt.log
+
+overflow:
+	@$(call overflow_check,$(GRT_LOG),$(CHECKS_BUILD))
+
+# The log cut after the first route, which left tracks over the capacity in every layout of R23
+overflow-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	sed '/GRT-0752/,$$d' $(GRT_LOG) > $(CHECKS_BUILD)/bad/grt.log
+	@! $(call overflow_check,$(CHECKS_BUILD)/bad/grt.log,$(CHECKS_BUILD)/bad)
+	@grep -q "^FAIL overflow: global routing leaves" $(CHECKS_BUILD)/bad/overflow.log
+	@echo "PASS overflow-bad: the overflow check fails on a route that leaves tracks over the capacity"
+
+# Margin of m_axis_tready beyond the block's share in the slow view's readback (views-check)
+PORT_MARGIN_NS ?= 0.80
+port_margin = $(RUN_CHECK) port-margin $(2)/port_margin.log '^results' \
+	$(CHECK_PYTHON) scripts/port_margin.py $(1) "results in" $(PORT_MARGIN_NS)
+
+port-margin:
+	@$(call port_margin,$(VIEWS_REPORT)/views_slow.log,$(CHECKS_BUILD))
+
+# The bar raised to 5 ns, beyond any share of the result port
+port-margin-bad:
+	@! $(MAKE) --no-print-directory port-margin PORT_MARGIN_NS=5 CHECKS_BUILD=$(CHECKS_BUILD)/bad > /dev/null
+	@grep -q "^FAIL port margin: results in leaves" $(CHECKS_BUILD)/bad/port_margin.log
+	@echo "PASS port-margin-bad: the port margin check fails on a bar of 5 ns"

@@ -1,0 +1,170 @@
+# Clock tree of clk on the final layout: arrival spread over the flops, largest insertion delay, and the worst slew
+# on the tree at one corner
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner $::env(TREE_CORNER)
+set def_file $::env(TREE_DEF)
+set spef_file $::env(TREE_SPEF)
+set sdc_file $::env(TREE_SDC)
+set max_skew $::env(TREE_MAX_SKEW)
+set max_insertion $::env(TREE_MAX_INSERTION)
+set max_slew $::env(TREE_MAX_SLEW)
+
+foreach input [list $def_file $spef_file $sdc_file] {
+    if {![file exists $input]} {
+        puts "FAIL clock tree: $input is missing"
+        exit 1
+    }
+}
+
+# Views of the corner and the layout
+set libraries [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    typical [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach file [dict get $libraries $corner] { read_liberty $file }
+read_def $def_file
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $spef_file
+
+# The tree from the clk port: buffers and inverters pass the clock on, clock gates too, and every other pin it
+# reaches is a sink. A spare flop, whose gate has both enables on tie cells and whose output drives nothing, never
+# sees an edge and is listed apart; one that a metal-only change takes is counted with the others.
+set block [ord::get_db_block]
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return 0 }
+    return [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+}
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set tree_pins {}
+set sinks [dict create flop {} spare {} sram {} gate {}]
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        lappend tree_pins [pin_name $iterm]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set output [$inst getFirstOutput]
+            lappend tree_pins [pin_name $output]
+            lappend nets [$output getNet]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            dict lappend sinks gate $iterm
+            set output [$inst findITerm GCLK]
+            lappend tree_pins [pin_name $output]
+            set spare_gate [expr {[tied [$inst findITerm GATE]] && [tied [$inst findITerm SCE]]}]
+            foreach load [[$output getNet] getITerms] {
+                if {$load eq $output} continue
+                set q [[$load getInst] findITerm Q]
+                set q_net [expr {$q eq "NULL" ? "NULL" : [$q getNet]}]
+                if {$spare_gate && ($q_net eq "NULL" || [llength [$q_net getITerms]] == 1)} {
+                    dict lappend sinks spare $load
+                    lappend tree_pins [pin_name $load]
+                }
+            }
+            if {!$spare_gate} { lappend nets [$output getNet] }
+        } elseif {[[$inst getMaster] isBlock]} {
+            dict lappend sinks sram $iterm
+        } else {
+            dict lappend sinks flop $iterm
+        }
+    }
+}
+
+# Clock arrival and slew at a pin, rise edge
+proc arrival {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+proc spread {iterms} {
+    set low inf
+    set high -inf
+    foreach iterm $iterms {
+        set value [arrival $iterm]
+        if {![string is double -strict $value] || abs($value) > 1e6} { continue }
+        set low [expr {min($low, $value)}]
+        set high [expr {max($high, $value)}]
+    }
+    return [list $low $high]
+}
+
+set failures {}
+puts "corner $corner, [file tail $def_file], [file tail $spef_file]"
+foreach kind {flop spare sram gate} {
+    set members [dict get $sinks $kind]
+    if {![llength $members]} continue
+    lassign [spread $members] low high
+    puts [format "%-6s %5d pins, arrival %.3f to %.3f ns, spread %.3f ns" $kind [llength $members] $low $high \
+        [expr {$high - $low}]]
+    dict set arrivals $kind [list $low $high]
+}
+if {![dict exists $arrivals flop]} {
+    puts "FAIL clock tree: no flop found on the clk tree"
+    exit 1
+}
+lassign [dict get $arrivals flop] low high
+set skew [expr {$high - $low}]
+
+# The earliest and latest flops, with the gate above each, if any
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { return [$inst getName] }
+        if {[set input [$inst findITerm A]] eq "NULL"} break
+        set net [$input getNet]
+    }
+    return "-"
+}
+set timed {}
+foreach iterm [dict get $sinks flop] { lappend timed [list [arrival $iterm] $iterm] }
+set timed [lsort -real -index 0 $timed]
+foreach item [concat [lrange $timed 0 4] [lrange $timed end-4 end]] {
+    lassign $item value iterm
+    puts [format "  %.3f ns %s (leaf %s, gate %s)" $value [pin_name $iterm] [[$iterm getNet] getName] [gate_above $iterm]]
+}
+puts [format "skew over the flops %.3f ns, largest insertion delay %.3f ns" $skew $high]
+
+# The timer's own figure, which also counts the clock gates' enable checks and the SRAMs' pins
+report_clock_skew -digits 3
+
+# Worst slew on the tree, every pin of the clk tree and the clock pins of pclk's flops
+set worst_slew 0.0
+set worst_pin ""
+foreach name [lsort -unique $tree_pins] {
+    set pin [get_pins $name]
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value > $worst_slew} {
+            set worst_slew $value
+            set worst_pin $name
+        }
+    }
+}
+puts [format "worst slew on the tree %.3f ns at %s, over %d pins" $worst_slew $worst_pin [llength [lsort -unique $tree_pins]]]
+
+if {$corner eq "slow" && $skew > $max_skew} { lappend failures [format "skew %.3f ns over %.3f" $skew $max_skew] }
+if {$corner eq "slow" && $high > $max_insertion} {
+    lappend failures [format "insertion delay %.3f ns over %.3f" $high $max_insertion]
+}
+if {$worst_slew > $max_slew} { lappend failures [format "slew %.3f ns at %s over %.3f" $worst_slew $worst_pin $max_slew] }
+foreach failure $failures { puts "FAIL clock tree: $failure" }
+if {[llength $failures]} { exit 1 }
+puts "PASS clock tree: $corner corner within its limits"

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Spare cells on the final layout, found by connectivity: cells whose outputs drive nothing, flops behind a clock
+gate whose enables come from tie cells, diodes on no net, and the tie cells that serve only these. Reports them by
+kind and the largest distance from a control-logic cell to the nearest spare flop, and fails where that exceeds the
+planned distance.
+
+usage: spare_cells.py DEF --lef LEF [--lef LEF ...] --max-distance UM
+"""
+
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+
+CONTROL_UNITS = ("u_regs", "u_sequencer", "u_input", "u_peak", "u_output", "u_line_stats")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("--lef", action="append", required=True)
+parser.add_argument("--max-distance", type=float, required=True)
+args = parser.parse_args()
+
+# Pin directions and cell sizes from the LEFs
+directions = {}
+sizes = {}
+for path in args.lef:
+    macro = None
+    pin = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+        elif macro and words[0] == "SIZE":
+            sizes[macro] = (float(words[1]), float(words[3]))
+        elif macro and words[0] == "PIN":
+            pin = words[1]
+        elif macro and pin and words[0] == "DIRECTION":
+            directions[(macro, pin)] = words[1]
+        elif macro and words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+
+# Components and nets of the layout
+units = 1000.0
+cells = {}
+nets = defaultdict(list)
+section = None
+net_name = None
+text = open(args.def_file).read()
+for statement in text.split(";"):
+    words = statement.split()
+    if not words:
+        continue
+    if words[0] == "END":
+        section = None
+        words = words[2:]
+        if not words:
+            continue
+    if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+        units = float(words[3])
+    if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS"):
+        section = words[0]
+        continue
+    if section == "COMPONENTS" and words[0] == "-":
+        name, master = words[1], words[2]
+        match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
+        if match:
+            cells[name] = (master, int(match.group(1)) / units, int(match.group(2)) / units)
+    elif section == "NETS" and words[0] == "-":
+        net_name = words[1]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("\n+")[0].split(" + ")[0]):
+            nets[net_name].append((inst, pin))
+
+if not cells or not nets:
+    print("FAIL spare cells: no components or nets read from the layout")
+    sys.exit(1)
+
+# Pins of each cell, and whether a net is loaded
+pins_of = defaultdict(dict)
+for net, connections in nets.items():
+    for inst, pin in connections:
+        pins_of[inst][pin] = net
+unknown = set()
+
+
+def direction(inst, pin):
+    master = cells[inst][0] if inst in cells else None
+    found = directions.get((master, pin))
+    if found is None:
+        unknown.add(f"{master}/{pin}")
+    return found
+
+
+def loads(net):
+    return [(inst, pin) for inst, pin in nets[net] if inst == "PIN" or direction(inst, pin) == "INPUT"]
+
+
+def driver_master(net):
+    for inst, pin in nets.get(net, []):
+        if inst != "PIN" and direction(inst, pin) == "OUTPUT":
+            return cells[inst][0]
+    return None
+
+
+def tied(inst, pin):
+    net = pins_of[inst].get(pin)
+    return net is not None and (driver_master(net) or "").startswith("sg13g2_tie")
+
+
+def unloaded_outputs(inst):
+    master = cells[inst][0]
+    outputs = [pin for (cell, pin), way in directions.items() if cell == master and way == "OUTPUT"]
+    return outputs and all(pins_of[inst].get(pin) is None or not loads(pins_of[inst][pin]) for pin in outputs)
+
+
+# Spare gates: clock gates with both enables tied; spare flops: behind one, driving nothing
+spare = {}
+for inst, (master, x, y) in cells.items():
+    if master == "sg13g2_slgcp_1" and tied(inst, "GATE") and tied(inst, "SCE"):
+        spare[inst] = "clock gate"
+for inst, (master, x, y) in cells.items():
+    if inst in spare or "CLK" not in pins_of[inst] or master == "sg13g2_slgcp_1":
+        continue
+    clock = pins_of[inst]["CLK"]
+    gates = [cell for cell, pin in nets[clock] if cell in spare and pin == "GCLK"]
+    if gates and unloaded_outputs(inst):
+        spare[inst] = "flop"
+for inst, (master, x, y) in cells.items():
+    if inst in spare or master.startswith(("sg13g2_tie", "sg13g2_fill", "sg13g2_decap")) or "CLK" in pins_of[inst]:
+        continue
+    if master == "sg13g2_antennanp":
+        if not pins_of[inst]:
+            spare[inst] = "diode"
+    elif sizes.get(master) and unloaded_outputs(inst):
+        spare[inst] = "gate"
+for inst, (master, x, y) in cells.items():
+    if not master.startswith("sg13g2_tie"):
+        continue
+    out = next(iter(pins_of[inst].values()), None)
+    if out and loads(out) and all(cell in spare for cell, pin in loads(out)):
+        spare[inst] = "tie"
+
+if unknown:
+    print(f"FAIL spare cells: pins without a direction in the LEFs: {', '.join(sorted(unknown)[:5])}")
+    sys.exit(1)
+
+# By kind
+kinds = Counter()
+area = 0.0
+for inst, kind in spare.items():
+    master = cells[inst][0]
+    kinds[(kind, master)] += 1
+    width, height = sizes[master]
+    area += width * height
+for (kind, master), count in sorted(kinds.items()):
+    print(f"{kind:10s} {master:22s} {count:4d}")
+print(f"spares: {len(spare)} cells, {area:.1f} um2")
+
+# Distance from each control-logic cell to the nearest spare flop
+flops = [(cells[inst][1], cells[inst][2]) for inst, kind in spare.items() if kind == "flop"]
+control = [(name, x, y) for name, (master, x, y) in cells.items()
+           if name.replace("\\", "").split(".")[0] in CONTROL_UNITS and name not in spare]
+if not flops or not control:
+    print(f"FAIL spare cells: {len(flops)} spare flops and {len(control)} control-logic cells found")
+    sys.exit(1)
+farthest = max(((min(math.hypot(x - fx, y - fy) for fx, fy in flops), name) for name, x, y in control))
+within = sum(1 for name, x, y in control if min(math.hypot(x - fx, y - fy) for fx, fy in flops) <= 200.0)
+print(f"control-logic cells: {len(control)}, {within} within 200 um of a spare flop")
+print(f"farthest: {farthest[0]:.1f} um from {farthest[1]} to the nearest spare flop")
+if farthest[0] > args.max_distance:
+    print(f"FAIL spare cells: a control-logic cell lies {farthest[0]:.1f} um from the nearest spare flop, "
+          f"planned at most {args.max_distance:.0f} um")
+    sys.exit(1)
+print(f"PASS spare cells: {len(flops)} spare flops, every control-logic cell within {args.max_distance:.0f} um of one")
