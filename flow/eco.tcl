@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 tighten_result_ready
+tighten_input_hold
 set block [ord::get_db_block]
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]

@@ -54,6 +54,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2
 set setup_margin 0.3
 set ready_margin 0.85
+set input_hold_margin 0.07
 set hold_margin 0.05
 set sram_hold_margin 0.15
 set hold_uncertainty 0.05

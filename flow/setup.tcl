@@ -62,6 +62,16 @@ proc tighten_result_ready {} {
     set_input_delay {*}[at_mean_arrival clk] -max [expr {3.83 + $::ready_margin}] [get_ports m_axis_tready]
 }
 
+# Hold at the input registers read 16 ps thinner at sign-off than on the flow's own extraction (0.035 ns at
+# s_axis_tuser's register in R23). The closing repair takes the inputs' earliest arrival input_hold_margin sooner
+# than written, so that it repairs them on the extracted wiring.
+proc tighten_input_hold {} {
+    set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready}]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::input_hold_margin}] $core_inputs
+    set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+    set_input_delay {*}[at_mean_arrival pclk] -min [expr {-$::input_hold_margin}] $apb_inputs
+}
+
 # Spare groups among the control logic. The group centres are chosen by farthest-point selection over the control
 # units' cells as placed, and refined a few rounds to the middle of the cells nearest to each, which keeps down the
 # largest distance from a control cell to its nearest group. A group's cells start at its centre and are spread by
