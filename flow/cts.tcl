@@ -140,6 +140,16 @@ foreach inst $sum_gates {
     }
 }
 puts "clock: $moved_gates sum gates moved to their MAC gate's net"
+
+# That left the sum registers the earliest flops of the block, a buffer level ahead of the accumulators, and they set
+# the spread of the flops' clock arrival (0.26 to 0.32 ns in R23). A small buffer ahead of each sum gate takes back
+# part of that lead.
+foreach inst $sum_gates {
+    set name [string map {\\ {} .u_sum_gate.u_cell {}} [$inst getName]]
+    set buffer_name [string map {. _ [ _ ] _} $name]_sum_delay
+    insert_buffer -buffer_cell $sum_gate_delay -load_pins [get_pins [$inst getName]/CLK] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_clk
+}
 detailed_placement
 
 # Port budgets now count from the mean arrival at the built trees

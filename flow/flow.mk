@@ -93,7 +93,7 @@ FINAL_ODB := $(FINAL_DIR)/charlock_cpe.odb
 FINAL_GDS := $(FINAL_DIR)/charlock_cpe.gds
 STAGE_SETUP := flow/setup.tcl flow/settings.tcl
 
-.PHONY: cts route eco final views picture
+.PHONY: cts route eco final views picture congestion-picture spare-picture
 
 $(CTS_ODB): $(FLOW_BUILD)/3_3_place.odb flow/cts.tcl $(STAGE_SETUP)
 	$(PNR) -log $(FLOW_BUILD)/4_1_cts.log flow/cts.tcl
@@ -182,3 +182,16 @@ picture: runs/layout.png
 runs/layout.png: $(FINAL_GDS) scripts/layout_picture.py
 	mkdir -p runs
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $(PLATFORM_DIR)/sg13g2.lyp $@ 1000
+
+# Congestion map of the final layout's global routing, and the places of the spare flops
+congestion-picture: runs/congestion.png
+
+runs/congestion.png: $(FINAL_GDS) scripts/congestion_picture.py
+	$(PYTHON_EXE) scripts/congestion_picture.py $(FINAL_DIR)/charlock_cpe.def $(FLOW_BUILD)/5_1_congestion.rpt $@ 800
+
+spare-picture: runs/spares.png
+
+runs/spares.png: $(FINAL_GDS) scripts/congestion_picture.py scripts/spare_cells.py
+	$(PYTHON) scripts/spare_cells.py $(FINAL_DIR)/charlock_cpe.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --max-distance 1e9 --points $(FLOW_BUILD)/spare_flops.txt > /dev/null
+	$(PYTHON_EXE) scripts/congestion_picture.py $(FINAL_DIR)/charlock_cpe.def $(FLOW_BUILD)/spare_flops.txt $@ 800

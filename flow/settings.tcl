@@ -52,6 +52,7 @@ set sram_clock_reach 150.0
 set sram_clock_advance 0.3
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2
+set sum_gate_delay sg13g2_buf_1
 set setup_margin 0.3
 set ready_margin 0.85
 set input_hold_margin 0.07
