@@ -69,21 +69,20 @@ while {[llength $nets]} {
         } elseif {$master eq "sg13g2_slgcp_1"} {
             dict lappend sinks gate $iterm
             set output [$inst findITerm GCLK]
-            lappend tree_pins [pin_name $output]
             set spare_gate [expr {[tied [$inst findITerm GATE]] && [tied [$inst findITerm SCE]]}]
+            if {!$spare_gate} { lappend tree_pins [pin_name $output] }
             foreach load [[$output getNet] getITerms] {
                 if {$load eq $output} continue
                 set q [[$load getInst] findITerm Q]
                 set q_net [expr {$q eq "NULL" ? "NULL" : [$q getNet]}]
                 if {$spare_gate && ($q_net eq "NULL" || [llength [$q_net getITerms]] == 1)} {
                     dict lappend sinks spare $load
-                    lappend tree_pins [pin_name $load]
                 }
             }
             if {!$spare_gate} { lappend nets [$output getNet] }
         } elseif {[[$inst getMaster] isBlock]} {
             dict lappend sinks sram $iterm
-        } else {
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
             dict lappend sinks flop $iterm
         }
     }
@@ -107,7 +106,8 @@ proc spread {iterms} {
 
 set failures {}
 puts "corner $corner, [file tail $def_file], [file tail $spef_file]"
-foreach kind {flop spare sram gate} {
+puts "spare  [llength [dict get $sinks spare]] pins behind gates whose enables are tied low, never clocked"
+foreach kind {flop sram gate} {
     set members [dict get $sinks $kind]
     if {![llength $members]} continue
     lassign [spread $members] low high
@@ -145,7 +145,7 @@ puts [format "skew over the flops %.3f ns, largest insertion delay %.3f ns" $ske
 # The timer's own figure, which also counts the clock gates' enable checks and the SRAMs' pins
 report_clock_skew -digits 3
 
-# Worst slew on the tree, every pin of the clk tree and the clock pins of pclk's flops
+# Worst slew on the tree, every pin of the clk tree but behind a spare gate, whose clock never runs
 set worst_slew 0.0
 set worst_pin ""
 foreach name [lsort -unique $tree_pins] {

@@ -19,6 +19,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--max-distance", type=float, required=True)
+parser.add_argument("--points", help="writes the spare flops' places, x y in um, for a picture")
 args = parser.parse_args()
 
 # Pin directions and cell sizes from the LEFs
@@ -162,6 +163,10 @@ print(f"spares: {len(spare)} cells, {area:.1f} um2")
 flops = [(cells[inst][1], cells[inst][2]) for inst, kind in spare.items() if kind == "flop"]
 control = [(name, x, y) for name, (master, x, y) in cells.items()
            if name.replace("\\", "").split(".")[0] in CONTROL_UNITS and name not in spare]
+if args.points:
+    with open(args.points, "w") as channel:
+        for x, y in flops:
+            channel.write(f"{x:.2f} {y:.2f}\n")
 if not flops or not control:
     print(f"FAIL spare cells: {len(flops)} spare flops and {len(control)} control-logic cells found")
     sys.exit(1)
