@@ -191,9 +191,34 @@ proc scan_loads {net} {
     }
     return $found
 }
+# A spare flip-flop drives nothing and is clocked by a gate whose enables come from tie cells; it stays out of the
+# chains, and one that a change takes is counted as any other
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return 0 }
+    return [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+}
+proc spare_flop {inst} {
+    set q [[$inst findITerm Q] getNet]
+    if {$q ne "NULL" && ([llength [$q getITerms]] > 1 || [llength [$q getBTerms]] > 0)} { return 0 }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [set driver [$clock getFirstOutput]] eq "NULL"} { return 0 }
+    set gate [$driver getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} { return 0 }
+    return [expr {[tied [$gate findITerm GATE]] && [tied [$gate findITerm SCE]]}]
+}
 if {$stage eq "placed"} {
     set flops {}
-    foreach inst [$block getInsts] { if {[$inst findITerm SCD] ne "NULL"} { dict set flops [$inst getName] 0 } }
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[spare_flop $inst]} {
+            incr spares
+            continue
+        }
+        dict set flops [$inst getName] 0
+    }
+    puts "scan: $spares spare flip-flops, outside the chains"
     for {set i 0} {$i < 8} {incr i} {
         set input [$block findBTerm "scan_in\[$i\]"]
         set expected [expr {$i < $scan_chains_clk ? "clk" : "pclk"}]

@@ -293,6 +293,34 @@ flops = sorted(name for name, (cell_name, _) in instances.items() if cells[cell_
 if not flops:
     fail(f"no flop in {args.netlist}")
 
+# Spare flops, found by connectivity: the output drives nothing, and the clock comes straight from a gate whose
+# enables come from tie cells. A spare that a change takes is counted like any other flop.
+loaded = {bit for cell_name, connections in instances.values()
+          for pin, bit in connections.items() if pin not in cells[cell_name].outputs}
+loaded |= {resolve(bit) for bit in assigns.values()}
+loaded |= {name for name, way in ports.items() if way == "output"}
+
+
+def tied(bit):
+    driver = drivers.get(bit)
+    return driver is not None and instances[driver[0]][0].startswith("sg13g2_tie")
+
+
+def spare(name):
+    cell_name, connections = instances[name]
+    if any(connections.get(pin) in loaded for pin in cells[cell_name].outputs):
+        return False
+    driver = drivers.get(connections.get(cells[cell_name].clock))
+    if driver is None or cells[instances[driver[0]][0]].kind != "gate":
+        return False
+    gate_pins = instances[driver[0]][1]
+    return all(tied(gate_pins.get(pin)) for pin in ("GATE", "SCE"))
+
+
+spares = [name for name in flops if spare(name)]
+flops = [name for name in flops if name not in set(spares)]
+print(f"spare flops left out: {len(spares)}")
+
 
 # Backward cone of a flop's next state, cut at sequential cells, ports, the input limit and the depth limit
 def cone_of(name):
