@@ -41,19 +41,20 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
 
 .PHONY: checks checks-bad checks-placed path-groups power-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
-        port-path cell-kinds clock-gating spare-check clock-tree overflow port-margin scan-check-bad xcheck-bad \
+        port-path cell-kinds clock-gating spare-check version-ties clock-tree overflow port-margin scan-check-bad xcheck-bad \
         lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad cell-kinds-bad clock-gating-bad \
-        spare-check-bad clock-tree-bad overflow-bad port-margin-bad
+        spare-check-bad version-ties-bad clock-tree-bad overflow-bad port-margin-bad
 
 # Each check runs, and any failure fails the target at the end
 CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
-          clock-tree overflow views-check port-margin
+          version-ties clock-tree overflow views-check port-margin
 
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad \
-            cell-kinds-bad clock-gating-bad spare-check-bad clock-tree-bad overflow-bad views-check-bad port-margin-bad
+            cell-kinds-bad clock-gating-bad spare-check-bad version-ties-bad clock-tree-bad overflow-bad views-check-bad \
+            port-margin-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
@@ -329,3 +330,19 @@ port-margin-bad:
 	@! $(MAKE) --no-print-directory port-margin PORT_MARGIN_NS=5 CHECKS_BUILD=$(CHECKS_BUILD)/bad > /dev/null
 	@grep -q "^FAIL port margin: results in leaves" $(CHECKS_BUILD)/bad/port_margin.log
 	@echo "PASS port-margin-bad: the port margin check fails on a bar of 5 ns"
+
+# The version field's tie cells: side by side, one of each pair connected, and the version they give
+version_ties = $(RUN_CHECK) version-ties $(2)/version_ties.log '^bit|^version' $(CHECK_PYTHON) scripts/version_ties.py $(1)
+
+version-ties:
+	@$(call version_ties,$(CHECK_DEF),$(CHECKS_BUILD))
+
+# Bit 3's tie-low cell moved 9.6 um east in a copy
+version-ties-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) -c "import re, sys; t = open(sys.argv[1]).read(); \
+	  t = re.sub(r'(g_bit\\\\\\[3\\\\\\]\.u_low \S+ .*?\( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 9600), t, count=1); \
+	  open(sys.argv[2], 'w').write(t)" $(CHECK_DEF) $(CHECKS_BUILD)/bad/version_moved.def
+	@! $(call version_ties,$(CHECKS_BUILD)/bad/version_moved.def,$(CHECKS_BUILD)/bad)
+	@grep -q "^FAIL version ties: bit 3: the two cells are not side by side" $(CHECKS_BUILD)/bad/version_ties.log
+	@echo "PASS version-ties-bad: the version check fails with one tie cell moved out of its pair"
