@@ -327,7 +327,8 @@ port-margin:
 
 # The bar raised to 5 ns, beyond any share of the result port
 port-margin-bad:
-	@! $(MAKE) --no-print-directory port-margin PORT_MARGIN_NS=5 CHECKS_BUILD=$(CHECKS_BUILD)/bad > /dev/null
+	@! $(MAKE) --no-print-directory port-margin PORT_MARGIN_NS=5 CHECKS_BUILD=$(CHECKS_BUILD)/bad VIEWS_REPORT=$(VIEWS_REPORT) \
+	  > /dev/null
 	@grep -q "^FAIL port margin: results in leaves" $(CHECKS_BUILD)/bad/port_margin.log
 	@echo "PASS port-margin-bad: the port margin check fails on a bar of 5 ns"
 

@@ -9,7 +9,12 @@ import sys
 
 log, group, minimum = sys.argv[1], sys.argv[2], float(sys.argv[3])
 margin = None
-for line in open(log):
+try:
+    lines = open(log).readlines()
+except OSError as error:
+    print(f"FAIL port margin: {error}")
+    sys.exit(1)
+for line in lines:
     found = re.search(r"\| slow " + re.escape(group) + r" +\|.*setup slack +(-?[\d.]+) \(block share ([\d.]+) ns\)", line)
     if found:
         margin, share = float(found.group(1)), float(found.group(2))
