@@ -2,7 +2,7 @@ Charlock-CPE integration notes
 ==============================
 
 Charlock-CPE is delivered as one flat hard macro, ``charlock_cpe``, of 1910.88 x 1273.86 um in IHP SG13G2. These
-notes give what the chip needs around it, as the layout of release 1.3 was built and read back (runs R21 and R22);
+notes give what the chip needs around it, as the layout of release 1.4 was built and read back (runs R24 and R25);
 what changed since earlier releases is in :doc:`release_notes`. Ports,
 registers and their behaviour are specified in :doc:`interface`, and the design itself in :doc:`specification`.
 
@@ -60,8 +60,10 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
 by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
 TopMetal2 grid of about 635 um pitch would cross it, and reads 0.089% (1.07 mV on ``VDD``, 0.087% on ``VSS``) of the
-supply at the worst instance (run R21; 1.06 mV in R19). The block draws 42.26 mW at 7.60 ns on the bench's workload at
-the typical corner, 5.60 mW of it in the clock trees (41.98 and 5.42 mW in release 1.2). A chip grid that joins each
+supply at the worst instance in release 1.3 (run R21; 1.06 mV in R19), and 0.088% (1.01 mV on ``VDD``, 1.05 mV on
+``VSS``) in release 1.4 (R24). The block draws 41.68 mW at 7.60 ns on the bench's workload at
+the typical corner, 5.24 mW of it in the clock trees (run R24; 42.26 and 5.60 mW in release 1.3, 41.98 and 5.42 mW
+in release 1.2). A chip grid that joins each
 strap at least that often keeps the macro's share of the drop at that level. The chip's own drop adds to this, so the
 chip's budget for the supply must leave the macro that share.
 
@@ -83,23 +85,23 @@ paths:
 ========= ============================ ============================
 Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
 ========= ============================ ============================
-``clk``   1.113 to 2.044 ns            0.441 to 0.804 ns
-``pclk``  0.700 to 0.867 ns            0.280 to 0.349 ns
+``clk``   1.014 to 1.706 ns            0.430 to 0.704 ns
+``pclk``  0.766 to 0.856 ns            0.307 to 0.345 ns
 ========= ============================ ============================
 
-These are the figures of release 1.3 (run R21). Release 1.2 had 1.111 to 1.867 ns and 0.441 to 0.733 ns on ``clk``.
-The largest insertion delay of release 1.3 is that of the 25 ``LINE_STATS`` flops, which are clocked one gate delay
-after the leaf of the tree above their gates.
+These are the figures of release 1.4's views (run R24). Release 1.3 had 1.113 to 2.044 ns and 0.441 to 0.804 ns on
+``clk``, and release 1.2 1.111 to 1.867 ns and 0.441 to 0.733 ns. On the sign-off extraction the flops of ``clk``
+spread from 1.642 to 1.848 ns at the slow corner in release 1.4.
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
 registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
 The macro's port registers sit near the late end of the spread: their mean arrival, to which the port budgets count,
 is 1.878 ns at the slow corner and 0.791 ns at the fast one for ``clk`` in release 1.3 (1.869 and 0.787 ns in 1.2).
-A chip balanced to release 1.2's largest insertion delay moves its balance point 0.177 ns later at the slow corner
-and 0.071 ns later at the fast one for release 1.3. The port budgets in the next section then hold with the margins
-that the readback found. A tree that balances ``clk`` to its earliest register instead leaves the spectrum input and
-the result ready input short of hold at the fast corner (by 169 and 57 ps in the readback of release 1.3), and
-``pclk`` balanced to its earliest register leaves the APB inputs 13 ps short.
+A chip balanced to release 1.3's largest insertion delay moves its balance point 0.338 ns earlier at the slow corner
+and 0.100 ns earlier at the fast one for release 1.4. The port budgets in the next section then hold with the margins
+that the readback found. A tree that balances ``clk`` to its earliest register instead leaves the spectrum input no
+hold margin and the result ready input 10 ps short of hold at the fast corner in the readback of release 1.4 (169 and
+57 ps short in release 1.3), while ``pclk`` balanced to its earliest register keeps the APB inputs 97 ps of hold.
 
 Port budgets
 ------------
@@ -115,23 +117,23 @@ beside the sensor receiver.
 ============================== ========= ============ ===================== =====================
 Group                          Clock     Outside      Setup slack, slow     Hold slack, fast
 ============================== ========= ============ ===================== =====================
-spectrum input                 ``clk``   5.53 ns      0.786 ns (0.954)      0.194 ns (0.130)
-``s_axis_tready``              ``clk``   5.53 ns      1.068 ns (0.939)      0.207 ns (0.264)
-``m_axis_tready``              ``clk``   3.83 ns      0.145 ns (0.846)      0.306 ns (0.244)
-results and ``line_sync``      ``clk``   3.83 ns      2.073 ns (1.963)      0.105 ns (0.139)
-APB inputs                     ``pclk``  8 ns         8.983 ns (8.994)      0.056 ns (0.057)
-APB outputs                    ``pclk``  8 ns         9.875 ns (9.886)      0.146 ns (0.146)
+spectrum input                 ``clk``   5.53 ns      0.531 ns (0.786)      0.274 ns (0.194)
+``s_axis_tready``              ``clk``   5.53 ns      1.042 ns (1.068)      0.227 ns (0.207)
+``m_axis_tready``              ``clk``   3.83 ns      1.645 ns (0.145)      0.264 ns (0.306)
+results and ``line_sync``      ``clk``   3.83 ns      1.970 ns (2.073)      0.122 ns (0.105)
+APB inputs                     ``pclk``  8 ns         8.915 ns (8.983)      0.135 ns (0.056)
+APB outputs                    ``pclk``  8 ns         9.825 ns (9.875)      0.187 ns (0.146)
 ============================== ========= ============ ===================== =====================
 
 The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every input
 through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (``make
-eco-views-check`` on the views of release 1.3, run R21, at 7.60 ns; release 1.2's in parentheses, run R19). The hold
+views-check`` on the views of release 1.4, run R24, at 7.60 ns; release 1.3's in parentheses, run R21). The hold
 column assumes an outside path of at least 0 ns. At a longer period the setup slacks grow by the difference.
 
-Release 1.3 spends most of the margin on ``m_axis_tready``. The line statistics count the accepted words, so the
-handshake now also reaches the running counts and the statistics gates, and its net inside the output stage carries
-their loads. The worst path from the pin lost 0.524 ns, and the later balance point above takes 0.177 ns more, which
-every input pays. The budget of 3.83 ns outside still holds with 0.145 ns to spare.
+In release 1.4 ``m_axis_tready`` reaches only the output stage's handshake registers, ``line_sync``'s register and
+one flop of the line statistics, which count from that registered handshake, and the flow repairs the port's paths
+to a budget 0.85 ns tighter than the written one. Release 1.3 had left 0.145 ns there. The spectrum input keeps
+0.531 ns, since its registers are clocked early in the tree against the view's largest insertion delay.
 
 The resets and the test ports have no budget in the functional mode. ``rst_n`` and ``presetn`` are bounded only by a
 7.0 ns maximum delay from the pin to their synchronizers (8.0 ns in releases 1.0 and 1.1). In ``shift`` every port
@@ -159,12 +161,11 @@ last flop are clocked straight from the tree, not through a clock gate.
 Chain   0         1        2       3       4       5       6       7
 ======= ========= ======== ======= ======= ======= ======= ======= =======
 Clock   ``clk``   ``clk``  ``clk`` ``clk`` ``clk`` ``clk`` ``clk`` ``pclk``
-Length  582       577      577     577     577     577     612     88
+Length  587       583      583     583     583     583     581     88
 ======= ========= ======== ======= ======= ======= ======= ======= =======
 
-These are the chains of release 1.3. Its 41 new flops are spliced into chain 6 (40, beside the result port) and
-chain 0 (the sticky saturation flag beside the register file); release 1.2 had 581, 577, 577, 577, 577, 577, 572
-and 88.
+These are the chains of release 1.4, stitched anew by location; release 1.3 had 582, 577, 577, 577, 577, 577, 612
+and 88. The 24 spare flops are in no chain (see Spare cells).
 
 =============== ============= ============== ==========================================================
 Mode            ``scan_en``   ``test_mode``  Notes
@@ -177,6 +178,40 @@ capture         0             1              reset synchronizers bypassed, so th
 Every clock gate's test enable is ``scan_en``, so all gates are open during shift. Shift has been simulated through
 every chain on the final netlist. No ATPG pattern set has been made, and no fault coverage is claimed. Timing is
 signed off in the functional and shift modes only; capture cycles at speed are not timed.
+
+
+Spare cells and the version field
+---------------------------------
+
+Release 1.4 is the base for metal-only changes. Twelve groups of spare cells stand among the control logic, so that
+every cell of the register file, sequencer, input, peak and output stages and line statistics lies within about
+200 um of two spare flops (202.6 um at most, run R24; ``runs/spares.png``). Each group holds two scan flops with
+reset (``sg13g2_sdfrbpq_1``) behind a clock gate of its own (``sg13g2_slgcp_1``) on a leaf of the ``clk`` tree, two
+NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a MUX2, a buffer, a delay cell (``sg13g2_dlygate4sd3_1``),
+an antenna diode and five tie cells. The instances are ``g_spare[0..11].u_group.*`` in the netlist. Every spare
+input is tied to the level at which the cell leaks least, every output is open, and the spare gates' ``GATE`` and
+``SCE`` are tied low, so no spare toggles in any mode and the spare flops hold 0 under their held reset.
+
+``ID`` bits 15:8 come from eight pairs of tie cells, ``u_regs.u_version.g_bit[b].u_high`` (``sg13g2_tiehi``) and
+``u_low`` (``sg13g2_tielo``), side by side in one row near the register file's read data registers; the connected
+cell of each pair gives the bit. Release 1.4 connects the pairs for version 0x02 (``ID`` 0x4350_0210, as release
+1.3).
+
+A metal-only change on this base keeps every cell, the fill and the clock tree where they are, and works in the
+routing layers alone:
+
+- To change the version, move each changed bit's connection from one cell of its pair to the other.
+- To add logic, take spare gates of the nearest group, take their inputs off the tie nets and their outputs to the
+  new loads. A buffer or delay cell serves a repaired path, and the diode a new net that breaks the antenna rule.
+- To add a flop, take one of a group's two spare flops: connect its ``D``, ``RESET_B``, ``SCE`` (to ``scan_en``) and
+  ``SCD``, and move the group's gate's ``GATE`` tie to the enable the flop needs (a plain tie-high for a flop without
+  an enable) and its ``SCE`` tie to ``scan_en``. The group's other flop then sees the gated clock too, and stays
+  spare only while its ``RESET_B`` stays tied low. A new flop joins a scan chain by a splice in metal, or stays out
+  of scan, which the scan check then reports.
+
+The project's checks find spares by connectivity (outputs that drive nothing, a gate with both enables on tie
+cells), so a spare that a change takes is checked like any other cell. The change is timed, routed and signed off
+against release 1.4's database with ``[frozen]`` holding the base layers.
 
 SRAMs
 -----
@@ -254,10 +289,9 @@ Hand-off views
      - constraints of the ``func`` and ``shift`` modes, with the budgets given against the clocks themselves
 
 Every view is built by ``make views`` from a clean checkout, into ``build/flow/views/``, and ``make views-check``
-reads each back in a fresh session as listed in the release record. The views of release 1.3 are built by ``make
-eco-views`` into ``build/eco1/views/``, and ``make eco-views-check`` reads them back the same way and compares the LEF
-with release 1.2's: the pins, supply straps and obstructions are equal shape for shape, and only the pins' antenna
-figures differ. The Liberty views are written one corner to a
+reads each back in a fresh session as listed in the release record. ``make lef-compare BASE_LEF=...`` compares the
+LEF with an earlier release's: release 1.4's has release 1.3's pins, supply straps and obstructions shape for shape,
+and only the pins' antenna figures differ (run R24). The Liberty views are written one corner to a
 session, from constraints without the driving cells, so that the fast view carries the fast delays. They leave out
 the bounds between the two clocks, so they are a little tighter than the macro on those paths.
 

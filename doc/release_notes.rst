@@ -1,6 +1,37 @@
 Charlock-CPE releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 is the next base layout. It has the function of release 1.3, taken from the patches into the design's
+own sources and laid out anew from synthesis at 7.60 ns, with spare cells and a version field that a metal-only change
+can use. Ports, pins, registers, the result word, the port budgets, the throughput of 128 cycles and the latency of
+156 cycles are those of release 1.3. The block places 31,984 cells with 531,231 um2 of cell area and draws 41.68 mW on
+the bench's workload at 7.60 ns, 5.24 mW of it in the clock tree. Its closing run is R24 and its release record R25.
+
+What changes for the chip:
+
+- ``LINE_STATS`` changes one cycle later than in release 1.3, at the end of the cycle in which ``line_sync`` is high.
+  A driver that reads it in the cycle of ``line_sync`` reads the line before.
+- ``ID`` still reads 0x4350_0210. Its version field now comes from tie cells that a metal-only change can reconnect.
+- The LEF has the pins, supply straps and obstructions of release 1.3, shape for shape; only the pins' antenna
+  figures differ.
+- The clock insertion delay of ``clk`` in the views is 1.014 to 1.706 ns at the slow corner and 0.430 to 0.704 ns at
+  the fast one, where release 1.3 reached 2.044 and 0.804 ns. A chip balanced to the largest insertion delay moves
+  its balance point that much earlier.
+- ``m_axis_tready`` keeps 1.645 ns beyond the macro's share at 7.60 ns (0.145 ns in release 1.3, 0.846 ns in 1.2).
+  The spectrum input keeps 0.531 ns (0.786 ns), ``s_axis_tready`` 1.042 ns (1.068 ns).
+- The scan chains are stitched anew: 587, 583, 583, 583, 583, 583, 581 and 88 flops. The 24 spare flops are in none.
+- Twelve groups of spare cells and the version ties add 268 cells that never toggle.
+
+How a metal-only change is made on this base is in :doc:`integration`.
+
+Open items of the release, in ``signoff/pending``: global routing leaves 2 tracks over its adjusted capacity
+(22 in release 1.2), the clock tree's slew reaches 177 ps at the slow corner against a bar of 130 ps (116 ps at the
+typical corner, where sign-off's limit of 150 ps applies), and six lanes' accumulator loops lie 0.13 to 0.30 ns below
+release 1.2's, each at +0.746 ns or more. The sign-off command passes; the project's own figures above do not all.
+
 Release 1.3
 -----------
 

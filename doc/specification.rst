@@ -429,22 +429,22 @@ stop few clock edges for its own cost.
      - ``address_q`` of each SRAM
      - 9 x4
      - ``g_address[s].u_address_gate``, an array read or a register access of that SRAM (release 1.1)
-   * - line statistics (release 1.3)
+   * - line statistics
      - ``point_count_q``, ``valid_count_q``
      - 7 x2
-     - none, since they load on the accepted handshake and are port registers of ``m_axis_tready``, whose clock
-       must arrive with the other result-port registers
-   * - line statistics (release 1.3)
+     - ``u_count_gate``, the registered handshake (since release 1.4; release 1.3 kept them on the ungated clock as
+       port registers of ``m_axis_tready``)
+   * - line statistics
      - ``valid_points_q``, ``points_q``, ``aborted_q``, ``lines_q``
      - 25
-     - ``u_stats_gate``, the accepted last word of a line
+     - ``u_stats_gate``, the registered handshake of a line's last word
    * - MAC array, window, tap broadcast, template store, peak stage, divider
      - accumulators, products, sums, pixel window, tap and template capture, peak search and divider registers
      - 3,235
      - their own gates, opened while the unit works on a point
 
-Release 1.3 has 3,799 of 4,167 flops (91.2%) behind a gate on its final netlist (run R21): its 25 statistics flops
-behind the new gate, and its running counts, saturation pulse and sticky flag on the ungated clock.
+Release 1.4 has 3,813 of 4,171 flops (91.4%) behind a gate on its final netlist (run R24), its 24 spare flops not
+counted. Release 1.3 had 3,799 of 4,167 (91.2%, run R21), with its running counts on the ungated clock.
 Measured by ``make clock-gating`` on the final netlist of release 1.2 (run R19), 3,774 of the 4,126 flops (91.5%)
 take their clock from a gate: 3,698 of 4,038 on ``clk`` and 76 of 88 on ``pclk``. The 48 added tap copies load
 through the tap gate, and the 12 added flag copies, like the flags they copy, through none. Release 1.1 had 3,726 of
@@ -758,9 +758,10 @@ flops become scan flops, spliced as one segment into the ``clk`` chain that pass
 of the release is cut. The new cells are placed with every other cell locked, and only the changed nets are routed
 again. A load far from every net of an existing source hangs on a buffer of its own beside that net. Timing repair
 holds every cell and net of release 1.2, and no cell of the existing clock trees is resized or moved. The final
-netlist is proved equal to the synthesized patched RTL by the sign-off run. Release 1.3 has its own sign-off
+netlist is proved equal to the synthesized patched RTL by the sign-off run. Release 1.3 had its own sign-off
 configuration, ``signoff/charlock_cpe_eco1.toml``, with the limits and goals of release 1.2 and a frozen table against
-the database of release 1.2.
+the database of release 1.2. Release 1.4 takes the change into the sources, and that method, its patches and its
+configuration remain at release 1.3's commit.
 
 Release 1.4: base layout for metal-only changes
 -----------------------------------------------
@@ -852,8 +853,8 @@ the repair of a long or a fast path.
      - at most eight pins each, the kit's fanout limit
      -
 
-The twelve groups hold 24 flops, 12 gates, 144 logic gates, 12 diodes and 60 tie cells, 252 cells and about 3,540 um2
-of cells, and the version field adds 16 tie cells. Every output of a spare is left open. The states come from the
+The twelve groups hold 24 flops, 12 gates, 144 logic gates, 12 diodes and 60 tie cells, 252 cells and 3,767 um2 of
+cells (run R24), and the version field adds 16 tie cells. Every output of a spare is left open. The states come from the
 typical Liberty's leakage tables, lowest of each cell, for example 43.4 of 49.1 to 164.8 for the NAND2 with ``A``
 high and ``B`` low.
 
@@ -887,9 +888,11 @@ Clock tree. The skew is taken over the flops, as the spread of their clock arriv
 extracted layout, with the SRAM clock pins, which the tree feeds at least 0.3 ns early on purpose, and the clock
 gates' pins reported beside it (``make clock-tree``). What sets it is the lanes' sum registers, which release 1.0 hung
 one level early on purpose (their gate takes the MAC gate's own tree net, so that the plain-wire capture of the
-accumulator keeps its hold), against the latest gated branches. Splitting each lane's MAC gate in two brought the
-spread to 0.22 ns, but the tree grew a level, to 2.10 ns of insertion delay, and repair took 1,100 more cells
-(run R23), so the lanes keep one MAC gate. The results are in the Status section below.
+accumulator keeps its hold), against the latest gated branches. A ``sg13g2_buf_1`` ahead of each sum gate now takes
+back part of that lead. Splitting each lane's MAC gate in two also narrowed the spread, to 0.22 ns, but the tree grew
+a level, to 2.10 ns of insertion delay, and repair took 1,100 more cells, and a gate of its own for each tap group
+moved the latest branch to the window's gate at 2.00 ns (run R23), so neither was kept. The results are in the Status
+section below.
 
 Routing. Global routing overflowed in two places in release 1.2 (run R18): at the middle of the lane grid's east edge,
 where the lanes' 544 sum wires met the peak stage's group multiplexer, and at the inner corner of the lower spectrum
@@ -941,6 +944,16 @@ of release 1.2 (see the section above), planned here first (``0bae2c7``) and rev
 EC-5 of the design review). The RTL, constraints and flow of release 1.2 are unchanged; the change is the patches
 in ``eco/`` and the scripted stages that apply them (run R21).
 
+Release 1.4 takes that change into the sources and is laid out anew as the base for metal-only changes (see Release
+1.4 above), planned here first (``373f01a``) and reviewed (rows CR4-1 to CR4-5 and BR-1 to BR-4). Its closing run
+R24 gave SIGNOFF PASS at 7.60 ns with setup +0.503 ns, hold +0.090 ns, 31,984 placed cells, 531,231 um2 of cells and
+41.68 mW. Of the project's own figures, the skew over the flops is 0.206 ns, the largest insertion delay 1.848 ns,
+the worst clock slew 116 ps at the typical corner and 85 ps at the fast one, the farthest control cell 202.6 um from
+a spare flop, and ``m_axis_tready`` keeps 1.645 ns beyond the block's share. Three figures miss their bars and stand
+in ``signoff/pending``: global routing leaves 2 tracks over the adjusted capacity, the clock slew at the slow corner
+reaches 177 ps against 130 ps, and six lanes' accumulator loops lie 0.13 to 0.30 ns below release 1.2's, at +0.746 ns
+or more.
+
 The outline was fixed from the measured design at ``be6ce7c`` and is now a setting of the flow, which no later
 netlist changes. Synthesis gave 456,010 um2 of standard cells, and the six macros take 792,943 um2. At 53% starting
 utilization the core needs (456,010 + 792,943) / 0.53 = 2,356,515 um2. With rows of 3.78 um, sites of 0.48 um, a
@@ -953,9 +966,11 @@ netlist that placement starts from filled more of the core: 519,107 um2 of cells
 clock gates the synthesized netlist has 449,788 um2 (52.73%) and the scan netlist 512,886 um2 (55.41%) in the same
 outline, and the routed layout 57.88% (``make utilization``, run R12). Release 1.1 keeps the outline, so its smaller
 netlist starts lower: 51.29% synthesized, 53.80% with scan flops and 55.36% routed (run R15). Release 1.2 has
-51.55%, 54.09% and 55.81% (run R19), and release 1.3 56.03% routed (run R21).
+51.55%, 54.09% and 55.81% (run R19), release 1.3 56.03% routed (run R21), and release 1.4 51.90%, 54.47% and 56.19%
+(run R24).
 
 The routed block of release 1.0 passed the whole sign-off run (run R12) and the release run (R13). Release 1.1 passed
 the whole run in R15, and its release run is recorded as R16. Release 1.2 passed the whole run at 7.60 ns in R19, and
 its release run is recorded as R20. Release 1.3 passed the whole run, together with release 1.2 rebuilt, in R21,
-and its release run is recorded as R22. Measured figures are kept in the README and in ``runs/``.
+and its release run is recorded as R22. Release 1.4 passed the whole run in R24, and its release run is recorded as
+R25. Measured figures are kept in the README and in ``runs/``.

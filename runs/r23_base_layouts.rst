@@ -101,7 +101,27 @@ whose gate hangs on the MAC gate's own tree net since release 1.0, so that they 
 wire with hold to spare. The latest are the widest gated branches (a lane's MAC gate with 62 flops behind it, the tap
 gate, a template capture gate). Splitting each lane's MAC gate in two, so that each drives at most five leaves, gave
 0.22 ns of spread, but 2.10 ns of insertion and 1,100 more cells of repair, on the layout with the multiplexer in the
-middle, and was not kept. The worst slew on the tree was 0.155 to 0.194 ns at the slow corner, 0.108 ns at the
+middle, and was not kept. The later trials, on the closing floorplan:
+
+=============================================================== ========= =========== =========== ==========
+Tree                                                            Spread    Insertion   Overflow    Cells
+=============================================================== ========= =========== =========== ==========
+sum gates on the MAC gates' nets (t27)                          0.282 ns  1.786 ns    2           31,892
+a ``sg13g2_buf_1`` ahead of every sum gate (t32, kept)          0.229 ns  1.819 ns    2           31,990
+the same, row strips 20 um wide (t34)                           0.264 ns  1.944 ns    0           31,952
+the buffer only where a lane's lead exceeds 0.15 ns             0.255 ns  1.900 ns    1           31,933
+the same at 0.10 ns                                             0.189 ns  1.899 ns    1           31,896
+sum gates left where the tree builder put them, strips 20 um    0.231 ns  1.931 ns    0           31,990
+one tap gate for each lane group as well                        0.213 ns  1.998 ns    5           31,931
+the tree builder's slew aim at 110 ps                           0.232 ns  1.941 ns    0           32,269
+=============================================================== ========= =========== =========== ==========
+
+With a buffer in every lane the sum registers overshot in some lanes and became the latest flops (1.944 ns). Where
+the sum registers no longer set the spread, the latest branch sets the insertion delay: the tap gate's 96 flops, and
+once that gate was split, the window's gate. The slew aim added 350 cells to the tree and still left 198 ps at a
+third-level buffer's input. Only the second row met the skew, the insertion delay and the cell goal together; the
+narrower strips cleared the overflow in layouts that missed the clock tree's figures, and no layout met all three.
+ The worst slew on the tree was 0.155 to 0.194 ns at the slow corner, 0.108 ns at the
 typical corner and 0.071 ns at the fast one (t19), at the inputs of the tree's upper buffers and of leaves below the
 lanes' gates.
 
