@@ -236,7 +236,7 @@ when the run that covers it has passed, and the status names that run (see ``run
        it would cost the template SRAM read 0.3 ns of its +0.435 ns.
      - The skew is taken over the flops at the slow corner, with the SRAM and gate pins reported beside it.
      - ``make clock-tree``, run record
-     - R24_STATUS_CR41
+     - closed (R24)
    * - CR4-2
      - high
      - Spare flops with tied clock pins can never be clocked: the leaves are full at eight sinks, a frozen tree takes
@@ -273,7 +273,7 @@ when the run that covers it has passed, and the status names that run (see ``run
      - The statistics count from a registered handshake, one cycle later; :doc:`interface` gives the new update
        cycle.
      - ``make port-margin``, ``line_stats`` run of the locked testbench
-     - R24_STATUS_BR1
+     - closed (R24)
    * - BR-2
      - medium
      - Spare groups placed on the global placement's control cells left a control cell 262 to 385 um from every
