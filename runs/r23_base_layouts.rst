@@ -70,7 +70,10 @@ corner, but their outputs then ran to the register file at the west end, for abo
 lower SRAM's pin edge on a gcell boundary, moving it 5 um north or 1.6 um south, left 3 to 4 tracks, and was not kept.
 
 The remaining one or two tracks move between the strip's middle and the corner from one layout to the next, and
-every change of this release's flow moved them. The closing layout's figure is in R24.
+every change of this release's flow moved them. One of the two that stay in the closing layout is in the strip where
+a VDD strap's via column crosses it, which leaves that gcell 9 of its 19 tracks. A strip that leaves out the strap's
+column, on the closing flow after R24, cleared the overflow, but its tree spread the flops over 0.275 ns with 2.071 ns
+of insertion, and was not kept. The closing layout's figure is in R24.
 
 Port margin of ``m_axis_tready``
 --------------------------------

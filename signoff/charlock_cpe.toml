@@ -110,8 +110,9 @@ sources.VSS = [
     ["TopMetal1", 1708.44, 955.0], ["TopMetal1", 1768.44, 955.0], ["TopMetal1", 1828.44, 955.0], ["TopMetal1", 1888.44, 955.0],
 ]
 
-# The 7.60 ns grade of release 1.2, with area and power against release 1.1's 30,829 cells, 511,570 um2 and
-# 36.98 mW at 8.51 ns
+# The 7.60 ns grade since release 1.2. Release 1.4's cell goal counts its spare cells and version ties: release
+# 1.3's RTL synthesizes to 27,319 cells, release 1.2 placed 4,213 beside its synthesis, and the spares with their
+# ties are about 270 more.
 [[goal]]
 figure = "period_ns"
 max = 7.60
