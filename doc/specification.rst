@@ -853,10 +853,10 @@ the repair of a long or a fast path.
      - at most eight pins each, the kit's fanout limit
      -
 
-The twelve groups hold 24 flops, 12 gates, 144 logic gates, 12 diodes and 60 tie cells, 252 cells and 3,767 um2 of
+The twelve groups hold 24 flops, 12 clock gates, 144 logic gates, 12 diodes and 60 tie cells, 252 cells and 3,767 um2 of
 cells (run R24), and the version field adds 16 tie cells. Every output of a spare is left open. The states come from the
-typical Liberty's leakage tables, lowest of each cell, for example 43.4 of 49.1 to 164.8 for the NAND2 with ``A``
-high and ``B`` low.
+typical Liberty's leakage tables, lowest of each cell: the NAND2 with ``A`` high and ``B`` low leaks 43 pW, against 49
+to 165 pW in its other states.
 
 Spare clocking. The kit's leaves are full at eight sinks, and a change with the clock tree frozen cannot add a clock
 buffer, so each group's flops sit behind the group's own spare gate, which hangs on a leaf of the ``clk`` tree. Both
@@ -882,7 +882,8 @@ Version field. ``cpe_version_ties`` holds, for each bit of ``ID`` 15:8, one ``sg
 moving that connection. Synthesis keeps all sixteen cells (``set_dont_touch``). Placement leaves them out of its
 shared-tie step by instance path and sets them side by side in one row, in bit order, high before low, on the row
 nearest the register file's read data registers of bits 15:8, clear of every blockage, held in place from then on.
-The hand-off netlist read back gives ``ID`` 0x4350_0210 in the bench's ``registers`` run.
+The sign-off run's bench on the final netlist reads ``ID`` as 0x4350_0210 (``registers`` run), and ``make
+version-ties`` finds each pair side by side with one cell connected, and reads version 0x02 from the connections.
 
 Clock tree. The skew is taken over the flops, as the spread of their clock arrival at the slow corner on the
 extracted layout, with the SRAM clock pins, which the tree feeds at least 0.3 ns early on purpose, and the clock
