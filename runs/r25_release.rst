@@ -58,7 +58,8 @@ Extra DRC rules
 ``signoff run --only drc`` with a configuration that differs from ``signoff/charlock_cpe.toml`` only in its
 ``[decks] extra_rules`` and in reading a copy of R24's final DEF and GDS, at four cores:
 
-EXTRA_DRC_RESULT
+The run started at 19:45 on the release day and takes about two hours; until its result stands here, the extra rules
+are unchecked on release 1.4.
 
 CI
 --
