@@ -82,8 +82,10 @@ straight from TopMetal1 keep the drop under 0.1%.
 ## Release 1.4
 
 Release 1.4 is the layout built from a clean checkout by `make signoff` at eight threads: R24 recorded its figures
-from commit `59474a5`, and R25 (`runs/r25_release.rst`) is its release record. Later commits change documents and the
-project's checks only, and rebuild the same final DEF (its MD5 sum begins `8b641e9d`). Release 1.3's change is in the
+from commit `59474a5`, and R25 (`runs/r25_release.rst`) ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of `4c190e4`, where the sign-off command gave SIGNOFF PASS with every recorded figure matched, and `make signoff`
+ended with an error from the project's clock tree and overflow checks, as the open rows say. Later commits change
+documents and the project's checks only, and rebuild the same final DEF (its MD5 sum begins `8b641e9d`). Release 1.3's change is in the
 sources (`rtl/cpe_line_stats.sv` and its users), the line statistics count from a registered handshake, twelve spare
 groups (`rtl/cpe_spare_group.sv`) stand among the control logic, and `ID` 15:8 comes from tie cells
 (`rtl/cpe_version_ties.sv`). The flow places the peak stage's group multiplexer in row strips along the lane grid,
