@@ -221,5 +221,5 @@ KLayout, Yosys, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow 
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `eco/` | helpers for a later change on the routed database: the layout state before and after an edit, and the abstract compare against an earlier release |
+| `eco/` | scripts for a later change on the routed database: the layout state before and after an edit, and the abstract compare against an earlier release |
 | `runs/` | the run table, a record of each run that decided something, and the layout picture |
