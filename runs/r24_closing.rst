@@ -1,7 +1,7 @@
 R24: closing run of release 1.4
 ===============================
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``59474a5`` at eight threads: synthesis, the flow to
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``f4c675b`` at eight threads: synthesis, the flow to
 GDS, the hand-off views, the whole sign-off run and ``make checks``, in 10 minutes 53 seconds. The final DEF's MD5 sum
 begins ``8b641e9d``, as in the trial layout of the same configuration (R23). The figures went into
 ``runs/signoff.csv``. The checks of later commits (version ties, the placed design's constraint check, the clock

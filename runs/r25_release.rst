@@ -1,8 +1,8 @@
 R25: release 1.4
 ================
 
-``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``4c190e4``, which commits R24's figures and changes
-only documents and the project's checks after ``59474a5``, at eight threads (10 minutes 52 seconds), then ``make
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``48c4e6e``, which commits R24's figures and changes
+only documents and the project's checks after ``f4c675b``, at eight threads (10 minutes 52 seconds), then ``make
 checks-bad`` and ``make lef-compare`` with release 1.3's abstract. The final DEF equals R24's byte for byte (MD5 sum
 ``8b641e9d``), and the GDS equals R24's by ``strmcmp``. The kit's extra DRC rules ran on R24's copy of that layout.
 
@@ -64,6 +64,6 @@ are unchecked on release 1.4.
 CI
 --
 
-``.ci/run`` in a clean clone of ``dc1178c`` with an empty ``HOME``: model tests, lock, design, bench, coverage and
+``.ci/run`` in a clean clone of ``dc1c9cf`` with an empty ``HOME``: model tests, lock, design, bench, coverage and
 mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL and the early
-sign-off all passed, in 3 minutes.
+sign-off all passed, in 2 minutes 53 seconds.

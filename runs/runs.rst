@@ -243,7 +243,7 @@ of each run is in the file named in the last column.
      - 31,694, 56.0%
      - ``r22_release.rst``
    * - R23
-     - ``a796133`` to ``9c8a83f``
+     - ``a796133`` to ``823155a``
      - layouts of release 1.4 to GDS on the flow's extraction, three of them with the whole sign-off
      - +0.066 to +0.526
      - 0
@@ -253,7 +253,7 @@ of each run is in the file named in the last column.
      - 31,414 to 32,376
      - ``r23_base_layouts.rst``
    * - R24
-     - ``59474a5``
+     - ``f4c675b``
      - whole sign-off of release 1.4 from a clean checkout, SIGNOFF PASS, figures recorded; project checks pass but
        for the clock slew at the slow corner and 2 tracks of overflow
      - +0.503

@@ -18,7 +18,7 @@ east edge. `make picture` draws it from the GDS.
 ## Targets and results
 
 Each figure comes from run R24 (`runs/r24_closing.rst`), the whole sign-off with `make signoff` of release 1.4 from a
-clean checkout of commit `59474a5`, unless the run column says otherwise. Timing is at the slow corner (1.08 V, 125 C)
+clean checkout of commit `f4c675b`, unless the run column says otherwise. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV and parasitics extracted from the layout; hold is also checked at the fast corner.
 
 | Target | Specification | Measured | Run |
@@ -82,8 +82,8 @@ straight from TopMetal1 keep the drop under 0.1%.
 ## Release 1.4
 
 Release 1.4 is the layout built from a clean checkout by `make signoff` at eight threads: R24 recorded its figures
-from commit `59474a5`, and R25 (`runs/r25_release.rst`) ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of `4c190e4`, where the sign-off command gave SIGNOFF PASS with every recorded figure matched, and `make signoff`
+from commit `f4c675b`, and R25 (`runs/r25_release.rst`) ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of `48c4e6e`, where the sign-off command gave SIGNOFF PASS with every recorded figure matched, and `make signoff`
 ended with an error from the project's clock tree and overflow checks, as the open rows say. Later commits change
 documents and the project's checks only, and rebuild the same final DEF (its MD5 sum begins `8b641e9d`). Release 1.3's change is in the
 sources (`rtl/cpe_line_stats.sv` and its users), the line statistics count from a registered handshake, twelve spare
