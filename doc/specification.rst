@@ -610,17 +610,18 @@ Metal5, were not tried, because the rails fed straight from the TopMetal1 straps
 Size
 ----
 
-================================================= ============== ============== ============== ==============
-Unit                                              Estimate       R1             Release 1.1    Release 1.2
-================================================= ============== ============== ============== ==============
-MAC array, 16 lanes                               18,500         16,649         16,576         16,849
-pixel window and tap broadcast                    2,500          2,477          2,468          2,514
-input stage and sequencer                         1,800          1,604          1,592          1,596
-peak stage and divider                            3,000          6,126          3,442          3,535
-template store logic, register file, APB bridge   2,700          2,293          1,645          1,656
-output, top level, wrappers, synchronizers        2,500          1,050          1,015          1,030
-total                                             about 31,000   30,199         26,738         27,180
-================================================= ============== ============== ============== ==============
+================================================= ============== ============== ============== ============== ==============
+Unit                                              Estimate       R1             Release 1.1    Release 1.2    Release 1.4
+================================================= ============== ============== ============== ============== ==============
+MAC array, 16 lanes                               18,500         16,649         16,576         16,849         16,877
+pixel window and tap broadcast                    2,500          2,477          2,468          2,514          2,533
+input stage and sequencer                         1,800          1,604          1,592          1,596          1,591
+peak stage and divider                            3,000          6,126          3,442          3,535          3,520
+template store logic, register file, APB bridge   2,700          2,293          1,645          1,656          1,727
+output, line statistics, top level, wrappers      2,500          1,050          1,015          1,030          1,151
+spare groups                                                                                                  252
+total                                             about 31,000   30,199         26,738         27,180         27,651
+================================================= ============== ============== ============== ============== ==============
 
 The first synthesis counted 30,199 cells (run R1), within 3% of the estimate, so the design keeps 16 lanes. The peak
 stage was twice its estimate, because each 34-bit compare of a 16-way maximum and each subtractor of a divider that
@@ -630,8 +631,9 @@ selects take about 815, the selection of a group about 520, the amplitude about 
 about 240. The register file and template store lost their enable multiplexers to clock gates after R1. The column
 for release 1.1 is ``build/flow/synth_cells_by_unit.txt`` of the synthesis of run R15, and that for release 1.2
 the same file of run R19, synthesized at 7.60 ns with the register copies (about 160 cells of the MAC array and the
-tap broadcast); the rest of its growth is synthesis meeting the shorter clock. The layout adds clock-tree,
-hold, tie and repair cells to these (``make cell-kinds``).
+tap broadcast); the rest of its growth is synthesis meeting the shorter clock. Release 1.4's column is that file of
+run R24, with the line statistics (130 cells), the version ties (16, in the register file) and the spare groups. The
+layout adds clock-tree, hold, tie and repair cells to these (``make cell-kinds``).
 
 The lane count dominates the area. We build 16 lanes. The only other lane count that divides the 64 lags within the
 accepted range of 8 to 16 is 8, and it is taken only if the first synthesis lands far above the estimated size. A point
