@@ -124,7 +124,8 @@ the sum registers no longer set the spread, the latest branch sets the insertion
 once that gate was split, the window's gate. The slew aim added 350 cells to the tree and still left 198 ps at a
 third-level buffer's input. Only the second row met the skew, the insertion delay and the cell goal together; the
 narrower strips cleared the overflow in layouts that missed the clock tree's figures, and no layout met all three.
- The worst slew on the tree was 0.155 to 0.194 ns at the slow corner, 0.108 ns at the
+
+The worst slew on the tree was 0.155 to 0.194 ns at the slow corner, 0.108 ns at the
 typical corner and 0.071 ns at the fast one (t19), at the inputs of the tree's upper buffers and of leaves below the
 lanes' gates.
 
