@@ -56,10 +56,17 @@ Extra DRC rules
 ---------------
 
 ``signoff run --only drc`` with a configuration that differs from ``signoff/charlock_cpe.toml`` only in its
-``[decks] extra_rules`` and in reading a copy of R24's final DEF and GDS, at four cores:
+``[decks] extra_rules`` and in reading a copy of R24's final DEF and GDS, at four cores::
 
-The run started at 19:45 on the release day and takes about two hours; until its result stands here, the extra rules
-are unchecked on release 1.4.
+    PASS  drc          3 of 3 items passed, 3051 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    gds/wires   0 shapes of the database are missing from the GDS
+    gds/cells   0 cells differ between the GDS and the database
+    deck        ran 862 KLayout rules
+
+The kit's main and extra rules found no violation on release 1.4's layout, in 51 minutes, as on the layouts of
+releases 1.2 and 1.3 (R20, R22).
 
 CI
 --

@@ -263,3 +263,14 @@ of each run is in the file named in the last column.
      - 0
      - 31,984, 56.2%
      - ``r24_closing.rst``
+   * - R25
+     - ``48c4e6e``
+     - release sign-off of release 1.4 from a clean checkout, SIGNOFF PASS, record matched; checks-bad, LEF
+       compare; extra DRC rules on the same layout
+     - +0.503
+     - 0
+     - +0.090
+     - 2
+     - 0
+     - 31,984, 56.2%
+     - ``r25_release.rst``

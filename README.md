@@ -51,7 +51,7 @@ with 5% OCV and parasitics extracted from the layout; hold is also checked at th
 | version field | ID 15:8 settable in metal | eight tie pairs side by side, version 0x02 | R24, `make version-ties` |
 | full scan | every functional flop | 4,171 flops in 8 chains, shift simulated, 24 spare flops outside | R24, `make scan-check` |
 | clock gating | throughout, at least 91% | 91.4% of flops behind a gate, every group of more than four held bits gated or listed | R24, `make clock-gating` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules in R25 | R24, R25 |
+| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules (862), LVS clean | R24, R25 |
 | coverage | 90% of lines and branches | 99.5% and 98.7% by the locked testbench | R24 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R24 |
 
@@ -75,8 +75,8 @@ project's own figures miss their bars and stand in `signoff/pending`, after the 
 Also open or unchecked, as before: metal fill and density (the chip's), ATPG and fault coverage, a memory test of the
 SRAMs, timing of the scan capture mode, corner extraction of the SPEF views (scaled from one nominal extraction),
 four surviving mutants (5, 10, 17 and 96), and assertions from a random start state. The kit's extra DRC rules are
-left out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and run on the same
-layout in the release record. The planned Metal5 straps over the standard cells are not built (R2); the rails fed
+left out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells); a DRC run with them
+passed on the same layout (862 rules, no violation, R25). The planned Metal5 straps over the standard cells are not built (R2); the rails fed
 straight from TopMetal1 keep the drop under 0.1%.
 
 ## Release 1.4
@@ -96,8 +96,9 @@ sign-off's rule. What changed for the chip, and how a metal-only change is made 
 
 Closed: every sign-off check at the slow, typical and fast corners in the functional and shift modes, the locked
 limits and testbench (with release 1.3's runs), the goals of release 1.2, DRC with the kit's main rules, LVS, static
-IR drop, power, coverage and mutants, equivalence with the RTL, the views readback, the LEF against release 1.3's, and
-the project's checks but the three above.
+IR drop, power, coverage and mutants, equivalence with the RTL, the views readback, the LEF against release 1.3's, DRC
+with the kit's extra rules on the same layout (862 rules, no violation, R25), and the project's checks but the three
+above.
 
 ## Release 1.3
 
