@@ -293,10 +293,10 @@ number of lanes from bits 7:0; a version above 0x01 only adds registers and fiel
    * - 0x000
      - ``ID``
      - RO
-     - 0x4350_0210
-     - 31:16 0x4350, 15:8 version 0x02 (0x01 before release 1.3), 7:0 number of lanes (16). Since release 1.4
-       the version comes from tie cells that a metal-only change can reconnect, so a later revision of the same
-       masks can read another version.
+     - 0x4350_0310
+     - 31:16 0x4350, 15:8 version 0x03 (0x02 in releases 1.3 and 1.4, 0x01 before), 7:0 number of lanes (16).
+       Since release 1.4 the version comes from tie cells that a metal-only change can reconnect; release 1.5,
+       such a change, reads 0x03.
    * - 0x004
      - ``CTRL``
      - RW
@@ -307,7 +307,8 @@ number of lanes from bits 7:0; a version above 0x01 only adds registers and fiel
      - RW1C / RO
      - 0
      - 0 ``FRAME_ERROR`` (sticky, write 1 to clear), 1 ``LINE_ABORT`` (sticky, write 1 to clear),
-       2 ``AMP_SATURATED`` (sticky, write 1 to clear, release 1.3), 8 ``BUSY`` (RO)
+       2 ``AMP_SATURATED`` (sticky, write 1 to clear, release 1.3), 3 ``EDGE_PEAK`` (sticky, write 1 to clear,
+       release 1.5, see `Edge peak`_), 8 ``BUSY`` (RO)
    * - 0x00C
      - ``THRESHOLD``
      - RW
@@ -410,6 +411,38 @@ Examples:
 * With ``AMP_SHIFT`` 4, ``C[K]`` = 524,280 gives (524,280 + 8) >> 4 = 32,768, which is clamped to 32767 and sets
   ``AMP_SATURATED``. ``C[K]`` = 524,279 gives exactly 32,767 and does not. With ``AMP_SHIFT`` 0 the limit is
   ``C[K]`` above 32,767.
+
+Edge peak
+~~~~~~~~~
+
+Release 1.5 adds ``STATUS.EDGE_PEAK`` (bit 3), so that software can see that the coarse maximum left a real peak
+outside the searched lags. It is set when the peak stage hands the result port a point whose ``C[K]`` reaches
+``THRESHOLD`` but whose ``K`` is 0 or 63, an edge of the lag window: a point that is invalid only because of the
+edge. A point below the threshold never sets it, wherever ``K`` lies. A dark or flat spectrum has all ``C[k]``
+equal, and the lowest-lag rule puts its ``K`` at 0, so it is an edge point; below a non-zero ``THRESHOLD`` it leaves
+the flag clear. With ``THRESHOLD`` 0 every point reaches the threshold, and a dark spectrum sets the flag.
+
+Timing: the flag is set at the end of the cycle after the one in which the peak stage hands the point's result to
+the result port, the same cycle in which ``AMP_SATURATED`` would be set. That can be several cycles before the word
+is accepted, since the port holds up to four results, and never after it: a read of ``STATUS`` that starts once the
+word has been accepted sees the flag. Like the other sticky flags it is cleared by writing 1 to bit 3 (a write of 0
+leaves it), by the core reset, and not by ``presetn`` alone; a write of 1 that meets a new event in the same cycle
+leaves it set, and a read that meets the set returns either value.
+
+Examples, with a template whose only tap is tap 16 = 1, so that ``C[k]`` is the pixel that tap 16 faces:
+
+* ``THRESHOLD`` 1000, one pixel of 3000 at pixel 16 on a floor of about 100: the window base is 0 and ``K`` = 0.
+  The word reads ``0x0BB8_0800`` (valid clear, amplitude 3000, position 16.0) and ``EDGE_PEAK`` is set.
+* The same pixel at 496: the base is 417 and ``K`` = 63, word ``0x0BB8_F800``; ``EDGE_PEAK`` is set.
+* The same pixel at 200: ``K`` = 32, a valid point (``0x8BB8_6400``); ``EDGE_PEAK`` is not set, and a flag set
+  earlier stays set.
+* The pixel at 16 with ``THRESHOLD`` 3001, or an all-zero spectrum with ``THRESHOLD`` 1000: word ``0x0BB8_0800``
+  or ``0x0000_0800``, and ``EDGE_PEAK`` stays clear.
+
+What a driver of release 1.4 sees on release 1.5: ``ID`` reads version 0x03, and ``STATUS`` bit 3, which read 0
+before, now sets on edge peaks. A driver that writes ``STATUS`` with 0x7 to clear the flags it knows leaves
+``EDGE_PEAK`` set; one that tests ``STATUS`` against a whole byte must mask bit 3. Nothing else changes: ports,
+pins, the result word, ``LINE_STATS``, port budgets, throughput, latency and resets are release 1.4's.
 
 APB access
 ~~~~~~~~~~
