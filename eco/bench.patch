@@ -272,7 +272,7 @@
      foreach (cut_index[i]) cut_beat(cut_index[i], 1'b0);
      cut_beat(line_first[LINE_ONE_BEAT], 1'b1);
    endtask
-@@ -1853,6 +1909,150 @@
+@@ -1853,6 +1909,163 @@
      fail($sformatf("%s: no word with m_axis_tlast after 2000 cycles", what));
    endtask
  
@@ -367,10 +367,19 @@
 +    wait_outputs(2000, "line after a core reset with EDGE_PEAK set");
 +    check_flags("after a core reset with EDGE_PEAK set");
 +
-+    // A clearing write against the event, and a read against it, the event moved one cycle a step
++    // A clearing write against the event, and a read against it, the event moved one cycle a step. The point is
++    // both an edge peak and saturated, so that EDGE_PEAK and AMP_SATURATED are set in the same cycle: the write
++    // clears both and must leave both alike, and a read must see both alike, at every step, the step where the
++    // write meets the events included (a write of 1 that meets an event leaves the flag set).
++    write_peak_template(0, 8, 0);
++    configure(0, 4);
 +    crafted_peak_pixel = 16;
 +    crafted_dark = 1'b0;
-+    build_lines(3000, 100, 100);
++    build_lines(65535, 100, 100);
++    if (!table_edge_peak[line_first[LINE_CRAFTED] + 127] || !table_saturated[line_first[LINE_CRAFTED] + 127])
++      fail($sformatf("bench: the race point works out to %h, edge peak %b, saturated %b",
++                     table_result[line_first[LINE_CRAFTED] + 127], table_edge_peak[line_first[LINE_CRAFTED] + 127],
++                     table_saturated[line_first[LINE_CRAFTED] + 127]));
 +    for (int kind = 0; kind < 2; kind++) begin
 +      string access = kind == 0 ? "clearing write" : "read";
 +      outcome.delete();
@@ -390,7 +399,7 @@
 +            repeat (pclk_wait) pclk_step();
 +            apb_drive_time = $realtime;
 +            access_cycle = cycle;
-+            if (kind == 0) apb_write(ADDR_STATUS, 32'h8);
++            if (kind == 0) apb_write(ADDR_STATUS, 32'hC);
 +            else apb_read(ADDR_STATUS, data);
 +          end
 +        join
@@ -398,6 +407,9 @@
 +        apb_read(ADDR_STATUS, status);
 +        if (status[1:0] !== 2'b11) fail($sformatf("%s: STATUS reads %h", what, status));
 +        seen = kind == 0 ? status[3] : data[3];
++        if (seen !== (kind == 0 ? status[2] : data[2]))
++          fail($sformatf("%s: EDGE_PEAK reads %b and AMP_SATURATED %b, though one point sets both in one cycle", what,
++                         seen, kind == 0 ? status[2] : data[2]));
 +        if (kind == 0 && access_cycle > last_point_cycle && seen !== 1'b0)
 +          fail($sformatf("%s began after the result left, but EDGE_PEAK is set", what));
 +        if (kind == 1 && access_cycle > last_point_cycle && seen !== 1'b1)
@@ -411,6 +423,7 @@
 +        flag_frame_error = 1'b1;
 +        flag_line_abort = 1'b1;
 +        flag_edge_peak = status[3];
++        flag_amp_saturated = status[2];
 +        check_flags(what);
 +      end
 +      if (outcome[0] != kind || outcome[outcome.size() - 1] != 1 - kind)
@@ -423,7 +436,7 @@
    task automatic run_line_stats();
      // Lines and saturation cases: line kind, AMP_SHIFT, THRESHOLD, taps 16 and 15, peak, pixel left of it, floor,
      // then the expected flags {AMP_SATURATED, LINE_ABORT, FRAME_ERROR} and LINE_STATS
-@@ -1901,13 +2101,13 @@
+@@ -1901,13 +2114,13 @@
                 table_result[line_first[case_kind[step]] + 127][31:0]);
        if (step == 4) begin
          // Each flag clears alone, and a write of 0 clears nothing
@@ -441,7 +454,7 @@
          flag_frame_error = 1'b0;
          flag_line_abort = 1'b0;
          flag_amp_saturated = 1'b0;
-@@ -1959,6 +2159,8 @@
+@@ -1959,6 +2172,8 @@
        fail("clearing writes: the saturation event did not cross the write");
      $display("clearing writes: AMP_SATURATED %p by step", outcome);
  

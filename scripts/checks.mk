@@ -43,7 +43,7 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 .PHONY: checks checks-bad checks-placed path-groups power-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
         port-path cell-kinds clock-gating spare-check version-ties clock-tree overflow port-margin scan-check-bad xcheck-bad \
         lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad cell-kinds-bad clock-gating-bad \
-        spare-check-bad version-ties-bad clock-tree-bad overflow-bad port-margin-bad
+        spare-check-bad version-ties-bad clock-tree-bad overflow-bad port-margin-bad lane-compare lane-compare-bad
 
 # Each check runs, and any failure fails the target at the end
 CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
@@ -113,6 +113,24 @@ lane-slack-bad:
 	@! $(call lane_slack,,$(CHECKS_BUILD)/bad,$(CHECKS_BUILD)/bad/func_6ns.sdc,$(LANE_PATTERN))
 	@grep -q "^lane [0-9]*: slack -" $(CHECKS_BUILD)/bad/lane_slack.log
 	@echo "PASS lane-slack-bad: the lane slack check fails on a wrong lane pattern and on a 6 ns clock"
+
+# Each lane's loop against a reference table (a change's layout against its base), within LANE_TOLERANCE_NS
+LANE_REFERENCE ?= runs/r24_lane_slack.txt
+LANE_TOLERANCE_NS ?= 0.02
+lane_compare = $(RUN_CHECK) lane-compare $(2)/lane_compare.log '^lane' \
+	$(CHECK_PYTHON) scripts/lane_compare.py $(LANE_REFERENCE) $(1) $(LANE_TOLERANCE_NS)
+
+lane-compare:
+	@$(call lane_compare,$(CHECKS_BUILD)/lane_slack.txt,$(CHECKS_BUILD))
+
+# The reference table with lane 13 raised by 0.05 ns
+lane-compare-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	sed 's/^13           34        0.746/13           34        0.796/' $(LANE_REFERENCE) > $(CHECKS_BUILD)/bad/lane_reference.txt
+	@! $(RUN_CHECK) lane-compare $(CHECKS_BUILD)/bad/lane_compare.log '^lane' \
+	  $(CHECK_PYTHON) scripts/lane_compare.py $(CHECKS_BUILD)/bad/lane_reference.txt $(LANE_REFERENCE) $(LANE_TOLERANCE_NS)
+	@grep -q "^FAIL lane compare: lane 13 lies 0.050 ns below" $(CHECKS_BUILD)/bad/lane_compare.log
+	@echo "PASS lane-compare-bad: the lane compare fails on a lane 0.05 ns below its reference"
 
 # Utilization at the floorplan and on the final layout
 utilization = $(RUN_CHECK) utilization $(2)/utilization.log '\.def:' \
@@ -266,8 +284,10 @@ clock-gating-bad:
 
 # Spare cells by kind, and the farthest control-logic cell from a spare flop
 SPARE_DISTANCE_UM ?= 210
+SPARE_FLAGS ?=
 spare_check = $(RUN_CHECK) spare-check $(2)/spare_cells.log '^[a-z]' \
-	$(CHECK_PYTHON) scripts/spare_cells.py $(1) $(addprefix --lef ,$(CHECK_LEFS)) --max-distance $(SPARE_DISTANCE_UM)
+	$(CHECK_PYTHON) scripts/spare_cells.py $(1) $(addprefix --lef ,$(CHECK_LEFS)) --max-distance $(SPARE_DISTANCE_UM) \
+	$(SPARE_FLAGS)
 
 spare-check:
 	@$(call spare_check,$(CHECK_DEF),$(CHECKS_BUILD))
@@ -333,7 +353,9 @@ port-margin-bad:
 	@echo "PASS port-margin-bad: the port margin check fails on a bar of 5 ns"
 
 # The version field's tie cells: side by side, one of each pair connected, and the version they give
-version_ties = $(RUN_CHECK) version-ties $(2)/version_ties.log '^bit|^version' $(CHECK_PYTHON) scripts/version_ties.py $(1)
+VERSION_EXPECTED ?= 0x02
+version_ties = $(RUN_CHECK) version-ties $(2)/version_ties.log '^bit|^version' $(CHECK_PYTHON) scripts/version_ties.py $(1) \
+	$(VERSION_EXPECTED)
 
 version-ties:
 	@$(call version_ties,$(CHECK_DEF),$(CHECKS_BUILD))

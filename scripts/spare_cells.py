@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Spare cells on the final layout, found by connectivity: cells whose outputs drive nothing, flops behind a clock
 gate whose enables come from tie cells, diodes on no net, and the tie cells that serve only these. Reports them by
-kind and the largest distance from a control-logic cell to the nearest spare flop, and fails where that exceeds the
-planned distance.
+kind and group by group (the cells of each g_spare[N] group still spare, and those a change has taken), and the
+largest distance from a control-logic cell to the nearest spare flop. On a base layout it fails where that distance
+exceeds the planned one; on a changed layout (--changed) the distance is recorded only, since the plan holds for a
+base.
 
-usage: spare_cells.py DEF --lef LEF [--lef LEF ...] --max-distance UM
+usage: spare_cells.py DEF --lef LEF [--lef LEF ...] --max-distance UM [--changed]
 """
 
 import argparse
@@ -20,6 +22,8 @@ parser.add_argument("def_file")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--max-distance", type=float, required=True)
 parser.add_argument("--points", help="writes the spare flops' places, x y in um, for a picture")
+parser.add_argument("--changed", action="store_true", help="a layout after a metal-only change: no distance bar")
+parser.add_argument("--taken", help="writes the places of the spare groups' cells that are no longer spare, x y in um")
 args = parser.parse_args()
 
 # Pin directions and cell sizes from the LEFs
@@ -159,6 +163,25 @@ for (kind, master), count in sorted(kinds.items()):
     print(f"{kind:10s} {master:22s} {count:4d}")
 print(f"spares: {len(spare)} cells, {area:.1f} um2")
 
+# Group by group: the cells of each spare group, those still spare and those taken
+groups = defaultdict(list)
+for inst in cells:
+    match = re.match(r"g_spare\\?\[(\d+)\\?\]\.u_group\.(\S+)", inst)
+    if match:
+        groups[int(match.group(1))].append((match.group(2), inst))
+taken_places = []
+for group in sorted(groups):
+    members = sorted(groups[group])
+    taken = [name for name, inst in members if inst not in spare]
+    taken_places += [cells[inst][1:] for name, inst in members if inst not in spare]
+    print(f"group {group}: {len(members) - len(taken)} of {len(members)} cells spare"
+          f"{'; taken: ' + ', '.join(taken) if taken else ''}")
+
+if args.taken:
+    with open(args.taken, "w") as channel:
+        for x, y in taken_places:
+            channel.write(f"{x:.2f} {y:.2f}\n")
+
 # Distance from each control-logic cell to the nearest spare flop
 flops = [(cells[inst][1], cells[inst][2]) for inst, kind in spare.items() if kind == "flop"]
 control = [(name, x, y) for name, (master, x, y) in cells.items()
@@ -174,6 +197,11 @@ farthest = max(((min(math.hypot(x - fx, y - fy) for fx, fy in flops), name) for 
 within = sum(1 for name, x, y in control if min(math.hypot(x - fx, y - fy) for fx, fy in flops) <= 200.0)
 print(f"control-logic cells: {len(control)}, {within} within 200 um of a spare flop")
 print(f"farthest: {farthest[0]:.1f} um from {farthest[1]} to the nearest spare flop")
+if args.changed:
+    print(f"PASS spare cells: recorded on a changed layout, {len(flops)} spare flops left, the farthest control-logic "
+          f"cell {farthest[0]:.1f} um from one; the planned {args.max_distance:.0f} um holds for a base layout and is not "
+          f"applied here")
+    sys.exit(0)
 if farthest[0] > args.max_distance:
     print(f"FAIL spare cells: a control-logic cell lies {farthest[0]:.1f} um from the nearest spare flop, "
           f"planned at most {args.max_distance:.0f} um")

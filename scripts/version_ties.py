@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """The version field's tie cells on the final layout: for each bit of ID 15:8, one tie-high and one tie-low cell side
 by side in one row, exactly one of them driving the register file's read logic. Prints the version that the
-connections give.
+connections give, and fails where it is not the expected one.
 
-usage: version_ties.py DEF
+usage: version_ties.py DEF [EXPECTED]   (EXPECTED as 0x02; default 0x02, release 1.4's version)
 """
 
 import re
 import sys
 
 text = open(sys.argv[1]).read()
+expected = int(sys.argv[2], 16) if len(sys.argv) > 2 else 0x02
 cells = {}
 for name, master, x, y, orient in re.findall(
         r"^\s*- (u_regs\.u_version\.g_bit\\\[(?:\d)\\\]\.u_(?:high|low)) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (\d+) (\d+) \) (\S+)",
@@ -43,6 +44,8 @@ for bit in range(8):
     elif used[0] == high:
         version |= 1 << bit
 print(f"version field from the connections: 0x{version:02X}")
+if not failures and version != expected:
+    failures.append(f"the connections give version 0x{version:02X}, expected 0x{expected:02X}")
 for failure in failures:
     print(f"FAIL version ties: {failure}")
 if failures:

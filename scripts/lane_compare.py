@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Each lane's accumulator loop slack against a reference table of make lane-slack: fails where a lane lies more
+than the tolerance below its reference, or where a lane is missing from either table.
+
+usage: lane_compare.py REFERENCE_TABLE TABLE TOLERANCE_NS
+"""
+import re
+import sys
+
+
+def lanes(path):
+    table = {}
+    for line in open(path):
+        match = re.match(r"^(\d+)\s+\d+\s+(-?\d+\.\d+)\s", line)
+        if match:
+            table[int(match.group(1))] = float(match.group(2))
+    return table
+
+
+reference_file, table_file, tolerance = sys.argv[1], sys.argv[2], float(sys.argv[3])
+reference, table = lanes(reference_file), lanes(table_file)
+failures = []
+if not reference or not table:
+    failures.append(f"no lane read from {'the reference' if not reference else 'the table'}")
+for lane in sorted(set(reference) | set(table)):
+    if lane not in reference or lane not in table:
+        failures.append(f"lane {lane} is missing from {'the reference' if lane not in reference else 'the table'}")
+        continue
+    change = table[lane] - reference[lane]
+    print(f"lane {lane:2d}: {table[lane]:.3f} ns, reference {reference[lane]:.3f} ns, change {change:+.3f} ns")
+    if change < -tolerance:
+        failures.append(f"lane {lane} lies {-change:.3f} ns below its reference, more than {tolerance:.3f} ns")
+for failure in failures:
+    print(f"FAIL lane compare: {failure}")
+if failures:
+    sys.exit(1)
+print(f"PASS lane compare: {len(table)} lanes within {tolerance:.3f} ns of the reference or above it")
