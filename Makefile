@@ -57,4 +57,5 @@ signoff: final views eco-views
 	$(MAKE) checks || status=1; \
 	signoff run $(ECO_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-lef-compare eco-masks || status=1; \
 	exit $$status

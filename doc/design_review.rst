@@ -8,6 +8,8 @@ alone, before their RTL (rows GR-1 to GR-8). The change of release 1.3 (line sta
 the ``ID`` version) was reviewed on the requirements, the specification and the change request alone, before its
 patch (rows EC-1 to EC-5). The request for release 1.4 was reviewed against the released figures and the flow
 (rows CR4-1 to CR4-5), and its design in the specification was reviewed before the RTL changed (rows BR-1 to BR-4).
+The request for release 1.5, a metal-only change on release 1.4, was checked against the repository before the change
+was made (rows CR5-1 to CR5-5).
 Each row below is a fault that was shown with a concrete failing case,
 together with its fix and the run that covers it. Cycle 0 is the cycle of a spectrum's last beat. A row is closed
 when the run that covers it has passed, and the status names that run (see ``runs/``).
@@ -298,6 +300,46 @@ when the run that covers it has passed, and the status names that run (see ``run
      - :doc:`interface` and the integration notes state the update cycle; such a driver waits one cycle.
      - ``line_stats`` run (reads swept over the update)
      - closed (R24)
+
+   * - CR5-1
+     - high
+     - A flop behind its group's spare gate on a leaf arrives one gate delay late, about 0.2 ns, beyond both the
+       skew bar of 0.25 ns and the insertion bar of 1.87 ns, as flops below the leaves did in R21.
+     - A taken flop is clocked from a flop leaf: the leaf pin that fed its spare gate where that leaf feeds flops,
+       else the nearest flop leaf with room (group 2's gate hung on a leaf of clock gates, 0.27 ns early); the gate's
+       ``CLK`` moves to the group's tie-low, and the flag holds through its AOI21 term, not through a gated clock.
+     - ``make clock-tree`` on the change, the ``frozen`` check's clock tree item with the four cells excepted (R26)
+     - closed (R26)
+   * - CR5-2
+     - medium
+     - A dark or flat point has all lags equal and peaks at lag 0 by the lowest-lag rule, an edge, so a flag on the
+       edge alone would be set by every dark spectrum.
+     - The event needs the threshold too: ``quotient_valid & window_edge & above_threshold``.
+     - ``line_stats`` run of the patched bench (an all-zero spectrum and a below-threshold edge point leave it clear;
+       THRESHOLD 0 sets it), the planted fault ``edge_peak_no_threshold``
+     - closed (R26)
+   * - CR5-3
+     - medium
+     - Drawn mutants cannot be aimed at the new logic, and cell instances give them nothing to mutate.
+     - The set, clear, hold, read and reset terms are RTL in the patched register file, peak stage and top, and each
+       has a ``[[fault]]`` that the patched bench must catch.
+     - the ``faults`` check of the change's configuration (8 faults), ``mutants`` at the release bars
+     - closed (R26)
+   * - CR5-4
+     - medium
+     - On a routed database the router also moves neighbouring nets and the clock trunks, which the frozen and lane
+       bars would catch.
+     - Every other net is held as special wiring in a scratch session, the changed nets are routed alone, and their
+       wiring is spliced into the edited DEF.
+     - ``nets_rerouted`` (45, the nets whose pins the change touches), the ``frozen`` check, ``make lane-compare``
+     - closed (R26)
+   * - CR5-5
+     - medium
+     - The nearest chain link can be the ``pclk`` chain, and a direct splice can miss hold.
+     - The splice goes into the nearest link of a ``clk`` chain, and a link with less than 0.15 ns of estimated
+       shift-mode hold takes its group's delay cell (none needs it on the final layout; one did on the first).
+     - ``make scan-check`` on the change, hold in the shift mode (``slack`` check, ``make eco-paths``)
+     - closed (R26)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

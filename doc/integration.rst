@@ -203,15 +203,43 @@ routing layers alone:
 - To change the version, move each changed bit's connection from one cell of its pair to the other.
 - To add logic, take spare gates of the nearest group, take their inputs off the tie nets and their outputs to the
   new loads. A buffer or delay cell serves a repaired path, and the diode a new net that breaks the antenna rule.
-- To add a flop, take one of a group's two spare flops: connect its ``D``, ``RESET_B``, ``SCE`` (to ``scan_en``) and
-  ``SCD``, and move the group's gate's ``GATE`` tie to the enable the flop needs (a plain tie-high for a flop without
-  an enable) and its ``SCE`` tie to ``scan_en``. The group's other flop then sees the gated clock too, and stays
-  spare only while its ``RESET_B`` stays tied low. A new flop joins a scan chain by a splice in metal, or stays out
-  of scan, which the scan check then reports.
+- To add a flop, take one of a group's two spare flops and clock it from a flop leaf of the ``clk`` tree: the leaf
+  pin that fed the group's spare gate where that leaf's other loads are flops, or else the nearest flop leaf with
+  fewer than eight loads, since some gates hang on leaves that feed clock gates a tree level early (1.38 ns against
+  1.64 to 1.85 ns at the flops). The gate's ``CLK`` moves to the group's tie-low, so that the gate and the other flop
+  stay off. A flop behind the gate would arrive a gate delay away from the other flops and miss the tree's skew bar. The flop holds its
+  value through its own logic (an AOI21 or the multiplexer), takes ``RESET_B`` from the core reset tree and ``SCE``
+  from the ``scan_en`` tree (a leaf is full at eight loads; the group's buffer then takes one of its loads and the
+  flop), and joins the nearest link of a ``clk`` chain by a splice in metal, with the group's delay cell on the link
+  where the shift mode's hold needs it. Release 1.5 was made so (see below).
 
 The project's checks find spares by connectivity (outputs that drive nothing, a gate with both enables on tie
 cells), so a spare that a change takes is checked like any other cell. The change is timed, routed and signed off
 against release 1.4's database with ``[frozen]`` holding the base layers.
+
+Release 1.5: the change and the masks it remakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a metal-only change on release 1.4: ``STATUS.EDGE_PEAK`` (bit 3, see :doc:`interface`) and version
+0x03 (``ID`` 0x4350_0310). Every cell, the fill, the clock tree's cells and places, the pins and the outline are
+release 1.4's; the chip keeps every front-end mask. The mask layers of the change's GDS that differ from release
+1.4's are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5: nine masks to remake. TopVia1,
+TopMetal1, TopVia2 and TopMetal2 and every layer below Metal1 are unchanged (``make eco-masks``, run R26). Metal4 and
+Metal5 change because nets that the change taps or moves ran there (four of them on Metal5) and are routed anew
+whole.
+
+The abstract (LEF) equals release 1.4's in pins, supply straps and obstructions, and the timing views keep release
+1.4's port figures (run R26). ``ID`` bit 8 now comes from its tie-high.
+
+The change takes 13 of the 252 spare cells, in four groups, and a fourteenth, group 2's third tie-low, now holds the
+OAI21's ``A2`` for the change: group 10 by the peak stage (its flop 0 as the edge
+event's register, a NAND2, a NOR2, and its buffer for the scan enable), group 7 (its buffer) and group 4 (its delay
+cell) as repeaters on the 1.3 mm wire to the register file, and group 2 by the register file's flags (its flop 0 as
+the flag, the AOI21 and an inverter for its next state, a NAND2 for the clear, the OAI21 as a NAND2 for the read
+select, the multiplexer into ``ack_rdata[3]`` and its buffer for the scan enable). Left for a later change: 22 spare
+flops (both flops of ten groups, one of groups 2 and 10) and 238 spare cells in all (``make spare-check`` lists them
+group by group). The taken flops joined chains 6 and 0, which now hold 582 and 588
+flops; chains 1 to 5 keep 583 each and the ``pclk`` chain 88.
 
 SRAMs
 -----
@@ -250,7 +278,8 @@ the input. The latency of 160 cycles from a spectrum's last beat to its accepted
 Programming sequence
 --------------------
 
-1. Release both resets and read ``ID`` (0x4350_0210 in release 1.3, 0x4350_0110 before). Identify the block by
+1. Release both resets and read ``ID`` (0x4350_0310 in release 1.5, 0x4350_0210 in releases 1.3 and 1.4, 0x4350_0110
+   before). Identify the block by
    bits 31:16 and the lane count by bits 7:0. An access that ends with ``apb_pslverr`` was made while the core was
    still in reset and is repeated.
 2. Write ``TPL_ADDR`` with 0, then write ``TPL_WDATA_LO`` and ``TPL_WDATA_HI`` for each of the 2048 template words.

@@ -1,6 +1,33 @@
 Charlock-CPE releases
 =====================
 
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only change on release 1.4's masks: ``STATUS.EDGE_PEAK`` and version 0x03. Every cell, the
+fill, the clock tree's cells and places, the pins and the outline are release 1.4's; nine routing masks change
+(Metal1 to Metal5 and Via1 to Via4), and TopVia1, TopMetal1, TopVia2, TopMetal2 and every front-end mask stay. Ports,
+pins, the result word, ``LINE_STATS``, the port budgets, the throughput of 128 cycles, the latency of 156 cycles and
+the resets are release 1.4's. The change takes 13 of the 252 spare cells. Its closing run is R26 and its release
+record R27.
+
+What software sees:
+
+- ``ID`` reads 0x4350_0310 (version 0x03).
+- ``STATUS`` bit 3, ``EDGE_PEAK``, sets when a point reaches ``THRESHOLD`` but peaks at lag 0 or 63, the edge of the
+  lag window, so that its word is invalid only because of the edge: the coarse maximum left a real peak outside the
+  searched lags. It is sticky, cleared by writing 1 to bit 3 and by the core reset, kept by ``presetn`` alone, and
+  set at the same time as ``AMP_SATURATED``. A driver of release 1.4 that clears ``STATUS`` with 0x7 leaves it set,
+  and one that tests ``STATUS`` against a whole byte must mask bit 3 (see :doc:`interface`).
+
+What the chip sees: the same abstract (pins, supply straps and obstructions equal release 1.4's), the same port
+figures in the views, the same clock insertion delays, scan chains 0 and 6 one flop longer (588 and 582), and 13 spare
+cells fewer for a later change (22 spare flops left).
+
+Open items: the three rows of release 1.4 (global routing overflow, clock slew at the slow corner and lane slack
+against release 1.2) are properties of release 1.4's base layers, which a metal-only change cannot touch; they stay
+open with release 1.4's figures.
+
 Release 1.4
 -----------
 

@@ -919,6 +919,71 @@ closing repair.
 A metal-only change on this base keeps the fill and every cell, and connects spares and version ties in metal. How it
 is made is in :doc:`integration`.
 
+Release 1.5: a metal-only change for STATUS.EDGE_PEAK and version 0x03
+----------------------------------------------------------------------
+
+Release 1.5 adds ``STATUS.EDGE_PEAK`` (bit 3) and reads version 0x03 in ``ID``, as a change in metal alone on the
+routed database of release 1.4, so that the chip's next revision keeps every front-end mask. The flag is specified in
+:doc:`interface`; its event is ``quotient_valid & window_edge & above_threshold`` in the peak stage, the point that the
+result word marks invalid only because of the edge.
+
+Sources. ``rtl/`` stays release 1.4's, as the lock holds it. The change lives in ``eco/`` as patches that the build
+applies to a copy (``eco/rtl.patch``, ``eco/model.patch``, ``eco/bench.patch``; ``eco/design.json`` names the copy).
+The patched RTL describes what the masks hold, register by register:
+
+- ``cpe_spare_group`` gets ``TAKE_FLOP_0``: where it is set, flop 0 takes ``clk`` itself, the core reset and its data
+  from the group's ports, and the group's spare gate takes its first tie-low as its clock; every instance keeps its
+  name. The top sets it for groups 10 (``EDGE_EVENT_GROUP``) and 2 (``EDGE_FLAG_GROUP``), the groups that the layout
+  stage chooses, and the stage stops if its choice differs.
+- ``cpe_peak`` gives the event term, ``result_edge_peak``; group 10's flop registers it beside the peak stage, so
+  that the pulse comes with ``result_valid``, as the saturation pulse does.
+- ``cpe_regs`` holds the flag's set, clear and hold terms (``edge_peak_next``, the rule of the other sticky flags),
+  the read term (bit 3 of ``STATUS``) and version 0x03; group 2's flop is the flag, under the core reset.
+
+Sign-off's ``equiv`` compares the change's netlist with the patched RTL synthesized by release 1.4's script, with
+the spare flops paired by name and no renaming in the netlist; the combinational spare gates that implement the
+terms are compared as the registers' next-state functions.
+
+Why two flops. The comparison with ``THRESHOLD`` reaches ``result_word[31]`` at 7.69 ns of the 7.60 ns cycle on the
+slow corner (0.93 ns of slack there), and the register file's flags stand 1.3 mm west of the peak stage. A flag set
+from the comparator in the same cycle would need about 1.5 ns more. The event is therefore registered by the peak
+stage and the flag sets a cycle later, at the same time as ``AMP_SATURATED``.
+
+Which spares, where. The layout stage (``eco/edge_peak.tcl``) finds every object by query on the netlist as laid out
+and chooses the group for each flop by the least sum of distances from the group's flop to the pins that its cells
+tap: group 10, 150 um from ``quotient_valid``, ``window_edge`` and the threshold comparison, for the event, and group 2,
+896 um in sum from the six register-file pins, for the flag (group 3 came second at 1,175 um). The event's NAND2 and
+NOR2 are group 10's; the flag's AOI21, inverter, NAND2 for the clear, the OAI21 with ``A2`` left on its tie-low as a
+NAND2 for the read select, and the multiplexer are group 2's. The read term passes through the multiplexer into one
+input of the NAND3 that forms ``ack_rdata[3]``'s next state: the multiplexer gives the register multiplexer's term,
+or the complement of a read in execute when the flag is set and ``STATUS`` is addressed. The 1,309 um wire from the
+event flop to the flag's AOI21 takes two repeaters at points spaced at most 500 um apart, each the nearest other
+group's buffer: group 7's buffer and, since its buffer's output lies under a neighbour's held wire, group 4's delay
+cell. Two spare cells whose outputs the held wiring covers (group 2's first NAND2 and group 4's buffer) were found by
+the first routing pass and left out by the second; their pins had been open in release 1.4, so the router had run
+other nets over them.
+
+Clock, reset and scan. A taken flop is clocked from a leaf of the frozen ``clk`` tree, not from behind its spare
+gate, which would make it arrive a gate delay late (CR5-1); the gate's ``CLK`` moves to its tie-low. Group 10's gate
+hung on a flop leaf (``clknet_leaf_112_clk``, whose other loads are flops), and its flop takes that leaf pin. Group
+2's gate hung on a leaf that feeds clock gates and buffers a tree level early, whose pins arrive at 1.38 ns at the
+slow corner against 1.64 to 1.85 ns at the flops: a first layout put the flag's flop there, and the skew over the
+flops rose from 0.206 to 0.471 ns (``make clock-tree``). The stage therefore takes the gate's leaf only where it is a
+flop leaf, and otherwise the nearest flop leaf of the ``clk`` tree with fewer than eight loads, here
+``clknet_leaf_42_clk`` (five flops, driver 14 um from the flag's flop). ``RESET_B`` comes from the core reset tree's nearest net with fewer than eight loads.
+The ``scan_en`` tree's leaves are full at eight loads, so each group's buffer hangs on the nearest leaf and takes the
+leaf's nearest load and the flop. The flops join the nearest link of a ``clk`` chain (chain 6 for the event, chain 0
+for the flag). A link with less than 0.15 ns of shift-mode hold on wires estimated from the placement takes its
+group's delay cell. None does in release 1.5 (0.200 to 0.313 ns); with the flag's flop on the early leaf the link out
+of it had estimated 0.038 ns and took group 2's delay cell.
+
+Routing. The router also moves neighbouring nets and the clock trunks on a routed database, so the stage holds every
+other net: in a scratch session from the edited DEF each held net's wiring becomes special wiring of the same shapes,
+the changed nets lose their wires and are routed alone (global and detailed routing, Metal1 to Metal5), and their
+wiring is spliced into the edited DEF, so that every other net keeps its wiring byte for byte (CR5-4). The changed
+nets are the 45 whose pins the change touches, which bounds ``nets_rerouted``. ``make eco-masks`` lists the mask layers
+that differ from release 1.4's.
+
 Status
 ------
 
@@ -957,6 +1022,15 @@ in ``signoff/pending``: global routing leaves 2 tracks over the adjusted capacit
 reaches 177 ps against 130 ps, and six lanes' accumulator loops lie 0.13 to 0.30 ns below release 1.2's, at +0.746 ns
 or more.
 
+Release 1.5 adds ``STATUS.EDGE_PEAK`` and version 0x03 as a metal-only change on release 1.4's routed database (see
+Release 1.5 above), checked against the repository before it was made (rows CR5-1 to CR5-5 of the design review).
+``rtl/`` stays release 1.4's; the change is the patches and the scripted stage in ``eco/``. Its closing run R26 gave
+SIGNOFF PASS for ``signoff/charlock_cpe_eco2.toml`` with a clean frozen table against release 1.4's final DEF, no
+cell added, removed, resized or moved, 44 nets rerouted, setup +0.503 ns, hold +0.090 ns and 41.69 mW, with the clock
+tree's skew (0.206 ns) and largest insertion delay (1.848 ns) of release 1.4 with both new flops counted. Nine masks
+change, Metal1 to Metal5 and Via1 to Via4. The three open rows of release 1.4 belong to its base layers, which the
+change keeps.
+
 The outline was fixed from the measured design at ``be6ce7c`` and is now a setting of the flow, which no later
 netlist changes. Synthesis gave 456,010 um2 of standard cells, and the six macros take 792,943 um2. At 53% starting
 utilization the core needs (456,010 + 792,943) / 0.53 = 2,356,515 um2. With rows of 3.78 um, sites of 0.48 um, a
@@ -976,4 +1050,5 @@ The routed block of release 1.0 passed the whole sign-off run (run R12) and the 
 the whole run in R15, and its release run is recorded as R16. Release 1.2 passed the whole run at 7.60 ns in R19, and
 its release run is recorded as R20. Release 1.3 passed the whole run, together with release 1.2 rebuilt, in R21,
 and its release run is recorded as R22. Release 1.4 passed the whole run in R24, and its release run is recorded as
-R25. Measured figures are kept in the README and in ``runs/``.
+R25. Release 1.5 passed the whole run in R26, and its release run is recorded as R27. Measured figures are kept in
+the README and in ``runs/``.

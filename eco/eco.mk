@@ -127,7 +127,7 @@ eco-checks:
 
 # Pictures of the change: its new wiring and the spare cells it takes, over the die; and the mask layers of its GDS
 # that differ from release 1.4's
-eco-picture: runs/eco2_change.png
+eco-picture: runs/eco2_change.png runs/eco2_spares_used.png
 
 runs/eco2_change.png: $(ECO_BUILD)/final/charlock_cpe.gds scripts/change_picture.py scripts/spare_cells.py
 	$(PYTHON) scripts/spare_cells.py $(ECO_BUILD)/final/charlock_cpe.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
@@ -135,10 +135,13 @@ runs/eco2_change.png: $(ECO_BUILD)/final/charlock_cpe.gds scripts/change_picture
 	$(PYTHON_EXE) scripts/change_picture.py $(ECO_BUILD)/final/charlock_cpe.def $(ECO_BUILD)/eco_nets.txt \
 	  $(ECO_BUILD)/spares_taken.txt $@ 1000
 
+runs/eco2_spares_used.png: runs/eco2_change.png scripts/congestion_picture.py
+	$(PYTHON_EXE) scripts/congestion_picture.py $(ECO_BUILD)/final/charlock_cpe.def $(ECO_BUILD)/spares_taken.txt $@ 800
+
 eco-masks: $(ECO_BUILD)/mask_layers.txt
 
 $(ECO_BUILD)/mask_layers.txt: $(ECO_BUILD)/final/charlock_cpe.gds $(FINAL_GDS) scripts/gds_layer_diff.py
-	$(PYTHON_EXE) scripts/gds_layer_diff.py $(FINAL_GDS) $(ECO_BUILD)/final/charlock_cpe.gds > $@
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(FINAL_GDS) $(ECO_BUILD)/final/charlock_cpe.gds $(PLATFORM_DIR)/sg13g2.lyp > $@
 	grep "^layers that differ" $@
 
 # Slack of the paths into and out of each spare cell that the change takes, in both modes at each corner, on the
@@ -154,3 +157,8 @@ eco-paths:
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/change_paths.tcl 2>&1 \
 	  | grep -E "^paths:|^g_spare" >> $(ECO_PATHS) || exit 1; done; done
 	cat $(ECO_PATHS)
+
+# The change's abstract against release 1.4's: pins, supply straps and obstructions equal
+eco-lef-compare: eco-views
+	$(MAKE) --no-print-directory lef-compare BASE_LEF=$(BASE_BUILD)/views/charlock_cpe.lef \
+	  LAYOUT_LEF=$(ECO_BUILD)/views/charlock_cpe.lef

@@ -274,3 +274,15 @@ of each run is in the file named in the last column.
      - 0
      - 31,984, 56.2%
      - ``r25_release.rst``
+   * - R26
+     - ``9446e67``
+     - release 1.5, the metal-only change on release 1.4 rebuilt: whole sign-off of
+       ``signoff/charlock_cpe_eco2.toml``, SIGNOFF PASS, figures recorded; frozen table clean, 44 nets rerouted, nine
+       masks; project checks pass but for the base's clock slew at the slow corner
+     - +0.503
+     - 0
+     - +0.090
+     - 0 (the change's route)
+     - 0
+     - 31,984, 56.2%
+     - ``r26_change.rst``

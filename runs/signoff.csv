@@ -17,3 +17,21 @@ charlock_cpe,setup_slack_ns,0.503159
 charlock_cpe,synth_cells,27633
 charlock_cpe,timed_endpoints,18283
 charlock_cpe,wire_length_um,2.49325e+06
+charlock_cpe_eco2,bench_cycles_per_point,128
+charlock_cpe_eco2,bench_latency_cycles,156
+charlock_cpe_eco2,bench_traffic_end_ns,1.02918e+06
+charlock_cpe_eco2,bench_traffic_start_ns,778955
+charlock_cpe_eco2,cell_area_um2,531231
+charlock_cpe_eco2,clock_power,5.24625
+charlock_cpe_eco2,core_area_um2,2.35662e+06
+charlock_cpe_eco2,die_area_um2,2.43419e+06
+charlock_cpe_eco2,excepted_endpoints,330
+charlock_cpe_eco2,exceptions,16
+charlock_cpe_eco2,hold_slack_ns,0.089721
+charlock_cpe_eco2,max_delays_ns,15
+charlock_cpe_eco2,period_ns,7.6
+charlock_cpe_eco2,power_mw,41.6932
+charlock_cpe_eco2,setup_slack_ns,0.503049
+charlock_cpe_eco2,synth_cells,27737
+charlock_cpe_eco2,timed_endpoints,18293
+charlock_cpe_eco2,wire_length_um,2.49545e+06

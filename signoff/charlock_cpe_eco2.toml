@@ -154,6 +154,9 @@ max = 45
 
 # The change is made in metal on the routed database of release 1.4 (R24's final DEF, checked by its MD5 sum before
 # the change applies). Cells, places, fill, ports, pins and the clock tree's cells and sinks are release 1.4's.
+# The sign-off command compares each layer that 'layers' names and fails it on any change, so the list names the
+# routing layers that the change leaves as they are. The layers it alters, Metal1 to Metal5 and Via1 to Via4, are
+# recorded by make eco-masks (run R26).
 [frozen]
 start = "build/flow/final/charlock_cpe.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]

@@ -6,86 +6,117 @@ templates around the spectrum's coarse maximum in a 16-lane MAC array, interpola
 and amplitude as one 32-bit word on an AXI4-Stream output, one point every 128 cycles. It is one flat hard macro,
 `charlock_cpe`, in IHP SG13G2, with about 32,000 placed cells, six SRAMs, full scan and clock gating. It is closed at
 7.60 ns (131.6 MHz), a speed grade for an 8 kHz line rate, and the same layout serves the specification's 117.5 MHz
-and every period in between. Release 1.4 is the base layout for metal-only changes: release 1.3's function laid out
-anew, with spare cells and a version field that metal can set.
+and every period in between.
+
+Release 1.5 is a metal-only change on release 1.4's masks: `STATUS.EDGE_PEAK` (a point that reaches the threshold
+but peaks at the edge of the lag window) and version 0x03 in `ID`, made from spare cells on release 1.4's routed
+database with every cell, the fill and the clock tree in place. Nine routing masks change (Metal1 to Metal5, Via1 to
+Via4). Release 1.4 is the base layout, release 1.3's function laid out anew with spare cells and a version field that
+metal can set; it stays buildable byte for byte.
 
 ![Routed layout](runs/layout.png)
 
 The routed layout of release 1.4, 1911 x 1274 um: template SRAMs along the north and south edges, spectrum SRAMs at
 the west end of the middle band, the 16 lanes on a 4 x 4 grid east of them and the peak and output stages by the
-east edge. `make picture` draws it from the GDS.
+east edge. `make picture` draws it from the GDS; release 1.5 has the same cells and fill.
+
+![Release 1.5's change](runs/eco2_change.png)
+
+Release 1.5's change over the same die: its new wiring in red, from the edge event's register by the peak stage
+(east) through two spare repeaters to the `STATUS.EDGE_PEAK` flag by the register file (west), and the spare cells
+it takes in blue (`make eco-picture`; `runs/eco2_spares_used.png` shows the taken cells alone).
 
 ## Targets and results
 
-Each figure comes from run R24 (`runs/r24_closing.rst`), the whole sign-off with `make signoff` of release 1.4 from a
-clean checkout of commit `f4c675b`, unless the run column says otherwise. Timing is at the slow corner (1.08 V, 125 C)
-with 5% OCV and parasitics extracted from the layout; hold is also checked at the fast corner.
+Release 1.5's figures come from run R26 (`runs/r26_change.rst`), the whole sign-off of the change with
+`signoff/charlock_cpe_eco2.toml` on the tree at commit `9446e67`, where `make` rebuilt release 1.4 byte for byte and
+made the change on it, unless the run column says otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+and parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.4's figures, from R24, are
+given beside them where they differ.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (release 1.5) | Run |
 |---|---|---|---|
-| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty; 7.60 ns since release 1.2 | WNS +0.503 ns at 7.60 ns, TNS 0 | R24 |
-| hold, all corners | 50 ps uncertainty; no thinner than release 1.3's +0.045 ns | WNS +0.090 ns (fast corner) | R24 |
-| APB clock `pclk` | 20 ns, 600 ps uncertainty, asynchronous | met, crossings bounded at 7.0 ns | R24 |
-| scan shift mode `shift` | 25 MHz | met, 587 flops in the longest chain | R24 |
-| accumulator loop, every lane | no exception, slack listed; at most 0.10 ns below R19 | worst +0.746 ns (lane 13); six lanes 0.13 to 0.30 ns below R19, **open** | R24, `make lane-slack` |
-| spectrum input budget | 5.53 ns in and out | met; the views leave 0.531 ns beyond the block's share | R24, readback |
-| result and `line_sync` budget | 3.83 ns in and out; `m_axis_tready` at least 0.80 ns beyond the share | met; 1.645 ns on `m_axis_tready` (0.145 in 1.3) | R24, `make port-margin` |
-| APB budget | 8 ns in and out | met | R24 |
-| no logic after the `s_axis_tready` flop | one buffer at most | one port buffer on every functional output | R24, `make port-path` |
-| throughput | 128 cycles a point | 128 | R24 bench, workload |
-| latency after the last beat | 160 cycles | 156 | R24 bench, workload |
-| starting utilization | 53% at RTL freeze, outline fixed | 51.90% synthesized, 54.47% with scan flops, 56.19% routed | R24, `make utilization` |
-| outline | 1.5:1, fixed at RTL freeze (at most 2,434,200 um2) | 1910.88 x 1273.86 um, 2,434,194 um2 | R24 |
-| pins, supply straps, obstructions | those of release 1.3 | equal shape for shape, antenna figures aside | R24, `make lef-compare` |
-| signal layers | Metal1 to Metal5 | signals on Metal1 to Metal5 only, TopMetal2 empty | R24, `make tm2-check` |
-| static IR drop | 3% a rail | 0.088% (1.05 mV on `VSS`, 1.01 mV on `VDD`) (supply at chip-grid crossings) | R24 |
-| period | at most 7.60 ns | 7.60 ns, SIGNOFF PASS at every corner and mode | R24 |
-| placed cells | at most 32,000 | 31,984 (27,633 synthesized, 268 of them spares and version ties) | R24, `make cell-kinds` |
-| cell area | at most 545,000 um2 | 531,231 um2 | R24 |
-| power | at most 42.5 mW, bench workload at 7.60 ns | 41.68 mW at typical, clock 5.24 mW | R24 |
-| clock skew over the flops, slow | at most 0.25 ns | 0.206 ns (0.50 in 1.3) | R24, `make clock-tree` |
-| largest insertion delay, slow | at most 1.87 ns | 1.848 ns (2.044 in 1.3) | R24, `make clock-tree` |
-| worst clock slew on the tree | 20 ps inside 150 ps at every corner | 116 ps typical, 85 ps fast; 177 ps slow, **open** | R24, `make clock-tree` |
-| global routing overflow into detailed routing | none | 2 tracks on 2 gcell edges (22 in 1.2), **open** | R24, `make overflow` |
-| spare cells | 16 flops and 120 gates, each control cell within about 200 um of a spare flop | 24 flops, 144 gates in 12 groups, farthest 202.6 um | R24, `make spare-check` |
-| version field | ID 15:8 settable in metal | eight tie pairs side by side, version 0x02 | R24, `make version-ties` |
-| full scan | every functional flop | 4,171 flops in 8 chains, shift simulated, 24 spare flops outside | R24, `make scan-check` |
-| clock gating | throughout, at least 91% | 91.4% of flops behind a gate, every group of more than four held bits gated or listed | R24, `make clock-gating` |
-| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules (862), LVS clean | R24, R25 |
-| coverage | 90% of lines and branches | 99.5% and 98.7% by the locked testbench | R24 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R24 |
+| function | `STATUS.EDGE_PEAK` and `ID` 0x4350_0310; nothing else changes | patched bench passes on the RTL and the final netlist; `equiv` matches the netlist to the resynthesized patched RTL register by register | R26 |
+| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty; 7.60 ns since release 1.2; at least +0.45 ns | WNS +0.503 ns at 7.60 ns, TNS 0 (release 1.4 +0.503) | R26 |
+| hold, all corners and modes | at least +0.080 ns | WNS +0.090 ns (fast corner, both modes; release 1.4 +0.090) | R26 |
+| the change's paths | each listed with its slack | tightest setup +0.683 ns (the threshold comparison into the event flop), tightest hold +0.199 ns (a scan splice) | R26, `make eco-paths` |
+| accumulator loop, every lane | within 0.02 ns of R24 | every lane within 0.001 ns of R24, worst +0.746 ns (lane 13) | R26, `make lane-compare` |
+| `m_axis_tready` | at least 0.80 ns beyond the share | 1.645 ns (as release 1.4) | R26, `make port-margin` |
+| ports, pins, supply straps, obstructions | those of release 1.4 | frozen ports, pins, pin order and outline unchanged; LEF equal shape for shape | R26, `make eco-lef-compare` |
+| cells | none added, removed, resized or moved | 0, 0, 0, 0; base layers (cells, places, fill) unchanged | R26, `frozen` |
+| nets rerouted | at most the 45 whose pins the change touches | 44 (the 45th has no wire) | R26 |
+| clock tree | R24's bars with the new flops counted: skew 0.25 ns, insertion 1.87 ns | 4,085 flops, skew 0.206 ns, insertion 1.848 ns (as R24); slew 177 ps at the slow corner, **open** (base) | R26, `make clock-tree` |
+| the change's global route | no track over capacity | none | R26, `make overflow` |
+| throughput, latency | 128 cycles a point, at most 160 cycles | 128, 156 | R26 bench |
+| period | at most 7.60 ns | 7.60 ns, SIGNOFF PASS at every corner and mode | R26 |
+| placed cells | at most 32,000 | 31,984 (as release 1.4) | R26 |
+| cell area | at most 545,000 um2 | 531,231 um2 | R26 |
+| power | at most 42.5 mW, bench workload at 7.60 ns | 41.69 mW at typical, clock 5.25 mW (release 1.4 41.68, 5.24) | R26 |
+| static IR drop | 3% a rail | 0.088% | R26 |
+| full scan | every functional flop, the new flops in a `clk` chain | 4,173 flops in 8 chains (588 and 582 in chains 0 and 6), shift simulated | R26, `make scan-check` |
+| clock gating | at least 91% | 91.4% of flops behind a gate | R26, `make clock-gating` |
+| version field | 0x03 | version 0x03 from the ties | R26, `make version-ties` |
+| spare cells | what is left, group by group | 238 cells left, 22 spare flops, farthest control cell 202.6 um (recorded; the bar is a base's) | R26, `make spare-check` |
+| masks | those the change alters, recorded | 9: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5 | R26, `make eco-masks` |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: see R28 | R26 |
+| coverage | 90% of lines and branches | 99.5% and 98.7% by the patched testbench | R26 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | R26 |
+| planted faults of the new terms | each caught | 8 of 8 | R26, `faults` |
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS on release 1.4 (R24), but the release is **not signed off**: three of the
-project's own figures miss their bars and stand in `signoff/pending`, after the attempts recorded in R23.
+Release 1.5: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe_eco2.toml` (R26), with every goal and
+the frozen table met. Of the project's own checks on the change's layout, all pass but the clock tree's slew at the
+slow corner, one of the three open rows of release 1.4, which belong to its base layers and which a metal-only change
+cannot touch. They stay in `signoff/pending` with release 1.4's figures:
 
-- Global routing leaves 2 tracks over its adjusted capacity on 2 gcell edges to detailed routing, one at the lane
-  grid's east strip under a VDD strap's via column and one above the lower spectrum SRAM's inner corner (22 tracks in
-  release 1.2). The group multiplexer in row strips, a wider gap and gcell-aligned SRAM edges cleared the rest; the
-  layouts that reached none missed the cell goal, the power goal or the clock tree's figures. Detailed routing ends
-  clean.
-- The clock tree's worst slew is 177 ps at the slow corner against 130 ps (116 ps at the typical corner, where
-  sign-off's limit of 150 ps applies, and 85 ps at the fast one). Most of the 639 pins over 130 ps are leaves of
-  `sg13g2_buf_2` at eight sinks; sharper leaves cost about 0.7 mW or, by the tree builder's slew aim, 350 cells over
-  the cell goal.
-- Six lanes' accumulator loops lie 0.13 to 0.30 ns below release 1.2's (worst +0.746 ns), since the balanced tree no
-  longer clocks the accumulators after the first-tap flags.
+- Global routing of release 1.4 leaves 2 tracks over its adjusted capacity on 2 gcell edges to detailed routing
+  (the change's own route of 44 nets leaves none). Detailed routing ends clean.
+- The clock tree's worst slew is 177 ps at the slow corner against 130 ps (116 ps typical, where sign-off's limit of
+  150 ps applies, and 85 ps fast), in release 1.4 and release 1.5 alike.
+- Six lanes' accumulator loops lie 0.13 to 0.30 ns below release 1.2's (worst +0.746 ns); release 1.5 keeps every
+  lane within 0.001 ns of release 1.4.
+
+Release 1.4 is SIGNOFF PASS in release mode with three of the release's own targets open (R24, R25): the three rows
+above.
 
 Also open or unchecked, as before: metal fill and density (the chip's), ATPG and fault coverage, a memory test of the
 SRAMs, timing of the scan capture mode, corner extraction of the SPEF views (scaled from one nominal extraction),
-four surviving mutants (5, 10, 17 and 96), and assertions from a random start state. The kit's extra DRC rules are
-left out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells); a DRC run with them
-passed on the same layout (862 rules, no violation, R25). The planned Metal5 straps over the standard cells are not built (R2); the rails fed
-straight from TopMetal1 keep the drop under 0.1%.
+four surviving mutants in each draw (R24: 5, 10, 17 and 96; R26, on the patched RTL: 5, 10, 11 and 18), and
+assertions from a random start state. The kit's extra DRC rules
+are left out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and run on the
+same GDS apart (R25 for release 1.4, R28 for release 1.5). The planned Metal5 straps over the standard cells are not
+built (R2); the rails fed straight from TopMetal1 keep the drop under 0.1%.
+
+## Release 1.5
+
+Release 1.5 is built from a clean checkout by `make signoff` at eight threads: it first rebuilds release 1.4 and stops
+unless the final DEF is R24's byte for byte (`eco/release14_def.md5`), then `make eco-views` applies the patches of
+`eco/` to a copy of the sources (`build/eco2/src`), synthesizes the patched RTL as `equiv`'s reference, and makes the
+change on release 1.4's routed database: `eco/change.sh` edits the database by query (`eco/edge_peak.tcl`), routes the
+changed nets alone with every other net held (`eco/edge_peak_route.tcl`), leaves out spare cells whose pins the held
+wiring covers and routes again (`eco/blocked_pins.py`), and splices the new wiring into the edited DEF
+(`eco/def_splice.py`); `eco/edge_peak_final.tcl` writes the final database, and the flow's own rules the GDS and
+views. R26 recorded its figures from `9446e67`; the release run is R27. `rtl/` stays release 1.4's, as the lock holds
+it. What changed for software and the chip is in `doc/release_notes.rst`, `doc/interface.rst` and
+`doc/integration.rst`, the change's design in `doc/specification.rst`.
+
+Closed: every sign-off check of `signoff/charlock_cpe_eco2.toml` at the slow, typical and fast corners in the
+functional and shift modes (the locked limits, release 1.4's goals, the frozen table against release 1.4's final DEF
+and the change's own goals), the patched testbenches with coverage, mutants and eight planted faults, equivalence with
+the patched RTL, the project's checks on the change's layout but the base's clock slew, the views readback, the LEF
+against release 1.4's, and the masks recorded.
 
 ## Release 1.4
 
-Release 1.4 is the layout built from a clean checkout by `make signoff` at eight threads: R24 recorded its figures
+Release 1.4 is SIGNOFF PASS in release mode with three of the release's own targets open (the rows above). It is the
+layout built from a clean checkout by `make signoff` at eight threads: R24 recorded its figures
 from commit `f4c675b`, and R25 (`runs/r25_release.rst`) ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
 of `48c4e6e`, where the sign-off command gave SIGNOFF PASS with every recorded figure matched, and `make signoff`
-ended with an error from the project's clock tree and overflow checks, as the open rows say. Later commits change
-documents and the project's checks only, and rebuild the same final DEF (its MD5 sum begins `8b641e9d`). Release 1.3's change is in the
+ended with an error from the project's clock tree and overflow checks, as the open rows say. Later commits leave
+its sources, constraints and flow as they are and add release 1.5's change beside them; every checkout rebuilds the
+same final DEF with `make final views` (its MD5 sum `8b641e9d47b794fad1ea86b932c8f19a`, which `make eco-views` checks
+before the change applies). Release 1.3's change is in the
 sources (`rtl/cpe_line_stats.sv` and its users), the line statistics count from a registered handshake, twelve spare
 groups (`rtl/cpe_spare_group.sv`) stand among the control logic, and `ID` 15:8 comes from tie cells
 (`rtl/cpe_version_ties.sv`). The flow places the peak stage's group multiplexer in row strips along the lane grid,
@@ -186,10 +217,14 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, the bench on the RTL with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make test` | what CI runs: model tests, the bench on the RTL with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and release 1.5's patched model tests, bench, coverage, mutants and planted faults (`make eco-test`) |
 | `make bench` | the sign-off command's design and bench checks on the RTL |
 | `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`) for release 1.4, then the same for release 1.5's change (`make eco-views`, `signoff/charlock_cpe_eco2.toml`, `make eco-checks`, `make eco-lef-compare eco-masks`); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off runs |
+| `make eco-views` | release 1.5: release 1.4 rebuilt and checked against R24's DEF, the patched sources and their synthesis, the change on the routed database, its GDS and views in `build/eco2/` |
+| `make eco-bench`, `make eco-test` | release 1.5's patched design and bench, and what CI runs of it |
+| `make eco-checks` | the project's checks on the change's layout, and each lane against R24's (`make lane-compare`) |
+| `make eco-paths`, `make eco-masks`, `make eco-picture` | the slack of the paths through the taken spares in both modes and all corners, the GDS layers that differ from release 1.4's, and the change's pictures |
 | `make checks` | the project's own checks on the final layout: scan shift, reset X, lane loop slack, utilization, SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating, spare cells, version ties, clock tree by corner, global routing overflow, views readback and the result port's margin |
 | `make checks-bad` | each of the project's own checks run on a damaged copy of its input, where it must fail |
 | `make views-check` | the hand-off views read back: LEF against the die and pin plan, Liberty against the port budgets, netlist against the routed database, SPEF against the netlist (`views-check-bad` shows it failing) |
@@ -222,5 +257,5 @@ KLayout, Yosys, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow 
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `eco/` | scripts for a later change on the routed database: the layout state before and after an edit, and the abstract compare against an earlier release |
+| `eco/` | release 1.5's change: the patches to the sources, the patched `design.json`, the planted faults, the scripted change stage on release 1.4's routed database and its make rules; the layout state procedures and the abstract compare against an earlier release |
 | `runs/` | the run table, a record of each run that decided something, and the layout picture |
