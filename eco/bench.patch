@@ -223,7 +223,29 @@
      apb_check(ADDR_LINE_STATS, 32'h0, 32'hFFFF_FFFF, "LINE_STATS after a write");
      apb_check(ADDR_TPL_WDATA_HI, 32'h0, 32'hFFFF_FFFF, "TPL_WDATA_HI read");
      apb_check(ADDR_TPL_ADDR, 32'd100, 32'h7FF, "TPL_ADDR after a read of TPL_WDATA_HI");
-@@ -1770,13 +1819,14 @@
+@@ -1410,6 +1459,21 @@
+     core_reset_event(1, 0, "reset at a second random cycle");
+     check_flags("after reset events");
+ 
++    // A core reset at each cycle of a point's way through the MAC array and the peak stage: the reset falls 0 to
++    // 159 cycles after the last beat of a line's first spectrum. Results already accepted stand; no word may leave
++    // after the reset for a point that it cut.
++    for (int offset = 0; offset < 160; offset++) begin
++      source_send(0, 128);
++      clk_cycles(offset);
++      core_reset_pulse();
++      repeat (10) pclk_step();
++      apb_drive_time = $realtime;
++      configure(case_config[0], case_config[1]);
++      enable_input();
++      clk_cycles(300);
++    end
++    check_flags("after the reset sweep over a point");
++
+     // A start of line is the first beat after the reset, and an APB write comes in the first cycle
+     source_send(0, 3 * 128);
+     wait_outputs(2000, "three points before a reset");
+@@ -1770,13 +1834,14 @@
    // Hand-made spectra for the line statistics run: one peak of peak_value at peak_pixel, left_value just below
    // it and a low floor elsewhere. The expected word is worked out with the configuration and templates of now.
    task automatic craft_spectrum(input int first, input int point, input bit start_of_line, input int peak_pixel,
@@ -241,7 +263,7 @@
          else if (index == peak_pixel - 1) pixel = left_value;
          data[16 * i +: 16] = 16'(pixel);
        end
-@@ -1790,6 +1840,7 @@
+@@ -1790,6 +1855,7 @@
      table_template[first + 127] = arithmetic_number;
      table_result[first + 127] = {point == 127, arithmetic_word};
      table_saturated[first + 127] = arithmetic_saturated;
@@ -249,7 +271,7 @@
    endtask
  
    // A beat that ends a line early: tlast on what would be beat 0 or beat 60
-@@ -1811,6 +1862,10 @@
+@@ -1811,6 +1877,10 @@
    int line_length [7] = '{129, 129, 257, 257, 61, 1, 129};
  
    // Point 0 of the valid lines peaks at pixel 200 and of the invalid ones at pixel 16, at the window edge
@@ -260,7 +282,7 @@
    task automatic build_lines(input int peak_value, input int left_value, input int floor_value);
      int spectrum_first [8] = '{0, 256, 512, 640, 1024, 1152, 1536, 2048};
      int spectrum_point [8] = '{0, 0, 0, 1, 0, 1, 0, 0};
-@@ -1818,9 +1873,10 @@
+@@ -1818,9 +1888,10 @@
      int spectrum_peak [8] = '{3000, 3000, 3000, 2500, 3000, 2500, 3000, 0};
      int cut_index [6] = '{128, 384, 768, 1280, 1596, 2176};
      spectrum_peak[7] = peak_value;
@@ -272,7 +294,7 @@
      foreach (cut_index[i]) cut_beat(cut_index[i], 1'b0);
      cut_beat(line_first[LINE_ONE_BEAT], 1'b1);
    endtask
-@@ -1853,6 +1909,163 @@
+@@ -1853,6 +1924,165 @@
      fail($sformatf("%s: no word with m_axis_tlast after 2000 cycles", what));
    endtask
  
@@ -310,6 +332,8 @@
 +    apb_check(ADDR_STATUS, 32'h8, 32'h8, "EDGE_PEAK after a point at lag 0");
 +    edge_peak_line(200, 3000, 1'b0, 1'b0, "interior valid point after an edge peak");
 +    apb_check(ADDR_STATUS, 32'h8, 32'h8, "EDGE_PEAK kept over a later valid point");
++    apb_write(ADDR_TPL_WDATA_LO, 32'hF);
++    apb_check(ADDR_STATUS, 32'hB, 32'hF, "STATUS after writing 0xF to TPL_WDATA_LO");
 +    apb_write(ADDR_STATUS, 32'h0);
 +    apb_check(ADDR_STATUS, 32'hB, 32'hF, "EDGE_PEAK after writing 0");
 +    apb_write(ADDR_STATUS, 32'h7);
@@ -436,7 +460,7 @@
    task automatic run_line_stats();
      // Lines and saturation cases: line kind, AMP_SHIFT, THRESHOLD, taps 16 and 15, peak, pixel left of it, floor,
      // then the expected flags {AMP_SATURATED, LINE_ABORT, FRAME_ERROR} and LINE_STATS
-@@ -1901,13 +2114,13 @@
+@@ -1901,13 +2131,13 @@
                 table_result[line_first[case_kind[step]] + 127][31:0]);
        if (step == 4) begin
          // Each flag clears alone, and a write of 0 clears nothing
@@ -454,7 +478,7 @@
          flag_frame_error = 1'b0;
          flag_line_abort = 1'b0;
          flag_amp_saturated = 1'b0;
-@@ -1959,6 +2172,8 @@
+@@ -1959,6 +2189,8 @@
        fail("clearing writes: the saturation event did not cross the write");
      $display("clearing writes: AMP_SATURATED %p by step", outcome);
  
