@@ -348,6 +348,16 @@ every bench run. A third survivor of release 1.1, a template address register th
 caught by the template access testbench of release 1.2, which makes register-file accesses to template SRAMs while
 the array reads others, as the locked testbench never does (R19).
 
+Release 1.5's patched RTL gives another draw. Of its survivors in R26, the control mutant that decodes every register
+write as a ``STATUS`` write is caught since by the patched bench, which writes 0xF to ``TPL_WDATA_LO`` with three
+flags set and reads them back. ``product_last_q is never reset`` (in the MAC array's pipeline flags) survives a sweep
+of core resets over each of 160 cycles after a spectrum's last beat, in the patched ``core_reset`` run: the stray pass
+that it can start after a reset leaves no word at the ports in that sweep. ``'~rst_n' stuck at 0`` in the synchronous
+reset generator leaves ``core_srst`` low in the functional mode, so the registers that it clears keep their values
+through a core reset until their next load; no run of the bench tells the two apart at the ports. Both stay listed as
+survivors without a test that kills them. The input stage's ready rule (5 and 97 of that
+draw, as 5 of release 1.4's) and the clock inverted at an unused gate's pin (10) are those above and of release 1.4.
+
 The first review also corrected the port budgets to 2.725 ns on the spectrum input and 4.425 ns on the result port,
 after the 255 ps of uncertainty. At the 7.60 ns grade they are 1.815 and 3.515 ns.
 

@@ -947,7 +947,8 @@ terms are compared as the registers' next-state functions.
 Why two flops. The comparison with ``THRESHOLD`` reaches ``result_word[31]`` at 7.69 ns of the 7.60 ns cycle on the
 slow corner (0.93 ns of slack there), and the register file's flags stand 1.3 mm west of the peak stage. A flag set
 from the comparator in the same cycle would need about 1.5 ns more. The event is therefore registered by the peak
-stage and the flag sets a cycle later, at the same time as ``AMP_SATURATED``.
+stage and the flag sets a cycle later, at the same time as ``AMP_SATURATED``. The comparison into the event flop is
+then the change's tightest path, +0.683 ns at the slow corner (run R26).
 
 Which spares, where. The layout stage (``eco/edge_peak.tcl``) finds every object by query on the netlist as laid out
 and chooses the group for each flop by the least sum of distances from the group's flop to the pins that its cells
@@ -958,8 +959,8 @@ NAND2 for the read select, and the multiplexer are group 2's. The read term pass
 input of the NAND3 that forms ``ack_rdata[3]``'s next state: the multiplexer gives the register multiplexer's term,
 or the complement of a read in execute when the flag is set and ``STATUS`` is addressed. The 1,309 um wire from the
 event flop to the flag's AOI21 takes two repeaters at points spaced at most 500 um apart, each the nearest other
-group's buffer: group 7's buffer and, since its buffer's output lies under a neighbour's held wire, group 4's delay
-cell. Two spare cells whose outputs the held wiring covers (group 2's first NAND2 and group 4's buffer) were found by
+group's buffer: group 7's buffer, and group 4's delay cell, since group 4's buffer has its output under a neighbour's
+held wire. Two spare cells whose outputs the held wiring covers (group 2's first NAND2 and group 4's buffer) were found by
 the first routing pass and left out by the second; their pins had been open in release 1.4, so the router had run
 other nets over them.
 
@@ -970,8 +971,8 @@ hung on a flop leaf (``clknet_leaf_112_clk``, whose other loads are flops), and 
 slow corner against 1.64 to 1.85 ns at the flops: a first layout put the flag's flop there, and the skew over the
 flops rose from 0.206 to 0.471 ns (``make clock-tree``). The stage therefore takes the gate's leaf only where it is a
 flop leaf, and otherwise the nearest flop leaf of the ``clk`` tree with fewer than eight loads, here
-``clknet_leaf_42_clk`` (five flops, driver 14 um from the flag's flop). ``RESET_B`` comes from the core reset tree's nearest net with fewer than eight loads.
-The ``scan_en`` tree's leaves are full at eight loads, so each group's buffer hangs on the nearest leaf and takes the
+``clknet_leaf_42_clk`` (five flops, driver 14 um from the flag's flop). ``RESET_B`` comes from the core reset tree's
+nearest net with fewer than eight loads. The ``scan_en`` tree's leaves are full at eight loads, so each group's buffer hangs on the nearest leaf and takes the
 leaf's nearest load and the flop. The flops join the nearest link of a ``clk`` chain (chain 6 for the event, chain 0
 for the flag). A link with less than 0.15 ns of shift-mode hold on wires estimated from the placement takes its
 group's delay cell. None does in release 1.5 (0.200 to 0.313 ns); with the flag's flop on the early leaf the link out
@@ -983,6 +984,17 @@ the changed nets lose their wires and are routed alone (global and detailed rout
 wiring is spliced into the edited DEF, so that every other net keeps its wiring byte for byte (CR5-4). The changed
 nets are the 45 whose pins the change touches, which bounds ``nets_rerouted``. ``make eco-masks`` lists the mask layers
 that differ from release 1.4's.
+
+Verification. The patched model marks edge peaks, and the patched main testbench tracks ``EDGE_PEAK`` in every run
+from the cases' points (the ``workload`` case has six, ``corners`` three and ``framing`` five) and checks it, with
+version 0x03, in every ``STATUS`` and ``ID`` read. Its ``line_stats`` run adds the flag's own cases: a point at lag 0
+and at lag 63, an interior valid point, an edge point below the threshold, an all-zero spectrum at ``THRESHOLD``
+1000 and at 0, the flag kept over a later point and over a write of 0, of 0x7 and of 0xF to another register, cleared
+by a write of 1, ``presetn`` alone, a core reset in traffic with a read of ``STATUS`` in the first cycle after it, and
+the write-1 and read races swept over 64 cycles against ``AMP_SATURATED``, which the same point sets in the same
+cycle. The ``core_reset`` run adds a core reset at each of 160 cycles after a spectrum's last beat. Eight planted faults
+(``eco/faults/``) take out the set, threshold, clear, hold, race, read, reset and version terms one at a time, and each
+must fail the patched bench (sign-off's ``faults`` check).
 
 Status
 ------
