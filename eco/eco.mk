@@ -67,11 +67,19 @@ $(ECO_BUILD)/synth.v: RTL_FILES = $(ECO_RTL_FILES)
 # The change starts from release 1.4's routed database as this checkout rebuilds it, and only if its final DEF is
 # R24's byte for byte (eco/release14_def.md5)
 
+base_def_check = sed 's|FINAL_DEF|$(1)|' eco/release14_def.md5 | md5sum -c - \
+	  || { echo "FAIL change: the rebuilt release 1.4 DEF is not R24's; the change does not apply"; false; }
+
 $(ECO_BUILD)/base.ok: $(FINAL_GDS) eco/release14_def.md5
 	mkdir -p $(ECO_BUILD)
-	sed 's|FINAL_DEF|$(FINAL_DIR)/charlock_cpe.def|' eco/release14_def.md5 | md5sum -c - \
-	  || { echo "FAIL change: the rebuilt release 1.4 DEF is not R24's; the change does not apply"; exit 1; }
+	$(call base_def_check,$(FINAL_DIR)/charlock_cpe.def)
 	touch $@
+
+# The goal on nets_rerouted is the count of the nets whose pins the edit touched
+nets_goal_check = touched=$$(wc -l < $(1)); \
+	goal=$$(awk '/figure = "nets_rerouted"/ {found = 1; next} found && /^max/ {print $$3; exit}' $(ECO_CONFIG)); \
+	echo "nets whose pins the change touches: $$touched; goal nets_rerouted at most $$goal"; \
+	test "$$touched" = "$$goal" || { echo "FAIL change: the goal in $(ECO_CONFIG) is not the edit's count"; false; }
 
 # The spare groups that the patched RTL takes, which the edit must choose too
 ECO_GROUPS = $(shell sed -n 's/^ *localparam int \(EDGE_EVENT_GROUP\|EDGE_FLAG_GROUP\) = \([0-9]*\);/\1=\2/p' \
@@ -89,10 +97,7 @@ ECO_FINAL := $(ECO_BUILD)/final/charlock_cpe.odb
 $(ECO_FINAL): $(ECO_BUILD)/6_3_patched.def eco/edge_peak_final.tcl eco/edge_peak_antenna.tcl
 	FLOW_BUILD=$(ECO_BUILD) $(PNR) -log $(ECO_BUILD)/6_3_final.log eco/edge_peak_final.tcl
 	grep "^worst setup" $(ECO_BUILD)/6_3_timing.txt
-	@touched=$$(wc -l < $(ECO_BUILD)/eco_nets.txt); \
-	goal=$$(awk '/figure = "nets_rerouted"/ {found = 1; next} found && /^max/ {print $$3; exit}' $(ECO_CONFIG)); \
-	echo "nets whose pins the change touches: $$touched; goal nets_rerouted at most $$goal"; \
-	test "$$touched" = "$$goal" || { echo "FAIL change: the goal in $(ECO_CONFIG) is not the edit's count"; exit 1; }
+	@$(call nets_goal_check,$(ECO_BUILD)/eco_nets.txt)
 	FLOW_BUILD=$(ECO_BUILD) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/edge_peak_antenna.tcl \
 	  > $(ECO_BUILD)/6_3_antenna_check.log 2>&1 || { tail -20 $(ECO_BUILD)/6_3_antenna_check.log; exit 1; }
 	grep "^antennas:" $(ECO_BUILD)/6_3_antenna_check.log
@@ -162,3 +167,19 @@ eco-paths:
 eco-lef-compare: eco-views
 	$(MAKE) --no-print-directory lef-compare BASE_LEF=$(BASE_BUILD)/views/charlock_cpe.lef \
 	  LAYOUT_LEF=$(ECO_BUILD)/views/charlock_cpe.lef
+
+# The change's own checks on damaged inputs, where each must fail: release 1.4's DEF with one coordinate moved, the
+# edit's net list one net short, the version check on a version it does not read, a final congestion report with
+# tracks over the capacity, and a lane 0.05 ns below its reference
+ECO_BAD := $(ECO_CHECKS_BUILD)/bad
+
+eco-checks-bad:
+	mkdir -p $(ECO_BAD)
+	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 10 )/' $(FINAL_DIR)/charlock_cpe.def > $(ECO_BAD)/base_moved.def
+	! { $(call base_def_check,$(ECO_BAD)/base_moved.def); } > $(ECO_BAD)/base_check.log 2>&1
+	grep -q "^FAIL change: the rebuilt release 1.4 DEF is not R24's" $(ECO_BAD)/base_check.log
+	sed '$$d' $(ECO_BUILD)/eco_nets.txt > $(ECO_BAD)/eco_nets.txt
+	! { $(call nets_goal_check,$(ECO_BAD)/eco_nets.txt); } > $(ECO_BAD)/nets_goal.log 2>&1
+	grep -q "^FAIL change: the goal" $(ECO_BAD)/nets_goal.log
+	@echo "PASS eco-checks-bad: the base DEF check fails on a moved outline and the goal check on a short net list"
+	$(MAKE) --no-print-directory version-ties-bad overflow-report-bad lane-compare-bad $(ECO_CHECK_VARS)

@@ -43,7 +43,8 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 .PHONY: checks checks-bad checks-placed path-groups power-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
         port-path cell-kinds clock-gating spare-check version-ties clock-tree overflow port-margin scan-check-bad xcheck-bad \
         lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad cell-kinds-bad clock-gating-bad \
-        spare-check-bad version-ties-bad clock-tree-bad overflow-bad port-margin-bad lane-compare lane-compare-bad
+        spare-check-bad version-ties-bad clock-tree-bad overflow-bad port-margin-bad lane-compare lane-compare-bad \
+        overflow-report-bad
 
 # Each check runs, and any failure fails the target at the end
 CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
@@ -54,7 +55,7 @@ checks:
 
 checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad \
             cell-kinds-bad clock-gating-bad spare-check-bad version-ties-bad clock-tree-bad overflow-bad views-check-bad \
-            port-margin-bad
+            port-margin-bad overflow-report-bad lane-compare-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
@@ -337,6 +338,16 @@ overflow-bad:
 	@grep -q "^FAIL overflow: global routing leaves" $(CHECKS_BUILD)/bad/overflow.log
 	@echo "PASS overflow-bad: the overflow check fails on a route that leaves tracks over the capacity"
 
+# A route that ends in its final congestion report (a change's route of a few nets) with 3 tracks over the capacity:
+# the log's other route ends taken out and the report's Total row raised
+overflow-report-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	grep -v -e "GRT-9010" -e "GRT-9038" -e "GRT-1279" $(GRT_LOG) \
+	  | sed -E 's|^(Total +[0-9]+ +[0-9]+ +[0-9.]+% +)[0-9]+ */ *[0-9]+ */ *[0-9]+|\1 0 /  3 /  3|' > $(CHECKS_BUILD)/bad/grt_report.log
+	@! $(call overflow_check,$(CHECKS_BUILD)/bad/grt_report.log,$(CHECKS_BUILD)/bad)
+	@grep -q "^FAIL overflow: global routing leaves 3 tracks" $(CHECKS_BUILD)/bad/overflow.log
+	@echo "PASS overflow-report-bad: the overflow check fails on a final congestion report with 3 tracks over the capacity"
+
 # Margin of m_axis_tready beyond the block's share in the slow view's readback (views-check)
 PORT_MARGIN_NS ?= 0.80
 port_margin = $(RUN_CHECK) port-margin $(2)/port_margin.log '^results' \
@@ -368,4 +379,6 @@ version-ties-bad:
 	  open(sys.argv[2], 'w').write(t)" $(CHECK_DEF) $(CHECKS_BUILD)/bad/version_moved.def
 	@! $(call version_ties,$(CHECKS_BUILD)/bad/version_moved.def,$(CHECKS_BUILD)/bad)
 	@grep -q "^FAIL version ties: bit 3: the two cells are not side by side" $(CHECKS_BUILD)/bad/version_ties.log
-	@echo "PASS version-ties-bad: the version check fails with one tie cell moved out of its pair"
+	@! $(MAKE) --no-print-directory version-ties VERSION_EXPECTED=0xFF CHECKS_BUILD=$(CHECKS_BUILD)/bad > /dev/null
+	@grep -q "^FAIL version ties: the connections give version 0x.., expected 0xFF" $(CHECKS_BUILD)/bad/version_ties.log
+	@echo "PASS version-ties-bad: the version check fails with one tie cell moved out of its pair and on a version it does not read"

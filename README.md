@@ -97,8 +97,14 @@ change on release 1.4's routed database: `eco/change.sh` edits the database by q
 changed nets alone with every other net held (`eco/edge_peak_route.tcl`), leaves out spare cells whose pins the held
 wiring covers and routes again (`eco/blocked_pins.py`), and splices the new wiring into the edited DEF
 (`eco/def_splice.py`); `eco/edge_peak_final.tcl` writes the final database, and the flow's own rules the GDS and
-views. R26 recorded its figures from `9446e67`; the release run is R27. `rtl/` stays release 1.4's, as the lock holds
-it. What changed for software and the chip is in `doc/release_notes.rst`, `doc/interface.rst` and
+views. R26 recorded its figures from `9446e67`, and R27 (`runs/r27_release.rst`) ran `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `8e7f1fc`: SIGNOFF PASS in release mode for
+`signoff/charlock_cpe.toml` and for `signoff/charlock_cpe_eco2.toml`, with every recorded figure matched, release
+1.4's final DEF equal to R24's and the change's equal to R26's (MD5 sum `e1bb5c4b`), and `make signoff` ending with an
+error from the base's clock tree and overflow checks, as the open rows say. To rebuild release 1.5, run `make
+eco-views` (or `make signoff SIGNOFF_FLAGS=--release`) at eight threads in a clean checkout of `8e7f1fc` or later;
+`build/eco2/final/` and `build/eco2/views/` hold its layout and hand-off views. `rtl/` stays release 1.4's, as the
+lock holds it. What changed for software and the chip is in `doc/release_notes.rst`, `doc/interface.rst` and
 `doc/integration.rst`, the change's design in `doc/specification.rst`.
 
 Closed: every sign-off check of `signoff/charlock_cpe_eco2.toml` at the slow, typical and fast corners in the
@@ -227,6 +233,7 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 | `make eco-paths`, `make eco-masks`, `make eco-picture` | the slack of the paths through the taken spares in both modes and all corners, the GDS layers that differ from release 1.4's, and the change's pictures |
 | `make checks` | the project's own checks on the final layout: scan shift, reset X, lane loop slack, utilization, SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating, spare cells, version ties, clock tree by corner, global routing overflow, views readback and the result port's margin |
 | `make checks-bad` | each of the project's own checks run on a damaged copy of its input, where it must fail |
+| `make eco-checks-bad` | release 1.5's own checks on damaged inputs: the base DEF check, the rerouted-nets goal, the version, a final congestion report and the lane compare |
 | `make views-check` | the hand-off views read back: LEF against the die and pin plan, Liberty against the port budgets, netlist against the routed database, SPEF against the netlist (`views-check-bad` shows it failing) |
 | `make lef-compare BASE_LEF=...` | the LEF against an earlier release's: pins, supply straps and obstructions (`lef-compare-bad` shows it failing) |
 | `make congestion-picture spare-picture` | `runs/congestion.png` and `runs/spares.png` from the final layout |
