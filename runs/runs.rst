@@ -286,3 +286,14 @@ of each run is in the file named in the last column.
      - 0
      - 31,984, 56.2%
      - ``r26_change.rst``
+   * - R27
+     - ``8e7f1fc``
+     - release sign-off of release 1.5 and release 1.4 rebuilt from a clean checkout, SIGNOFF PASS for both,
+       records matched, DEFs equal to R24's and R26's; project checks as in R24 and R26
+     - +0.503
+     - 0
+     - +0.090
+     - 2 (base), 0 (change)
+     - 0
+     - 31,984, 56.2%
+     - ``r27_release.rst``
