@@ -279,8 +279,7 @@ Programming sequence
 --------------------
 
 1. Release both resets and read ``ID`` (0x4350_0310 in release 1.5, 0x4350_0210 in releases 1.3 and 1.4, 0x4350_0110
-   before). Identify the block by
-   bits 31:16 and the lane count by bits 7:0. An access that ends with ``apb_pslverr`` was made while the core was
+   before). Identify the block by bits 31:16 and the lane count by bits 7:0. An access that ends with ``apb_pslverr`` was made while the core was
    still in reset and is repeated.
 2. Write ``TPL_ADDR`` with 0, then write ``TPL_WDATA_LO`` and ``TPL_WDATA_HI`` for each of the 2048 template words.
    The address increments after each ``TPL_WDATA_HI`` write.
@@ -289,8 +288,10 @@ Programming sequence
 5. Set ``CTRL.ENABLE``, then start the spectrum input.
 
 An APB access takes about eight ``pclk`` cycles, so a full template load of 4097 writes takes about 0.66 ms at 50 MHz.
-``STATUS.FRAME_ERROR``, ``STATUS.LINE_ABORT`` and, since release 1.3, ``STATUS.AMP_SATURATED`` are sticky and are
-cleared by writing 1; software that tests ``STATUS`` against a whole byte must mask bit 2. ``LINE_STATS`` can be read
+``STATUS.FRAME_ERROR``, ``STATUS.LINE_ABORT``, since release 1.3 ``STATUS.AMP_SATURATED`` and since release 1.5
+``STATUS.EDGE_PEAK`` are sticky and are cleared by writing 1; software that tests ``STATUS`` against a whole byte must
+mask bits 2 and 3. ``EDGE_PEAK`` tells that some point reached ``THRESHOLD`` at the edge of the lag window, so that
+its coarse maximum left the real peak outside the searched lags; the word of that point has its valid bit clear. ``LINE_STATS`` can be read
 after each ``line_sync`` pulse, or at any time, to see how many points of the last line were valid and whether it was
 cut short. A template must not be rewritten while a point that uses it is in flight. The safe way is to clear
 ``CTRL.ENABLE`` and wait for ``STATUS.BUSY`` to fall.

@@ -130,7 +130,8 @@ Project checks
     PASS port margin: results in leaves at least 0.80 ns beyond the share   (1.645 ns, as R24)
 
 Clock tree at the slow corner, with both new flops counted: 4,085 flop pins (R24: 4,083), arrival 1.642 to 1.848 ns,
-skew 0.206 ns, largest insertion delay 1.848 ns, as R24; 20 spare flop pins stay behind their gates. The other checks
+skew 0.206 ns, largest insertion delay 1.848 ns, as R24; 20 spare flop pins stay behind their gates. In groups 10
+and 2 the spare gate's clock input is now on its tie-low, and the gate and the group's flop 1 stay tied off as spares. The other checks
 (utilization, SRAM cone, TopMetal2, port paths, cell kinds) pass as in R24. Spares left, group by group::
 
     group 2: 13 of 21 cells spare; taken: u_aoi21_0, u_buf_0, u_flop_0, u_inv_0, u_mux2_0, u_nand2_1, u_oai21_0, u_tie_low_2
