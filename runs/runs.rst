@@ -297,3 +297,13 @@ of each run is in the file named in the last column.
      - 0
      - 31,984, 56.2%
      - ``r27_release.rst``
+   * - R28
+     - ``9446e67``
+     - the kit's extra DRC rules on release 1.5's GDS (R26's, equal to R27's): 862 rules, no violation
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r28_extra_drc.rst``

@@ -58,7 +58,7 @@ given beside them where they differ.
 | version field | 0x03 | version 0x03 from the ties | R26, `make version-ties` |
 | spare cells | what is left, group by group | 238 cells left, 22 spare flops, farthest control cell 202.6 um (recorded; the bar is a base's) | R26, `make spare-check` |
 | masks | those the change alters, recorded | 9: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5 | R26, `make eco-masks` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: see R28 | R26 |
+| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules (862), LVS clean | R26, R28 |
 | coverage | 90% of lines and branches | 99.5% and 98.7% by the patched testbench | R26 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | R26 |
 | planted faults of the new terms | each caught | 8 of 8 | R26, `faults` |
@@ -111,7 +111,8 @@ Closed: every sign-off check of `signoff/charlock_cpe_eco2.toml` at the slow, ty
 functional and shift modes (the locked limits, release 1.4's goals, the frozen table against release 1.4's final DEF
 and the change's own goals), the patched testbenches with coverage, mutants and eight planted faults, equivalence with
 the patched RTL, the project's checks on the change's layout but the base's clock slew, the views readback, the LEF
-against release 1.4's, and the masks recorded.
+against release 1.4's, the masks recorded, and DRC with the kit's extra rules on the same layout (862 rules, no
+violation, R28, `runs/r28_extra_drc.rst`).
 
 ## Release 1.4
 
