@@ -331,7 +331,8 @@ when the run that covers it has passed, and the status names that run (see ``run
        bars would catch.
      - Every other net is held as special wiring in a scratch session, the changed nets are routed alone, and their
        wiring is spliced into the edited DEF.
-     - ``nets_rerouted`` (45, the nets whose pins the change touches), the ``frozen`` check, ``make lane-compare``
+     - ``nets_rerouted`` (44, at most the 45 nets whose pins the change touches), the ``frozen`` check, ``make
+       lane-compare``
      - closed (R26)
    * - CR5-5
      - medium
