@@ -141,6 +141,7 @@ class Point:
     amplitude: int
     valid: bool
     saturated: bool = False
+    edge_peak: bool = False
 
 
 def point_result(pixels, template_memory, point, threshold, amp_shift):
@@ -179,10 +180,12 @@ def point_result(pixels, template_memory, point, threshold, amp_shift):
     position = 128 * (base + peak_lag + 16) + fraction
     amplitude_value = amplitude(peak, amp_shift & 0x1F)
     saturated = amplitude_saturated(peak, amp_shift & 0x1F)
-    valid = not edge and peak >= (threshold & 0xFFFFFFFF)
+    above_threshold = peak >= (threshold & 0xFFFFFFFF)
+    valid = not edge and above_threshold
+    edge_peak = edge and above_threshold
     word = result_word(valid, amplitude_value, position)
     return Point(word, coarse, half, template, base, correlation, peak_lag, edge, numerator,
-                 denominator, fraction, position, amplitude_value, valid, saturated)
+                 denominator, fraction, position, amplitude_value, valid, saturated, edge_peak)
 
 
 # Input framing and result stream
@@ -198,6 +201,12 @@ class StreamResult:
     def amp_saturated(self):
         """True when some point of the stream sets STATUS.AMP_SATURATED."""
         return any(point.saturated for point in self.points)
+
+    @property
+    def edge_peak(self):
+        """True when some point of the stream sets STATUS.EDGE_PEAK: it reaches the threshold, but its largest lag
+        lies at an edge of the lag window."""
+        return any(point.edge_peak for point in self.points)
 
     @property
     def line_stats(self):

@@ -48,14 +48,14 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 
 # Each check runs, and any failure fails the target at the end
 CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
-          version-ties clock-tree overflow views-check port-margin
+          version-ties clock-tree overflow views-check port-margin lef-compare
 
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad \
             cell-kinds-bad clock-gating-bad spare-check-bad version-ties-bad clock-tree-bad overflow-bad views-check-bad \
-            port-margin-bad overflow-report-bad lane-compare-bad
+            port-margin-bad overflow-report-bad lane-compare-bad lef-compare-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
@@ -364,7 +364,7 @@ port-margin-bad:
 	@echo "PASS port-margin-bad: the port margin check fails on a bar of 5 ns"
 
 # The version field's tie cells: side by side, one of each pair connected, and the version they give
-VERSION_EXPECTED ?= 0x02
+VERSION_EXPECTED ?= 0x03
 version_ties = $(RUN_CHECK) version-ties $(2)/version_ties.log '^bit|^version' $(CHECK_PYTHON) scripts/version_ties.py $(1) \
 	$(VERSION_EXPECTED)
 

@@ -110,16 +110,15 @@ sources.VSS = [
     ["TopMetal1", 1708.44, 955.0], ["TopMetal1", 1768.44, 955.0], ["TopMetal1", 1828.44, 955.0], ["TopMetal1", 1888.44, 955.0],
 ]
 
-# The 7.60 ns grade since release 1.2. Release 1.4's cell goal counts its spare cells and version ties: release
-# 1.3's RTL synthesizes to 27,319 cells, release 1.2 placed 4,213 beside its synthesis, and the spares with their
-# ties are about 270 more.
+# The 7.60 ns grade since release 1.2. Release 1.6's cell goal allows for a clock tree that meets the project's
+# slew bar of 130 ps at the slow corner (the specification's size table gives it unit by unit).
 [[goal]]
 figure = "period_ns"
 max = 7.60
 
 [[goal]]
 figure = "placed_cells"
-max = 32000
+max = 32500
 
 [[goal]]
 figure = "cell_area_um2"
@@ -132,6 +131,47 @@ max = 42.5
 [[goal]]
 figure = "clock_power"
 value = "clock_power_mw"
+
+# Planted faults of STATUS.EDGE_PEAK's terms and of the version field; the bench must fail on each
+[[fault]]
+# set term
+patch = "tests/faults/edge_peak_no_set.patch"
+fails = "bench"
+
+[[fault]]
+# the threshold in the edge event (CR5-2)
+patch = "tests/faults/edge_peak_no_threshold.patch"
+fails = "bench"
+
+[[fault]]
+# clear term, bit 3 of the write
+patch = "tests/faults/edge_peak_clear_any_write.patch"
+fails = "bench"
+
+[[fault]]
+# hold term
+patch = "tests/faults/edge_peak_no_hold.patch"
+fails = "bench"
+
+[[fault]]
+# the write-1 race
+patch = "tests/faults/edge_peak_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+# read bit
+patch = "tests/faults/edge_peak_read_bit.patch"
+fails = "bench"
+
+[[fault]]
+# core reset of the event and the flag
+patch = "tests/faults/edge_peak_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+# version field
+patch = "tests/faults/version_02.patch"
+fails = "bench"
 
 # The kit's extra rules run flat, one part to a core, and take almost two hours on this 2.4 mm2 layout, the latch-up
 # part most of it. They are left out of the routine run as at a release of over 10,000 cells; a DRC run with them

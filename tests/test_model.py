@@ -335,6 +335,27 @@ def test_saturated_point_valid_or_not():
     assert not point.valid and point.saturated
 
 
+def test_edge_peak_needs_edge_and_threshold():
+    memory = empty_memory()
+    load_template(memory, 0, one_tap(16, 1))
+    load_template(memory, 1, one_tap(16, 1))
+    dark = model.point_result([0] * model.PIXELS, memory, 0, 1000, 0)
+    assert (dark.peak_lag, dark.edge, dark.valid, dark.edge_peak) == (0, True, False, False)
+    dark_at_zero = model.point_result([0] * model.PIXELS, memory, 0, 0, 0)
+    assert dark_at_zero.edge_peak and not dark_at_zero.valid
+    for pixel, lag in ((16, 0), (496, 63)):
+        pixels = [100] * model.PIXELS
+        pixels[pixel] = 3000
+        point = model.point_result(pixels, memory, 0, 1000, 0)
+        assert (point.peak_lag, point.edge, point.valid, point.edge_peak) == (lag, True, False, True)
+        below = model.point_result(pixels, memory, 0, 3001, 0)
+        assert below.edge and not below.edge_peak
+    pixels = [100] * model.PIXELS
+    pixels[200] = 3000
+    interior = model.point_result(pixels, memory, 0, 1000, 0)
+    assert interior.valid and not interior.edge_peak
+
+
 def test_line_stats_worked_examples():
     assert model.line_stats_word(120, 128, False, 5) == 0x0500_8078
     assert model.line_stats_word(3, 5, True, 6) == 0x0601_0503
