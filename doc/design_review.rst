@@ -349,15 +349,39 @@ every bench run. A third survivor of release 1.1, a template address register th
 caught by the template access testbench of release 1.2, which makes register-file accesses to template SRAMs while
 the array reads others, as the locked testbench never does (R19).
 
-Release 1.5's patched RTL gives another draw. Of its survivors in R26, the control mutant that decodes every register
-write as a ``STATUS`` write is caught since by the patched bench, which writes 0xF to ``TPL_WDATA_LO`` with three
-flags set and reads them back. ``product_last_q is never reset`` (in the MAC array's pipeline flags) survives a sweep
-of core resets over each of 160 cycles after a spectrum's last beat, in the patched ``core_reset`` run: the stray pass
-that it can start after a reset leaves no word at the ports in that sweep. ``'~rst_n' stuck at 0`` in the synchronous
-reset generator leaves ``core_srst`` low in the functional mode, so the registers that it clears keep their values
-through a core reset until their next load; no run of the bench tells the two apart at the ports. Both stay listed as
-survivors without a test that kills them. The input stage's ready rule (5 and 97 of that
-draw, as 5 of release 1.4's) and the clock inverted at an unused gate's pin (10) are those above and of release 1.4.
+Release 1.5's patched RTL gave another draw (R26); release 1.6's RTL, with the flag's registers in the sources,
+gives a third. The draw comes from each expression's own text, so the release draw is the one that ``signoff run
+--only mutants`` makes; the sign-off command refuses ``--only`` together with ``--release`` ("a release runs every
+check"), and its plain run reports the share of the locked main bench alone, which is what binds at a release. On the
+folded RTL (commit ``5681b51``) the main bench alone catches 26 of 30 mutants over all modules and 18 of 20 in control
+logic, at the bars of 26 and 14. The survivors are these, and none has a test that kills it:
+
+- 5 and 96 (``u_input.ready_unchanged``: bit 1 of the word compare stuck at 1, and ``!next_possible`` inverted).
+  At 16 lanes the first-beat rule of SR-2 admits a spectrum only when the running point reads words 12 and above,
+  so the word rule of DR-4 never holds ``s_axis_tready`` low, and a mutant of its compare or of the term that
+  chooses it cannot be seen at the ports. The rule stays as a guard for an 8-lane build, and its RTL assertion runs
+  in every bench run. (5 and 97 in R26's draw, 5 in release 1.4's.)
+- 10 (``clk`` inverted at the clock pin of the register file's read-back gate for the high template half). The gate
+  then opens on the falling edge, and the register takes ``tpl_rdata[63:32]`` half a cycle later, while the template
+  SRAM holds that word for the whole cycle; in a simulation without delays the value is the same, and the APB read
+  that returns it comes cycles later. The gate serves power only; the real edge is judged by the timing checks.
+- 11 (``u_mac_array.product_last_q`` never reset). The flag is loaded in every cycle from the tap broadcast's last-tap
+  flag, and only feeds ``capture_q``, the lanes' sum-register enable. Without its reset, a flag that stood at 1 when
+  a core reset came (or powered up at 1) makes the lanes copy their accumulators into the sum registers once in the
+  first cycle after the reset. The sequencer starts from its reset, so the peak stage reads the sum registers only
+  after a pass of a new point has captured them again, and the stray copy is overwritten before any read. R26's sweep of core resets over each of 160 cycles after a spectrum's last beat
+  showed no word at the ports, as this predicts. The reset keeps the flags defined from the first edge, which the
+  gate-level checks from an unknown start rely on.
+- 17 (``'~rst_n'`` stuck at 0 in the synchronous reset generator, so ``core_srst`` stays low in the functional
+  mode). The registers that ``core_srst`` clears drive SRAM pins and have no asynchronous reset. During a core reset
+  their inputs come from registers that the asynchronous reset clears, so they fall to their idle values within two
+  cycles in any case; the one that can hold is ``tpl_request``, a template access that the core reset meets. With the
+  mutant that access completes during the reset; without it, it completes or is cut, depending on whether its SRAM
+  cycle comes before ``core_srst`` rises two cycles after the reset. The interface allows both ("the write is then
+  either done whole or not at all"), so no port can tell the two apart. The generator serves the function: it keeps
+  the SRAMs' pins quiet from the first edges after power-up, when those registers start unknown.
+
+These stay listed as survivors; the release bar holds with the locked bench alone (rows CR6-1 and the release run).
 
 The first review also corrected the port budgets to 2.725 ns on the spectrum input and 4.425 ns on the result port,
 after the 255 ps of uncertainty. At the 7.60 ns grade they are 1.815 and 3.515 ns.

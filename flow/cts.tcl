@@ -4,10 +4,97 @@ set stage_input 3_3_place
 source flow/setup.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
+# A tree buffer whose loads see a slew over clock_leaf_aim at the slow corner on the placement estimate takes the
+# next size of clock_leaf_sizes. A buffer that a clock gate drives grows no larger than clock_gate_buffer, whose input
+# the gate drives within the aim; where that is not enough, a second buffer of the largest size beside it takes its
+# net. The estimate read within 7% of the extracted slew for nine in ten leaves (R30), so
+# the aim sits that far and more below the bar of 130 ps.
+proc strengthen_weak_leaves {} {
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set resized 0
+    set staged 0
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::clock_leaf_sizes $master]} continue
+        set worst 0.0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+            if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+        }
+        if {$worst <= $::clock_leaf_aim} continue
+        set next [dict get $::clock_leaf_sizes $master]
+        set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$input_driver ne "NULL" && [[[$input_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1" && \
+            [lsearch $::clock_buffers $next] > [lsearch $::clock_buffers $::clock_gate_buffer]} {
+            # A clock gate drives this buffer, and a larger one would load the gate past the aim: a second stage
+            # beside it takes the net
+            lassign [$inst getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_stage
+            insert_buffer -buffer_cell [lindex $::clock_buffers end] -net [$net getName] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name \
+                -net_name clknet_${name}
+            incr staged
+            continue
+        }
+        replace_cell [get_cells [$inst getName]] $next
+        incr resized
+    }
+    puts "clock: $resized tree buffers over a load slew of $::clock_leaf_aim ns take the next size, $staged behind a clock gate take a second stage"
+}
+
+# A clock gate is a cell of size 1, and the tree builder may hang its first buffer hundreds of microns away. Where a
+# gate's loads see a slew over clock_leaf_aim, the one tree buffer that it drives moves beside it, or a buffer at the
+# gate's output takes over its loads.
+proc buffer_weak_gates {} {
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set added 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+        if {![llength $loads]} continue
+        set worst 0.0
+        foreach load $loads {
+            set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+            if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+        }
+        if {$worst <= $::clock_leaf_aim} continue
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            # The gate drives one buffer of the tree: that buffer moves to the gate, and adds no level
+            set buffer [[lindex $loads 0] getInst]
+            $buffer setLocation $x $y
+            if {[lsearch $::clock_buffers [[$buffer getMaster] getName]] > [lsearch $::clock_buffers $::clock_gate_buffer]} {
+                replace_cell [get_cells [$buffer getName]] $::clock_gate_buffer
+            }
+            incr moved
+            continue
+        }
+        set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_out
+        insert_buffer -buffer_cell $::clock_gate_buffer -net [$net getName] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name clknet_${name}
+        incr added
+    }
+    puts "clock: of the clock gates over a load slew of $::clock_leaf_aim ns, $moved have their one buffer moved beside them and $added take a buffer at their output"
+}
+
 # Trees. Liberty's fanout limit of 8 binds the clock nets too, so clusters keep to it.
 # Leaf buffers are the smallest that drive a cluster; larger ones cost 0.6 mW more in the leaves' own switching.
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-    -sink_clustering_buffer $clock_leaf_buffer
+    -sink_clustering_buffer $clock_leaf_buffer {*}$clock_tree_options
 
 # A clock of few registers may be left without a tree, so its port then gets a buffer of its own
 set block [ord::get_db_block]
@@ -22,14 +109,6 @@ foreach clock {clk pclk} {
 # The SRAMs' read paths bind, so their clock pins are clocked early. Each moves from its leaf to a net of the same
 # tree that arrives at least sram_clock_advance sooner and passes within reach of the pin, with room under the
 # fanout limit. Of those, the latest is taken. Hold at the SRAMs' inputs gains from it too.
-proc tree_root {net} {
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
-    }
-    return $net
-}
 proc pin_arrival {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     return [get_property $pin arrival_max_rise]
@@ -141,15 +220,39 @@ foreach inst $sum_gates {
 }
 puts "clock: $moved_gates sum gates moved to their MAC gate's net"
 
-# That left the sum registers the earliest flops of the block, a buffer level ahead of the accumulators, and they set
-# the spread of the flops' clock arrival (0.26 to 0.32 ns in R23). A small buffer ahead of each sum gate takes back
-# part of that lead.
+buffer_weak_gates
+strengthen_weak_leaves
+
+# That left the sum registers of a lane up to a buffer level ahead of its accumulators, and they set the spread of the
+# flops' clock arrival (0.26 to 0.32 ns in R23). A small buffer ahead of the sum gate takes back that lead in each lane
+# whose sum registers arrive more than sum_gate_lead ahead of its accumulators; where a buffer at the gate's output
+# already takes it back, a delay on top would make them the latest flops of the block (R30).
+proc earliest_clock {pattern} {
+    set low inf
+    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "direction == input"] {
+        if {![string match */CLK [get_full_name $pin]]} continue
+        set value [get_property $pin arrival_max_rise]
+        if {[string is double -strict $value]} { set low [expr {min($low, $value)}] }
+    }
+    return $low
+}
+estimate_parasitics -placement
+set delayed 0
 foreach inst $sum_gates {
-    set name [string map {\\ {} .u_sum_gate.u_cell {}} [$inst getName]]
-    set buffer_name [string map {. _ [ _ ] _} $name]_sum_delay
+    set lane [string map {\\ {} .u_sum_gate.u_cell {}} [$inst getName]]
+    set lead [expr {[earliest_clock $lane.accumulator*] - [earliest_clock $lane.sum_q*]}]
+    if {$lead <= $sum_gate_lead} continue
+    set buffer_name [string map {. _ [ _ ] _} $lane]_sum_delay
     insert_buffer -buffer_cell $sum_gate_delay -load_pins [get_pins [$inst getName]/CLK] \
         -buffer_name $buffer_name -net_name ${buffer_name}_clk
+    puts [format "clock: %s's sum registers lead its accumulators by %.3f ns and take a delay" $lane $lead]
+    incr delayed
 }
+puts "clock: $delayed sum gates delayed"
+
+# The gates' buffers and the stronger leaves move some gated branches off the builder's balance (see
+# balance_gated_branches in flow/setup.tcl)
+balance_gated_branches placement
 detailed_placement
 
 # Port budgets now count from the mean arrival at the built trees
@@ -164,6 +267,7 @@ report_worst_slack -min -digits 3
 
 # Repair at both corners, with the wider hold margin at the SRAMs
 sram_hold_uncertainty
+lane_setup_uncertainty
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -177,14 +281,21 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # The tree and the repairs moved control logic, a cell at times by hundreds of microns (R23), so the spare groups are
-# placed again on the cells as they now stand. Each spare gate's clock pin moves to the nearest leaf of the clk tree
-# with room under the fanout limit, so that its wire stays short.
+# placed again on the cells as they now stand. Each spare gate's clock pin moves to the nearest ungated leaf of the
+# clk tree that clocks flops and has room under the fanout limit, so that its wire stays short and a flop that a
+# metal-only change takes is clocked with the flops: a leaf that feeds only clock gates and buffers arrives a tree
+# level early (1.38 ns against 1.64 to 1.85 at the flops, and a skew of 0.471 ns, in release 1.5's first layout).
 set spare_groups [place_spare_groups]
 set leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]] || [tree_root $net] ne [[$block findBTerm clk] getNet]} continue
     set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
     if {[llength $loads] >= $clock_cluster_size} continue
+    set flops 0
+    foreach load $loads {
+        if {[[$load getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} { incr flops }
+    }
+    if {!$flops} continue
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
     lappend leaves [list $net $x $y [llength $loads]]
 }
@@ -218,6 +329,7 @@ dict for {index members} $spare_groups {
         puts [format "clock: spare gate of group %d on %s, %.1f um from its buffer" $index [$net getName] [expr {$best_distance / double($dbu)}]]
     }
 }
+strengthen_weak_leaves
 detailed_placement
 check_placement -verbose
 

@@ -120,25 +120,56 @@ set channel [open $build/5_2_antenna_pins.txt]
 set antenna_pins [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
 
-# Timing before
+# Timing before, and the spread of the clk flops' arrival at the slow corner on the extracted wiring
 corner_parasitics 5_3_eco_before
 set failing [expr {[eco_report $build/5_3_eco_before.rpt] + [llength $antenna_pins]}]
+# The release bars are +0.45 ns of setup and +0.080 ns of hold at sign-off: a layout short of eco_setup_target or
+# eco_hold_target on this extraction is repaired too
+if {[sta::worst_slack_scene $slow max] >= 0 && [sta::worst_slack_scene $slow max] < $eco_setup_target} { incr failing }
+if {[sta::worst_slack_scene $fast min] >= 0 && [sta::worst_slack_scene $fast min] < $eco_hold_target} { incr failing }
+lassign [clk_flop_spread] low high median
+set spread [expr {$high - $low}]
+puts [format "eco: clk flops arrive %.3f to %.3f ns, median %.3f, spread %.3f ns against %.3f" $low $high $median \
+    $spread $clock_skew_target]
 
-if {$failing == 0} {
+if {$failing == 0 && $spread <= $clock_skew_target} {
     puts "eco: nothing fails, the routed database is written unchanged"
     write_db $build/5_3_eco.odb
     write_def $build/5_3_eco.def
     exit
 }
-puts "eco: $failing items fail, repairing"
 
 # Routing layers and capacities as at global routing, for the incremental route
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set eco_start [layout_state]
+set rerouted {}
+
+# The clk tree's balance on the extracted wiring, in a round of its own: the placement estimate that the tree stage
+# balanced on put some branches up to 0.1 ns off where the extraction finds them (R30), so a gated branch late by more
+# than the window moves a level up and an early one or an early ungated leaf takes a delay, and the changed clock
+# nets are routed and extracted again before the other repairs
+if {$spread > $clock_skew_target} {
+    set before [layout_state]
+    global_route -start_incremental
+    balance_gated_branches current
+    place_changed $before
+    check_placement -verbose
+    lappend rerouted {*}[unroute_changed $before]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+        -output_drc $build/5_3_eco_drc.rpt
+    corner_parasitics 5_3_eco_balanced
+    set failing [expr {[eco_report $build/5_3_eco_balanced.rpt] + [llength $antenna_pins]}]
+    lassign [clk_flop_spread] low high median
+    puts [format "eco: after balancing, clk flops arrive %.3f to %.3f ns, median %.3f, spread %.3f ns" $low $high \
+        $median [expr {$high - $low}]]
+}
 
 # Repairs, each only where its check fails. Cells other than the new and resized ones stay where they are.
+puts "eco: $failing items fail, repairing"
 set before [layout_state]
 global_route -start_incremental
 
@@ -161,15 +192,15 @@ if {$count} { global_connect }
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
     repair_design
 }
-if {[sta::worst_slack_scene $slow max] < 0} {
+if {[sta::worst_slack_scene $slow max] < $eco_setup_target} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
 }
-if {[sta::worst_slack_scene $fast min] < 0} {
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+if {[sta::worst_slack_scene $fast min] < $eco_hold_target} {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
 }
 place_changed $before
 check_placement -verbose
-set rerouted [unroute_changed $before]
+lappend rerouted {*}[unroute_changed $before]
 global_route -end_incremental
 detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
     -output_drc $build/5_3_eco_drc.rpt
@@ -191,9 +222,9 @@ write_db $build/5_3_eco.odb
 write_def $build/5_3_eco.def
 
 # Changed cells and nets
-set cells [lindex $before 0]
+set cells [lindex $eco_start 0]
 set channel [open $build/5_3_eco_changes.txt w]
-foreach inst [changed_cells $before] {
+foreach inst [changed_cells $eco_start] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $cells $name]} {
@@ -211,7 +242,7 @@ foreach name [lsort -unique $rerouted] {
     puts $channel "net rerouted $name"
 }
 close $channel
-puts "eco: [llength [changed_cells $before]] cells changed, [llength [lsort -unique $rerouted]] nets rerouted"
+puts "eco: [llength [changed_cells $eco_start]] cells changed, [llength [lsort -unique $rerouted]] nets rerouted"
 
 # Timing after. What still fails is left to sign-off, which judges the final layout.
 corner_parasitics 5_3_eco_after

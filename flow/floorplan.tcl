@@ -82,6 +82,14 @@ set spectrum_width [expr {[$spectrum_master getWidth] / double($dbu)}]
 set spectrum_height [expr {[$spectrum_master getHeight] / double($dbu)}]
 set upper_y [expr {floor(($north_y - $spectrum_clearance - $spectrum_height) / 0.42) * 0.42}]
 set lower_y [expr {ceil(($south_y + $template_height + $spectrum_clearance) / 0.42) * 0.42}]
+# The spectrum SRAMs' inner edges, which face the logic between them, lie on the global router's grid: an edge that
+# covers part of a row of gcells takes that part of its capacity, and the words and register-file nets that pass
+# along the lower SRAM's top edge overflowed that row at its east corner (R30). The lower SRAM's top edge moves down
+# to the first 0.42 um step at or above a gcell line, the upper SRAM's bottom edge to the last step at or below one.
+set lower_top [expr {floor(($lower_y + $spectrum_height) / $route_gcell) * $route_gcell}]
+set lower_y [expr {ceil(($lower_top - $spectrum_height) / 0.42) * 0.42}]
+set upper_bottom [expr {floor($upper_y / $route_gcell) * $route_gcell}]
+set upper_y [expr {floor($upper_bottom / 0.42) * 0.42}]
 
 set spectrum_x [expr {ceil(($core_x0 + $spectrum_west_channel) / $site_width) * $site_width}]
 
@@ -131,14 +139,10 @@ foreach y0 [list $upper_y $lower_y] {
     $gap setMaxDensity $channel_density
 }
 
-# Those words turn east into the tap and read-back multiplexers at the spectrum SRAMs' inner corners, where global
-# routing overflowed (R19, R23). The cells are kept as sparse in a band past each inner corner.
-foreach {y0 y1} [list [expr {$lower_y + $spectrum_height}] [expr {$lower_y + $spectrum_height + $corner_band}] \
-                      [expr {$upper_y - $corner_band}] $upper_y] {
-    set corner [odb::dbBlockage_create $block [expr {round(($spectrum_east - $corner_band) * $dbu)}] \
-        [expr {round($y0 * $dbu)}] [expr {round(($spectrum_east + $lane_grid_gap) * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $corner setMaxDensity $channel_density
-}
+# Releases 1.2 to 1.4 also kept the cells sparse in a band past each spectrum SRAM's inner corner (R19, R23). In the
+# layout trials of R30 global routing left 0 to 3 tracks over the capacity with that band and without it alike, while
+# the layouts with it had the pixel window's gated branch late in the clock tree and the template SRAMs' capture at
+# +0.42 ns of setup (trials 29 and 33), and those without it met both (trials 28, 31, 32). The band is gone.
 
 foreach {y0 y1} [list [expr {$upper_y + $spectrum_height + $macro_halo}] [expr {$north_y - $macro_halo - $capture_band}] \
                       [expr {$south_y + $template_height + $macro_halo + $capture_band}] [expr {$lower_y - $macro_halo}]] {

@@ -11,13 +11,18 @@ set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_l
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/5_1_congestion.rpt -congestion_iterations 50 -verbose
+# Nets are routed without weighting by slack: routes that timing pulled straight through the crowded corners left
+# tracks over the capacity there (R30: 7 tracks with weighting, 3 without, on the same placement in trials 13 and 15),
+# and the repair below works on the routes as they fall
+global_route -congestion_report_file $build/5_1_congestion.rpt -congestion_iterations 50 -critical_nets_percentage 0 \
+    -verbose
 
 # Repair on the global routes' parasitics. Hold into the SRAMs reads worse here than on the placement.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 sram_hold_uncertainty
+lane_setup_uncertainty
 global_route -start_incremental
 repair_timing -recover_power 100
 repair_design

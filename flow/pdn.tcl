@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 4}]
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# The via stacks from the rails up to the TopMetal1 straps are kept to strap_via_columns cuts across: at the straps'
+# full 4 um they took about eight of the vertical Metal2 and Metal4 tracks under each strap at every rail, and global
+# routing overflowed beside a strap's via column (R24; R30 trial 11, with a capacity of 7 against 18 to 21 around).
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $strap_via_columns
 
 # SRAM grid: the macros' supply pins run upright on Metal4, so denser Metal5 straps cross each of them. Its halo
 # stays inside the rows' keep-out, or the outermost rails lose their vias.

@@ -30,6 +30,10 @@ foreach port [$block getBTerms] {
 
 # Timing-driven placement, within the lanes' fences. Its own buffering is left out: it buffers at an overflow of 0.3
 # and 0.18, while the cells are still spreading, and repair after it has the final places and the lanes' room.
+# The peak stage takes the lane sums from all sixteen lanes and packs its scan multiplexers tight, and global routing
+# overflowed among them (R24, and R30 trials 8 to 15); its cells keep peak_padding sites of room on each side, which
+# cleared that spot from trial 18 on.
+set_placement_padding -instances [get_cells -hierarchical u_peak.*] -left $peak_padding -right $peak_padding
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $placement_density -pad_left 1 -pad_right 1
 
 # The fences of the lanes and of the capture bands have served. Buffers and legalization may now use the room inside

@@ -12,7 +12,6 @@ set spectrum_clearance 80.0
 set spectrum_west_channel 60.0
 set route_gcell 7.2
 set channel_density 30.0
-set corner_band 40.0
 set template_sram_pattern {u_template_store.u_sram*.u_macro}
 set capture_band 25.0
 set capture_reach 10.0
@@ -29,6 +28,7 @@ set macro_strap_m5_width 2.0
 set macro_strap_m5_pitch 12.6
 set strap_tm1_width 4.0
 set strap_tm1_pitch 60.0
+set strap_via_columns 2
 
 # Scan
 set scan_enable_fanout 8
@@ -40,6 +40,7 @@ set synchronizer_first_stage {*.stage1_q*}
 # Placement
 set placement_density 0.65
 set lane_density 0.6
+set peak_padding 2
 set lane_grid_gap 120.0
 set group_mux_width 40.0
 set tie_fanout 8
@@ -49,11 +50,22 @@ set tie_reach 30.0
 set clock_cluster_size 8
 set clock_max_skew 0.08
 set sram_clock_reach 150.0
-set sram_clock_advance 0.3
+set sram_clock_advance 0.4
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2
+set clock_tree_options {-root_buf sg13g2_buf_16}
+set clock_gate_buffer sg13g2_buf_8
+set clock_leaf_aim 0.100
+set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set sum_gate_delay sg13g2_buf_1
-set setup_margin 0.3
+set sum_gate_lead 0.04
+set clock_branch_window 0.08
+set clock_branch_reach 200.0
+set clock_delay_step 0.08
+set setup_margin 0.50
+set setup_uncertainty 0.255
+# R19's accumulator loop slack of lanes 0 to 15 less 0.05 ns (runs/r19_lane_slack.txt)
+set lane_setup_targets {0.843 1.097 0.775 0.883 1.059 1.171 1.073 0.852 0.850 0.919 0.939 1.120 1.028 0.885 1.173 0.932}
 set ready_margin 0.85
 set input_hold_margin 0.07
 set hold_margin 0.05
@@ -67,7 +79,11 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
 # ECO on the routed layout
-set eco_setup_margin 0.05
+set eco_setup_margin 0.52
+set eco_setup_target 0.47
+set eco_hold_margin 0.09
+set eco_hold_target 0.09
+set clock_skew_target 0.20
 
 # Finish
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}

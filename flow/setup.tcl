@@ -52,6 +52,24 @@ proc sram_hold_uncertainty {} {
     puts "hold: [llength $pins] SRAM clock pins repaired to a margin of $::sram_hold_margin ns"
 }
 
+# Each lane's accumulator loop is held to the release bar of R19's slack less 0.10 ns, up to 1.12 ns in lanes 5 and
+# 14, which the written constraints do not carry: repair sees each lane's accumulator setup checks with extra
+# uncertainty, so that it works their carry chains until they keep the lane's target in lane_setup_targets (the bar
+# and 0.05 ns) of slack. No view carries it.
+proc lane_setup_uncertainty {} {
+    set count 0
+    for {set lane 0} {$lane < [llength $::lane_setup_targets]} {incr lane} {
+        set target [lindex $::lane_setup_targets $lane]
+        set pins [get_pins -of_objects [get_cells [format {u_mac_array.g_lane[%d].u_lane.accumulator*} $lane]] \
+            -filter "direction == input"]
+        set pins [lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] */CLK]
+        if {![llength $pins]} { error "setup: no accumulator registers found in lane $lane" }
+        set_clock_uncertainty -setup [expr {$::setup_uncertainty + max(0.0, $target - $::setup_margin)}] [get_pins $pins]
+        incr count [llength $pins]
+    }
+    puts "setup: $count accumulator clock pins repaired to their lane's slack target"
+}
+
 # The result port's ready input reaches the output stage's handshake registers and line_sync's register within the
 # same cycle. Repair is given a budget tighter by ready_margin than the written one, so that the hand-off views leave
 # the chip that margin beyond the block's share. On the written budget alone the views left 0.58 to 0.69 ns (R23),
@@ -169,4 +187,223 @@ proc place_spare_groups {} {
     }
     puts [format "spare groups: largest distance from a control cell to a group centre %.1f um" [expr {$worst / $dbu}]]
     return $spare_groups
+}
+
+# The root of a clock net: the net above its chain of buffers
+proc tree_root {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+# Balance of the clk tree's branches, on the placement estimate after the tree (flow/cts.tcl) or on the extracted
+# wiring of the routed layout (flow/eco.tcl). A functional gate whose flops arrive more than clock_branch_window from
+# the median flop moves its clock pin to the net of the ungated tree that brings the whole branch within the window
+# nearest the median, among those with a pin within clock_branch_reach and room under the fanout limit. Where no net
+# does, one whose flops all arrive more than the window before the median takes a delay ahead of its clock pin, and
+# so does an ungated leaf of flops alone, where its latest flop stays within the window after clock_delay_step and
+# none of its registers takes a port.
+proc branch_flops {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach load [$current getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            } elseif {[[$load getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master]} {
+                lappend found [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $found
+}
+# The clock pins of the flops that clk reaches through buffers and functional gates; the spare groups' flops, whose
+# gates never open, are left out
+proc clk_flop_pins {} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [[$block findBTerm clk] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach load [$current getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1" && ![string match g_spare* [$inst getName]]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[[$load getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master] && \
+                      ![string match g_spare* [$inst getName]]} {
+                lappend found [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $found
+}
+
+# Spread of the clk flops' arrival on the parasitics loaded: earliest, latest and median, in ns
+proc clk_flop_spread {} {
+    set values [pin_arrivals [clk_flop_pins]]
+    return [list [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]]]
+}
+
+# Whether a flop clock pin's register takes a port: its data from an input port or its port buffer, or its output to
+# an output port or its port buffer. These registers are clocked where the port budgets want them, and a delay ahead
+# of them costs the budget (R30: a delayed leaf of input registers took hold buffers at the fast corner and setup at
+# the slow one).
+proc port_register {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    foreach name {D Q} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach other [$net getITerms] {
+            if {[regexp {^(input|output)\d+$} [[$other getInst] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc pin_arrivals {pins} {
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin arrival_max_rise]
+        if {[string is double -strict $value] && abs($value) < 1e6} { lappend values $value }
+    }
+    return [lsort -real $values]
+}
+proc balance_gated_branches {parasitics} {
+    set block [ord::get_db_block]
+    if {$parasitics eq "placement"} { estimate_parasitics -placement }
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        if {[string match g_spare* [$inst getName]]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[tree_root $clock_net] ne [[$block findBTerm clk] getNet]} continue
+        set values [pin_arrivals [branch_flops [[$inst findITerm GCLK] getNet]]]
+        if {![llength $values]} continue
+        lappend gates [list $inst [lindex $values 0] [lindex $values end]]
+    }
+    set all [pin_arrivals [clk_flop_pins]]
+    set median [lindex $all [expr {[llength $all] / 2}]]
+    puts [format "clock: flops arrive %.3f to %.3f ns, median %.3f, before balancing the gated branches" \
+        [lindex $all 0] [lindex $all end] $median]
+    # Nets of the ungated clk tree that a gate's clock pin may move to, with the arrival at their driver: those of
+    # buffers of size 4 and up, which drive a wire to a gate within reach at a sharp edge
+    set candidates {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+        if {[tree_root $net] ne [[$block findBTerm clk] getNet]} continue
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set loads [llength [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]]
+        lappend candidates [list $net $arrival $loads]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set raised 0
+    set delayed 0
+    foreach item $gates {
+        lassign $item inst low high
+        if {$high <= $median + $::clock_branch_window && $low >= $median - $::clock_branch_window} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        set pin_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        lassign [$inst getLocation] gate_x gate_y
+        # The net whose arrival puts the branch nearest the median with all of it within the window, among those
+        # that have room under the fanout limit and a pin within reach
+        set best -1
+        set best_cost inf
+        for {set i 0} {$i < [llength $candidates]} {incr i} {
+            lassign [lindex $candidates $i] candidate arrival loads
+            if {$candidate eq $net || $loads >= $::clock_cluster_size} continue
+            set shift [expr {$pin_arrival - $arrival}]
+            set new_low [expr {$low - $shift}]
+            set new_high [expr {$high - $shift}]
+            if {$new_low < $median - $::clock_branch_window || $new_high > $median + $::clock_branch_window} continue
+            set cost [expr {abs(($new_low + $new_high) / 2.0 - $median)}]
+            if {$cost >= $best_cost} continue
+            set nearest inf
+            foreach pin [$candidate getITerms] {
+                lassign [[$pin getInst] getLocation] pin_x pin_y
+                set nearest [expr {min($nearest, abs($gate_x - $pin_x) + abs($gate_y - $pin_y))}]
+            }
+            if {$nearest > $::clock_branch_reach * $dbu} continue
+            set best $i
+            set best_cost $cost
+        }
+        if {$best >= 0} {
+            lassign [lindex $candidates $best] candidate arrival loads
+            lset candidates $best 2 [expr {$loads + 1}]
+            set driver [$net getFirstOutput]
+            $clock_pin disconnect
+            $clock_pin connect $candidate
+            puts [format "clock: %s's flops arrive %.3f to %.3f ns, so its clock pin moves from %s to %s, %+.3f ns" \
+                [$inst getName] $low $high [$net getName] [$candidate getName] [expr {$arrival - $pin_arrival}]]
+            incr raised
+            if {[llength [$net getITerms]] == 1 && $driver ne "NULL"} {
+                puts "clock: [[$driver getInst] getName] drives nothing and is removed"
+                odb::dbInst_destroy [$driver getInst]
+                odb::dbNet_destroy $net
+            }
+        } elseif {$low < $median - $::clock_branch_window && $high + $::clock_delay_step <= $median + $::clock_branch_window && \
+                  ![llength [lsearch -all -inline -not [lmap pin [branch_flops [[$inst findITerm GCLK] getNet]] { port_register $pin }] 0]]} {
+            set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_delay
+            insert_buffer -buffer_cell $::sum_gate_delay -load_pins [get_pins [$inst getName]/CLK] \
+                -buffer_name $name -net_name ${name}_clk
+            puts [format "clock: %s's flops arrive from %.3f ns, so its clock pin takes a delay" [$inst getName] $low]
+            incr delayed
+        } else {
+            puts [format "clock: %s's flops arrive %.3f to %.3f ns, and no move keeps them within the window" \
+                [$inst getName] $low $high]
+        }
+    }
+    # Ungated leaves of flops alone whose flops all arrive more than the window before the median take the same delay
+    # ahead of their buffer. (Moving late leaves a level up, one at a time on timing that each move changes, made the
+    # spread worse in R30.)
+    set early 0
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_* [$net getName]]} continue
+        set root [tree_root $net]
+        set gated 0
+        if {[set root_driver [$root getFirstOutput]] ne "NULL"} {
+            set gate [$root_driver getInst]
+            if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match g_spare* [$gate getName]]} continue
+            set root [tree_root [[$gate findITerm CLK] getNet]]
+            set gated 1
+        }
+        if {$root ne [[$block findBTerm clk] getNet]} continue
+        # Only a leaf whose loads are all flops: a delay ahead of one that feeds buffers or gates would move their
+        # branches too
+        set pure 1
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {[[$load getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+                set pure 0
+            }
+        }
+        if {!$pure} continue
+        set leaf_flops [branch_flops $net]
+        if {[llength [lsearch -all -inline -not [lmap pin $leaf_flops { port_register $pin }] 0]]} continue
+        set values [pin_arrivals $leaf_flops]
+        if {![llength $values]} continue
+        set buffer [[$net getFirstOutput] getInst]
+        if {$gated || [lindex $values 0] >= $median - $::clock_branch_window} continue
+        if {[lindex $values end] + $::clock_delay_step > $median + $::clock_branch_window} continue
+        set name [$buffer getName]_delay
+        insert_buffer -buffer_cell $::sum_gate_delay -load_pins [get_pins [$buffer getName]/A] \
+            -buffer_name $name -net_name ${name}_clk
+        puts [format "clock: %s's flops arrive from %.3f ns, so its buffer takes a delay" [$net getName] [lindex $values 0]]
+        incr early
+    }
+    puts "clock: $raised gated branches moved to another net, $delayed delayed, $early ungated leaves delayed"
 }

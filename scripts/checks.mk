@@ -48,7 +48,7 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 
 # Each check runs, and any failure fails the target at the end
 CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
-          version-ties clock-tree overflow views-check port-margin lef-compare
+          version-ties clock-tree overflow views-check port-margin lef-compare lane-compare
 
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -115,23 +115,23 @@ lane-slack-bad:
 	@grep -q "^lane [0-9]*: slack -" $(CHECKS_BUILD)/bad/lane_slack.log
 	@echo "PASS lane-slack-bad: the lane slack check fails on a wrong lane pattern and on a 6 ns clock"
 
-# Each lane's loop against a reference table (a change's layout against its base), within LANE_TOLERANCE_NS
-LANE_REFERENCE ?= runs/r24_lane_slack.txt
-LANE_TOLERANCE_NS ?= 0.02
+# Each lane's loop against a reference table, within LANE_TOLERANCE_NS: at a base layout R19's figures less the
+# release bar of 0.10 ns, with R24's beside them; a metal-only change's layout would take its base's table and 0.02
+LANE_REFERENCE ?= runs/r19_lane_slack.txt
+LANE_TOLERANCE_NS ?= 0.10
+LANE_BESIDE ?= R24=runs/r24_lane_slack.txt
 lane_compare = $(RUN_CHECK) lane-compare $(2)/lane_compare.log '^lane' \
-	$(CHECK_PYTHON) scripts/lane_compare.py $(LANE_REFERENCE) $(1) $(LANE_TOLERANCE_NS)
+	$(CHECK_PYTHON) scripts/lane_compare.py $(LANE_REFERENCE) $(1) $(LANE_TOLERANCE_NS) --beside $(LANE_BESIDE)
 
 lane-compare:
 	@$(call lane_compare,$(CHECKS_BUILD)/lane_slack.txt,$(CHECKS_BUILD))
 
-# The reference table with lane 13 raised by 0.05 ns
+# R24's table against R19's, which six lanes miss by more than 0.10 ns
 lane-compare-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
-	sed 's/^13           34        0.746/13           34        0.796/' $(LANE_REFERENCE) > $(CHECKS_BUILD)/bad/lane_reference.txt
-	@! $(RUN_CHECK) lane-compare $(CHECKS_BUILD)/bad/lane_compare.log '^lane' \
-	  $(CHECK_PYTHON) scripts/lane_compare.py $(CHECKS_BUILD)/bad/lane_reference.txt $(LANE_REFERENCE) $(LANE_TOLERANCE_NS)
-	@grep -q "^FAIL lane compare: lane 13 lies 0.050 ns below" $(CHECKS_BUILD)/bad/lane_compare.log
-	@echo "PASS lane-compare-bad: the lane compare fails on a lane 0.05 ns below its reference"
+	@! $(call lane_compare,runs/r24_lane_slack.txt,$(CHECKS_BUILD)/bad)
+	@grep -q "^FAIL lane compare: lane 4 lies 0.296 ns below its reference" $(CHECKS_BUILD)/bad/lane_compare.log
+	@echo "PASS lane-compare-bad: the lane compare fails on R24's lanes against R19's"
 
 # Utilization at the floorplan and on the final layout
 utilization = $(RUN_CHECK) utilization $(2)/utilization.log '\.def:' \
@@ -222,7 +222,18 @@ views_netlist = { $(RUN_CHECK) views-netlist $(2)/views_netlist_read.log '^\|' \
 views_spef = $(RUN_CHECK) views-spef-$(2) $(3)/views_spef_$(2).log '^\||^unannotated' \
 	env VIEWS_DIR=$(1) VIEW_CORNER=$(2) $(CHECK_OPENROAD) scripts/views_spef.tcl
 
-.PHONY: views-check views-check-bad
+.PHONY: views-check views-check-bad views-check-release15
+
+# The port groups' margins with the chip balanced to release 1.5's views (R26, equal to release 1.4's of R24): the
+# largest insertion delay of each clock at the slow and the fast corner
+RELEASE15_BALANCE := clk slow 1.706 clk fast 0.704 pclk slow 0.856 pclk fast 0.345
+
+views-check-release15:
+	@mkdir -p $(VIEWS_REPORT)/release15
+	@status=0; \
+	VIEWS_BALANCE="$(RELEASE15_BALANCE)" $(call views_timing,$(VIEWS_DIR),slow,$(VIEWS_REPORT)/release15) || status=1; \
+	VIEWS_BALANCE="$(RELEASE15_BALANCE)" $(call views_timing,$(VIEWS_DIR),fast,$(VIEWS_REPORT)/release15) || status=1; \
+	exit $$status
 
 views-check:
 	@mkdir -p $(VIEWS_REPORT)
@@ -293,36 +304,56 @@ spare_check = $(RUN_CHECK) spare-check $(2)/spare_cells.log '^[a-z]' \
 spare-check:
 	@$(call spare_check,$(CHECK_DEF),$(CHECKS_BUILD))
 
-# The layout with the spare group nearest the farthest control-logic cell taken out
+# The layout with the spare group nearest the farthest control-logic cell taken out, and one with group 0's gate on the
+# clock net of the register file's access gate
 spare-check-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
 	$(CHECK_PYTHON) tests/bad/spare_group_removed.py $(CHECK_DEF) $(CHECKS_BUILD)/bad/spare_removed.def
 	@! $(call spare_check,$(CHECKS_BUILD)/bad/spare_removed.def,$(CHECKS_BUILD)/bad)
 	@grep -q "^FAIL spare cells: a control-logic cell lies" $(CHECKS_BUILD)/bad/spare_cells.log
-	@echo "PASS spare-check-bad: the spare check fails with one spare group taken out"
+	$(CHECK_PYTHON) tests/bad/spare_gate_on_gate_leaf.py $(CHECK_DEF) $(CHECKS_BUILD)/bad/spare_gate_leaf.def
+	@! $(call spare_check,$(CHECKS_BUILD)/bad/spare_gate_leaf.def,$(CHECKS_BUILD)/bad)
+	@grep -q "^FAIL spare cells: group 0's gate hangs on .*, which clocks no flop" $(CHECKS_BUILD)/bad/spare_cells.log
+	@echo "PASS spare-check-bad: the spare check fails with one spare group taken out and with a spare gate on a leaf that clocks no flop"
 
-# The clk tree at each corner on the sign-off extraction: skew over the flops and the largest insertion delay at the
-# slow corner, and the worst slew on the tree at every corner
+# The clk and pclk trees at each corner on the sign-off extraction, in the functional and the shift mode: the worst
+# slew on each tree at every corner and in both modes, the sinks that a mode leaves unclocked, and for clk in the
+# functional mode at the slow corner the skew over the flops and the largest insertion delay
 TREE_MAX_SKEW ?= 0.25
 TREE_MAX_INSERTION ?= 1.87
 TREE_MAX_SLEW ?= 0.130
+TREE_SHIFT_SDC ?= constraints/shift.sdc
 TREE_SPEF = $(SIGNOFF_BUILD)/parasitics/$(1).spef
-clock_tree = $(RUN_CHECK) clock-tree-$(1) $(3)/clock_tree_$(1).log '^[a-z ]' \
-	env TREE_CORNER=$(1) TREE_DEF=$(CHECK_DEF) TREE_SPEF=$(2) TREE_SDC=constraints/func.sdc TREE_MAX_SKEW=$(TREE_MAX_SKEW) \
-	TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) TREE_MAX_SLEW=$(TREE_MAX_SLEW) $(CHECK_OPENROAD) scripts/clock_tree.tcl
+TREE_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+# clock_tree: clock, mode, corner, SPEF, SDC, report folder, whether skew and insertion are judged, slew bar, skew bar
+clock_tree = $(RUN_CHECK) clock-tree-$(1)-$(2)-$(3) $(6)/clock_tree_$(1)_$(2)_$(3).log '^[a-z ]' \
+	env TREE_CLOCK=$(1) TREE_CORNER=$(3) TREE_DEF=$(CHECK_DEF) TREE_SPEF=$(4) TREE_SDC=$(5) TREE_MAX_SKEW=$(9) \
+	TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) TREE_MAX_SLEW=$(8) TREE_JUDGE_SPREAD=$(7) $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 clock-tree:
 	@status=0; \
-	$(call clock_tree,slow,$(call TREE_SPEF,slow_1p08V_125C),$(CHECKS_BUILD)) || status=1; \
-	$(call clock_tree,typical,$(call TREE_SPEF,typ_1p20V_25C),$(CHECKS_BUILD)) || status=1; \
-	$(call clock_tree,fast,$(call TREE_SPEF,fast_1p32V_m40C),$(CHECKS_BUILD)) || status=1; \
-	exit $$status
+	for clock in clk pclk; do for mode in func shift; do for item in $(TREE_CORNERS); do \
+	  corner=$${item%%:*}; spef=$(SIGNOFF_BUILD)/parasitics/$${item#*:}.spef; \
+	  sdc=$$([ $$mode = func ] && echo $(LANE_SDC) || echo $(TREE_SHIFT_SDC)); \
+	  judge=$$([ $$clock-$$mode-$$corner = clk-func-slow ] && echo 1 || echo 0); \
+	  $(call clock_tree,$$clock,$$mode,$$corner,$$spef,$$sdc,$(CHECKS_BUILD),$$judge,$(TREE_MAX_SLEW),$(TREE_MAX_SKEW)) || status=1; \
+	done; done; done; exit $$status
 
-# The skew bar halved in a copy of the call, which the layout's tree must then miss
+# Bad inputs, each of which the check must fail: the skew bar halved for clk; pclk's tree against a slew bar of
+# 0.05 ns; and a shift-mode SDC that holds the register file's access gate shut, as a gate without its test enable
+# would, so that its flops get no clock in shift mode
 clock-tree-bad:
-	@! $(MAKE) --no-print-directory clock-tree TREE_MAX_SKEW=0.125 CHECKS_BUILD=$(CHECKS_BUILD)/bad > /dev/null
-	@grep -q "^FAIL clock tree: skew" $(CHECKS_BUILD)/bad/clock_tree_slow.log
-	@echo "PASS clock-tree-bad: the clock tree check fails on a skew bar of 0.125 ns"
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@! $(call clock_tree,clk,func,slow,$(call TREE_SPEF,slow_1p08V_125C),$(LANE_SDC),$(CHECKS_BUILD)/bad,1,$(TREE_MAX_SLEW),0.125) > /dev/null
+	@grep -q "^FAIL clock tree: skew" $(CHECKS_BUILD)/bad/clock_tree_clk_func_slow.log
+	@! $(call clock_tree,pclk,func,slow,$(call TREE_SPEF,slow_1p08V_125C),$(LANE_SDC),$(CHECKS_BUILD)/bad,0,0.05,$(TREE_MAX_SKEW)) > /dev/null
+	@grep -q "^FAIL clock tree: slew .* over 0.050" $(CHECKS_BUILD)/bad/clock_tree_pclk_func_slow.log
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/&\nset_case_analysis 0 [get_pins {u_regs.u_access_gate.u_cell\/SCE u_regs.u_access_gate.u_cell\/GATE}]/' \
+	  $(TREE_SHIFT_SDC) > $(CHECKS_BUILD)/bad/shift_gate_shut.sdc
+	@grep -q "u_access_gate.u_cell/SCE" $(CHECKS_BUILD)/bad/shift_gate_shut.sdc
+	@! $(call clock_tree,clk,shift,slow,$(call TREE_SPEF,slow_1p08V_125C),$(CHECKS_BUILD)/bad/shift_gate_shut.sdc,$(CHECKS_BUILD)/bad,0,$(TREE_MAX_SLEW),$(TREE_MAX_SKEW)) > /dev/null
+	@grep -q "^FAIL clock tree: .* clock pins unclocked" $(CHECKS_BUILD)/bad/clock_tree_clk_shift_slow.log
+	@echo "PASS clock-tree-bad: the clock tree check fails on a skew bar of 0.125 ns, on pclk's tree against 0.05 ns and on a shift mode with a gate held shut"
 
 # Global routing ends with no track over the adjusted capacity
 GRT_LOG ?= $(FLOW_BUILD)/5_1_grt.log

@@ -1,5 +1,7 @@
-# Clock tree of clk on the final layout: arrival spread over the flops, largest insertion delay, and the worst slew
-# on the tree at one corner
+# Clock tree of one clock (TREE_CLOCK, clk or pclk) on the final layout in one mode (TREE_SDC, the functional or the
+# shift constraints) at one corner: arrival spread over the flops, largest insertion delay, the worst slew on the
+# tree and the count of tree pins over the bar, and the flops that the mode leaves unclocked. Slew is judged at every
+# corner and in every mode; skew and insertion (TREE_MAX_SKEW, TREE_MAX_INSERTION) where TREE_JUDGE_SPREAD is 1.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -10,6 +12,8 @@ set sdc_file $::env(TREE_SDC)
 set max_skew $::env(TREE_MAX_SKEW)
 set max_insertion $::env(TREE_MAX_INSERTION)
 set max_slew $::env(TREE_MAX_SLEW)
+set clock $::env(TREE_CLOCK)
+set judge_spread $::env(TREE_JUDGE_SPREAD)
 
 foreach input [list $def_file $spef_file $sdc_file] {
     if {![file exists $input]} {
@@ -40,7 +44,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $spef_file
 
-# The tree from the clk port: buffers and inverters pass the clock on, clock gates too, and every other pin it
+# The tree from the clock's port: buffers and inverters pass the clock on, clock gates too, and every other pin it
 # reaches is a sink. A spare flop, whose gate has both enables on tie cells and whose output drives nothing, never
 # sees an edge and is listed apart; one that a metal-only change takes is counted with the others.
 set block [ord::get_db_block]
@@ -54,7 +58,11 @@ proc pin_name {iterm} {
 }
 set tree_pins {}
 set sinks [dict create flop {} spare {} sram {} gate {}]
-set nets [list [[$block findBTerm clk] getNet]]
+if {[set port [$block findBTerm $clock]] eq "NULL"} {
+    puts "FAIL clock tree: no port $clock"
+    exit 1
+}
+set nets [list [$port getNet]]
 while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
@@ -92,12 +100,16 @@ while {[llength $nets]} {
 proc arrival {iterm} {
     return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
+proc clocked {iterm} {
+    set value [arrival $iterm]
+    return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
 proc spread {iterms} {
     set low inf
     set high -inf
     foreach iterm $iterms {
         set value [arrival $iterm]
-        if {![string is double -strict $value] || abs($value) > 1e6} { continue }
+        if {![clocked $iterm]} { continue }
         set low [expr {min($low, $value)}]
         set high [expr {max($high, $value)}]
     }
@@ -105,7 +117,7 @@ proc spread {iterms} {
 }
 
 set failures {}
-puts "corner $corner, [file tail $def_file], [file tail $spef_file]"
+puts "clock $clock, [file tail $sdc_file], corner $corner, [file tail $def_file], [file tail $spef_file]"
 puts "spare  [llength [dict get $sinks spare]] pins behind gates whose enables are tied low, never clocked"
 foreach kind {flop sram gate} {
     set members [dict get $sinks $kind]
@@ -115,8 +127,18 @@ foreach kind {flop sram gate} {
         [expr {$high - $low}]]
     dict set arrivals $kind [list $low $high]
 }
+set unclocked {}
+foreach kind {flop sram} {
+    foreach iterm [dict get $sinks $kind] {
+        if {![clocked $iterm]} { lappend unclocked [pin_name $iterm] }
+    }
+}
+if {[llength $unclocked]} {
+    puts "unclocked: [llength $unclocked] sinks of the tree get no clock in this mode, first [lindex $unclocked 0]"
+    lappend failures "[llength $unclocked] flop and SRAM clock pins unclocked"
+}
 if {![dict exists $arrivals flop]} {
-    puts "FAIL clock tree: no flop found on the clk tree"
+    puts "FAIL clock tree: no flop found on the $clock tree"
     exit 1
 }
 lassign [dict get $arrivals flop] low high
@@ -148,23 +170,34 @@ report_clock_skew -digits 3
 # Worst slew on the tree, every pin of the clk tree but behind a spare gate, whose clock never runs
 set worst_slew 0.0
 set worst_pin ""
+set over 0
+set unread 0
 foreach name [lsort -unique $tree_pins] {
     set pin [get_pins $name]
+    set pin_worst 0.0
     foreach property {slew_max_rise slew_max_fall} {
         set value [get_property $pin $property]
+        if {![string is double -strict $value]} {
+            incr unread
+            continue
+        }
+        set pin_worst [expr {max($pin_worst, $value)}]
         if {$value > $worst_slew} {
             set worst_slew $value
             set worst_pin $name
         }
     }
+    if {$pin_worst > $max_slew} { incr over }
 }
-puts [format "worst slew on the tree %.3f ns at %s, over %d pins" $worst_slew $worst_pin [llength [lsort -unique $tree_pins]]]
+puts [format "worst slew on the tree %.3f ns at %s, over %d pins; %d pins over %.3f ns" $worst_slew $worst_pin \
+    [llength [lsort -unique $tree_pins]] $over $max_slew]
+if {$unread} { lappend failures "$unread slews on the tree unread" }
 
-if {$corner eq "slow" && $skew > $max_skew} { lappend failures [format "skew %.3f ns over %.3f" $skew $max_skew] }
-if {$corner eq "slow" && $high > $max_insertion} {
+if {$judge_spread && $skew > $max_skew} { lappend failures [format "skew %.3f ns over %.3f" $skew $max_skew] }
+if {$judge_spread && $high > $max_insertion} {
     lappend failures [format "insertion delay %.3f ns over %.3f" $high $max_insertion]
 }
 if {$worst_slew > $max_slew} { lappend failures [format "slew %.3f ns at %s over %.3f" $worst_slew $worst_pin $max_slew] }
 foreach failure $failures { puts "FAIL clock tree: $failure" }
 if {[llength $failures]} { exit 1 }
-puts "PASS clock tree: $corner corner within its limits"
+puts "PASS clock tree: $clock, [file rootname [file tail $sdc_file]] mode, $corner corner within its limits"

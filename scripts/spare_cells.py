@@ -6,6 +6,10 @@ largest distance from a control-logic cell to the nearest spare flop. On a base 
 exceeds the planned one; on a changed layout (--changed) the distance is recorded only, since the plan holds for a
 base.
 
+Each group's spare clock gate must hang on an ungated leaf of clk that clocks flops: the net at its CLK pin drives
+at least one flop's clock pin, and the way up from it to the clk port passes buffers alone. A flop that a later
+change takes then sits among the flops' arrivals, not a tree level early.
+
 usage: spare_cells.py DEF --lef LEF [--lef LEF ...] --max-distance UM [--changed]
 """
 
@@ -169,13 +173,61 @@ for inst in cells:
     match = re.match(r"g_spare\\?\[(\d+)\\?\]\.u_group\.(\S+)", inst)
     if match:
         groups[int(match.group(1))].append((match.group(2), inst))
+
+
+def driver(net):
+    for inst, pin in nets.get(net, []):
+        if inst != "PIN" and direction(inst, pin) == "OUTPUT":
+            return inst
+    return None
+
+
+def leaf_of_gate(gate):
+    """The clock net at a spare gate, whether it clocks flops, and the cells on the way up to the clk port."""
+    net = pins_of[gate].get("CLK")
+    if net is None:
+        return None, 0, ["no net at CLK"]
+    flops = sum(1 for inst, pin in nets[net] if pin == "CLK" and inst in cells and "df" in cells[inst][0]
+                and inst not in spare)
+    way = []
+    current = net
+    for _ in range(64):
+        if any(inst == "PIN" and pin == "clk" for inst, pin in nets[current]):
+            return net, flops, way
+        cell = driver(current)
+        if cell is None:
+            return net, flops, way + ["no driver"]
+        master = cells[cell][0]
+        if not master.startswith("sg13g2_buf_"):
+            return net, flops, way + [f"{cell} ({master})"]
+        way.append(cell)
+        current = pins_of[cell].get("A")
+        if current is None:
+            return net, flops, way + ["no net at A"]
+    return net, flops, way + ["no end"]
+
+
+leaf_failures = []
 taken_places = []
 for group in sorted(groups):
     members = sorted(groups[group])
     taken = [name for name, inst in members if inst not in spare]
     taken_places += [cells[inst][1:] for name, inst in members if inst not in spare]
+    gates = [inst for name, inst in members if name == "u_gate"]
+    leaf_text = ""
+    for gate in gates:
+        net, flop_count, way = leaf_of_gate(gate)
+        blocked = [step for step in way if "(" in step or step.startswith("no ")]
+        leaf_text = f"; gate on {net}, {flop_count} flops, {len(way)} buffers up to clk"
+        if blocked:
+            leaf_failures.append(f"group {group}'s gate hangs behind {blocked[0]}, not on an ungated leaf")
+            leaf_text += f", behind {blocked[0]}"
+        elif flop_count == 0:
+            leaf_failures.append(f"group {group}'s gate hangs on {net}, which clocks no flop")
+    if not gates:
+        leaf_failures.append(f"group {group} has no spare clock gate")
     print(f"group {group}: {len(members) - len(taken)} of {len(members)} cells spare"
-          f"{'; taken: ' + ', '.join(taken) if taken else ''}")
+          f"{'; taken: ' + ', '.join(taken) if taken else ''}{leaf_text}")
 
 if args.taken:
     with open(args.taken, "w") as channel:
@@ -197,6 +249,11 @@ farthest = max(((min(math.hypot(x - fx, y - fy) for fx, fy in flops), name) for 
 within = sum(1 for name, x, y in control if min(math.hypot(x - fx, y - fy) for fx, fy in flops) <= 200.0)
 print(f"control-logic cells: {len(control)}, {within} within 200 um of a spare flop")
 print(f"farthest: {farthest[0]:.1f} um from {farthest[1]} to the nearest spare flop")
+for failure in leaf_failures:
+    print(f"FAIL spare cells: {failure}")
+if leaf_failures:
+    sys.exit(1)
+print(f"spare gates: each of the {len(groups)} groups' gates on an ungated leaf of clk that clocks flops")
 if args.changed:
     print(f"PASS spare cells: recorded on a changed layout, {len(flops)} spare flops left, the farthest control-logic "
           f"cell {farthest[0]:.1f} um from one; the planned {args.max_distance:.0f} um holds for a base layout and is not "

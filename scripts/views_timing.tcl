@@ -99,8 +99,21 @@ foreach clock {clk pclk} {
         fail "no clock tree path on pin $clock"
         set range {0.0 0.0}
     }
-    dict set latency $clock $range
     puts [format "| Liberty  | %-22s | %.3f to %.3f ns" "$corner $clock insertion" {*}$range]
+    # A chip balanced to another release's views (VIEWS_BALANCE: clock, corner and that release's largest insertion
+    # delay, in triples) clocks its registers at that release's balance point instead of this view's
+    if {[info exists ::env(VIEWS_BALANCE)] && $::env(VIEWS_BALANCE) ne ""} {
+        set found 0
+        foreach {balance_clock balance_corner balance_late} $::env(VIEWS_BALANCE) {
+            if {$balance_clock ne $clock || $balance_corner ne $corner} continue
+            puts [format "| Liberty  | %-22s | chip balanced at %.3f ns, %+.3f ns from this view's %.3f" \
+                "$corner $clock balance" $balance_late [expr {$balance_late - [lindex $range 1]}] [lindex $range 1]]
+            lset range 1 $balance_late
+            set found 1
+        }
+        if {!$found} { fail "VIEWS_BALANCE gives no balance point for $clock at the $corner corner" }
+    }
+    dict set latency $clock $range
 }
 
 # Worst slack of a group with the chip's registers at the clock pin, in ns
