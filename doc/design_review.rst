@@ -9,7 +9,8 @@ the ``ID`` version) was reviewed on the requirements, the specification and the 
 patch (rows EC-1 to EC-5). The request for release 1.4 was reviewed against the released figures and the flow
 (rows CR4-1 to CR4-5), and its design in the specification was reviewed before the RTL changed (rows BR-1 to BR-4).
 The request for release 1.5, a metal-only change on release 1.4, was checked against the repository before the change
-was made (rows CR5-1 to CR5-5).
+was made (rows CR5-1 to CR5-5). The request for release 1.6, the all-layer re-spin with release 1.5's change in the
+RTL, was checked against the repository before the work began (rows CR6-1 to CR6-5).
 Each row below is a fault that was shown with a concrete failing case,
 together with its fix and the run that covers it. Cycle 0 is the cycle of a spectrum's last beat. A row is closed
 when the run that covers it has passed, and the status names that run (see ``runs/``).
@@ -341,6 +342,47 @@ when the run that covers it has passed, and the status names that run (see ``run
        shift-mode hold takes its group's delay cell (none needs it on the final layout; one did on the first).
      - ``make scan-check`` on the change, hold in the shift mode (``slack`` check, ``make eco-paths``)
      - closed (R26)
+
+   * - CR6-1
+     - high
+     - A survivor's test in a bench of its own does not count at a release, and the new RTL gives a new draw, on
+       which the locked bench alone can miss 26 of 30 (R27 met it exactly).
+     - The draw of the folded RTL is taken on the first commit, with the locked bench's share read as the release
+       reads it; a miss would be listed in ``signoff/pending`` with the test that kills each survivor.
+     - ``signoff run --only mutants`` on ``5681b51`` (``--release`` with ``--only`` is refused by the sign-off
+       command): 26 of 30 and 18 of 20 by the main bench alone; the release run R32
+     - closed (R32)
+   * - CR6-2
+     - high
+     - The goals were not shown to be reachable together: R23's slew aim cost 350 cells and still left 198 ps with
+       1.941 ns of insertion, and power had 0.81 mW of room.
+     - The planned size comes from the first placed trial whose tree meets 130 ps (R30 trial 4, 32,350 cells), the
+       order in which bars give way is written in the request and followed, and each trial records cells and power.
+     - R30 (trials with tree, cells, setup and power), the closing run R31
+     - closed (R31)
+   * - CR6-3
+     - medium
+     - The fold breaks CI: ``make test`` still applies release 1.5's patches to sources that already hold them.
+     - The commit that folds the RTL, model and benches takes release 1.5's stage out of ``make test`` and
+       ``make signoff`` (``.ci/run`` counts five steps).
+     - CI on ``5681b51``
+     - closed (CI)
+   * - CR6-4
+     - medium
+     - A new tree moves the macro's insertion delay, and a chip balanced to release 1.5's views could lose hold at
+       the result and APB inputs (0.122 and 0.135 ns at the fast corner).
+     - The integration notes give the views' clock spread, the balance point's move and every port group's margins
+       at both balance points.
+     - ``make views-check`` and ``make views-check-release15`` on the closing run's views (R31)
+     - closed (R31)
+   * - CR6-5
+     - medium
+     - The request let a row stay after three attempts while asking ``make signoff`` to exit 0, and R23's attempts
+       could have been counted against a row.
+     - Only this job's attempts count (R30), and a row that stays is said plainly in ``signoff/pending`` and the
+       README.
+     - the closing run's project checks (R31) and the release run (R32)
+     - closed (R32)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

@@ -7,8 +7,9 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 # A tree buffer whose loads see a slew over clock_leaf_aim at the slow corner on the placement estimate takes the
 # next size of clock_leaf_sizes. A buffer that a clock gate drives grows no larger than clock_gate_buffer, whose input
 # the gate drives within the aim; where that is not enough, a second buffer of the largest size beside it takes its
-# net. The estimate read within 7% of the extracted slew for nine in ten leaves (R30), so
-# the aim sits that far and more below the bar of 130 ps.
+# net. A buffer of the largest size is left to the routed stage, which judges its far loads on the extracted wiring
+# (repair_clock_slews in flow/setup.tcl). The estimate read within 7% of the extracted slew for nine in ten leaves
+# (R30), so the aim sits that far and more below the bar of 130 ps.
 proc strengthen_weak_leaves {} {
     estimate_parasitics -placement
     set block [ord::get_db_block]

@@ -102,13 +102,15 @@ proc unroute_changed {state} {
     return [dict keys $touched]
 }
 
-# Extracted wiring at each corner as sign-off scales it (flow/spef_scale.tcl). Timed on the nominal extraction at
-# both corners, a layout read 0.40 ns of setup slack where sign-off found -0.11 ns, on a path of long wires.
+# Extracted wiring at each corner as sign-off extracts and scales it (signoff_extraction in flow/setup.tcl,
+# flow/spef_scale.tcl). Timed on the nominal extraction at both corners, a layout read 0.40 ns of setup slack where
+# sign-off found -0.11 ns, on a path of long wires.
 source flow/spef_scale.tcl
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 proc corner_parasitics {name} {
-    extract_parasitics
-    write_spef $::build/${name}_nominal.spef
+    write_def $::build/${name}.def
+    signoff_extraction $::build/${name}.def $::build/${name}_nominal.spef
+    file delete $::build/${name}.def
     dict for {corner factor} $::corner_capacitance {
         scale_spef $::build/${name}_nominal.spef $::build/${name}_$corner.spef $factor
         read_spef -corner $corner $::build/${name}_$corner.spef
@@ -132,7 +134,10 @@ set spread [expr {$high - $low}]
 puts [format "eco: clk flops arrive %.3f to %.3f ns, median %.3f, spread %.3f ns against %.3f" $low $high $median \
     $spread $clock_skew_target]
 
-if {$failing == 0 && $spread <= $clock_skew_target} {
+set clock_slew [clock_tree_worst_slew]
+puts [format "eco: worst clock slew %.3f ns against %.3f" $clock_slew $clock_extracted_aim]
+
+if {$failing == 0 && $spread <= $clock_skew_target && $clock_slew <= $clock_extracted_aim} {
     puts "eco: nothing fails, the routed database is written unchanged"
     write_db $build/5_3_eco.odb
     write_def $build/5_3_eco.def
@@ -146,6 +151,25 @@ foreach {layer adjustment} $route_adjustments {
 }
 set eco_start [layout_state]
 set rerouted {}
+
+# Clock slews on the extracted wiring, in a round of their own, before the balance is judged again
+if {$clock_slew > $clock_extracted_aim} {
+    set before [layout_state]
+    global_route -start_incremental
+    repair_clock_slews
+    place_changed $before
+    check_placement -verbose
+    lappend rerouted {*}[unroute_changed $before]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+        -output_drc $build/5_3_eco_drc.rpt
+    corner_parasitics 5_3_eco_slews
+    set failing [expr {[eco_report $build/5_3_eco_slews.rpt] + [llength $antenna_pins]}]
+    lassign [clk_flop_spread] low high median
+    set spread [expr {$high - $low}]
+    puts [format "eco: after the clock slews, worst %.3f ns; clk flops arrive %.3f to %.3f ns, spread %.3f ns" \
+        [clock_tree_worst_slew] $low $high $spread]
+}
 
 # The clk tree's balance on the extracted wiring, in a round of its own: the placement estimate that the tree stage
 # balanced on put some branches up to 0.1 ns off where the extraction finds them (R30), so a gated branch late by more

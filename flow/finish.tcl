@@ -22,9 +22,9 @@ write_def $final/charlock_cpe.def
 write_verilog -remove_cells $filler_cells $final/charlock_cpe.v
 write_sdc $final/charlock_cpe.sdc
 
-# Timing on the extracted wiring
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+# Timing on the extracted wiring, extracted as sign-off extracts it, at the nominal corner
+signoff_extraction $final/charlock_cpe.def $build/6_final_nominal.spef
+read_spef $build/6_final_nominal.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -40,6 +40,29 @@ read_sdc $sdc_file
 
 # Wire parasitics
 source $platform/setRC.tcl
+
+# Nominal extraction of a routed layout as sign-off makes it: OpenRCX in the open timer, on the layout's DEF, with the
+# kit's rules and the technology's cut resistances. The layout tool's own extraction read 546 ohms on a long clock net
+# where sign-off read 1,035, and slews and clock arrivals at the slow corner 9 to 20% short (R30 trial 32).
+proc signoff_extraction {def_file spef_file} {
+    set script [file rootname $spef_file]_rcx.tcl
+    set channel [open $script w]
+    foreach lef [list $::platform/lef/sg13g2_tech.lef $::platform/lef/sg13g2_stdcell.lef \
+                     $::kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                     $::kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef] {
+        puts $channel "read_lef $lef"
+    }
+    puts $channel "read_def $def_file"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules"
+    puts $channel "write_spef $spef_file"
+    close $channel
+    if {[catch {exec openroad -no_splash -no_init -threads $::env(FLOW_THREADS) -exit $script \
+                    > [file rootname $spef_file]_rcx.log 2>@1} message]} {
+        error "extraction of $def_file failed: $message"
+    }
+    if {![file exists $spef_file]} { error "extraction of $def_file wrote no $spef_file" }
+}
 set_dont_use {sg13g2_decap_* sg13g2_fill_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Hold repair keeps a wider margin at the SRAMs, whose data and address pins are the worst hold endpoints after
@@ -315,10 +338,22 @@ proc balance_gated_branches {parasitics} {
     foreach item $gates {
         lassign $item inst low high
         if {$high <= $median + $::clock_branch_window && $low >= $median - $::clock_branch_window} continue
+        # The pin that moves: the gate's clock pin, or on the routed layout the input of the buffers that feed the gate
+        # alone (a repeater that the routed stage put on its clock wire), so that they move with it
         set clock_pin [$inst findITerm CLK]
+        set mover $inst
+        while {$parasitics ne "placement"} {
+            set feed [$clock_pin getNet]
+            set feed_loads [lmap load [$feed getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+            set feed_driver [$feed getFirstOutput]
+            if {[llength $feed_loads] != 1 || $feed_driver eq "NULL" || \
+                ![string match sg13g2_buf_* [[[$feed_driver getInst] getMaster] getName]]} break
+            set mover [$feed_driver getInst]
+            set clock_pin [$mover findITerm A]
+        }
         set net [$clock_pin getNet]
-        set pin_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        lassign [$inst getLocation] gate_x gate_y
+        set pin_arrival [get_property [get_pins [$mover getName]/[[$clock_pin getMTerm] getName]] arrival_max_rise]
+        lassign [$mover getLocation] gate_x gate_y
         # The net whose arrival puts the branch nearest the median with all of it within the window, among those
         # that have room under the fanout limit and a pin within reach
         set best -1
@@ -407,3 +442,144 @@ proc balance_gated_branches {parasitics} {
     }
     puts "clock: $raised gated branches moved to another net, $delayed delayed, $early ungated leaves delayed"
 }
+
+# Clock slews on the extracted wiring of the routed layout (flow/eco.tcl). Sign-off's extraction read about 9% more
+# slew than the flow's on the clock nets, and the placement estimate that the tree stage sized the buffers on read
+# a 744 um net of the largest buffer 0.115 ns where sign-off found 0.139 ns (R30 trial 32). Each net of the clk and
+# pclk trees whose worst load slew is over clock_extracted_aim takes the next size of its buffer, within the rule
+# for buffers that a gate drives. On a net of the largest buffer, a load over the aim moves to the nearest other net
+# of the same clock and gating, with room, that arrives at most clock_slew_earlier sooner or clock_slew_later later,
+# and where none does, a sink takes a repeater halfway; the balance that follows evens out the rest. Returns the count
+# of nets changed.
+proc repair_clock_slews {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    set clock_of [dict create]
+    foreach clock {clk pclk} {
+        set queue [list [[$block findBTerm $clock] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            lappend nets $current
+            dict set clock_of $current $clock
+            foreach load [$current getITerms] {
+                if {[$load isOutputSignal]} continue
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend queue [[$inst getFirstOutput] getNet]
+                } elseif {$master eq "sg13g2_slgcp_1" && ![string match g_spare* [$inst getName]]} {
+                    lappend queue [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+    }
+    set changed 0
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} continue
+        set worst 0.0
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            lappend loads $load
+            set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+            if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+        }
+        if {$worst <= $::clock_extracted_aim} continue
+        set largest [lindex $::clock_buffers end]
+        set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+        set cap $largest
+        if {$input_driver ne "NULL" && [[[$input_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set cap $::clock_gate_buffer
+        }
+        if {[lsearch $::clock_buffers $master] < [lsearch $::clock_buffers $cap]} {
+            set next [lindex $::clock_buffers [expr {[lsearch $::clock_buffers $master] + 1}]]
+            replace_cell [get_cells [$inst getName]] $next
+            puts [format "clock: %s's loads see %.3f ns, so %s becomes %s" [$net getName] $worst [$inst getName] $next]
+            incr changed
+            continue
+        }
+        # A load over the aim moves to the nearest other net of the tree that arrives about when this one does
+        set net_arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        set moved 0
+        foreach load $loads {
+            set pin_name [[$load getInst] getName]/[[$load getMTerm] getName]
+            set slew [get_property [get_pins $pin_name] slew_max]
+            if {![string is double -strict $slew] || $slew <= $::clock_extracted_aim} continue
+            lassign [[$load getInst] getLocation] lx ly
+            set best NULL
+            set best_distance [expr {$::clock_branch_reach * $dbu}]
+            set root [tree_root $net]
+            foreach other $nets {
+                # Only a net behind the same gate, or behind none, of the same clock: a clock pin keeps its gating
+                if {$other eq $net || [dict get $clock_of $other] ne [dict get $clock_of $net] || [tree_root $other] ne $root} continue
+                set other_driver [$other getFirstOutput]
+                if {$other_driver eq "NULL" || [[[$other_driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+                set other_arrival [get_property [get_pins [[$other_driver getInst] getName]/[[$other_driver getMTerm] getName]] arrival_max_rise]
+                if {![string is double -strict $other_arrival] || $other_arrival > $net_arrival + $::clock_slew_later || \
+                    $other_arrival < $net_arrival - $::clock_slew_earlier} continue
+                set other_loads [lmap item [$other getITerms] { expr {[$item isOutputSignal] ? [continue] : $item} }]
+                if {[llength $other_loads] >= $::clock_cluster_size} continue
+                foreach item [$other getITerms] {
+                    lassign [[$item getInst] getLocation] ox oy
+                    set distance [expr {abs($ox - $lx) + abs($oy - $ly)}]
+                    if {$distance < $best_distance} {
+                        set best $other
+                        set best_distance $distance
+                    }
+                }
+            }
+            if {$best eq "NULL"} {
+                # No net nearby arrives in time: a sink at the end of a long wire of the largest buffer takes a
+                # repeater of that size halfway, and the balance that follows moves the two together
+                if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} continue
+                lassign [$inst getLocation] x y
+                set name [string map {. _ [ _ ] _ \\ {}} [[$load getInst] getName]]_repeat
+                insert_buffer -buffer_cell $largest -load_pins [get_pins $pin_name] \
+                    -location [list [expr {($x + $lx) / 2.0 / $dbu}] [expr {($y + $ly) / 2.0 / $dbu}]] \
+                    -buffer_name $name -net_name clknet_${name}
+                puts [format "clock: %s sees %.3f ns on %s and takes a repeater halfway" $pin_name $slew [$net getName]]
+                incr moved
+                continue
+            }
+            $load disconnect
+            $load connect $best
+            puts [format "clock: %s sees %.3f ns on %s and moves to %s, %.0f um away" $pin_name $slew [$net getName] \
+                [$best getName] [expr {$best_distance / double($dbu)}]]
+            incr moved
+        }
+        if {$moved} { incr changed }
+    }
+    return $changed
+}
+
+# The worst slew at any load of the clk and pclk trees, on the parasitics loaded
+proc clock_tree_worst_slew {} {
+    set block [ord::get_db_block]
+    set worst 0.0
+    foreach clock {clk pclk} {
+        set queue [list [[$block findBTerm $clock] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            foreach load [$current getITerms] {
+                if {[$load isOutputSignal]} continue
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match g_spare* [$inst getName]]} continue
+                set slew [get_property [get_pins [$inst getName]/[[$load getMTerm] getName]] slew_max]
+                if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend queue [[$inst getFirstOutput] getNet]
+                } elseif {$master eq "sg13g2_slgcp_1"} {
+                    lappend queue [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+    }
+    return $worst
+}
+

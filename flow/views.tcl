@@ -10,9 +10,8 @@ set_propagated_clock [all_clocks]
 source flow/spef_scale.tcl
 set views $build/views
 set corner [lindex $corners 0]
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics
-write_spef $views/nominal_$corner.spef
+signoff_extraction $build/final/charlock_cpe.def $views/nominal_$corner.spef
+file delete $views/nominal_${corner}_rcx.tcl $views/nominal_${corner}_rcx.log
 set nets [scale_spef $views/nominal_$corner.spef $views/charlock_cpe_$corner.spef [dict get $corner_capacitance $corner]]
 file delete $views/nominal_$corner.spef
 puts "views: $nets nets in charlock_cpe_$corner.spef at [dict get $corner_capacitance $corner] times the nominal capacitance"
