@@ -610,18 +610,18 @@ Metal5, were not tried, because the rails fed straight from the TopMetal1 straps
 Size
 ----
 
-================================================= ============== ============== ============== ============== ==============
-Unit                                              Estimate       R1             Release 1.1    Release 1.2    Release 1.4
-================================================= ============== ============== ============== ============== ==============
-MAC array, 16 lanes                               18,500         16,649         16,576         16,849         16,877
-pixel window and tap broadcast                    2,500          2,477          2,468          2,514          2,533
-input stage and sequencer                         1,800          1,604          1,592          1,596          1,591
-peak stage and divider                            3,000          6,126          3,442          3,535          3,520
-template store logic, register file, APB bridge   2,700          2,293          1,645          1,656          1,727
-output, line statistics, top level, wrappers      2,500          1,050          1,015          1,030          1,151
-spare groups                                                                                                  252
-total                                             about 31,000   30,199         26,738         27,180         27,651
-================================================= ============== ============== ============== ============== ==============
+================================================= ========== ======== ============ ============ ============ ============
+Unit                                              Estimate   R1       Release 1.1  Release 1.2  Release 1.4  Release 1.6
+================================================= ========== ======== ============ ============ ============ ============
+MAC array, 16 lanes                               18,500     16,649   16,576       16,849       16,877       16,944
+pixel window and tap broadcast                    2,500      2,477    2,468        2,514        2,533        2,533
+input stage and sequencer                         1,800      1,604    1,592        1,596        1,591        1,584
+peak stage and divider                            3,000      6,126    3,442        3,535        3,520        3,516
+template store logic, register file, APB bridge   2,700      2,293    1,645        1,656        1,727        1,717
+output, line statistics, top level, wrappers      2,500      1,050    1,015        1,030        1,151        1,154
+spare groups                                                                                    252          252
+total                                             31,000     30,199   26,738       27,180       27,651       27,700
+================================================= ========== ======== ============ ============ ============ ============
 
 The first synthesis counted 30,199 cells (run R1), within 3% of the estimate, so the design keeps 16 lanes. The peak
 stage was twice its estimate, because each 34-bit compare of a 16-way maximum and each subtractor of a divider that
@@ -632,8 +632,18 @@ about 240. The register file and template store lost their enable multiplexers t
 for release 1.1 is ``build/flow/synth_cells_by_unit.txt`` of the synthesis of run R15, and that for release 1.2
 the same file of run R19, synthesized at 7.60 ns with the register copies (about 160 cells of the MAC array and the
 tap broadcast); the rest of its growth is synthesis meeting the shorter clock. Release 1.4's column is that file of
-run R24, with the line statistics (130 cells), the version ties (16, in the register file) and the spare groups. The
-layout adds clock-tree, hold, tie and repair cells to these (``make cell-kinds``).
+run R24, with the line statistics (130 cells), the version ties (16, in the register file) and the spare groups.
+Release 1.6's column is that file of R31: the edge peak event and flag are registers of the peak stage and the
+register file, and the spare groups are complete again. The layout adds clock-tree, hold, tie and repair cells to
+these (``make cell-kinds``).
+
+Release 1.6's planned size is that of the first placed trial whose clock tree met 130 ps at the slow corner (R30 trial
+4): 27,700 synthesized cells, of which the layout removed 1,273 (buffers that synthesis left and placement rebuilt),
+and 5,923 added: 203 port buffers, 599 in the scan enable tree, 1,173 in the clock tree, 1,358 of setup repair, 448
+hold buffers, 1,446 of slew, capacitance and fanout repair, 19 antenna diodes and 677 tie cells, 32,350 placed in
+all. That is within the goal of 32,500 placed cells, which therefore stands; the trial met the tree's bars at
+32,350 cells, where R23's slew aim had cost 350 cells over its base. The closing layout places the count that the
+README gives, with more setup repair for the bar of +0.45 ns than the trial had.
 
 The lane count dominates the area. We build 16 lanes. The only other lane count that divides the 64 lags within the
 accepted range of 8 to 16 is 8, and it is taken only if the first synthesis lands far above the estimated size. A point
@@ -995,6 +1005,97 @@ the write-1 and read races swept over 64 cycles against ``AMP_SATURATED``, which
 cycle. The ``core_reset`` run adds a core reset at each of 160 cycles after a spectrum's last beat. Eight planted faults
 (``eco/faults/``) take out the set, threshold, clear, hold, race, read, reset and version terms one at a time, and each
 must fail the patched bench (sign-off's ``faults`` check).
+
+Release 1.6: the all-layer re-spin of release 1.5
+-------------------------------------------------
+
+Release 1.6 replaces release 1.5 in the chip's next revision, which remakes every mask. The function at the ports and
+registers is release 1.5's (``STATUS.EDGE_PEAK``, ``ID`` 0x4350_0310), with the same outline, pins and supply straps;
+the layout and the views are its own.
+
+The flag's registers. Release 1.5 built the edge peak event and the flag from spare cells. In the sources they are
+now ordinary registers of the units whose function they are, written as their neighbours are:
+
+- ``cpe_peak`` registers the event, ``edge_peak_q <= quotient_valid & window_edge & above_threshold``, in the same
+  always block and under the same core reset as ``amp_saturated_q``, so that the pulse comes with ``result_valid``;
+  ``result_edge_peak`` is its output.
+- ``cpe_regs`` holds ``edge_peak_flag`` beside the other three sticky flags, with their rule: set by the event, cleared
+  by a write of 1 to ``STATUS`` bit 3, an event in the cycle of a clearing write leaving it set, and reset by the core
+  reset. ``STATUS`` reads it in bit 3, and ``ID_VERSION`` is 0x03, which ``cpe_version_ties`` makes from its tie pairs.
+- ``cpe_spare_group`` is release 1.4's again, and the twelve groups are complete (252 cells).
+
+So the event and the flag moved from spare groups 10 and 2 to the peak stage (one flop, one AND term) and the register
+file (one flop and its set-or-hold term); the cells-by-unit table below counts them there. The eight planted faults
+of release 1.5 are rewritten as patches of these lines (``tests/faults/``) and each must fail the bench.
+
+Clock tree. Release 1.4's tree missed the slew bar of 130 ps at the slow corner by 47 ps at an upper buffer's input and
+at 639 pins, mostly leaves of ``sg13g2_buf_2`` driving eight clock pins; a tighter slew aim for the tree builder cost
+350 cells and still left 198 ps at an upper level (R23). Release 1.6 keeps the builder for the structure and its
+balance, and then fixes the slews where they arise, on the floorplan as it stands (``flow/cts.tcl``):
+
+- The root buffer is ``sg13g2_buf_16``: the port sits at the south-west corner, and the trunk to the middle of the die
+  runs about 1.4 mm through three levels.
+- A clock gate is a cell of size 1, and the builder hung a gate's first buffer up to hundreds of microns away, so that
+  the gate drove the long wire (0.16 ns at the far end). That buffer now moves beside its gate, and is at most
+  ``sg13g2_buf_8``, whose input the gate drives within the aim; where the net beyond needs more, a second buffer of
+  ``sg13g2_buf_16`` beside the first takes it (64 gates moved their buffer in R30 trial 9, two took a buffer of their
+  own).
+- Every tree buffer whose loads see more than 0.100 ns on the placement estimate at the slow corner takes the next
+  size (about 320 buffers, mostly leaves from ``sg13g2_buf_2`` to ``sg13g2_buf_4``). The estimate read within 7% of
+  the extracted slew for nine leaves in ten, so 0.100 ns keeps the leaves under the bar, and the leaves that meet it
+  as they are stay small.
+- The wires of the largest buffer are left to the routed stage, which judges them on the wiring as extracted (below).
+
+Those changes move some branches off the builder's balance, and the skew over the flops then reached 0.27 to 0.32 ns
+in the first trials. A balance step (``balance_gated_branches`` in ``flow/setup.tcl``) takes the median flop's arrival
+as the aim: a functional gate whose flops lie more than 0.08 ns from it moves its clock pin to the net of the ungated
+tree that brings its whole branch within that window nearest the median (a net of ``sg13g2_buf_4`` or larger, with a
+pin within 200 um and room under the fanout limit of 8); an early gate or an early ungated leaf of flops alone takes a
+``sg13g2_buf_1`` ahead of it, unless its registers take a port, whose budgets count on their place in the tree. The
+sum gates keep the per-lane delay of release 1.2 only where their registers lead the lane's accumulators.
+
+The routed stage (``flow/eco.tcl``) extracts the wiring as sign-off does, with OpenRCX in the open timer on the DEF and
+the kit's rules: the layout tool's own extraction read a long clock net's resistance at half of sign-off's, and clock
+slews 9 to 20% short (R30 trial 32). On that extraction it repairs any clock pin over 0.115 ns in a round of its own
+(the next buffer size; a move of the load to a nearby net of the same gating that arrives in time; or, for a gate at
+the end of a long wire of the largest buffer, a repeater halfway, which then moves with the gate), balances the
+branches again where the spread is over 0.20 ns, and only then makes the timing repairs. In the closing layout one gate
+took a repeater: the register file's access gate, 744 um from its buffer at the south-west corner, which sign-off read
+at 139 ps without it.
+
+Floorplan and grid. Outline, pins, pin order and the TopMetal1 straps are release 1.4's (``make lef-compare``). The
+changes, each judged in R30:
+
+- The spectrum SRAMs' inner edges lie on the global router's grid (the lower SRAM's top edge 0.35 um above a gcell
+  line, the upper SRAM's bottom 0.36 um below one), so that the row of gcells along each edge keeps its capacity: the
+  lower SRAM's top edge covered a third of its row and cut that row's capacity from 19 to 15 tracks at the corner
+  where the control region's nets leave eastwards (trials 11 to 15).
+- The via stacks from the rails to the TopMetal1 straps are two cuts across instead of the straps' 4 um: at full
+  width they took about eight vertical tracks of Metal2 and Metal4 under each strap at every rail, and global routing
+  overflowed beside a strap's via column (R24; trial 11, a capacity of 7 against 18 to 21 around). The straps are
+  unchanged, and the static drop stays under 0.1% (see the README).
+- The band that kept cells sparse past each spectrum SRAM's inner corner (R19, R23) is gone: with it and without it,
+  the trials left 0 to 3 tracks over, while the layouts with it had the pixel window's branch late in the tree and
+  setup at +0.42 to +0.43 ns (trials 29 and 33), and those without it met both (trials 28, 31 and 32).
+- The peak stage's cells keep two sites of room on each side in placement: its scan multiplexers took the lane sums
+  of all sixteen lanes and overflowed a gcell edge in R24 and in trials 8 to 15, and not from trial 18 on.
+- Global routing weighs no net by slack: on the same placement it left 3 tracks over in place of 7 (trials 13 and 15).
+
+Lanes. Each lane's accumulator loop must keep R19's slack less 0.10 ns. R24 found the first-tap flag launched from an
+ungated leaf up to 0.16 ns after the accumulator's gated branch captured; with the balance above the flags and the
+accumulators arrive within 0.1 ns of each other. The bar itself is carried into repair: each lane's accumulator setup
+checks take extra uncertainty so that repair holds them to R19's figure less 0.05 ns (``lane_setup_targets``). No
+constraint or view carries it.
+
+Timing, hold and spares. Repair aims at 0.50 ns of setup; the routed stage repairs setup below +0.47 ns and hold below
++0.09 ns on the sign-off extraction, against the release bars of +0.45 and +0.080 ns. The SRAMs' clock pins move to a
+net of their tree at least 0.4 ns earlier (0.3 ns before), which the template SRAMs' read paths into the capture
+registers need (+0.43 ns in trial 19). Each spare gate hangs on an ungated leaf of ``clk`` that clocks flops (the
+gate's leaf in release 1.5's first layout fed only gates and buffers, and a flop taken from it arrived at 1.38 ns
+against 1.64 to 1.85 ns at the flops). The routed stage checks the distance from each control-logic cell to the
+nearest spare flop against 205 um, and moves a spare group's flops onto free sites towards a cell beyond it, or the
+cell towards them where no site is free; in the closing layout one inverter of the line statistics moved 20 um.
+
 
 Status
 ------

@@ -122,6 +122,127 @@ set channel [open $build/5_2_antenna_pins.txt]
 set antenna_pins [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
 
+# The spare flops stand where the tree stage legalized them, and the repairs since have moved control logic. Where
+# a control-logic cell lies more than spare_reach from every spare flop (the bar of make spare-check is 210 um),
+# the nearest group's flops move towards it until it lies spare_target from them, onto free sites, since the
+# legalizer takes a cell that stands illegally on a routed layout back to its own site (R30 trial 42); they are open
+# but for ties and their spare gate. Where no site nearer is free, the control-logic cell moves towards them instead.
+proc spare_farthest {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set control_units {u_regs u_sequencer u_input u_peak u_output u_line_stats}
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^g_spare\\?\[\d+\\?\]\.u_group\.u_flop_\d$} [$inst getName]]} { lappend flops $inst }
+    }
+    set farthest ""
+    set farthest_distance -1
+    foreach inst [$block getInsts] {
+        if {[lindex [split [string map {\\ {}} [$inst getName]] .] 0] ni $control_units} continue
+        lassign [$inst getLocation] x y
+        set nearest inf
+        set nearest_flop ""
+        foreach flop $flops {
+            lassign [$flop getLocation] fx fy
+            set distance [expr {hypot($x - $fx, $y - $fy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_flop $flop
+            }
+        }
+        if {$nearest > $farthest_distance} {
+            set farthest_distance $nearest
+            set farthest [list $inst $nearest_flop]
+        }
+    }
+    return [list [expr {$farthest_distance / double($dbu)}] {*}$farthest $flops]
+}
+proc spare_reach {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [spare_farthest] distance inst flop flops
+    puts [format "eco: farthest control-logic cell %.1f um from a spare flop" $distance]
+    if {$distance <= $::spare_reach} { return 0 }
+    set farthest_distance [expr {$distance * $dbu}]
+    set reach [expr {$::spare_target * $dbu}]
+    lassign [$inst getLocation] x y
+    lassign [$flop getLocation] fx fy
+    set step [expr {($farthest_distance - $reach) / $farthest_distance}]
+    set dx [expr {round(($x - $fx) * $step)}]
+    set dy [expr {round(($y - $fy) * $step)}]
+    set group [lindex [split [$flop getName] .] 0]
+    set moved 0
+    foreach spare $flops {
+        if {[lindex [split [$spare getName] .] 0] ne $group} continue
+        lassign [$spare getLocation] sx sy
+        lassign [free_site $spare [expr {$sx + $dx}] [expr {$sy + $dy}]] nx ny orient
+        if {$nx eq "" || ($nx == $sx && $ny == $sy)} {
+            puts "eco: no free site nearer the aim for [$spare getName]"
+            continue
+        }
+        $spare setLocation $nx $ny
+        $spare setOrient $orient
+        incr moved
+        puts [format "eco: %s moves %.1f um towards %s" [$spare getName] [expr {hypot($nx - $sx, $ny - $sy) / $dbu}] \
+            [$inst getName]]
+    }
+    if {$moved} { return 1 }
+    # Where the spare flops have no free site nearer, the control-logic cell moves towards them instead, to the free
+    # site nearest the point spare_target from the flop
+    set step [expr {($farthest_distance - $::spare_target * $dbu) / $farthest_distance}]
+    lassign [free_site $inst [expr {round($x - ($x - $fx) * $step)}] [expr {round($y - ($y - $fy) * $step)}]] nx ny orient
+    if {$nx eq "" || ($nx == $x && $ny == $y)} {
+        puts "eco: no free site nearer for [$inst getName] either"
+        return 0
+    }
+    $inst setLocation $nx $ny
+    $inst setOrient $orient
+    puts [format "eco: %s moves %.1f um towards %s, now %.1f um from it" [$inst getName] \
+        [expr {hypot($nx - $x, $ny - $y) / $dbu}] [$flop getName] [expr {hypot($nx - $fx, $ny - $fy) / $dbu}]]
+    return 1
+}
+
+# The nearest free legal site for a cell to a point: the legalizer on a routed layout takes a cell that stands
+# illegally back to its routed place, so a moved cell must land on a free site of a row
+proc free_site {inst tx ty} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_cost inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $ty) > 20000} continue
+        set site_width [[$row getSite] getWidth]
+        set taken {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+            if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+            lappend taken [list [$other_box xMin] [$other_box xMax]]
+        }
+        set taken [lsort -integer -index 0 $taken]
+        set x [$box xMin]
+        foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span x0 x1
+            # The free stretch from x to x0 holds the cell at the site nearest the aim
+            set first [expr {$x + (($x - [$box xMin]) % $site_width ? $site_width - ($x - [$box xMin]) % $site_width : 0)}]
+            set last [expr {$x0 - $width}]
+            if {$last >= $first} {
+                set aim [expr {min(max($tx, $first), $last)}]
+                set aim [expr {$first + (($aim - $first) / $site_width) * $site_width}]
+                set cost [expr {abs($aim - $tx) + abs([$box yMin] - $ty)}]
+                if {$cost < $best_cost} {
+                    set best [list $aim [$box yMin] [$row getOrient]]
+                    set best_cost $cost
+                }
+            }
+            set x [expr {max($x, $x1)}]
+        }
+    }
+    return $best
+}
+
 # Timing before, and the spread of the clk flops' arrival at the slow corner on the extracted wiring
 corner_parasitics 5_3_eco_before
 set failing [expr {[eco_report $build/5_3_eco_before.rpt] + [llength $antenna_pins]}]
@@ -136,6 +257,7 @@ puts [format "eco: clk flops arrive %.3f to %.3f ns, median %.3f, spread %.3f ns
 
 set clock_slew [clock_tree_worst_slew]
 puts [format "eco: worst clock slew %.3f ns against %.3f" $clock_slew $clock_extracted_aim]
+if {[lindex [spare_farthest] 0] > $spare_reach} { incr failing }
 
 if {$failing == 0 && $spread <= $clock_skew_target && $clock_slew <= $clock_extracted_aim} {
     puts "eco: nothing fails, the routed database is written unchanged"
@@ -196,6 +318,8 @@ if {$spread > $clock_skew_target} {
 puts "eco: $failing items fail, repairing"
 set before [layout_state]
 global_route -start_incremental
+spare_reach
+
 
 # A diode beside each pin that breaks the antenna rule, joined to its net low in the stack
 set diode_master [[ord::get_db] findMaster $antenna_diode]

@@ -84,6 +84,8 @@ set eco_setup_target 0.47
 set eco_hold_margin 0.09
 set eco_hold_target 0.09
 set clock_skew_target 0.20
+set spare_reach 205.0
+set spare_target 190.0
 set clock_extracted_aim 0.115
 set clock_slew_earlier 0.10
 set clock_slew_later 0.02

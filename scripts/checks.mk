@@ -43,7 +43,7 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 .PHONY: checks checks-bad checks-placed path-groups power-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
         port-path cell-kinds clock-gating spare-check version-ties clock-tree overflow port-margin scan-check-bad xcheck-bad \
         lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad cell-kinds-bad clock-gating-bad \
-        spare-check-bad version-ties-bad clock-tree-bad overflow-bad port-margin-bad lane-compare lane-compare-bad \
+        spare-check-bad version-ties-bad clock-tree-bad overflow-bad port-margin-bad lane-compare lane-compare-bad clock-slew-picture \
         overflow-report-bad
 
 # Each check runs, and any failure fails the target at the end
@@ -336,7 +336,7 @@ clock-tree:
 	  corner=$${item%%:*}; spef=$(SIGNOFF_BUILD)/parasitics/$${item#*:}.spef; \
 	  sdc=$$([ $$mode = func ] && echo $(LANE_SDC) || echo $(TREE_SHIFT_SDC)); \
 	  judge=$$([ $$clock-$$mode-$$corner = clk-func-slow ] && echo 1 || echo 0); \
-	  $(call clock_tree,$$clock,$$mode,$$corner,$$spef,$$sdc,$(CHECKS_BUILD),$$judge,$(TREE_MAX_SLEW),$(TREE_MAX_SKEW)) || status=1; \
+	  $(call clock_tree,$${clock},$${mode},$${corner},$${spef},$${sdc},$(CHECKS_BUILD),$${judge},$(TREE_MAX_SLEW),$(TREE_MAX_SKEW)) || status=1; \
 	done; done; done; exit $$status
 
 # Bad inputs, each of which the check must fail: the skew bar halved for clk; pclk's tree against a slew bar of
@@ -413,3 +413,14 @@ version-ties-bad:
 	@! $(MAKE) --no-print-directory version-ties VERSION_EXPECTED=0xFF CHECKS_BUILD=$(CHECKS_BUILD)/bad > /dev/null
 	@grep -q "^FAIL version ties: the connections give version 0x.., expected 0xFF" $(CHECKS_BUILD)/bad/version_ties.log
 	@echo "PASS version-ties-bad: the version check fails with one tie cell moved out of its pair and on a version it does not read"
+
+# Picture of the clk tree's slew at the slow corner on the sign-off extraction, each tree pin a dot coloured by band
+clock-slew-picture: runs/clock_slew.png
+
+runs/clock_slew.png: scripts/clock_slew_picture.py scripts/clock_tree.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	env TREE_CLOCK=clk TREE_CORNER=slow TREE_DEF=$(CHECK_DEF) TREE_SPEF=$(call TREE_SPEF,slow_1p08V_125C) \
+	  TREE_SDC=$(LANE_SDC) TREE_MAX_SKEW=$(TREE_MAX_SKEW) TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) \
+	  TREE_MAX_SLEW=$(TREE_MAX_SLEW) TREE_JUDGE_SPREAD=1 TREE_DUMP=$(CHECKS_BUILD)/clock_slew_slow.txt \
+	  $(CHECK_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_slew_picture.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/clock_slew_picture.py $(CHECK_DEF) $(CHECKS_BUILD)/clock_slew_slow.txt $@ 1000

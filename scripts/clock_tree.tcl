@@ -171,6 +171,7 @@ report_clock_skew -digits 3
 set worst_slew 0.0
 set worst_pin ""
 set over 0
+set dump_rows {}
 set unread 0
 foreach name [lsort -unique $tree_pins] {
     set pin [get_pins $name]
@@ -188,6 +189,22 @@ foreach name [lsort -unique $tree_pins] {
         }
     }
     if {$pin_worst > $max_slew} { incr over }
+    lappend dump_rows [list $name $pin_worst]
+}
+# For a picture (scripts/clock_slew_picture.py): each tree pin's place in um and its worst slew in ns
+if {[info exists ::env(TREE_DUMP)] && $::env(TREE_DUMP) ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $::env(TREE_DUMP) w]
+    foreach row $dump_rows {
+        lassign $row name slew
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst eq "NULL"} { error "clock tree: no instance for pin $name" }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        puts $channel [format "%.1f %.1f %.4f %s" $x $y $slew $name]
+    }
+    close $channel
 }
 puts [format "worst slew on the tree %.3f ns at %s, over %d pins; %d pins over %.3f ns" $worst_slew $worst_pin \
     [llength [lsort -unique $tree_pins]] $over $max_slew]

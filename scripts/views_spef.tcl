@@ -58,8 +58,15 @@ set unannotated {}
 foreach line [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)\nFound} $text] 1] "\n"] {
     set name [string trim $line]
     if {$name eq ""} continue
+    # A driver is a cell's output pin or an input port; an input port that nothing reads (apb_paddr[1:0]) has a
+    # net without wire, which the extraction leaves out
     set pin [get_pins -quiet $name]
-    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set pin [get_ports -quiet $name]
+        set net [expr {[llength $pin] ? [get_nets -quiet $name] : ""}]
+    }
     if {[llength $pin] && (![llength $net] ||
         ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
         ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
