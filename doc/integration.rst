@@ -2,8 +2,10 @@ Charlock-CPE integration notes
 ==============================
 
 Charlock-CPE is delivered as one flat hard macro, ``charlock_cpe``, of 1910.88 x 1273.86 um in IHP SG13G2. These
-notes give what the chip needs around it, as the layout of release 1.4 was built and read back (runs R24 and R25);
-what changed since earlier releases is in :doc:`release_notes`. Ports,
+notes give what the chip needs around it, as the layout of release 1.6 was built and read back (runs R31 and R32);
+what changed since earlier releases is in :doc:`release_notes`. Release 1.6 replaces release 1.5 in the chip's next
+revision with the same pins, supply straps, function and ``ID`` (0x4350_0310); it is a layout of its own, so every
+mask is new, and its spare cells are complete again. Ports,
 registers and their behaviour are specified in :doc:`interface`, and the design itself in :doc:`specification`.
 
 Outline and pins
@@ -47,7 +49,10 @@ macro's lower left corner.
 The exact place of each pin is in the LEF. The south pins were placed by the pin placer within the west end of the
 south edge, west of the two southern template SRAMs, so the APB bits are mixed with the clock, reset and test pins
 there. Releases 1.1 and 1.2 keep every pin and supply strap of release 1.0 in place, shape for shape: their
-floorplan takes the pin plan written from the 1.0 abstract, so a chip wired to 1.0 takes 1.1 and 1.2 unchanged.
+floorplan takes the pin plan written from the 1.0 abstract, so a chip wired to 1.0 takes 1.1 and 1.2 unchanged. So do
+the later releases: release 1.6's LEF has release 1.4's and 1.5's 209 pins, ``VDD`` and ``VSS`` among them with every
+strap, shape for shape (``make lef-compare`` against ``eco/release14_pins.lef``, run R31). Its obstructions are its own
+and recorded there; as in release 1.4 they are one rectangle of the die on each of Metal1 to TopMetal1.
 
 Power
 -----
@@ -59,13 +64,13 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
 by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
-TopMetal2 grid of about 635 um pitch would cross it, and reads 0.089% (1.07 mV on ``VDD``, 0.087% on ``VSS``) of the
-supply at the worst instance in release 1.3 (run R21; 1.06 mV in R19), and 0.088% (1.01 mV on ``VDD``, 1.05 mV on
-``VSS``) in release 1.4 (R24). The block draws 41.68 mW at 7.60 ns on the bench's workload at
-the typical corner, 5.24 mW of it in the clock trees (run R24; 42.26 and 5.60 mW in release 1.3, 41.98 and 5.42 mW
-in release 1.2). A chip grid that joins each
-strap at least that often keeps the macro's share of the drop at that level. The chip's own drop adds to this, so the
-chip's budget for the supply must leave the macro that share.
+TopMetal2 grid of about 635 um pitch would cross it, and reads 0.162% (1.95 mV) of the supply at the worst instance
+in release 1.6 (run R31). Release 1.6 joins the rails to the straps through via stacks two cuts across, where
+release 1.4 had the straps' full 4 um (0.088%, 1.05 mV, R24), to free routing tracks under the straps. The block
+draws 42.32 mW at 7.60 ns on the bench's workload at the typical corner, 5.99 mW of it in the clock trees (run R31;
+41.68 and 5.24 mW in release 1.4, 41.69 and 5.25 mW in release 1.5). A chip grid that joins each strap at least that
+often keeps the macro's share of the drop at that level. The chip's own drop adds to this, so the chip's budget for
+the supply must leave the macro that share.
 
 Chip straps on TopMetal2 may run over the macro. Where such a strap is wider than 5 um and runs beside another for
 over 50 um, the two must stand at least 5 um apart (the kit's TM2.bR). The macro adds no TopMetal2 shape of its own,
@@ -85,23 +90,23 @@ paths:
 ========= ============================ ============================
 Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
 ========= ============================ ============================
-``clk``   1.014 to 1.706 ns            0.430 to 0.704 ns
-``pclk``  0.766 to 0.856 ns            0.307 to 0.345 ns
+``clk``   1.050 to 1.685 ns            0.479 to 0.764 ns
+``pclk``  0.750 to 0.940 ns            0.317 to 0.413 ns
 ========= ============================ ============================
 
-These are the figures of release 1.4's views (run R24). Release 1.3 had 1.113 to 2.044 ns and 0.441 to 0.804 ns on
-``clk``, and release 1.2 1.111 to 1.867 ns and 0.441 to 0.733 ns. On the sign-off extraction the flops of ``clk``
-spread from 1.642 to 1.848 ns at the slow corner in release 1.4.
+These are the figures of release 1.6's views (run R31). Releases 1.4 and 1.5 had 1.014 to 1.706 ns and 0.430 to 0.704
+ns on ``clk``, and 0.766 to 0.856 ns and 0.307 to 0.345 ns on ``pclk``. On the sign-off extraction the flops of
+``clk`` spread from 1.610 to 1.810 ns at the slow corner in release 1.6 (1.642 to 1.848 ns in release 1.4).
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
 registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
-The macro's port registers sit near the late end of the spread: their mean arrival, to which the port budgets count,
-is 1.878 ns at the slow corner and 0.791 ns at the fast one for ``clk`` in release 1.3 (1.869 and 0.787 ns in 1.2).
-A chip balanced to release 1.3's largest insertion delay moves its balance point 0.338 ns earlier at the slow corner
-and 0.100 ns earlier at the fast one for release 1.4. The port budgets in the next section then hold with the margins
-that the readback found. A tree that balances ``clk`` to its earliest register instead leaves the spectrum input no
-hold margin and the result ready input 10 ps short of hold at the fast corner in the readback of release 1.4 (169 and
-57 ps short in release 1.3), while ``pclk`` balanced to its earliest register keeps the APB inputs 97 ps of hold.
+A chip balanced to release 1.5's views and given release 1.6 moves its balance point by the difference of the
+largest insertion delays: for ``clk`` 0.021 ns later than 1.6's own at the slow corner (1.706 against 1.685 ns) and
+0.060 ns earlier at the fast one (0.704 against 0.764 ns), for ``pclk`` 0.084 and 0.068 ns earlier. The port groups
+keep their budgets at both balance points (``make views-check`` at release 1.6's, ``make views-check-release15`` at
+release 1.5's, run R31), with the margins of the next section. A tree that balances ``clk`` to its earliest register
+instead leaves the spectrum input 32 ps short of hold at the fast corner (as 1.4 left it none), and the result ready
+input 31 ps of hold; ``pclk`` balanced to its earliest register keeps the APB inputs 123 ps.
 
 Port budgets
 ------------
@@ -114,26 +119,29 @@ the input pins go straight to flops, and every functional output comes from a fl
 spectrum input is given 65% of the period because the correction block's output flops are placed across the die,
 beside the sensor receiver.
 
-============================== ========= ============ ===================== =====================
-Group                          Clock     Outside      Setup slack, slow     Hold slack, fast
-============================== ========= ============ ===================== =====================
-spectrum input                 ``clk``   5.53 ns      0.531 ns (0.786)      0.274 ns (0.194)
-``s_axis_tready``              ``clk``   5.53 ns      1.042 ns (1.068)      0.227 ns (0.207)
-``m_axis_tready``              ``clk``   3.83 ns      1.645 ns (0.145)      0.264 ns (0.306)
-results and ``line_sync``      ``clk``   3.83 ns      1.970 ns (2.073)      0.122 ns (0.105)
-APB inputs                     ``pclk``  8 ns         8.915 ns (8.983)      0.135 ns (0.056)
-APB outputs                    ``pclk``  8 ns         9.825 ns (9.875)      0.187 ns (0.146)
-============================== ========= ============ ===================== =====================
+============================== ========= ============ ============================ ============================
+Group                          Clock     Outside      Setup slack, slow            Hold slack, fast
+============================== ========= ============ ============================ ============================
+spectrum input                 ``clk``   5.53 ns      0.650 ns (0.629) [0.531]     0.254 ns (0.194) [0.274]
+``s_axis_tready``              ``clk``   5.53 ns      1.080 ns (1.102) [1.042]     0.212 ns (0.273) [0.227]
+``m_axis_tready``              ``clk``   3.83 ns      1.554 ns (1.532) [1.645]     0.317 ns (0.257) [0.264]
+results and ``line_sync``      ``clk``   3.83 ns      2.048 ns (2.070) [1.970]     0.104 ns (0.165) [0.122]
+APB inputs                     ``pclk``  8 ns         9.293 ns (9.377) [8.915]     0.220 ns (0.152) [0.135]
+APB outputs                    ``pclk``  8 ns         9.936 ns (9.852) [9.825]     0.182 ns (0.250) [0.187]
+============================== ========= ============ ============================ ============================
 
 The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every input
-through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside (``make
-views-check`` on the views of release 1.4, run R24, at 7.60 ns; release 1.3's in parentheses, run R21). The hold
-column assumes an outside path of at least 0 ns. At a longer period the setup slacks grow by the difference.
+through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside: with the chip
+balanced to release 1.6's own largest insertion delay (``make views-check``, run R31), in parentheses to release 1.5's
+(``make views-check-release15``, R31), and in brackets release 1.5's figures, which are release 1.4's (R24, R26). The
+hold column assumes an outside path of at least 0 ns. At a longer period the setup slacks grow by the difference.
 
-In release 1.4 ``m_axis_tready`` reaches only the output stage's handshake registers, ``line_sync``'s register and
+As in release 1.4, ``m_axis_tready`` reaches only the output stage's handshake registers, ``line_sync``'s register and
 one flop of the line statistics, which count from that registered handshake, and the flow repairs the port's paths
-to a budget 0.85 ns tighter than the written one. Release 1.3 had left 0.145 ns there. The spectrum input keeps
-0.531 ns, since its registers are clocked early in the tree against the view's largest insertion delay.
+to a budget 0.85 ns tighter than the written one; it keeps 1.554 ns beyond its share (1.645 ns in release 1.4, 0.145
+ns in release 1.3). The spectrum input keeps 0.650 ns in release 1.6, against 0.531 ns in releases 1.4 and 1.5, since
+its registers are clocked early in the tree against the view's largest insertion delay; the flow leaves the leaves
+of registers that take a port out of its clock balance, so that they stay where the budgets want them.
 
 The resets and the test ports have no budget in the functional mode. ``rst_n`` and ``presetn`` are bounded only by a
 7.0 ns maximum delay from the pin to their synchronizers (8.0 ns in releases 1.0 and 1.1). In ``shift`` every port
@@ -161,11 +169,12 @@ last flop are clocked straight from the tree, not through a clock gate.
 Chain   0         1        2       3       4       5       6       7
 ======= ========= ======== ======= ======= ======= ======= ======= =======
 Clock   ``clk``   ``clk``  ``clk`` ``clk`` ``clk`` ``clk`` ``clk`` ``pclk``
-Length  587       583      583     583     583     583     581     88
+Length  587       583      583     583     583     583     583     88
 ======= ========= ======== ======= ======= ======= ======= ======= =======
 
-These are the chains of release 1.4, stitched anew by location; release 1.3 had 582, 577, 577, 577, 577, 577, 612
-and 88. The 24 spare flops are in no chain (see Spare cells).
+These are the chains of release 1.6, stitched anew by location (run R31); release 1.4 had 587, 583, 583, 583, 583,
+583, 581 and 88, and release 1.5 588 and 582 in chains 0 and 6 with its two taken spare flops. The 24 spare flops are
+in no chain (see Spare cells).
 
 =============== ============= ============== ==========================================================
 Mode            ``scan_en``   ``test_mode``  Notes
@@ -183,19 +192,21 @@ signed off in the functional and shift modes only; capture cycles at speed are n
 Spare cells and the version field
 ---------------------------------
 
-Release 1.4 is the base for metal-only changes. Twelve groups of spare cells stand among the control logic, so that
-every cell of the register file, sequencer, input, peak and output stages and line statistics lies within about
-200 um of two spare flops (202.6 um at most, run R24; ``runs/spares.png``). Each group holds two scan flops with
-reset (``sg13g2_sdfrbpq_1``) behind a clock gate of its own (``sg13g2_slgcp_1``) on a leaf of the ``clk`` tree, two
-NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a MUX2, a buffer, a delay cell (``sg13g2_dlygate4sd3_1``),
-an antenna diode and five tie cells. The instances are ``g_spare[0..11].u_group.*`` in the netlist. Every spare
-input is tied to the level at which the cell leaks least, every output is open, and the spare gates' ``GATE`` and
-``SCE`` are tied low, so no spare toggles in any mode and the spare flops hold 0 under their held reset.
+Release 1.6 is the base for metal-only changes on its masks, as release 1.4 was on its own. Twelve complete groups
+of spare cells stand among the control logic, so that every cell of the register file, sequencer, input, peak and
+output stages and line statistics lies within 210 um of a spare flop (208.7 um at most, run R31; release 1.4 202.6
+um). Each group holds two scan flops with reset (``sg13g2_sdfrbpq_1``) behind a clock gate of its own
+(``sg13g2_slgcp_1``), two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a MUX2, a buffer, a delay cell
+(``sg13g2_dlygate4sd3_1``), an antenna diode and five tie cells, 252 cells in all. Each group's spare gate hangs on an
+ungated leaf of the ``clk`` tree that clocks flops, which ``make spare-check`` lists group by group, so that a flop
+that a change takes from there arrives with the other flops. The instances are ``g_spare[0..11].u_group.*`` in the
+netlist. Every spare input is tied to the level at which the cell leaks least, every output is open, and the spare
+gates' ``GATE`` and ``SCE`` are tied low, so no spare toggles in any mode and the spare flops hold 0 under their held
+reset.
 
 ``ID`` bits 15:8 come from eight pairs of tie cells, ``u_regs.u_version.g_bit[b].u_high`` (``sg13g2_tiehi``) and
 ``u_low`` (``sg13g2_tielo``), side by side in one row near the register file's read data registers; the connected
-cell of each pair gives the bit. Release 1.4 connects the pairs for version 0x02 (``ID`` 0x4350_0210, as release
-1.3).
+cell of each pair gives the bit. Release 1.6 connects the pairs for version 0x03 (``ID`` 0x4350_0310, as release 1.5).
 
 A metal-only change on this base keeps every cell, the fill and the clock tree where they are, and works in the
 routing layers alone:
@@ -203,23 +214,32 @@ routing layers alone:
 - To change the version, move each changed bit's connection from one cell of its pair to the other.
 - To add logic, take spare gates of the nearest group, take their inputs off the tie nets and their outputs to the
   new loads. A buffer or delay cell serves a repaired path, and the diode a new net that breaks the antenna rule.
-- To add a flop, take one of a group's two spare flops and clock it from a flop leaf of the ``clk`` tree: the leaf
-  pin that fed the group's spare gate where that leaf's other loads are flops, or else the nearest flop leaf with
-  fewer than eight loads, since some gates hang on leaves that feed clock gates a tree level early (1.38 ns against
-  1.64 to 1.85 ns at the flops). The gate's ``CLK`` moves to the group's tie-low, so that the gate and the other flop
-  stay off. A flop behind the gate would arrive a gate delay away from the other flops and miss the tree's skew bar. The flop holds its
-  value through its own logic (an AOI21 or the multiplexer), takes ``RESET_B`` from the core reset tree and ``SCE``
-  from the ``scan_en`` tree (a leaf is full at eight loads; the group's buffer then takes one of its loads and the
-  flop), and joins the nearest link of a ``clk`` chain by a splice in metal, with the group's delay cell on the link
-  where the shift mode's hold needs it. Release 1.5 was made so (see below).
+- To add a flop, take one of a group's two spare flops and clock it from the leaf pin that fed the group's spare gate
+  (a flop leaf of the ``clk`` tree), moving the gate's ``CLK`` to the group's tie-low, so that the gate and the other
+  flop stay off; a flop behind the gate would arrive a gate delay away from the other flops and miss the tree's skew
+  bar. The flop holds its value through its own logic (an AOI21 or the multiplexer), takes ``RESET_B`` from the core
+  reset tree and ``SCE`` from the ``scan_en`` tree, and joins the nearest link of a ``clk`` chain by a splice in metal,
+  with the group's delay cell on the link where the shift mode's hold needs it.
+
+Release 1.5's change was made so on release 1.4, and the parts of its stage that such a change reuses stay in
+``eco/``: ``eco/route_changed.tcl`` routes the changed nets alone in a scratch session from the edited DEF, with every
+other net held as special wiring of the same shapes (it reads ``6_1_edit.def`` and the list ``eco_nets.txt`` of the
+changed nets from the change's build folder), ``eco/blocked_pins.py`` names the spare cells whose pins that held
+wiring covers, so that the edit leaves them out and routes again, ``eco/def_splice.py`` splices the new wiring into
+the edited DEF so that every other net keeps its wiring byte for byte, ``eco/change_antenna.tcl`` checks the
+change's final DEF by sign-off's antenna rule, ``eco/lef_compare.py`` compares the change's abstract with this
+release's (without ``--record-obstructions``, so that the obstructions must be equal too), and ``make mask-compare
+BASE_GDS=...`` lists the mask layers of the change's GDS that differ from this release's. The edit itself is the
+change's own; release 1.5's (by query on the routed database) is in the history at ``1461794``.
 
 The project's checks find spares by connectivity (outputs that drive nothing, a gate with both enables on tie
 cells), so a spare that a change takes is checked like any other cell. The change is timed, routed and signed off
-against release 1.4's database with ``[frozen]`` holding the base layers.
+against this release's database with ``[frozen]`` holding the base layers.
 
-Release 1.5: the change and the masks it remakes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.5: the change and the masks it remade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.6 replaces release 1.5 in the chip, which then takes every mask anew; this records what release 1.5 was.
 Release 1.5 is a metal-only change on release 1.4: ``STATUS.EDGE_PEAK`` (bit 3, see :doc:`interface`) and version
 0x03 (``ID`` 0x4350_0310). Every cell, the fill, the clock tree's cells and places, the pins and the outline are
 release 1.4's; the chip keeps every front-end mask. The mask layers of the change's GDS that differ from release

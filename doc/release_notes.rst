@@ -1,6 +1,34 @@
 Charlock-CPE releases
 =====================
 
+Release 1.6
+-----------
+
+Release 1.6 is the all-layer re-spin of release 1.5, for the chip revision that remakes every mask. Its function is
+release 1.5's: ``STATUS.EDGE_PEAK``, ``ID`` 0x4350_0310, the result word, ``LINE_STATS``, the port budgets, the resets,
+128 cycles a point and 156 cycles of latency. The edge peak event and the flag are registers of the peak stage and the
+register file in the sources, and the twelve spare groups are complete again (252 cells). Outline, pins, pin order and
+supply straps are release 1.4's and 1.5's, shape for shape; the layout, the clock tree and the views are its own. The
+block places 32,423 cells with 535,475 um2 of cell area and draws 42.32 mW on the bench's workload at 7.60 ns, 5.99
+mW of it in the clock trees. Its closing run is R31 and its release record R32.
+
+What software sees: nothing new. ``ID`` reads 0x4350_0310 and ``STATUS.EDGE_PEAK`` behaves as in release 1.5.
+
+What the chip sees:
+
+- Every mask is new; release 1.6 takes release 1.5's place with the same LEF pins and supply straps.
+- The views' largest insertion delay of ``clk`` is 1.685 ns at the slow corner and 0.764 ns at the fast one (1.706
+  and 0.704 ns in release 1.5). A chip balanced to release 1.5's views keeps every port group's budget with release
+  1.6 (see :doc:`integration`); the port margins are in the integration notes at both balance points.
+- The static drop reads 0.162% (0.088% in release 1.4), with the rails joined to the straps through narrower via
+  stacks; it is within the 3% of the specification.
+- Scan chains of 587, 583 (six) and 88 flops; 24 spare flops, none taken.
+
+Closed from release 1.4: the clock tree's slew at the slow corner (124 ps at the worst pin, against 177 ps and the bar
+of 130 ps), global routing with no track over the adjusted capacity (2 tracks in release 1.4), and every lane's
+accumulator loop at least R19's figure less 0.10 ns (six lanes missed it in release 1.4; the closest lane now keeps
+0.186 ns more than R19). ``signoff/pending`` is empty, and ``make signoff`` ends without an error.
+
 Release 1.5
 -----------
 

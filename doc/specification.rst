@@ -933,7 +933,9 @@ Release 1.5: a metal-only change for STATUS.EDGE_PEAK and version 0x03
 ----------------------------------------------------------------------
 
 Release 1.5 adds ``STATUS.EDGE_PEAK`` (bit 3) and reads version 0x03 in ``ID``, as a change in metal alone on the
-routed database of release 1.4, so that the chip's next revision keeps every front-end mask. The flag is specified in
+routed database of release 1.4, so that the chip's next revision keeps every front-end mask. (This section describes
+release 1.5 as it was made. Its patches, faults, configuration and change stage live at commit ``1461794``, from
+which it rebuilds; release 1.6 took its function into the sources, see Release 1.6 below.) The flag is specified in
 :doc:`interface`; its event is ``quotient_valid & window_edge & above_threshold`` in the peak stage, the point that the
 result word marks invalid only because of the edge.
 
@@ -1041,7 +1043,7 @@ balance, and then fixes the slews where they arise, on the floorplan as it stand
   ``sg13g2_buf_16`` beside the first takes it (64 gates moved their buffer in R30 trial 9, two took a buffer of their
   own).
 - Every tree buffer whose loads see more than 0.100 ns on the placement estimate at the slow corner takes the next
-  size (about 320 buffers, mostly leaves from ``sg13g2_buf_2`` to ``sg13g2_buf_4``). The estimate read within 7% of
+  size (349 buffers in R31, mostly leaves from ``sg13g2_buf_2`` to ``sg13g2_buf_4``). The estimate read within 7% of
   the extracted slew for nine leaves in ten, so 0.100 ns keeps the leaves under the bar, and the leaves that meet it
   as they are stay small.
 - The wires of the largest buffer are left to the routed stage, which judges them on the wiring as extracted (below).
@@ -1082,8 +1084,9 @@ changes, each judged in R30:
 - Global routing weighs no net by slack: on the same placement it left 3 tracks over in place of 7 (trials 13 and 15).
 
 Lanes. Each lane's accumulator loop must keep R19's slack less 0.10 ns. R24 found the first-tap flag launched from an
-ungated leaf up to 0.16 ns after the accumulator's gated branch captured; with the balance above the flags and the
-accumulators arrive within 0.1 ns of each other. The bar itself is carried into repair: each lane's accumulator setup
+ungated leaf up to 0.16 ns after the accumulator's gated branch captured. With the balance above the flag launches
+at most 0.067 ns after its lane's earliest accumulator captures (lane 2) and in ten lanes before it, on the
+sign-off extraction at the slow corner of R31. The bar itself is carried into repair: each lane's accumulator setup
 checks take extra uncertainty so that repair holds them to R19's figure less 0.05 ns (``lane_setup_targets``). No
 constraint or view carries it.
 
@@ -1144,6 +1147,16 @@ tree's skew (0.206 ns) and largest insertion delay (1.848 ns) of release 1.4 wit
 change, Metal1 to Metal5 and Via1 to Via4. The three open rows of release 1.4 belong to its base layers, which the
 change keeps.
 
+Release 1.6 is the all-layer re-spin of release 1.5 (see Release 1.6 above), checked against the repository before
+the work began (rows CR6-1 to CR6-5 of the design review). The RTL holds release 1.5's change as registers
+(``5681b51``), ``rtl/cpe_spare_group.sv`` is release 1.4's, and the flow builds the clock tree to the project's slew
+bar, balances it on the extracted wiring, puts the spectrum SRAMs' inner edges on the global router's grid, narrows
+the rail-to-strap via stacks, drops the corner bands and pads the peak stage (R30). Its closing run R31 gave SIGNOFF
+PASS with setup +0.624 ns, hold +0.123 ns, 32,423 placed cells, 535,475 um2 of cells and 42.32 mW, and every project
+check passed: clock slew 124 ps at the slow corner, skew 0.199 ns, largest insertion 1.810 ns, no track over the
+capacity, every lane above R19's figure, the farthest control cell 208.7 um from a spare flop. ``signoff/pending`` is
+gone.
+
 The outline was fixed from the measured design at ``be6ce7c`` and is now a setting of the flow, which no later
 netlist changes. Synthesis gave 456,010 um2 of standard cells, and the six macros take 792,943 um2. At 53% starting
 utilization the core needs (456,010 + 792,943) / 0.53 = 2,356,515 um2. With rows of 3.78 um, sites of 0.48 um, a
@@ -1157,11 +1170,11 @@ clock gates the synthesized netlist has 449,788 um2 (52.73%) and the scan netlis
 outline, and the routed layout 57.88% (``make utilization``, run R12). Release 1.1 keeps the outline, so its smaller
 netlist starts lower: 51.29% synthesized, 53.80% with scan flops and 55.36% routed (run R15). Release 1.2 has
 51.55%, 54.09% and 55.81% (run R19), release 1.3 56.03% routed (run R21), and release 1.4 51.90%, 54.47% and 56.19%
-(run R24).
+(run R24), and release 1.6 51.82%, 54.39% and 56.37% (run R31).
 
 The routed block of release 1.0 passed the whole sign-off run (run R12) and the release run (R13). Release 1.1 passed
 the whole run in R15, and its release run is recorded as R16. Release 1.2 passed the whole run at 7.60 ns in R19, and
 its release run is recorded as R20. Release 1.3 passed the whole run, together with release 1.2 rebuilt, in R21,
 and its release run is recorded as R22. Release 1.4 passed the whole run in R24, and its release run is recorded as
-R25. Release 1.5 passed the whole run in R26, and its release run is recorded as R27. Measured figures are kept in
-the README and in ``runs/``.
+R25. Release 1.5 passed the whole run in R26, and its release run is recorded as R27. Release 1.6 passed the whole
+run in R31, and its release run is recorded as R32. Measured figures are kept in the README and in ``runs/``.

@@ -307,3 +307,36 @@ of each run is in the file named in the last column.
      - 0
      - 
      - ``r28_extra_drc.rst``
+   * - R29
+     - ``1461794``
+     - releases 1.4 and 1.5 rebuilt from their last commit in a clean clone (``make eco-views``): final DEFs equal to
+       R24's and R26's by MD5 sum, release 1.5's GDS equal by ``strmcmp``
+     - +0.712 (change, flow)
+     - 
+     - +0.277 (flow)
+     - 
+     - 
+     - 31,984
+     - ``r29_rebuild.rst``
+   * - R30
+     - ``5681b51`` and later
+     - release 1.6's layout trials on the folded RTL, from the stage each change touched, judged on the flow's
+       extraction: clock tree, lanes, overflow, setup, cells
+     - +0.634 (trial 40)
+     - 0
+     - +0.092
+     - 0 (trial 40)
+     - 
+     - 32,429
+     - ``r30_layout_trials.rst``
+   * - R31
+     - ``6184bb5``
+     - closing run of release 1.6, ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, figures recorded, every
+       project check passes, ``make signoff`` exits 0
+     - +0.624
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 32,423, 535,475 um2
+     - ``r31_closing.rst``

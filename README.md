@@ -4,139 +4,116 @@ Charlock-CPE is the matched-filter peak extractor of a chromatic confocal line s
 of a line it takes a corrected spectrum of 512 pixels on a 64-bit AXI4-Stream input, correlates it with one of 256
 templates around the spectrum's coarse maximum in a 16-lane MAC array, interpolates the peak, and returns position
 and amplitude as one 32-bit word on an AXI4-Stream output, one point every 128 cycles. It is one flat hard macro,
-`charlock_cpe`, in IHP SG13G2, with about 32,000 placed cells, six SRAMs, full scan and clock gating. It is closed at
+`charlock_cpe`, in IHP SG13G2, with about 32,400 placed cells, six SRAMs, full scan and clock gating. It is closed at
 7.60 ns (131.6 MHz), a speed grade for an 8 kHz line rate, and the same layout serves the specification's 117.5 MHz
 and every period in between.
 
-Release 1.5 is a metal-only change on release 1.4's masks: `STATUS.EDGE_PEAK` (a point that reaches the threshold
-but peaks at the edge of the lag window) and version 0x03 in `ID`, made from spare cells on release 1.4's routed
-database with every cell, the fill and the clock tree in place. Nine routing masks change (Metal1 to Metal5, Via1 to
-Via4). Release 1.4 is the base layout, release 1.3's function laid out anew with spare cells and a version field that
-metal can set; it stays buildable byte for byte.
+Release 1.6 is the all-layer re-spin of release 1.5 for the chip revision that remakes every mask: release 1.5's
+function (`STATUS.EDGE_PEAK`, `ID` 0x4350_0310) with its event and flag as ordinary registers in the sources, twelve
+complete spare groups again, and a layout of its own under release 1.4's outline, pins and supply straps. Its clock
+tree meets the project's slew bar of 130 ps at the slow corner, global routing leaves no track over the capacity, and
+every lane's accumulator loop is back above release 1.2's less 0.10 ns: the three rows that releases 1.4 and 1.5 left
+open are closed.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of release 1.4, 1911 x 1274 um: template SRAMs along the north and south edges, spectrum SRAMs at
+The routed layout of release 1.6, 1911 x 1274 um: template SRAMs along the north and south edges, spectrum SRAMs at
 the west end of the middle band, the 16 lanes on a 4 x 4 grid east of them and the peak and output stages by the
-east edge. `make picture` draws it from the GDS; release 1.5 has the same cells and fill.
+east edge (`make picture`, from the GDS).
 
-![Release 1.5's change](runs/eco2_change.png)
+![Clock slew at the slow corner](runs/clock_slew.png)
 
-Release 1.5's change over the same die: its new wiring in red, from the edge event's register by the peak stage
-(east) through two spare repeaters to the `STATUS.EDGE_PEAK` flag by the register file (west), and the spare cells
-it takes in blue (`make eco-picture`; `runs/eco2_spares_used.png` shows the taken cells alone).
+The `clk` tree's 6,359 pins at the slow corner on the sign-off extraction, each a dot by its slew: blue under 80 ps,
+green to 110 ps, orange to 130 ps, red over the bar (none). 4,514 pins lie under 80 ps, 1,826 from 80 to 110 ps and 19
+from 110 to 130 ps; the worst is 124 ps (`make clock-slew-picture`, run R31).
 
 ## Targets and results
 
-Release 1.5's figures come from run R26 (`runs/r26_change.rst`), the whole sign-off of the change with
-`signoff/charlock_cpe_eco2.toml` on the tree at commit `9446e67`, where `make` rebuilt release 1.4 byte for byte and
-made the change on it, unless the run column says otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
-and parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.4's figures, from R24, are
-given beside them where they differ.
+Release 1.6's figures come from run R31 (`runs/r31_closing.rst`), `make signoff SIGNOFF_FLAGS=--record` on the tree
+committed as `6184bb5`, and R32 (`runs/r32_release.rst`) repeated them in release mode on a clean checkout of that
+commit. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and parasitics extracted from the layout; hold is also
+checked at the fast corner. Release 1.5's figures (R26, on release 1.4's layout) are given beside them.
 
-| Target | Specification | Measured (release 1.5) | Run |
+| Target | Specification | Measured (release 1.6) | Run |
 |---|---|---|---|
-| function | `STATUS.EDGE_PEAK` and `ID` 0x4350_0310; nothing else changes | patched bench passes on the RTL and the final netlist; `equiv` matches the netlist to the resynthesized patched RTL register by register | R26 |
-| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty; 7.60 ns since release 1.2; at least +0.45 ns | WNS +0.503 ns at 7.60 ns, TNS 0 (release 1.4 +0.503) | R26 |
-| hold, all corners and modes | at least +0.080 ns | WNS +0.090 ns (fast corner, both modes; release 1.4 +0.090) | R26 |
-| the change's paths | each listed with its slack | tightest setup +0.683 ns (the threshold comparison into the event flop), tightest hold +0.199 ns (a scan splice) | R26, `make eco-paths` |
-| accumulator loop, every lane | within 0.02 ns of R24 | every lane within 0.001 ns of R24, worst +0.746 ns (lane 13) | R26, `make lane-compare` |
-| `m_axis_tready` | at least 0.80 ns beyond the share | 1.645 ns (as release 1.4) | R26, `make port-margin` |
-| ports, pins, supply straps, obstructions | those of release 1.4 | frozen ports, pins, pin order and outline unchanged; LEF equal shape for shape | R26, `make eco-lef-compare` |
-| cells | none added, removed, resized or moved | 0, 0, 0, 0; base layers (cells, places, fill) unchanged | R26, `frozen` |
-| nets rerouted | at most the 45 whose pins the change touches | 44 (the 45th has no wire) | R26 |
-| clock tree | R24's bars with the new flops counted: skew 0.25 ns, insertion 1.87 ns | 4,085 flops, skew 0.206 ns, insertion 1.848 ns (as R24); slew 177 ps at the slow corner, **open** (base) | R26, `make clock-tree` |
-| the change's global route | no track over capacity | none | R26, `make overflow` |
-| throughput, latency | 128 cycles a point, at most 160 cycles | 128, 156 | R26 bench |
-| period | at most 7.60 ns | 7.60 ns, SIGNOFF PASS at every corner and mode | R26 |
-| placed cells | at most 32,000 | 31,984 (as release 1.4) | R26 |
-| cell area | at most 545,000 um2 | 531,231 um2 | R26 |
-| power | at most 42.5 mW, bench workload at 7.60 ns | 41.69 mW at typical, clock 5.25 mW (release 1.4 41.68, 5.24) | R26 |
-| static IR drop | 3% a rail | 0.088% | R26 |
-| full scan | every functional flop, the new flops in a `clk` chain | 4,173 flops in 8 chains (588 and 582 in chains 0 and 6), shift simulated | R26, `make scan-check` |
-| clock gating | at least 91% | 91.4% of flops behind a gate | R26, `make clock-gating` |
-| version field | 0x03 | version 0x03 from the ties | R26, `make version-ties` |
-| spare cells | what is left, group by group | 238 cells left, 22 spare flops, farthest control cell 202.6 um (recorded; the bar is a base's) | R26, `make spare-check` |
-| masks | those the change alters, recorded | 9: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5 | R26, `make eco-masks` |
-| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules (862), LVS clean | R26, R28 |
-| coverage | 90% of lines and branches | 99.5% and 98.7% by the patched testbench | R26 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | R26 |
-| planted faults of the new terms | each caught | 8 of 8 | R26, `faults` |
+| function | release 1.5's: `STATUS.EDGE_PEAK`, `ID` 0x4350_0310 | locked bench (release 1.5's) passes on the RTL and the final netlist; `equiv` matches the netlist to the RTL | R31 |
+| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty; 7.60 ns since release 1.2; at least +0.45 ns | WNS +0.624 ns at 7.60 ns, TNS 0 (release 1.5 +0.503) | R31 |
+| hold, all corners and modes | at least +0.080 ns | WNS +0.123 ns (release 1.5 +0.090) | R31 |
+| clock slew, every tree pin | at most 130 ps at every corner, both clocks, both modes | `clk` 124 ps slow, 92 ps typical, 78 ps fast; `pclk` 111, 82, 64 ps (release 1.5: 177 ps slow) | R31, `make clock-tree` |
+| clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns, slow corner | 0.199 ns and 1.810 ns (release 1.5: 0.206 and 1.848) | R31, `make clock-tree` |
+| global routing | no track over the adjusted capacity; detailed routing clean | none (release 1.5's base: 2) | R31, `make overflow` |
+| accumulator loop, every lane | at least R19's figure less 0.10 ns | every lane above R19's own figure, the closest 0.186 ns above (lane 4); worst +1.233 ns (lane 9) | R31, `make lane-compare` |
+| `m_axis_tready` | at least 0.80 ns beyond the share | 1.554 ns (release 1.5 1.645) | R31, `make port-margin` |
+| spectrum input | recorded | 0.650 ns beyond the share (release 1.5 0.531) | R31, `make views-check` |
+| pins, pin order, supply straps | release 1.4's shape for shape; obstructions recorded | 209 pins with `VDD` and `VSS` equal; obstructions one die rectangle a layer, as before | R31, `make lef-compare` |
+| port budgets at release 1.5's balance point | kept | every group: setup and hold margins in `doc/integration.rst` | R31, `make views-check-release15` |
+| throughput, latency | 128 cycles a point, at most 160 cycles | 128, 156 | R31 bench |
+| period | at most 7.60 ns | 7.60 ns, SIGNOFF PASS at every corner and mode | R31, R32 |
+| placed cells | at most 32,500 | 32,423 (planned 32,350 from the first trial whose tree met 130 ps) | R31 |
+| cell area | at most 545,000 um2 | 535,475 um2 | R31 |
+| power | at most 42.5 mW, bench workload at 7.60 ns | 42.32 mW at typical, clock 5.99 mW (release 1.5 41.69, 5.25) | R31 |
+| static IR drop | 3% a rail | 0.162% (1.95 mV) | R31 |
+| full scan | every functional flop | 4,173 flops in 8 chains (587, 583 x 6, 88), shift simulated | R31, `make scan-check` |
+| clock gating | at least 91% | 91.4% of flops behind a gate | R31, `make clock-gating` |
+| spare cells | twelve complete groups, every control cell within 210 um of a spare flop, each spare gate on an ungated flop leaf | 252 cells, 24 flops; farthest control cell 208.7 um; every gate on an ungated leaf that clocks flops | R31, `make spare-check` |
+| version field | 0x03 from the tie pairs | 0x03 | R31, `make version-ties` |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; the extra rules (862) in R33 | R31, R33 |
+| coverage | 90% of lines and branches | 99.5% and 98.7% by the locked bench alone | R31 |
+| mutants | 26 of 30, 14 of 20, the locked bench alone at a release | 26 of 30, 18 of 20 | R31, R32 |
+| planted faults of the flag's terms | each caught | 8 of 8 | R31, `faults` |
 
 ## Status
 
-Release 1.5: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe_eco2.toml` (R26), with every goal and
-the frozen table met. Of the project's own checks on the change's layout, all pass but the clock tree's slew at the
-slow corner, one of the three open rows of release 1.4, which belong to its base layers and which a metal-only change
-cannot touch. They stay in `signoff/pending` with release 1.4's figures:
+Release 1.6: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe.toml` (R31), every project check
+passes, and `make signoff` ends without an error. `signoff/pending` is gone: the three rows that releases 1.4 and 1.5
+left open (global routing overflow, clock slew at the slow corner, lane slack against release 1.2) are closed by this
+layout. How each was closed is in `doc/specification.rst` (Release 1.6) and `runs/r30_layout_trials.rst`.
 
-- Global routing of release 1.4 leaves 2 tracks over its adjusted capacity on 2 gcell edges to detailed routing
-  (the change's own route of 44 nets leaves none). Detailed routing ends clean.
-- The clock tree's worst slew is 177 ps at the slow corner against 130 ps (116 ps typical, where sign-off's limit of
-  150 ps applies, and 85 ps fast), in release 1.4 and release 1.5 alike.
-- Six lanes' accumulator loops lie 0.13 to 0.30 ns below release 1.2's (worst +0.746 ns); release 1.5 keeps every
-  lane within 0.001 ns of release 1.4.
+Open or unchecked, as before: metal fill and density (the chip's), ATPG and fault coverage, a memory test of the SRAMs,
+timing of the scan capture mode, corner SPEF views scaled from one nominal extraction (now extracted as sign-off
+extracts), five surviving mutants (5, 10, 11, 17 and 96, each explained in `doc/design_review.rst`, none with a test
+that kills it), and assertions from a random start state. The kit's extra DRC rules are left out of the whole run
+(`[decks] extra_rules = false`, as at a release of over 10,000 cells) and run on the same GDS apart (R33). The
+sign-off command refuses `--only mutants --release`; the plain run's share for the locked bench alone is the release
+figure, and R32 ran the release draw whole.
 
-Release 1.4 is SIGNOFF PASS in release mode with three of the release's own targets open (R24, R25): the three rows
-above.
+## Release 1.6
 
-Also open or unchecked, as before: metal fill and density (the chip's), ATPG and fault coverage, a memory test of the
-SRAMs, timing of the scan capture mode, corner extraction of the SPEF views (scaled from one nominal extraction),
-four surviving mutants in each draw (R24: 5, 10, 17 and 96; R26, on the patched RTL: 5, 10, 11 and 18), and
-assertions from a random start state. The kit's extra DRC rules
-are left out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and run on the
-same GDS apart (R25 for release 1.4, R28 for release 1.5). The planned Metal5 straps over the standard cells are not
-built (R2); the rails fed straight from TopMetal1 keep the drop under 0.1%.
+Release 1.6 is built from a clean checkout by `make signoff` at eight threads (`make final views` for the layout and
+views alone); `build/flow/final/` and `build/flow/views/` hold them. R31 recorded its figures from the tree committed
+as `6184bb5`, and R32 (`runs/r32_release.rst`) ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+that commit. The RTL holds release 1.5's change as registers (`rtl/cpe_peak.sv`, `rtl/cpe_regs.sv`), the lock holds
+release 1.5's testbenches, and the eight planted faults of the flag's terms are in `tests/faults/`. The flow builds
+the clock tree to the slew bar and balances it on the placement estimate and again on the sign-off extraction of the
+routed layout (`flow/cts.tcl`, `flow/eco.tcl`, `flow/setup.tcl`), and the floorplan puts the spectrum SRAMs' inner
+edges on the global router's grid, joins the rails to the straps through narrower via stacks, drops the corner bands
+and pads the peak stage. What changed for the chip is in `doc/release_notes.rst` and `doc/integration.rst`.
 
 ## Release 1.5
 
-Release 1.5 is built from a clean checkout by `make signoff` at eight threads: it first rebuilds release 1.4 and stops
-unless the final DEF is R24's byte for byte (`eco/release14_def.md5`), then `make eco-views` applies the patches of
-`eco/` to a copy of the sources (`build/eco2/src`), synthesizes the patched RTL as `equiv`'s reference, and makes the
-change on release 1.4's routed database: `eco/change.sh` edits the database by query (`eco/edge_peak.tcl`), routes the
-changed nets alone with every other net held (`eco/edge_peak_route.tcl`), leaves out spare cells whose pins the held
-wiring covers and routes again (`eco/blocked_pins.py`), and splices the new wiring into the edited DEF
-(`eco/def_splice.py`); `eco/edge_peak_final.tcl` writes the final database, and the flow's own rules the GDS and
-views. R26 recorded its figures from `9446e67`, and R27 (`runs/r27_release.rst`) ran `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of `8e7f1fc`: SIGNOFF PASS in release mode for
-`signoff/charlock_cpe.toml` and for `signoff/charlock_cpe_eco2.toml`, with every recorded figure matched, release
-1.4's final DEF equal to R24's and the change's equal to R26's (MD5 sum `e1bb5c4b`), and `make signoff` ending with an
-error from the base's clock tree and overflow checks, as the open rows say. To rebuild release 1.5, run `make
-eco-views` (or `make signoff SIGNOFF_FLAGS=--release`) at eight threads in a clean checkout of `8e7f1fc` or later;
-`build/eco2/final/` and `build/eco2/views/` hold its layout and hand-off views. `rtl/` stays release 1.4's, as the
-lock holds it. What changed for software and the chip is in `doc/release_notes.rst`, `doc/interface.rst` and
-`doc/integration.rst`, the change's design in `doc/specification.rst`.
+Release 1.5 is a metal-only change on release 1.4's masks: `STATUS.EDGE_PEAK` and version 0x03 made from spare cells
+on release 1.4's routed database, with nine routing masks remade (Metal1 to Metal5, Via1 to Via4). Its closing run is
+R26 (`runs/r26_change.rst`, figures from `9446e67`): SIGNOFF PASS for its own configuration, setup +0.503 ns, hold
++0.090 ns, 41.69 mW, 31,984 cells, with release 1.4's three open rows in its base layers. R27 (`runs/r27_release.rst`)
+ran its release-mode sign-off on a clean checkout of `8e7f1fc`, against the lock of that time.
 
-Closed: every sign-off check of `signoff/charlock_cpe_eco2.toml` at the slow, typical and fast corners in the
-functional and shift modes (the locked limits, release 1.4's goals, the frozen table against release 1.4's final DEF
-and the change's own goals), the patched testbenches with coverage, mutants and eight planted faults, equivalence with
-the patched RTL, the project's checks on the change's layout but the base's clock slew, the views readback, the LEF
-against release 1.4's, the masks recorded, and DRC with the kit's extra rules on the same layout (862 rules, no
-violation, R28, `runs/r28_extra_drc.rst`).
+Its patches, configuration (`signoff/charlock_cpe_eco2.toml`) and change stage apply only to release 1.4's sources,
+so they left main with release 1.6. Releases 1.4 and 1.5 rebuild from the last commit that holds them, `1461794`: in a
+clean clone checked out there, `make eco-views` at eight threads rebuilds release 1.4, checks its final DEF against
+R24's MD5 sum (`8b641e9d`), makes the change and writes release 1.5's GDS and views in `build/eco2/`. R29
+(`runs/r29_rebuild.rst`) did so: release 1.4's final DEF equals R24's and release 1.5's equals R26's (`e1bb5c4b`).
+Their release-mode sign-off compared the lock of its time, which now holds release 1.5's testbenches, so it is not
+offered for them any more.
 
 ## Release 1.4
 
-Release 1.4 is SIGNOFF PASS in release mode with three of the release's own targets open (the rows above). It is the
-layout built from a clean checkout by `make signoff` at eight threads: R24 recorded its figures
-from commit `f4c675b`, and R25 (`runs/r25_release.rst`) ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of `48c4e6e`, where the sign-off command gave SIGNOFF PASS with every recorded figure matched, and `make signoff`
-ended with an error from the project's clock tree and overflow checks, as the open rows say. Later commits leave
-its sources, constraints and flow as they are and add release 1.5's change beside them; every checkout rebuilds the
-same final DEF with `make final views` (its MD5 sum `8b641e9d47b794fad1ea86b932c8f19a`, which `make eco-views` checks
-before the change applies). Release 1.3's change is in the
-sources (`rtl/cpe_line_stats.sv` and its users), the line statistics count from a registered handshake, twelve spare
-groups (`rtl/cpe_spare_group.sv`) stand among the control logic, and `ID` 15:8 comes from tie cells
-(`rtl/cpe_version_ties.sv`). The flow places the peak stage's group multiplexer in row strips along the lane grid,
-widens the gap east of the spectrum SRAMs to 120 um, places the spares by query, builds the tree with a buffer ahead of
-each lane's sum gate, repairs the result port's ready input against a tighter budget and checks antennas by
-sign-off's rule. What changed for the chip, and how a metal-only change is made on this base, is in
-`doc/release_notes.rst` and `doc/integration.rst`.
-
-Closed: every sign-off check at the slow, typical and fast corners in the functional and shift modes, the locked
-limits and testbench (with release 1.3's runs), the goals of release 1.2, DRC with the kit's main rules, LVS, static
-IR drop, power, coverage and mutants, equivalence with the RTL, the views readback, the LEF against release 1.3's, DRC
-with the kit's extra rules on the same layout (862 rules, no violation, R25), and the project's checks but the three
-above.
+Release 1.4 was the base layout for metal-only changes, release 1.3's function laid out anew with spare cells and a
+version field that metal can set. It was SIGNOFF PASS in release mode with three of the release's own targets open
+(R24, R25): global routing overflow of 2 tracks, the clock tree's slew of 177 ps at the slow corner, and six lanes
+0.13 to 0.30 ns below release 1.2. R24 recorded its figures from `f4c675b` (setup +0.503 ns, hold +0.090 ns, 31,984
+cells, 41.68 mW), and R25 (`runs/r25_release.rst`) ran its release-mode sign-off on a clean checkout of `48c4e6e`. It
+rebuilds from `1461794` by `make final views` (or within `make eco-views`, as R29 did), to R24's final DEF byte for
+byte; DRC with the kit's extra rules passed on its layout (R25).
 
 ## Release 1.3
 
@@ -224,19 +201,17 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, the bench on the RTL with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and release 1.5's patched model tests, bench, coverage, mutants and planted faults (`make eco-test`) |
+| `make test` | what CI runs: model tests, the bench on the RTL with coverage, mutants and the eight planted faults of the flag's terms, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `make bench` | the sign-off command's design and bench checks on the RTL |
 | `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`) for release 1.4, then the same for release 1.5's change (`make eco-views`, `signoff/charlock_cpe_eco2.toml`, `make eco-checks`, `make eco-lef-compare eco-masks`); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off runs |
-| `make eco-views` | release 1.5: release 1.4 rebuilt and checked against R24's DEF, the patched sources and their synthesis, the change on the routed database, its GDS and views in `build/eco2/` |
-| `make eco-bench`, `make eco-test` | release 1.5's patched design and bench, and what CI runs of it |
-| `make eco-checks` | the project's checks on the change's layout, and each lane against R24's (`make lane-compare`) |
-| `make eco-paths`, `make eco-masks`, `make eco-picture` | the slack of the paths through the taken spares in both modes and all corners, the GDS layers that differ from release 1.4's, and the change's pictures |
-| `make checks` | the project's own checks on the final layout: scan shift, reset X, lane loop slack, utilization, SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating, spare cells, version ties, clock tree by corner, global routing overflow, views readback and the result port's margin |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run, and any failure fails the target |
+| `make checks` | the project's own checks on the final layout: scan shift, reset X, lane loop slack, utilization, SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating, spare cells (with each spare gate's leaf), version ties, both clock trees in both modes at every corner, global routing overflow, views readback, the result port's margin, the LEF against release 1.4's pins and straps, and each lane against R19 |
 | `make checks-bad` | each of the project's own checks run on a damaged copy of its input, where it must fail |
-| `make eco-checks-bad` | release 1.5's own checks on damaged inputs: the base DEF check, the rerouted-nets goal, the version, a final congestion report and the lane compare |
 | `make views-check` | the hand-off views read back: LEF against the die and pin plan, Liberty against the port budgets, netlist against the routed database, SPEF against the netlist (`views-check-bad` shows it failing) |
-| `make lef-compare BASE_LEF=...` | the LEF against an earlier release's: pins, supply straps and obstructions (`lef-compare-bad` shows it failing) |
+| `make views-check-release15` | the port budgets with the chip balanced to release 1.5's views |
+| `make lef-compare` | the LEF's pins and supply straps against release 1.4's (`eco/release14_pins.lef`), obstructions recorded (`lef-compare-bad` shows it failing) |
+| `make mask-compare BASE_GDS=...` | the mask layers of this GDS that differ from another layout's, for a later metal-only change |
+| `make clock-slew-picture` | `runs/clock_slew.png`, the `clk` tree's slew at the slow corner |
 | `make congestion-picture spare-picture` | `runs/congestion.png` and `runs/spares.png` from the final layout |
 | `make path-groups` | the worst setup path of each group of the closing report, on the sign-off parasitics |
 | `make power-groups` | the sign-off run's power of the workload by group of cells |
@@ -259,11 +234,11 @@ KLayout, Yosys, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow 
 | `model/` | the bit-exact Python reference model |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the case generator, generated vectors in `tests/cases/`, model tests, the template access testbench (`template_access_tb.sv`) and bad inputs for the own checks |
+| `tests/` | the case generator, generated vectors in `tests/cases/`, model tests, the template access testbench (`template_access_tb.sv`), the planted faults (`tests/faults/`) and bad inputs for the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout flow's Tcl stages (floorplan, scan, power grid, placement, clock trees, global and detailed routing, ECO, finish) and settings, driven by `flow/flow.mk` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `eco/` | release 1.5's change: the patches to the sources, the patched `design.json`, the planted faults, the scripted change stage on release 1.4's routed database and its make rules; the layout state procedures and the abstract compare against an earlier release |
-| `runs/` | the run table, a record of each run that decided something, and the layout picture |
+| `signoff/` | the sign-off configuration and the locked limits (no open item, so no `pending` list) |
+| `eco/` | what a later metal-only change on this layout reuses (the route of changed nets with every other net held, the splice, blocked spare pins, the change's antenna and path checks, layout state procedures), the abstract compare against an earlier release with release 1.4's pins and straps (`release14_pins.lef`), and the mask compare |
+| `runs/` | the run table, a record of each run that decided something, the layout and clock slew pictures, and the recorded figures (`signoff.csv`) |
