@@ -423,7 +423,14 @@ logic, at the bars of 26 and 14. The survivors are these, and none has a test th
   either done whole or not at all"), so no port can tell the two apart. The generator serves the function: it keeps
   the SRAMs' pins quiet from the first edges after power-up, when those registers start unknown.
 
-These stay listed as survivors; the release bar holds with the locked bench alone (rows CR6-1 and the release run).
+- 105, in the release draw only (``array_sram == 2'(s)`` stuck at 1 in the template store's array read enable of SRAM
+  0, so that every array read also enables SRAM 0). The locked bench never makes a register-file access to a template
+  SRAM while the array reads another, so it cannot see it; the template access testbench (``tests/template_access_tb.sv``,
+  an ``[[extra_bench]]`` of its own beside the locked one) does, and catches it in every plain run, which is why the
+  plain draw lists it as caught. It is the third survivor of release 1.1 above.
+
+Of these, 105 has a test that kills it, in a bench of its own; the others stay listed as survivors. The release bar
+holds with the locked bench alone: 26 of 30 and 18 of 20 in the release run R32 (rows CR6-1 and R32).
 
 The first review also corrected the port budgets to 2.725 ns on the spectrum input and 4.425 ns on the result port,
 after the 255 ps of uncertainty. At the 7.60 ns grade they are 1.815 and 3.515 ns.

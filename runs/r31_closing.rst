@@ -48,7 +48,8 @@ Sign-off
 Figures: setup +0.624 ns and hold +0.123 ns over every corner and mode, power 42.323 mW at the typical corner on the
 bench's workload (clock 5.992 mW), 32,423 placed cells with 535,475 um2, static drop 0.162% (1.95 mV), 2,482 mm of
 wire. Coverage 99.5% of lines and 98.7% of branches by the locked bench alone; mutants 26 of 30 and 18 of 20 by the
-locked bench alone, survivors 5, 10, 11, 17 and 96 (see the design review). The equivalence check notes 362 of 14,329
+locked bench alone; survivors 5, 10, 11, 17 and 96, and for the locked bench alone also 105, which the template
+access testbench catches (see the design review). The equivalence check notes 362 of 14,329
 compare points that rest on 20,000 random cycles (the lanes' products), as before.
 
 Project checks

@@ -59,7 +59,7 @@ checked at the fast corner. Release 1.5's figures (R26, on release 1.4's layout)
 | version field | 0x03 from the tie pairs | 0x03 | R31, `make version-ties` |
 | DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; the extra rules (862) in R33 | R31, R33 |
 | coverage | 90% of lines and branches | 99.5% and 98.7% by the locked bench alone | R31 |
-| mutants | 26 of 30, 14 of 20, the locked bench alone at a release | 26 of 30, 18 of 20 | R31, R32 |
+| mutants | 26 of 30, 14 of 20, the locked bench alone at a release | 26 of 30, 18 of 20 by the locked bench alone (survivors 5, 10, 11, 17; 96 and 105) | R31, R32 |
 | planted faults of the flag's terms | each caught | 8 of 8 | R31, `faults` |
 
 ## Status
@@ -72,7 +72,8 @@ layout. How each was closed is in `doc/specification.rst` (Release 1.6) and `run
 Open or unchecked, as before: metal fill and density (the chip's), ATPG and fault coverage, a memory test of the SRAMs,
 timing of the scan capture mode, corner SPEF views scaled from one nominal extraction (now extracted as sign-off
 extracts), five surviving mutants (5, 10, 11, 17 and 96, each explained in `doc/design_review.rst`, none with a test
-that kills it), and assertions from a random start state. The kit's extra DRC rules are left out of the whole run
+that kills it; at a release also 105, which the template access testbench kills), and assertions from a random start
+state. The kit's extra DRC rules are left out of the whole run
 (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and run on the same GDS apart (R33). The
 sign-off command refuses `--only mutants --release`; the plain run's share for the locked bench alone is the release
 figure, and R32 ran the release draw whole.
