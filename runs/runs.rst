@@ -340,3 +340,15 @@ of each run is in the file named in the last column.
      - 0
      - 32,423, 535,475 um2
      - ``r31_closing.rst``
+   * - R32
+     - ``6184bb5``
+     - release 1.6 in release mode from a clean checkout: SIGNOFF PASS, record 20 of 20 matched, DEF equal to R31's,
+       every project check passes, ``make signoff`` exits 0 (a first pass failed ``faults`` on a full disk)
+     - +0.624
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 32,423, 535,475 um2
+     - ``r32_release.rst``
+

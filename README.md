@@ -64,8 +64,8 @@ checked at the fast corner. Release 1.5's figures (R26, on release 1.4's layout)
 
 ## Status
 
-Release 1.6: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe.toml` (R31), every project check
-passes, and `make signoff` ends without an error. `signoff/pending` is gone: the three rows that releases 1.4 and 1.5
+Release 1.6: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe.toml` (R31) and in release mode on a
+clean checkout (R32), every project check passes, and `make signoff` ends without an error. `signoff/pending` is gone: the three rows that releases 1.4 and 1.5
 left open (global routing overflow, clock slew at the slow corner, lane slack against release 1.2) are closed by this
 layout. How each was closed is in `doc/specification.rst` (Release 1.6) and `runs/r30_layout_trials.rst`.
 
@@ -83,7 +83,9 @@ figure, and R32 ran the release draw whole.
 Release 1.6 is built from a clean checkout by `make signoff` at eight threads (`make final views` for the layout and
 views alone); `build/flow/final/` and `build/flow/views/` hold them. R31 recorded its figures from the tree committed
 as `6184bb5`, and R32 (`runs/r32_release.rst`) ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-that commit. The RTL holds release 1.5's change as registers (`rtl/cpe_peak.sv`, `rtl/cpe_regs.sv`), the lock holds
+that commit: SIGNOFF PASS with every recorded figure matched, every project check passing and the final DEF equal to
+R31's (MD5 sum `4882bc0b`). Later commits change only the documents and run records, and rebuild the same layout. The
+RTL holds release 1.5's change as registers (`rtl/cpe_peak.sv`, `rtl/cpe_regs.sv`), the lock holds
 release 1.5's testbenches, and the eight planted faults of the flag's terms are in `tests/faults/`. The flow builds
 the clock tree to the slew bar and balances it on the placement estimate and again on the sign-off extraction of the
 routed layout (`flow/cts.tcl`, `flow/eco.tcl`, `flow/setup.tcl`), and the floorplan puts the spectrum SRAMs' inner
