@@ -365,8 +365,9 @@ when the run that covers it has passed, and the status names that run (see ``run
      - The fold breaks CI: ``make test`` still applies release 1.5's patches to sources that already hold them.
      - The commit that folds the RTL, model and benches takes release 1.5's stage out of ``make test`` and
        ``make signoff`` (``.ci/run`` counts five steps).
-     - CI on ``5681b51``
-     - closed (CI)
+     - ``.ci/run`` on a clean clone of ``5681b51`` with an empty ``HOME``: five steps passed in 316 seconds (and on the
+       final documents' commit in 288 seconds)
+     - closed (CI run)
    * - CR6-4
      - medium
      - A new tree moves the macro's insertion delay, and a chip balanced to release 1.5's views could lose hold at

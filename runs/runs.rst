@@ -351,4 +351,14 @@ of each run is in the file named in the last column.
      - 0
      - 32,423, 535,475 um2
      - ``r32_release.rst``
+   * - R33
+     - ``6184bb5``
+     - the kit's extra DRC rules on release 1.6's GDS (R31's, equal to R32's): 862 rules, no violation
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r33_extra_drc.rst``
 

@@ -57,7 +57,7 @@ checked at the fast corner. Release 1.5's figures (R26, on release 1.4's layout)
 | clock gating | at least 91% | 91.4% of flops behind a gate | R31, `make clock-gating` |
 | spare cells | twelve complete groups, every control cell within 210 um of a spare flop, each spare gate on an ungated flop leaf | 252 cells, 24 flops; farthest control cell 208.7 um; every gate on an ungated leaf that clocks flops | R31, `make spare-check` |
 | version field | 0x03 from the tie pairs | 0x03 | R31, `make version-ties` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; the extra rules (862) in R33 | R31, R33 |
+| DRC and LVS | clean, no waiver | 0 markers with the main and the extra rules (862), LVS clean | R31, R32, R33 |
 | coverage | 90% of lines and branches | 99.5% and 98.7% by the locked bench alone | R31 |
 | mutants | 26 of 30, 14 of 20, the locked bench alone at a release | 26 of 30, 18 of 20 by the locked bench alone (survivors 5, 10, 11, 17; 96 and 105) | R31, R32 |
 | planted faults of the flag's terms | each caught | 8 of 8 | R31, `faults` |
