@@ -366,7 +366,7 @@ when the run that covers it has passed, and the status names that run (see ``run
      - The commit that folds the RTL, model and benches takes release 1.5's stage out of ``make test`` and
        ``make signoff`` (``.ci/run`` counts five steps).
      - ``.ci/run`` on a clean clone of ``5681b51`` with an empty ``HOME``: five steps passed in 316 seconds (and on the
-       final documents' commit in 288 seconds)
+       later commits ``e2e298b`` and ``657509e`` in 288 and 294 seconds)
      - closed (CI run)
    * - CR6-4
      - medium
