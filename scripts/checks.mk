@@ -395,7 +395,7 @@ port-margin-bad:
 	@echo "PASS port-margin-bad: the port margin check fails on a bar of 5 ns"
 
 # The version field's tie cells: side by side, one of each pair connected, and the version they give
-VERSION_EXPECTED ?= 0x03
+VERSION_EXPECTED ?= 0x04
 version_ties = $(RUN_CHECK) version-ties $(2)/version_ties.log '^bit|^version' $(CHECK_PYTHON) scripts/version_ties.py $(1) \
 	$(VERSION_EXPECTED)
 

@@ -15,6 +15,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -170,7 +174,7 @@ fails = "bench"
 
 [[fault]]
 # version field
-patch = "tests/faults/version_02.patch"
+patch = "tests/faults/version_03.patch"
 fails = "bench"
 
 # The kit's extra rules run flat, one part to a core, and take almost two hours on this 2.4 mm2 layout, the latch-up
