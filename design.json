@@ -9,6 +9,10 @@
     "rtl/cpe_srst_gen.sv",
     "rtl/cpe_sram_1p_512x64.sv",
     "rtl/cpe_sram_2p_256x32.sv",
+    "rtl/cpe_bist_sequence.sv",
+    "rtl/cpe_bist_control.sv",
+    "rtl/cpe_bist_collar_1p.sv",
+    "rtl/cpe_bist_collar_2p.sv",
     "rtl/cpe_input.sv",
     "rtl/cpe_sequencer.sv",
     "rtl/cpe_template_store.sv",
@@ -43,8 +47,8 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=framing",
-      "+test=corners",
+      "+test=framing_corners",
+      "+test=self_test +sram_faults=tests/cases/sram_faults.txt",
       "+test=config",
       "+test=registers",
       "+test=core_reset +seed=2",

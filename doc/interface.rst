@@ -293,10 +293,10 @@ number of lanes from bits 7:0; a version above 0x01 only adds registers and fiel
    * - 0x000
      - ``ID``
      - RO
-     - 0x4350_0310
-     - 31:16 0x4350, 15:8 version 0x03 (0x02 in releases 1.3 and 1.4, 0x01 before), 7:0 number of lanes (16).
-       Since release 1.4 the version comes from tie cells that a metal-only change can reconnect; release 1.5,
-       such a change, reads 0x03.
+     - 0x4350_0410
+     - 31:16 0x4350, 15:8 version 0x04 (0x03 in releases 1.5 and 1.6, 0x02 in releases 1.3 and 1.4, 0x01 before),
+       7:0 number of lanes (16). Since release 1.4 the version comes from tie cells that a metal-only change can
+       reconnect.
    * - 0x004
      - ``CTRL``
      - RW
@@ -350,6 +350,23 @@ number of lanes from bits 7:0; a version above 0x01 only adds registers and fiel
      - RO
      - 0
      - returns the kept bits 63:32, then increments ``TPL_ADDR``
+   * - 0x080
+     - ``BIST_CTRL``
+     - RW
+     - 0
+     - 5:0 ``SELECT``, the SRAMs of the next self-test (bits 0 to 3 template SRAMs 0 to 3, bits 4 and 5 spectrum
+       SRAMs 0 and 1); 8 ``START`` (write 1 to start a test, reads 0). Release 1.7, see `Memory self-test`_
+   * - 0x084
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - 5:0 ``DONE``, 13:8 ``FAIL``, one bit for each SRAM as in ``SELECT``; 16 ``RUNNING``
+   * - 0x088 to 0x09C
+     - ``BIST_RESULT0`` to ``BIST_RESULT5``
+     - RO
+     - 0
+     - for SRAM ``n`` at 0x088 + 4n: 8:0 the word address of the first failing read, 12 its port (1 for port B,
+       spectrum SRAMs only); 0 while ``FAIL`` bit ``n`` is clear
 
 ``TPL_ADDR`` wraps from 2047 to 0. ``STATUS.BUSY`` is set while a spectrum is being received, a complete spectrum
 waits, a point is in the MAC array or the peak stage, or a result waits in the result port. A read of ``STATUS`` that
@@ -443,6 +460,61 @@ What a driver of release 1.4 sees on release 1.5: ``ID`` reads version 0x03, and
 before, now sets on edge peaks. A driver that writes ``STATUS`` with 0x7 to clear the flags it knows leaves
 ``EDGE_PEAK`` set; one that tests ``STATUS`` against a whole byte must mask bit 3. Nothing else changes: ports,
 pins, the result word, ``LINE_STATS``, port budgets, throughput, latency and resets are release 1.4's.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+Release 1.7 adds a self-test of the six SRAMs for production test and for a power-on check. It writes and reads
+every bit of each selected SRAM through the SRAM's own self-test port at the core clock, so the templates are lost,
+and software reloads them afterwards. A write of ``BIST_CTRL`` with ``START`` set and ``SELECT`` naming the SRAMs
+starts a test; software then polls ``BIST_STATUS`` until ``RUNNING`` clears and reads ``DONE``, ``FAIL`` and, for a
+failing SRAM, its ``BIST_RESULT`` register.
+
+Each SRAM is tested port by port. A port runs March C- (write 0; up: read 0, write 1; up: read 1, write 0; down:
+read 0, write 1; down: read 1, write 0; read 0) with a solid background and then with a checkerboard background
+(bit ``i`` of word ``a`` is 1 where ``i + a`` is odd, before inversion), and then a mask element that holds every bit
+under the bit-write mask once at 0 against a written 1 and once at 1 against a written 0. A port of ``N`` words
+takes 30 ``N`` operations, one per cycle: 15,360 cycles for a template SRAM (512 words, one port) and for a spectrum
+SRAM (256 words, two ports). The SRAMs run in two slots, template SRAMs 0 and 1 with spectrum SRAM 0, then template
+SRAMs 2 and 3 with spectrum SRAM 1, to keep the self-test's power within the block's functional power. A slot takes
+15,372 cycles (3 to settle the self-test enables, 15,360 operations, 9 to drain), and a slot with no selected SRAM
+is skipped. ``RUNNING`` clears 2 + 15,372 ``S`` cycles after the cycle in which the register file carries out the
+start write, ``S`` being the number of slots used: 30,746 cycles (234 us at 7.60 ns) for all six SRAMs.
+
+A slot ends early once every selected SRAM in it has failed. For each SRAM, ``BIST_RESULT`` keeps the address and port
+of the first read whose word differs from the expected one; a later failure of the same SRAM changes nothing. A
+stuck bit is reported at its word, a write that disturbs another word at the disturbed word, and a mask that lets a
+write through at the written word. After a test every tested template SRAM holds 0x5555_5555_5555_5555 in every
+word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Request
+     - Outcome
+   * - write of ``BIST_CTRL`` with ``START`` while ``CTRL.ENABLE`` or ``STATUS.BUSY`` is set
+     - ends with ``apb_pslverr``, no test starts and ``SELECT`` keeps its value
+   * - any write of ``BIST_CTRL`` while a test runs
+     - ends with ``apb_pslverr`` and has no effect
+   * - write of ``BIST_CTRL`` with ``START`` and ``SELECT`` 0
+     - clears ``DONE``, ``FAIL`` and the results, and tests nothing
+   * - write of ``CTRL`` with ``ENABLE`` set while a test runs
+     - ends with ``apb_pslverr`` and has no effect, so no spectrum beat is accepted during a test
+   * - write of ``TPL_WDATA_HI`` or read of ``TPL_RDATA_LO`` while a test runs
+     - ends with ``apb_pslverr``, reads 0, and neither touches the SRAM nor changes ``TPL_ADDR``
+   * - other register accesses while a test runs
+     - carried out as usual
+   * - core reset during a test
+     - ends the test and clears ``BIST_CTRL``, ``BIST_STATUS`` and the results. Every SRAM is back on its functional
+       port within 8 cycles of the reset reaching the core, before the reset ends, so the first transfer after it
+       is served normally
+   * - ``presetn`` alone during a test
+     - the test runs on; an access in flight is handled as for any ``presetn``
+
+The self-test port of each SRAM has its own multiplexer inside the macro, which also selects the SRAM's clock. Both
+clock pins of a port therefore sit on one net, and the self-test enable is steady for at least two cycles before a
+test's first access and after its last, so no functional access meets the switch.
 
 APB access
 ~~~~~~~~~~

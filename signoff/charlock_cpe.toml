@@ -19,11 +19,14 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The project's SRAM models equal the kit's (make sram-model-compare) and can plant a fault for the self-test
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -114,23 +117,24 @@ sources.VSS = [
     ["TopMetal1", 1708.44, 955.0], ["TopMetal1", 1768.44, 955.0], ["TopMetal1", 1828.44, 955.0], ["TopMetal1", 1888.44, 955.0],
 ]
 
-# The 7.60 ns grade since release 1.2. Release 1.6's cell goal allows for a clock tree that meets the project's
-# slew bar of 130 ps at the slow corner (the specification's size table gives it unit by unit).
+# The 7.60 ns grade since release 1.2. Release 1.7's cell and area goals follow the specification's size table: the
+# first synthesis with the memory self-test and the layout of the first trial that met every layout bar, with room
+# for the closing run's repair. The power goal is the bench workload's with the self-test idle.
 [[goal]]
 figure = "period_ns"
 max = 7.60
 
 [[goal]]
 figure = "placed_cells"
-max = 32500
+max = 35800
 
 [[goal]]
 figure = "cell_area_um2"
-max = 545000
+max = 582000
 
 [[goal]]
 figure = "power_mw"
-max = 42.5
+max = 43.0
 
 [[goal]]
 figure = "clock_power"
@@ -175,6 +179,32 @@ fails = "bench"
 [[fault]]
 # version field
 patch = "tests/faults/version_03.patch"
+fails = "bench"
+
+# Planted faults of the memory self-test; the bench must fail on each
+[[fault]]
+# the SRAM models' enable timing check
+patch = "tests/faults/bist_enable_drops_early.patch"
+fails = "bench"
+
+[[fault]]
+# the SRAM models' clock net check
+patch = "tests/faults/bist_clock_apart.patch"
+fails = "bench"
+
+[[fault]]
+# the compare of a template collar
+patch = "tests/faults/bist_no_compare.patch"
+fails = "bench"
+
+[[fault]]
+# port B's read data in a spectrum collar
+patch = "tests/faults/bist_port_b_unread.patch"
+fails = "bench"
+
+[[fault]]
+# the start refused with the input enabled
+patch = "tests/faults/bist_start_while_enabled.patch"
 fails = "bench"
 
 # The kit's extra rules run flat, one part to a core, and take almost two hours on this 2.4 mm2 layout, the latch-up

@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+"""Write tests/cases/sram_faults.txt, the faults that the SRAM models plant for the self-test run."""
+
+import random
+from pathlib import Path
+
+SRAMS = [(0, 512, 64, 1), (1, 512, 64, 1), (2, 512, 64, 1), (3, 512, 64, 1), (4, 256, 32, 2), (5, 256, 32, 2)]
+TESTS = 8
+
+
+def main():
+    rng = random.Random(1707)
+    lines = [
+        "# Planted SRAM faults, written by tests/gen_sram_faults.py",
+        "# test sram port kind address bit victim (kind: 0 stuck-at-0, 1 stuck-at-1, 2 coupling, 3 mask)",
+    ]
+    for test in range(TESTS):
+        kind = test % 4
+        for sram, words, width, ports in SRAMS:
+            port = test // 4 if ports == 2 else 0
+            address = rng.randrange(words)
+            # mask faults in the last word of SRAMs 0, 2, 4 and 5, which the mask element reaches last
+            if kind == 3 and sram in (0, 2, 4, 5):
+                address = words - 1
+            victim = rng.randrange(words - 1)
+            if victim >= address:
+                victim += 1
+            if kind != 2:
+                victim = 0
+            lines.append(f"{test} {sram} {port} {kind} {address} {rng.randrange(width)} {victim}")
+    Path(__file__).parent.joinpath("cases", "sram_faults.txt").write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
