@@ -13,12 +13,13 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include dft/dft.mk
 
 .PHONY: help test ci model-test vectors bench signoff signoff-early
 
 help:
-	@echo "make test      the checks that CI runs (model, bench, coverage, mutants, planted faults, flow to placement,"
-	@echo "               equivalence, early sign-off, floorplan)"
+	@echo "make test      the checks that CI runs (model, SRAM models, bench, coverage, mutants, planted faults, flow to"
+	@echo "               placement, equivalence, early sign-off, floorplan)"
 	@echo "make bench     sign-off of the design and the bench on the RTL"
 	@echo "make signoff   the whole flow to GDS, the hand-off views and the whole sign-off with the project's own checks"
 	@echo "make vectors   regenerate tests/cases from the reference model"
@@ -37,6 +38,7 @@ bench:
 CI_JOBS ?= 8
 
 test ci: model-test
+	$(MAKE) sram-model-compare sram-model-compare-bad atpg-test
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(CI_JOBS)
 	$(MAKE) flow-ci
 	$(MAKE) equivalence

@@ -223,6 +223,56 @@ read of a template word waits for a cycle in which its SRAM is not read by the a
 template that is rewritten while a point uses it gives that point each word whole, old or new, as described in
 :doc:`interface`.
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+Since release 1.7 a self-test reaches every bit of the six SRAMs through their own self-test ports, at the core
+clock. :doc:`interface` gives the registers, the algorithm and the outcome of each request; this section covers the
+hardware. The functional paths are release 1.6's: no multiplexer stands on an SRAM's functional pins, because each
+macro has its own multiplexer behind ``A_BIST_EN`` (and ``B_BIST_EN``).
+
+Structure. ``cpe_bist_control`` sits in the control region. It holds two march sequences, ``cpe_bist_sequence``, one
+for the 512-word template SRAMs with one port and one for the 256-word spectrum SRAMs with two, and runs them side
+by side in a slot. Each sequence sends one operation a cycle from its registers: valid, write, read, port, address,
+and four bits that stand for the data word and the mask (the value of the even bits and of the odd bits). A collar
+at each SRAM (``cpe_bist_collar_1p``, ``cpe_bist_collar_2p``) gates the operation onto the self-test pins with the
+SRAM's own request, fans the four bits out to the 64 (or 32) data and mask pins, and holds the self-test enable.
+
+Read path. A read's data leave the SRAM 6.8 ns after its clock at the slow corner, too late for a compare in the
+same cycle. The read is therefore captured first in the register that already takes the SRAM's functional reads:
+the template store's capture register, and for port B of a spectrum SRAM the pixel window's read register. Each
+of these registers' clock gates opens on the self-test's capture flag too. Port A of a spectrum SRAM reads only in
+the self-test, so its collar holds a 32-bit read register of its own. The compare follows in the next cycle, in the
+collar, against the expected word. The controller delays each operation's read flag, expected bits and address by
+two cycles to meet the captured word, so a collar keeps no copy of the operation. A mismatch sets the collar's fail
+flag and takes the address (and port) of the first one.
+
+Enables. The self-test enable comes from a flop in the collar that has no reset. It rises a cycle after the
+controller's request and falls two quiet cycles after the request drops, so it is steady for at least two cycles
+around every self-test access, also when a core reset cuts a test short: the reset drops the request through the
+synchronous reset, the pin registers of the functional side are quiet for the same reason, and the enable falls
+six cycles after ``rst_n`` falls, inside the 60 ns minimum reset. The SRAM models of ``tb/models`` check this at the
+macro's pins in every bench run on the RTL and on the netlists. The first operation follows the request by four
+cycles.
+
+Power. The kit's tables give 69 to 80 pJ for an access of a 512x64 SRAM and 26 to 33 pJ for a port access of a 256x32
+one. At one access a cycle and 7.60 ns that is about 10.5 mW a template SRAM and 4.3 mW a spectrum port, so all six
+at once would take about 51 mW in the SRAMs alone. Two slots of two template SRAMs and one spectrum SRAM each take
+about 25 mW in the SRAMs, which with the rest of the block leaves room under the functional goal of 43.0 mW. The
+test of all six SRAMs is the power workload of ``signoff/charlock_cpe_bist.toml`` (see the README for the figure).
+Three slots would have cut the power by a third for half as much test time again; one slot is ruled out by the goal.
+
+Length. A port of ``N`` words takes 30 ``N`` operations: March C- over two backgrounds (20 ``N``) and the mask
+element (10 ``N``). Both sequences take 15,360 operations, the spectrum sequence as two ports of 7,680. With 3
+cycles to settle and 9 to drain, a slot takes 15,372 cycles, and a test of all six SRAMs ends 30,746 cycles after
+the start write is carried out, 234 us at 7.60 ns. The bench measures each test over APB within 40 cycles above
+that figure.
+
+Clock gating. The controller and each collar take a gated clock that opens on the start, the request, the enable and
+the synchronous reset, so the self-test logic is still while idle. The self-test pins' ``MEN``, ``WEN`` and ``REN``
+are the request ANDed with the operation, low whenever no test runs, so the kit's power tables charge nothing for
+the self-test clock pins, which share the functional clock's net.
+
 Input admission and output slots
 --------------------------------
 
@@ -291,12 +341,64 @@ Test
 Every flop is a mux-D scan flop, swapped in after the floorplan and stitched by location after the first global
 placement. There are eight chains, seven on ``clk`` and one on ``pclk``, so no chain changes clock.
 
-========== ===================== ============================================================================
-Mode       Clocks                Case analysis and budgets
-========== ===================== ============================================================================
-``func``   7.60 ns and 20 ns     ``scan_en`` = 0, ``test_mode`` = 0
-``shift``  both 40 ns (25 MHz)   ``scan_en`` = 1, ``test_mode`` = 1, resets held inactive, ports at 16 ns
-========== ===================== ============================================================================
+=========== ===================== ============================================================================
+Mode        Clocks                Case analysis and budgets
+=========== ===================== ============================================================================
+``func``    7.60 ns and 20 ns     ``scan_en`` = 0, ``test_mode`` = 0
+``shift``   both 40 ns (25 MHz)   ``scan_en`` = 1, ``test_mode`` = 1, resets held inactive, ports at 16 ns
+``capture`` both 40 ns (25 MHz)   ``scan_en`` = 0, ``test_mode`` = 1, resets held inactive, ports at 16 ns
+=========== ===================== ============================================================================
+
+The capture mode is timed since release 1.7 (``constraints/capture.sdc``). A pattern pulses one clock, so no path
+between the clocks is captured in one shot; those paths keep the functional bound of 8 ns all the same. With
+``test_mode`` at 1 the reset synchronizers are bypassed and both resets are held high, as the patterns hold them.
+
+Test generation
+~~~~~~~~~~~~~~~
+
+No ATPG is installed, so the project has its own (``dft/``, run by ``make atpg``). It reads the final netlist and the
+kit's slow Liberty, and turns every cell into two-input operations on signals, with a signal of its own for each
+cell input pin. Its fault model is stuck-at 0 and 1 on every pin of every standard cell. Equivalent faults are
+merged: a net with one reader with that reader's pin, and a pin's controlling value with the output value that it
+forces. A scan flop's state is a pseudo input and its next state a pseudo output; its clock pin carries a pulse as
+a value, which clock gates pass where their enable or test enable is high, so faults of the clock trees and of the
+gates' pins take part. The SRAMs are black boxes whose outputs are unknown.
+
+The generator simulates three-valued logic, 64 patterns at once, and follows each fault's difference through its
+fan-out. Random patterns come first, each pulsing one capture clock. Every fault left gets a SAT problem on its cone
+(python-sat with CaDiCaL), in three-valued logic, so that no detection rests on an unknown value: first on its six
+nearest observed signals, then on its whole fan-out. The chain test, a flush of 0011 through every chain after a
+reset, is fault simulated in shift mode on the faults of the scan data, scan enable, clock and reset paths that
+capture cannot see. A fault counts as detected by it when the flush shows it from an unknown start, or from both
+an all-zero and an all-one start of the flops that the reset leaves unknown; the second case is a flop that loads
+from its own state, such as an accumulator bit whose scan enable is stuck, whose unknown start three-valued
+simulation never resolves.
+
+Each fault ends in one class:
+
+=============== ===============================================================================================
+Class           Meaning
+=============== ===============================================================================================
+detected        by a capture pattern
+chain           by the chain test only
+tied            held at its stuck value by the test-mode constants in capture, and in shift where it lies on the
+                scan, scan enable, clock or reset paths (resets, ``test_mode``, spare and tie cells)
+unused          reaches no observed signal and no SRAM
+redundant       the solver proves that no capture pattern detects it even with the unknown values free, and it is
+                not on a path that a shift can show
+blocked         reaches only SRAM inputs, or needs an unknown value (an SRAM's read data) to be seen
+aborted         the solver gave no answer within 20,000 conflicts
+undetected      a fault of the shift paths that the chain test missed, which another shift sequence may show
+=============== ===============================================================================================
+
+Test coverage is detected and chain over all faults less tied, unused and redundant; blocked, aborted and undetected
+stay in the denominator. Fault coverage is over all faults. The patterns are compacted by fault simulation in
+reverse order. ``make atpg-test`` checks the generator on a small circuit whose redundant, tied, unused and missed
+faults are known, and a netlist with a broken chain, which it must refuse.
+
+The blocked faults at the SRAMs' read data (the capture registers' data pins and the read registers behind them) are
+reached in production by the memory self-test, whose compare reads exactly those registers. They are not counted as
+detected here.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -610,18 +712,19 @@ Metal5, were not tried, because the rails fed straight from the TopMetal1 straps
 Size
 ----
 
-================================================= ========== ======== ============ ============ ============ ============
-Unit                                              Estimate   R1       Release 1.1  Release 1.2  Release 1.4  Release 1.6
-================================================= ========== ======== ============ ============ ============ ============
-MAC array, 16 lanes                               18,500     16,649   16,576       16,849       16,877       16,944
-pixel window and tap broadcast                    2,500      2,477    2,468        2,514        2,533        2,533
-input stage and sequencer                         1,800      1,604    1,592        1,596        1,591        1,584
-peak stage and divider                            3,000      6,126    3,442        3,535        3,520        3,516
-template store logic, register file, APB bridge   2,700      2,293    1,645        1,656        1,727        1,717
-output, line statistics, top level, wrappers      2,500      1,050    1,015        1,030        1,151        1,154
-spare groups                                                                                    252          252
-total                                             31,000     30,199   26,738       27,180       27,651       27,700
-================================================= ========== ======== ============ ============ ============ ============
+================================================= ========== ======== ============ ============ ============ ============ ============
+Unit                                              Estimate   R1       Release 1.1  Release 1.2  Release 1.4  Release 1.6  Release 1.7
+================================================= ========== ======== ============ ============ ============ ============ ============
+MAC array, 16 lanes                               18,500     16,649   16,576       16,849       16,877       16,944       16,891
+pixel window and tap broadcast                    2,500      2,477    2,468        2,514        2,533        2,533        2,528
+input stage and sequencer                         1,800      1,604    1,592        1,596        1,591        1,584        1,588
+peak stage and divider                            3,000      6,126    3,442        3,535        3,520        3,516        3,568
+template store logic, register file, APB bridge   2,700      2,293    1,645        1,656        1,727        1,717        1,886
+output, line statistics, top level, wrappers      2,500      1,050    1,015        1,030        1,151        1,154        1,196
+spare groups                                                                                    252          252          252
+memory self-test (controller, sequences, collars)                                                                           1,443
+total                                             31,000     30,199   26,738       27,180       27,651       27,700       29,352
+================================================= ========== ======== ============ ============ ============ ============ ============
 
 The first synthesis counted 30,199 cells (run R1), within 3% of the estimate, so the design keeps 16 lanes. The peak
 stage was twice its estimate, because each 34-bit compare of a 16-way maximum and each subtractor of a divider that
@@ -644,6 +747,17 @@ hold buffers, 1,446 of slew, capacitance and fanout repair, 19 antenna diodes an
 all. That is within the goal of 32,500 placed cells, which therefore stands; the trial met the tree's bars at
 32,350 cells, where R23's slew aim had cost 350 cells over its base. The closing layout places the count that the
 README gives, with more setup repair for the bar of +0.45 ns than the trial had.
+
+Release 1.7's column is that file of the synthesis of R34: the controller and its two sequences take 609 cells, the
+four template collars 528 and the two spectrum collars 306, 1,443 in all, and the register file gained its
+self-test registers (about 170 cells). The first trial that met every layout bar (R34 trial 4) placed 35,497 cells
+and 578,360 um2: 29,352 synthesized, 1,583 removed by the layout steps, and 6,145 added (202 port buffers, 640 in the
+scan enable tree, 1,336 in the clock tree, 2,277 of setup repair, 852 hold buffers, 1,783 of slew, capacitance and
+fanout repair, 23 antenna diodes, 615 tie cells). Of the hold buffers, some 400 more than release 1.6's sit on the
+SRAMs' self-test data and mask pins, which the sequences drive over the width of the die. That is the planned size,
+above the request's estimate of 34,500 cells and 570,000 um2, so the goals follow it with room for the closing run's
+repair: 35,800 placed cells and 582,000 um2. The floorplan's utilization is 53.05%, within the floorplan check's
+53.5%, so the outline holds.
 
 The lane count dominates the area. We build 16 lanes. The only other lane count that divides the 64 lags within the
 accepted range of 8 to 16 is 8, and it is taken only if the first synthesis lands far above the estimated size. A point

@@ -55,6 +55,43 @@ foreach macro [$block getInsts] {
     }
 }
 
+# Each self-test collar in a band along its SRAM's pin edge: a template SRAM's outside its capture band, whose words
+# it compares, and a spectrum SRAM's beside the pins. Left free, the collars of the south template SRAMs settled
+# 250 um from their capture words, at the lower spectrum SRAM's east corner, where their compare inputs overflowed
+# global routing (first layout of release 1.7).
+set collar_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_template_store\.g_collar\[(\d)\]\.u_collar\.} $name -> sram]} {
+        dict lappend collar_cells "u_sram$sram" $inst
+    } elseif {[regexp {^g_spectrum_collar\[(\d)\]\.u_collar\.} $name -> sram]} {
+        dict lappend collar_cells "u_spectrum_$sram" $inst
+    }
+}
+set collar [expr {round($collar_band * $dbu)}]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set unit [lindex [split [$macro getName] .] end-1]
+    if {![dict exists $collar_cells $unit]} continue
+    set box [$macro getBBox]
+    set behind [expr {[string match $template_sram_pattern [$macro getName]] ? $band : 0}]
+    if {[$macro getOrient] in {R0 MY}} {
+        set y1 [expr {[$box yMin] - $halo - $behind}]
+        set y0 [expr {$y1 - $collar}]
+    } else {
+        set y0 [expr {[$box yMax] + $halo + $behind}]
+        set y1 [expr {$y0 + $collar}]
+    }
+    set region [odb::dbRegion_create $block "collar_$unit"]
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    set group [odb::dbGroup_create $region "collar_$unit"]
+    set members [dict get $collar_cells $unit]
+    foreach inst $members { $group addInst $inst }
+    puts [format "collar band of %s: %d cells, x %.2f to %.2f um, y %.2f to %.2f um" $unit [llength $members] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [expr {$y1 / double($dbu)}]]
+}
+
 # Lanes on a 4 x 4 grid east of the spectrum SRAMs, each tap group in one quadrant, and each lane with its window
 # and preload registers, its first-tap flag and, in an odd lane, its pair's tap copy. Consecutive lanes sit side by
 # side, so the window shifts between neighbours, and lane 15, which takes the stream pixels, sits on the west edge

@@ -15,6 +15,7 @@ set channel_density 30.0
 set template_sram_pattern {u_template_store.u_sram*.u_macro}
 set capture_band 25.0
 set capture_reach 10.0
+set collar_band 20.0
 
 # Layers
 set signal_layer_bottom Metal1
@@ -42,6 +43,8 @@ set placement_density 0.65
 set lane_density 0.6
 set peak_padding 2
 set lane_grid_gap 120.0
+set corner_relief 60.0
+set corner_density 15.0
 set group_mux_width 40.0
 set tie_fanout 8
 set tie_reach 30.0

@@ -191,6 +191,23 @@ proc place_spare_groups {} {
             lset centres $index [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
         }
     }
+    # Each centre moves onto the control cell nearest to it. A centre in a partial blockage or a macro's halo was
+    # legalized out of it, 91 um away for the group by the lower spectrum SRAM's corner (R34 trial 3), and a control
+    # cell stands where cells may.
+    set index 0
+    foreach centre $centres {
+        set best [lindex $control 0]
+        set best_distance inf
+        foreach point $control {
+            set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+            if {$distance < $best_distance} {
+                set best $point
+                set best_distance $distance
+            }
+        }
+        lset centres $index $best
+        incr index
+    }
     set worst 0.0
     foreach point $control { set worst [expr {max($worst, [lindex [nearest $centres {*}$point] 1])}] }
     set centres [lsort -integer -index 0 $centres]

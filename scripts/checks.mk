@@ -40,6 +40,7 @@ SLOW_LIBERTY = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lef/$(name).lef)
 
+.PHONY: sram-model-compare sram-model-compare-bad
 .PHONY: checks checks-bad checks-placed path-groups power-groups scan-check xcheck lane-slack utilization sram-cone-check tm2-check \
         port-path cell-kinds clock-gating spare-check version-ties clock-tree overflow port-margin scan-check-bad xcheck-bad \
         lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad cell-kinds-bad clock-gating-bad \
@@ -48,7 +49,8 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 
 # Each check runs, and any failure fails the target at the end
 CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
-          version-ties clock-tree overflow views-check port-margin lef-compare lane-compare
+          version-ties clock-tree overflow views-check port-margin lef-compare lane-compare atpg-coverage pattern-sim \
+          pattern-sim-forced pattern-sim-swapped stil-check
 
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -62,6 +64,34 @@ checks-placed:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-check xcheck sram-cone-check clock-gating \
 	  CHECK_NETLIST=$(PLACED_NETLIST_FILE)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-slack utilization CHECK_DEF=$(PLACED_DEF_FILE) LANE_SPEF=
+
+# The project's SRAM models against the kit's, on random traffic with the self-test enables switching. The kit's
+# models are copied under other names into the build folder, so that both kinds can stand in one simulation.
+SRAM_COMPARE ?= build/sram_compare
+SRAM_MODELS = $(foreach name,$(SRAM_NAMES),tb/models/$(name).sv)
+KIT_SRAM_1P = $(CHECK_PLATFORM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+KIT_SRAM_2P = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+
+sram_compare = mkdir -p $(2) && \
+	sed 's/^module RM_/module kit_RM_/' $(KIT_SRAM_1P) > $(2)/kit_1p.v && \
+	sed 's/^module RM_/module kit_RM_/' $(KIT_SRAM_2P) > $(2)/kit_2p.v && \
+	$(CHECK_SIM) --top sram_model_compare_tb tests/sram_model_compare_tb.sv $(1) $(2)/kit_1p.v $(2)/kit_2p.v \
+	  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v > $(2)/compare.log 2>&1
+
+sram-model-compare:
+	@$(call sram_compare,$(SRAM_MODELS),$(SRAM_COMPARE)) || { tail -12 $(SRAM_COMPARE)/compare.log; exit 1; }
+	@grep "differences" $(SRAM_COMPARE)/compare.log
+	@grep -q "^SRAM MODELS EQUAL" $(SRAM_COMPARE)/compare.log
+
+# A copy of the 512x64 model whose masked writes store every bit
+sram-model-compare-bad:
+	@mkdir -p $(SRAM_COMPARE)/bad
+	sed 's/(old & ~mask) | (data & mask)/data/' tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv > $(SRAM_COMPARE)/bad/model_1p.sv
+	@! grep -q "(old & ~mask)" $(SRAM_COMPARE)/bad/model_1p.sv
+	@! ( $(call sram_compare,$(SRAM_COMPARE)/bad/model_1p.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv,$(SRAM_COMPARE)/bad) )
+	@grep -q "512x64 reads" $(SRAM_COMPARE)/bad/compare.log
+	@echo "PASS sram-model-compare-bad: the comparison fails on a model whose masked writes store every bit"
 
 # Scan shift through every chain, lengths from the stitching record
 scan_shift = $(RUN_CHECK) scan-check $(2)/scan_check.log '^chain' \
@@ -323,6 +353,7 @@ TREE_MAX_SKEW ?= 0.25
 TREE_MAX_INSERTION ?= 1.87
 TREE_MAX_SLEW ?= 0.130
 TREE_SHIFT_SDC ?= constraints/shift.sdc
+TREE_CAPTURE_SDC ?= constraints/capture.sdc
 TREE_SPEF = $(SIGNOFF_BUILD)/parasitics/$(1).spef
 TREE_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 # clock_tree: clock, mode, corner, SPEF, SDC, report folder, whether skew and insertion are judged, slew bar, skew bar
@@ -332,9 +363,9 @@ clock_tree = $(RUN_CHECK) clock-tree-$(1)-$(2)-$(3) $(6)/clock_tree_$(1)_$(2)_$(
 
 clock-tree:
 	@status=0; \
-	for clock in clk pclk; do for mode in func shift; do for item in $(TREE_CORNERS); do \
+	for clock in clk pclk; do for mode in func shift capture; do for item in $(TREE_CORNERS); do \
 	  corner=$${item%%:*}; spef=$(SIGNOFF_BUILD)/parasitics/$${item#*:}.spef; \
-	  sdc=$$([ $$mode = func ] && echo $(LANE_SDC) || echo $(TREE_SHIFT_SDC)); \
+	  sdc=$$(case $$mode in func) echo $(LANE_SDC);; shift) echo $(TREE_SHIFT_SDC);; *) echo $(TREE_CAPTURE_SDC);; esac); \
 	  judge=$$([ $$clock-$$mode-$$corner = clk-func-slow ] && echo 1 || echo 0); \
 	  $(call clock_tree,$${clock},$${mode},$${corner},$${spef},$${sdc},$(CHECKS_BUILD),$${judge},$(TREE_MAX_SLEW),$(TREE_MAX_SKEW)) || status=1; \
 	done; done; done; exit $$status

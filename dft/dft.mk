@@ -1,0 +1,94 @@
+# Stuck-at test generation, the pattern views and the serial pattern simulation
+
+ATPG_BUILD ?= build/atpg
+ATPG_NETLIST ?= $(CHECK_NETLIST)
+ATPG_LIBERTY = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ATPG_THREADS ?= $(FLOW_THREADS)
+ATPG_BAR ?= 98
+ATPG_TEST ?= build/atpg_test
+SWAP_CHAIN ?= 3
+SWAP_POSITION ?= 300
+
+.PHONY: atpg atpg-coverage pattern-sim pattern-sim-forced pattern-sim-swapped stil-check atpg-test
+
+$(ATPG_BUILD)/summary.json: $(ATPG_NETLIST) dft/atpg.py dft/circuit.py dft/patterns.py dft/faultsim.cpp
+	mkdir -p $(ATPG_BUILD)
+	$(CHECK_PYTHON) dft/atpg.py $(ATPG_NETLIST) $(ATPG_LIBERTY) $(ATPG_BUILD) --threads $(ATPG_THREADS) \
+	  > $(ATPG_BUILD)/run.log 2>&1 || { tail -20 $(ATPG_BUILD)/run.log; exit 1; }
+
+atpg: $(ATPG_BUILD)/summary.json
+
+# Test coverage against its bar, with the classes and the pattern count
+atpg-coverage: atpg
+	$(CHECK_PYTHON) dft/coverage.py $(ATPG_BUILD)/summary.json $(ATPG_BAR) | tee $(ATPG_BUILD)/coverage.log
+
+# Every pattern shifted in, captured and shifted out on the netlist. The testbench is compiled with cell models made
+# from the kit's Liberty, whose clock gate Liberty leaves out (the project's model stands in), and the kit's SRAM
+# models. With the kit's own cell models the event-driven simulator ran under 260 cycles a second here (132,000
+# cycles of forced faults had not ended after 8.5 minutes); compiled, a million cycles take under a minute.
+PATTERN_CELLS = $(ATPG_BUILD)/cells.v
+PATTERN_MODELS = $(PATTERN_CELLS) tb/models/sg13g2_slgcp_1.sv \
+                 $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/verilog/$(name).v) \
+                 $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+$(PATTERN_CELLS): $(ATPG_LIBERTY)
+	mkdir -p $(ATPG_BUILD)
+	yosys -q -p "read_liberty -ignore_miss_func $(ATPG_LIBERTY); write_verilog -noattr $@" > $(ATPG_BUILD)/cells.log 2>&1
+
+# $(1) netlist, $(2) build folder of the compiled testbench
+pattern_build = rm -rf $(2) && $(CHECK_COMPILE) --top-module pattern_tb -Mdir $(2) $(ATPG_BUILD)/pattern_tb.sv $(1) \
+	$(PATTERN_MODELS) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+# $(1) build folder, $(2) arguments, $(3) log
+pattern_run = cd $(ATPG_BUILD) && $(abspath $(1))/Vpattern_tb $(2) > $(3) 2>&1
+
+pattern-sim: atpg $(PATTERN_CELLS)
+	@$(call pattern_build,$(ATPG_NETLIST),$(ATPG_BUILD)/sim_final)
+	@$(call pattern_run,$(ATPG_BUILD)/sim_final,+vectors=patterns.vec,sim.log) \
+	  || { tail -20 $(ATPG_BUILD)/sim.log; exit 1; }
+	@grep "mismatches" $(ATPG_BUILD)/sim.log
+	@grep -q "^PATTERNS PASS" $(ATPG_BUILD)/sim.log
+
+# Detected faults forced onto the netlist one at a time, each over the cycles of a pattern that detects it (or of
+# the chain test), must each make a strobe fail
+pattern-sim-forced: atpg $(PATTERN_CELLS)
+	@test -x $(ATPG_BUILD)/sim_final/Vpattern_tb || { $(call pattern_build,$(ATPG_NETLIST),$(ATPG_BUILD)/sim_final); }
+	@$(call pattern_run,$(ATPG_BUILD)/sim_final,+vectors=forced.vec +forces,forced.log) \
+	  || { tail -20 $(ATPG_BUILD)/forced.log; exit 1; }
+	@grep "forced faults" $(ATPG_BUILD)/forced.log
+	@grep -q "^FORCED FAULTS DETECTED" $(ATPG_BUILD)/forced.log
+
+# The patterns must fail on a copy of the netlist with two flops of one chain swapped
+pattern-sim-swapped: atpg $(PATTERN_CELLS)
+	$(CHECK_PYTHON) dft/swap_flops.py $(ATPG_NETLIST) $(ATPG_BUILD)/patterns.json $(SWAP_CHAIN) $(SWAP_POSITION) \
+	  $(ATPG_BUILD)/swapped.v
+	@$(call pattern_build,$(ATPG_BUILD)/swapped.v,$(ATPG_BUILD)/sim_swapped)
+	@$(call pattern_run,$(ATPG_BUILD)/sim_swapped,+vectors=patterns.vec,swapped.log) \
+	  || { tail -20 $(ATPG_BUILD)/swapped.log; exit 1; }
+	@! grep -q "^PATTERNS PASS" $(ATPG_BUILD)/swapped.log
+	@grep "mismatches" $(ATPG_BUILD)/swapped.log
+	@echo "PASS pattern-sim-swapped: the patterns fail with two flops of chain $(SWAP_CHAIN) swapped"
+
+# The STIL view read back: its vectors equal the tester cycles
+stil-check: atpg
+	$(CHECK_PYTHON) dft/stil_check.py $(ATPG_BUILD)/charlock_cpe.stil $(ATPG_BUILD)/patterns.vec
+
+# The generator's own test: a small circuit whose undetected faults are known, its patterns simulated and its
+# detected faults forced, and a netlist with a broken chain, which it must refuse
+atpg-test:
+	rm -rf $(ATPG_TEST) && mkdir -p $(ATPG_TEST)
+	$(CHECK_PYTHON) dft/atpg.py tests/atpg/small.v $(ATPG_LIBERTY) $(ATPG_TEST) --threads 1 --forced 20 \
+	  > $(ATPG_TEST)/run.log 2>&1 || { tail -20 $(ATPG_TEST)/run.log; exit 1; }
+	diff tests/atpg/expected.txt $(ATPG_TEST)/undetected.txt
+	cd $(ATPG_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath tests/atpg/small.v) $(CELL_MODELS) \
+	  +vectors=patterns.vec > sim.log 2>&1
+	grep -q "^PATTERNS PASS" $(ATPG_TEST)/sim.log
+	cd $(ATPG_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath tests/atpg/small.v) $(CELL_MODELS) \
+	  +vectors=forced.vec +forces > forced.log 2>&1
+	grep -q "^FORCED FAULTS DETECTED" $(ATPG_TEST)/forced.log
+	$(CHECK_PYTHON) dft/stil_check.py $(ATPG_TEST)/charlock_cpe.stil $(ATPG_TEST)/patterns.vec
+	sed 's/\.SCD(q0)/.SCD(c)/' tests/atpg/small.v > $(ATPG_TEST)/broken.v
+	! $(CHECK_PYTHON) dft/atpg.py $(ATPG_TEST)/broken.v $(ATPG_LIBERTY) $(ATPG_TEST)/broken --threads 1 \
+	  > $(ATPG_TEST)/broken.log 2>&1
+	grep -q "chain 0 does not reach scan_out" $(ATPG_TEST)/broken.log
+	@echo "PASS atpg-test: known classes, patterns and forced faults on the small circuit; a broken chain refused"

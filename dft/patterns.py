@@ -1,0 +1,290 @@
+"""Test cycles of a pattern set, their STIL view, and the testbench that applies them to the netlist.
+
+A tester cycle is 40 ns at 25 MHz: inputs change at 0 ns, outputs are strobed at 15 ns, and the cycle's clocks pulse
+high from 20 to 30 ns. A shift cycle holds scan_en at 1 and pulses both clocks; a capture cycle holds scan_en at 0
+and pulses one. Each pattern is loaded while the one before is unloaded, and the set begins with a flush of every
+chain (the chain test) and ends with the last unload.
+"""
+
+import re
+from pathlib import Path
+
+PERIOD_NS = 40
+STROBE_NS = 15
+CLOCK_RISE_NS = 20
+CLOCK_FALL_NS = 30
+CLOCKS = ("clk", "pclk")
+HOLD = {"test_mode": "1", "rst_n": "1", "presetn": "1"}
+
+
+def ports(circuit):
+    """Input and output port bits in a fixed order, clocks and scan_en apart."""
+    names = [circuit.signal_names[s] for s in circuit.inputs]
+    inputs = sorted(n for n in names if n not in CLOCKS and n != "scan_en")
+    outputs = sorted(circuit.signal_names[s] for s in circuit.outputs)
+    return inputs, outputs
+
+
+class Cycles:
+    """The tester cycles: (mode, inputs, expected outputs), mode S for shift, C or P for a capture of clk or pclk,
+    values as strings of 0, 1 and X over the port order."""
+
+    def __init__(self, inputs, outputs, chains):
+        self.inputs = inputs
+        self.outputs = outputs
+        self.chains = chains
+        self.shifts = max(len(chain) for chain in chains)
+        self.rows = []
+        self.marks = []
+        self.input_index = {name: i for i, name in enumerate(inputs)}
+        self.output_index = {name: i for i, name in enumerate(outputs)}
+
+    def base_inputs(self):
+        row = ["0"] * len(self.inputs)
+        for name, value in HOLD.items():
+            if name in self.input_index:
+                row[self.input_index[name]] = value
+        return row
+
+    def shift(self, load, unload):
+        """Cycles that shift in the states of `load` (per chain, in chain order) while the states of `unload`
+        come out. A state is "0", "1" or "X"; the parities of the chains are applied here."""
+        for t in range(self.shifts):
+            row = self.base_inputs()
+            expected = ["X"] * len(self.outputs)
+            for index, chain in enumerate(self.chains):
+                length = len(chain)
+                first = self.shifts - length
+                if load is not None and t >= first:
+                    position = self.shifts - 1 - t
+                    flop, parity = chain[position]
+                    row[self.input_index[f"scan_in[{index}]"]] = flip(load[index][position], parity)
+                if unload is not None and t < length:
+                    position = length - 1 - t
+                    flop, parity = chain[position]
+                    out_parity = self.end_parity[index]
+                    expected[self.output_index[f"scan_out[{index}]"]] = flip(unload[index][position],
+                                                                              parity ^ out_parity)
+            self.rows.append(("S", "".join(row), "".join(expected)))
+
+    def capture(self, clock, inputs, outputs):
+        row = self.base_inputs()
+        for name, value in inputs.items():
+            row[self.input_index[name]] = value
+        expected = ["X"] * len(self.outputs)
+        for name, value in outputs.items():
+            expected[self.output_index[name]] = value
+        self.rows.append(("C" if clock == "clk" else "P", "".join(row), "".join(expected)))
+
+    def flush(self):
+        """The chain test: 0011 repeated through every chain, one chain length and eight cycles more. Its first
+        cycle holds both resets low, which clears every flip-flop whose reset pin is in use."""
+        cycles = self.shifts + 8
+        bits = [str((k // 2) % 2) for k in range(cycles)]
+        for t in range(cycles):
+            row = self.base_inputs()
+            if t == 0:
+                for name in ("rst_n", "presetn"):
+                    if name in self.input_index:
+                        row[self.input_index[name]] = "0"
+            expected = ["X"] * len(self.outputs)
+            for index, chain in enumerate(self.chains):
+                length = len(chain)
+                parity = self.end_parity[index]
+                row[self.input_index[f"scan_in[{index}]"]] = bits[t]
+                if t >= length:
+                    expected[self.output_index[f"scan_out[{index}]"]] = flip(bits[t - length], parity)
+            self.rows.append(("S", "".join(row), "".join(expected)))
+
+
+def flip(value, parity):
+    if value == "X" or not parity:
+        return value
+    return "1" if value == "0" else "0"
+
+
+def write_vectors(cycles, path):
+    with open(path, "w") as handle:
+        handle.write(f"# {len(cycles.rows)} cycles, inputs {len(cycles.inputs)}, outputs {len(cycles.outputs)}\n")
+        for mode, row, expected in cycles.rows:
+            handle.write(f"{mode} {row} {expected}\n")
+
+
+def write_stil(cycles, path, patterns, title):
+    """The cycles as STIL: signals, groups, one waveform table, and the test as vectors, one per cycle."""
+    with open(path, "w") as f:
+        f.write("STIL 1.0;\n\n")
+        f.write(f"Header {{ Title \"{title}\"; Source \"dft/atpg.py\"; }}\n\n")
+        f.write("Signals {\n")
+        for name in ["clk", "pclk", "scan_en"] + cycles.inputs:
+            f.write(f"  \"{name}\" In;\n")
+        for name in cycles.outputs:
+            f.write(f"  \"{name}\" Out;\n")
+        f.write("}\n\n")
+        f.write("SignalGroups {\n")
+        f.write("  \"clocks\" = '\"clk\" + \"pclk\"';\n")
+        f.write("  \"pi\" = '" + " + ".join(f"\"{n}\"" for n in ["scan_en"] + cycles.inputs) + "';\n")
+        f.write("  \"po\" = '" + " + ".join(f"\"{n}\"" for n in cycles.outputs) + "';\n")
+        f.write("}\n\n")
+        f.write("ScanStructures {\n")
+        for index, chain in enumerate(cycles.chains):
+            f.write(f"  ScanChain \"chain{index}\" {{ ScanLength {len(chain)}; ScanIn \"scan_in[{index}]\"; "
+                    f"ScanOut \"scan_out[{index}]\"; ScanInversion {cycles.end_parity[index]}; }}\n")
+        f.write("}\n\n")
+        f.write("Timing {\n  WaveformTable \"tester\" {\n")
+        f.write(f"    Period '{PERIOD_NS}ns';\n    Waveforms {{\n")
+        f.write(f"      \"clocks\" {{ 01 {{ '0ns' D; '{CLOCK_RISE_NS}ns' D/U; '{CLOCK_FALL_NS}ns' D; }} }}\n")
+        f.write("      \"pi\" { 01 { '0ns' D/U; } }\n")
+        f.write(f"      \"po\" {{ LHX {{ '0ns' Z; '{STROBE_NS}ns' L/H/X; }} }}\n")
+        f.write("    }\n  }\n}\n\n")
+        f.write("PatternBurst \"burst\" { PatList { \"stuck_at\"; } }\n")
+        f.write("PatternExec { PatternBurst \"burst\"; }\n\n")
+        f.write(f"Pattern \"stuck_at\" {{\n  // {patterns} patterns after the chain test, {len(cycles.rows)} cycles\n")
+        f.write("  W \"tester\";\n")
+        for mode, row, expected in cycles.rows:
+            clocks = {"S": "11", "C": "10", "P": "01"}[mode]
+            scan_en = "1" if mode == "S" else "0"
+            strobe = expected.replace("0", "L").replace("1", "H")
+            f.write(f"  V {{ \"clocks\" = {clocks}; \"pi\" = {scan_en}{row}; \"po\" = {strobe}; }}\n")
+        f.write("}\n")
+
+
+def read_stil(path):
+    """The vectors of a STIL file written by write_stil, as (mode, inputs, expected) rows, and its chain lengths."""
+    rows = []
+    lengths = []
+    for line in open(path):
+        found = re.match(r"\s*V \{ \"clocks\" = (\d\d); \"pi\" = ([01X]+); \"po\" = ([LHX]+); \}", line)
+        if found:
+            mode = {"11": "S", "10": "C", "01": "P"}[found.group(1)]
+            pi = found.group(2)
+            if (pi[0] == "1") != (mode == "S"):
+                raise ValueError(f"scan_en does not match the clocks in {line.strip()}")
+            rows.append((mode, pi[1:], found.group(3).replace("L", "0").replace("H", "1")))
+            continue
+        found = re.search(r"ScanLength (\d+);", line)
+        if found:
+            lengths.append(int(found.group(1)))
+    return rows, lengths
+
+
+def write_testbench(cycles, path, top, forces):
+    """A testbench that reads a vector file (+vectors=FILE) and applies it cycle by cycle; with +forces it applies
+    each listed fault in turn over its own cycles, and a fault passes when at least one strobe fails."""
+    inputs = cycles.inputs
+    outputs = cycles.outputs
+    lines = ["// Serial pattern simulation, written by dft/patterns.py", "`timescale 1ns / 1ps", "",
+             "module pattern_tb;", "",
+             f"  localparam int INPUTS = {len(inputs)};", f"  localparam int OUTPUTS = {len(outputs)};", "",
+             "  logic clk = 1'b0;", "  logic pclk = 1'b0;", "  logic scan_en = 1'b1;",
+             "  logic [INPUTS-1:0] in_vector = '0;", "  wire [OUTPUTS-1:0] out_vector;", ""]
+    groups = {}
+    for i, name in enumerate(inputs):
+        base, bit = split(name)
+        groups.setdefault(("in", base), []).append((bit, i))
+    for i, name in enumerate(outputs):
+        base, bit = split(name)
+        groups.setdefault(("out", base), []).append((bit, i))
+    lines.append(f"  {top} dut (")
+    connections = ["    .clk(clk)", "    .pclk(pclk)", "    .scan_en(scan_en)"]
+    for (direction, base), bits in sorted(groups.items(), key=lambda item: item[0][1]):
+        vector = "in_vector" if direction == "in" else "out_vector"
+        if bits[0][0] is None:
+            connections.append(f"    .{base}({vector}[{bits[0][1]}])")
+        else:
+            ordered = sorted(bits, reverse=True)
+            connections.append(f"    .{base}({{" + ", ".join(f"{vector}[{i}]" for _, i in ordered) + "})")
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("")
+    lines.append("  // Faults forced in turn, by number")
+    lines.append("  task automatic apply_force(input int number, input bit on);")
+    lines.append("    case (number)")
+    for number, (target, value) in enumerate(forces):
+        lines.append(f"      {number}: if (on) force {target} = 1'b{value}; else release {target};")
+    lines.append("      default: ;")
+    lines.append("    endcase")
+    lines.append("  endtask")
+    lines.append("""
+  int file;
+  int cycles = 0;
+  int mismatches = 0;
+  int fault = -1;
+  int fault_mismatches = 0;
+  int faults_seen = 0;
+  int faults_missed = 0;
+  string line;
+  string mode;
+  string inputs;
+  string expected;
+
+  task automatic finish_fault();
+    if (fault < 0) return;
+    apply_force(fault, 1'b0);
+    if (fault_mismatches == 0) begin
+      faults_missed++;
+      $display("fault %0d: no strobe failed", fault);
+    end
+    faults_seen++;
+  endtask
+
+  initial begin
+    string name;
+    bit forcing;
+    forcing = $test$plusargs("forces");
+    if (!$value$plusargs("vectors=%s", name)) $fatal(1, "give +vectors=FILE");
+    file = $fopen(name, "r");
+    if (file == 0) $fatal(1, "cannot read %s", name);
+    while ($fgets(line, file) != 0) begin
+      if (line[0] == "#") continue;
+      if (line[0] == "F") begin
+        finish_fault();
+        void'($sscanf(line, "F %d", fault));
+        fault_mismatches = 0;
+        apply_force(fault, 1'b1);
+        continue;
+      end
+      if ($sscanf(line, "%s %s %s", mode, inputs, expected) != 3) $fatal(1, "cannot read the line %s", line);
+      scan_en = (mode == "S");
+      for (int i = 0; i < INPUTS; i++) in_vector[i] = (inputs[i] == "1");
+      #(15);
+      for (int i = 0; i < OUTPUTS; i++) begin
+        if (expected[i] != "X" && out_vector[i] !== (expected[i] == "1")) begin
+          if (forcing) begin
+            fault_mismatches++;
+          end else begin
+            mismatches++;
+            if (mismatches <= 20) $display("cycle %0d: output %0d is %b, expected %s", cycles, i, out_vector[i],
+                                           expected[i]);
+          end
+        end
+      end
+      #(5);
+      if (mode != "P") clk = 1'b1;
+      if (mode != "C") pclk = 1'b1;
+      #(10);
+      clk = 1'b0;
+      pclk = 1'b0;
+      #(10);
+      cycles++;
+    end
+    finish_fault();
+    if (forcing) begin
+      $display("%0d forced faults, %0d without a failing strobe", faults_seen, faults_missed);
+      if (faults_missed == 0 && faults_seen > 0) $display("FORCED FAULTS DETECTED");
+    end else begin
+      $display("%0d cycles, %0d mismatches", cycles, mismatches);
+      if (mismatches == 0 && cycles > 0) $display("PATTERNS PASS");
+    end
+    $finish;
+  end
+
+endmodule""")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def split(name):
+    found = re.match(r"(.*)\[(\d+)\]$", name)
+    if found:
+        return found.group(1), int(found.group(2))
+    return name, None
