@@ -141,13 +141,18 @@ foreach y0 [list $upper_y $lower_y] {
 
 # The register file sits above the lower spectrum SRAM's east end, where its write data and read multiplexer nets turn
 # past the SRAM's corner towards the template store. With the self-test registers the gcells over that corner
-# overflowed by 12 to 17 tracks (R34 trials 1 and 2). Cells kept sparse over the corner and above it left 2 tracks
-# in the two rows of gcells just below the SRAM's top edge, east of it (trial 3), so the box reaches down two gcells
-# and keeps the cells sparser.
-set corner_y0 [expr {round(($lower_top - 2 * $route_gcell) * $dbu)}]
-set corner [odb::dbBlockage_create $block [expr {round(($spectrum_east - $corner_relief) * $dbu)}] $corner_y0 \
-    [expr {round(($spectrum_east + $lane_grid_gap) * $dbu)}] [expr {round(($lower_top + $corner_relief) * $dbu)}]]
-$corner setMaxDensity $corner_density
+# overflowed by 11 to 12 tracks (R34 trials 2 and 3). Cells kept sparse over the corner and above it left 2 tracks
+# in the two rows of gcells just below the SRAM's top edge, east of it (trial 4), so the box reaches two gcells past
+# the edge and keeps the cells sparser. The upper SRAM's inner corner, the mirror of it, overflowed by a track once
+# the spare groups moved (R36), so it has the same box.
+foreach {edge sign} [list $lower_top 1 $upper_bottom -1] {
+    set y0 [expr {$edge - $sign * 2 * $route_gcell}]
+    set y1 [expr {$edge + $sign * $corner_relief}]
+    set corner [odb::dbBlockage_create $block [expr {round(($spectrum_east - $corner_relief) * $dbu)}] \
+        [expr {round(min($y0, $y1) * $dbu)}] [expr {round(($spectrum_east + $lane_grid_gap) * $dbu)}] \
+        [expr {round(max($y0, $y1) * $dbu)}]]
+    $corner setMaxDensity $corner_density
+}
 
 # Releases 1.2 to 1.4 also kept the cells sparse in a band past each spectrum SRAM's inner corner (R19, R23). In the
 # layout trials of R30 global routing left 0 to 3 tracks over the capacity with that band and without it alike, while

@@ -131,6 +131,51 @@ proc nearest {centres x y} {
     return [list $best $best_distance]
 }
 
+# A greedy cover of the occupied grid squares by discs of the given radius (in squares) around occupied squares, each
+# disc placed for the first uncovered square in a sweep from the given side; empty if the groups do not suffice
+proc spare_cover {counts groups radius sweep} {
+    set keys [dict keys $counts]
+    set reach [expr {int(ceil($radius))}]
+    set limit [expr {$radius ** 2}]
+    set uncovered [dict create]
+    foreach key $keys { dict set uncovered $key 1 }
+    set order [dict get {west {0 1 -increasing} south {1 0 -increasing} east {0 1 -decreasing} north {1 0 -decreasing}} $sweep]
+    lassign $order major minor direction
+    set chosen {}
+    while {[dict size $uncovered] && [llength $chosen] < $groups} {
+        set first [lindex [lsort -integer $direction -index $major [lsort -integer -index $minor [dict keys $uncovered]]] 0]
+        lassign $first fx fy
+        set best ""
+        set best_count -1
+        foreach key $keys {
+            lassign $key kx ky
+            if {($kx - $fx) ** 2 + ($ky - $fy) ** 2 > $limit} continue
+            set count 0
+            for {set dx -$reach} {$dx <= $reach} {incr dx} {
+                for {set dy -$reach} {$dy <= $reach} {incr dy} {
+                    if {$dx * $dx + $dy * $dy > $limit} continue
+                    set other [list [expr {$kx + $dx}] [expr {$ky + $dy}]]
+                    if {[dict exists $uncovered $other]} { incr count [dict get $counts $other] }
+                }
+            }
+            if {$count > $best_count} {
+                set best $key
+                set best_count $count
+            }
+        }
+        lappend chosen $best
+        lassign $best kx ky
+        for {set dx -$reach} {$dx <= $reach} {incr dx} {
+            for {set dy -$reach} {$dy <= $reach} {incr dy} {
+                if {$dx * $dx + $dy * $dy > $limit} continue
+                dict unset uncovered [list [expr {$kx + $dx}] [expr {$ky + $dy}]]
+            }
+        }
+    }
+    if {[dict size $uncovered]} { return {} }
+    return $chosen
+}
+
 proc place_spare_groups {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -164,50 +209,89 @@ proc place_spare_groups {} {
         set name [string map {\\ {}} [$inst getName]]
         if {[regexp {^g_spare\[(\d+)\]\.u_group\.} $name -> index]} { dict lappend spare_groups $index $inst }
     }
-    set centres [list [lindex $control 0]]
-    while {[llength $centres] < [dict size $spare_groups]} {
-        set farthest {}
-        set farthest_distance -1
-        foreach point $control {
-            set distance [lindex [nearest $centres {*}$point] 1]
-            if {$distance > $farthest_distance} {
-                set farthest $point
-                set farthest_distance $distance
-            }
+    # Centres by a greedy cover on a grid of the control cells: each centre covers the first grid square not yet
+    # covered in a sweep across the die, and is the occupied square within the radius of it whose disc holds the
+    # most control cells not yet covered. For each sweep (from each side) the smallest radius at which the groups
+    # cover every cell is taken, and the sweep whose centres lie nearest the farthest cell wins. The farthest-first
+    # centres of release 1.6 left 248 um once a centre that fell into a partial blockage was legalized out of it (R34
+    # trial 4), and those centres moved onto control cells 261 um (R34, first closing attempt). A square's centre is
+    # the mean of its cells, which stand where cells may.
+    set square [expr {20.0 * $dbu}]
+    set counts [dict create]
+    set sums [dict create]
+    foreach point $control {
+        lassign $point x y
+        set key [list [expr {int($x / $square)}] [expr {int($y / $square)}]]
+        dict incr counts $key
+        if {[dict exists $sums $key]} {
+            lassign [dict get $sums $key] sx sy
+        } else {
+            set sx 0
+            set sy 0
         }
-        lappend centres $farthest
+        dict set sums $key [list [expr {$sx + $x}] [expr {$sy + $y}]]
     }
+    set groups [dict size $spare_groups]
+    set best_worst inf
+    set centres {}
+    foreach sweep {west south east north} {
+        foreach radius {170 180 190 200 210 220 240 260} {
+            set chosen [spare_cover $counts $groups [expr {$radius * $dbu / $square}] $sweep]
+            if {[llength $chosen]} break
+        }
+        set candidate {}
+        foreach key $chosen {
+            lassign [dict get $sums $key] sx sy
+            set count [dict get $counts $key]
+            lappend candidate [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+        }
+        if {![llength $candidate]} continue
+        set worst 0.0
+        foreach point $control { set worst [expr {max($worst, [lindex [nearest $candidate {*}$point] 1])}] }
+        puts [format "spare groups: sweep from the %s, radius %d um, farthest cell %.1f um" $sweep $radius \
+            [expr {$worst / $dbu}]]
+        if {$worst < $best_worst} {
+            set best_worst $worst
+            set centres $candidate
+        }
+    }
+    while {[llength $centres] < $groups} { lappend centres [lindex $centres end] }
+
+    # Refinement: each centre to the middle of the box of the cells nearest it, a few rounds, then onto the control
+    # cell nearest that middle; kept where the farthest cell comes nearer
+    set refined $centres
     for {set round 0} {$round < 8} {incr round} {
         set boxes [dict create]
         foreach point $control {
             lassign $point x y
-            set index [lindex [nearest $centres $x $y] 0]
+            set index [lindex [nearest $refined $x $y] 0]
             if {![dict exists $boxes $index]} { dict set boxes $index [list $x $y $x $y] }
             lassign [dict get $boxes $index] x0 y0 x1 y1
             dict set boxes $index [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
         }
         dict for {index box} $boxes {
             lassign $box x0 y0 x1 y1
-            lset centres $index [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+            lset refined $index [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
         }
     }
-    # Each centre moves onto the control cell nearest to it. A centre in a partial blockage or a macro's halo was
-    # legalized out of it, 91 um away for the group by the lower spectrum SRAM's corner (R34 trial 3), and a control
-    # cell stands where cells may.
     set index 0
-    foreach centre $centres {
-        set best [lindex $control 0]
+    foreach centre $refined {
+        lassign [lindex $control 0] bx by
         set best_distance inf
         foreach point $control {
             set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
             if {$distance < $best_distance} {
-                set best $point
+                lassign $point bx by
                 set best_distance $distance
             }
         }
-        lset centres $index $best
+        lset refined $index [list $bx $by]
         incr index
     }
+    set worst 0.0
+    foreach point $control { set worst [expr {max($worst, [lindex [nearest $refined {*}$point] 1])}] }
+    puts [format "spare groups: refined, farthest cell %.1f um" [expr {$worst / $dbu}]]
+    if {$worst < $best_worst} { set centres $refined }
     set worst 0.0
     foreach point $control { set worst [expr {max($worst, [lindex [nearest $centres {*}$point] 1])}] }
     set centres [lsort -integer -index 0 $centres]
@@ -552,7 +636,9 @@ proc repair_clock_slews {} {
             }
             if {$best eq "NULL"} {
                 # No net nearby arrives in time: a sink at the end of a long wire of the largest buffer takes a
-                # repeater of that size halfway, and the balance that follows moves the two together
+                # repeater of that size halfway, and the balance that follows moves the two together. A buffer load
+                # takes none: repeaters ahead of the tree's own buffers spread the flops' arrivals over 0.57 ns and
+                # cost 0.08 ns of setup (R36, second closing attempt).
                 if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} continue
                 lassign [$inst getLocation] x y
                 set name [string map {. _ [ _ ] _ \\ {}} [[$load getInst] getName]]_repeat
