@@ -20,7 +20,8 @@ atpg: $(ATPG_BUILD)/summary.json
 
 # Test coverage against its bar, with the classes and the pattern count
 atpg-coverage: atpg
-	$(CHECK_PYTHON) dft/coverage.py $(ATPG_BUILD)/summary.json $(ATPG_BAR) | tee $(ATPG_BUILD)/coverage.log
+	@$(RUN_CHECK) atpg-coverage $(ATPG_BUILD)/coverage.log '^faults|^test' \
+	  $(CHECK_PYTHON) dft/coverage.py $(ATPG_BUILD)/summary.json $(ATPG_BAR)
 
 # Every pattern shifted in, captured and shifted out on the netlist. The testbench is compiled with cell models made
 # from the kit's Liberty, whose clock gate Liberty leaves out (the project's model stands in), and the kit's SRAM

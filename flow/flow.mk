@@ -181,7 +181,7 @@ picture: runs/layout.png
 
 runs/layout.png: $(FINAL_GDS) scripts/layout_picture.py
 	mkdir -p runs
-	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $(PLATFORM_DIR)/sg13g2.lyp $@ 1000
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $(PLATFORM_DIR)/sg13g2.lyp $@ 1000 $(FINAL_DIR)/charlock_cpe.def
 
 # Congestion map of the final layout's global routing, and the places of the spare flops
 congestion-picture: runs/congestion.png

@@ -1,22 +1,25 @@
 name,figure,value
+charlock_cpe,bench_bist_cycles,30784
+charlock_cpe,bench_bist_end_ns,338955
+charlock_cpe,bench_bist_start_ns,104995
 charlock_cpe,bench_cycles_per_point,128
 charlock_cpe,bench_latency_cycles,156
 charlock_cpe,bench_traffic_end_ns,1.02918e+06
 charlock_cpe,bench_traffic_start_ns,778955
-charlock_cpe,cell_area_um2,535475
-charlock_cpe,clock_power,5.99194
+charlock_cpe,cell_area_um2,578135
+charlock_cpe,clock_power,6.28736
 charlock_cpe,core_area_um2,2.35662e+06
 charlock_cpe,die_area_um2,2.43419e+06
-charlock_cpe,excepted_endpoints,330
-charlock_cpe,exceptions,16
-charlock_cpe,hold_slack_ns,0.122734
+charlock_cpe,excepted_endpoints,486
+charlock_cpe,exceptions,24
+charlock_cpe,hold_slack_ns,0.116121
 charlock_cpe,max_delays_ns,15
 charlock_cpe,period_ns,7.6
-charlock_cpe,power_mw,42.3229
-charlock_cpe,setup_slack_ns,0.623614
-charlock_cpe,synth_cells,27682
-charlock_cpe,timed_endpoints,18293
-charlock_cpe,wire_length_um,2.48191e+06
+charlock_cpe,power_mw,42.6167
+charlock_cpe,setup_slack_ns,0.468533
+charlock_cpe,synth_cells,29334
+charlock_cpe,timed_endpoints,31556
+charlock_cpe,wire_length_um,2.78647e+06
 charlock_cpe_eco2,bench_cycles_per_point,128
 charlock_cpe_eco2,bench_latency_cycles,156
 charlock_cpe_eco2,bench_traffic_end_ns,1.02918e+06

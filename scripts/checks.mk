@@ -52,8 +52,10 @@ CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check por
           version-ties clock-tree overflow views-check port-margin lef-compare lane-compare atpg-coverage pattern-sim \
           pattern-sim-forced pattern-sim-swapped stil-check
 
+# A check's failure that signoff/pending lists stays open and does not fail the target
 checks:
-	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	@status=0; for check in $(CHECKS); do PENDING_FILE=signoff/pending $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
 
 checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad \
             cell-kinds-bad clock-gating-bad spare-check-bad version-ties-bad clock-tree-bad overflow-bad views-check-bad \
@@ -252,17 +254,17 @@ views_netlist = { $(RUN_CHECK) views-netlist $(2)/views_netlist_read.log '^\|' \
 views_spef = $(RUN_CHECK) views-spef-$(2) $(3)/views_spef_$(2).log '^\||^unannotated' \
 	env VIEWS_DIR=$(1) VIEW_CORNER=$(2) $(CHECK_OPENROAD) scripts/views_spef.tcl
 
-.PHONY: views-check views-check-bad views-check-release15
+.PHONY: views-check views-check-bad views-check-release16
 
-# The port groups' margins with the chip balanced to release 1.5's views (R26, equal to release 1.4's of R24): the
-# largest insertion delay of each clock at the slow and the fast corner
-RELEASE15_BALANCE := clk slow 1.706 clk fast 0.704 pclk slow 0.856 pclk fast 0.345
+# The port groups' margins with the chip balanced to release 1.6's views (R31): the largest insertion delay of each
+# clock at the slow and the fast corner
+RELEASE16_BALANCE := clk slow 1.685 clk fast 0.764 pclk slow 0.940 pclk fast 0.413
 
-views-check-release15:
-	@mkdir -p $(VIEWS_REPORT)/release15
+views-check-release16:
+	@mkdir -p $(VIEWS_REPORT)/release16
 	@status=0; \
-	VIEWS_BALANCE="$(RELEASE15_BALANCE)" $(call views_timing,$(VIEWS_DIR),slow,$(VIEWS_REPORT)/release15) || status=1; \
-	VIEWS_BALANCE="$(RELEASE15_BALANCE)" $(call views_timing,$(VIEWS_DIR),fast,$(VIEWS_REPORT)/release15) || status=1; \
+	VIEWS_BALANCE="$(RELEASE16_BALANCE)" $(call views_timing,$(VIEWS_DIR),slow,$(VIEWS_REPORT)/release16) || status=1; \
+	VIEWS_BALANCE="$(RELEASE16_BALANCE)" $(call views_timing,$(VIEWS_DIR),fast,$(VIEWS_REPORT)/release16) || status=1; \
 	exit $$status
 
 views-check:

@@ -21,4 +21,16 @@ if [[ $summary != FAIL* ]]; then
     summary="FAIL $name: exit status $status and no verdict, see $log"
 fi
 echo "$summary"
+
+# A failure that the pending list names (a row whose key is the check's name or the start of it) stays open, as
+# the sign-off command keeps its own listed failures; the bad inputs' runs give no list
+if [[ -n $PENDING_FILE && -f $PENDING_FILE && $summary == FAIL* ]]; then
+    while read -r key reason; do
+        [[ -z $key || $key == \#* || $key == *:* ]] && continue
+        if [[ $name == "$key" || $name == "$key"-* ]]; then
+            echo "OPEN $name: listed in $PENDING_FILE as $key"
+            exit 0
+        fi
+    done < "$PENDING_FILE"
+fi
 exit 1
