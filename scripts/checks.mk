@@ -455,5 +455,7 @@ runs/clock_slew.png: scripts/clock_slew_picture.py scripts/clock_tree.tcl
 	env TREE_CLOCK=clk TREE_CORNER=slow TREE_DEF=$(CHECK_DEF) TREE_SPEF=$(call TREE_SPEF,slow_1p08V_125C) \
 	  TREE_SDC=$(LANE_SDC) TREE_MAX_SKEW=$(TREE_MAX_SKEW) TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) \
 	  TREE_MAX_SLEW=$(TREE_MAX_SLEW) TREE_JUDGE_SPREAD=1 TREE_DUMP=$(CHECKS_BUILD)/clock_slew_slow.txt \
-	  $(CHECK_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_slew_picture.log 2>&1
+	  $(CHECK_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_slew_picture.log 2>&1 \
+	  || grep -q "^FAIL clock tree: slew" $(CHECKS_BUILD)/clock_slew_picture.log
+	test -s $(CHECKS_BUILD)/clock_slew_slow.txt
 	$(KLAYOUT_PYTHON) scripts/clock_slew_picture.py $(CHECK_DEF) $(CHECKS_BUILD)/clock_slew_slow.txt $@ 1000
