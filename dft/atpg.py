@@ -77,6 +77,7 @@ class Atpg:
         self.out = Path(out)
         self.out.mkdir(parents=True, exist_ok=True)
         self.random = random.Random(seed)
+        self.seed = seed
         self.log_file = open(self.out / "atpg.log", "w")
         started = time.time()
         self.circuit = c = Circuit(netlist, liberty, MACROS)
@@ -302,10 +303,11 @@ class Atpg:
                     zero[i] |= mask
         return one, zero
 
-    def random_column(self):
-        column = {s: self.random.getrandbits(1) for s in self.free_inputs}
+    def random_column(self, source=None):
+        source = source or self.random
+        column = {s: source.getrandbits(1) for s in self.free_inputs}
         for state in self.scan_flops:
-            column[state] = self.random.getrandbits(1)
+            column[state] = source.getrandbits(1)
         return column
 
     def good(self, clock, columns, hold=CAPTURE_HOLD):
@@ -479,7 +481,8 @@ class Atpg:
             if not result:
                 return None
             model = set(l for l in solver.get_model() if l > 0)
-        column = self.random_column()
+        # the unassigned bits from a source of this fault's own, so a pattern does not depend on which worker made it
+        column = self.random_column(random.Random((self.seed * 1000003 + fault) * 4 + self.clocks.index(clock)))
         for s in list(free) + list(scan):
             if s in good:
                 column[s] = 1 if good[s][0] in model else 0
@@ -525,7 +528,7 @@ class Atpg:
             tried_set.update(job[0] for job in jobs)
             tried += len(jobs)
             found = {clock: [] for clock in self.clocks}
-            for fault, results in self.pool.imap_unordered(solve, jobs, chunksize=4):
+            for fault, results in self.pool.imap(solve, jobs, chunksize=4):
                 for clock, result in results:
                     if isinstance(result, dict):
                         found[clock].append(result)
@@ -654,7 +657,7 @@ class Atpg:
         left = [f for f in range(len(self.sites)) if not self.detected[f] and self.status[f] == "undetected"]
         self.log(f"classifying {len(left)} faults on their whole cones")
         first = {}
-        for fault, results in self.pool.imap_unordered(solve, [(f, self.clocks, 10 ** 9, False) for f in left],
+        for fault, results in self.pool.imap(solve, [(f, self.clocks, 10 ** 9, False) for f in left],
                                                        chunksize=2):
             first[fault] = results
             for clock, result in results:
@@ -662,7 +665,7 @@ class Atpg:
                     self.flush(clock, [result], self.extra_patterns)
         left = [f for f in left if not self.detected[f]]
         second = {}
-        for fault, results in self.pool.imap_unordered(solve, [(f, self.clocks, 10 ** 9, True) for f in left
+        for fault, results in self.pool.imap(solve, [(f, self.clocks, 10 ** 9, True) for f in left
                                                                if not any(isinstance(r, dict) for _, r in first[f])],
                                                        chunksize=2):
             second[fault] = [r for _, r in results]

@@ -280,6 +280,7 @@ repair_timing -recover_power 100
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+observe_retap
 
 # The tree and the repairs moved control logic, a cell at times by hundreds of microns (R23), so the spare groups are
 # placed again on the cells as they now stand. Each spare gate's clock pin moves to the nearest ungated leaf of the

@@ -258,6 +258,9 @@ puts [format "eco: clk flops arrive %.3f to %.3f ns, median %.3f, spread %.3f ns
 set clock_slew [clock_tree_worst_slew]
 puts [format "eco: worst clock slew %.3f ns against %.3f" $clock_slew $clock_extracted_aim]
 if {[lindex [spare_farthest] 0] > $spare_reach} { incr failing }
+set observe_moves [observe_retap 1]
+puts "eco: $observe_moves observe point inputs off their SRAM pins' nets"
+if {$observe_moves > 0} { incr failing }
 
 if {$failing == 0 && $spread <= $clock_skew_target && $clock_slew <= $clock_extracted_aim} {
     puts "eco: nothing fails, the routed database is written unchanged"
@@ -346,6 +349,7 @@ if {[sta::worst_slack_scene $slow max] < $eco_setup_target} {
 if {[sta::worst_slack_scene $fast min] < $eco_hold_target} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
 }
+observe_retap
 place_changed $before
 check_placement -verbose
 lappend rerouted {*}[unroute_changed $before]

@@ -28,7 +28,7 @@ floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 $(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pin_plan.tcl $(FUNC_SDC)
 	$(PNR) -log $(FLOW_BUILD)/2_1_floorplan.log flow/floorplan.tcl
 
-$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_swap.tcl
+$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_swap.tcl flow/observe_points.tcl
 	$(PNR) -log $(FLOW_BUILD)/2_2_scan.log flow/scan_swap.tcl
 
 $(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb flow/pdn.tcl

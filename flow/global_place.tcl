@@ -58,13 +58,17 @@ foreach macro [$block getInsts] {
 # Each self-test collar in a band along its SRAM's pin edge: a template SRAM's outside its capture band, whose words
 # it compares, and a spectrum SRAM's beside the pins. Left free, the collars of the south template SRAMs settled
 # 250 um from their capture words, at the lower spectrum SRAM's east corner, where their compare inputs overflowed
-# global routing (first layout of release 1.7).
+# global routing (first layout of release 1.7). Each SRAM's observe points (flow/observe_points.tcl) join its band.
 set collar_cells [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_template_store\.g_collar\[(\d)\]\.u_collar\.} $name -> sram]} {
         dict lappend collar_cells "u_sram$sram" $inst
     } elseif {[regexp {^g_spectrum_collar\[(\d)\]\.u_collar\.} $name -> sram]} {
+        dict lappend collar_cells "u_spectrum_$sram" $inst
+    } elseif {[regexp {^u_template_store\.u_sram(\d)\.observe_} $name -> sram]} {
+        dict lappend collar_cells "u_sram$sram" $inst
+    } elseif {[regexp {^u_spectrum_(\d)\.observe_} $name -> sram]} {
         dict lappend collar_cells "u_spectrum_$sram" $inst
     }
 }

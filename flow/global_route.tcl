@@ -28,6 +28,7 @@ repair_timing -recover_power 100
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+observe_retap
 detailed_placement
 global_route -end_incremental -congestion_iterations 50
 

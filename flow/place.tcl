@@ -265,6 +265,71 @@ dict for {value members} $loads {
 }
 puts "tie cells: $tie_count, and [expr {[llength $removed] - $tie_count}] buffers and inverters behind them, replaced by $count shared ones"
 
+# Observe points onto the nets that now drive their SRAM pins (flow/observe_points.tcl). Repair buffers the long
+# input nets, and the XOR input of the observe point stayed on the net ahead of the buffers, which left the buffers
+# between it and the pin unobserved: 165 buffers and 38 delay cells on the template SRAMs' data pins in the first
+# layout with observe points (R40 trial 1). Each later repair moves them again (observe_retap in flow/setup.tcl).
+observe_retap
+
+# Each XOR at the mean x of its inputs, a pin's or a lower XOR's, in the first row beside its SRAM's halo on the pin
+# edge. Placement saw the nets before repair, whose other loads are the other SRAMs, and pulled some leaves hundreds
+# of microns along the band from their pins, so that their new pin nets crossed the corridor between the lower
+# spectrum SRAM and the template SRAM below it, where global routing overflowed (R40 trial 2); and in the collar
+# band, behind the capture band, each pin net ran 25 to 50 um to its XOR, which the later repairs buffered again
+# (trial 4). Each flip-flop goes beside its tree's root. Legal placement then takes the nearest free sites.
+set pin_x [dict create]
+set pin_y [dict create]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set observe_channel [open $build/observe_taps.txt r]
+while {[gets $observe_channel line] >= 0} {
+    lassign $line gate_name input macro_name macro_pin
+    set macro [$block findInst $macro_name]
+    set box [[$macro findITerm $macro_pin] getBBox]
+    set macro_box [$macro getBBox]
+    dict set pin_x "$gate_name $input" [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMax] > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+        dict set pin_y $gate_name [expr {[$macro_box yMax] + $halo_dbu}]
+    } else {
+        dict set pin_y $gate_name [expr {[$macro_box yMin] - $halo_dbu - $row_height}]
+    }
+}
+close $observe_channel
+set gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\.observe_xor_(\d+)$} [$inst getName] -> unit index]} { lappend gates [list $inst $index $unit] }
+}
+set gate_x [dict create]
+set unit_y [dict create]
+foreach item [lsort -integer -index 1 $gates] {
+    lassign $item inst index unit
+    if {[dict exists $pin_y [$inst getName]]} { dict set unit_y $unit [dict get $pin_y [$inst getName]] }
+}
+foreach item [lsort -integer -index 1 $gates] {
+    lassign $item inst index unit
+    set sum 0
+    foreach input {A B} {
+        set key "[$inst getName] $input"
+        if {[dict exists $pin_x $key]} {
+            incr sum [dict get $pin_x $key]
+        } else {
+            incr sum [dict get $gate_x [[[[$inst findITerm $input] getNet] getFirstOutput] getInst]]
+        }
+    }
+    set x [expr {$sum / 2}]
+    dict set gate_x $inst $x
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [dict get $unit_y $unit]
+}
+# Each observe flip-flop beside its tree's root
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)\.observe(_east)?_q$} [$inst getName] -> unit]} continue
+    set root [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$root eq "NULL" || ![dict exists $gate_x [$root getInst]]} continue
+    $inst setLocation [dict get $gate_x [$root getInst]] [dict get $unit_y $unit]
+}
+puts "observe points: [llength $gates] XOR gates placed at their inputs"
+
 # Supplies of the new tie cells and scan enable buffers
 global_connect
 detailed_placement

@@ -42,5 +42,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+source flow/observe_points.tcl
+
 write_db $build/2_2_scan.odb
 write_def $build/2_2_scan.def

@@ -488,6 +488,10 @@ proc balance_gated_branches {parasitics} {
             incr raised
             if {[llength [$net getITerms]] == 1 && $driver ne "NULL"} {
                 puts "clock: [[$driver getInst] getName] drives nothing and is removed"
+                # a removed net stays out of the later gates' candidates (it crashed trial 5 of R40)
+                for {set i 0} {$i < [llength $candidates]} {incr i} {
+                    if {[lindex $candidates $i 0] eq $net} { lset candidates $i 2 $::clock_cluster_size }
+                }
                 odb::dbInst_destroy [$driver getInst]
                 odb::dbNet_destroy $net
             }
@@ -686,3 +690,35 @@ proc clock_tree_worst_slew {} {
     return $worst
 }
 
+
+# Observe points (flow/observe_points.tcl): each XOR input that observes an SRAM pin moves onto the net that now
+# drives that pin, since a repair that buffers or delays the net leaves the XOR input ahead of the new cells, which
+# the patterns then cannot see (R40 trials 1 and 2). A buffer left driving nothing but the moved input goes. With
+# count_only, the inputs that would move are counted and nothing changes. Returns the count.
+proc observe_retap {{count_only 0}} {
+    set block [ord::get_db_block]
+    set moved 0
+    set channel [open $::build/observe_taps.txt r]
+    while {[gets $channel line] >= 0} {
+        lassign $line gate_name input macro_name macro_pin
+        set xor_pin [[$block findInst $gate_name] findITerm $input]
+        set pin_net [[[$block findInst $macro_name] findITerm $macro_pin] getNet]
+        set old [$xor_pin getNet]
+        if {$old eq $pin_net} continue
+        incr moved
+        if {$count_only} continue
+        $xor_pin disconnect
+        $xor_pin connect $pin_net
+        while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+            set cell [[lindex [$old getITerms] 0] getInst]
+            if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} break
+            set upstream [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $old
+            set old $upstream
+        }
+    }
+    close $channel
+    if {!$count_only} { puts "observe points: $moved XOR inputs moved onto their SRAM pins' nets" }
+    return $moved
+}

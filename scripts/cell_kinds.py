@@ -16,6 +16,7 @@ KINDS = [
     ("slew, capacitance and fanout repair", r"^(fanout|load_slew|max_cap|max_length|wire)\d+"),
     ("antenna diodes", r"^(ANTENNA_|antenna_eco_)"),
     ("functional change", r"^eco\d+_"),
+    ("observe points", r"\.observe(_east)?_(xor_\d+|q|tie)$"),
     ("tie cells", None),
 ]
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
