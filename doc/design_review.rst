@@ -10,7 +10,9 @@ patch (rows EC-1 to EC-5). The request for release 1.4 was reviewed against the 
 (rows CR4-1 to CR4-5), and its design in the specification was reviewed before the RTL changed (rows BR-1 to BR-4).
 The request for release 1.5, a metal-only change on release 1.4, was checked against the repository before the change
 was made (rows CR5-1 to CR5-5). The request for release 1.6, the all-layer re-spin with release 1.5's change in the
-RTL, was checked against the repository before the work began (rows CR6-1 to CR6-5).
+RTL, was checked against the repository before the work began (rows CR6-1 to CR6-5). The request for release 1.7,
+production test (a memory self-test, stuck-at patterns and the capture mode), was checked against the repository,
+the kit's SRAM models and Liberty and the sign-off command's rules before the work began (rows CR7-1 to CR7-5).
 Each row below is a fault that was shown with a concrete failing case,
 together with its fix and the run that covers it. Cycle 0 is the cycle of a spectrum's last beat. A row is closed
 when the run that covers it has passed, and the status names that run (see ``runs/``).
@@ -384,6 +386,58 @@ when the run that covers it has passed, and the status names that run (see ``run
        README.
      - the closing run's project checks (R31) and the release run (R32)
      - closed (R32)
+   * - CR7-1
+     - high
+     - Both testbenches checked ``ID`` with a full mask against 0x4350_0310 and were locked, so the new version 0x04
+       would fail every run of them in CI and in the mutant draw.
+     - Both benches leave the lock. In each, the expected ``ID`` value is the one existing line that changes; the
+       main bench only gains tests (the self-test's, and a merged run ``framing_corners`` that runs both former runs
+       one after the other, to free a run for the planted SRAM faults).
+     - CI on the first commit (``dbe766f``, 305 s); ``git diff dbe766f~1 dbe766f -- tb tests`` shows the one line in
+       each bench
+     - closed (R34)
+   * - CR7-2
+     - high
+     - The sign-off bench may not reach inside ``dut`` and already had its twelve runs, so faults planted in the
+       kit model's array, an enable assertion in the RTL wrappers and a reset in every cycle of a 10,000-cycle test
+       could not be built, and the self-test's compare could never be made to fail.
+     - The project's SRAM models (``tb/models``, named under ``[[macro]] model``) plant the faults listed in
+       ``tests/cases/sram_faults.txt`` when a run gives ``+sram_faults``, and equal the kit's without it
+       (``make sram-model-compare``, and a bad copy that must differ). The enable timing is asserted in those
+       models, at the macro's pins. The reset sweep covers every element, background and port boundary of a slot,
+       each cycle of the three windows where an enable switches, 16 seeded cycles and one reset in test mode.
+     - the model comparison in ``make test``; the ``self_test`` run on RTL and both netlists; the planted
+       ``[[fault]]`` patches; the release draw (R36)
+     - closed (R36)
+   * - CR7-3
+     - high
+     - With ``scan_en`` at 0 a SAT proof on the capture model calls the faults of the scan path and scan enable
+       undetectable, some 14,000 of them, which would have been dropped as redundant; clock-tree faults fitted no
+       class; and the faults that the SRAMs' unknown read data block would have left the denominator.
+     - The chain test is fault simulated in shift mode, and a fault of the shift paths that it misses is counted as
+       undetected, never redundant. Tied needs the stuck value in capture and, on those paths, in shift. Clock pins
+       carry a pulse, so tree and gate faults take part. Blocked faults stay in the denominator.
+     - ``make atpg-coverage`` (classes), the chain test's figures in the ATPG record, ``make pattern-sim-forced``
+       (forced faults, chain-test faults among them) (R35, and on the closing netlist with observe points, R41)
+     - closed (R35, R41)
+   * - CR7-4
+     - medium
+     - The self-test's power had no bar, while all six SRAMs at once take some 43 to 60 mW against the block's 42.32
+       mW, and the 3% drop bar (0.162%) decides nothing.
+     - Two slots of two template SRAMs and one spectrum SRAM; the self-test stays within the functional goal of
+       43.0 mW, measured by ``signoff/charlock_cpe_bist.toml`` with the test of all six SRAMs as its workload.
+     - that configuration's ``power`` and ``ir`` checks (R36, and on the closing layout, R41)
+     - closed (R41)
+   * - CR7-5
+     - medium
+     - The goals were to follow the size table with no ceiling, while the outline is fixed and the floorplan check
+       fails above 53.5% utilization (R31 51.82%).
+     - The ceiling is stated, and the design gave way first: the collars compare after the capture registers that
+       the functional reads already use, with no read register of their own but for port A of the spectrum SRAMs,
+       and the sequences drive the self-test pins with no pin registers in the collars.
+     - the floorplan check on the first placed trial (R34: 53.43% against 53.5%); the observe points, which the scan
+       stage adds, counted on top of the floorplan's figure (R40: 53.32%)
+     - closed (R34, R40)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

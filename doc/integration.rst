@@ -2,10 +2,10 @@ Charlock-CPE integration notes
 ==============================
 
 Charlock-CPE is delivered as one flat hard macro, ``charlock_cpe``, of 1910.88 x 1273.86 um in IHP SG13G2. These
-notes give what the chip needs around it, as the layout of release 1.6 was built and read back (runs R31 and R32);
-what changed since earlier releases is in :doc:`release_notes`. Release 1.6 replaces release 1.5 in the chip's next
-revision with the same pins, supply straps, function and ``ID`` (0x4350_0310); it is a layout of its own, so every
-mask is new, and its spare cells are complete again. Ports,
+notes give what the chip needs around it, as the layout of release 1.7 was built and read back (runs R41 and R42);
+what changed since earlier releases is in :doc:`release_notes`. Release 1.7 replaces release 1.6 in the chip's next
+revision with the same pins and supply straps, the function of release 1.6 with the memory self-test's registers, and
+``ID`` 0x4350_0410; it is a layout of its own, so every mask is new. Ports,
 registers and their behaviour are specified in :doc:`interface`, and the design itself in :doc:`specification`.
 
 Outline and pins
@@ -64,13 +64,14 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
 by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
-TopMetal2 grid of about 635 um pitch would cross it, and reads 0.162% (1.95 mV) of the supply at the worst instance
-in release 1.6 (run R31). Release 1.6 joins the rails to the straps through via stacks two cuts across, where
-release 1.4 had the straps' full 4 um (0.088%, 1.05 mV, R24), to free routing tracks under the straps. The block
-draws 42.32 mW at 7.60 ns on the bench's workload at the typical corner, 5.99 mW of it in the clock trees (run R31;
-41.68 and 5.24 mW in release 1.4, 41.69 and 5.25 mW in release 1.5). A chip grid that joins each strap at least that
-often keeps the macro's share of the drop at that level. The chip's own drop adds to this, so the chip's budget for
-the supply must leave the macro that share.
+TopMetal2 grid of about 635 um pitch would cross it, and reads 0.156% (1.87 mV) of the supply at the worst instance
+in release 1.7 (run R41; 0.162% in release 1.6). The rails join the straps through via stacks two cuts across, as
+in release 1.6. The block draws 42.67 mW at 7.60 ns on the bench's functional workload at the typical corner, 6.33
+mW of it in the clock trees (run R41; 42.32 and 5.99 mW in release 1.6). The memory self-test draws 25.09 mW over the
+test of all six SRAMs at 7.60 ns (``signoff/charlock_cpe_bist.toml``, its own ``power`` and ``ir`` checks, R41), with
+a static drop of 0.100% (1.20 mV), so the supply and grid that serve the function serve the self-test too. A chip grid that
+joins each strap at least that often keeps the macro's share of the drop at that level. The chip's own drop adds to
+this, so the chip's budget for the supply must leave the macro that share.
 
 Chip straps on TopMetal2 may run over the macro. Where such a strap is wider than 5 um and runs beside another for
 over 50 um, the two must stand at least 5 um apart (the kit's TM2.bR). The macro adds no TopMetal2 shape of its own,
@@ -90,23 +91,27 @@ paths:
 ========= ============================ ============================
 Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
 ========= ============================ ============================
-``clk``   1.050 to 1.685 ns            0.479 to 0.764 ns
-``pclk``  0.750 to 0.940 ns            0.317 to 0.413 ns
+``clk``   0.272 to 1.744 ns            0.124 to 0.793 ns
+``pclk``  0.742 to 0.875 ns            0.316 to 0.377 ns
 ========= ============================ ============================
 
-These are the figures of release 1.6's views (run R31). Releases 1.4 and 1.5 had 1.014 to 1.706 ns and 0.430 to 0.704
-ns on ``clk``, and 0.766 to 0.856 ns and 0.307 to 0.345 ns on ``pclk``. On the sign-off extraction the flops of
-``clk`` spread from 1.610 to 1.810 ns at the slow corner in release 1.6 (1.642 to 1.848 ns in release 1.4).
+These are the figures of release 1.7's views (run R41). Release 1.6 had 1.050 to 1.685 ns and 0.479 to 0.764 ns on
+``clk``, and 0.750 to 0.940 ns and 0.317 to 0.413 ns on ``pclk``. The early end of ``clk`` is the lower west template
+SRAM's clock pin, which the tree stage moved to an upper net of the tree, the nearest that arrives early enough
+(0.310 ns on the sign-off extraction; the sixteen SRAM clock pins arrive from 0.310 to 1.709 ns); every flop of
+``clk`` arrives from 1.572 ns. On the sign-off extraction the flops of ``clk`` spread over 0.283 ns at the slow corner, the latest at
+1.855 ns, over the project's bar of 0.25 ns (release 1.6: 1.610 to 1.810 ns; see the README's status).
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
 registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
-A chip balanced to release 1.5's views and given release 1.6 moves its balance point by the difference of the
-largest insertion delays: for ``clk`` 0.021 ns later than 1.6's own at the slow corner (1.706 against 1.685 ns) and
-0.060 ns earlier at the fast one (0.704 against 0.764 ns), for ``pclk`` 0.084 and 0.068 ns earlier. The port groups
-keep their budgets at both balance points (``make views-check`` at release 1.6's, ``make views-check-release15`` at
-release 1.5's, run R31), with the margins of the next section. A tree that balances ``clk`` to its earliest register
-instead leaves the spectrum input 32 ps short of hold at the fast corner (as 1.4 left it none), and the result ready
-input 31 ps of hold; ``pclk`` balanced to its earliest register keeps the APB inputs 123 ps.
+A chip balanced to release 1.6's views and given release 1.7 moves its balance point by the difference of the
+largest insertion delays: for ``clk`` 0.059 ns earlier than 1.7's own at the slow corner (1.685 against 1.744 ns) and
+0.029 ns earlier at the fast one (0.764 against 0.793 ns), for ``pclk`` 0.065 and 0.036 ns later. The port groups
+keep their budgets at both balance points (``make views-check`` at release 1.7's, ``make views-check-release16`` at
+release 1.6's, run R41), with the margins of the next section. A tree that balances ``clk`` to its earliest clock pin
+instead, the SRAM's above, would leave the spectrum input 331 ps and the result ready input 311 ps short of hold at
+the fast corner, so the chip must balance to the largest insertion delay; ``pclk`` balanced to its earliest register
+keeps the APB inputs 157 ps.
 
 Port budgets
 ------------
@@ -122,18 +127,18 @@ beside the sensor receiver.
 ============================== ========= ============ ============================ ============================
 Group                          Clock     Outside      Setup slack, slow            Hold slack, fast
 ============================== ========= ============ ============================ ============================
-spectrum input                 ``clk``   5.53 ns      0.650 ns (0.629) [0.531]     0.254 ns (0.194) [0.274]
-``s_axis_tready``              ``clk``   5.53 ns      1.080 ns (1.102) [1.042]     0.212 ns (0.273) [0.227]
-``m_axis_tready``              ``clk``   3.83 ns      1.554 ns (1.532) [1.645]     0.317 ns (0.257) [0.264]
-results and ``line_sync``      ``clk``   3.83 ns      2.048 ns (2.070) [1.970]     0.104 ns (0.165) [0.122]
-APB inputs                     ``pclk``  8 ns         9.293 ns (9.377) [8.915]     0.220 ns (0.152) [0.135]
-APB outputs                    ``pclk``  8 ns         9.936 ns (9.852) [9.825]     0.182 ns (0.250) [0.187]
+spectrum input                 ``clk``   5.53 ns      0.486 ns (0.544) [0.650]     0.338 ns (0.309) [0.254]
+``s_axis_tready``              ``clk``   5.53 ns      1.214 ns (1.155) [1.080]     0.145 ns (0.174) [0.212]
+``m_axis_tready``              ``clk``   3.83 ns      1.446 ns (1.504) [1.554]     0.357 ns (0.328) [0.317]
+results and ``line_sync``      ``clk``   3.83 ns      2.242 ns (2.184) [2.048]     0.074 ns (0.103) [0.104]
+APB inputs                     ``pclk``  8 ns         8.900 ns (8.835) [9.293]     0.218 ns (0.254) [0.220]
+APB outputs                    ``pclk``  8 ns         9.998 ns (10.062) [9.936]    0.211 ns (0.174) [0.182]
 ============================== ========= ============ ============================ ============================
 
 The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every input
 through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside: with the chip
-balanced to release 1.6's own largest insertion delay (``make views-check``, run R31), in parentheses to release 1.5's
-(``make views-check-release15``, R31), and in brackets release 1.5's figures, which are release 1.4's (R24, R26). The
+balanced to release 1.7's own largest insertion delay (``make views-check``, run R41), in parentheses to release 1.6's
+(``make views-check-release16``, R41), and in brackets release 1.6's figures at its own (R31). The
 hold column assumes an outside path of at least 0 ns. At a longer period the setup slacks grow by the difference.
 
 As in release 1.4, ``m_axis_tready`` reaches only the output stage's handshake registers, ``line_sync``'s register and
@@ -153,13 +158,15 @@ Resets
 ``rst_n`` and ``presetn`` are active low and may be asserted asynchronously. Each is released inside the macro
 through a two-stage synchronizer of its own clock, so the chip does not need to synchronize them. Each reset must
 stay low for at least 60 ns, and both clocks must run while either reset is low. No order between the two resets is
-required. In ``shift`` both resets must be held high.
+required. In ``shift`` and ``capture`` both resets must be held high, but in the chain test's first cycle, which holds
+them low with ``test_mode`` at 1 to clear every flop that has a reset.
 
 The templates survive both resets. After a core reset they are still valid, but ``CTRL.ENABLE`` and the
-configuration registers are cleared and must be written again.
+configuration registers are cleared and must be written again. A core reset also ends a running memory self-test; the SRAMs are back on
+their functional ports before the reset ends, and the templates must then be loaded again.
 
-Scan
-----
+Scan and production test
+------------------------
 
 The macro has full scan in eight chains of muxed scan flops, stitched by location. Chains 0 to 6 are clocked by
 ``clk`` and chain 7 by ``pclk``. Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``, and its first and
@@ -169,25 +176,73 @@ last flop are clocked straight from the tree, not through a clock gate.
 Chain   0         1        2       3       4       5       6       7
 ======= ========= ======== ======= ======= ======= ======= ======= =======
 Clock   ``clk``   ``clk``  ``clk`` ``clk`` ``clk`` ``clk`` ``clk`` ``pclk``
-Length  587       583      583     583     583     583     583     88
+Length  630       626      626     626     626     626     624     88
 ======= ========= ======== ======= ======= ======= ======= ======= =======
 
-These are the chains of release 1.6, stitched anew by location (run R31); release 1.4 had 587, 583, 583, 583, 583,
-583, 581 and 88, and release 1.5 588 and 582 in chains 0 and 6 with its two taken spare flops. The 24 spare flops are
-in no chain (see Spare cells).
+These are the chains of release 1.7, stitched anew by location (run R41), 4,472 flops: the functional flops and the
+eight observe flops of the SRAMs' inputs (below). The 24 spare flops are in no chain (see Spare cells). The order of each chain, and its inversion from ``scan_in`` to ``scan_out`` (none in this release), are
+in the STIL view's scan structures and in ``build/atpg/patterns.json``.
 
 =============== ============= ============== ==========================================================
 Mode            ``scan_en``   ``test_mode``  Notes
 =============== ============= ============== ==========================================================
 functional      0             0              both resets through their synchronizers
 shift           1             1              both clocks at up to 25 MHz, ``rst_n`` and ``presetn`` high
-capture         0             1              reset synchronizers bypassed, so the reset pins act at once
+capture         0             1              one clock pulse at up to 25 MHz; reset synchronizers bypassed
 =============== ============= ============== ==========================================================
 
-Every clock gate's test enable is ``scan_en``, so all gates are open during shift. Shift has been simulated through
-every chain on the final netlist. No ATPG pattern set has been made, and no fault coverage is claimed. Timing is
-signed off in the functional and shift modes only; capture cycles at speed are not timed.
+Every clock gate's test enable is ``scan_en``, so all gates are open during shift. All three modes are signed off,
+capture at 25 MHz with both resets held high.
 
+Test setup and patterns. ``make atpg`` writes the stuck-at pattern set for the final netlist as a STIL view
+(``build/atpg/charlock_cpe.stil``). The tester cycle is 40 ns: inputs change at 0 ns, outputs are strobed at 15 ns and
+a clock pulses from 20 to 30 ns. ``test_mode`` is held at 1 and both resets at 1 throughout, except in the first
+cycle of the chain test, which holds both resets low to clear every flop with a reset. The set begins with that
+chain test, a flush of 0011 through every chain, and then loads each pattern while unloading the one before: each
+pattern is 630 shift cycles with ``scan_en`` at 1 and both clocks pulsing, then one capture cycle with
+``scan_en`` at 0, the pattern's inputs applied, the outputs strobed and one clock pulsed (``clk`` for most,
+``pclk`` for the APB bridge's). The SRAMs' outputs are unknown to the patterns and are strobed nowhere.
+
+.. list-table:: Stuck-at pattern set of the final netlist (run R41)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - faults
+     - 248,660 stuck-at faults on the pins of every standard cell, 179,770 after collapsing
+   * - detected by a capture pattern, by the chain test
+     - 155,178 and 14,652
+   * - tied, unused, redundant (out of the test coverage)
+     - 5,909, 700 and 335
+   * - blocked by the SRAMs, aborted, undetected (in it)
+     - 2,906, 11 and 79
+   * - test coverage, fault coverage
+     - 98.27% and 94.47%, against a bar of 98% on the test coverage
+   * - patterns
+     - 1,479: 1,438 capture ``clk`` and 41 capture ``pclk``
+   * - tester cycles and test time at 25 MHz
+     - 934,517 cycles, 37.4 ms, the chain test's 638 cycles included
+   * - checks
+     - every pattern simulated serially on the final netlist with the kit's cell and SRAM models, no mismatch; 110
+       faults forced one at a time (100 detected by the patterns, drawn at random, and 10 of the chain test) each
+       fail a strobe; the set fails on a netlist with two flops of chain 3 swapped; the STIL view reads back
+
+Observe points. Each SRAM's functional inputs (address, data in and enables of each port) feed XOR trees into eight
+observe flops in the chains (``*.observe_q`` and ``*.observe_east_q`` beside the SRAMs), so the buffers and delay
+cells that drive only those pins are tested by the patterns. The observe flops have no function: in the functional
+mode they load a parity that nothing reads.
+
+The faults that the SRAMs still block are of two kinds: the cells that drive only the self-test's pins (address,
+data and mask, from buffer trees), and the capture and read registers whose data come from an SRAM's read data. The
+memory self-test reaches both in production: it drives every self-test pin and compares every read word in those very
+registers. They are not counted as detected by the patterns.
+
+Memory self-test. Production test starts it after the scan test, or a system at power-on: with ``CTRL.ENABLE`` clear
+and the datapath idle, write ``BIST_CTRL`` with ``SELECT`` 0x3F and ``START``, poll ``BIST_STATUS`` until
+``RUNNING`` clears (30,746 core cycles, 234 us at 131.6 MHz), and read ``DONE`` (0x3F), ``FAIL`` and the failing
+SRAMs' ``BIST_RESULT`` registers (:doc:`interface`, Memory self-test). The templates are then lost, and software
+loads them again. The self-test's power is given under Power.
 
 Spare cells and the version field
 ---------------------------------
@@ -265,11 +320,11 @@ SRAMs
 -----
 
 The six SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (four, templates) and
-``RM_IHPSG13_2P_256x32_c2_bm_bist`` (two, spectrum buffers). Their built-in self-test ports are tied off inside the
-macro. Every ``*_BIST_*`` input (enable, clock, memory, write and read enables, address, data and mask) is tied low,
-the bit masks ``*_BM`` are tied high, and ``A_DLY`` and ``B_DLY`` are tied high as the SRAM datasheet asks. The SRAMs
-are not reached by scan and have no memory test of their own in this macro. Their contents are checked only by the
-functional tests.
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (two, spectrum buffers). Since release 1.7 their self-test ports are driven by the
+macro's memory self-test. Each self-test clock pin is on the same net as its port's functional clock pin, so no edge
+appears when the self-test enable switches, and the read data are timed by the kit's characterized arc from the
+functional clock. The bit masks of the functional ports (``*_BM``) are tied high, and ``A_DLY`` and ``B_DLY`` are
+tied high as the SRAM datasheet asks.
 
 Upstream correction block
 -------------------------
@@ -337,6 +392,9 @@ Hand-off views
      - parasitics of the routed macro, at 1.12 and 0.88 times the nominal capacitance
    * - SDC
      - constraints of the ``func`` and ``shift`` modes, with the budgets given against the clocks themselves
+   * - STIL
+     - the stuck-at pattern set with its test setup, chains and waveform table (``build/atpg/charlock_cpe.stil``,
+       ``make atpg``), read back by ``make stil-check``
 
 Every view is built by ``make views`` from a clean checkout, into ``build/flow/views/``, and ``make views-check``
 reads each back in a fresh session as listed in the release record. ``make lef-compare BASE_LEF=...`` compares the
@@ -354,7 +412,8 @@ What was not checked here
 -------------------------
 
 - Metal density and fill: the GDS has no fill, and the kit's density rules were not run. Fill is the chip's.
-- ATPG and fault coverage: scan is checked by shifting every chain only.
-- SRAM test: the SRAMs' built-in self-test ports are tied off, and no memory test reaches them.
-- Capture timing at speed: only the functional and shift modes are timed.
+- Transition-delay patterns and other at-speed scan tests: the pattern set is stuck-at only, and capture is timed
+  at 25 MHz.
+- The SRAMs' inner defects beyond the self-test's algorithm (March C- on two backgrounds and the mask element), and
+  any retention test.
 - The kit's extra DRC rules run in a separate DRC run of the released layout, not in the routine sign-off run.

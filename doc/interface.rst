@@ -516,6 +516,11 @@ The self-test port of each SRAM has its own multiplexer inside the macro, which 
 clock pins of a port therefore sit on one net, and the self-test enable is steady for at least two cycles before a
 test's first access and after its last, so no functional access meets the switch.
 
+What a driver of release 1.6 sees on release 1.7: ``ID`` reads version 0x04, and the addresses 0x080 to 0x09C, which
+ended with ``apb_pslverr`` before, are the self-test's registers. A driver that never starts a test sees nothing else
+change: the SRAMs stay on their functional ports, and ports, pins, the result word, ``LINE_STATS``, the port budgets,
+throughput, latency and resets are release 1.6's.
+
 APB access
 ~~~~~~~~~~
 

@@ -1,6 +1,39 @@
 Charlock-CPE releases
 =====================
 
+Release 1.7
+-----------
+
+Release 1.7 gives the block its production test, as an all-layer re-spin under release 1.4's outline, pins and
+supply straps: a memory self-test of all six SRAMs, a stuck-at pattern set for the final netlist with its coverage
+and observe points at the SRAMs' inputs, and the scan capture mode timed. ``ID`` reads 0x4350_0410. The functional behaviour, the result word, the port
+budgets, the resets, 128 cycles a point and 156 cycles of latency are release 1.6's. Its closing run is R41 and its
+release record R42; the figures are in the README.
+
+What software sees:
+
+- ``BIST_CTRL`` (0x080), ``BIST_STATUS`` (0x084) and ``BIST_RESULT0`` to ``BIST_RESULT5`` (0x088 to 0x09C). A write
+  of ``BIST_CTRL`` with ``START`` tests the SRAMs that ``SELECT`` names, 30,746 core cycles for all six, and
+  ``BIST_STATUS`` and the results then tell, for each, done, pass or fail, and the first failing address and port.
+  The templates are lost; software reloads them.
+- While a test runs, writes that would enable the input, template accesses and writes of ``BIST_CTRL`` end with
+  ``apb_pslverr`` and change nothing. A start with ``CTRL.ENABLE`` or ``STATUS.BUSY`` set does too.
+- ``ID`` version 0x04. The addresses that read as unmapped before still do, but for 0x080 to 0x09C.
+
+What the chip sees:
+
+- Every mask is new; the LEF's pins and supply straps are release 1.4's, shape for shape.
+- The test mode ``capture`` is signed off at 25 MHz, and a STIL view of the stuck-at patterns comes with the block
+  (:doc:`integration`, Scan and production test): 1,479 patterns, 37.4 ms at 25 MHz, 98.27% test coverage. The
+  chains hold eight observe flops of the SRAMs' inputs besides the functional flops.
+- The self-test draws 25.1 mW at 7.60 ns in the SRAMs' two slots, within the functional power goal.
+- ``clk``'s largest insertion delay is 1.744 ns at the slow corner (release 1.6 1.685 ns); one SRAM clock pin arrives
+  at 0.272 ns, so the chip balances to the largest insertion delay as before.
+
+One of the release's own bars stays open and is listed in ``signoff/pending``: the clock tree at the slow corner, its
+slew at three pins (a repeater ahead of a capture gate and ``pclk``'s root) and the spread of ``clk``'s flops, 0.283
+ns against 0.25 ns.
+
 Release 1.6
 -----------
 

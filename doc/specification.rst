@@ -393,12 +393,70 @@ undetected      a fault of the shift paths that the chain test missed, which ano
 
 Test coverage is detected and chain over all faults less tied, unused and redundant; blocked, aborted and undetected
 stay in the denominator. Fault coverage is over all faults. The patterns are compacted by fault simulation in
-reverse order. ``make atpg-test`` checks the generator on a small circuit whose redundant, tied, unused and missed
-faults are known, and a netlist with a broken chain, which it must refuse.
+reverse order. The solver's results come back in the order of the faults, and each fault's unassigned bits come from
+a random source seeded by that fault, so the set depends on the netlist and the seed alone, whatever the number of
+worker processes (R41: equal files at six and eight; R37 had found the count following the workers' timing). ``make
+atpg-test`` checks the generator on a small circuit whose redundant, tied, unused and missed faults are known, and a
+netlist with a broken chain, which it must refuse.
 
 The blocked faults at the SRAMs' read data (the capture registers' data pins and the read registers behind them) are
 reached in production by the memory self-test, whose compare reads exactly those registers. They are not counted as
 detected here.
+
+Observe points
+~~~~~~~~~~~~~~
+
+In capture an SRAM is a black box, so a fault on a cell that drives only SRAM inputs reaches no scan flop. Each SRAM
+therefore has observe points on its functional inputs: the nets on its address, data-in and enable pins of each
+port, each net once and constants left out, feed a balanced tree of two-input XOR gates into an observe flip-flop.
+One stuck input flips the tree's parity whatever the others hold, so each input is observed on its own. The two
+template SRAMs whose pin edge reaches under a spectrum SRAM have two trees each, split 60 um short of the spectrum
+SRAM's east end, so that no tree wire crosses the channel's mouth there (R40 trial 6). The observe flip-flops are
+clocked from the ``clk`` port net, have their reset held off by a tie cell and join the scan chains by location;
+their output goes nowhere else, so they have no function outside the test modes.
+
+They are made by the flow's scan stage on the netlist (``flow/observe_points.tcl``), not in the RTL: electrical,
+setup and hold repair put buffers and delay cells on these nets, so each XOR input moves after every repair onto the
+net that then drives its pin (``observe_retap`` in ``flow/setup.tcl``), and each XOR stands in the first row beside
+its SRAM's halo, at the mean position of its inputs. Eight flip-flops, 396 XOR gates and 8 tie cells:
+
+============================================ ===== ===== ===================================================
+Observe flip-flop                            Nets  XOR   Pins
+============================================ ===== ===== ===================================================
+``u_spectrum_0.observe_q``                   50    49    port A address, data in, enable; port B address,
+                                                         enable
+``u_spectrum_1.observe_q``                   50    49    the same
+``u_template_store.u_sram0.observe_q``       44    43    data in 0 to 31, address, memory, write and read
+                                                         enables
+``u_template_store.u_sram0.observe_east_q``  32    31    data in 32 to 63
+``u_template_store.u_sram1.observe_q``       76    75    data in, address, the three enables
+``u_template_store.u_sram2.observe_q``       44    43    as ``u_sram0.observe_q``
+``u_template_store.u_sram2.observe_east_q``  32    31    data in 32 to 63
+``u_template_store.u_sram3.observe_q``       76    75    as ``u_sram1.observe_q``
+============================================ ===== ===== ===================================================
+
+The observe points gained what the table below gives (R41's netlist, counted by the cells whose fan-out reaches
+no scan flop but that observe flip-flop, their faults stuck-at 0 and 1 on every pin before collapsing, those that the
+pattern set detects; the trees' own cells are among them). Setup repair re-mapped three XOR gates of
+``u_sram3.observe_q``'s tree into an XNOR, which keeps its parity. Over the whole netlist the blocked faults fell from
+3,727 to 2,906 after collapsing and the test coverage rose from 97.77% to 98.27% (R35, R41).
+
+============================================ ====== ========================================== ========
+Observe flip-flop                            Cells  Of them                                    Faults
+============================================ ====== ========================================== ========
+``u_spectrum_0.observe_q``                   121    49 XOR, 60 buffers, 9 delay cells, 2 inv   582
+``u_spectrum_1.observe_q``                   136    49 XOR, 69 buffers, 18 delay cells         642
+``u_template_store.u_sram0.observe_q``       74     43 XOR, 29 buffers, 2 inverters            382
+``u_template_store.u_sram0.observe_east_q``  43     31 XOR, 8 buffers, 3 delay cells, 1 inv    234
+``u_template_store.u_sram1.observe_q``       193    75 XOR, 111 buffers, 7 inverters           922
+``u_template_store.u_sram2.observe_q``       86     43 XOR, 41 buffers, 2 inverters            430
+``u_template_store.u_sram2.observe_east_q``  34     31 XOR, 3 buffers                          198
+``u_template_store.u_sram3.observe_q``       215    73 XOR, 2 XNOR, 138 buffers, 2 inverters   1,010
+total                                        902                                               4,400
+============================================ ====== ========================================== ========
+
+The self-test's data and mask pins, driven from two bits each through buffer trees, are not observed;
+their faults stay blocked, and the self-test's own writes and reads reach them.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -759,6 +817,11 @@ above the request's estimate of 34,500 cells and 570,000 um2, so the goals follo
 repair: 35,800 placed cells and 582,000 um2. The floorplan's utilization is 53.05%, within the floorplan check's
 53.5%, so the outline holds.
 
+The observe points are not in the synthesis: the scan stage adds them, 412 cells and 6,314 um2 (396 XOR gates, 8 scan
+flops, 8 tie cells, which tie sharing later merges). With them the floorplan's cells take 53.32% of the core, still
+within 53.5%. The first trial that met the layout bars with them (R40 trial 6, the layout of R41) placed 35,430
+cells and 580,405 um2, within the goals, which therefore stand.
+
 The lane count dominates the area. We build 16 lanes. The only other lane count that divides the 64 lags within the
 accepted range of 8 to 16 is 8, and it is taken only if the first synthesis lands far above the estimated size. A point
 then takes 2048 / 8 = 256 array cycles, the latency limit becomes 288 cycles and the line rate halves to about
@@ -783,18 +846,33 @@ specification and :doc:`interface` by an engineer other than the RTL's author.
        ``FIGURE cycles_per_point`` (goal 128) and ``FIGURE latency_cycles`` (worst point, limit 160)
    * - ``backpressure``
      - stalls of ``m_axis_tready``, no lost or reordered result, latency of the points after a stall
-   * - ``framing``
-     - short, long and misflagged spectra, early and missing start of line, abort words
-   * - ``corners``
-     - threshold, window-edge, clamp and saturation cases
+   * - ``framing_corners``
+     - short, long and misflagged spectra, early and missing start of line, abort words; then threshold,
+       window-edge, clamp and saturation cases (the former runs ``framing`` and ``corners``, one after the other
+       since release 1.7)
+   * - ``self_test`` (release 1.7)
+     - eight self-tests of all six SRAMs, each with the faults that ``tests/cases/sram_faults.txt`` plants through
+       the SRAM models (a bit stuck at 0 and at 1, a write that flips a bit of another word, a mask that lets a bit
+       through, in each SRAM and through each port of a spectrum SRAM), each reported with its SRAM, port and
+       address; a core reset after a failing test; a start that selects nothing; clean tests of all six SRAMs, of
+       the second slot and of single SRAMs, each measured against its length; traffic after the tests
    * - ``config``
      - changes of ``THRESHOLD`` and ``AMP_SHIFT`` in traffic
    * - ``registers``
-     - every register and template word written and read back, error responses
+     - every register and template word written and read back, error responses; since release 1.7 the self-test's
+       registers, the refused starts (with ``CTRL.ENABLE`` set, with ``STATUS.BUSY`` set, during a test), the
+       refused writes and template accesses during a test, the input held off during a test, a test of all six SRAMs
+       whose window is the self-test's power workload (``FIGURE bist_start_ns``, ``bist_end_ns``, ``bist_cycles``),
+       the SRAMs' contents after it, and traffic with the templates reloaded
    * - ``core_reset``
-     - core reset alone in mid-traffic at minimum length, first access and first beat after it
+     - core reset alone in mid-traffic at minimum length, first access and first beat after it; since release 1.7 a
+       core reset at every element, background and port boundary of a slot, in each cycle of the windows where the
+       enables switch (a test's start, the change of slot, a test's end), at 16 seeded cycles and once in test mode,
+       each followed by an access in the first cycle after it, the self-test's registers and a word of each template
+       SRAM, then traffic
    * - ``apb_reset``
-     - APB reset alone during accesses, access in the first cycle after it
+     - APB reset alone during accesses, access in the first cycle after it; since release 1.7 an APB reset during a
+       self-test, which runs on
    * - ``both_resets``
      - both resets together from a random start state
    * - ``reset_in_transfer``
@@ -822,7 +900,34 @@ fails unless each pair of accessed and read SRAMs gets at least five reads and t
 it for coverage and mutants; a release counts only the testbench above.
 
 RTL assertions check that the two ports of a spectrum SRAM never address one word in one cycle and that the writer
-never overwrites a word that the array still has to read.
+never overwrites a word that the array still has to read. Since release 1.7 the benches run the SRAMs on the project's
+models (``tb/models``), which equal the kit's (``make sram-model-compare``, 200,000 cycles of random traffic on every
+port with the self-test enables switching, and a copy with a broken mask that must differ). The models assert, at the
+macro's pins, that each self-test clock pin sits on its functional clock's net and that the self-test enable is steady
+for two edges around every access; with ``+sram_faults=FILE`` they plant the listed faults in the self-test of the
+listed number. Planted RTL faults of the self-test (``tests/faults/bist_*.patch``) must each fail the bench.
+
+Surviving mutants. The release draw (the main bench alone) catches 26 of 30 mutants over all modules and 19 of 20 in
+control logic. Of release 1.6's survivors, the generator of the synchronous reset (17) is now caught by the self-test's
+reset cases, and a draw with the self-test's RTL gave three new ones, two of which the main bench now kills: the mask
+element's last word (a mask fault planted in the last word of four SRAMs) and the test-mode branch of the
+synchronous reset (a core reset and a self-test in test mode). The survivors are these, and no port can tell any of
+them apart:
+
+- The self-test read enable of template collar 3 stuck at 1. It matters only where the enable and a write are both
+  high, when the macro returns the written word on its read data; the capture register takes the read data only a
+  cycle after a read operation, which has overwritten them, and the functional port is not selected then.
+- Bit 1 of the word compare in the input stage's ready rule stuck at 1, and ``!next_possible`` inverted in the term
+  that chooses it. At 16 lanes the first-beat rule admits a spectrum only when the running point reads words 12 and
+  above, so the word rule never holds ``s_axis_tready`` low; it stays as a guard for an 8-lane build, and its RTL
+  assertion runs in every bench run.
+- ``clk`` inverted at the clock pin of the register file's read-back gate for the high template half. The gate then
+  opens on the falling edge and the register takes ``tpl_rdata[63:32]`` half a cycle later, while the template SRAM
+  holds that word for the whole cycle; without delays the value is the same, and the APB read that returns it comes
+  cycles later. The real edge is judged by the timing checks.
+- ``u_mac_array.product_last_q`` never reset. The flag is loaded in every cycle and only feeds the lanes' sum-register
+  enable; a flag left at 1 by a reset makes the lanes copy their accumulators into the sum registers once, and the
+  peak stage reads them only after a pass of a new point has captured them again.
 
 Project scripts check what the sign-off run does not measure. A scan shift simulation passes a pattern through every
 chain. A short four-state simulation shows that no control output is unknown after reset. A timing script reports the
@@ -1212,6 +1317,59 @@ gate's leaf in release 1.5's first layout fed only gates and buffers, and a flop
 against 1.64 to 1.85 ns at the flops). The routed stage checks the distance from each control-logic cell to the
 nearest spare flop against 205 um, and moves a spare group's flops onto free sites towards a cell beyond it, or the
 cell towards them where no site is free; in the closing layout one inverter of the line statistics moved 20 um.
+
+
+Release 1.7: production test
+----------------------------
+
+Release 1.7 adds the block's production test and is an all-layer re-spin under release 1.4's outline, pins and
+supply straps. The function at the ports is release 1.6's with the memory self-test's registers and ``ID``
+0x4350_0410 (:doc:`interface`).
+
+Self-test. The controller, its two sequences and the six collars are described under Memory self-test above. They take
+1,443 cells of the synthesis, and the register file about 170 more for the self-test's registers. Two designs gave
+way to the floorplan check's ceiling of 53.5% (R34): the collars compare after the capture registers that the
+functional reads already use, with a read register of their own only for port A of the spectrum SRAMs, and the
+sequences' registers drive the self-test pins without pin registers in the collars. The first design, with both,
+put the floorplan at 53.43% and could not meet the clock: a compare straight from the SRAM's read data missed setup
+by 0.935 ns at the tree stage.
+
+Scan test. The capture mode is timed (Test, above), and the project's own test generator makes the stuck-at pattern
+set for the final netlist (Test generation, above). Three attempts at judging the shift paths' faults brought the
+coverage to 97.77% (R35); what stood between it and the bar were the cones that no scan flop sees, those of the
+SRAMs' inputs, whose buffers and hold delay cells the layout's repair makes. The observe points (Test generation,
+above) see them, with about 410 cells that the floorplan check's room takes (R40).
+
+Floorplan and placement, each judged in R34, R36 or R40:
+
+- Each collar has a region along its SRAM's pin edge, found by the collar's name and the SRAM's master and
+  orientation: a template collar beyond its SRAM's capture band, a spectrum collar beside the pins
+  (``flow/global_place.tcl``, ``collar_band``). Left free, the south template collars settled 250 um from their
+  capture words, at the lower spectrum SRAM's east corner, where global routing overflowed by 11 tracks.
+- The cells are kept at 15% over each spectrum SRAM's inner east corner, from two gcells inside the SRAM's inner edge to
+  60 um past it and from 60 um west of its east edge to the lane grid (``corner_relief``, ``corner_density``). The
+  register file sits by the lower corner, and with the self-test's registers its write data and read multiplexer nets
+  overflowed the gcells there by 12 tracks; the upper corner overflowed by one once the spare groups moved.
+- The observe points stand in the first row beside each SRAM's halo on its pin edge, each XOR at its inputs, and the
+  two template SRAMs whose pin edge reaches under a spectrum SRAM have two trees each, split 60 um short of the
+  spectrum SRAM's east end; with one tree an SRAM, the tree's wires crossed the channel's mouth there and global
+  routing overflowed by 20 to 29 tracks (R40).
+- The spare groups' centres come from a greedy cover of the control cells: on a 20 um grid, a disc covers the first
+  uncovered square of a sweep from each side in turn, at the square within the radius that covers most, for the
+  smallest radius at which twelve discs suffice, and the sweep whose centres lie nearest the farthest cell wins. The
+  farthest-first centres of release 1.6 left 248 and 261 um once a centre fell into a partial blockage and was
+  legalized out of it, or once the tree moved control logic.
+
+Clock tree. The tree's structure and repairs are release 1.6's. The self-test's clock pins share their ports'
+functional clock nets, so each template SRAM's clock net has two clock pins and each spectrum SRAM's four; they read 48
+to 58 ps at the slow corner. The slew at the slow corner stays over the project's bar of 130 ps: at 17 pins of two clock
+gates' second stages and an upper net in the first closed layout (R36), and at 2 pins of a repeater ahead of a
+capture gate and 1 of ``pclk``'s root in the layout with the observe points (R41), where that repeater also made the
+capture branch the tree's latest and the flops' spread 0.283 ns against the skew bar of 0.25 ns. The repairs tried
+(R36, R40 trials 7 and 8) traded one of these bars against another or against setup.
+
+Hold. Some 400 hold buffers more than in release 1.6 sit on the SRAMs' self-test data and mask pins, which the
+sequences drive across the die (852 in R34 trial 5).
 
 
 Status

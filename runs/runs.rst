@@ -362,3 +362,87 @@ of each run is in the file named in the last column.
      - 
      - ``r33_extra_drc.rst``
 
+   * - R34
+     - ``25a9837``
+     - first synthesis with the memory self-test (29,352 cells, floorplan 53.05%), five layout trials to GDS
+     - +0.499
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 35,491, 578,364 um2
+     - ``r34_layout_trials.rst``
+   * - R35
+     - ``25a9837``
+     - test generation on the trial netlists: three attempts at the coverage bar, 97.77% at best; serial pattern
+       simulation, forced faults, swapped chain flops, STIL read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r35_atpg.rst``
+   * - R36
+     - ``5d7fe1d``
+     - closing run, ``make signoff --record``: SIGNOFF PASS; stuck-at coverage 97.77% and clock slew 164 ps open
+     - +0.469
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,251, 578,135 um2
+     - ``r36_closing.rst``
+   * - R37
+     - ``3ef0a3e``
+     - clean checkout, ``make signoff --release`` on R36's layout: SIGNOFF PASS, DEF equal to R36's; the pattern
+       count followed the test generator's workers (fixed since)
+     - +0.469
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 35,251, 578,135 um2
+     - ``r37_release.rst``
+   * - R38
+     - ``3ef0a3e``
+     - the kit's extra DRC rules on R36's GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r38_extra_drc.rst``
+   * - R39
+     - ``6184bb5``
+     - release 1.6 rebuilt from a clean checkout: final DEF equal to R31's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r39_rebuild.rst``
+   * - R40
+     - ``f537e4b``
+     - observe points at the SRAMs' inputs: an estimate and eight layout trials to GDS (98.27% test coverage, no
+       overflow from trial 6)
+     - +0.534
+     - 0
+     - +0.121
+     - 0
+     - 
+     - 
+     - ``r40_observe_points.rst``
+   * - R41
+     - ``f537e4b``
+     - closing run with the observe points, ``signoff run --record`` and the project's checks: SIGNOFF PASS; test
+       coverage 98.27%; the clock tree's slew and skew open
+     - +0.534
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 35,430, 580,405 um2
+     - ``r41_closing.rst``
