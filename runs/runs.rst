@@ -446,3 +446,23 @@ of each run is in the file named in the last column.
      - 0
      - 35,430, 580,405 um2
      - ``r41_closing.rst``
+   * - R42
+     - ``f2e2d65``
+     - clean checkout, ``make signoff --release``: SIGNOFF PASS, record 23 of 23, DEF and patterns equal to R41's
+     - +0.534
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 35,430, 580,405 um2
+     - ``r42_release.rst``
+   * - R43
+     - ``f2e2d65``
+     - the kit's extra DRC rules on release 1.7's GDS (R41's): no marker
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r43_extra_drc.rst``

@@ -24,13 +24,15 @@ points at the SRAMs' inputs (`make picture`, from the GDS, run R41).
 ![Clock slew at the slow corner](runs/clock_slew.png)
 
 The `clk` tree's pins at the slow corner on the sign-off extraction, each a dot by its slew: blue under 80 ps, green
-to 110 ps, orange to 130 ps, red over the bar (`make clock-slew-picture`, run R41). 4,665 of the 6,998 pins lie under 80 ps, 2,289 from 80 to 110 ps, 42 from 110 to 130 ps and 2 over it, the worst at 152 ps on a repeater ahead of the lower west template SRAM's capture gate.
+to 110 ps, orange to 130 ps, red over the bar (`make clock-slew-picture`, run R41). 4,665 of the 6,998 pins lie
+under 80 ps, 2,289 from 80 to 110 ps, 42 from 110 to 130 ps and 2 over it, the worst at 152 ps on a repeater ahead
+of the lower west template SRAM's capture gate.
 
 ## Targets and results
 
 Release 1.7's figures come from run R41 (`runs/r41_closing.rst`), `signoff run --record` and `make checks` on the
-layout that `make final views` builds from the tree committed as `f537e4b`, and the release run R42
-repeats them in release mode on a clean checkout. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+layout that `make final views` builds from the tree committed as `f537e4b`, and R42 (`runs/r42_release.rst`) repeated
+them in release mode on a clean checkout of `f2e2d65`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.6's figures (R31) are given
 beside them.
 
@@ -63,7 +65,7 @@ beside them.
 | clock gating | at least 91% | 91.7% of flops behind a gate | R41, `make clock-gating` |
 | spare cells | twelve complete groups, every control cell within 210 um of a spare flop, each spare gate on an ungated flop leaf | 252 cells, 24 flops; farthest control cell 204.3 um; every gate on an ungated leaf that clocks flops | R41, `make spare-check` |
 | version field | 0x04 from the tie pairs | 0x04 | R41, `make version-ties` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules in R43 | R41, R42, R43 |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules (862 KLayout rules of the main and extra decks) none | R41, R42, R43 |
 | coverage | 90% of lines and branches | 99.6% and 99.2% by the main bench alone | R41 |
 | mutants | 26 of 30, 14 of 20, the main bench alone at a release | 26 of 30, 19 of 20 (survivors explained in `doc/specification.rst`, Verification) | R41 |
 | planted faults | each caught | 13 of 13 (the flag's terms, the version, five of the self-test) | R41, `faults` |
@@ -94,8 +96,11 @@ apart (R43).
 
 Release 1.7 is built from a clean checkout by `make signoff` at eight threads (`make final views` for the layout and
 views alone, `make atpg` for the pattern set); `build/flow/final/`, `build/flow/views/` and `build/atpg/` hold them.
-R41 recorded its figures from the tree committed as `f537e4b`, and R42 runs `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout. What changed for software and for the chip is in `doc/release_notes.rst`,
+R41 recorded its figures from the tree committed as `f537e4b`, and R42 ran `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of `f2e2d65`: SIGNOFF PASS in release mode with the record's 23 figures met, the final DEF and the
+pattern set equal to R41's (DEF MD5 sum `fd61bbcb`), every project check passing but the clock tree's listed row,
+which reports open, and the make exiting 0 in 33 minutes (`runs/r42_release.rst`). Later commits change the run
+records and documents only. What changed for software and for the chip is in `doc/release_notes.rst`,
 `doc/interface.rst` and `doc/integration.rst`. The self-test's first closed layout, before the observe points, was
 R36 (`5d7fe1d`), run in release mode by R37 and through the kit's extra DRC rules by R38; it is not a release.
 
