@@ -418,7 +418,8 @@ their output goes nowhere else, so they have no function outside the test modes.
 They are made by the flow's scan stage on the netlist (``flow/observe_points.tcl``), not in the RTL: electrical,
 setup and hold repair put buffers and delay cells on these nets, so each XOR input moves after every repair onto the
 net that then drives its pin (``observe_retap`` in ``flow/setup.tcl``), and each XOR stands in the first row beside
-its SRAM's halo, at the mean position of its inputs. Eight flip-flops, 396 XOR gates and 8 tie cells:
+its SRAM's halo, at the mean position of its inputs. Eight flip-flops, 396 XOR gates and 8 tie cells, which tie
+sharing later merges into the shared ones:
 
 ============================================ ===== ===== ===================================================
 Observe flip-flop                            Nets  XOR   Pins
@@ -438,7 +439,7 @@ Observe flip-flop                            Nets  XOR   Pins
 The observe points gained what the table below gives (R41's netlist, counted by the cells whose fan-out reaches
 no scan flop but that observe flip-flop, their faults stuck-at 0 and 1 on every pin before collapsing, those that the
 pattern set detects; the trees' own cells are among them). Setup repair re-mapped three XOR gates of
-``u_sram3.observe_q``'s tree into an XNOR, which keeps its parity. Over the whole netlist the blocked faults fell from
+``u_sram3.observe_q``'s tree into one XOR and two XNOR gates, which keep its parity. Over the whole netlist the blocked faults fell from
 3,727 to 2,906 after collapsing and the test coverage rose from 97.77% to 98.27% (R35, R41).
 
 ============================================ ====== ========================================== ========
