@@ -19,6 +19,10 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/atspeed.sdc"]
+
 # The project's SRAM models equal the kit's (make sram-model-compare) and can plant a fault for the self-test
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
