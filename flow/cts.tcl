@@ -92,6 +92,41 @@ proc buffer_weak_gates {} {
     puts "clock: of the clock gates over a load slew of $::clock_leaf_aim ns, $moved have their one buffer moved beside them and $added take a buffer at their output"
 }
 
+# Each functional clock gate stands at the middle of its loads before the tree is built, so that the builder hangs it
+# on a leaf of the region that it clocks and its own branch stays short. The placer had put some gates beside their
+# enable logic, up to hundreds of microns from their flops, and the routed stage then put a repeater ahead of one
+# (R41). The enable paths have most of a period to spare.
+proc gates_to_loads {} {
+    set block [ord::get_db_block]
+    set moved 0
+    set distances {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match g_spare* [$inst getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        lassign [$inst getLocation] x y
+        lappend distances [expr {(abs($x - $cx) + abs($y - $cy)) / double([$block getDbUnitsPerMicron])}]
+        $inst setLocation $cx $cy
+        incr moved
+    }
+    set distances [lsort -real $distances]
+    puts [format "clock: %d clock gates moved to the middle of their loads, by %.1f um at most, median %.1f um" $moved \
+        [lindex $distances end] [lindex $distances [expr {[llength $distances] / 2}]]]
+    detailed_placement
+}
+gates_to_loads
+
 # Trees. Liberty's fanout limit of 8 binds the clock nets too, so clusters keep to it.
 # Leaf buffers are the smallest that drive a cluster; larger ones cost 0.6 mW more in the leaves' own switching.
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
@@ -107,9 +142,29 @@ foreach clock {clk pclk} {
     if {$bare} { insert_buffer -buffer_cell sg13g2_buf_8 -net $clock -buffer_name ${clock}_root -net_name ${clock}_root }
 }
 
-# The SRAMs' read paths bind, so their clock pins are clocked early. Each moves from its leaf to a net of the same
-# tree that arrives at least sram_clock_advance sooner and passes within reach of the pin, with room under the
-# fanout limit. Of those, the latest is taken. Hold at the SRAMs' inputs gains from it too.
+# Each root buffer stands beside its clock port. The builder put pclk's root 520 um from the pin, and the port's wire
+# to it then missed the slew bar at the slow corner (R41).
+foreach clock {clk pclk} {
+    set port [$block findBTerm $clock]
+    set loads [lmap load [[$port getNet] getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$root getLocation] rx ry
+    set distance [expr {(abs($rx - $px) + abs($ry - $py)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance <= $clock_root_reach} continue
+    $root setLocation $px $py
+    puts [format "clock: %s's root %s moves beside its pin, from %.1f um" $clock [$root getName] $distance]
+}
+detailed_placement
+
+# The SRAMs' read paths bind, so their clock pins are clocked early, as the specification plans. Each moves from its
+# leaf to a net of the same tree that arrives between sram_clock_advance and sram_clock_advance_max sooner and passes
+# within reach of the pin, with room under the fanout limit. Of those, the latest is taken; where none is, the pin
+# stays on its leaf. Hold at the SRAMs' inputs gains from it too. Without the lower bound one pin went to the root
+# net, 1.3 ns ahead of the flops (R41).
 proc pin_arrival {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     return [get_property $pin arrival_max_rise]
@@ -133,11 +188,12 @@ foreach inst [$block getInsts] {
         set leaf [$iterm getNet]
         set root [tree_root $leaf]
         set latest [expr {[pin_arrival $iterm] - $sram_clock_advance}]
+        set earliest [expr {[pin_arrival $iterm] - $sram_clock_advance_max}]
         set best NULL
         set best_arrival 0.0
         foreach item $tree_nets {
             lassign $item net net_root arrival
-            if {$net_root ne $root || $arrival > $latest || $arrival <= $best_arrival} continue
+            if {$net_root ne $root || $arrival > $latest || $arrival < $earliest || $arrival <= $best_arrival} continue
             set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
             if {[llength $loads] >= $clock_cluster_size || ([dict exists $taken $net] && [dict get $taken $net] ne [$inst getName])} continue
             set near 0
@@ -347,6 +403,11 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# The tree's slews on the placement estimate at the slow corner, which the routed stage compares with the extraction
+set channel [open $build/4_1_cts_clock_slews.txt w]
+foreach {name slew} [clock_tree_slews] { puts $channel [list $name $slew] }
+close $channel
 
 write_db $build/4_1_cts.odb
 write_def $build/4_1_cts.def

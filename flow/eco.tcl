@@ -255,6 +255,7 @@ set spread [expr {$high - $low}]
 puts [format "eco: clk flops arrive %.3f to %.3f ns, median %.3f, spread %.3f ns against %.3f" $low $high $median \
     $spread $clock_skew_target]
 
+clock_estimate_error $build/4_1_cts_clock_slews.txt
 set clock_slew [clock_tree_worst_slew]
 puts [format "eco: worst clock slew %.3f ns against %.3f" $clock_slew $clock_extracted_aim]
 if {[lindex [spare_farthest] 0] > $spare_reach} { incr failing }

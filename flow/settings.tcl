@@ -54,6 +54,8 @@ set clock_cluster_size 8
 set clock_max_skew 0.08
 set sram_clock_reach 150.0
 set sram_clock_advance 0.4
+set sram_clock_advance_max 0.8
+set clock_root_reach 100.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2
 set clock_tree_options {-root_buf sg13g2_buf_16}

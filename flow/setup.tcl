@@ -665,6 +665,58 @@ proc repair_clock_slews {} {
 }
 
 # The worst slew at any load of the clk and pclk trees, on the parasitics loaded
+# Slew at every pin of both trees, as {pin slew} pairs, on the parasitics loaded
+proc clock_tree_slews {} {
+    set block [ord::get_db_block]
+    set result {}
+    foreach clock {clk pclk} {
+        set queue [list [[$block findBTerm $clock] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            foreach load [$current getITerms] {
+                if {[$load isOutputSignal]} continue
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match g_spare* [$inst getName]]} continue
+                set name [$inst getName]/[[$load getMTerm] getName]
+                set slew [get_property [get_pins $name] slew_max]
+                if {[string is double -strict $slew]} { lappend result $name $slew }
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend queue [[$inst getFirstOutput] getNet]
+                } elseif {$master eq "sg13g2_slgcp_1"} {
+                    lappend queue [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+    }
+    return $result
+}
+
+# The tree's slews on the placement estimate against the extraction: each pin's ratio, over the pins in the file
+# that the tree stage wrote, at the slow corner
+proc clock_estimate_error {file} {
+    if {![file exists $file]} { puts "clock: no estimate file $file"; return }
+    set estimate [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} { dict set estimate [lindex $line 0] [lindex $line 1] }
+    close $channel
+    set ratios {}
+    set worst_pin ""
+    foreach {name slew} [clock_tree_slews] {
+        if {![dict exists $estimate $name] || [dict get $estimate $name] < 0.02} continue
+        set ratio [expr {$slew / [dict get $estimate $name]}]
+        lappend ratios $ratio
+        if {$slew > 0.1 && ($worst_pin eq "" || $ratio > [lindex $worst_pin 1])} { set worst_pin [list $name $ratio $slew] }
+    }
+    if {![llength $ratios]} { puts "clock: no tree pin in $file matched"; return }
+    set ratios [lsort -real $ratios]
+    set n [llength $ratios]
+    puts [format "clock: extracted slew over the placement estimate at %d tree pins: median %.3f, 90%% %.3f, 99%% %.3f, largest %.3f" \
+        $n [lindex $ratios [expr {$n / 2}]] [lindex $ratios [expr {$n * 9 / 10}]] [lindex $ratios [expr {$n * 99 / 100}]] \
+        [lindex $ratios end]]
+    if {$worst_pin ne ""} { puts [format "clock: largest ratio over 0.1 ns: %s, %.3f, %.3f ns" {*}$worst_pin] }
+}
+
 proc clock_tree_worst_slew {} {
     set block [ord::get_db_block]
     set worst 0.0
