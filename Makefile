@@ -38,7 +38,7 @@ bench:
 CI_JOBS ?= 8
 
 test ci: model-test
-	$(MAKE) sram-model-compare sram-model-compare-bad atpg-test
+	$(MAKE) sram-model-compare sram-model-compare-bad atpg-test atspeed-test
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(CI_JOBS)
 	$(MAKE) flow-ci
 	$(MAKE) equivalence

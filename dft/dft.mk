@@ -1,4 +1,4 @@
-# Stuck-at test generation, the pattern views and the serial pattern simulation
+# Stuck-at and at-speed test generation, the pattern views and the serial pattern simulations
 
 ATPG_BUILD ?= build/atpg
 ATPG_NETLIST ?= $(CHECK_NETLIST)
@@ -9,7 +9,9 @@ ATPG_TEST ?= build/atpg_test
 SWAP_CHAIN ?= 3
 SWAP_POSITION ?= 300
 
-.PHONY: atpg atpg-coverage pattern-sim pattern-sim-forced pattern-sim-swapped stil-check atpg-test
+.PHONY: atpg atpg-coverage pattern-sim pattern-sim-forced pattern-sim-swapped stil-check atpg-test \
+        atspeed atspeed-coverage atspeed-sim atspeed-sim-forced atspeed-sim-no-capture atspeed-sim-swapped \
+        atspeed-stil-check atspeed-test
 
 $(ATPG_BUILD)/summary.json: $(ATPG_NETLIST) dft/atpg.py dft/circuit.py dft/patterns.py dft/faultsim.cpp
 	mkdir -p $(ATPG_BUILD)
@@ -93,3 +95,97 @@ atpg-test:
 	  > $(ATPG_TEST)/broken.log 2>&1
 	grep -q "chain 0 does not reach scan_out" $(ATPG_TEST)/broken.log
 	@echo "PASS atpg-test: known classes, patterns and forced faults on the small circuit; a broken chain refused"
+
+# At-speed (launch on capture) test generation on the same netlist, after the stuck-at set, whose redundant faults
+# and vectors it reads
+ATSPEED_BUILD ?= build/atspeed
+ATSPEED_BAR ?= 85
+ATSPEED_THREADS ?= $(ATPG_THREADS)
+
+$(ATSPEED_BUILD)/summary.json: $(ATPG_BUILD)/summary.json dft/atspeed.py dft/atpg.py dft/circuit.py dft/patterns.py \
+                               dft/faultsim.cpp
+	mkdir -p $(ATSPEED_BUILD)
+	$(CHECK_PYTHON) dft/atspeed.py $(ATPG_NETLIST) $(ATPG_LIBERTY) $(ATPG_BUILD)/undetected.txt $(ATPG_BUILD)/patterns.vec \
+	  $(ATSPEED_BUILD) --threads $(ATSPEED_THREADS) > $(ATSPEED_BUILD)/run.log 2>&1 || { tail -20 $(ATSPEED_BUILD)/run.log; exit 1; }
+
+atspeed: $(ATSPEED_BUILD)/summary.json
+
+atspeed-coverage: atspeed
+	@$(RUN_CHECK) atspeed-coverage $(ATSPEED_BUILD)/coverage.log '^faults|^test|^scan' \
+	  $(CHECK_PYTHON) dft/atspeed_coverage.py $(ATSPEED_BUILD)/summary.json $(ATSPEED_BAR)
+
+# Every at-speed pattern shifted in, launched, captured and shifted out on the netlist, the functional inputs changed
+# at each launch edge; the same compiled testbench takes the forced transition faults, and the set with its capture
+# pulses left out, which must fail
+atspeed_build = rm -rf $(2) && $(CHECK_COMPILE) --top-module pattern_tb -Mdir $(2) $(ATSPEED_BUILD)/pattern_tb.sv $(1) \
+	$(PATTERN_MODELS) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+atspeed_run = cd $(ATSPEED_BUILD) && $(abspath $(1))/Vpattern_tb $(2) > $(3) 2>&1
+
+atspeed-sim: atspeed $(PATTERN_CELLS)
+	@$(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final)
+	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_final,+vectors=patterns.vec,sim.log) \
+	  || { tail -20 $(ATSPEED_BUILD)/sim.log; exit 1; }
+	@grep "mismatches" $(ATSPEED_BUILD)/sim.log
+	@grep -q "^PATTERNS PASS" $(ATSPEED_BUILD)/sim.log
+	@echo "PASS atspeed-sim: every at-speed pattern's unload as expected, the inputs changed at each launch edge"
+
+atspeed-sim-forced: atspeed $(PATTERN_CELLS)
+	@test -x $(ATSPEED_BUILD)/sim_final/Vpattern_tb || { $(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final); }
+	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_final,+vectors=forced.vec +forces,forced.log) \
+	  || { tail -20 $(ATSPEED_BUILD)/forced.log; exit 1; }
+	@grep "forced faults" $(ATSPEED_BUILD)/forced.log
+	@grep -q "^FORCED FAULTS DETECTED" $(ATSPEED_BUILD)/forced.log
+	@echo "PASS atspeed-sim-forced: each forced late transition makes a strobe fail"
+
+atspeed-sim-no-capture: atspeed $(PATTERN_CELLS)
+	@test -x $(ATSPEED_BUILD)/sim_final/Vpattern_tb || { $(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final); }
+	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_final,+vectors=patterns.vec +no_capture,no_capture.log) || true
+	@! grep -q "^PATTERNS PASS" $(ATSPEED_BUILD)/no_capture.log
+	@grep "mismatches" $(ATSPEED_BUILD)/no_capture.log
+	@echo "PASS atspeed-sim-no-capture: the at-speed set fails with its capture pulses left out"
+
+atspeed-sim-swapped: atspeed $(PATTERN_CELLS)
+	$(CHECK_PYTHON) dft/swap_flops.py $(ATPG_NETLIST) $(ATSPEED_BUILD)/patterns.json $(SWAP_CHAIN) $(SWAP_POSITION) \
+	  $(ATSPEED_BUILD)/swapped.v
+	@$(call atspeed_build,$(ATSPEED_BUILD)/swapped.v,$(ATSPEED_BUILD)/sim_swapped)
+	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_swapped,+vectors=patterns.vec,swapped.log) || true
+	@! grep -q "^PATTERNS PASS" $(ATSPEED_BUILD)/swapped.log
+	@grep "mismatches" $(ATSPEED_BUILD)/swapped.log
+	@echo "PASS atspeed-sim-swapped: the at-speed set fails with two flops of chain $(SWAP_CHAIN) swapped"
+
+# The STIL view of both sets read back, each Pattern block against its vectors
+atspeed-stil-check: atspeed
+	$(CHECK_PYTHON) dft/stil_check.py $(ATSPEED_BUILD)/charlock_cpe.stil stuck_at=$(ATPG_BUILD)/patterns.vec \
+	  at_speed=$(ATSPEED_BUILD)/patterns.vec
+
+# The at-speed generator's own test: a small circuit with known launchable, not-launchable, clock, held and chain
+# faults, its patterns simulated, its late transitions forced, its capture pulses left out (which must fail), its
+# STIL view of both sets read back, and a copy whose launch path is changed, on which the patterns must fail
+ATSPEED_TEST ?= build/atspeed_test
+
+atspeed-test:
+	rm -rf $(ATSPEED_TEST) && mkdir -p $(ATSPEED_TEST)/stuck
+	$(CHECK_PYTHON) dft/atpg.py tests/atpg/small_atspeed.v $(ATPG_LIBERTY) $(ATSPEED_TEST)/stuck --threads 1 \
+	  > $(ATSPEED_TEST)/stuck.log 2>&1 || { tail -20 $(ATSPEED_TEST)/stuck.log; exit 1; }
+	$(CHECK_PYTHON) dft/atspeed.py tests/atpg/small_atspeed.v $(ATPG_LIBERTY) $(ATSPEED_TEST)/stuck/undetected.txt \
+	  $(ATSPEED_TEST)/stuck/patterns.vec $(ATSPEED_TEST) --threads 1 --forced 20 > $(ATSPEED_TEST)/run.log 2>&1 \
+	  || { tail -20 $(ATSPEED_TEST)/run.log; exit 1; }
+	diff tests/atpg/expected_atspeed.txt $(ATSPEED_TEST)/undetected.txt
+	cd $(ATSPEED_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath tests/atpg/small_atspeed.v) $(CELL_MODELS) \
+	  +vectors=patterns.vec > sim.log 2>&1
+	grep -q "^PATTERNS PASS" $(ATSPEED_TEST)/sim.log
+	cd $(ATSPEED_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath tests/atpg/small_atspeed.v) $(CELL_MODELS) \
+	  +vectors=forced.vec +forces > forced.log 2>&1
+	grep -q "^FORCED FAULTS DETECTED" $(ATSPEED_TEST)/forced.log
+	cd $(ATSPEED_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath tests/atpg/small_atspeed.v) $(CELL_MODELS) \
+	  +vectors=patterns.vec +no_capture > no_capture.log 2>&1 || true
+	! grep -q "^PATTERNS PASS" $(ATSPEED_TEST)/no_capture.log
+	$(CHECK_PYTHON) dft/stil_check.py $(ATSPEED_TEST)/charlock_cpe.stil stuck_at=$(ATSPEED_TEST)/stuck/patterns.vec \
+	  at_speed=$(ATSPEED_TEST)/patterns.vec
+	sed 's/\.D(n1)/.D(n0)/' tests/atpg/small_atspeed.v > $(ATSPEED_TEST)/changed.v
+	grep -q "D(n0), .SCD(q0)" $(ATSPEED_TEST)/changed.v
+	cd $(ATSPEED_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath $(ATSPEED_TEST)/changed.v) $(CELL_MODELS) \
+	  +vectors=patterns.vec > changed.log 2>&1 || true
+	! grep -q "^PATTERNS PASS" $(ATSPEED_TEST)/changed.log
+	grep -q "mismatches" $(ATSPEED_TEST)/changed.log
+	@echo "PASS atspeed-test: known classes, patterns, forced late transitions on the small circuit; the set fails without its capture pulses and on a changed launch path"

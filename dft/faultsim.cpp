@@ -106,8 +106,25 @@ void fs_good(void* handle, int input_count, const int* inputs, const uint64_t* i
 // == 0), its site is forced to its stuck value and the difference followed; a pattern detects it where an
 // observed signal is known in both machines and differs. detected[i] gets 1 + the index of the first such
 // pattern; patterns_used is an OR mask of first detections.
+static uint64_t faults_impl(Model& m, int fault_count, const int* sites, const int* values, int* detected,
+                            const uint64_t* init_one, const uint64_t* init_zero);
+
 uint64_t fs_faults(void* handle, int fault_count, const int* sites, const int* values, int* detected) {
-  Model& m = *static_cast<Model*>(handle);
+  return faults_impl(*static_cast<Model*>(handle), fault_count, sites, values, detected, nullptr, nullptr);
+}
+
+// Transition faults of launch on capture: the good values of the capture frame are those last given to fs_good, and
+// init_one and init_zero are every signal's good values in the launch frame. A fault with value v (0 for
+// slow-to-rise, 1 for slow-to-fall) is launched in a pattern where its site holds v in the launch frame and the
+// opposite value in the capture frame; there the site keeps v through the capture, a stuck-at v of that frame, and
+// the difference is followed to the observed signals. Patterns that do not launch it keep the good value at the site.
+uint64_t fs_tfaults(void* handle, int fault_count, const int* sites, const int* values, int* detected,
+                    const uint64_t* init_one, const uint64_t* init_zero) {
+  return faults_impl(*static_cast<Model*>(handle), fault_count, sites, values, detected, init_one, init_zero);
+}
+
+static uint64_t faults_impl(Model& m, int fault_count, const int* sites, const int* values, int* detected,
+                            const uint64_t* init_one, const uint64_t* init_zero) {
   uint64_t first_mask = 0;
   std::vector<int> touched;
   std::priority_queue<int, std::vector<int>, std::greater<int>> events;
@@ -117,6 +134,11 @@ uint64_t fs_faults(void* handle, int fault_count, const int* sites, const int* v
     int site = sites[f];
     uint64_t f1 = values[f] ? ~0ull : 0, f0 = values[f] ? 0 : ~0ull;
     uint64_t excited = values[f] ? m.zero[site] : m.one[site];
+    if (init_one) {
+      excited &= values[f] ? init_one[site] : init_zero[site];
+      f1 = (f1 & excited) | (m.one[site] & ~excited);
+      f0 = (f0 & excited) | (m.zero[site] & ~excited);
+    }
     if (!excited) continue;
     m.epoch++;
     touched.clear();

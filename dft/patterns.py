@@ -76,6 +76,16 @@ class Cycles:
             expected[self.output_index[name]] = value
         self.rows.append(("C" if clock == "clk" else "P", "".join(row), "".join(expected)))
 
+    def launch_capture(self, clock, inputs):
+        """Launch on capture: a settle cycle with scan_en low and no clock, then the cycle in which one clock pulses
+        twice at its functional period, launch and capture. Nothing is strobed in either."""
+        row = self.base_inputs()
+        self.rows.append(("W", "".join(row), "X" * len(self.outputs)))
+        row = self.base_inputs()
+        for name, value in inputs.items():
+            row[self.input_index[name]] = value
+        self.rows.append(("L" if clock == "clk" else "M", "".join(row), "X" * len(self.outputs)))
+
     def flush(self):
         """The chain test: 0011 repeated through every chain, one chain length and eight cycles more. Its first
         cycle holds both resets low, which clears every flip-flop whose reset pin is in use."""
@@ -108,6 +118,119 @@ def write_vectors(cycles, path):
         handle.write(f"# {len(cycles.rows)} cycles, inputs {len(cycles.inputs)}, outputs {len(cycles.outputs)}\n")
         for mode, row, expected in cycles.rows:
             handle.write(f"{mode} {row} {expected}\n")
+
+
+def read_vectors(path):
+    """The (mode, inputs, expected) rows of a vector file written by write_vectors."""
+    rows = []
+    for line in open(path):
+        if line.startswith("#"):
+            continue
+        mode, row, expected = line.split()
+        rows.append((mode, row, expected))
+    return rows
+
+
+# At-speed cycles: one tester cycle of 40 ns in which one clock pulses twice at its functional period, from LAUNCH_NS
+AT_SPEED_PERIODS = {"clk": 7.6, "pclk": 20.0}
+LAUNCH_NS = 5.0
+# tester cycle modes: clocks, scan_en and waveform table
+MODES = {"S": ("11", "1", "tester"), "C": ("10", "0", "tester"), "P": ("01", "0", "tester"),
+         "W": ("00", "0", "tester"), "L": ("10", "0", "atspeed_clk"), "M": ("01", "0", "atspeed_pclk")}
+
+
+def write_stil_sets(path, inputs, outputs, chains, end_parity, sets, clk_period_ns):
+    """Pattern sets as STIL: the tester's waveform table for shift, capture and settle cycles, and one table for each
+    clock's at-speed cycle, whose two pulses run at the functional period: clk at the grade's period (7.60 ns for
+    the 131.6 MHz grade, 8.51 ns for the 117.5 MHz one) and pclk at 20 ns."""
+    periods = dict(AT_SPEED_PERIODS)
+    periods["clk"] = clk_period_ns
+    with open(path, "w") as f:
+        f.write("STIL 1.0;\n\n")
+        f.write(f"Header {{ Title \"Charlock-CPE production test patterns\"; Source \"dft/atpg.py, dft/atspeed.py\"; }}\n\n")
+        f.write("Signals {\n")
+        for name in ["clk", "pclk", "scan_en"] + inputs:
+            f.write(f"  \"{name}\" In;\n")
+        for name in outputs:
+            f.write(f"  \"{name}\" Out;\n")
+        f.write("}\n\n")
+        f.write("SignalGroups {\n")
+        f.write("  \"clocks\" = '\"clk\" + \"pclk\"';\n")
+        f.write("  \"pi\" = '" + " + ".join(f"\"{n}\"" for n in ["scan_en"] + inputs) + "';\n")
+        f.write("  \"po\" = '" + " + ".join(f"\"{n}\"" for n in outputs) + "';\n")
+        f.write("}\n\n")
+        f.write("ScanStructures {\n")
+        for index, chain in enumerate(chains):
+            f.write(f"  ScanChain \"chain{index}\" {{ ScanLength {len(chain)}; ScanIn \"scan_in[{index}]\"; "
+                    f"ScanOut \"scan_out[{index}]\"; ScanInversion {end_parity[index]}; }}\n")
+        f.write("}\n\n")
+        f.write("Timing {\n")
+        f.write("  WaveformTable \"tester\" {\n")
+        f.write(f"    Period '{PERIOD_NS}ns';\n    Waveforms {{\n")
+        f.write(f"      \"clocks\" {{ 01 {{ '0ns' D; '{CLOCK_RISE_NS}ns' D/U; '{CLOCK_FALL_NS}ns' D; }} }}\n")
+        f.write("      \"pi\" { 01 { '0ns' D/U; } }\n")
+        f.write(f"      \"po\" {{ LHX {{ '0ns' Z; '{STROBE_NS}ns' L/H/X; }} }}\n")
+        f.write("    }\n  }\n")
+        for clock in ("clk", "pclk"):
+            period = periods[clock]
+            edges = [LAUNCH_NS, LAUNCH_NS + period / 2, LAUNCH_NS + period, LAUNCH_NS + 1.5 * period]
+            f.write(f"  // {clock}: launch at {edges[0]:g} ns and capture at {edges[2]:g} ns, {period:g} ns apart; the "
+                    "functional inputs are free from the launch edge on, and no output is strobed\n")
+            f.write(f"  WaveformTable \"atspeed_{clock}\" {{\n")
+            f.write(f"    Period '{PERIOD_NS}ns';\n    Waveforms {{\n")
+            f.write("      \"clocks\" { 01 { '0ns' D; " + " ".join(
+                f"'{edge:g}ns' {'D/U' if k % 2 == 0 else 'D'};" for k, edge in enumerate(edges)) + " } }\n")
+            f.write("      \"pi\" { 01 { '0ns' D/U; } }\n")
+            f.write("      \"po\" { X { '0ns' X; } }\n")
+            f.write("    }\n  }\n")
+        f.write("}\n\n")
+        f.write("PatternBurst \"burst\" { PatList { " + " ".join(f"\"{name}\";" for name, _ in sets) + " } }\n")
+        f.write("PatternExec { PatternBurst \"burst\"; }\n\n")
+        for name, rows in sets:
+            f.write(f"Pattern \"{name}\" {{\n  // {len(rows)} cycles\n")
+            table = None
+            for mode, row, expected in rows:
+                clocks, scan_en, wanted = MODES[mode]
+                if wanted != table:
+                    f.write(f"  W \"{wanted}\";\n")
+                    table = wanted
+                strobe = expected.replace("0", "L").replace("1", "H")
+                f.write(f"  V {{ \"clocks\" = {clocks}; \"pi\" = {scan_en}{row}; \"po\" = {strobe}; }}\n")
+            f.write("}\n\n")
+
+
+def read_stil_sets(path):
+    """The vectors of each Pattern block of a file written by write_stil_sets, as (mode, inputs, expected) rows, and
+    the chain lengths."""
+    sets = {}
+    lengths = []
+    current = None
+    table = None
+    by_key = {(clocks, table_name): mode for mode, (clocks, _, table_name) in MODES.items()}
+    for line in open(path):
+        found = re.match(r"Pattern \"(\w+)\"", line)
+        if found:
+            current = sets.setdefault(found.group(1), [])
+            table = None
+            continue
+        found = re.match(r"\s*W \"(\w+)\";", line)
+        if found:
+            table = found.group(1)
+            continue
+        found = re.match(r"\s*V \{ \"clocks\" = (\d\d); \"pi\" = ([01X]+); \"po\" = ([LHX]+); \}", line)
+        if found:
+            mode = by_key.get((found.group(1), table))
+            if mode is None or current is None:
+                raise ValueError(f"a vector outside a pattern or of no known cycle: {line.strip()}")
+            pi = found.group(2)
+            if (pi[0] == "1") != (mode == "S"):
+                raise ValueError(f"scan_en does not match the cycle in {line.strip()}")
+            current.append((mode, pi[1:], found.group(3).replace("L", "0").replace("H", "1")))
+            continue
+        found = re.search(r"ScanLength (\d+);", line)
+        if found:
+            lengths.append(int(found.group(1)))
+    return sets, lengths
 
 
 def write_stil(cycles, path, patterns, title):
@@ -168,9 +291,13 @@ def read_stil(path):
     return rows, lengths
 
 
-def write_testbench(cycles, path, top, forces):
+def write_testbench(cycles, path, top, forces, late=False):
     """A testbench that reads a vector file (+vectors=FILE) and applies it cycle by cycle; with +forces it applies
-    each listed fault in turn over its own cycles, and a fault passes when at least one strobe fails."""
+    each listed fault in turn over its own cycles, and a fault passes when at least one strobe fails. Faults are
+    stuck-at faults, or with late, transition faults: the pin keeps the value that it had before the launch edge
+    through the capture edge where it would change to the other. In an at-speed cycle the functional inputs change at
+    the launch edge (they are unknown to the pattern from then on), and +no_capture leaves the capture pulse out. The
+    at-speed period of clk is +clk_period_ns (7.6 by default), of pclk 20 ns."""
     inputs = cycles.inputs
     outputs = cycles.outputs
     lines = ["// Serial pattern simulation, written by dft/patterns.py", "`timescale 1ns / 1ps", "",
@@ -196,6 +323,26 @@ def write_testbench(cycles, path, top, forces):
             connections.append(f"    .{base}({{" + ", ".join(f"{vector}[{i}]" for _, i in ordered) + "})")
     lines.append(",\n".join(connections))
     lines.append("  );")
+    lines.append("")
+    free_mask = "".join("0" if name in HOLD or name == "scan_en" else "1" for name in reversed(inputs))
+    lines.append(f"  localparam logic [INPUTS-1:0] FREE_INPUTS = {len(inputs)}'b{free_mask};")
+    lines.append(f"  localparam bit LATE = 1'b{int(late)};")
+    lines.append("")
+    lines.append("  // The value of each forced pin, by number")
+    lines.append("  function automatic logic read_pin(input int number);")
+    lines.append("    case (number)")
+    for number, (target, value) in enumerate(forces):
+        lines.append(f"      {number}: return {target};")
+    lines.append("      default: return 1'b0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("  function automatic logic forced_value(input int number);")
+    lines.append("    case (number)")
+    for number, (target, value) in enumerate(forces):
+        lines.append(f"      {number}: return 1'b{value};")
+    lines.append("      default: return 1'b0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
     lines.append("")
     lines.append("  // Faults forced in turn, by number")
     lines.append("  task automatic apply_force(input int number, input bit on);")
@@ -228,10 +375,16 @@ def write_testbench(cycles, path, top, forces):
     faults_seen++;
   endtask
 
+  real clk_period = 7.6;
+  bit no_capture;
+  bit late_on;
+
   initial begin
     string name;
     bit forcing;
     forcing = $test$plusargs("forces");
+    no_capture = $test$plusargs("no_capture");
+    void'($value$plusargs("clk_period_ns=%f", clk_period));
     if (!$value$plusargs("vectors=%s", name)) $fatal(1, "give +vectors=FILE");
     file = $fopen(name, "r");
     if (file == 0) $fatal(1, "cannot read %s", name);
@@ -241,12 +394,38 @@ def write_testbench(cycles, path, top, forces):
         finish_fault();
         void'($sscanf(line, "F %d", fault));
         fault_mismatches = 0;
-        apply_force(fault, 1'b1);
+        if (!LATE) apply_force(fault, 1'b1);
         continue;
       end
       if ($sscanf(line, "%s %s %s", mode, inputs, expected) != 3) $fatal(1, "cannot read the line %s", line);
       scan_en = (mode == "S");
       for (int i = 0; i < INPUTS; i++) in_vector[i] = (inputs[i] == "1");
+      if (mode == "L" || mode == "M") begin
+        real period;
+        period = (mode == "L") ? clk_period : 20.0;
+        #(5);
+        // the transition fault: the pin keeps its value through the capture where it would change
+        late_on = forcing && LATE && read_pin(fault) == forced_value(fault);
+        if (late_on) apply_force(fault, 1'b1);
+        if (mode == "L") clk = 1'b1; else pclk = 1'b1;
+        #(0.001);
+        in_vector = in_vector ^ (FREE_INPUTS & {INPUTS{1'b1}});
+        #(period / 2 - 0.001);
+        clk = 1'b0;
+        pclk = 1'b0;
+        #(period / 2);
+        if (!no_capture) begin
+          if (mode == "L") clk = 1'b1; else pclk = 1'b1;
+        end
+        #(period / 2);
+        clk = 1'b0;
+        pclk = 1'b0;
+        if (late_on) apply_force(fault, 1'b0);
+        late_on = 1'b0;
+        #(35 - 1.5 * period);
+        cycles++;
+        continue;
+      end
       #(15);
       for (int i = 0; i < OUTPUTS; i++) begin
         if (expected[i] != "X" && out_vector[i] !== (expected[i] == "1")) begin
@@ -260,8 +439,8 @@ def write_testbench(cycles, path, top, forces):
         end
       end
       #(5);
-      if (mode != "P") clk = 1'b1;
-      if (mode != "C") pclk = 1'b1;
+      if (mode == "S" || mode == "C") clk = 1'b1;
+      if (mode == "S" || mode == "P") pclk = 1'b1;
       #(10);
       clk = 1'b0;
       pclk = 1'b0;

@@ -59,7 +59,7 @@ checks:
 
 checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad \
             cell-kinds-bad clock-gating-bad spare-check-bad version-ties-bad clock-tree-bad overflow-bad views-check-bad \
-            port-margin-bad overflow-report-bad lane-compare-bad lef-compare-bad
+            port-margin-bad overflow-report-bad lane-compare-bad lef-compare-bad window-check-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
@@ -241,8 +241,9 @@ VIEWS_BAD ?= $(CHECKS_BUILD)/bad/views
 views_lef = $(RUN_CHECK) views-lef $(2)/views_lef.log '^\|' \
 	env VIEWS_LEF=$(1)/charlock_cpe.lef VIEWS_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/views_lef.tcl
 
+VIEWS_HOLD_BAR ?= 0.080
 views_timing = $(RUN_CHECK) views-$(2) $(3)/views_$(2).log '^\|' \
-	env VIEWS_DIR=$(1) VIEW_CORNER=$(2) VIEWS_REPORT=$(3) $(CHECK_OPENROAD) scripts/views_timing.tcl
+	env VIEWS_DIR=$(1) VIEW_CORNER=$(2) VIEWS_REPORT=$(3) VIEWS_HOLD_BAR=$(VIEWS_HOLD_BAR) $(CHECK_OPENROAD) scripts/views_timing.tcl
 
 views_netlist = { $(RUN_CHECK) views-netlist $(2)/views_netlist_read.log '^\|' \
 	env NETLIST_SOURCE=verilog NETLIST_FILE=$(1)/charlock_cpe.v NETLIST_DUMP=$(2)/netlist_records.txt \
@@ -254,7 +255,7 @@ views_netlist = { $(RUN_CHECK) views-netlist $(2)/views_netlist_read.log '^\|' \
 views_spef = $(RUN_CHECK) views-spef-$(2) $(3)/views_spef_$(2).log '^\||^unannotated' \
 	env VIEWS_DIR=$(1) VIEW_CORNER=$(2) $(CHECK_OPENROAD) scripts/views_spef.tcl
 
-.PHONY: views-check views-check-bad views-check-release16
+.PHONY: views-check views-check-bad views-check-release16 views-check-release17
 
 # The port groups' margins with the chip balanced to release 1.6's views (R31): the largest insertion delay of each
 # clock at the slow and the fast corner
@@ -265,6 +266,16 @@ views-check-release16:
 	@status=0; \
 	VIEWS_BALANCE="$(RELEASE16_BALANCE)" $(call views_timing,$(VIEWS_DIR),slow,$(VIEWS_REPORT)/release16) || status=1; \
 	VIEWS_BALANCE="$(RELEASE16_BALANCE)" $(call views_timing,$(VIEWS_DIR),fast,$(VIEWS_REPORT)/release16) || status=1; \
+	exit $$status
+
+# The same with the chip balanced to release 1.7's views (R41)
+RELEASE17_BALANCE := clk slow 1.744 clk fast 0.793 pclk slow 0.875 pclk fast 0.377
+
+views-check-release17:
+	@mkdir -p $(VIEWS_REPORT)/release17
+	@status=0; \
+	VIEWS_BALANCE="$(RELEASE17_BALANCE)" $(call views_timing,$(VIEWS_DIR),slow,$(VIEWS_REPORT)/release17) || status=1; \
+	VIEWS_BALANCE="$(RELEASE17_BALANCE)" $(call views_timing,$(VIEWS_DIR),fast,$(VIEWS_REPORT)/release17) || status=1; \
 	exit $$status
 
 views-check:
@@ -348,29 +359,43 @@ spare-check-bad:
 	@grep -q "^FAIL spare cells: group 0's gate hangs on .*, which clocks no flop" $(CHECKS_BUILD)/bad/spare_cells.log
 	@echo "PASS spare-check-bad: the spare check fails with one spare group taken out and with a spare gate on a leaf that clocks no flop"
 
-# The clk and pclk trees at each corner on the sign-off extraction, in the functional and the shift mode: the worst
-# slew on each tree at every corner and in both modes, the sinks that a mode leaves unclocked, and for clk in the
-# functional mode at the slow corner the skew over the flops and the largest insertion delay
+# The clk and pclk trees at each corner on the sign-off extraction, in every mode: the worst slew on each tree, the
+# sinks that a mode leaves unclocked, the skew over the flops and the largest insertion delay, and in the functional
+# mode the clock window (every flop and SRAM clock pin within the flops' window, an SRAM pin at most
+# TREE_SRAM_LEAD_MAX ahead as the specification plans, each gate's lead)
 TREE_MAX_SKEW ?= 0.25
 TREE_MAX_INSERTION ?= 1.87
 TREE_MAX_SLEW ?= 0.130
 TREE_SHIFT_SDC ?= constraints/shift.sdc
 TREE_CAPTURE_SDC ?= constraints/capture.sdc
 TREE_SPEF = $(SIGNOFF_BUILD)/parasitics/$(1).spef
+TREE_ATSPEED_SDC ?= constraints/atspeed.sdc
+TREE_SRAM_LEAD_MAX ?= 0.80
 TREE_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
-# clock_tree: clock, mode, corner, SPEF, SDC, report folder, whether skew and insertion are judged, slew bar, skew bar
+# clock_tree: clock, mode, corner, SPEF, SDC, report folder, whether skew and insertion are judged, slew bar, skew bar,
+# whether the window is judged, DEF
 clock_tree = $(RUN_CHECK) clock-tree-$(1)-$(2)-$(3) $(6)/clock_tree_$(1)_$(2)_$(3).log '^[a-z ]' \
-	env TREE_CLOCK=$(1) TREE_CORNER=$(3) TREE_DEF=$(CHECK_DEF) TREE_SPEF=$(4) TREE_SDC=$(5) TREE_MAX_SKEW=$(9) \
-	TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) TREE_MAX_SLEW=$(8) TREE_JUDGE_SPREAD=$(7) $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	env TREE_CLOCK=$(1) TREE_CORNER=$(3) TREE_DEF=$(or $(11),$(CHECK_DEF)) TREE_SPEF=$(4) TREE_SDC=$(5) TREE_MAX_SKEW=$(9) \
+	TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) TREE_MAX_SLEW=$(8) TREE_JUDGE_SPREAD=$(7) TREE_WINDOW=$(or $(10),0) \
+	TREE_SRAM_LEAD_MAX=$(TREE_SRAM_LEAD_MAX) $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 clock-tree:
 	@status=0; \
-	for clock in clk pclk; do for mode in func shift capture; do for item in $(TREE_CORNERS); do \
+	for clock in clk pclk; do for mode in func shift capture atspeed; do for item in $(TREE_CORNERS); do \
 	  corner=$${item%%:*}; spef=$(SIGNOFF_BUILD)/parasitics/$${item#*:}.spef; \
-	  sdc=$$(case $$mode in func) echo $(LANE_SDC);; shift) echo $(TREE_SHIFT_SDC);; *) echo $(TREE_CAPTURE_SDC);; esac); \
-	  judge=$$([ $$clock-$$mode-$$corner = clk-func-slow ] && echo 1 || echo 0); \
-	  $(call clock_tree,$${clock},$${mode},$${corner},$${spef},$${sdc},$(CHECKS_BUILD),$${judge},$(TREE_MAX_SLEW),$(TREE_MAX_SKEW)) || status=1; \
+	  sdc=$$(case $$mode in func) echo $(LANE_SDC);; shift) echo $(TREE_SHIFT_SDC);; capture) echo $(TREE_CAPTURE_SDC);; *) echo $(TREE_ATSPEED_SDC);; esac); \
+	  window=$$([ $$mode = func ] && echo 1 || echo 0); \
+	  $(call clock_tree,$${clock},$${mode},$${corner},$${spef},$${sdc},$(CHECKS_BUILD),1,$(TREE_MAX_SLEW),$(TREE_MAX_SKEW),$${window}) || status=1; \
 	done; done; done; exit $$status
+
+# The window check on a copy of the layout whose lower west template SRAM's clock pins hang on the root net, as the
+# tree stage of release 1.7 had put them: it must fail
+window-check-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) tests/bad/sram_clock_to_root.py $(CHECK_DEF) $(CHECKS_BUILD)/bad/sram_clock_root.def
+	@! $(call clock_tree,clk,func,slow,$(call TREE_SPEF,slow_1p08V_125C),$(LANE_SDC),$(CHECKS_BUILD)/bad,1,$(TREE_MAX_SLEW),$(TREE_MAX_SKEW),1,$(CHECKS_BUILD)/bad/sram_clock_root.def) > /dev/null
+	@grep -q "^FAIL clock tree: window: u_template_store.u_sram2.u_macro/A_CLK leads the flops" $(CHECKS_BUILD)/bad/clock_tree_clk_func_slow.log
+	@echo "PASS window-check-bad: the window check fails with an SRAM clock pin moved to the root net"
 
 # Bad inputs, each of which the check must fail: the skew bar halved for clk; pclk's tree against a slew bar of
 # 0.05 ns; and a shift-mode SDC that holds the register file's access gate shut, as a gate without its test enable

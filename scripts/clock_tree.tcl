@@ -210,6 +210,56 @@ puts [format "worst slew on the tree %.3f ns at %s, over %d pins; %d pins over %
     [llength [lsort -unique $tree_pins]] $over $max_slew]
 if {$unread} { lappend failures "$unread slews on the tree unread" }
 
+# Clock window: every flop and every SRAM clock pin (functional and self-test, both ports) within the flops'
+# insertion window, but for an SRAM pin that the specification plans early for its read path, at most
+# TREE_SRAM_LEAD_MAX ahead of the earliest flop, whose read path's slack is given. Each clock gate leads its flops by
+# its own branch: its lead and its enable's setup slack are given, and a gate later than its earliest flop fails.
+if {[info exists ::env(TREE_WINDOW)] && $::env(TREE_WINDOW)} {
+    set lead_max $::env(TREE_SRAM_LEAD_MAX)
+    puts [format "window: flops %.3f to %.3f ns; an SRAM clock pin may lead them by up to %.3f ns as planned" $low \
+        $high $lead_max]
+    foreach iterm [dict get $sinks sram] {
+        if {![clocked $iterm]} continue
+        set value [arrival $iterm]
+        set name [pin_name $iterm]
+        set paths [find_timing_paths -from [get_pins $name] -path_delay max -group_path_count 1]
+        set read_slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+        if {$value > $high} {
+            puts [format "window: %s at %.3f ns, %.3f ns after the latest flop" $name $value [expr {$value - $high}]]
+            lappend failures [format "window: %s arrives %.3f ns after the latest flop" $name [expr {$value - $high}]]
+        } elseif {$value < $low - $lead_max} {
+            puts [format "window: %s at %.3f ns, %.3f ns ahead of the earliest flop, more than planned; read path slack %s" \
+                $name $value [expr {$low - $value}] $read_slack]
+            lappend failures [format "window: %s leads the flops by %.3f ns, over the planned %.3f" $name \
+                [expr {$low - $value}] $lead_max]
+        } elseif {$value < $low} {
+            puts [format "window: %s at %.3f ns, planned early by %.3f ns; read path slack %s" $name $value \
+                [expr {$low - $value}] $read_slack]
+        } else {
+            puts [format "window: %s at %.3f ns, within the flops' window; read path slack %s" $name $value $read_slack]
+        }
+    }
+    set branch_low [dict create]
+    foreach iterm [dict get $sinks flop] {
+        if {![clocked $iterm]} continue
+        set gate [gate_above $iterm]
+        set value [arrival $iterm]
+        if {![dict exists $branch_low $gate] || $value < [dict get $branch_low $gate]} { dict set branch_low $gate $value }
+    }
+    set late_gates 0
+    foreach iterm [dict get $sinks gate] {
+        set gate [[$iterm getInst] getName]
+        if {![clocked $iterm] || ![dict exists $branch_low $gate]} continue
+        set value [arrival $iterm]
+        set lead [expr {[dict get $branch_low $gate] - $value}]
+        set paths [find_timing_paths -to [get_pins $gate/GATE] -path_delay max -group_path_count 1]
+        set enable_slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+        puts [format "gate: %s at %.3f ns leads its flops by %.3f ns; enable setup slack %s" $gate $value $lead $enable_slack]
+        if {$lead <= 0} { incr late_gates }
+    }
+    if {$late_gates} { lappend failures "window: $late_gates clock gates arrive after their earliest flop" }
+}
+
 if {$judge_spread && $skew > $max_skew} { lappend failures [format "skew %.3f ns over %.3f" $skew $max_skew] }
 if {$judge_spread && $high > $max_insertion} {
     lappend failures [format "insertion delay %.3f ns over %.3f" $high $max_insertion]

@@ -159,12 +159,18 @@ foreach group $groups {
         set arcs [format "clock to output %6.3f, early %6.3f" $output_arc $output_early]
         dict set figures $label $output_arc
     }
+    # Setup is judged against the block's share at the slow corner; hold at both corners against VIEWS_HOLD_BAR
+    set hold_bar [expr {[info exists ::env(VIEWS_HOLD_BAR)] ? $::env(VIEWS_HOLD_BAR) : 0.0}]
     if {$corner eq "slow"} {
-        set checked [format "setup slack %6.3f (block share %.3f ns)" $setup_balanced $share]
+        set checked [format "setup slack %6.3f (block share %.3f ns), hold slack %6.3f%s" $setup_balanced $share \
+            $hold_balanced $hold_note]
         if {$setup_balanced < 0} { fail "$label: setup misses its share by [format %.3f [expr {-$setup_balanced}]] ns" }
     } else {
-        set checked [format "hold slack %6.3f%s" $hold_balanced $hold_note]
+        set checked [format "hold slack %6.3f%s, setup slack %6.3f" $hold_balanced $hold_note $setup_balanced]
         if {$hold_balanced < 0} { fail "$label: hold misses by [format %.3f [expr {-$hold_balanced}]] ns" }
+    }
+    if {$hold_balanced >= 0 && $hold_balanced < $hold_bar} {
+        fail "$label: hold margin [format %.3f $hold_balanced] ns under the bar of $hold_bar ns"
     }
     puts [format "| Liberty  | %-22s | %s ns; %s" "$corner $label" $arcs $checked]
 }
