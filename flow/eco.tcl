@@ -6,6 +6,12 @@ source flow/setup.tcl
 set_propagated_clock [all_clocks]
 tighten_result_ready
 tighten_input_hold
+
+# The result outputs' hold at the fast corner left 0.068 ns to a chip balanced to release 1.7's views, whose balance
+# point lies 0.042 ns later than this release's (R44 trial 1), against the bar of 0.080 ns at both balance points. The
+# closing repair takes their earliest required time output_hold_margin later than written, so that it delays them.
+set result_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast line_sync}]
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$output_hold_margin}] $result_outputs
 set block [ord::get_db_block]
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]

@@ -73,6 +73,7 @@ set setup_uncertainty 0.255
 set lane_setup_targets {0.843 1.097 0.775 0.883 1.059 1.171 1.073 0.852 0.850 0.919 0.939 1.120 1.028 0.885 1.173 0.932}
 set ready_margin 0.85
 set input_hold_margin 0.07
+set output_hold_margin 0.06
 set hold_margin 0.05
 set sram_hold_margin 0.15
 set hold_uncertainty 0.05
