@@ -44,7 +44,11 @@ CLASSES = ["detected", "chain", "clock", "held", "tied", "unused", "redundant", 
 EXCLUDED = ["chain", "clock", "held", "tied", "unused", "redundant"]
 CONFLICT_LIMIT = 20000
 NEAREST_OBSERVED = 6
-ROUND = 256
+ROUND = 1024
+# care bits of one pattern at most, inputs and scan bits, when cubes are merged
+CARE_LIMIT = 1000
+# faults that one worker builds patterns from at a time
+COMPACTION_SHARE = 32
 # SRAM pins whose high value starts an access at the clock edge
 ENABLE_PINS = ("A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN")
 # Rounds of each clock from all zeros that make the quiet state
@@ -349,6 +353,11 @@ class AtSpeed(Atpg):
                 self.output_only += 1
             else:
                 self.status[f] = "unused"
+        # faults of these classes are never simulated: a clock pin's "transition" in this model is a pulse that a
+        # frame has or has not, not a delay on a data path
+        for f in range(len(self.sites)):
+            if self.status[f] != "undetected":
+                self.detected[f] = -1
         counts = defaultdict(int)
         for status in self.status:
             counts[status] += 1
@@ -364,7 +373,7 @@ class AtSpeed(Atpg):
                 self.redundant_twins.add((instance, pin, int(value)))
 
     # SAT on both frames
-    def sat_transition(self, fault, clock, limit, mode):
+    def sat_transition(self, fault, clock, limit, mode, fixed=None):
         """A pattern that detects the fault by launch on capture of the given clock, None where none exists, or
         'abort'. mode: 'quiet' (SRAM enables held low), 'any', 'free' (the SRAMs' read data and the flip-flops off
         the chains free in both frames) or 'frame' (the capture frame alone, its scan state and inputs free)."""
@@ -528,8 +537,19 @@ class AtSpeed(Atpg):
                 p, n = second_value(signal)
                 clauses.append([-p])
         with Solver(name="cd19", bootstrap_with=clauses) as solver:
+            # the solver tries the quiet state's values first, so that the care bits agree with it and with each
+            # other where they can: fewer bits switch at the launch edge, and more cubes merge
+            if mode != "frame":
+                quiet = self.quiet[clock]
+                solver.set_phases([first[s][0] if quiet.get(s, 0) else -first[s][0]
+                                   for s in first if (s in free or s in scan) and first[s][0] != first[s][1]])
             solver.conf_budget(CONFLICT_LIMIT)
-            result = solver.solve_limited()
+            # a pattern under construction: its care bits hold, and the fault must be detected within them
+            assumptions = []
+            for s, v in (fixed or {}).items():
+                if s in first and first[s][0] != first[s][1]:
+                    assumptions.append(first[s][0] if v else -first[s][0])
+            result = solver.solve_limited(assumptions=assumptions)
             if result is None:
                 return "abort"
             if not result:
@@ -537,11 +557,12 @@ class AtSpeed(Atpg):
             model = set(l for l in solver.get_model() if l > 0)
         if mode == "frame":
             return {}
-        column = dict(self.quiet[clock])
+        # the care bits: every input and scan bit of the launch frame's cone; any value elsewhere keeps the detection
+        cube = {}
         for s in list(free) + list(scan):
             if s in first and first[s][0] != first[s][1]:
-                column[s] = 1 if first[s][0] in model else 0
-        return column
+                cube[s] = 1 if first[s][0] in model else 0
+        return cube
 
     def sat_pattern(self, fault, clock, limit, x_free):
         result = self.sat_transition(fault, clock, limit, "quiet")
@@ -549,9 +570,79 @@ class AtSpeed(Atpg):
             result = self.sat_transition(fault, clock, limit, "any")
         return result
 
+    def fill(self, clock, cube):
+        column = dict(self.quiet[clock])
+        column.update(cube)
+        return column
+
+    def merge(self, clock, cubes):
+        """Patterns from cubes that agree on their common bits, the largest first, each pattern up to CARE_LIMIT
+        care bits, the rest of its bits from the quiet state."""
+        bins = []
+        for cube in sorted(cubes, key=lambda c: (-len(c), sorted(c.items())[:1])):
+            for merged in bins:
+                if len(merged) + len(cube) > self.care_limit:
+                    continue
+                if all(merged.get(s, v) == v for s, v in cube.items()):
+                    merged.update(cube)
+                    break
+            else:
+                bins.append(dict(cube))
+        return [self.fill(clock, merged) for merged in bins]
+
     def flush(self, clock, columns, patterns):
         used = self.fault_simulate(clock, columns, self.detected)
         patterns += [(clock, columns[b]) for b in range(len(columns)) if used >> b & 1]
+
+    def sat_phase(self, patterns, time_limit):
+        """Rounds of faults in a seeded random order. Each worker builds patterns from a share of a round's faults:
+        the first fault's cube, then each further fault solved with the cube's bits held, which joins it where a
+        pattern exists, up to the care limit (dynamic compaction). The patterns are fault simulated before the next
+        round, which drops the faults that they detect by chance."""
+        started = time.time()
+        tried = 0
+        tried_set = set()
+        # in netlist order a round held the rise and fall faults of neighbouring pins, whose cubes conflict
+        order = list(range(len(self.sites)))
+        random.Random(self.seed).shuffle(order)
+        while time.time() - started < time_limit:
+            by_clock = defaultdict(list)
+            count = 0
+            for fault in order:
+                if self.detected[fault] or self.status[fault] != "undetected" or fault in tried_set:
+                    continue
+                by_clock[self.clocks_for(int(self.sites[fault]), self.nearest)[0]].append(fault)
+                count += 1
+                if count == self.round_size:
+                    break
+            if not count:
+                break
+            jobs = []
+            for clock in self.clocks:
+                faults = by_clock.get(clock, [])
+                tried_set.update(faults)
+                for start in range(0, len(faults), COMPACTION_SHARE):
+                    jobs.append((faults[start:start + COMPACTION_SHARE], clock, self.nearest, self.care_limit))
+            tried += count
+            found = {clock: [] for clock in self.clocks}
+            joined = 0
+            for clock, results in self.pool.imap(build_patterns, jobs, chunksize=1):
+                for cube, members in results:
+                    found[clock].append(cube)
+                    joined += len(members)
+            made = 0
+            sizes = []
+            for clock in self.clocks:
+                columns = [self.fill(clock, cube) for cube in found[clock]]
+                made += len(columns)
+                sizes += [len(cube) for cube in found[clock]]
+                for start in range(0, len(columns), 64):
+                    self.flush(clock, columns[start:start + 64], patterns)
+            self.log(f"SAT round: {tried} faults tried, {joined} solved into {made} patterns of "
+                     f"{np.mean(sizes) if sizes else 0:.0f} care bits on average; {len(patterns)} patterns, "
+                     f"{int(np.count_nonzero(self.detected > 0))} detected ({time.time() - started:.0f} s)")
+        if time.time() - started >= time_limit:
+            self.log("SAT patterns: time limit reached")
 
     def classify(self):
         started = time.time()
@@ -559,11 +650,16 @@ class AtSpeed(Atpg):
         self.log(f"classifying {len(left)} faults on their whole cones")
         results = {}
         jobs = [(f, self.clocks, 10 ** 9, "quiet") for f in left]
+        cubes = {clock: [] for clock in self.clocks}
         for fault, found in self.pool.imap(solve_pair, jobs, chunksize=2):
             results[fault] = found
             for clock, result in found:
-                if isinstance(result, dict) and result:
-                    self.flush(clock, [result], self.extra_patterns)
+                if isinstance(result, dict):
+                    cubes[clock].append(result)
+        for clock in self.clocks:
+            columns = self.merge(clock, cubes[clock])
+            for start in range(0, len(columns), 64):
+                self.flush(clock, columns[start:start + 64], self.extra_patterns)
         left = [f for f in left if not self.detected[f]]
         second = {}
         jobs = [(f, self.clocks, 10 ** 9, "free") for f in left
@@ -596,13 +692,17 @@ class AtSpeed(Atpg):
             else:
                 self.status[f] = "undetected"
         for f in range(len(self.sites)):
-            if self.detected[f]:
+            if self.detected[f] > 0:
                 self.status[f] = "detected"
         self.log(f"classes of the faults left decided ({time.time() - started:.0f} s); {odd} patterns from the "
                  "solver failed in fault simulation")
 
-    def run(self, random_batches, sat_seconds, window):
+    def run(self, random_batches, sat_seconds, window, round_size=ROUND, nearest=NEAREST_OBSERVED,
+            care_limit=CARE_LIMIT):
         self.window = window
+        self.round_size = round_size
+        self.nearest = nearest
+        self.care_limit = care_limit
         patterns = []
         self.extra_patterns = []
         self.structural_classes()
@@ -616,6 +716,37 @@ class AtSpeed(Atpg):
         self.classify()
         patterns += self.extra_patterns
         return self.compact(patterns)
+
+
+def build_patterns(job):
+    """Patterns from a share of faults of one clock, by dynamic compaction (see AtSpeed.sat_phase)."""
+    faults, clock, limit, care_limit = job
+    gen = SHARED
+    results = []
+    remaining = list(faults)
+    while remaining:
+        fault = remaining.pop(0)
+        cube = gen.sat_transition(fault, clock, limit, "quiet")
+        if cube is None:
+            cube = gen.sat_transition(fault, clock, limit, "any")
+        if not isinstance(cube, dict):
+            continue
+        cube = dict(cube)
+        members = [fault]
+        rest = []
+        for other in remaining:
+            if len(cube) >= care_limit:
+                rest.append(other)
+                continue
+            result = gen.sat_transition(other, clock, limit, "quiet", fixed=cube)
+            if isinstance(result, dict):
+                cube.update(result)
+                members.append(other)
+            else:
+                rest.append(other)
+        remaining = rest
+        results.append((cube, members))
+    return clock, results
 
 
 def solve_pair(job):
@@ -754,12 +885,16 @@ def main():
     parser.add_argument("--random-batches", type=int, default=300)
     parser.add_argument("--sat-seconds", type=float, default=900)
     parser.add_argument("--window", type=float, default=0.1, help="share of the scan bits drawn in a random pattern")
+    parser.add_argument("--round", type=int, default=ROUND, help="faults solved side by side before their cubes merge")
+    parser.add_argument("--nearest", type=int, default=NEAREST_OBSERVED,
+                        help="observed flip-flops nearest a fault that its first problem takes")
+    parser.add_argument("--care-limit", type=int, default=CARE_LIMIT, help="care bits of a merged pattern at most")
     parser.add_argument("--forced", type=int, default=110)
     parser.add_argument("--period-ns", type=float, default=7.6)
     args = parser.parse_args()
     started = time.time()
     gen = AtSpeed(args.netlist, args.liberty, args.out, args.seed, args.threads, args.stuck_classes)
-    patterns = gen.run(args.random_batches, args.sat_seconds, args.window)
+    patterns = gen.run(args.random_batches, args.sat_seconds, args.window, args.round, args.nearest, args.care_limit)
     counts = defaultdict(int)
     for status in gen.status:
         counts[status] += 1

@@ -44,10 +44,14 @@ pattern_build = rm -rf $(2) && $(CHECK_COMPILE) --top-module pattern_tb -Mdir $(
 	$(PATTERN_MODELS) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 # $(1) build folder, $(2) arguments, $(3) log
 pattern_run = cd $(ATPG_BUILD) && $(abspath $(1))/Vpattern_tb $(2) > $(3) 2>&1
+# The whole set in SIM_JOBS pieces side by side (dft/sim_chunks.py): $(1) build folder, $(2) vectors, $(3) pieces'
+# folder, $(4) log, $(5) further arguments. The compiled netlist of this layout runs about 600 cycles a second.
+SIM_JOBS ?= $(FLOW_THREADS)
+pieces_run = $(CHECK_PYTHON) dft/sim_chunks.py $(1)/Vpattern_tb $(2) $(3) $(SIM_JOBS) $(5) > $(4) 2>&1
 
 pattern-sim: atpg $(PATTERN_CELLS)
 	@$(call pattern_build,$(ATPG_NETLIST),$(ATPG_BUILD)/sim_final)
-	@$(call pattern_run,$(ATPG_BUILD)/sim_final,+vectors=patterns.vec,sim.log) \
+	@$(call pieces_run,$(ATPG_BUILD)/sim_final,$(ATPG_BUILD)/patterns.vec,$(ATPG_BUILD)/pieces,$(ATPG_BUILD)/sim.log) \
 	  || { tail -20 $(ATPG_BUILD)/sim.log; exit 1; }
 	@grep "mismatches" $(ATPG_BUILD)/sim.log
 	@grep -q "^PATTERNS PASS" $(ATPG_BUILD)/sim.log
@@ -56,7 +60,7 @@ pattern-sim: atpg $(PATTERN_CELLS)
 # the chain test), must each make a strobe fail
 pattern-sim-forced: atpg $(PATTERN_CELLS)
 	@test -x $(ATPG_BUILD)/sim_final/Vpattern_tb || { $(call pattern_build,$(ATPG_NETLIST),$(ATPG_BUILD)/sim_final); }
-	@$(call pattern_run,$(ATPG_BUILD)/sim_final,+vectors=forced.vec +forces,forced.log) \
+	@$(call pieces_run,$(ATPG_BUILD)/sim_final,$(ATPG_BUILD)/forced.vec,$(ATPG_BUILD)/forced_pieces,$(ATPG_BUILD)/forced.log,+forces) \
 	  || { tail -20 $(ATPG_BUILD)/forced.log; exit 1; }
 	@grep "forced faults" $(ATPG_BUILD)/forced.log
 	@grep -q "^FORCED FAULTS DETECTED" $(ATPG_BUILD)/forced.log
@@ -66,7 +70,7 @@ pattern-sim-swapped: atpg $(PATTERN_CELLS)
 	$(CHECK_PYTHON) dft/swap_flops.py $(ATPG_NETLIST) $(ATPG_BUILD)/patterns.json $(SWAP_CHAIN) $(SWAP_POSITION) \
 	  $(ATPG_BUILD)/swapped.v
 	@$(call pattern_build,$(ATPG_BUILD)/swapped.v,$(ATPG_BUILD)/sim_swapped)
-	@$(call pattern_run,$(ATPG_BUILD)/sim_swapped,+vectors=patterns.vec,swapped.log) \
+	@$(call pattern_run,$(ATPG_BUILD)/sim_swapped,+vectors=patterns.vec +stop_after=20,swapped.log) \
 	  || { tail -20 $(ATPG_BUILD)/swapped.log; exit 1; }
 	@! grep -q "^PATTERNS PASS" $(ATPG_BUILD)/swapped.log
 	@grep "mismatches" $(ATPG_BUILD)/swapped.log
@@ -123,7 +127,7 @@ atspeed_run = cd $(ATSPEED_BUILD) && $(abspath $(1))/Vpattern_tb $(2) > $(3) 2>&
 
 atspeed-sim: atspeed $(PATTERN_CELLS)
 	@$(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final)
-	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_final,+vectors=patterns.vec,sim.log) \
+	@$(call pieces_run,$(ATSPEED_BUILD)/sim_final,$(ATSPEED_BUILD)/patterns.vec,$(ATSPEED_BUILD)/pieces,$(ATSPEED_BUILD)/sim.log) \
 	  || { tail -20 $(ATSPEED_BUILD)/sim.log; exit 1; }
 	@grep "mismatches" $(ATSPEED_BUILD)/sim.log
 	@grep -q "^PATTERNS PASS" $(ATSPEED_BUILD)/sim.log
@@ -131,7 +135,7 @@ atspeed-sim: atspeed $(PATTERN_CELLS)
 
 atspeed-sim-forced: atspeed $(PATTERN_CELLS)
 	@test -x $(ATSPEED_BUILD)/sim_final/Vpattern_tb || { $(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final); }
-	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_final,+vectors=forced.vec +forces,forced.log) \
+	@$(call pieces_run,$(ATSPEED_BUILD)/sim_final,$(ATSPEED_BUILD)/forced.vec,$(ATSPEED_BUILD)/forced_pieces,$(ATSPEED_BUILD)/forced.log,+forces) \
 	  || { tail -20 $(ATSPEED_BUILD)/forced.log; exit 1; }
 	@grep "forced faults" $(ATSPEED_BUILD)/forced.log
 	@grep -q "^FORCED FAULTS DETECTED" $(ATSPEED_BUILD)/forced.log
@@ -139,7 +143,7 @@ atspeed-sim-forced: atspeed $(PATTERN_CELLS)
 
 atspeed-sim-no-capture: atspeed $(PATTERN_CELLS)
 	@test -x $(ATSPEED_BUILD)/sim_final/Vpattern_tb || { $(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final); }
-	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_final,+vectors=patterns.vec +no_capture,no_capture.log) || true
+	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_final,+vectors=patterns.vec +no_capture +stop_after=20,no_capture.log) || true
 	@! grep -q "^PATTERNS PASS" $(ATSPEED_BUILD)/no_capture.log
 	@grep "mismatches" $(ATSPEED_BUILD)/no_capture.log
 	@echo "PASS atspeed-sim-no-capture: the at-speed set fails with its capture pulses left out"
@@ -148,7 +152,7 @@ atspeed-sim-swapped: atspeed $(PATTERN_CELLS)
 	$(CHECK_PYTHON) dft/swap_flops.py $(ATPG_NETLIST) $(ATSPEED_BUILD)/patterns.json $(SWAP_CHAIN) $(SWAP_POSITION) \
 	  $(ATSPEED_BUILD)/swapped.v
 	@$(call atspeed_build,$(ATSPEED_BUILD)/swapped.v,$(ATSPEED_BUILD)/sim_swapped)
-	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_swapped,+vectors=patterns.vec,swapped.log) || true
+	@$(call atspeed_run,$(ATSPEED_BUILD)/sim_swapped,+vectors=patterns.vec +stop_after=20,swapped.log) || true
 	@! grep -q "^PATTERNS PASS" $(ATSPEED_BUILD)/swapped.log
 	@grep "mismatches" $(ATSPEED_BUILD)/swapped.log
 	@echo "PASS atspeed-sim-swapped: the at-speed set fails with two flops of chain $(SWAP_CHAIN) swapped"
@@ -189,3 +193,33 @@ atspeed-test:
 	! grep -q "^PATTERNS PASS" $(ATSPEED_TEST)/changed.log
 	grep -q "mismatches" $(ATSPEED_TEST)/changed.log
 	@echo "PASS atspeed-test: known classes, patterns, forced late transitions on the small circuit; the set fails without its capture pulses and on a changed launch path"
+
+# Power in the at-speed test: each pattern's launch cycle against the bench workload's worst cycle on the same
+# netlist, by the timer at the typical corner and 7.60 ns, and the shift power at 25 MHz. The workload runs on the
+# netlist in a compiled testbench that dumps the block's nets from POWER_DUMP_FROM_NS to the end of the run; its cycles
+# are taken from the traffic's start to its end, as the bench gives them (FIGURE traffic_start_ns, traffic_end_ns).
+POWER_BUILD ?= build/test_power
+POWER_DUMP_FROM_NS ?= 770000
+POWER_SPEF ?= $(SIGNOFF_BUILD)/parasitics/typ_1p20V_25C.spef
+POWER_JOBS ?= $(FLOW_THREADS)
+POWER_LIBS = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+
+.PHONY: test-power
+
+$(POWER_BUILD)/obj/Vpower_tb: $(ATPG_NETLIST) dft/power_tb.sv tb/charlock_cpe_tb.sv $(PATTERN_CELLS)
+	rm -rf $(POWER_BUILD)/obj && mkdir -p $(POWER_BUILD)
+	$(CHECK_COMPILE) --trace --trace-depth 3 --top-module power_tb -Mdir $(POWER_BUILD)/obj dft/power_tb.sv tb/charlock_cpe_tb.sv \
+	  $(ATPG_NETLIST) $(PATTERN_MODELS) > $(POWER_BUILD)/build.log 2>&1 || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
+
+$(POWER_BUILD)/workload.vcd: $(POWER_BUILD)/obj/Vpower_tb
+	$(POWER_BUILD)/obj/Vpower_tb +test=workload +period_ns=7.6 +verilator+seed+1 +dump_from_ns=$(POWER_DUMP_FROM_NS) \
+	  +dump_file=$@ > $(POWER_BUILD)/workload.log 2>&1 || { tail -20 $(POWER_BUILD)/workload.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_BUILD)/workload.log
+
+test-power: atspeed $(POWER_BUILD)/workload.vcd
+	@$(RUN_CHECK) test-power $(POWER_BUILD)/check.log '^launch|^workload|^flip|^shift' \
+	  $(CHECK_PYTHON) dft/test_power.py $(ATPG_NETLIST) $(ATPG_LIBERTY) $(ATSPEED_BUILD) $(POWER_BUILD)/workload.vcd \
+	  $(POWER_BUILD) --spef $(POWER_SPEF) --sdc constraints/func.sdc --libs "$(POWER_LIBS)" --jobs $(POWER_JOBS) \
+	  --from-ns $$(awk '/^FIGURE traffic_start_ns/ {print $$3}' $(POWER_BUILD)/workload.log) \
+	  --to-ns $$(awk '/^FIGURE traffic_end_ns/ {print $$3}' $(POWER_BUILD)/workload.log)

@@ -297,7 +297,8 @@ def write_testbench(cycles, path, top, forces, late=False):
     stuck-at faults, or with late, transition faults: the pin keeps the value that it had before the launch edge
     through the capture edge where it would change to the other. In an at-speed cycle the functional inputs change at
     the launch edge (they are unknown to the pattern from then on), and +no_capture leaves the capture pulse out. The
-    at-speed period of clk is +clk_period_ns (7.6 by default), of pclk 20 ns."""
+    at-speed period of clk is +clk_period_ns (7.6 by default), of pclk 20 ns. +stop_after=N ends the run at the N-th
+    mismatch, for the runs that must fail."""
     inputs = cycles.inputs
     outputs = cycles.outputs
     lines = ["// Serial pattern simulation, written by dft/patterns.py", "`timescale 1ns / 1ps", "",
@@ -376,6 +377,7 @@ def write_testbench(cycles, path, top, forces, late=False):
   endtask
 
   real clk_period = 7.6;
+  int stop_after = 0;
   bit no_capture;
   bit late_on;
 
@@ -385,6 +387,7 @@ def write_testbench(cycles, path, top, forces, late=False):
     forcing = $test$plusargs("forces");
     no_capture = $test$plusargs("no_capture");
     void'($value$plusargs("clk_period_ns=%f", clk_period));
+    void'($value$plusargs("stop_after=%d", stop_after));
     if (!$value$plusargs("vectors=%s", name)) $fatal(1, "give +vectors=FILE");
     file = $fopen(name, "r");
     if (file == 0) $fatal(1, "cannot read %s", name);
@@ -435,6 +438,10 @@ def write_testbench(cycles, path, top, forces, late=False):
             mismatches++;
             if (mismatches <= 20) $display("cycle %0d: output %0d is %b, expected %s", cycles, i, out_vector[i],
                                            expected[i]);
+            if (stop_after > 0 && mismatches >= stop_after) begin
+              $display("%0d cycles, %0d mismatches (stopped)", cycles, mismatches);
+              $finish;
+            end
           end
         end
       end

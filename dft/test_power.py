@@ -6,7 +6,7 @@ it where the generator's zero-delay simulation of the pattern (whose every unloa
 the netlist meets) gives it another value in the capture frame than in the launch frame, or an unknown value in either
 (an SRAM's read data, an input after the launch edge), and a clock net that the launch pulse passes switches twice.
 The workload's cycles, from one rising edge of clk to the next, come from the bench's workload run on the same netlist
-(dft/power_tb.sv), over a window of its traffic; the cycles with the most switching nets are measured. Both go to
+(dft/power_tb.sv), over a window of its traffic; the cycles with the most switching nets and SRAM accesses are measured. Both go to
 the timer's power report (dft/test_power.tcl) at the typical corner with clk at 7.60 ns, the grade's fastest period,
 so both are powers of one cycle at that period. The shift power at 25 MHz is the timer's power of the shift cycles of
 the pattern with the most switching scan flops, scaled from 7.60 ns to 40 ns.
@@ -33,7 +33,8 @@ from circuit import normal  # noqa: E402
 
 PERIOD_NS = 7.6
 SHIFT_PERIOD_NS = 40.0
-WORKLOAD_MEASURED = 40
+WORKLOAD_MEASURED = 64
+WORKLOAD_ENABLE_WEIGHT = 1000
 
 
 def drivers_of(circuit):
@@ -42,6 +43,9 @@ def drivers_of(circuit):
     names = []
     signals = []
     for s in c.inputs:
+        # the clock ports carry their clocks' own activity in the timer
+        if c.signal_names[s] in CLOCKS:
+            continue
         names.append("port:" + c.signal_names[s])
         signals.append(s)
     for (instance, pin), s in sorted(c.cell_output.items(), key=lambda item: item[1]):
@@ -65,6 +69,7 @@ def pattern_cases(gen, drivers, records):
     names, signals = drivers
     signal_array = np.array(signals, dtype=np.int64)
     clock_nets = np.array([s in gen.clock_sites for s in signals])
+    sram_nets = np.array([s in gen.circuit.macro_loads for s in signals])
     cases = []
     flop_changes = []
     by_clock = defaultdict(list)
@@ -97,9 +102,11 @@ def pattern_cases(gen, drivers, records):
                 pulsed = clock_nets & k1
                 items = []
                 for index in np.nonzero(switching & ~clock_nets)[0]:
-                    items.append(f"{index}:1")
+                    items.append(f"{index}:1:0.5")
                 for index in np.nonzero(pulsed)[0]:
-                    items.append(f"{index}:2")
+                    items.append(f"{index}:2:0.5")
+                for index in np.nonzero(sram_nets & ~switching & ~clock_nets)[0]:
+                    items.append(f"{index}:0:{1 if l1[index] else 0}")
                 cases.append((f"pattern_{record['index']}", items))
                 flop_changes.append(record["launch_changes"])
     return cases, flop_changes
@@ -111,6 +118,7 @@ def shift_cases(gen, drivers, records, count):
     names, signals = drivers
     signal_array = np.array(signals, dtype=np.int64)
     clock_nets = np.array([s in gen.clock_sites for s in signals])
+    sram_nets = np.array([s in gen.circuit.macro_loads for s in signals])
 
     def toggles(bits):
         return sum(a != b for a, b in zip(bits, bits[1:]))
@@ -141,17 +149,20 @@ def shift_cases(gen, drivers, records, count):
         after = (one >> np.uint64(k + 1)) & np.uint64(1)
         known = (((one | zero) >> np.uint64(k)) & np.uint64(1)) & (((one | zero) >> np.uint64(k + 1)) & np.uint64(1))
         switching = (before != after) | (known == 0)
-        items = [f"{index}:1" for index in np.nonzero(switching & ~clock_nets)[0]]
-        items += [f"{index}:2" for index in np.nonzero(clock_nets)[0]]
+        items = [f"{index}:1:0.5" for index in np.nonzero(switching & ~clock_nets)[0]]
+        items += [f"{index}:2:0.5" for index in np.nonzero(clock_nets)[0]]
+        items += [f"{index}:0:{int(after[index])}" for index in np.nonzero(sram_nets & ~switching & ~clock_nets)[0]]
         cases.append((f"shift_{k}", items))
     return cases, worst
 
 
-def workload_cases(vcd, drivers, circuit, scope):
-    """Switching drivers of each clk cycle in the dump, from one rising edge of clk to the next."""
+def workload_cases(vcd, drivers, circuit, scope, from_ns, to_ns):
+    """Each clk cycle of the dump between from_ns and to_ns, from one rising edge of clk to the next: the switching
+    drivers with their transitions, and the value of each driver of an SRAM input that holds."""
     names, signals = drivers
     index_of_signal = {s: i for i, s in enumerate(signals)}
     c = circuit
+    sram_drivers = {index_of_signal[s] for s in c.macro_loads if s in index_of_signal}
     codes = {}
     clock_code = None
     path = []
@@ -168,16 +179,14 @@ def workload_cases(vcd, drivers, circuit, scope):
                 if ".".join(path) != scope:
                     continue
                 fields = line.split()
-                width, code, name = int(fields[2]), fields[3], fields[4]
-                bits = []
+                width, code, name = int(fields[2]), fields[3], fields[4].replace("\\", "")
                 if width == 1:
-                    bits = [normal(name.replace("\\", ""))] if len(fields) < 7 or not fields[5].startswith("[") \
-                        else [normal(name.replace("\\", "") + fields[5])]
+                    bits = [normal(name + fields[5]) if fields[5].startswith("[") else normal(name)]
                 else:
                     found = re.match(r"\[(\d+):(\d+)\]", fields[5])
                     high, low = int(found.group(1)), int(found.group(2))
                     step = -1 if high >= low else 1
-                    bits = [f"{normal(name.replace(chr(92), ''))}[{b}]" for b in range(high, low + step, step)]
+                    bits = [f"{normal(name)}[{b}]" for b in range(high, low + step, step)]
                 indices = []
                 for bit in bits:
                     signal = c.signal_index.get(bit)
@@ -193,14 +202,18 @@ def workload_cases(vcd, drivers, circuit, scope):
         if clock_code is None:
             raise SystemExit("FAIL test power: no clk in the workload dump")
         value = {}
+        sram_value = {}
         counts = defaultdict(int)
         cycles = []
         time_now = 0
+        scale = 1000.0  # the dump's time unit is 1 ps
         started = False
         for line in handle:
             head = line[0]
             if head == "#":
                 time_now = int(line[1:])
+                if time_now / scale > to_ns:
+                    break
                 continue
             if head in "01xz":
                 code, bits = line[1:].strip(), line[0]
@@ -209,9 +222,10 @@ def workload_cases(vcd, drivers, circuit, scope):
             else:
                 continue
             if code == clock_code:
-                if bits == "1":
+                if bits == "1" and time_now / scale >= from_ns:
                     if started:
-                        cycles.append((time_now, dict(counts)))
+                        holding = {i: v for i, v in sram_value.items() if i not in counts}
+                        cycles.append((time_now, dict(counts), holding))
                     counts = defaultdict(int)
                     started = True
                 continue
@@ -220,11 +234,15 @@ def workload_cases(vcd, drivers, circuit, scope):
                 continue
             old = value.get(code)
             value[code] = bits
+            width = len(groups[0])
+            new = bits.rjust(width, "0")
+            for indices in groups:
+                for position in range(width):
+                    if indices[position] in sram_drivers:
+                        sram_value[indices[position]] = 1 if new[position] == "1" else 0
             if old is None or not started:
                 continue
-            width = len(groups[0])
             old = old.rjust(width, "0")
-            new = bits.rjust(width, "0")
             for position in range(width):
                 if old[position] != new[position]:
                     for indices in groups:
@@ -235,24 +253,32 @@ def workload_cases(vcd, drivers, circuit, scope):
 
 
 def run_timer(cases, drivers, out, args, tag):
+    """The cases measured by the timer, split over args.jobs processes, each of which loads the design once."""
     names = drivers[0]
     (out / "drivers.txt").write_text("".join(escape(n) + "\n" for n in names))
-    case_file = out / f"{tag}_cases.txt"
-    case_file.write_text("".join(f"{name} {' '.join(items)}\n" for name, items in cases))
-    result = out / f"{tag}_power.txt"
-    env = dict(os.environ, POWER_LIBS=args.libs, POWER_NETLIST=args.netlist, POWER_SPEF=args.spef, POWER_SDC=args.sdc,
-               POWER_DRIVERS=str(out / "drivers.txt"), POWER_CASES=str(case_file), POWER_OUT=str(result))
-    log = out / f"{tag}_timer.log"
-    with open(log, "w") as handle:
-        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(Path(__file__).with_name("test_power.tcl"))],
-                                stdout=handle, stderr=subprocess.STDOUT, env=env).returncode
-    text = log.read_text()
-    if status != 0 or "SCRIPT FINISHED" not in text:
-        raise SystemExit(f"FAIL test power: the timer stopped on the {tag} cases, see {log}")
+    jobs = max(1, min(args.jobs, len(cases)))
+    processes = []
+    for job in range(jobs):
+        share = cases[job::jobs]
+        case_file = out / f"{tag}_cases_{job}.txt"
+        case_file.write_text("".join(f"{name} {' '.join(items)}\n" for name, items in share))
+        result = out / f"{tag}_power_{job}.txt"
+        env = dict(os.environ, POWER_LIBS=args.libs, POWER_NETLIST=args.netlist, POWER_SPEF=args.spef,
+                   POWER_SDC=args.sdc, POWER_DRIVERS=str(out / "drivers.txt"), POWER_CASES=str(case_file),
+                   POWER_OUT=str(result))
+        log = open(out / f"{tag}_timer_{job}.log", "w")
+        command = ["sta", "-no_init", "-no_splash", "-exit", str(Path(__file__).with_name("test_power.tcl"))]
+        processes.append((subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=env), log, result, job))
     powers = {}
-    for line in result.read_text().splitlines():
-        fields = line.split()
-        powers[fields[0]] = [float(v) for v in fields[1:5]]
+    for process, log, result, job in processes:
+        status = process.wait()
+        log.close()
+        text = (out / f"{tag}_timer_{job}.log").read_text()
+        if status != 0 or "SCRIPT FINISHED" not in text:
+            raise SystemExit(f"FAIL test power: the timer stopped on the {tag} cases, see {tag}_timer_{job}.log")
+        for line in result.read_text().splitlines():
+            fields = line.split()
+            powers[fields[0]] = [float(v) for v in fields[1:5]]
     if len(powers) != len(cases):
         raise SystemExit(f"FAIL test power: {len(powers)} of {len(cases)} {tag} cases measured")
     return powers
@@ -270,6 +296,9 @@ def main():
     parser.add_argument("--libs", required=True)
     parser.add_argument("--scope", default="power_tb.tb.dut")
     parser.add_argument("--shift-cycles", type=int, default=8)
+    parser.add_argument("--from-ns", type=float, default=0.0, help="the workload's traffic start")
+    parser.add_argument("--to-ns", type=float, default=1e12, help="the workload's traffic end")
+    parser.add_argument("--jobs", type=int, default=8, help="timer processes side by side")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -288,15 +317,27 @@ def main():
 
     cases, flop_changes = pattern_cases(gen, drivers, records)
     shifts, shift_pattern = shift_cases(gen, drivers, records, args.shift_cycles)
-    cycles, unmatched = workload_cases(args.workload_vcd, drivers, gen.circuit, args.scope)
+    cycles, unmatched = workload_cases(args.workload_vcd, drivers, gen.circuit, args.scope, args.from_ns, args.to_ns)
     if not cycles:
         raise SystemExit("FAIL test power: no workload cycle in the dump")
-    say(f"workload: {len(cycles)} cycles in the dump, {unmatched} dumped bits matched no net")
+    say(f"workload: {len(cycles)} cycles of its traffic from {args.from_ns} to {args.to_ns} ns, {unmatched} dumped "
+        "bits matched no net")
     flops = {i for i, name in enumerate(drivers[0]) if re.search(r"/Q$", name)}
     scan_flops = len(gen.scan_flops)
-    workload_flop_changes = [sum(1 for i in counts if i in flops) for _, counts in cycles]
-    ranked = sorted(range(len(cycles)), key=lambda k: -len(cycles[k][1]))[:WORKLOAD_MEASURED]
-    workload = [(f"cycle_{k}", [f"{i}:{n}" for i, n in sorted(cycles[k][1].items())]) for k in ranked]
+    workload_flop_changes = [sum(1 for i in counts if i in flops) for _, counts, _ in cycles]
+    # the cycles most likely to be the worst: the most switching nets, and the SRAM enables high weigh as much as
+    # WORKLOAD_ENABLE_WEIGHT switching nets each
+    index_of_signal = {s: i for i, s in enumerate(drivers[1])}
+    enable_drivers = {index_of_signal[s] for _, _, s in gen.enables if s in index_of_signal}
+
+    def likely(k):
+        _, counts, holding = cycles[k]
+        enabled = sum(1 for i in enable_drivers if holding.get(i, 0) == 1 or i in counts)
+        return len(counts) + WORKLOAD_ENABLE_WEIGHT * enabled
+
+    ranked = sorted(range(len(cycles)), key=lambda k: -likely(k))[:WORKLOAD_MEASURED]
+    workload = [(f"cycle_{k}", [f"{i}:{n}:0.5" for i, n in sorted(cycles[k][1].items())]
+                 + [f"{i}:0:{v}" for i, v in sorted(cycles[k][2].items())]) for k in ranked]
     say(f"timer: {len(cases)} launch cycles, {len(shifts)} shift cycles, {len(workload)} workload cycles")
     pattern_power = run_timer(cases, drivers, out, args, "launch")
     shift_power = run_timer(shifts, drivers, out, args, "shift")

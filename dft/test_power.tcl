@@ -2,11 +2,12 @@
 # cycles of the bench workload, each on its own. Typical corner, the final netlist and its sign-off extraction, the
 # functional constraints (clk at 7.60 ns, the grade's fastest period). Each case sets the activity of every driver
 # pin of the block: a pin that switches in the cycle toggles once (twice for a clock net that pulses), every other
-# pin not at all, all at a duty of one half, so that nothing is propagated or estimated.
+# pin not at all. A switching pin has a duty of one half; a pin that drives an SRAM input has its value's duty (0 or 1),
+# since the SRAMs' internal power depends on their enables; every other pin has one half. Nothing is propagated.
 #
 # env: POWER_LIBS (typical Liberty files), POWER_NETLIST, POWER_SPEF, POWER_SDC, POWER_DRIVERS (one driver pin or
-# input port a line, by index), POWER_CASES (lines "NAME i:n i:n ..." with the switching drivers and their
-# transitions), POWER_OUT (a line per case: NAME total internal switching leakage, in W)
+# input port a line, by index), POWER_CASES (lines "NAME i:n:d ..." with the switching drivers, their transitions and
+# duty, and the SRAM drivers' duty), POWER_OUT (a line per case: NAME internal switching leakage total, in W)
 
 foreach lib $::env(POWER_LIBS) { read_liberty $lib }
 read_verilog $::env(POWER_NETLIST)
@@ -55,10 +56,11 @@ while {[gets $channel line] >= 0} {
     set previous_ports {}
     set groups [dict create]
     foreach item [lrange $fields 1 end] {
-        lassign [split $item :] index transitions
-        dict lappend groups $transitions $index
+        lassign [split $item :] index transitions duty
+        dict lappend groups [list $transitions $duty] $index
     }
-    dict for {transitions indices} $groups {
+    dict for {key indices} $groups {
+        lassign $key transitions duty
         set group_pins {}
         set group_ports {}
         foreach index $indices {
@@ -68,14 +70,19 @@ while {[gets $channel line] >= 0} {
                 lappend group_pins [lindex $drivers $index]
             }
         }
-        if {[llength $group_pins]} { set_power_activity -pins $group_pins -activity $transitions -duty 0.5 }
-        if {[llength $group_ports]} { set_power_activity -input_ports $group_ports -activity $transitions -duty 0.5 }
+        if {[llength $group_pins]} { set_power_activity -pins $group_pins -activity $transitions -duty $duty }
+        if {[llength $group_ports]} { set_power_activity -input_ports $group_ports -activity $transitions -duty $duty }
         lappend previous_pins {*}$group_pins
         lappend previous_ports {*}$group_ports
     }
     set power [sta::design_power [sta::cmd_scene]]
     puts $out "$name [lrange $power 0 3]"
     incr count
+    if {$count % 200 == 0} {
+        puts "cases measured: $count"
+        flush stdout
+        flush $out
+    }
 }
 close $channel
 close $out

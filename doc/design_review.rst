@@ -12,7 +12,10 @@ The request for release 1.5, a metal-only change on release 1.4, was checked aga
 was made (rows CR5-1 to CR5-5). The request for release 1.6, the all-layer re-spin with release 1.5's change in the
 RTL, was checked against the repository before the work began (rows CR6-1 to CR6-5). The request for release 1.7,
 production test (a memory self-test, stuck-at patterns and the capture mode), was checked against the repository,
-the kit's SRAM models and Liberty and the sign-off command's rules before the work began (rows CR7-1 to CR7-5).
+the kit's SRAM models and Liberty and the sign-off command's rules before the work began (rows CR7-1 to CR7-5). The
+request for release 1.8, the at-speed test and the clock tree back within its bars, was checked against the repository,
+the project's test generator, the sign-off command's rules and the kit's SRAM Liberty before the work began (rows
+CR8-1 to CR8-5).
 Each row below is a fault that was shown with a concrete failing case,
 together with its fix and the run that covers it. Cycle 0 is the cycle of a spectrum's last beat. A row is closed
 when the run that covers it has passed, and the status names that run (see ``runs/``).
@@ -438,6 +441,53 @@ when the run that covers it has passed, and the status names that run (see ``run
      - the floorplan check on the first placed trial (R34: 53.43% against 53.5%); the observe points, which the scan
        stage adds, counted on top of the floorplan's figure (R40: 53.32%)
      - closed (R34, R40)
+   * - CR8-1
+     - high
+     - The clock window took in the clock gates, whose pins lead their flops by their own branch (1.38 ns at gate
+       pins against 1.64 to 1.85 ns at the flops in release 1.5's first layout), so no tree could meet it.
+     - The window holds the flops and the clock pins that the Liberty views publish: every flop of a clock and every
+       SRAM clock and self-test clock pin lies within the flops' insertion window, but for an SRAM pin that the
+       specification plans early for its read path, at most 0.80 ns ahead, with that path's slack given. Each gate's
+       lead and its enable's setup slack are reported, and a gate later than its earliest flop fails.
+     - ``make clock-tree`` (the window in every corner of the functional mode) on the closing layout (R45), and
+       ``make window-check-bad``, a copy of that layout with the lower west template SRAM's clock pin on the root
+       net, on which it fails
+     - closed (R45)
+   * - CR8-2
+     - high
+     - The at-speed figure would have counted the chain test's shift-speed detections (14,652 of R41's 172,826
+       counted stuck-at faults, 8.5%), the clock pins' faults that no launch can reach and the nets that the test
+       constants hold, so 85% could rest on some 76% of real at-speed detections.
+     - Only launch-on-capture detections count. Chain, clock, held, tied, unused and redundant faults are left out of
+       both sides, and their counts are recorded; clock faults are never simulated, since a pulse that a frame has or
+       has not is no delay on a data path.
+     - the generator's class table (``make atspeed-coverage``, R45 and R46), and ``make atspeed-test`` on a small
+       circuit with known launchable, not-launchable, clock, held, chain, tied and unused faults
+     - closed (R45)
+   * - CR8-3
+     - medium
+     - The set assumed that the inputs hold through launch and capture, while in the chip they come from registers
+       that take the launch pulse too, so good dies would fail.
+     - The capture frame sees every functional input unknown, and no output is strobed in the at-speed set.
+     - the serial simulation (``make atspeed-sim``), which changes every functional input at each launch edge and
+       meets every unloaded value (R45)
+     - closed (R45)
+   * - CR8-4
+     - medium
+     - The test power was averaged over the launch and capture cycles and held to the workload's long-run average,
+       so a pattern of 70 mW in its launch cycle could pass at 43 mW.
+     - The launch cycle is measured alone, by the timer's power report at the typical corner and 7.60 ns, and held
+       to the bench workload's worst single cycle measured the same way on the same netlist.
+     - ``make test-power`` on every pattern of the closing set and on the workload's cycles (R45)
+     - closed (R45)
+   * - CR8-5
+     - medium
+     - The pulses were fixed at 7.60 ns, while the specification's clock is 8.51 ns, so a chip shipped at 117.5 MHz
+       would reject dies that work in it.
+     - The pulses run at the period of the grade that the die is tested for; the ``atspeed`` mode is signed off at
+       7.60 ns, which covers setup at every longer period, and hold does not depend on it.
+     - the ``atspeed`` mode in the sign-off run (R45, R47), and the table of periods by grade in the integration notes
+     - closed (R47)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

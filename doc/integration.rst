@@ -91,27 +91,32 @@ paths:
 ========= ============================ ============================
 Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
 ========= ============================ ============================
-``clk``   0.272 to 1.744 ns            0.124 to 0.793 ns
-``pclk``  0.742 to 0.875 ns            0.316 to 0.377 ns
+``clk``   0.994 to 1.714 ns            0.456 to 0.751 ns
+``pclk``  0.742 to 0.851 ns            0.317 to 0.371 ns
 ========= ============================ ============================
 
-These are the figures of release 1.7's views (run R41). Release 1.6 had 1.050 to 1.685 ns and 0.479 to 0.764 ns on
-``clk``, and 0.750 to 0.940 ns and 0.317 to 0.413 ns on ``pclk``. The early end of ``clk`` is the lower west template
-SRAM's clock pin, which the tree stage moved to an upper net of the tree, the nearest that arrives early enough
-(0.310 ns on the sign-off extraction; the sixteen SRAM clock pins arrive from 0.310 to 1.709 ns); every flop of
-``clk`` arrives from 1.572 ns. On the sign-off extraction the flops of ``clk`` spread over 0.283 ns at the slow corner, the latest at
-1.855 ns, over the project's bar of 0.25 ns (release 1.6: 1.610 to 1.810 ns; see the README's status).
+These are the figures of release 1.8's views (run R45). Release 1.7 had 0.272 to 1.744 ns and 0.124 to 0.793 ns on
+``clk``, and 0.742 to 0.875 ns and 0.316 to 0.377 ns on ``pclk``. The early end of ``clk`` is the template SRAMs'
+clock pins, which the specification plans early for their read paths (between 0.40 and 0.80 ns ahead of the leaf
+that the tree built for them; Clock tree in the specification). Release 1.7's tree stage had moved the lower west
+template SRAM's pin onto the tree's root net, 1.3 ns ahead of the flops; the stage now takes no net more than 0.80 ns
+ahead, and the project's clock window check fails on a pin that leads the flops by more (``make clock-tree``,
+``make window-check-bad``). On the sign-off extraction at the slow corner every flop of ``clk`` arrives between
+1.585 and 1.823 ns (spread 0.237 ns, against the bar of 0.25 ns), the SRAMs' functional clock pins between 1.067 and
+1.332 ns, each with its read path's slack given by the check, and their self-test clock pins within the flops' window
+or up to 0.05 ns ahead of it. Each clock gate leads its flops by its own branch, 0.34 to 0.94 ns, and its enable's
+setup check holds it.
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
 registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
-A chip balanced to release 1.6's views and given release 1.7 moves its balance point by the difference of the
-largest insertion delays: for ``clk`` 0.059 ns earlier than 1.7's own at the slow corner (1.685 against 1.744 ns) and
-0.029 ns earlier at the fast one (0.764 against 0.793 ns), for ``pclk`` 0.065 and 0.036 ns later. The port groups
-keep their budgets at both balance points (``make views-check`` at release 1.7's, ``make views-check-release16`` at
-release 1.6's, run R41), with the margins of the next section. A tree that balances ``clk`` to its earliest clock pin
-instead, the SRAM's above, would leave the spectrum input 331 ps and the result ready input 311 ps short of hold at
-the fast corner, so the chip must balance to the largest insertion delay; ``pclk`` balanced to its earliest register
-keeps the APB inputs 157 ps.
+A chip balanced to release 1.7's views and given release 1.8 keeps its balance point 0.030 ns later than 1.8's own for
+``clk`` at the slow corner (1.744 against 1.714 ns) and 0.042 ns later at the fast one (0.793 against 0.751 ns), and
+for ``pclk`` 0.024 and 0.006 ns later. The port groups keep their budgets, and every hold margin is at least 0.080
+ns, at both balance points and both corners (``make views-check`` at release 1.8's, ``make views-check-release17`` at
+release 1.7's, run R45), with the margins of the next section. A tree that balances ``clk`` to its earliest clock pin
+instead, the SRAMs' above, would leave the spectrum input 31 ps short of hold at the fast corner (331 ps in release
+1.7), so the chip must still balance to the largest insertion delay; ``pclk`` balanced to its earliest register keeps
+the APB inputs 194 ps.
 
 Port budgets
 ------------
@@ -124,22 +129,24 @@ the input pins go straight to flops, and every functional output comes from a fl
 spectrum input is given 65% of the period because the correction block's output flops are placed across the die,
 beside the sensor receiver.
 
-============================== ========= ============ ============================ ============================
-Group                          Clock     Outside      Setup slack, slow            Hold slack, fast
-============================== ========= ============ ============================ ============================
-spectrum input                 ``clk``   5.53 ns      0.486 ns (0.544) [0.650]     0.338 ns (0.309) [0.254]
-``s_axis_tready``              ``clk``   5.53 ns      1.214 ns (1.155) [1.080]     0.145 ns (0.174) [0.212]
-``m_axis_tready``              ``clk``   3.83 ns      1.446 ns (1.504) [1.554]     0.357 ns (0.328) [0.317]
-results and ``line_sync``      ``clk``   3.83 ns      2.242 ns (2.184) [2.048]     0.074 ns (0.103) [0.104]
-APB inputs                     ``pclk``  8 ns         8.900 ns (8.835) [9.293]     0.218 ns (0.254) [0.220]
-APB outputs                    ``pclk``  8 ns         9.998 ns (10.062) [9.936]    0.211 ns (0.174) [0.182]
-============================== ========= ============ ============================ ============================
+============================== ========= ============ ====================== ====================== ======================
+Group                          Clock     Outside      Setup slack, slow      Hold slack, slow       Hold slack, fast
+============================== ========= ============ ====================== ====================== ======================
+spectrum input                 ``clk``   5.53 ns      0.610 ns (0.579)       0.735 ns (0.765)       0.264 ns (0.306)
+``s_axis_tready``              ``clk``   5.53 ns      0.998 ns (1.029)       0.713 ns (0.683)       0.239 ns (0.197)
+``m_axis_tready``              ``clk``   3.83 ns      1.510 ns (1.479)       0.850 ns (0.881)       0.303 ns (0.345)
+results and ``line_sync``      ``clk``   3.83 ns      2.233 ns (2.264)       0.568 ns (0.537)       0.198 ns (0.156)
+APB inputs                     ``pclk``  8 ns         8.822 ns (8.798)       0.668 ns (0.692)       0.248 ns (0.254)
+APB outputs                    ``pclk``  8 ns         10.023 ns (10.047)     0.662 ns (0.638)       0.199 ns (0.193)
+============================== ========= ============ ====================== ====================== ======================
 
 The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every input
 through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside: with the chip
-balanced to release 1.7's own largest insertion delay (``make views-check``, run R41), in parentheses to release 1.6's
-(``make views-check-release16``, R41), and in brackets release 1.6's figures at its own (R31). The
-hold column assumes an outside path of at least 0 ns. At a longer period the setup slacks grow by the difference.
+balanced to release 1.8's own largest insertion delay (``make views-check``, run R45), and in parentheses to release
+1.7's (``make views-check-release17``, R45). The hold columns assume an outside path of at least 0 ns; the check holds
+every one of them to 0.080 ns. At a longer period the setup slacks grow by the difference. Release 1.7 had 0.074 ns
+of hold on the result outputs at the fast corner at its own balance point; the routed stage of release 1.8 repairs
+those outputs' hold with 0.06 ns of margin, so that they keep the bar at release 1.7's balance point too.
 
 As in release 1.4, ``m_axis_tready`` reaches only the output stage's handshake registers, ``line_sync``'s register and
 one flop of the line statistics, which count from that registered handshake, and the flow repairs the port's paths
@@ -189,10 +196,11 @@ Mode            ``scan_en``   ``test_mode``  Notes
 functional      0             0              both resets through their synchronizers
 shift           1             1              both clocks at up to 25 MHz, ``rst_n`` and ``presetn`` high
 capture         0             1              one clock pulse at up to 25 MHz; reset synchronizers bypassed
+at-speed        0             1              two pulses of one clock at its functional period (below)
 =============== ============= ============== ==========================================================
 
-Every clock gate's test enable is ``scan_en``, so all gates are open during shift. All three modes are signed off,
-capture at 25 MHz with both resets held high.
+Every clock gate's test enable is ``scan_en``, so all gates are open during shift. All four modes are signed off,
+capture at 25 MHz and at-speed at 7.60 ns, both with both resets held high.
 
 Test setup and patterns. ``make atpg`` writes the stuck-at pattern set for the final netlist as a STIL view
 (``build/atpg/charlock_cpe.stil``). The tester cycle is 40 ns: inputs change at 0 ns, outputs are strobed at 15 ns and
@@ -237,6 +245,40 @@ The faults that the SRAMs still block are of two kinds: the cells that drive onl
 data and mask, from buffer trees), and the capture and read registers whose data come from an SRAM's read data. The
 memory self-test reaches both in production: it drives every self-test pin and compares every read word in those very
 registers. They are not counted as detected by the patterns.
+
+At-speed test. ``make atspeed`` writes a launch-on-capture transition-delay set for the same netlist; the STIL view
+``build/atspeed/charlock_cpe.stil`` holds both sets, the stuck-at one first. The chip's clock controller makes the at-speed
+pulses; the macro has none. What the chip must give, for each pattern:
+
+1. The load: the chains shift at 25 MHz with ``scan_en`` at 1 and both clocks pulsing, as for the stuck-at set.
+2. The settle: ``scan_en`` falls and settles for at least one shift period (40 ns) with no clock pulse. It never
+   switches at speed. Its tree inside the macro reaches the last scan flop or clock gate 4.92 ns after the pin at the
+   slow corner (``make scan-enable-settle``, run R45).
+3. Launch and capture: one clock pulses twice at its functional period, with a high time of half the period, while
+   the other clock stays off: ``clk`` at the period of the grade that the die is tested for, ``pclk`` at 20 ns.
+   ``test_mode`` and both resets stay at 1. The pattern's inputs are applied before the launch pulse; from the launch
+   edge on the functional inputs are free (the chip's own registers, which take the launch pulse too, may change
+   them), and no output is strobed.
+4. The unload: the chains shift out at 25 MHz while the next pattern loads.
+
+============================= ============================ ==================================
+Grade                         ``clk`` pulses               ``pclk`` pulses
+============================= ============================ ==================================
+131.6 MHz (this layout's)     7.60 ns apart, 3.80 ns high   20 ns apart, 10 ns high
+117.5 MHz (specification)     8.51 ns apart, 4.255 ns high  20 ns apart, 10 ns high
+============================= ============================ ==================================
+
+The ``atspeed`` mode is signed off at 7.60 ns, which covers setup at every longer period, and hold does not depend on
+the period, so a die of either grade is tested at its own period and a die that works at its grade is not rejected.
+The STIL view's waveform tables give the 7.60 ns pulses, the launch 5 ns into a 40 ns tester cycle; for the 117.5
+MHz grade the tester moves the capture edge to 8.51 ns after the launch.
+
+@ATSPEED_TABLE@
+
+Order and time of the production test. The chain test comes first, as the first 638 cycles of the stuck-at set; then
+the stuck-at set, then the at-speed set, then the memory self-test (its own power configuration, below). Scan first
+finds a broken chain or clock before the longer sets run, and the self-test destroys the templates, which no scan
+pattern needs. @TEST_TIME@
 
 Memory self-test. Production test starts it after the scan test, or a system at power-on: with ``CTRL.ENABLE`` clear
 and the datapath idle, write ``BIST_CTRL`` with ``SELECT`` 0x3F and ``START``, poll ``BIST_STATUS`` until

@@ -347,7 +347,15 @@ Mode        Clocks                Case analysis and budgets
 ``func``    7.60 ns and 20 ns     ``scan_en`` = 0, ``test_mode`` = 0
 ``shift``   both 40 ns (25 MHz)   ``scan_en`` = 1, ``test_mode`` = 1, resets held inactive, ports at 16 ns
 ``capture`` both 40 ns (25 MHz)   ``scan_en`` = 0, ``test_mode`` = 1, resets held inactive, ports at 16 ns
+``atspeed`` 7.60 ns and 20 ns     ``scan_en`` = 0, ``test_mode`` = 1, resets held inactive, ports as in ``func``
 =========== ===================== ============================================================================
+
+The ``atspeed`` mode (``constraints/atspeed.sdc``, release 1.8) times the launch and capture pulses of the at-speed
+set: the functional clocks at the 7.60 ns grade, the functional port budgets, and the crossings bounded at 8 ns as in
+``capture``, since a pattern pulses one clock only. Timed at 7.60 ns it covers setup at every longer period of a
+slower grade; hold does not depend on the period. ``scan_en`` is held at 0 by case analysis: no mode times it, and
+the settle time that the chip gives it before the launch (one shift period, 40 ns) is checked against the tree's latest
+arrival at every scan flop and clock gate by ``make scan-enable-settle``.
 
 The capture mode is timed since release 1.7 (``constraints/capture.sdc``). A pattern pulses one clock, so no path
 between the clocks is captured in one shot; those paths keep the functional bound of 8 ns all the same. With
@@ -458,6 +466,90 @@ total                                        902                                
 
 The self-test's data and mask pins, driven from two bits each through buffer trees, are not observed;
 their faults stay blocked, and the self-test's own writes and reads reach them.
+
+At-speed test
+~~~~~~~~~~~~~
+
+Release 1.8 adds a launch-on-capture transition-delay set (``dft/atspeed.py``, run by ``make atspeed`` after the
+stuck-at set on the same netlist). A pattern loads the chains at 25 MHz with ``scan_en`` high; ``scan_en`` falls and
+settles for one shift period with no clock; one clock then pulses twice at its functional period, launch and capture,
+while the other stays off; the chains shift out. ``scan_en`` never switches at speed. The chip's clock controller
+makes the two pulses: ``clk`` at the period of the grade that the die is tested for (7.60 ns for the 131.6 MHz grade,
+8.51 ns for the 117.5 MHz one) and ``pclk`` at 20 ns.
+
+Fault model. Slow-to-rise and slow-to-fall on every pin of every standard cell of the final netlist, the stuck-at
+set's universe. Faults are merged only where a transition stays the same transition: a net with one reader and that
+reader's pin, and the input and output of a buffer (the same transition) or an inverter (the opposite one). The
+stuck-at set's merges through controlling values do not hold for transitions and are not used.
+
+Model. The generator evaluates two frames of the netlist. The launch frame starts from the loaded state and the
+inputs that the pattern sets, and its next state is what the launch pulse stores. The capture frame starts from that
+state with every functional input unknown: in the chip the inputs come from registers that take the launch pulse
+too, so no pattern may rely on them after the launch edge, and no output is strobed. An SRAM's read data are unknown
+in both frames. A clock gate passes a pulse only where its enable, latched in that frame, is high; a flop whose clock
+does not pulse keeps its value. A fault is detected where its site holds the initial value in the launch frame and
+the final value in the capture frame, and the site held at the initial value through the capture frame changes a
+captured scan flop. The serial simulation has no delays: the at-speed timing is the ``atspeed`` mode's.
+
+Generation. Random patterns come first, each the quiet state (below) with one run of 10% of the scan bits, in chain
+order, and the inputs drawn at random. Every fault left gets a SAT problem on both frames of its cone in three-valued
+logic (its nearest observed flops first, then its whole fan-out), with the launch condition on the site; the solver
+tries the quiet state's values first. Each answer is a cube, the inputs and scan bits of the launch frame's cone;
+cubes that agree on their common bits are merged into one pattern, up to 1,500 care bits. The patterns are compacted
+by fault simulation in reverse order. The set depends on the netlist and the seed only, as the stuck-at set does.
+
+Fill and power. A loaded state drawn at random switches about half the flops at the launch edge and can enable every
+SRAM at once. The bits that a pattern leaves free take the block's quiet state, which the next-state function
+reaches from all zeros with the inputs low, pulsing each clock in turn (a fixed point: no scan flop changes at the
+launch edge from it, and every SRAM is disabled). The SAT problem first holds each SRAM's memory enables (``A_MEN``,
+``B_MEN`` and the self-test's ``*_BIST_MEN``) low in the launch frame and not high in the capture frame, and drops
+that condition only for a fault that needs it.
+
+Classes. Each fault ends in one class:
+
+=============== ===============================================================================================
+Class           Meaning
+=============== ===============================================================================================
+detected        by a launch-on-capture pattern
+chain           on the scan path or the scan enable only (scan data and enable pins, the chains' links and ends):
+                tested by the chain test at shift speed only
+clock           on the clock trees, from each port to every clock pin (buffers, gates' clock pins and outputs,
+                flops' clock pins): a late edge there is no delay on a data path
+held            both polarities on nets that the ``atspeed`` constants hold (``scan_en``, ``test_mode``, resets)
+tied            on nets that tie cells hold
+unused          reaches no flop and no output
+redundant       its stuck-at twin (the stuck-at fault at its initial value) is redundant in the stuck-at set
+blocked         reaches only SRAM inputs, or needs an SRAM's read data or an unknown start: the solver finds a
+                pattern only with those free
+not launchable  the capture frame alone can show it from some state and inputs, but no launch from a loaded state
+                reaches it with the inputs unknown after the launch edge: no functional launch in one step, or
+                only across the clocks
+aborted         the solver gave no answer within 20,000 conflicts
+undetected      the rest, among them faults that reach only output ports, which the set does not strobe
+=============== ===============================================================================================
+
+The at-speed test coverage counts only faults detected by a launch-on-capture pattern. Chain, clock, held, tied,
+unused and redundant faults are left out of both the numerator and the denominator, and their counts are recorded;
+blocked, not launchable, aborted and undetected stay in the denominator. The bar is 85%. The stuck-at set stays its own
+set with its own bar of 98%.
+
+Checks. ``make atspeed-sim`` simulates every pattern serially on the final netlist with the kit's cell and SRAM
+models (shift in, settle, launch, capture, shift out), the functional inputs changed at each launch edge, and meets
+every unloaded value. ``make atspeed-sim-forced`` forces 110 detected faults drawn at random, one at a time, as late
+transitions: the pin keeps the value that it had before the launch edge through the capture edge where it would change,
+and each makes a strobe fail. The set fails with its capture pulses left out (``make atspeed-sim-no-capture``) and on a
+netlist with two flops of one chain swapped (``make atspeed-sim-swapped``). The STIL view holds both sets, the at-speed
+one with a waveform table for each clock's two pulses, and reads back (``make atspeed-stil-check``). ``make
+atspeed-test`` runs the generator on a small circuit with known launchable, not-launchable, clock, held, chain, tied
+and unused faults, simulates its patterns and forced transitions, and must fail with the capture left out and on a
+copy whose launch path is changed.
+
+Power in the test. Only the launch cycle can slow a path, so each pattern's launch cycle is measured alone, by the open
+timer's power report at the typical corner and 7.60 ns (``make test-power``, ``dft/test_power.py``): a net switches in
+it where the generator's two frames give it another value, or an unknown one (counted as switching), a clock net that
+the launch pulse passes switches twice, and a net that drives an SRAM input has its value's duty. The bench workload's
+cycles come from its run on the same netlist, every cycle of its traffic; the cycles with the most switching nets
+and SRAM accesses are measured the same way, and the worst pattern must stay at or under the workload's worst cycle.
 
 Clock gating
 ~~~~~~~~~~~~

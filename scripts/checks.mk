@@ -49,8 +49,9 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 
 # Each check runs, and any failure fails the target at the end
 CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
-          version-ties clock-tree overflow views-check port-margin lef-compare lane-compare atpg-coverage pattern-sim \
-          pattern-sim-forced pattern-sim-swapped stil-check
+          version-ties clock-tree overflow views-check views-check-release17 port-margin lef-compare lane-compare \
+          atpg-coverage pattern-sim pattern-sim-forced pattern-sim-swapped stil-check atspeed-coverage atspeed-sim \
+          atspeed-sim-forced atspeed-sim-no-capture atspeed-sim-swapped atspeed-stil-check test-power scan-enable-settle
 
 # A check's failure that signoff/pending lists stays open and does not fail the target
 checks:
@@ -59,7 +60,7 @@ checks:
 
 checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad \
             cell-kinds-bad clock-gating-bad spare-check-bad version-ties-bad clock-tree-bad overflow-bad views-check-bad \
-            port-margin-bad overflow-report-bad lane-compare-bad lef-compare-bad window-check-bad
+            port-margin-bad overflow-report-bad lane-compare-bad lef-compare-bad window-check-bad scan-enable-settle-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
@@ -484,3 +485,22 @@ runs/clock_slew.png: scripts/clock_slew_picture.py scripts/clock_tree.tcl
 	  || grep -q "^FAIL clock tree: slew" $(CHECKS_BUILD)/clock_slew_picture.log
 	test -s $(CHECKS_BUILD)/clock_slew_slow.txt
 	$(KLAYOUT_PYTHON) scripts/clock_slew_picture.py $(CHECK_DEF) $(CHECKS_BUILD)/clock_slew_slow.txt $@ 1000
+
+# scan_en's settle before the launch pulse: its tree's latest arrival at every scan flop and clock gate at the slow
+# corner against the settle time of one shift period (40 ns)
+SETTLE_NS ?= 40
+scan_enable_settle = $(RUN_CHECK) scan-enable-settle $(2)/scan_enable_settle.log '^scan_en|^latest' \
+	env SETTLE_DEF=$(CHECK_DEF) SETTLE_SPEF=$(call TREE_SPEF,slow_1p08V_125C) SETTLE_NS=$(1) $(CHECK_OPENROAD) \
+	scripts/scan_enable_settle.tcl
+
+.PHONY: scan-enable-settle scan-enable-settle-bad
+
+scan-enable-settle:
+	@$(call scan_enable_settle,$(SETTLE_NS),$(CHECKS_BUILD))
+
+# A settle time of 1 ns, shorter than the tree's own delay: the check must fail
+scan-enable-settle-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@! $(call scan_enable_settle,1,$(CHECKS_BUILD)/bad) > /dev/null
+	@grep -q "^FAIL scan-enable-settle: the latest SCE pin leaves" $(CHECKS_BUILD)/bad/scan_enable_settle.log
+	@echo "PASS scan-enable-settle-bad: the check fails on a settle time of 1 ns"
