@@ -437,11 +437,19 @@ class AtSpeed(Atpg):
 
         # launch frame, built on demand
         first = {}
+        sources = []
 
         def first_source(s):
             if s in hold:
                 return (true, -true) if hold[s] else (-true, true)
-            if s in free or s in scan or (x_free and s in self.state_signals):
+            if s in free or s in scan:
+                # a bit that the pattern sets: 0, 1 or left unknown, so that the answer names only the bits that
+                # the detection needs (three-valued logic is monotone: any value in place of an unknown keeps it)
+                p, n = new(), new()
+                clauses.append([-p, -n])
+                sources.append((s, p, n))
+                return (p, n)
+            if x_free and s in self.state_signals:
                 return free_variable()
             return unknown
 
@@ -539,16 +547,15 @@ class AtSpeed(Atpg):
         with Solver(name="cd19", bootstrap_with=clauses) as solver:
             # the solver tries the quiet state's values first, so that the care bits agree with it and with each
             # other where they can: fewer bits switch at the launch edge, and more cubes merge
-            if mode != "frame":
-                quiet = self.quiet[clock]
-                solver.set_phases([first[s][0] if quiet.get(s, 0) else -first[s][0]
-                                   for s in first if (s in free or s in scan) and first[s][0] != first[s][1]])
+            # the solver tries every bit unknown first, so that it sets only what the detection needs
+            solver.set_phases([-literal for _, p, n in sources for literal in (p, n)])
             solver.conf_budget(CONFLICT_LIMIT)
             # a pattern under construction: its care bits hold, and the fault must be detected within them
             assumptions = []
+            positions = {s: (p, n) for s, p, n in sources}
             for s, v in (fixed or {}).items():
-                if s in first and first[s][0] != first[s][1]:
-                    assumptions.append(first[s][0] if v else -first[s][0])
+                if s in positions:
+                    assumptions.append(positions[s][0] if v else positions[s][1])
             result = solver.solve_limited(assumptions=assumptions)
             if result is None:
                 return "abort"
@@ -557,11 +564,13 @@ class AtSpeed(Atpg):
             model = set(l for l in solver.get_model() if l > 0)
         if mode == "frame":
             return {}
-        # the care bits: every input and scan bit of the launch frame's cone; any value elsewhere keeps the detection
+        # the care bits: the inputs and scan bits that the answer sets; any value elsewhere keeps the detection
         cube = {}
-        for s in list(free) + list(scan):
-            if s in first and first[s][0] != first[s][1]:
-                cube[s] = 1 if first[s][0] in model else 0
+        for s, p, n in sources:
+            if p in model:
+                cube[s] = 1
+            elif n in model:
+                cube[s] = 0
         return cube
 
     def sat_pattern(self, fault, clock, limit, x_free):
@@ -621,8 +630,8 @@ class AtSpeed(Atpg):
             for clock in self.clocks:
                 faults = by_clock.get(clock, [])
                 tried_set.update(faults)
-                for start in range(0, len(faults), COMPACTION_SHARE):
-                    jobs.append((faults[start:start + COMPACTION_SHARE], clock, self.nearest, self.care_limit))
+                for start in range(0, len(faults), self.share):
+                    jobs.append((faults[start:start + self.share], clock, self.nearest, self.care_limit))
             tried += count
             found = {clock: [] for clock in self.clocks}
             joined = 0
@@ -698,8 +707,9 @@ class AtSpeed(Atpg):
                  "solver failed in fault simulation")
 
     def run(self, random_batches, sat_seconds, window, round_size=ROUND, nearest=NEAREST_OBSERVED,
-            care_limit=CARE_LIMIT):
+            care_limit=CARE_LIMIT, share=COMPACTION_SHARE):
         self.window = window
+        self.share = share
         self.round_size = round_size
         self.nearest = nearest
         self.care_limit = care_limit
@@ -889,12 +899,15 @@ def main():
     parser.add_argument("--nearest", type=int, default=NEAREST_OBSERVED,
                         help="observed flip-flops nearest a fault that its first problem takes")
     parser.add_argument("--care-limit", type=int, default=CARE_LIMIT, help="care bits of a merged pattern at most")
+    parser.add_argument("--share", type=int, default=COMPACTION_SHARE,
+                        help="faults that one worker builds patterns from at a time")
     parser.add_argument("--forced", type=int, default=110)
     parser.add_argument("--period-ns", type=float, default=7.6)
     args = parser.parse_args()
     started = time.time()
     gen = AtSpeed(args.netlist, args.liberty, args.out, args.seed, args.threads, args.stuck_classes)
-    patterns = gen.run(args.random_batches, args.sat_seconds, args.window, args.round, args.nearest, args.care_limit)
+    patterns = gen.run(args.random_batches, args.sat_seconds, args.window, args.round, args.nearest, args.care_limit,
+                       args.share)
     counts = defaultdict(int)
     for status in gen.status:
         counts[status] += 1

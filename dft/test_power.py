@@ -156,14 +156,15 @@ def shift_cases(gen, drivers, records, count):
     return cases, worst
 
 
-def workload_cases(vcd, drivers, circuit, scope, from_ns, to_ns):
-    """Each clk cycle of the dump between from_ns and to_ns, from one rising edge of clk to the next: the switching
-    drivers with their transitions, and the value of each driver of an SRAM input that holds."""
+def workload_cases(vcd, drivers, circuit, scope, from_ns, to_ns, enable_drivers, flop_drivers, keep, weight, out):
+    """The workload's clk cycles between from_ns and to_ns, from one rising edge of clk to the next: for each its
+    switching nets, SRAM enables high and flip-flops switching, and the activity of the `keep` cycles that rank
+    highest by switching nets + weight x SRAM enables high. The dump's header is read here; its body, some 250
+    million lines, by dft/vcd_cycles.cpp."""
     names, signals = drivers
     index_of_signal = {s: i for i, s in enumerate(signals)}
     c = circuit
-    sram_drivers = {index_of_signal[s] for s in c.macro_loads if s in index_of_signal}
-    codes = {}
+    codes = []
     clock_code = None
     path = []
     unmatched = 0
@@ -193,63 +194,34 @@ def workload_cases(vcd, drivers, circuit, scope, from_ns, to_ns):
                     indices.append(index_of_signal.get(signal, -1) if signal is not None else -1)
                     if signal is None:
                         unmatched += 1
-                codes.setdefault(code, []).append(indices)
+                codes.append(f"var {code} " + " ".join(str(i) for i in indices))
                 if name == "clk":
                     clock_code = code
                 continue
             if line.startswith("$enddefinitions"):
                 break
-        if clock_code is None:
-            raise SystemExit("FAIL test power: no clk in the workload dump")
-        value = {}
-        sram_value = {}
-        counts = defaultdict(int)
-        cycles = []
-        time_now = 0
-        scale = 1000.0  # the dump's time unit is 1 ps
-        started = False
-        for line in handle:
-            head = line[0]
-            if head == "#":
-                time_now = int(line[1:])
-                if time_now / scale > to_ns:
-                    break
-                continue
-            if head in "01xz":
-                code, bits = line[1:].strip(), line[0]
-            elif head == "b":
-                bits, code = line[1:].split()
-            else:
-                continue
-            if code == clock_code:
-                if bits == "1" and time_now / scale >= from_ns:
-                    if started:
-                        holding = {i: v for i, v in sram_value.items() if i not in counts}
-                        cycles.append((time_now, dict(counts), holding))
-                    counts = defaultdict(int)
-                    started = True
-                continue
-            groups = codes.get(code)
-            if groups is None:
-                continue
-            old = value.get(code)
-            value[code] = bits
-            width = len(groups[0])
-            new = bits.rjust(width, "0")
-            for indices in groups:
-                for position in range(width):
-                    if indices[position] in sram_drivers:
-                        sram_value[indices[position]] = 1 if new[position] == "1" else 0
-            if old is None or not started:
-                continue
-            old = old.rjust(width, "0")
-            for position in range(width):
-                if old[position] != new[position]:
-                    for indices in groups:
-                        driver = indices[position]
-                        if driver >= 0:
-                            counts[driver] += 1
-    return cycles, unmatched
+    if clock_code is None:
+        raise SystemExit("FAIL test power: no clk in the workload dump")
+    lines = [f"clock {clock_code}"] + codes
+    lines += [f"sram {index_of_signal[s]}" for s in sorted(c.macro_loads) if s in index_of_signal]
+    lines += [f"enable {i}" for i in sorted(enable_drivers)]
+    lines += [f"flop {i}" for i in sorted(flop_drivers)]
+    (out / "vcd_codes.txt").write_text("\n".join(lines) + "\n")
+    program = out / "vcd_cycles"
+    source = Path(__file__).with_name("vcd_cycles.cpp")
+    subprocess.run(["g++", "-O2", "-std=c++17", "-o", str(program), str(source)], check=True)
+    result = out / "vcd_cycles.txt"
+    subprocess.run([str(program), str(out / "vcd_codes.txt"), str(vcd), str(from_ns), str(to_ns), str(keep), str(weight),
+                    str(result)], check=True)
+    cycles = []
+    kept = []
+    for line in open(result):
+        fields = line.split()
+        if fields[0] == "cycle":
+            cycles.append((int(fields[1]), float(fields[2]), int(fields[3]), int(fields[4]), int(fields[5])))
+        elif fields[0] == "keep":
+            kept.append((f"cycle_{fields[1]}", fields[2:]))
+    return cycles, kept, unmatched
 
 
 def run_timer(cases, drivers, out, args, tag):
@@ -317,27 +289,18 @@ def main():
 
     cases, flop_changes = pattern_cases(gen, drivers, records)
     shifts, shift_pattern = shift_cases(gen, drivers, records, args.shift_cycles)
-    cycles, unmatched = workload_cases(args.workload_vcd, drivers, gen.circuit, args.scope, args.from_ns, args.to_ns)
+    index_of_signal = {s: i for i, s in enumerate(drivers[1])}
+    enable_drivers = {index_of_signal[s] for _, _, s in gen.enables if s in index_of_signal}
+    flops = {i for i, name in enumerate(drivers[0]) if re.search(r"/Q$", name)}
+    scan_flops = len(gen.scan_flops)
+    cycles, workload, unmatched = workload_cases(args.workload_vcd, drivers, gen.circuit, args.scope, args.from_ns,
+                                                 args.to_ns, enable_drivers, flops, WORKLOAD_MEASURED,
+                                                 WORKLOAD_ENABLE_WEIGHT, out)
     if not cycles:
         raise SystemExit("FAIL test power: no workload cycle in the dump")
     say(f"workload: {len(cycles)} cycles of its traffic from {args.from_ns} to {args.to_ns} ns, {unmatched} dumped "
         "bits matched no net")
-    flops = {i for i, name in enumerate(drivers[0]) if re.search(r"/Q$", name)}
-    scan_flops = len(gen.scan_flops)
-    workload_flop_changes = [sum(1 for i in counts if i in flops) for _, counts, _ in cycles]
-    # the cycles most likely to be the worst: the most switching nets, and the SRAM enables high weigh as much as
-    # WORKLOAD_ENABLE_WEIGHT switching nets each
-    index_of_signal = {s: i for i, s in enumerate(drivers[1])}
-    enable_drivers = {index_of_signal[s] for _, _, s in gen.enables if s in index_of_signal}
-
-    def likely(k):
-        _, counts, holding = cycles[k]
-        enabled = sum(1 for i in enable_drivers if holding.get(i, 0) == 1 or i in counts)
-        return len(counts) + WORKLOAD_ENABLE_WEIGHT * enabled
-
-    ranked = sorted(range(len(cycles)), key=lambda k: -likely(k))[:WORKLOAD_MEASURED]
-    workload = [(f"cycle_{k}", [f"{i}:{n}:0.5" for i, n in sorted(cycles[k][1].items())]
-                 + [f"{i}:0:{v}" for i, v in sorted(cycles[k][2].items())]) for k in ranked]
+    workload_flop_changes = [cycle[4] for cycle in cycles]
     say(f"timer: {len(cases)} launch cycles, {len(shifts)} shift cycles, {len(workload)} workload cycles")
     pattern_power = run_timer(cases, drivers, out, args, "launch")
     shift_power = run_timer(shifts, drivers, out, args, "shift")

@@ -704,6 +704,28 @@ through the tap gate, and the 12 added flag copies, like the flags they copy, th
 4,066 (91.6%, run R15) and release 1.0 3,858 of 4,347 (88.8%, run R12). Before the register file, the bridge and the
 groups above were gated, the same measure gave 79.0% on the synthesized netlist, with no flop of ``pclk`` gated.
 
+Clock tree
+~~~~~~~~~~
+
+Bars, at every corner and in every mode on the sign-off extraction, for both trees: slew at most 130 ps at every pin
+(port to root, clock gates, SRAM and self-test clock pins, flops), the flops' spread at most 0.25 ns and insertion at
+most 1.87 ns (``make clock-tree``).
+
+Clock window. Every flop of a clock and every clock pin that the Liberty views publish arrives within the flops'
+insertion window, with one planned exception: the SRAMs' functional clock pins (``A_CLK``, ``B_CLK``) are clocked
+early for their read paths, which set the template SRAMs' side of the 7.60 ns grade (Timing budgets). The tree stage
+moves each to a net of its own tree that arrives between 0.40 and 0.80 ns before the leaf that it built for the pin,
+or leaves it on that leaf; the check allows an SRAM pin up to 0.80 ns ahead of the earliest flop and gives the slack
+of each such pin's read path. The self-test clock pins (``*_BIST_CLK``) stay on the leaves that the tree built, within
+the window. No other pin moves ahead. A clock gate leads its flops by its own branch; the check reports each gate's
+lead and its enable's setup slack, and fails a gate that arrives after its earliest flop.
+
+How the tree meets them (release 1.8, R44): each functional clock gate stands at the middle of its loads before the
+tree is built; each root buffer stands beside its port; the tree stage sizes a leaf so that its loads see at most
+0.100 ns on the placement estimate, which the extraction reads at most 1.2 times higher for 99 pins in 100 (so the
+routed stage adds no repeater; it compares the two for every tree pin); the routed stage balances again whatever it
+changes in the tree.
+
 Timing budgets
 --------------
 
@@ -1404,13 +1426,36 @@ constraint or view carries it.
 
 Timing, hold and spares. Repair aims at 0.50 ns of setup; the routed stage repairs setup below +0.47 ns and hold below
 +0.09 ns on the sign-off extraction, against the release bars of +0.45 and +0.080 ns. The SRAMs' clock pins move to a
-net of their tree at least 0.4 ns earlier (0.3 ns before), which the template SRAMs' read paths into the capture
+net of their tree at least 0.4 ns earlier (0.3 ns before; and since release 1.8 at most 0.8 ns earlier), which the template SRAMs' read paths into the capture
 registers need (+0.43 ns in trial 19). Each spare gate hangs on an ungated leaf of ``clk`` that clocks flops (the
 gate's leaf in release 1.5's first layout fed only gates and buffers, and a flop taken from it arrived at 1.38 ns
 against 1.64 to 1.85 ns at the flops). The routed stage checks the distance from each control-logic cell to the
 nearest spare flop against 205 um, and moves a spare group's flops onto free sites towards a cell beyond it, or the
 cell towards them where no site is free; in the closing layout one inverter of the line statistics moved 20 um.
 
+
+Release 1.8: at-speed test and the clock tree
+--------------------------------------------
+
+Release 1.8 adds a launch-on-capture transition-delay set with its timed mode, and brings the clock tree back within
+its bars. It is an all-layer re-spin under release 1.4's outline, pins and supply straps, with release 1.7's function,
+RTL and ``ID`` 0x4350_0410: no RTL file changed, since no report, review or failing test asked for a change.
+
+At-speed test. The ``atspeed`` mode, the generator's fault model, frames, classes, fill and checks are under Test,
+At-speed test, above. The stuck-at set stays its own set with its own bar, made first on the same netlist.
+
+Clock tree. The causes that release 1.7's closing layout showed, and their fixes, are under Clock tree above and in
+R44: the clock gates stand at the middle of their loads before the tree is built; each root buffer stands beside its
+port; the SRAMs' functional clock pins take a net 0.40 to 0.80 ns early, or stay on their leaf; the tree stage's slews
+on the placement estimate are compared with the extraction at the routed stage. The routed stage then resized one
+buffer and added no repeater, and its balance round brought the flops' spread to 0.237 ns.
+
+Port hold. The result outputs kept 0.068 ns of hold at the fast corner with the chip balanced to release 1.7's views
+(R44 trial 1), against 0.080 ns at both balance points; the routed stage now repairs their hold with 0.06 ns of margin
+(``output_hold_margin``), which keeps them at 0.156 ns there and 0.198 ns at release 1.8's own balance point.
+
+Size. The layout has 34,869 placed cells and 576,546 um2 of cell area in trial 1 (R44), under release 1.7's goals of
+35,800 and 582,000 um2, which stand; trial 2 adds the result outputs' hold buffers (R45 gives its figures).
 
 Release 1.7: production test
 ----------------------------

@@ -225,19 +225,24 @@ if {[info exists ::env(TREE_WINDOW)] && $::env(TREE_WINDOW)} {
         set paths [find_timing_paths -from [get_pins $name] -path_delay max -group_path_count 1]
         set read_slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
         if {$value > $high} {
-            puts [format "window: %s at %.3f ns, %.3f ns after the latest flop" $name $value [expr {$value - $high}]]
+            puts [format "  window: %s at %.3f ns, %.3f ns after the latest flop" $name $value [expr {$value - $high}]]
             lappend failures [format "window: %s arrives %.3f ns after the latest flop" $name [expr {$value - $high}]]
         } elseif {$value < $low - $lead_max} {
-            puts [format "window: %s at %.3f ns, %.3f ns ahead of the earliest flop, more than planned; read path slack %s" \
+            puts [format "  window: %s at %.3f ns, %.3f ns ahead of the earliest flop, more than planned; read path slack %s" \
                 $name $value [expr {$low - $value}] $read_slack]
             lappend failures [format "window: %s leads the flops by %.3f ns, over the planned %.3f" $name \
                 [expr {$low - $value}] $lead_max]
         } elseif {$value < $low} {
-            puts [format "window: %s at %.3f ns, planned early by %.3f ns; read path slack %s" $name $value \
+            puts [format "  window: %s at %.3f ns, planned early by %.3f ns; read path slack %s" $name $value \
                 [expr {$low - $value}] $read_slack]
         } else {
-            puts [format "window: %s at %.3f ns, within the flops' window; read path slack %s" $name $value $read_slack]
+            puts [format "  window: %s at %.3f ns, within the flops' window; read path slack %s" $name $value $read_slack]
         }
+    }
+    lassign [spread [dict get $sinks sram]] sram_low sram_high
+    if {[llength [dict get $sinks sram]]} {
+        puts [format "window: SRAM clock pins %.3f to %.3f ns, the earliest %.3f ns ahead of the flops" $sram_low \
+            $sram_high [expr {$low - $sram_low}]]
     }
     set branch_low [dict create]
     foreach iterm [dict get $sinks flop] {
@@ -247,6 +252,7 @@ if {[info exists ::env(TREE_WINDOW)] && $::env(TREE_WINDOW)} {
         if {![dict exists $branch_low $gate] || $value < [dict get $branch_low $gate]} { dict set branch_low $gate $value }
     }
     set late_gates 0
+    set leads {}
     foreach iterm [dict get $sinks gate] {
         set gate [[$iterm getInst] getName]
         if {![clocked $iterm] || ![dict exists $branch_low $gate]} continue
@@ -254,8 +260,13 @@ if {[info exists ::env(TREE_WINDOW)] && $::env(TREE_WINDOW)} {
         set lead [expr {[dict get $branch_low $gate] - $value}]
         set paths [find_timing_paths -to [get_pins $gate/GATE] -path_delay max -group_path_count 1]
         set enable_slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
-        puts [format "gate: %s at %.3f ns leads its flops by %.3f ns; enable setup slack %s" $gate $value $lead $enable_slack]
+        puts [format "  gate: %s at %.3f ns leads its flops by %.3f ns; enable setup slack %s" $gate $value $lead $enable_slack]
         if {$lead <= 0} { incr late_gates }
+        lappend leads $lead
+    }
+    if {[llength $leads]} {
+        puts [format "window: %d clock gates lead their flops by %.3f to %.3f ns" [llength $leads] \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
     }
     if {$late_gates} { lappend failures "window: $late_gates clock gates arrive after their earliest flop" }
 }
