@@ -49,9 +49,12 @@ signoff-early:
 
 # Whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks. The
 # checks run even when the sign-off command fails, and any failure fails the target. SIGNOFF_FLAGS passes --record
-# or --release to the sign-off command.
+# or --release to the sign-off command. The pattern sets need only the final netlist, so they are made beside the
+# sign-off run (their log in build/patterns.log).
 signoff: final views
 	status=0; \
+	$(MAKE) atspeed > $(BUILD)/patterns.log 2>&1 & patterns=$$!; \
 	signoff run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$patterns || { status=1; tail -20 $(BUILD)/patterns.log; }; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -893,7 +893,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--random-batches", type=int, default=300)
-    parser.add_argument("--sat-seconds", type=float, default=900)
+    # no time limit by default: a limit makes the set depend on the machine's speed and the worker count
+    parser.add_argument("--sat-seconds", type=float, default=float("inf"))
     parser.add_argument("--window", type=float, default=0.1, help="share of the scan bits drawn in a random pattern")
     parser.add_argument("--round", type=int, default=ROUND, help="faults solved side by side before their cubes merge")
     parser.add_argument("--nearest", type=int, default=NEAREST_OBSERVED,

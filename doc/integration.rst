@@ -102,9 +102,9 @@ that the tree built for them; Clock tree in the specification). Release 1.7's tr
 template SRAM's pin onto the tree's root net, 1.3 ns ahead of the flops; the stage now takes no net more than 0.80 ns
 ahead, and the project's clock window check fails on a pin that leads the flops by more (``make clock-tree``,
 ``make window-check-bad``). On the sign-off extraction at the slow corner every flop of ``clk`` arrives between
-1.585 and 1.823 ns (spread 0.237 ns, against the bar of 0.25 ns), the SRAMs' functional clock pins between 1.067 and
+1.585 and 1.822 ns (spread 0.237 ns, against the bar of 0.25 ns), the SRAMs' functional clock pins between 1.067 and
 1.332 ns, each with its read path's slack given by the check, and their self-test clock pins within the flops' window
-or up to 0.05 ns ahead of it. Each clock gate leads its flops by its own branch, 0.34 to 0.94 ns, and its enable's
+or up to 0.05 ns ahead of it, as planned (0.049 ns at worst). Each clock gate leads its flops by its own branch, 0.34 to 0.94 ns, and its enable's
 setup check holds it.
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
@@ -273,12 +273,39 @@ the period, so a die of either grade is tested at its own period and a die that 
 The STIL view's waveform tables give the 7.60 ns pulses, the launch 5 ns into a 40 ns tester cycle; for the 117.5
 MHz grade the tester moves the capture edge to 8.51 ns after the launch.
 
-@ATSPEED_TABLE@
+.. list-table:: At-speed pattern set of the final netlist (run R45)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - faults
+     - 246,468 slow-to-rise and slow-to-fall faults on the pins of every standard cell, 203,180 after collapsing
+       through fan-out-free nets, buffers and inverters
+   * - detected by a launch-on-capture pattern
+     - 151,011
+   * - left out of the test coverage (chain, clock, held, tied, unused, redundant)
+     - 19,378, 11,474, 1,798, 10,222, 60 and 345
+   * - in it but not detected (blocked by the SRAMs, not launchable, aborted, undetected)
+     - 4,621, 3,972, 150 and 149 (140 of the undetected reach only output ports)
+   * - test coverage, fault coverage
+     - 94.44% and 74.32%, against a bar of 85% on the test coverage
+   * - patterns
+     - 3,938: 3,916 launched and captured by ``clk`` and 22 by ``pclk``
+   * - tester cycles and test time at 25 MHz
+     - 2,489,446 cycles, 99.6 ms (each pattern 630 shift cycles, a settle cycle and an at-speed cycle)
+   * - checks
+     - every pattern simulated serially on the final netlist with the kit's cell and SRAM models, the functional
+       inputs changed at each launch edge, no mismatch; 110 detected faults forced one at a time as late transitions
+       each fail a strobe; the set fails with its capture pulses left out and on a netlist with two flops of chain 3
+       swapped; the STIL view of both sets reads back
 
 Order and time of the production test. The chain test comes first, as the first 638 cycles of the stuck-at set; then
 the stuck-at set, then the at-speed set, then the memory self-test (its own power configuration, below). Scan first
 finds a broken chain or clock before the longer sets run, and the self-test destroys the templates, which no scan
-pattern needs. @TEST_TIME@
+pattern needs. At 25 MHz the chain test and the stuck-at set take 940,196 tester cycles (37.6 ms), the at-speed set
+2,489,446 (99.6 ms) and the self-test 30,746 core cycles (0.23 ms at 7.60 ns, 0.26 ms at 8.51 ns): about 137 ms of
+patterns a die, before the tester's own set-up and the APB accesses that start and read the self-test.
 
 Memory self-test. Production test starts it after the scan test, or a system at power-on: with ``CTRL.ENABLE`` clear
 and the datapath idle, write ``BIST_CTRL`` with ``SELECT`` 0x3F and ``START``, poll ``BIST_STATUS`` until
@@ -433,10 +460,13 @@ Hand-off views
    * - SPEF, slow and fast
      - parasitics of the routed macro, at 1.12 and 0.88 times the nominal capacitance
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes, with the budgets given against the clocks themselves
+     - constraints of the ``func``, ``shift``, ``capture`` and ``atspeed`` modes, with the budgets given against the
+       clocks themselves
    * - STIL
      - the stuck-at pattern set with its test setup, chains and waveform table (``build/atpg/charlock_cpe.stil``,
-       ``make atpg``), read back by ``make stil-check``
+       ``make atpg``), read back by ``make stil-check``; and both sets, the at-speed one with a waveform table for each
+       clock's two pulses (``build/atspeed/charlock_cpe.stil``, ``make atspeed``), read back by ``make
+       atspeed-stil-check``
 
 Every view is built by ``make views`` from a clean checkout, into ``build/flow/views/``, and ``make views-check``
 reads each back in a fresh session as listed in the release record. ``make lef-compare BASE_LEF=...`` compares the

@@ -1,6 +1,31 @@
 Charlock-CPE releases
 =====================
 
+Release 1.8
+-----------
+
+Release 1.8 adds at-speed test and brings the clock tree within its bars, as an all-layer re-spin under release 1.4's
+outline, pins and supply straps. The function, the RTL, the registers and ``ID`` (0x4350_0410) are release 1.7's, and
+so are the result word, the port budgets, the resets, 128 cycles a point and 156 cycles of latency. Its closing run is
+R45 and its release record R47; the figures are in the README.
+
+What software sees: nothing new. The self-test, the registers and the version are release 1.7's.
+
+What the chip sees:
+
+- Every mask is new; the LEF's pins and supply straps are release 1.4's, shape for shape.
+- An at-speed test: a launch-on-capture transition-delay set in the STIL view beside the stuck-at set (3,938 patterns,
+  99.6 ms at 25 MHz, 94.44% test coverage), and its mode ``atspeed``, signed off at 7.60 ns. The chip's clock
+  controller gives two pulses of one clock at the tested grade's period after ``scan_en`` has settled low for a shift
+  period, and frees the functional inputs from the launch edge (:doc:`integration`, Scan and production test).
+- The hand-off constraints gain the ``capture`` and ``atspeed`` modes.
+- ``clk``'s insertion spans 0.994 to 1.714 ns at the slow corner (release 1.7: 0.272 to 1.744 ns): the SRAMs' clock
+  pins now lead the flops by at most 0.80 ns, as planned for their read paths. A chip balanced to release 1.7's views
+  keeps every port group's budget and at least 0.080 ns of hold at both corners.
+- Every clock tree bar is met: slew 125 ps at worst, the flops' spread 0.237 ns, insertion 1.822 ns.
+
+Nothing stays open in ``signoff/pending``.
+
 Release 1.7
 -----------
 

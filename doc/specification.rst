@@ -716,8 +716,11 @@ insertion window, with one planned exception: the SRAMs' functional clock pins (
 early for their read paths, which set the template SRAMs' side of the 7.60 ns grade (Timing budgets). The tree stage
 moves each to a net of its own tree that arrives between 0.40 and 0.80 ns before the leaf that it built for the pin,
 or leaves it on that leaf; the check allows an SRAM pin up to 0.80 ns ahead of the earliest flop and gives the slack
-of each such pin's read path. The self-test clock pins (``*_BIST_CLK``) stay on the leaves that the tree built, within
-the window. No other pin moves ahead. A clock gate leads its flops by its own branch; the check reports each gate's
+of each such pin's read path. The self-test clock pins (``*_BIST_CLK``) stay on the leaves that the tree built for
+their SRAM, which the tree stage balances with the flops; the routed stage's balance round then delays the earliest
+flop leaves, not these, so they may arrive up to 0.05 ns ahead of the earliest flop (two pins in R45, 0.011 and
+0.049 ns), and the check gives the slack of the self-test's paths into each such port (3.7 ns and more). No other pin
+moves ahead. A clock gate leads its flops by its own branch; the check reports each gate's
 lead and its enable's setup slack, and fails a gate that arrives after its earliest flop.
 
 How the tree meets them (release 1.8, R44): each functional clock gate stands at the middle of its loads before the

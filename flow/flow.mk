@@ -149,7 +149,8 @@ $(FINAL_GDS): $(FINAL_ODB)
 # Liberty is written one session a corner, from the functional constraints without the driving cells, which would
 # otherwise be counted into every arc of the timing model.
 VIEWS_DIR := $(FLOW_BUILD)/views
-HANDOFF_SDC := $(VIEWS_DIR)/charlock_cpe_func.sdc $(VIEWS_DIR)/charlock_cpe_shift.sdc
+HANDOFF_SDC := $(VIEWS_DIR)/charlock_cpe_func.sdc $(VIEWS_DIR)/charlock_cpe_shift.sdc \
+               $(VIEWS_DIR)/charlock_cpe_capture.sdc $(VIEWS_DIR)/charlock_cpe_atspeed.sdc
 MODEL_SDC := $(FLOW_BUILD)/timing_model.sdc
 VIEW_FILES := $(VIEWS_DIR)/charlock_cpe.gds $(VIEWS_DIR)/charlock_cpe.v $(HANDOFF_SDC) \
               $(VIEWS_DIR)/charlock_cpe_slow.lib $(VIEWS_DIR)/charlock_cpe_fast.lib

@@ -372,13 +372,14 @@ TREE_CAPTURE_SDC ?= constraints/capture.sdc
 TREE_SPEF = $(SIGNOFF_BUILD)/parasitics/$(1).spef
 TREE_ATSPEED_SDC ?= constraints/atspeed.sdc
 TREE_SRAM_LEAD_MAX ?= 0.80
+TREE_BIST_LEAD_MAX ?= 0.05
 TREE_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 # clock_tree: clock, mode, corner, SPEF, SDC, report folder, whether skew and insertion are judged, slew bar, skew bar,
 # whether the window is judged, DEF
 clock_tree = $(RUN_CHECK) clock-tree-$(1)-$(2)-$(3) $(6)/clock_tree_$(1)_$(2)_$(3).log '^[a-z]' \
 	env TREE_CLOCK=$(1) TREE_CORNER=$(3) TREE_DEF=$(or $(11),$(CHECK_DEF)) TREE_SPEF=$(4) TREE_SDC=$(5) TREE_MAX_SKEW=$(9) \
 	TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) TREE_MAX_SLEW=$(8) TREE_JUDGE_SPREAD=$(7) TREE_WINDOW=$(or $(10),0) \
-	TREE_SRAM_LEAD_MAX=$(TREE_SRAM_LEAD_MAX) $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	TREE_SRAM_LEAD_MAX=$(TREE_SRAM_LEAD_MAX) TREE_BIST_LEAD_MAX=$(TREE_BIST_LEAD_MAX) $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 clock-tree:
 	@status=0; \

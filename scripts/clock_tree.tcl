@@ -216,12 +216,36 @@ if {$unread} { lappend failures "$unread slews on the tree unread" }
 # its own branch: its lead and its enable's setup slack are given, and a gate later than its earliest flop fails.
 if {[info exists ::env(TREE_WINDOW)] && $::env(TREE_WINDOW)} {
     set lead_max $::env(TREE_SRAM_LEAD_MAX)
-    puts [format "window: flops %.3f to %.3f ns; an SRAM clock pin may lead them by up to %.3f ns as planned" $low \
-        $high $lead_max]
+    puts [format "window: flops %.3f to %.3f ns; an SRAM's functional clock pin may lead them by up to %.3f ns and a self-test clock pin by up to %.3f ns, as planned" \
+        $low $high $lead_max $::env(TREE_BIST_LEAD_MAX)]
+    set bist_lead_max $::env(TREE_BIST_LEAD_MAX)
     foreach iterm [dict get $sinks sram] {
         if {![clocked $iterm]} continue
         set value [arrival $iterm]
         set name [pin_name $iterm]
+        if {[string match *_BIST_CLK [[$iterm getMTerm] getName]]} {
+            # a self-test clock pin stays on the leaf that the tree built for its SRAM, balanced with the flops by the
+            # tree stage; the routed stage's balance round then delays the earliest flop leaves, so it may arrive up
+            # to TREE_BIST_LEAD_MAX ahead. The slack given is that of the self-test's paths into the port's pins.
+            set port [string index [[$iterm getMTerm] getName] 0]
+            set inputs [get_pins -quiet [[$iterm getInst] getName]/${port}_BIST_* -filter "direction == input"]
+            set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] *_CLK]
+            set paths [expr {[llength $inputs] ? [find_timing_paths -to [get_pins $inputs] -path_delay max -group_path_count 1] : {}}]
+            set into_slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+            if {$value > $high} {
+                puts [format "  window: %s at %.3f ns, %.3f ns after the latest flop" $name $value [expr {$value - $high}]]
+                lappend failures [format "window: %s arrives %.3f ns after the latest flop" $name [expr {$value - $high}]]
+            } elseif {$value < $low - $bist_lead_max} {
+                puts [format "  window: %s at %.3f ns, %.3f ns ahead of the earliest flop, more than planned" $name $value \
+                    [expr {$low - $value}]]
+                lappend failures [format "window: %s leads the flops by %.3f ns, over the planned %.3f" $name \
+                    [expr {$low - $value}] $bist_lead_max]
+            } else {
+                puts [format "  window: %s at %.3f ns, %.3f ns from the earliest flop (self-test pin); slack into the port's self-test pins %s" \
+                    $name $value [expr {$value - $low}] $into_slack]
+            }
+            continue
+        }
         set paths [find_timing_paths -from [get_pins $name] -path_delay max -group_path_count 1]
         set read_slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
         if {$value > $high} {

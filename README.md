@@ -8,89 +8,100 @@ and amplitude as one 32-bit word on an AXI4-Stream output, one point every 128 c
 7.60 ns (131.6 MHz), a speed grade for an 8 kHz line rate, and the same layout serves the specification's 117.5 MHz
 and every period in between.
 
-Release 1.7 gives the block its production test. A memory self-test reaches every bit of the six SRAMs through their
-own self-test ports (March C- on a solid and a checkerboard background and a mask element, per port), started and
-read over APB; a stuck-at pattern set for the final netlist comes from the project's own test generator, with observe
-points at the SRAMs' inputs, its coverage, a STIL view and a serial simulation of every pattern; and the scan capture
-mode is timed. It is an all-layer re-spin under release 1.4's outline, pins and supply straps, with `ID` 0x4350_0410.
+Release 1.8 adds at-speed test: a launch-on-capture transition-delay pattern set from the project's own test
+generator, with its timed `atspeed` mode, a serial simulation of every pattern, forced late transitions and the power
+of each pattern's launch cycle against the workload's worst cycle. It brings the clock tree back within its bars at
+every corner and mode, with the SRAMs' clock pins in a planned window. It is an all-layer re-spin under release 1.4's
+outline, pins and supply straps, with release 1.7's function, RTL and `ID` 0x4350_0410. Release 1.7 gave the block
+its production test: the memory self-test, the stuck-at set with observe points at the SRAMs' inputs, and the timed
+capture mode.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of release 1.7, 1911 x 1274 um: template SRAMs along the north and south edges, spectrum SRAMs at
+The routed layout of release 1.8, 1911 x 1274 um: template SRAMs along the north and south edges, spectrum SRAMs at
 the west end of the middle band, the 16 lanes on a 4 x 4 grid east of them and the peak and output stages by the
 east edge. The red boxes are the self-test's collars, each along its SRAM's pin edge, and the blue ones the observe
-points at the SRAMs' inputs (`make picture`, from the GDS, run R41).
+points at the SRAMs' inputs (`make picture`, from the GDS, run R45).
 
 ![Clock slew at the slow corner](runs/clock_slew.png)
 
 The `clk` tree's pins at the slow corner on the sign-off extraction, each a dot by its slew: blue under 80 ps, green
-to 110 ps, orange to 130 ps, red over the bar (`make clock-slew-picture`, run R41). 4,665 of the 6,998 pins lie
-under 80 ps, 2,289 from 80 to 110 ps, 42 from 110 to 130 ps and 2 over it, the worst at 152 ps on a repeater ahead
-of the lower west template SRAM's capture gate.
+to 110 ps, orange to 130 ps, red over the bar (`make clock-slew-picture`, run R45). 4,554 of the 6,876 pins lie
+under 80 ps, 2,300 from 80 to 110 ps, 22 from 110 to 130 ps and none over the bar; the worst is 125 ps (release 1.7:
+152 ps at 2 pins).
 
 ## Targets and results
 
-Release 1.7's figures come from run R41 (`runs/r41_closing.rst`), `signoff run --record` and `make checks` on the
-layout that `make final views` builds from the tree committed as `f537e4b`, and R42 (`runs/r42_release.rst`) repeated
-them in release mode on a clean checkout of `f2e2d65`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
-parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.6's figures (R31) are given
+Release 1.8's figures come from run R45 (`runs/r45_closing.rst`), `signoff run --record` and `make checks` on the
+layout that `make final views` builds from the tree committed as `f09fd9d` (the flow; the test generator's and the
+checks' own commits follow it, the last of them `@CLOSING_COMMIT@`), and R47 (`runs/r47_release.rst`) repeated them in
+release mode on a clean checkout of `@RELEASE_COMMIT@`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.7's figures (R41) are given
 beside them.
 
-| Target | Specification | Measured (release 1.7) | Run |
+| Target | Specification | Measured (release 1.8) | Run |
 |---|---|---|---|
-| function | release 1.6's, the memory self-test, `ID` 0x4350_0410 | main bench (twelve runs, the self-test's among them) passes on the RTL and both netlists; `equiv` and `rtl` match the netlist | R41 |
-| memory self-test | every bit of the six SRAMs, each port, both mask polarities; planted faults found with SRAM, port and address | 30,746 cycles for all six (234 us); 48 planted faults in 8 tests, each reported right, on the RTL and both netlists | R41 bench, gatesim |
-| self-test power | within the functional goal, 43.0 mW, at 7.60 ns | 25.09 mW (two slots of two template SRAMs and a spectrum SRAM), static drop 0.100% (1.20 mV) | R41, `charlock_cpe_bist` |
-| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty; 7.60 ns since release 1.2; at least +0.45 ns | WNS +0.534 ns at 7.60 ns, TNS 0 (release 1.6 +0.624) | R41 |
-| hold, all corners and modes | at least +0.080 ns, capture included | WNS +0.134 ns (release 1.6 +0.123) | R41 |
-| capture mode | both clocks at 25 MHz, port budgets as in shift | setup +6.36 ns, hold +0.134 ns | R41 |
-| stuck-at test coverage | at least 98% | 98.27%, fault coverage 94.47%, of 179,770 faults after collapsing (248,660 before); observe points at the SRAMs' inputs, 412 cells | R41, `make atpg-coverage` |
-| patterns | recorded, simulated serially, faults forced | 1,479 patterns, 934,517 tester cycles (37.4 ms at 25 MHz); every pattern passes serially on the final netlist; 110 forced faults each fail a strobe; two swapped chain flops fail the set; the STIL view reads back; equal sets at six and eight worker processes | R41, `make pattern-sim` |
-| clock slew, every tree pin | at most 130 ps at every corner, both clocks, every mode | `clk` 152 ps slow at 2 of 6,998 pins, `pclk` 135 ps slow at its root (open, see Status); within the bar at the typical and fast corners | R41, `make clock-tree` |
-| clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns, slow corner | 0.283 ns (open, see Status) and 1.855 ns (release 1.6: 0.199 and 1.810) | R41, `make clock-tree` |
-| global routing | no track over the adjusted capacity; detailed routing clean | none | R41, `make overflow` |
-| accumulator loop, every lane | at least R19's figure less 0.10 ns | every lane above R19's own figure, the closest 0.058 ns above (lane 5); worst +1.015 ns (lane 8) | R41, `make lane-compare` |
-| `m_axis_tready` | at least 0.80 ns beyond the share | 1.446 ns (release 1.6 1.554) | R41, `make port-margin` |
-| spectrum input | recorded | 0.486 ns beyond the share (release 1.6 0.650) | R41, `make views-check` |
-| pins, pin order, supply straps | release 1.4's shape for shape | equal | R41, `make lef-compare` |
-| port budgets at release 1.6's balance point | kept | every group: setup and hold margins in `doc/integration.rst` | R41, `make views-check-release16` |
-| throughput, latency | 128 cycles a point, at most 160 cycles | 128, 156 | R41 bench |
-| period | at most 7.60 ns | 7.60 ns, SIGNOFF PASS at every corner and mode | R41, R42 |
-| placed cells | at most 35,800 (the size table's planned 35,497, and 35,430 with the observe points) | 35,430 | R41 |
-| cell area | at most 582,000 um2 | 580,405 um2 | R41 |
-| floorplan utilization | at most 53.5% | 53.05% by the floorplan check; 53.32% with the observe points that the scan stage adds | R41, `make utilization` |
-| power | at most 43.0 mW, bench workload at 7.60 ns, self-test idle | 42.67 mW at typical, clock 6.33 mW (release 1.6 42.32, 5.99) | R41 |
-| static IR drop | 3% a rail | 0.156% | R41 |
-| full scan | every functional flop | 4,472 flops in 8 chains (630, 626 x 5, 624, 88), the eight observe flops among them; shift simulated | R41, `make scan-check` |
-| clock gating | at least 91% | 91.7% of flops behind a gate | R41, `make clock-gating` |
-| spare cells | twelve complete groups, every control cell within 210 um of a spare flop, each spare gate on an ungated flop leaf | 252 cells, 24 flops; farthest control cell 204.3 um; every gate on an ungated leaf that clocks flops | R41, `make spare-check` |
-| version field | 0x04 from the tie pairs | 0x04 | R41, `make version-ties` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules (862 KLayout rules of the main and extra decks) none | R41, R42, R43 |
-| coverage | 90% of lines and branches | 99.6% and 99.2% by the main bench alone | R41 |
-| mutants | 26 of 30, 14 of 20, the main bench alone at a release | 26 of 30, 19 of 20 (survivors explained in `doc/specification.rst`, Verification) | R41 |
-| planted faults | each caught | 13 of 13 (the flag's terms, the version, five of the self-test) | R41, `faults` |
+| function | release 1.7's, `ID` 0x4350_0410 | main bench (twelve runs) passes on the RTL and both netlists; `equiv` and `rtl` match the netlist; no RTL file changed | R45 |
+| core clock `clk`, setup | 8.51 ns, 255 ps uncertainty; 7.60 ns since release 1.2; at least +0.45 ns | WNS +0.629 ns at 7.60 ns, TNS 0 (release 1.7 +0.534) | R45 |
+| hold, every corner and mode | at least +0.080 ns | WNS +0.131 ns (release 1.7 +0.134) | R45 |
+| `atspeed` mode | functional clocks at 7.60 ns, `scan_en` 0, `test_mode` 1, resets held, port budgets as in `func`; setup +0.45, hold +0.080 | setup +0.629 ns, hold +0.131 ns at every corner | R45 |
+| capture mode | both clocks at 25 MHz | setup +6.34 ns, hold +0.131 ns | R45 |
+| at-speed test coverage | at least 85%, launch-on-capture detections only | 94.44%, fault coverage 74.32%, of 203,180 transition faults after collapsing (246,468 before); chain 19,378, clock 11,474, held 1,798, tied 10,222, unused 60 and redundant 345 left out of both sides | R45, `make atspeed-coverage` |
+| at-speed patterns | recorded, simulated serially, late transitions forced, capture left out, swapped chain | 3,938 patterns (3,916 `clk`, 22 `pclk`), 2,489,446 tester cycles (99.6 ms at 25 MHz); every pattern passes serially on the final netlist with the inputs changed at each launch edge; 110 forced late transitions each fail a strobe; the set fails without its capture pulses and with two chain flops swapped; the STIL view of both sets reads back; @ATS_EQUAL@ | R45, R46 |
+| test power | each launch cycle at most the workload's worst single cycle, timer at typical and 7.60 ns | @TEST_POWER@ | R45, `make test-power` |
+| stuck-at test coverage | at least 98% | 98.27%, fault coverage 94.47%, of 179,550 faults after collapsing; 1,488 patterns (1,451 `clk`, 37 `pclk`), 940,196 cycles (37.6 ms); serial simulation, 110 forced faults and swapped chain flops as in release 1.7 | R45, `make atpg-coverage` |
+| production test time | recorded | chain test and stuck-at set 37.6 ms, at-speed set 99.6 ms (2,489,446 cycles), self-test 0.23 ms at 7.60 ns: about 137 ms a die at 25 MHz | R45 |
+| clock slew, every tree pin | at most 130 ps, every corner, both clocks, every mode | `clk` 125 ps, `pclk` 104 ps at the slow corner (release 1.7: 152 and 135) | R45, `make clock-tree` |
+| clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns, every corner and mode | 0.237 ns and 1.822 ns at the slow corner (release 1.7: 0.283 and 1.855) | R45, `make clock-tree` |
+| clock window | every flop and Liberty-published clock pin within the flops' window, but planned SRAM pins | flops 1.585 to 1.822 ns; SRAMs' functional clock pins 1.066 to 1.332 ns, the earliest 0.518 ns ahead as planned (at most 0.80), read paths +0.758 ns and more; their self-test clock pins 1.536 to 1.671 ns, at most 0.049 ns ahead as planned (at most 0.05); gates lead their flops by 0.34 to 0.94 ns; the Liberty views give `clk` 0.994 to 1.714 ns (release 1.7: 0.272 to 1.744) | R45, `make clock-tree`, `make views-check` |
+| port hold at both balance points | at least 0.080 ns, slow and fast corners | every group; the closest, the result outputs at the fast corner, 0.198 ns at release 1.8's balance point and 0.156 ns at release 1.7's (release 1.7: 0.074) | R45, `make views-check`, `make views-check-release17` |
+| `scan_en` settle | the tree's latest arrival against one shift period | 4.92 ns at the slow corner, against 40 ns | R45, `make scan-enable-settle` |
+| global routing | no track over the adjusted capacity; detailed routing clean | none | R45, `make overflow` |
+| accumulator loop, every lane | at least R19's figure less 0.10 ns | every lane above R19's own figure, the closest 0.111 ns above (lane 4); worst +1.068 ns (lane 0) | R45, `make lane-compare` |
+| `m_axis_tready` | at least 0.80 ns beyond the share | 1.510 ns (release 1.7 1.446) | R45, `make port-margin` |
+| spectrum input | recorded | 0.610 ns beyond the share (release 1.7 0.486) | R45, `make views-check` |
+| pins, pin order, supply straps | release 1.4's shape for shape | equal | R45, `make lef-compare` |
+| throughput, latency | 128 cycles a point, at most 160 cycles | 128, 156 | R45 bench |
+| period | at most 7.60 ns | 7.60 ns, SIGNOFF PASS at every corner and mode | R45, R47 |
+| placed cells | at most 35,800 | 34,869 | R45 |
+| cell area | at most 582,000 um2 | 576,662 um2 | R45 |
+| floorplan utilization | at most 53.5% | 53.05% by the floorplan check; 58.12% final | R45, `make utilization` |
+| power | at most 43.0 mW, bench workload at 7.60 ns, self-test idle | 42.42 mW at typical, clock 6.23 mW (release 1.7 42.67, 6.33) | R45 |
+| self-test power | within 43.0 mW | @BIST_POWER@ | R45, `charlock_cpe_bist` |
+| static IR drop | 3% a rail | 0.156% | R45 |
+| full scan | every functional flop | 4,472 flops in 8 chains (630, 626 x 5, 624, 88); shift simulated | R45, `make scan-check` |
+| clock gating | at least 91% | 91.7% of flops behind a gate | R45, `make clock-gating` |
+| spare cells | twelve complete groups, every control cell within 210 um of a spare flop, each spare gate on an ungated flop leaf | 252 cells, 24 flops; every control cell within 210 um | R45, `make spare-check` |
+| version field | 0x04 from the tie pairs | 0x04 | R45, `make version-ties` |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: @EXTRA_DRC@ | R45, R47, R48 |
+| coverage | 90% of lines and branches | 99.6% and 99.2% by the main bench alone | R45 |
+| mutants | 26 of 30, 14 of 20, the main bench alone at a release | 26 of 30, 19 of 20 | R45 |
+| planted faults | each caught | 13 of 13 | R45, `faults` |
 
 ## Status
 
-Release 1.7: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe.toml` (R41) and in release mode on a
-clean checkout (R42), and `make signoff` ends without an error. The stuck-at coverage bar, open in the first closed
-layout (R36, 97.77%), is met with observe points at the SRAMs' inputs (R40). One of the release's own bars is open
-and listed in `signoff/pending`, which the project's checks report as open:
+Release 1.8: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe.toml` with the `atspeed` mode (R45)
+and in release mode on a clean checkout (R47), `make signoff` ends without an error, and `signoff/pending` is empty.
+The clock tree, open at release 1.7, meets every bar at every corner and in every mode (R44 gives the causes and
+fixes), the at-speed set meets its bar, and every port group keeps at least 0.080 ns of hold at both balance points.
 
-- The clock tree at the slow corner: `clk`'s slew 152 ps at a repeater that the routed stage put ahead of the lower
-  west template SRAM's capture gate and at one more pin, that gate's branch the latest of the tree, so the flops
-  spread over 0.283 ns against the skew bar of 0.25 ns; and `pclk`'s slew 135 ps at its root buffer's input, 520 um
-  from the pin, against the project's bar of 130 ps (the sign-off command's own bars are met). Two repairs of the
-  routed stage were tried and neither met both bars (`runs/r40_observe_points.rst`); the first closed layout (R36)
-  had 164 ps at 17 pins with a spread of 0.209 ns.
+Open or unchecked: metal fill and density (the chip's); at-speed tests other than launch on capture (launch on shift,
+small-delay patterns that choose long paths); the faults that the SRAMs block (2,898 stuck-at and 4,621 transition
+faults after collapsing, reached by the self-test in production but not counted); retention and other SRAM tests
+beyond the self-test's algorithm; corner SPEF views scaled from one nominal extraction; five surviving mutants (each
+explained in the specification); assertions from a random start state; and the cause of the final netlist's slow
+compiled simulation (R46), which the pattern simulations work round by running in pieces. The at-speed set's test time
+(99.6 ms at 25 MHz, 3,938 patterns) is recorded, not held to a bar; R46 gives the generator's attempts at it. The kit's
+extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and
+run on the same GDS apart (R48).
 
-Open or unchecked: metal fill and density (the chip's), transition-delay patterns and other at-speed scan tests (the
-patterns are stuck-at only and capture is timed at 25 MHz), retention and other SRAM tests beyond the self-test's
-algorithm, the faults that the SRAMs' read data and the self-test's pins block (2,906 after collapsing, reached by the
-self-test in production but not counted), corner SPEF views scaled from one nominal extraction, five surviving mutants
-(each explained in the specification), and assertions from a random start state. The kit's extra DRC rules are left
-out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and run on the same GDS
-apart (R43).
+## Release 1.8
+
+Release 1.8 is built from a clean checkout by `make signoff` at eight threads (`make final views` for the layout and
+views alone, `make atpg atspeed` for the pattern sets); `build/flow/final/`, `build/flow/views/`, `build/atpg/` and
+`build/atspeed/` hold them. R45 recorded its figures from the tree of `@CLOSING_COMMIT@` (the layout's flow as committed in
+`f09fd9d`), and R47 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `@RELEASE_COMMIT@` (`runs/r47_release.rst`).
+What changed for the chip is in `doc/release_notes.rst` and `doc/integration.rst`.
 
 ## Release 1.7
 
@@ -225,15 +236,17 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, the SRAM models against the kit's (and a bad copy), the test generator's own test, the bench on the RTL with coverage, mutants and the thirteen planted faults, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make test` | what CI runs: model tests, the SRAM models against the kit's (and a bad copy), both test generators' own tests, the bench on the RTL with coverage, mutants and the thirteen planted faults, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `make bench` | the sign-off command's design and bench checks on the RTL |
 | `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run, and any failure fails the target |
-| `make checks` | the project's own checks on the final layout: scan shift, reset X, lane loop slack, utilization, SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating, spare cells (with each spare gate's leaf), version ties, both clock trees in all three modes at every corner, global routing overflow, views readback, the result port's margin, the LEF against release 1.4's pins and straps, each lane against R19, and the stuck-at patterns (coverage, serial simulation, forced faults, swapped chain flops, STIL read-back); a failure that `signoff/pending` lists is reported as open |
+| `make checks` | the project's own checks on the final layout: scan shift, reset X, lane loop slack, utilization, SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating, spare cells (with each spare gate's leaf), version ties, both clock trees in all four modes at every corner with the clock window and each gate's lead, global routing overflow, views readback at release 1.8's and 1.7's balance points, the result port's margin, the LEF against release 1.4's pins and straps, each lane against R19, `scan_en`'s settle, the stuck-at patterns (coverage, serial simulation, forced faults, swapped chain flops, STIL read-back), the at-speed patterns (coverage, serial simulation with the inputs changed at the launch edge, forced late transitions, the capture left out, swapped chain flops, STIL read-back of both sets) and the test power; a failure that `signoff/pending` lists is reported as open |
 | `make checks-bad` | each of the project's own checks run on a damaged copy of its input, where it must fail |
 | `make views-check` | the hand-off views read back: LEF against the die and pin plan, Liberty against the port budgets, netlist against the routed database, SPEF against the netlist (`views-check-bad` shows it failing) |
-| `make views-check-release16` | the port budgets with the chip balanced to release 1.6's views |
+| `make views-check-release17` | the port budgets and hold margins with the chip balanced to release 1.7's views (`views-check-release16` to release 1.6's) |
 | `make atpg` | the stuck-at pattern set of the final netlist in `build/atpg/`: patterns, tester cycles, STIL, the fault classes and the undetected list; the same files at any `ATPG_THREADS` |
+| `make atspeed` | the launch-on-capture set of the same netlist in `build/atspeed/`, after `make atpg`: patterns, tester cycles, the STIL view of both sets, the classes and the undetected list; the same files at any `ATSPEED_THREADS` |
+| `make test-power` | each at-speed pattern's launch cycle against the workload's worst cycle by the timer, and the shift power |
 | `make sram-model-compare` | the project's SRAM models against the kit's on random traffic (`sram-model-compare-bad` shows it failing) |
 | `make lef-compare` | the LEF's pins and supply straps against release 1.4's (`eco/release14_pins.lef`), obstructions recorded (`lef-compare-bad` shows it failing) |
 | `make mask-compare BASE_GDS=...` | the mask layers of this GDS that differ from another layout's, for a later metal-only change |
@@ -244,8 +257,8 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 | `make vectors` | the test vectors in `tests/cases/` from the reference model |
 
 The hand-off views land in `build/flow/views/`: GDS, LEF, Liberty at the slow and fast corners, the final netlist,
-SPEF at both corners and the SDC of the `func` and `shift` modes; the STIL view of the stuck-at patterns lands in
-`build/atpg/`. `build/` is never committed; every result
+SPEF at both corners and the SDC of the `func`, `shift`, `capture` and `atspeed` modes; the STIL view of the stuck-at
+patterns lands in `build/atpg/`, and that of both sets in `build/atspeed/`. `build/` is never committed; every result
 rebuilds from this checkout, and the flow gives the same layout at the same thread count (`FLOW_THREADS`, 8).
 
 The project needs the sign-off command `signoff` (installed on the build machine; `signoff help` describes it),
@@ -263,11 +276,11 @@ and python-sat and checks that the tools are present.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench, and the SRAM and clock gate models that the benches run on (`tb/models/`) |
 | `tests/` | the case generator, generated vectors in `tests/cases/` (with the planted SRAM faults of `gen_sram_faults.py`), model tests, the template access testbench, the SRAM model comparison bench, the test generator's small circuit (`tests/atpg/`), the planted faults (`tests/faults/`) and bad inputs for the own checks |
-| `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
+| `constraints/` | SDC by mode (`func`, `shift`, `capture`, `atspeed`) |
 | `flow/` | the layout flow's Tcl stages (floorplan, scan, power grid, placement, clock trees, global and detailed routing, ECO, finish) and settings, driven by `flow/flow.mk` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration, the self-test's power configuration (`charlock_cpe_bist.toml`), the locked limits and the open items (`pending`) |
-| `dft/` | the project's test generator (stuck-at faults, fault simulation, SAT, chain test), the pattern views (tester cycles, STIL, testbench) and its make rules |
+| `dft/` | the project's test generators (stuck-at faults, fault simulation, SAT, chain test; transition faults on two frames, dynamic compaction, low-power fill), the pattern views (tester cycles, STIL, testbench), the pieces that run a set side by side, the test power measure and their make rules |
 | `eco/` | what a later metal-only change on this layout reuses (the route of changed nets with every other net held, the splice, blocked spare pins, the change's antenna and path checks, layout state procedures), the abstract compare against an earlier release with release 1.4's pins and straps (`release14_pins.lef`), and the mask compare |
 | `runs/` | the run table, a record of each run that decided something, the layout and clock slew pictures, and the recorded figures (`signoff.csv`) |
