@@ -48,6 +48,10 @@ pattern_run = cd $(ATPG_BUILD) && $(abspath $(1))/Vpattern_tb $(2) > $(3) 2>&1
 # folder, $(4) log, $(5) further arguments. The compiled netlist of this layout runs about 600 cycles a second.
 SIM_JOBS ?= $(FLOW_THREADS)
 pieces_run = $(CHECK_PYTHON) dft/sim_chunks.py $(1)/Vpattern_tb $(2) $(3) $(SIM_JOBS) $(5) > $(4) 2>&1
+# Forced faults in pieces, with a verdict that signoff/pending can hold open: $(1) check name, $(2) build folder of
+# the compiled testbench, $(3) vectors, $(4) pieces' folder, $(5) log
+forced_run = $(RUN_CHECK) $(1) $(5) '^[0-9]+ forced|^piece' $(CHECK_PYTHON) dft/sim_chunks.py --name $(1) \
+	$(2)/Vpattern_tb $(3) $(4) $(SIM_JOBS) +forces
 
 pattern-sim: atpg $(PATTERN_CELLS)
 	@$(call pattern_build,$(ATPG_NETLIST),$(ATPG_BUILD)/sim_final)
@@ -60,10 +64,7 @@ pattern-sim: atpg $(PATTERN_CELLS)
 # the chain test), must each make a strobe fail
 pattern-sim-forced: atpg $(PATTERN_CELLS)
 	@test -x $(ATPG_BUILD)/sim_final/Vpattern_tb || { $(call pattern_build,$(ATPG_NETLIST),$(ATPG_BUILD)/sim_final); }
-	@$(call pieces_run,$(ATPG_BUILD)/sim_final,$(ATPG_BUILD)/forced.vec,$(ATPG_BUILD)/forced_pieces,$(ATPG_BUILD)/forced.log,+forces) \
-	  || { tail -20 $(ATPG_BUILD)/forced.log; exit 1; }
-	@grep "forced faults" $(ATPG_BUILD)/forced.log
-	@grep -q "^FORCED FAULTS DETECTED" $(ATPG_BUILD)/forced.log
+	@$(call forced_run,pattern-sim-forced,$(ATPG_BUILD)/sim_final,$(ATPG_BUILD)/forced.vec,$(ATPG_BUILD)/forced_pieces,$(ATPG_BUILD)/forced.log)
 
 # The patterns must fail on a copy of the netlist with two flops of one chain swapped
 pattern-sim-swapped: atpg $(PATTERN_CELLS)
@@ -135,11 +136,7 @@ atspeed-sim: atspeed $(PATTERN_CELLS)
 
 atspeed-sim-forced: atspeed $(PATTERN_CELLS)
 	@test -x $(ATSPEED_BUILD)/sim_final/Vpattern_tb || { $(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final); }
-	@$(call pieces_run,$(ATSPEED_BUILD)/sim_final,$(ATSPEED_BUILD)/forced.vec,$(ATSPEED_BUILD)/forced_pieces,$(ATSPEED_BUILD)/forced.log,+forces) \
-	  || { tail -20 $(ATSPEED_BUILD)/forced.log; exit 1; }
-	@grep "forced faults" $(ATSPEED_BUILD)/forced.log
-	@grep -q "^FORCED FAULTS DETECTED" $(ATSPEED_BUILD)/forced.log
-	@echo "PASS atspeed-sim-forced: each forced late transition makes a strobe fail"
+	@$(call forced_run,atspeed-sim-forced,$(ATSPEED_BUILD)/sim_final,$(ATSPEED_BUILD)/forced.vec,$(ATSPEED_BUILD)/forced_pieces,$(ATSPEED_BUILD)/forced.log)
 
 atspeed-sim-no-capture: atspeed $(PATTERN_CELLS)
 	@test -x $(ATSPEED_BUILD)/sim_final/Vpattern_tb || { $(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final); }

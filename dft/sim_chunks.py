@@ -7,7 +7,10 @@ it left unstrobed (the piece before strobes it), through the shift that unloads 
 every scan flip-flop, so a piece does not depend on the state that the one before leaves. With forced faults (lines
 "F n"), a piece takes whole faults. Every row is simulated; every strobe is compared exactly once.
 
-usage: sim_chunks.py TESTBENCH VECTORS WORK_DIR JOBS [PLUSARG ...]
+usage: sim_chunks.py [--name CHECK] TESTBENCH VECTORS WORK_DIR JOBS [PLUSARG ...]
+       sim_chunks.py [--name CHECK] --command "SIMULATOR ..." VECTORS WORK_DIR JOBS [PLUSARG ...]
+With --command, each piece runs the given command line in WORK_DIR with +vectors=PIECE and the plusargs appended.
+With --name, forced faults end in a PASS or FAIL line for that check.
 """
 
 import re
@@ -49,8 +52,20 @@ def pieces_of_patterns(rows, jobs):
 
 
 def main():
-    testbench, vectors, work, jobs = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), int(sys.argv[4])
-    plusargs = sys.argv[5:]
+    arguments = sys.argv[1:]
+    command = None
+    name = None
+    if arguments[0] == "--name":
+        name = arguments[1]
+        arguments = arguments[2:]
+    if arguments[0] == "--command":
+        command = arguments[1].split()
+        arguments = arguments[2:]
+    else:
+        command = [str(Path(arguments[0]).resolve())]
+        arguments = arguments[1:]
+    vectors, work, jobs = Path(arguments[0]), Path(arguments[1]), int(arguments[2])
+    plusargs = arguments[3:]
     work.mkdir(parents=True, exist_ok=True)
     lines = [line.rstrip("\n") for line in open(vectors) if not line.startswith("#") and line.strip()]
     forcing = any(line.startswith("F ") for line in lines)
@@ -74,7 +89,7 @@ def main():
         path = work / f"piece_{k}.vec"
         path.write_text("\n".join(piece) + "\n")
         log = open(work / f"piece_{k}.log", "w")
-        processes.append((subprocess.Popen([str(Path(testbench).resolve()), f"+vectors={path.resolve()}"] + plusargs,
+        processes.append((subprocess.Popen(command + [f"+vectors={path.resolve()}"] + plusargs,
                                            stdout=log, stderr=subprocess.STDOUT, cwd=work), log, k))
     cycles = mismatches = seen = missed = 0
     failed = []
@@ -106,6 +121,11 @@ def main():
         print(f"{seen} forced faults, {missed} without a failing strobe ({len(files)} pieces)")
         if not failed and missed == 0 and seen > 0:
             print("FORCED FAULTS DETECTED")
+            if name:
+                print(f"PASS {name}: each of {seen} forced faults makes a strobe fail")
+        elif name:
+            print(f"FAIL {name}: {missed} of {seen} forced faults without a failing strobe"
+                  + (f", {len(failed)} pieces without a verdict" if failed else ""))
     else:
         print(f"{len(lines)} cycles, {mismatches} mismatches ({len(files)} pieces, {cycles} cycles simulated with the "
               "shifts at their joins twice)")

@@ -493,10 +493,15 @@ captured scan flop. The serial simulation has no delays: the at-speed timing is 
 
 Generation. Random patterns come first, each the quiet state (below) with one run of 10% of the scan bits, in chain
 order, and the inputs drawn at random. Every fault left gets a SAT problem on both frames of its cone in three-valued
-logic (its nearest observed flops first, then its whole fan-out), with the launch condition on the site; the solver
-tries the quiet state's values first. Each answer is a cube, the inputs and scan bits of the launch frame's cone;
-cubes that agree on their common bits are merged into one pattern, up to 1,500 care bits. The patterns are compacted
-by fault simulation in reverse order. The set depends on the netlist and the seed only, as the stuck-at set does.
+logic (its six nearest observed flops first, then its whole fan-out), with the launch condition on the site. Each
+input and scan bit of the launch frame is itself three-valued in the problem, and the solver tries the unknown value
+first, so that an answer names only the bits that the detection needs (three-valued logic is monotone: any value in
+place of an unknown keeps the detection). The faults go in rounds of 1,024 in a seeded random order, and each worker
+builds patterns from a share of 32 of them by dynamic compaction: the first fault's answer, then each further fault
+solved with the pattern's bits held, which joins it where it has an answer, up to 1,000 care bits. The patterns are
+fault simulated after each round, and compacted by fault simulation in reverse order at the end. The SAT phase ends
+when every fault has been tried, with no time limit, so the set depends on the netlist and the seed alone, whatever
+the number of worker processes (R46: equal at six and eight).
 
 Fill and power. A loaded state drawn at random switches about half the flops at the launch edge and can enable every
 SRAM at once. The bits that a pattern leaves free take the block's quiet state, which the next-state function

@@ -64,3 +64,8 @@ eight, which ended at 699 s: the set would then have followed the machine's spee
 is now off by default (``--sat-seconds``), so the SAT phase ends when every fault has been tried, and the set
 depends on the netlist and the seed alone. The stuck-at generator keeps its limit of 600 s, which its SAT phase has
 never come near (33 s in R45).
+
+The run at six workers with that code (``make atspeed ATSPEED_THREADS=6``, 29 minutes beside other runs) wrote the
+same files as G4 at eight, byte for byte by MD5 sum: ``patterns.vec`` (``865fdf2a``), the STIL view (``b3216cbe``),
+``patterns.json``, the class list, the forced faults and the testbench. Its SAT phase ended at 1,050 s, past the old
+limit of 900 s, which it would have cut.

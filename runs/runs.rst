@@ -466,3 +466,56 @@ of each run is in the file named in the last column.
      - 0
      - 
      - ``r43_extra_drc.rst``
+   * - R44
+     - ``6c13e58``, ``f09fd9d``
+     - release 1.8's layout trials from release 1.7's placement: the clock tree at its cause (trial 1), the result
+       outputs' hold at both balance points (trial 2)
+     - +0.629
+     - 0
+     - +0.131
+     - 0
+     - 
+     - 34,869, 576,662 um2
+     - ``r44_layout_trials.rst``
+   * - R45
+     - ``f09fd9d``, ``bf060c1``
+     - closing run of release 1.8, ``signoff run --record`` and the project's checks: SIGNOFF PASS with the
+       ``atspeed`` mode; the clock tree within its bars; at-speed test coverage 94.44%
+     - +0.629
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 34,869, 576,662 um2
+     - ``r45_closing.rst``
+   * - R46
+     - ``bf060c1``
+     - the at-speed generator's runs G1 to G6 on release 1.7's, trial 1's and trial 2's netlists: 6,973 to 3,938
+       patterns at the same coverage; the set equal at six and eight workers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r46_pattern_generation.rst``
+   * - R47
+     - ``bf060c1``
+     - clean checkout, ``make signoff --release``: @R47_SUMMARY@
+     - +0.629
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 34,869, 576,662 um2
+     - ``r47_release.rst``
+   * - R48
+     - ``f09fd9d``
+     - the kit's extra DRC rules on release 1.8's GDS (R45's): @R48_SUMMARY@
+     - 
+     - 
+     - 
+     - 
+     - @R48_DRC@
+     - 
+     - ``r48_extra_drc.rst``

@@ -47,7 +47,7 @@ beside them.
 | `atspeed` mode | functional clocks at 7.60 ns, `scan_en` 0, `test_mode` 1, resets held, port budgets as in `func`; setup +0.45, hold +0.080 | setup +0.629 ns, hold +0.131 ns at every corner | R45 |
 | capture mode | both clocks at 25 MHz | setup +6.34 ns, hold +0.131 ns | R45 |
 | at-speed test coverage | at least 85%, launch-on-capture detections only | 94.44%, fault coverage 74.32%, of 203,180 transition faults after collapsing (246,468 before); chain 19,378, clock 11,474, held 1,798, tied 10,222, unused 60 and redundant 345 left out of both sides | R45, `make atspeed-coverage` |
-| at-speed patterns | recorded, simulated serially, late transitions forced, capture left out, swapped chain | 3,938 patterns (3,916 `clk`, 22 `pclk`), 2,489,446 tester cycles (99.6 ms at 25 MHz); every pattern passes serially on the final netlist with the inputs changed at each launch edge; 110 forced late transitions each fail a strobe; the set fails without its capture pulses and with two chain flops swapped; the STIL view of both sets reads back; @ATS_EQUAL@ | R45, R46 |
+| at-speed patterns | recorded, simulated serially, late transitions forced, capture left out, swapped chain | 3,938 patterns (3,916 `clk`, 22 `pclk`), 2,489,446 tester cycles (99.6 ms at 25 MHz); every pattern passes serially on the final netlist with the inputs changed at each launch edge; 110 forced late transitions each fail a strobe; the set fails without its capture pulses and with two chain flops swapped; the STIL view of both sets reads back; the same files at six and eight worker processes (R46) | R45, R46 |
 | test power | each launch cycle at most the workload's worst single cycle, timer at typical and 7.60 ns | @TEST_POWER@ | R45, `make test-power` |
 | stuck-at test coverage | at least 98% | 98.27%, fault coverage 94.47%, of 179,550 faults after collapsing; 1,488 patterns (1,451 `clk`, 37 `pclk`), 940,196 cycles (37.6 ms); serial simulation, 110 forced faults and swapped chain flops as in release 1.7 | R45, `make atpg-coverage` |
 | production test time | recorded | chain test and stuck-at set 37.6 ms, at-speed set 99.6 ms (2,489,446 cycles), self-test 0.23 ms at 7.60 ns: about 137 ms a die at 25 MHz | R45 |
