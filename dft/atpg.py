@@ -565,6 +565,7 @@ class Atpg:
             else:
                 stimulus[:, i] = 0
         self.flush_cycles = cycles
+        self.flush_expected = self.flush_outputs(inputs, stimulus)
         watch = np.array([self.port[f"scan_out[{i}]"] for i in range(len(self.chains))], dtype=np.int32)
         shift_cone = self.shift_cone()
         candidates = [f for f in range(len(self.sites)) if not self.detected[f] and int(self.sites[f]) in shift_cone]
@@ -594,6 +595,39 @@ class Atpg:
         self.log(f"chain test: flush of {cycles} shift cycles, {len(unknown)} of {len(candidates)} faults on the scan, "
                  f"scan enable, clock and reset paths detected from an unknown start and {len(both)} more from both "
                  f"an all-zero and an all-one start ({time.time() - started:.0f} s)")
+
+    def flush_outputs(self, inputs, stimulus):
+        """The good machine's scan outputs in each cycle of the flush, from an unknown start: "0", "1" or "X" per
+        chain. The fault simulation of the flush counts a difference wherever the good value is known, so the tester
+        strobes every known value, not only those after one chain length (R45: a scan enable fault of chain 0 that
+        showed only before then went unseen)."""
+        c = self.circuit
+        full = np.uint64((1 << 64) - 1)
+        states = len(c.flops)
+        state_one = np.zeros(states, dtype=np.uint64)
+        state_zero = np.zeros(states, dtype=np.uint64)
+        nexts = np.array([f["next"] for f in c.flops], dtype=np.int64)
+        outs = [self.port[f"scan_out[{i}]"] for i in range(len(self.chains))]
+        n = len(c.signal_names)
+        rows = []
+        for cycle in range(stimulus.shape[0]):
+            one = np.zeros(len(self.sim_inputs), dtype=np.uint64)
+            zero = np.zeros(len(self.sim_inputs), dtype=np.uint64)
+            for i in range(len(inputs)):
+                if stimulus[cycle, i] == 1:
+                    one[i] = full
+                else:
+                    zero[i] = full
+            one[len(inputs):] = state_one
+            zero[len(inputs):] = state_zero
+            good_one = np.zeros(n, dtype=np.uint64)
+            good_zero = np.zeros(n, dtype=np.uint64)
+            self.engine.fs_good(self.model, ctypes.c_int(len(self.sim_inputs)), pointer(self.sim_inputs), pointer(one),
+                                pointer(zero), pointer(good_one), pointer(good_zero))
+            rows.append([value_of(good_one, good_zero, s, 0) for s in outs])
+            state_one = good_one[nexts]
+            state_zero = good_zero[nexts]
+        return rows
 
     def shift_cone(self):
         """Signals that reach a scan data, scan enable, clock or reset pin of a flip-flop, or a scan output, other
@@ -763,7 +797,7 @@ def export(atpg, patterns, forced_count):
                                              for f, _ in chain) for chain in atpg.chains]}
                 records.append(record)
     records.sort(key=lambda r: r["index"])
-    cycles.flush()
+    cycles.flush(atpg.flush_expected)
     previous = None
     for record in records:
         cycles.shift(record["load"], previous)
@@ -807,7 +841,7 @@ def export(atpg, patterns, forced_count):
         target = "dut.\\" + instance + " ." + pin
         if atpg.status[f] == "chain":
             forced.rows = []
-            forced.flush()
+            forced.flush(atpg.flush_expected)
         elif first[f]:
             record = records[first[f] - 1]
             forced.rows = []

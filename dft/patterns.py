@@ -86,9 +86,11 @@ class Cycles:
             row[self.input_index[name]] = value
         self.rows.append(("L" if clock == "clk" else "M", "".join(row), "X" * len(self.outputs)))
 
-    def flush(self):
+    def flush(self, known=None):
         """The chain test: 0011 repeated through every chain, one chain length and eight cycles more. Its first
-        cycle holds both resets low, which clears every flip-flop whose reset pin is in use."""
+        cycle holds both resets low, which clears every flip-flop whose reset pin is in use. With `known` (per cycle,
+        each chain's scan output as the good machine gives it from an unknown start), every known value is strobed;
+        from one chain length on it must be the 0011 that went in."""
         cycles = self.shifts + 8
         bits = [str((k // 2) % 2) for k in range(cycles)]
         for t in range(cycles):
@@ -104,6 +106,12 @@ class Cycles:
                 row[self.input_index[f"scan_in[{index}]"]] = bits[t]
                 if t >= length:
                     expected[self.output_index[f"scan_out[{index}]"]] = flip(bits[t - length], parity)
+                if known is not None:
+                    value = known[t][index]
+                    if t >= length and value != flip(bits[t - length], parity):
+                        raise ValueError(f"chain {index}: the flush's cycle {t} gives {value}, not the 0011 that "
+                                         "went in")
+                    expected[self.output_index[f"scan_out[{index}]"]] = value
             self.rows.append(("S", "".join(row), "".join(expected)))
 
 

@@ -64,12 +64,12 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
 by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
-TopMetal2 grid of about 635 um pitch would cross it, and reads 0.156% (1.87 mV) of the supply at the worst instance
-in release 1.7 (run R41; 0.162% in release 1.6). The rails join the straps through via stacks two cuts across, as
-in release 1.6. The block draws 42.67 mW at 7.60 ns on the bench's functional workload at the typical corner, 6.33
-mW of it in the clock trees (run R41; 42.32 and 5.99 mW in release 1.6). The memory self-test draws 25.09 mW over the
-test of all six SRAMs at 7.60 ns (``signoff/charlock_cpe_bist.toml``, its own ``power`` and ``ir`` checks, R41), with
-a static drop of 0.100% (1.20 mV), so the supply and grid that serve the function serve the self-test too. A chip grid that
+TopMetal2 grid of about 635 um pitch would cross it, and reads 0.156% (1.88 mV) of the supply at the worst instance
+in release 1.8 (run R45; 0.156% in release 1.7). The rails join the straps through via stacks two cuts across, as
+in release 1.6. The block draws 42.42 mW at 7.60 ns on the bench's functional workload at the typical corner, 6.23
+mW of it in the clock trees (run R45; 42.67 and 6.33 mW in release 1.7). The memory self-test draws 25.11 mW over the
+test of all six SRAMs at 7.60 ns (``signoff/charlock_cpe_bist.toml``, its own ``power`` and ``ir`` checks, R45), with
+a static drop of 0.095% (1.13 mV), so the supply and grid that serve the function serve the self-test too. @TEST_POWER_INTEGRATION@ A chip grid that
 joins each strap at least that often keeps the macro's share of the drop at that level. The chip's own drop adds to
 this, so the chip's budget for the supply must leave the macro that share.
 

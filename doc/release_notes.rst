@@ -24,7 +24,9 @@ What the chip sees:
   keeps every port group's budget and at least 0.080 ns of hold at both corners.
 - Every clock tree bar is met: slew 125 ps at worst, the flops' spread 0.237 ns, insertion 1.822 ns.
 
-Nothing stays open in ``signoff/pending``.
+Nothing stays open in ``signoff/pending``. The stuck-at set's chain test now strobes every scan output value that the
+good machine knows, from the first cycle, where it strobed only from one chain length on; the tester program grows
+no longer.
 
 Release 1.7
 -----------

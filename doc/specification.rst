@@ -377,7 +377,9 @@ fan-out. Random patterns come first, each pulsing one capture clock. Every fault
 (python-sat with CaDiCaL), in three-valued logic, so that no detection rests on an unknown value: first on its six
 nearest observed signals, then on its whole fan-out. The chain test, a flush of 0011 through every chain after a
 reset, is fault simulated in shift mode on the faults of the scan data, scan enable, clock and reset paths that
-capture cannot see. A fault counts as detected by it when the flush shows it from an unknown start, or from both
+capture cannot see; the tester strobes every scan output value of the flush that the good machine knows from an unknown
+start, from the first cycle on (since release 1.8; before, only from one chain length on, while the simulation counted
+the earlier cycles too, R46). A fault counts as detected by it when the flush shows it from an unknown start, or from both
 an all-zero and an all-one start of the flops that the reset leaves unknown; the second case is a flop that loads
 from its own state, such as an accumulator bit whose scan enable is stuck, whose unknown start three-valued
 simulation never resolves.

@@ -49,7 +49,8 @@ Project checks (excerpt)::
     test coverage 98.27%, fault coverage 94.47%, 1488 patterns, 940196 tester cycles, 37607.8 us at 25 MHz
     PASS test coverage: at least 98.0%
     940196 cycles, 0 mismatches (12 pieces, 947126 cycles simulated with the shifts at their joins twice)
-    @SA_FORCED@
+    110 forced faults, 0 without a failing strobe (10 pieces)
+    PASS pattern-sim-forced: each of 110 forced faults makes a strobe fail
     test coverage 94.44%, fault coverage 74.32%, 3938 patterns (3916 clk, 22 pclk), 2489446 tester cycles, 99577.8 us at 25 MHz
     PASS at-speed coverage: at least 85.0%
     2489446 cycles, 0 mismatches (8 pieces, 2493856 cycles simulated with the shifts at their joins twice)
@@ -61,7 +62,9 @@ Project checks (excerpt)::
     PASS STIL read-back: vectors stuck_at 940196, at_speed 2489446; 8 chains of 630 cells at most
     @TEST_POWER_LINES@
 
-The clock tree passed in all 24 runs (both clocks, four modes, three corners); its window on the slow corner's
+The stuck-at forced faults first left one without a failing strobe, from a fault of the generator's flush (R46); the
+figures above are those of the set after the fix, which has the same classes and patterns, the flush strobing every
+value that the good machine knows. The clock tree passed in all 24 runs (both clocks, four modes, three corners); its window on the slow corner's
 functional mode: flops 1.585 to 1.822 ns, the SRAMs' functional clock pins 1.066 to 1.332 ns (planned early by 0.253
 to 0.518 ns, read paths +0.758 to +1.602 ns), their self-test clock pins 1.536 to 1.671 ns (0.049 ns ahead of the
 flops at worst, within the plan of 0.05 ns; the self-test's paths into those ports keep 3.729 ns and more), and the 83
@@ -76,4 +79,4 @@ Figures: setup +0.629 ns (``func`` and ``atspeed``, slow) and hold +0.131 ns (fa
 576,662 um2; 42.42 mW at the typical corner with 6.23 mW in the clock trees, static drop 0.156%; clock slew 125 ps
 (``clk``) and 104 ps (``pclk``); spread 0.237 ns, insertion 1.822 ns; no track over the adjusted capacity; every lane
 above R19's own figure (closest lane 4, +0.111 ns); ``m_axis_tready`` 1.510 ns beyond its share, the spectrum input
-0.610 ns. The self-test's workload: @BIST_POWER@.
+0.610 ns. The self-test's workload: 25.11 mW (two slots of two template SRAMs and a spectrum SRAM), static drop 0.095% (1.13 mV).

@@ -69,3 +69,16 @@ The run at six workers with that code (``make atspeed ATSPEED_THREADS=6``, 29 mi
 same files as G4 at eight, byte for byte by MD5 sum: ``patterns.vec`` (``865fdf2a``), the STIL view (``b3216cbe``),
 ``patterns.json``, the class list, the forced faults and the testbench. Its SAT phase ended at 1,050 s, past the old
 limit of 900 s, which it would have cut.
+
+The stuck-at set's forced faults (R45). On release 1.8's netlist one of the 110 forced faults showed no failing strobe
+in the compiled serial simulation: ``u_sequencer.tpl_read_address_q[2]/SCE`` stuck at 0, a fault of the chain test.
+Its flop, at position 423 of chain 0, then loads its functional input, which comes from flops further up the same
+chain and so carries the flush's 0011 pattern 152 cycles (a multiple of four) ahead of the scan path: the faulty
+flop follows the pattern early, and the difference leaves ``scan_out[0]`` between cycles 479 and 631. The generator's
+simulation of the flush counted it at cycle 550, where its good machine knows the output (the flops that the first
+cycle resets), but the flush's vectors strobed the outputs only from one chain length on (630 cycles), so no strobe
+saw it. The event-driven simulator with the kit's own cell models reported it (its forced input port forces the whole
+net, which breaks the chain wider), and missed a fan-out branch fault instead, so it was not a check of its own. The
+flush now strobes every value that the good machine knows from an unknown start (``flush_outputs`` in ``dft/atpg.py``),
+the same classes and patterns follow, the whole set passes serially (940,196 cycles) and all 110 forced faults fail a
+strobe (``make pattern-sim-forced``).

@@ -34,8 +34,8 @@ under 80 ps, 2,300 from 80 to 110 ps, 22 from 110 to 130 ps and none over the ba
 
 Release 1.8's figures come from run R45 (`runs/r45_closing.rst`), `signoff run --record` and `make checks` on the
 layout that `make final views` builds from the tree committed as `f09fd9d` (the flow; the test generator's and the
-checks' own commits follow it, the last of them `@CLOSING_COMMIT@`), and R47 (`runs/r47_release.rst`) repeated them in
-release mode on a clean checkout of `@RELEASE_COMMIT@`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+checks' own commits follow it, the last of them `3942d7b`), and R47 (`runs/r47_release.rst`) repeated them in
+release mode on a clean checkout of `3942d7b`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.7's figures (R41) are given
 beside them.
 
@@ -49,7 +49,7 @@ beside them.
 | at-speed test coverage | at least 85%, launch-on-capture detections only | 94.44%, fault coverage 74.32%, of 203,180 transition faults after collapsing (246,468 before); chain 19,378, clock 11,474, held 1,798, tied 10,222, unused 60 and redundant 345 left out of both sides | R45, `make atspeed-coverage` |
 | at-speed patterns | recorded, simulated serially, late transitions forced, capture left out, swapped chain | 3,938 patterns (3,916 `clk`, 22 `pclk`), 2,489,446 tester cycles (99.6 ms at 25 MHz); every pattern passes serially on the final netlist with the inputs changed at each launch edge; 110 forced late transitions each fail a strobe; the set fails without its capture pulses and with two chain flops swapped; the STIL view of both sets reads back; the same files at six and eight worker processes (R46) | R45, R46 |
 | test power | each launch cycle at most the workload's worst single cycle, timer at typical and 7.60 ns | @TEST_POWER@ | R45, `make test-power` |
-| stuck-at test coverage | at least 98% | 98.27%, fault coverage 94.47%, of 179,550 faults after collapsing; 1,488 patterns (1,451 `clk`, 37 `pclk`), 940,196 cycles (37.6 ms); serial simulation, 110 forced faults and swapped chain flops as in release 1.7 | R45, `make atpg-coverage` |
+| stuck-at test coverage | at least 98% | 98.27%, fault coverage 94.47%, of 179,550 faults after collapsing; 1,488 patterns (1,451 `clk`, 37 `pclk`), 940,196 cycles (37.6 ms); every pattern passes serially; 110 forced faults each fail a strobe; swapped chain flops fail the set; STIL reads back; the chain test strobes every value that the good machine knows | R45, `make atpg-coverage` |
 | production test time | recorded | chain test and stuck-at set 37.6 ms, at-speed set 99.6 ms (2,489,446 cycles), self-test 0.23 ms at 7.60 ns: about 137 ms a die at 25 MHz | R45 |
 | clock slew, every tree pin | at most 130 ps, every corner, both clocks, every mode | `clk` 125 ps, `pclk` 104 ps at the slow corner (release 1.7: 152 and 135) | R45, `make clock-tree` |
 | clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns, every corner and mode | 0.237 ns and 1.822 ns at the slow corner (release 1.7: 0.283 and 1.855) | R45, `make clock-tree` |
@@ -67,7 +67,7 @@ beside them.
 | cell area | at most 582,000 um2 | 576,662 um2 | R45 |
 | floorplan utilization | at most 53.5% | 53.05% by the floorplan check; 58.12% final | R45, `make utilization` |
 | power | at most 43.0 mW, bench workload at 7.60 ns, self-test idle | 42.42 mW at typical, clock 6.23 mW (release 1.7 42.67, 6.33) | R45 |
-| self-test power | within 43.0 mW | @BIST_POWER@ | R45, `charlock_cpe_bist` |
+| self-test power | within 43.0 mW | 25.11 mW (two slots of two template SRAMs and a spectrum SRAM), static drop 0.095% (1.13 mV) (release 1.7 25.09 mW) | R45, `charlock_cpe_bist` |
 | static IR drop | 3% a rail | 0.156% | R45 |
 | full scan | every functional flop | 4,472 flops in 8 chains (630, 626 x 5, 624, 88); shift simulated | R45, `make scan-check` |
 | clock gating | at least 91% | 91.7% of flops behind a gate | R45, `make clock-gating` |
@@ -84,6 +84,9 @@ Release 1.8: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe.t
 and in release mode on a clean checkout (R47), `make signoff` ends without an error, and `signoff/pending` is empty.
 The clock tree, open at release 1.7, meets every bar at every corner and in every mode (R44 gives the causes and
 fixes), the at-speed set meets its bar, and every port group keeps at least 0.080 ns of hold at both balance points.
+The stuck-at set's forced faults found a fault of the test generator on the way: its simulation of the chain test
+counted differences at the scan outputs in cycles that the tester did not strobe (before one chain length); the flush
+now strobes every value that the good machine knows, and all 110 forced faults fail a strobe (R45, R46).
 
 Open or unchecked: metal fill and density (the chip's); at-speed tests other than launch on capture (launch on shift,
 small-delay patterns that choose long paths); the faults that the SRAMs block (2,898 stuck-at and 4,621 transition
@@ -99,8 +102,8 @@ run on the same GDS apart (R48).
 
 Release 1.8 is built from a clean checkout by `make signoff` at eight threads (`make final views` for the layout and
 views alone, `make atpg atspeed` for the pattern sets); `build/flow/final/`, `build/flow/views/`, `build/atpg/` and
-`build/atspeed/` hold them. R45 recorded its figures from the tree of `@CLOSING_COMMIT@` (the layout's flow as committed in
-`f09fd9d`), and R47 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `@RELEASE_COMMIT@` (`runs/r47_release.rst`).
+`build/atspeed/` hold them. R45 recorded its figures from the tree of `3942d7b` (the layout's flow as committed in
+`f09fd9d`), and R47 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `3942d7b` (`runs/r47_release.rst`).
 What changed for the chip is in `doc/release_notes.rst` and `doc/integration.rst`.
 
 ## Release 1.7
