@@ -49,6 +49,15 @@ ROUND = 1024
 CARE_LIMIT = 1000
 # faults that one worker builds patterns from at a time
 COMPACTION_SHARE = 32
+# The launch cycle's power, estimated while patterns are merged: mW per switching data net and per pulsing clock net
+# and a base, a least-squares fit of the timer's report over R45's first set (3,938 launch cycles). That set's worst
+# cycle measured 52.7 mW against the workload's worst of 51.1 mW, with all 834 clock nets pulsing; a fault joins a
+# pattern only while the estimate stays within the budget, which leaves room for the fit's error at the top (the four
+# highest cycles measured 3 to 7 mW over their estimates).
+POWER_DATA_MW = 0.00189
+POWER_CLOCK_MW = 0.03583
+POWER_BASE_MW = 5.04
+POWER_BUDGET_MW = 38.0
 # SRAM pins whose high value starts an access at the clock edge
 ENABLE_PINS = ("A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN")
 # Rounds of each clock from all zeros that make the quiet state
@@ -78,6 +87,14 @@ class AtSpeed(Atpg):
         self.load_engine_atspeed()
         self.find_enables()
         self.quiet = {clock: self.quiet_state(clock) for clock in self.clocks}
+        # the nets, by their drivers (inputs and cell outputs), and which of them carry a clock: the launch cycle's
+        # power is estimated from how many switch
+        c = self.circuit
+        self.clock_sites = self.clock_network()
+        nets = [s for s in c.inputs if c.signal_names[s] not in CLOCKS]
+        nets += [s for (instance, pin), s in c.cell_output.items() if s not in (c.CONST0, c.CONST1)]
+        self.net_array = np.array(sorted(set(nets)), dtype=np.int64)
+        self.net_is_clock = np.array([s in self.clock_sites for s in self.net_array])
 
     # Faults
     def collapse(self):
@@ -579,6 +596,20 @@ class AtSpeed(Atpg):
             result = self.sat_transition(fault, clock, limit, "any")
         return result
 
+    def launch_estimate(self, clock, cube):
+        """The launch cycle's power of a pattern in mW, estimated from the nets that switch in it: a data net that
+        has another or an unknown value in the capture frame, and a clock net that the launch pulse passes. The
+        coefficients are a least-squares fit of the timer's power report over R45's first set (dft/test_power.py)."""
+        one1, zero1 = self.frames(clock, [self.fill(clock, cube)])
+        a1 = (one1[self.net_array] & np.uint64(1)) != 0
+        a0 = (zero1[self.net_array] & np.uint64(1)) != 0
+        b1 = (self.good_one[self.net_array] & np.uint64(1)) != 0
+        b0 = (self.good_zero[self.net_array] & np.uint64(1)) != 0
+        switching = ~((a1 | a0) & (b1 | b0)) | (a1 != b1)
+        data = int(np.count_nonzero(switching & ~self.net_is_clock))
+        pulsed = int(np.count_nonzero(a1 & self.net_is_clock))
+        return POWER_DATA_MW * data + POWER_CLOCK_MW * pulsed + POWER_BASE_MW
+
     def fill(self, clock, cube):
         column = dict(self.quiet[clock])
         column.update(cube)
@@ -593,6 +624,10 @@ class AtSpeed(Atpg):
                 if len(merged) + len(cube) > self.care_limit:
                     continue
                 if all(merged.get(s, v) == v for s, v in cube.items()):
+                    joined = dict(merged)
+                    joined.update(cube)
+                    if self.launch_estimate(clock, joined) > POWER_BUDGET_MW:
+                        continue
                     merged.update(cube)
                     break
             else:
@@ -750,8 +785,14 @@ def build_patterns(job):
                 continue
             result = gen.sat_transition(other, clock, limit, "quiet", fixed=cube)
             if isinstance(result, dict):
-                cube.update(result)
-                members.append(other)
+                merged = dict(cube)
+                merged.update(result)
+                # a fault joins only while the pattern's launch cycle stays within the power budget
+                if gen.launch_estimate(clock, merged) <= POWER_BUDGET_MW:
+                    cube = merged
+                    members.append(other)
+                else:
+                    rest.append(other)
             else:
                 rest.append(other)
         remaining = rest
