@@ -478,8 +478,9 @@ when the run that covers it has passed, and the status names that run (see ``run
        so a pattern of 70 mW in its launch cycle could pass at 43 mW.
      - The launch cycle is measured alone, by the timer's power report at the typical corner and 7.60 ns, and held
        to the bench workload's worst single cycle measured the same way on the same netlist.
-     - ``make test-power`` on every pattern of the closing set and on the workload's cycles (R45)
-     - closed (R45)
+     - ``make test-power`` on every pattern of the release set and on the workload's cycles (R47); the first set
+       failed it by 1.7 mW at four cycles, and the generator gained its power budget (R45, R46)
+     - closed (R47)
    * - CR8-5
      - medium
      - The pulses were fixed at 7.60 ns, while the specification's clock is 8.51 ns, so a chip shipped at 117.5 MHz

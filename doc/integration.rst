@@ -273,7 +273,7 @@ the period, so a die of either grade is tested at its own period and a die that 
 The STIL view's waveform tables give the 7.60 ns pulses, the launch 5 ns into a 40 ns tester cycle; for the 117.5
 MHz grade the tester moves the capture edge to 8.51 ns after the launch.
 
-.. list-table:: At-speed pattern set of the final netlist (run R45)
+.. list-table:: At-speed pattern set of the final netlist (run R47)
    :header-rows: 1
    :widths: 40 60
 
@@ -291,9 +291,9 @@ MHz grade the tester moves the capture edge to 8.51 ns after the launch.
    * - test coverage, fault coverage
      - 94.44% and 74.32%, against a bar of 85% on the test coverage
    * - patterns
-     - 3,938: 3,916 launched and captured by ``clk`` and 22 by ``pclk``
+     - 3,965: 3,943 launched and captured by ``clk`` and 22 by ``pclk``
    * - tester cycles and test time at 25 MHz
-     - 2,489,446 cycles, 99.6 ms (each pattern 630 shift cycles, a settle cycle and an at-speed cycle)
+     - 2,506,510 cycles, 100.3 ms (each pattern 630 shift cycles, a settle cycle and an at-speed cycle)
    * - checks
      - every pattern simulated serially on the final netlist with the kit's cell and SRAM models, the functional
        inputs changed at each launch edge, no mismatch; 110 detected faults forced one at a time as late transitions
@@ -304,7 +304,7 @@ Order and time of the production test. The chain test comes first, as the first 
 the stuck-at set, then the at-speed set, then the memory self-test (its own power configuration, below). Scan first
 finds a broken chain or clock before the longer sets run, and the self-test destroys the templates, which no scan
 pattern needs. At 25 MHz the chain test and the stuck-at set take 940,196 tester cycles (37.6 ms), the at-speed set
-2,489,446 (99.6 ms) and the self-test 30,746 core cycles (0.23 ms at 7.60 ns, 0.26 ms at 8.51 ns): about 137 ms of
+2,506,510 (100.3 ms) and the self-test 30,746 core cycles (0.23 ms at 7.60 ns, 0.26 ms at 8.51 ns): about 138 ms of
 patterns a die, before the tester's own set-up and the APB accesses that start and read the self-test.
 
 Memory self-test. Production test starts it after the scan test, or a system at power-on: with ``CTRL.ENABLE`` clear

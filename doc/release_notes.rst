@@ -14,8 +14,8 @@ What software sees: nothing new. The self-test, the registers and the version ar
 What the chip sees:
 
 - Every mask is new; the LEF's pins and supply straps are release 1.4's, shape for shape.
-- An at-speed test: a launch-on-capture transition-delay set in the STIL view beside the stuck-at set (3,938 patterns,
-  99.6 ms at 25 MHz, 94.44% test coverage), and its mode ``atspeed``, signed off at 7.60 ns. The chip's clock
+- An at-speed test: a launch-on-capture transition-delay set in the STIL view beside the stuck-at set (3,965 patterns,
+  100.3 ms at 25 MHz, 94.44% test coverage), and its mode ``atspeed``, signed off at 7.60 ns. The chip's clock
   controller gives two pulses of one clock at the tested grade's period after ``scan_en`` has settled low for a shift
   period, and frees the functional inputs from the launch edge (:doc:`integration`, Scan and production test).
 - The hand-off constraints gain the ``capture`` and ``atspeed`` modes.

@@ -500,7 +500,8 @@ input and scan bit of the launch frame is itself three-valued in the problem, an
 first, so that an answer names only the bits that the detection needs (three-valued logic is monotone: any value in
 place of an unknown keeps the detection). The faults go in rounds of 1,024 in a seeded random order, and each worker
 builds patterns from a share of 32 of them by dynamic compaction: the first fault's answer, then each further fault
-solved with the pattern's bits held, which joins it where it has an answer, up to 1,000 care bits. The patterns are
+solved with the pattern's bits held, which joins it where it has an answer, up to 1,000 care bits and within the
+power budget below. The patterns are
 fault simulated after each round, and compacted by fault simulation in reverse order at the end. The SAT phase ends
 when every fault has been tried, with no time limit, so the set depends on the netlist and the seed alone, whatever
 the number of worker processes (R46: equal at six and eight).
@@ -510,7 +511,11 @@ SRAM at once. The bits that a pattern leaves free take the block's quiet state, 
 reaches from all zeros with the inputs low, pulsing each clock in turn (a fixed point: no scan flop changes at the
 launch edge from it, and every SRAM is disabled). The SAT problem first holds each SRAM's memory enables (``A_MEN``,
 ``B_MEN`` and the self-test's ``*_BIST_MEN``) low in the launch frame and not high in the capture frame, and drops
-that condition only for a fault that needs it.
+that condition only for a fault that needs it. A fault joins a pattern under construction only while the pattern's
+launch cycle stays within a power budget of 38 mW, estimated from the nets that switch in it (0.00189 mW a data net,
+0.0358 mW a clock net that the launch pulse passes, 5.04 mW besides: a least-squares fit of the timer's report over
+the 3,938 launch cycles of the first set, R46 G4, whose four highest cycles the estimate put 3 to 7 mW low). That set
+had four cycles over the workload's worst, each with most of the clock gates open.
 
 Classes. Each fault ends in one class:
 

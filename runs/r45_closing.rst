@@ -60,9 +60,16 @@ Project checks (excerpt)::
     383452 cycles, 20 mismatches (stopped)
     PASS atspeed-sim-swapped: the at-speed set fails with two flops of chain 3 swapped
     PASS STIL read-back: vectors stuck_at 940196, at_speed 2489446; 8 chains of 630 cells at most
-    @TEST_POWER_LINES@
+    launch cycles at 7.60 ns: worst 52.73 mW (pattern_3335), mean 19.38 mW over 3938 patterns
+    workload cycles at 7.60 ns: worst 51.05 mW (cycle_9069) of the 64 cycles with the most switching nets among 32924
+    flip-flops switching at the launch edge: worst 11.7%, mean 2.2% of the scan flip-flops; workload: worst 14.3%, mean 9.1% of the flip-flops a cycle
+    shift power at 25 MHz: 10.82 mW (pattern 967's load) (4418 s)
+    FAIL test power: the worst launch cycle, 52.73 mW, is over the workload's worst cycle, 51.05 mW
 
-The stuck-at forced faults first left one without a failing strobe, from a fault of the generator's flush (R46); the
+The test power failed on that set (G4): four of its 3,938 launch cycles measured over the workload's worst cycle, each
+with most of the clock gates open. The generator now merges faults into a pattern only within an estimated power
+budget (R46, G7); the release run R47 made that set from a clean checkout and measured it (R47 gives its figures), and
+the other checks above hold for it as R47 shows. The stuck-at forced faults first left one without a failing strobe, from a fault of the generator's flush (R46); the
 figures above are those of the set after the fix, which has the same classes and patterns, the flush strobing every
 value that the good machine knows. The clock tree passed in all 24 runs (both clocks, four modes, three corners); its window on the slow corner's
 functional mode: flops 1.585 to 1.822 ns, the SRAMs' functional clock pins 1.066 to 1.332 ns (planned early by 0.253

@@ -19,6 +19,7 @@ G4  trial 2   G3, and every scan bit and input three-valued in the problem (the 
               shares of 32 faults
 G5  trial 2   G4 with shares of 128 faults                                              stopped   --       --
 G6  trial 2   G4 with a 25% random window and 2,000 care bits a pattern                 stopped   --       --
+G7  trial 2   G4, and a fault joins a pattern only within a launch power budget          94.44%   3,965    17 min, 8
 === ========= ========================================================================= ========= ======== =========
 
 G1. Its class table counted 7,463 faults of the clock trees as detected. The generator's clock pins carry a pulse as a
@@ -82,3 +83,17 @@ net, which breaks the chain wider), and missed a fan-out branch fault instead, s
 flush now strobes every value that the good machine knows from an unknown start (``flush_outputs`` in ``dft/atpg.py``),
 the same classes and patterns follow, the whole set passes serially (940,196 cycles) and all 110 forced faults fail a
 strobe (``make pattern-sim-forced``).
+
+G4's power (R45's first measure). The timer measured every launch cycle of G4's 3,938 patterns: 19.4 mW on average,
+52.7 mW at worst (pattern 3335), against 51.1 mW in the workload's worst cycle; four cycles were over it. Each had
+most of the block's clock gates open (834 clock nets pulsing in pattern 3335): the dynamic compaction had joined
+faults whose launches open different gates. A least-squares fit of the measured powers on the switching data nets
+and the pulsing clock nets gives 0.00189 and 0.0358 mW a net and 5.04 mW besides; it puts the four highest cycles 3 to
+7 mW under their measure. G7 lets a fault join a pattern only while that estimate stays within 38 mW (``dft/atspeed.py``,
+``launch_estimate``), in the dynamic compaction and in the merge of the classification's answers; the random patterns,
+the first 1,284, are not touched (46.7 mW at worst in G4).
+
+G7 at six workers (26 minutes at a lowered priority, beside the release run) wrote the same files as the release run
+R47 made at eight from a clean checkout, byte for byte by MD5 sum: ``patterns.vec`` (``2f3ecee8``), the STIL view
+(``fb674850``), ``patterns.json``, the class list, the forced faults, the testbench and the summary. G7's classes and
+coverage are G4's; the budget cost 27 patterns (3,965 against 3,938).

@@ -511,11 +511,11 @@ of each run is in the file named in the last column.
      - ``r47_release.rst``
    * - R48
      - ``f09fd9d``
-     - the kit's extra DRC rules on release 1.8's GDS (R45's): @R48_SUMMARY@
+     - the kit's extra DRC rules on release 1.8's GDS (R45's): no marker of 862 rules
      - 
      - 
      - 
      - 
-     - @R48_DRC@
+     - 0
      - 
      - ``r48_extra_drc.rst``

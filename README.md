@@ -4,7 +4,7 @@ Charlock-CPE is the matched-filter peak extractor of a chromatic confocal line s
 of a line it takes a corrected spectrum of 512 pixels on a 64-bit AXI4-Stream input, correlates it with one of 256
 templates around the spectrum's coarse maximum in a 16-lane MAC array, interpolates the peak, and returns position
 and amplitude as one 32-bit word on an AXI4-Stream output, one point every 128 cycles. It is one flat hard macro,
-`charlock_cpe`, in IHP SG13G2, with about 35,400 placed cells, six SRAMs, full scan and clock gating. It is closed at
+`charlock_cpe`, in IHP SG13G2, with about 34,900 placed cells, six SRAMs, full scan and clock gating. It is closed at
 7.60 ns (131.6 MHz), a speed grade for an 8 kHz line rate, and the same layout serves the specification's 117.5 MHz
 and every period in between.
 
@@ -34,8 +34,9 @@ under 80 ps, 2,300 from 80 to 110 ps, 22 from 110 to 130 ps and none over the ba
 
 Release 1.8's figures come from run R45 (`runs/r45_closing.rst`), `signoff run --record` and `make checks` on the
 layout that `make final views` builds from the tree committed as `f09fd9d` (the flow; the test generator's and the
-checks' own commits follow it, the last of them `3942d7b`), and R47 (`runs/r47_release.rst`) repeated them in
-release mode on a clean checkout of `3942d7b`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+checks' own commits follow it), and R47 (`runs/r47_release.rst`), which built everything again in release mode from a
+clean checkout of `61b4ec9`, the release commit: its layout is R45's byte for byte, and the at-speed set and the test
+power are its own. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.7's figures (R41) are given
 beside them.
 
@@ -46,11 +47,11 @@ beside them.
 | hold, every corner and mode | at least +0.080 ns | WNS +0.131 ns (release 1.7 +0.134) | R45 |
 | `atspeed` mode | functional clocks at 7.60 ns, `scan_en` 0, `test_mode` 1, resets held, port budgets as in `func`; setup +0.45, hold +0.080 | setup +0.629 ns, hold +0.131 ns at every corner | R45 |
 | capture mode | both clocks at 25 MHz | setup +6.34 ns, hold +0.131 ns | R45 |
-| at-speed test coverage | at least 85%, launch-on-capture detections only | 94.44%, fault coverage 74.32%, of 203,180 transition faults after collapsing (246,468 before); chain 19,378, clock 11,474, held 1,798, tied 10,222, unused 60 and redundant 345 left out of both sides | R45, `make atspeed-coverage` |
-| at-speed patterns | recorded, simulated serially, late transitions forced, capture left out, swapped chain | 3,938 patterns (3,916 `clk`, 22 `pclk`), 2,489,446 tester cycles (99.6 ms at 25 MHz); every pattern passes serially on the final netlist with the inputs changed at each launch edge; 110 forced late transitions each fail a strobe; the set fails without its capture pulses and with two chain flops swapped; the STIL view of both sets reads back; the same files at six and eight worker processes (R46) | R45, R46 |
+| at-speed test coverage | at least 85%, launch-on-capture detections only | 94.44%, fault coverage 74.32%, of 203,180 transition faults after collapsing (246,468 before); chain 19,378, clock 11,474, held 1,798, tied 10,222, unused 60 and redundant 345 left out of both sides | R47, `make atspeed-coverage` |
+| at-speed patterns | recorded, simulated serially, late transitions forced, capture left out, swapped chain | 3,965 patterns (3,943 `clk`, 22 `pclk`), 2,506,510 tester cycles (100.3 ms at 25 MHz); every pattern passes serially on the final netlist with the inputs changed at each launch edge; 110 forced late transitions each fail a strobe; the set fails without its capture pulses and with two chain flops swapped; the STIL view of both sets reads back; the same files at six and eight worker processes (R46, R47) | R47, R46 |
 | test power | each launch cycle at most the workload's worst single cycle, timer at typical and 7.60 ns | @TEST_POWER@ | R45, `make test-power` |
 | stuck-at test coverage | at least 98% | 98.27%, fault coverage 94.47%, of 179,550 faults after collapsing; 1,488 patterns (1,451 `clk`, 37 `pclk`), 940,196 cycles (37.6 ms); every pattern passes serially; 110 forced faults each fail a strobe; swapped chain flops fail the set; STIL reads back; the chain test strobes every value that the good machine knows | R45, `make atpg-coverage` |
-| production test time | recorded | chain test and stuck-at set 37.6 ms, at-speed set 99.6 ms (2,489,446 cycles), self-test 0.23 ms at 7.60 ns: about 137 ms a die at 25 MHz | R45 |
+| production test time | recorded | chain test and stuck-at set 37.6 ms, at-speed set 100.3 ms (2,506,510 cycles), self-test 0.23 ms at 7.60 ns: about 138 ms a die at 25 MHz | R45 |
 | clock slew, every tree pin | at most 130 ps, every corner, both clocks, every mode | `clk` 125 ps, `pclk` 104 ps at the slow corner (release 1.7: 152 and 135) | R45, `make clock-tree` |
 | clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns, every corner and mode | 0.237 ns and 1.822 ns at the slow corner (release 1.7: 0.283 and 1.855) | R45, `make clock-tree` |
 | clock window | every flop and Liberty-published clock pin within the flops' window, but planned SRAM pins | flops 1.585 to 1.822 ns; SRAMs' functional clock pins 1.066 to 1.332 ns, the earliest 0.518 ns ahead as planned (at most 0.80), read paths +0.758 ns and more; their self-test clock pins 1.536 to 1.671 ns, at most 0.049 ns ahead as planned (at most 0.05); gates lead their flops by 0.34 to 0.94 ns; the Liberty views give `clk` 0.994 to 1.714 ns (release 1.7: 0.272 to 1.744) | R45, `make clock-tree`, `make views-check` |
@@ -73,7 +74,7 @@ beside them.
 | clock gating | at least 91% | 91.7% of flops behind a gate | R45, `make clock-gating` |
 | spare cells | twelve complete groups, every control cell within 210 um of a spare flop, each spare gate on an ungated flop leaf | 252 cells, 24 flops; every control cell within 210 um | R45, `make spare-check` |
 | version field | 0x04 from the tie pairs | 0x04 | R45, `make version-ties` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: @EXTRA_DRC@ | R45, R47, R48 |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: 862 KLayout rules of the main and extra decks, no marker | R45, R47, R48 |
 | coverage | 90% of lines and branches | 99.6% and 99.2% by the main bench alone | R45 |
 | mutants | 26 of 30, 14 of 20, the main bench alone at a release | 26 of 30, 19 of 20 | R45 |
 | planted faults | each caught | 13 of 13 | R45, `faults` |
@@ -94,7 +95,7 @@ faults after collapsing, reached by the self-test in production but not counted)
 beyond the self-test's algorithm; corner SPEF views scaled from one nominal extraction; five surviving mutants (each
 explained in the specification); assertions from a random start state; and the cause of the final netlist's slow
 compiled simulation (R46), which the pattern simulations work round by running in pieces. The at-speed set's test time
-(99.6 ms at 25 MHz, 3,938 patterns) is recorded, not held to a bar; R46 gives the generator's attempts at it. The kit's
+(100.3 ms at 25 MHz, 3,965 patterns) is recorded, not held to a bar; R46 gives the generator's attempts at it. The kit's
 extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and
 run on the same GDS apart (R48).
 
@@ -102,8 +103,9 @@ run on the same GDS apart (R48).
 
 Release 1.8 is built from a clean checkout by `make signoff` at eight threads (`make final views` for the layout and
 views alone, `make atpg atspeed` for the pattern sets); `build/flow/final/`, `build/flow/views/`, `build/atpg/` and
-`build/atspeed/` hold them. R45 recorded its figures from the tree of `3942d7b` (the layout's flow as committed in
-`f09fd9d`), and R47 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `3942d7b` (`runs/r47_release.rst`).
+`build/atspeed/` hold them. R45 recorded its figures on the layout of the flow as committed in `f09fd9d`, and R47 ran `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `61b4ec9` (`runs/r47_release.rst`): SIGNOFF PASS in release mode, the
+final DEF equal to R45's (MD5 sum `7c7e8b98`). Later commits change the run records and documents only.
 What changed for the chip is in `doc/release_notes.rst` and `doc/integration.rst`.
 
 ## Release 1.7
