@@ -501,7 +501,7 @@ of each run is in the file named in the last column.
      - ``r46_pattern_generation.rst``
    * - R47
      - ``bf060c1``
-     - clean checkout, ``make signoff --release``: @R47_SUMMARY@
+     - clean checkout, ``make signoff --release``: SIGNOFF PASS, record 23 of 23, DEF equal to R45's, every project check passing; test power 48.5 mW at worst against 51.1 mW
      - +0.629
      - 0
      - +0.131

@@ -49,7 +49,7 @@ beside them.
 | capture mode | both clocks at 25 MHz | setup +6.34 ns, hold +0.131 ns | R45 |
 | at-speed test coverage | at least 85%, launch-on-capture detections only | 94.44%, fault coverage 74.32%, of 203,180 transition faults after collapsing (246,468 before); chain 19,378, clock 11,474, held 1,798, tied 10,222, unused 60 and redundant 345 left out of both sides | R47, `make atspeed-coverage` |
 | at-speed patterns | recorded, simulated serially, late transitions forced, capture left out, swapped chain | 3,965 patterns (3,943 `clk`, 22 `pclk`), 2,506,510 tester cycles (100.3 ms at 25 MHz); every pattern passes serially on the final netlist with the inputs changed at each launch edge; 110 forced late transitions each fail a strobe; the set fails without its capture pulses and with two chain flops swapped; the STIL view of both sets reads back; the same files at six and eight worker processes (R46, R47) | R47, R46 |
-| test power | each launch cycle at most the workload's worst single cycle, timer at typical and 7.60 ns | @TEST_POWER@ | R45, `make test-power` |
+| test power | each launch cycle at most the workload's worst single cycle, timer at typical and 7.60 ns | worst launch cycle 48.48 mW (pattern 3761), mean 19.40 mW over all 3,965, against the workload's worst single cycle of 51.05 mW (of 32,924 cycles of its traffic); scan flops switching at the launch edge 10.7% at worst and 2.2% on average, against 14.3% and 9.1% of the flops in a workload cycle; shift power 9.45 mW at 25 MHz | R47, `make test-power` |
 | stuck-at test coverage | at least 98% | 98.27%, fault coverage 94.47%, of 179,550 faults after collapsing; 1,488 patterns (1,451 `clk`, 37 `pclk`), 940,196 cycles (37.6 ms); every pattern passes serially; 110 forced faults each fail a strobe; swapped chain flops fail the set; STIL reads back; the chain test strobes every value that the good machine knows | R45, `make atpg-coverage` |
 | production test time | recorded | chain test and stuck-at set 37.6 ms, at-speed set 100.3 ms (2,506,510 cycles), self-test 0.23 ms at 7.60 ns: about 138 ms a die at 25 MHz | R45 |
 | clock slew, every tree pin | at most 130 ps, every corner, both clocks, every mode | `clk` 125 ps, `pclk` 104 ps at the slow corner (release 1.7: 152 and 135) | R45, `make clock-tree` |
