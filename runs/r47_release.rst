@@ -56,7 +56,7 @@ Project checks (excerpt)::
     PASS test power: every launch cycle at most the workload's worst cycle
     PASS scan-enable-settle: 34.080 ns to spare of the 40.0 ns settle time, with 1 ns for the setup
 
-Every one of the 91 checks passed: none was open, and ``signoff/pending`` was empty. The clock tree passed in all 24
+Every one of the 60 project checks passed: none was open, and ``signoff/pending`` was empty. The clock tree passed in all 24
 runs, the window in the functional mode at each corner. ``make views-check`` and ``make views-check-release17`` passed:
 the result outputs keep 0.198 ns of hold at the fast corner at release 1.8's balance point and 0.156 ns at release
 1.7's.
