@@ -14,7 +14,11 @@ module cpe_bist_collar_1p (
   input  wire logic        op_valid,
   input  wire logic        op_write,
   input  wire logic        op_read,
+`ifdef CPE_TPL2
+  input  wire logic [9:0]  op_address,
+`else
   input  wire logic [8:0]  op_address,
+`endif
   input  wire logic        data_even,
   input  wire logic        data_odd,
   input  wire logic        mask_even,
@@ -23,20 +27,32 @@ module cpe_bist_collar_1p (
   input  wire logic        compare,
   input  wire logic        expect_even,
   input  wire logic        expect_odd,
+`ifdef CPE_TPL2
+  input  wire logic [9:0]  compare_address,
+`else
   input  wire logic [8:0]  compare_address,
+`endif
 
   output logic             bist_enable,
   output logic             bist_memory_enable,
   output logic             bist_write_enable,
   output logic             bist_read_enable,
+`ifdef CPE_TPL2
+  output logic      [9:0]  bist_address,
+`else
   output logic      [8:0]  bist_address,
+`endif
   output logic      [63:0] bist_write_data,
   output logic      [63:0] bist_mask,
   output logic             capture_enable,
   input  wire logic [63:0] captured_data,
 
   output logic             fail,
+`ifdef CPE_TPL2
+  output logic      [9:0]  fail_address
+`else
   output logic      [8:0]  fail_address
+`endif
 );
 
   logic       enable_q;

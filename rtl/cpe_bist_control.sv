@@ -13,17 +13,29 @@ module cpe_bist_control (
   input  wire logic       scan_en,
 
   input  wire logic       start,
+`ifdef CPE_TPL2
+  input  wire logic [3:0] select,
+  input  wire logic [3:0] fail,
+  output logic            running,
+  output logic      [3:0] done,
+  output logic      [3:0] request,
+`else
   input  wire logic [5:0] select,
   input  wire logic [5:0] fail,
   output logic            running,
   output logic      [5:0] done,
   output logic      [5:0] request,
+`endif
   output logic            clear,
 
   output logic            template_valid,
   output logic            template_write,
   output logic            template_read,
+`ifdef CPE_TPL2
+  output logic      [9:0] template_address,
+`else
   output logic      [8:0] template_address,
+`endif
   output logic            template_data_even,
   output logic            template_data_odd,
   output logic            template_mask_even,
@@ -32,7 +44,11 @@ module cpe_bist_control (
   output logic            template_compare,
   output logic            template_expect_even,
   output logic            template_expect_odd,
+`ifdef CPE_TPL2
+  output logic      [9:0] template_compare_address,
+`else
   output logic      [8:0] template_compare_address,
+`endif
 
   output logic            spectrum_valid,
   output logic            spectrum_write,
@@ -58,8 +74,14 @@ module cpe_bist_control (
   localparam logic [3:0] SETTLE_CYCLES = 4'd3;
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
 
+`ifdef CPE_TPL2
+  // Bits 0 and 1 are the template SRAMs, 2 and 3 the spectrum SRAMs
+  localparam logic [3:0] SLOT0 = 4'b01_01;
+  localparam logic [3:0] SLOT1 = 4'b10_10;
+`else
   localparam logic [5:0] SLOT0 = 6'b01_0011;
   localparam logic [5:0] SLOT1 = 6'b10_1100;
+`endif
 
   typedef enum logic [1:0] {
     BIST_IDLE,
@@ -70,13 +92,21 @@ module cpe_bist_control (
 
   bist_state_t state;
   logic        slot_q;
+`ifdef CPE_TPL2
+  logic [3:0]  select_q;
+`else
   logic [5:0]  select_q;
+`endif
   logic [3:0]  count_q;
   logic        sequence_start;
   logic        sequence_stop;
   logic        template_busy;
   logic        spectrum_busy;
+`ifdef CPE_TPL2
+  logic [3:0]  members;
+`else
   logic [5:0]  members;
+`endif
   logic        all_failed;
 
   // Clock gate, open while a test runs
@@ -160,6 +190,54 @@ module cpe_bist_control (
   assign running = (state != BIST_IDLE);
 
   // Sequences
+`ifdef CPE_TPL2
+  // A template SRAM's read takes two cycles. The template sequence's clock stops for the cycle after each
+  // read, in which its operation is masked, so the SRAM takes no access in that cycle.
+  logic template_gap_q;
+  logic template_op_valid;
+  logic template_op_write;
+  logic template_op_read;
+  logic template_sequence_clk;
+
+  always_ff @(posedge bist_clk) begin
+    if (srst) begin
+      template_gap_q <= 1'b0;
+    end else begin
+      template_gap_q <= template_op_read & ~template_gap_q;
+    end
+  end
+
+  cpe_clock_gate u_template_gate (
+    .clk       (bist_clk),
+    .enable    (srst | sequence_start | sequence_stop | ~template_op_read | template_gap_q),
+    .scan_en   (scan_en),
+    .gated_clk (template_sequence_clk)
+  );
+
+  assign template_valid = template_op_valid & ~template_gap_q;
+  assign template_write = template_op_write & ~template_gap_q;
+  assign template_read = template_op_read & ~template_gap_q;
+
+  cpe_bist_sequence #(
+    .ADDRESS_BITS (10),
+    .PORTS        (1)
+  ) u_template_sequence (
+    .clk        (template_sequence_clk),
+    .srst       (srst),
+    .start      (sequence_start),
+    .stop       (sequence_stop),
+    .busy       (template_busy),
+    .op_valid   (template_op_valid),
+    .op_write   (template_op_write),
+    .op_read    (template_op_read),
+    .op_port    (),
+    .op_address (template_address),
+    .data_even  (template_data_even),
+    .data_odd   (template_data_odd),
+    .mask_even  (template_mask_even),
+    .mask_odd   (template_mask_odd)
+  );
+`else
   cpe_bist_sequence #(
     .ADDRESS_BITS (9),
     .PORTS        (1)
@@ -179,6 +257,7 @@ module cpe_bist_control (
     .mask_even  (template_mask_even),
     .mask_odd   (template_mask_odd)
   );
+`endif
 
   cpe_bist_sequence #(
     .ADDRESS_BITS (8),
@@ -208,8 +287,18 @@ module cpe_bist_control (
   logic       template_odd_q;
   logic       spectrum_even_q;
   logic       spectrum_odd_q;
+`ifdef CPE_TPL2
+  logic [9:0] template_address_q;
+`else
   logic [8:0] template_address_q;
+`endif
   logic [7:0] spectrum_address_q;
+`ifdef CPE_TPL2
+  logic       template_capture_q;
+  logic       template_capture_even_q;
+  logic       template_capture_odd_q;
+  logic [9:0] template_capture_address_q;
+`endif
 
   always_ff @(posedge bist_clk) begin
     if (srst) begin
@@ -220,7 +309,11 @@ module cpe_bist_control (
     end else begin
       template_read_q <= template_read;
       spectrum_read_q <= spectrum_read;
+`ifdef CPE_TPL2
+      template_compare <= template_capture_q;
+`else
       template_compare <= template_read_q;
+`endif
       spectrum_compare <= spectrum_read_q;
     end
     spectrum_port_q <= spectrum_port;
@@ -231,15 +324,42 @@ module cpe_bist_control (
     template_address_q <= template_address;
     spectrum_address_q <= spectrum_address;
     spectrum_compare_port <= spectrum_port_q;
+`ifdef CPE_TPL2
+    template_expect_even <= template_capture_even_q;
+    template_expect_odd <= template_capture_odd_q;
+`else
     template_expect_even <= template_even_q;
     template_expect_odd <= template_odd_q;
+`endif
     spectrum_expect_even <= spectrum_even_q;
     spectrum_expect_odd <= spectrum_odd_q;
+`ifdef CPE_TPL2
+    template_compare_address <= template_capture_address_q;
+`else
     template_compare_address <= template_address_q;
+`endif
     spectrum_compare_address <= spectrum_address_q;
   end
 
+`ifdef CPE_TPL2
+  // Template read tags, two cycles to the capture and three to the compare
+  always_ff @(posedge bist_clk) begin
+    if (srst) begin
+      template_capture_q <= 1'b0;
+    end else begin
+      template_capture_q <= template_read_q;
+    end
+    template_capture_even_q <= template_even_q;
+    template_capture_odd_q <= template_odd_q;
+    template_capture_address_q <= template_address_q;
+  end
+`endif
+
+`ifdef CPE_TPL2
+  assign template_capture = template_capture_q;
+`else
   assign template_capture = template_read_q;
+`endif
   assign spectrum_capture_a = spectrum_read_q & ~spectrum_port_q;
   assign spectrum_capture_b = spectrum_read_q & spectrum_port_q;
 

@@ -505,3 +505,13 @@ scan-enable-settle-bad:
 	@! $(call scan_enable_settle,1,$(CHECKS_BUILD)/bad) > /dev/null
 	@grep -q "^FAIL scan-enable-settle: the latest SCE pin leaves" $(CHECKS_BUILD)/bad/scan_enable_settle.log
 	@echo "PASS scan-enable-settle-bad: the check fails on a settle time of 1 ns"
+
+# The base's preprocessed RTL is release 1.8's; the same check with CPE_TPL2 defined must fail
+.PHONY: base-rtl-check base-rtl-check-bad
+base-rtl-check:
+	scripts/base_rtl_check.sh
+
+base-rtl-check-bad:
+	! scripts/base_rtl_check.sh --define > $(BUILD)/base_rtl_bad.log 2>&1
+	grep -q "^FAIL base-rtl: rtl/cpe_regs.sv" $(BUILD)/base_rtl_bad.log
+	@echo "PASS base-rtl-check-bad: the derivative's preprocessed RTL differs from release 1.8's"
