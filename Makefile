@@ -5,9 +5,15 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 BUILD := build
-TOP := charlock_cpe
-CONFIG := signoff/$(TOP).toml
 PYTHON ?= python3
+
+# The macro that a call builds: charlock_cpe, or the derivative with DESIGN=charlock_cpe_tpl2. Each has its design
+# file, build folder and flow settings; the derivative is charlock_cpe's body compiled with CPE_TPL2 under u_cpe.
+DESIGN ?= charlock_cpe
+include flow/$(DESIGN).mk
+TOP := $(DESIGN)
+CONFIG := signoff/$(TOP).toml
+export DESIGN_TOP DESIGN_PREFIX DESIGN_DEFINES DESIGN_MACROS DESIGN_SETTINGS
 
 include tools/tools.mk
 include flow/flow.mk

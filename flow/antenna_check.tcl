@@ -8,8 +8,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(FLOW_BUILD)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach macro $::env(DESIGN_MACROS) { read_lef $kit/sg13g2_sram/lef/$macro.lef }
 read_def $build/5_2_route.def
 
 set violations [check_antennas -verbose -report_file $build/5_2_antenna_check.rpt]

@@ -139,12 +139,12 @@ proc spare_farthest {} {
     set control_units {u_regs u_sequencer u_input u_peak u_output u_line_stats}
     set flops {}
     foreach inst [$block getInsts] {
-        if {[regexp {^g_spare\\?\[\d+\\?\]\.u_group\.u_flop_\d$} [$inst getName]]} { lappend flops $inst }
+        if {[regexp {^g_spare\\?\[\d+\\?\]\.u_group\.u_flop_\d$} [body [$inst getName]]]} { lappend flops $inst }
     }
     set farthest ""
     set farthest_distance -1
     foreach inst [$block getInsts] {
-        if {[lindex [split [string map {\\ {}} [$inst getName]] .] 0] ni $control_units} continue
+        if {[lindex [split [body [$inst getName]] .] 0] ni $control_units} continue
         lassign [$inst getLocation] x y
         set nearest inf
         set nearest_flop ""
@@ -176,10 +176,10 @@ proc spare_reach {} {
     set step [expr {($farthest_distance - $reach) / $farthest_distance}]
     set dx [expr {round(($x - $fx) * $step)}]
     set dy [expr {round(($y - $fy) * $step)}]
-    set group [lindex [split [$flop getName] .] 0]
+    set group [lindex [split [body [$flop getName]] .] 0]
     set moved 0
     foreach spare $flops {
-        if {[lindex [split [$spare getName] .] 0] ne $group} continue
+        if {[lindex [split [body [$spare getName]] .] 0] ne $group} continue
         lassign [$spare getLocation] sx sy
         lassign [free_site $spare [expr {$sx + $dx}] [expr {$sy + $dy}]] nx ny orient
         if {$nx eq "" || ($nx == $sx && $ny == $sy)} {

@@ -17,13 +17,13 @@ foreach net {VDD VSS} { check_power_grid -net $net }
 
 set final $build/final
 file mkdir $final
-write_db $final/charlock_cpe.odb
-write_def $final/charlock_cpe.def
-write_verilog -remove_cells $filler_cells $final/charlock_cpe.v
-write_sdc $final/charlock_cpe.sdc
+write_db $final/$design_top.odb
+write_def $final/$design_top.def
+write_verilog -remove_cells $filler_cells $final/$design_top.v
+write_sdc $final/$design_top.sdc
 
 # Timing on the extracted wiring, extracted as sign-off extracts it, at the nominal corner
-signoff_extraction $final/charlock_cpe.def $build/6_final_nominal.spef
+signoff_extraction $final/$design_top.def $build/6_final_nominal.spef
 read_spef $build/6_final_nominal.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

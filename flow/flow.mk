@@ -3,7 +3,8 @@
 FLOW_BUILD ?= build/flow
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC ?= $(FUNC_SDC)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 PLACED_DEF := $(FLOW_BUILD)/3_3_place.def
 export FLOW_BUILD FUNC_SDC SHIFT_SDC
 
@@ -19,14 +20,14 @@ $(FLOW_BUILD):
 # Synthesis
 synth: $(FLOW_BUILD)/synth.v
 
-$(FLOW_BUILD)/synth.v: tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) | $(FLOW_BUILD)
+$(FLOW_BUILD)/synth.v: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) | $(FLOW_BUILD)
 	$(synthesize)
 
 # Stages, each from the database of the one before
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pin_plan.tcl $(FUNC_SDC)
-	$(PNR) -log $(FLOW_BUILD)/2_1_floorplan.log flow/floorplan.tcl
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/setup.tcl $(DESIGN_SETTINGS) $(FLOORPLAN_FILES) $(FUNC_SDC)
+	$(PNR) -log $(FLOW_BUILD)/2_1_floorplan.log $(firstword $(FLOORPLAN_FILES))
 
 $(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_swap.tcl flow/observe_points.tcl
 	$(PNR) -log $(FLOW_BUILD)/2_2_scan.log flow/scan_swap.tcl
@@ -48,11 +49,11 @@ place: $(FLOW_BUILD)/3_3_place.odb
 # Flow through placement with its checks
 flow-ci: $(FLOW_BUILD)/check_func.ok $(FLOW_BUILD)/check_shift.ok $(FLOW_BUILD)/floorplan_check.ok
 
-$(FLOW_BUILD)/check_%.ok: $(FLOW_BUILD)/3_3_place.odb flow/check.tcl constraints/%.sdc
+$(FLOW_BUILD)/check_%.ok: $(FLOW_BUILD)/3_3_place.odb flow/check.tcl $(CHECK_SDC_DIR)/%.sdc
 	$(check_placed)
 	touch $@
 
-$(FLOW_BUILD)/check_%.ok: CHECK_SDC = constraints/$*.sdc
+$(FLOW_BUILD)/check_%.ok: CHECK_SDC = $(CHECK_SDC_DIR)/$*.sdc
 $(FLOW_BUILD)/check_%.ok: CHECK_MODE = $*
 
 # Equivalence of the last netlist of the flow with the RTL
@@ -62,7 +63,7 @@ equivalence: $(FLOW_BUILD)/3_3_place.odb
 	$(equivalence_check)
 
 # Floorplan and scan targets, at the floorplan and on the placed design
-$(FLOW_BUILD)/floorplan_check.ok: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tcl flow/settings.tcl
+$(FLOW_BUILD)/floorplan_check.ok: $(FLOW_BUILD)/3_3_place.odb scripts/check_floorplan.tcl $(DESIGN_SETTINGS)
 	CHECK_DEF=$(FLOW_BUILD)/2_1_floorplan.def CHECK_STAGE=floorplan \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_check.log 2>&1 \
 	  || { grep -E "^FAIL|^Error" $(FLOW_BUILD)/floorplan_check.log; exit 1; }
@@ -89,9 +90,9 @@ GRT_ODB := $(FLOW_BUILD)/5_1_grt.odb
 ROUTED_ODB := $(FLOW_BUILD)/5_2_route.odb
 ECO_ODB := $(FLOW_BUILD)/5_3_eco.odb
 FINAL_DIR := $(FLOW_BUILD)/final
-FINAL_ODB := $(FINAL_DIR)/charlock_cpe.odb
-FINAL_GDS := $(FINAL_DIR)/charlock_cpe.gds
-STAGE_SETUP := flow/setup.tcl flow/settings.tcl
+FINAL_ODB := $(FINAL_DIR)/$(DESIGN_TOP).odb
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
+STAGE_SETUP := flow/setup.tcl $(DESIGN_SETTINGS)
 
 .PHONY: cts route eco final views picture congestion-picture spare-picture
 
@@ -130,17 +131,16 @@ final: $(FINAL_GDS)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-              $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-             $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+              $(foreach macro,$(DESIGN_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(DESIGN_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 PYTHON_EXE ?= python3
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FINAL_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(FINAL_DIR) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=charlock_cpe \
-	  -rd in_def=$(FINAL_DIR)/charlock_cpe.def -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=$(DESIGN_TOP) \
+	  -rd in_def=$(FINAL_DIR)/$(DESIGN_TOP).def -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	! grep -v -e "Matches GDS_ALLOW_EMPTY" -e "purpose 'BLOCKAGE'" -e "purpose 'REGION'" $(FINAL_DIR)/gds.log | grep -iE "error|warning"
@@ -149,30 +149,29 @@ $(FINAL_GDS): $(FINAL_ODB)
 # Liberty is written one session a corner, from the functional constraints without the driving cells, which would
 # otherwise be counted into every arc of the timing model.
 VIEWS_DIR := $(FLOW_BUILD)/views
-HANDOFF_SDC := $(VIEWS_DIR)/charlock_cpe_func.sdc $(VIEWS_DIR)/charlock_cpe_shift.sdc \
-               $(VIEWS_DIR)/charlock_cpe_capture.sdc $(VIEWS_DIR)/charlock_cpe_atspeed.sdc
+HANDOFF_SDC := $(foreach mode,func shift capture atspeed,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 MODEL_SDC := $(FLOW_BUILD)/timing_model.sdc
-VIEW_FILES := $(VIEWS_DIR)/charlock_cpe.gds $(VIEWS_DIR)/charlock_cpe.v $(HANDOFF_SDC) \
-              $(VIEWS_DIR)/charlock_cpe_slow.lib $(VIEWS_DIR)/charlock_cpe_fast.lib
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).v $(HANDOFF_SDC) \
+              $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib
 
 views: $(VIEW_FILES)
 	ls $(VIEWS_DIR)
 
-$(VIEWS_DIR)/charlock_cpe_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl | $(VIEWS_DIR)
-	tclsh flow/handoff_sdc.tcl $< $@
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(MODE_SDC_EXTRA) flow/handoff_sdc.tcl | $(VIEWS_DIR)
+	tclsh flow/handoff_sdc.tcl $@ $< $(MODE_SDC_EXTRA)
 
-$(MODEL_SDC): $(VIEWS_DIR)/charlock_cpe_func.sdc
+$(MODEL_SDC): $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
 	grep -v set_driving_cell $< > $@
 
 # The slow session also writes the LEF abstract, and each session its corner's SPEF
-$(VIEWS_DIR)/charlock_cpe_%.lib: $(FINAL_ODB) $(MODEL_SDC) flow/views.tcl flow/spef_scale.tcl | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_ODB) $(MODEL_SDC) flow/views.tcl flow/spef_scale.tcl | $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) $(PNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
 
-$(VIEWS_DIR)/charlock_cpe.gds: $(FINAL_GDS) | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS) | $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/charlock_cpe.v: $(FINAL_ODB) | $(VIEWS_DIR)
-	cp $(FINAL_DIR)/charlock_cpe.v $@
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FINAL_ODB) | $(VIEWS_DIR)
+	cp $(FINAL_DIR)/$(DESIGN_TOP).v $@
 
 $(VIEWS_DIR):
 	mkdir -p $@

@@ -18,7 +18,7 @@ set reach [expr {round($capture_reach * $dbu)}]
 # Capture registers by SRAM and byte
 set captures [dict create]
 foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
+    set name [body [$inst getName]]
     if {[regexp {^u_template_store\.g_capture\[(\d)\]\.capture_q\[(\d+)\]} $name -> sram bit]} {
         dict lappend captures "$sram [expr {$bit / 8}]" $inst
     }
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 
 foreach macro [$block getInsts] {
     if {![string match $template_sram_pattern [$macro getName]]} continue
-    set unit [lindex [split [$macro getName] .] 1]
+    set unit [lindex [split [body [$macro getName]] .] 1]
     set sram [string index $unit end]
     set box [$macro getBBox]
     if {[$macro getOrient] eq "R0"} {
@@ -61,7 +61,7 @@ foreach macro [$block getInsts] {
 # global routing (first layout of release 1.7). Each SRAM's observe points (flow/observe_points.tcl) join its band.
 set collar_cells [dict create]
 foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
+    set name [body [$inst getName]]
     if {[regexp {^u_template_store\.g_collar\[(\d)\]\.u_collar\.} $name -> sram]} {
         dict lappend collar_cells "u_sram$sram" $inst
     } elseif {[regexp {^g_spectrum_collar\[(\d)\]\.u_collar\.} $name -> sram]} {
@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set lane_cells [dict create]
 foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
+    set name [body [$inst getName]]
     if {[regexp {^u_mac_array\.g_lane\[(\d+)\]\.} $name -> lane] || [regexp {^u_window\.(?:window|preload)_q\[(\d+)\]} $name -> lane]
             || [regexp {^u_mac_array\.product_first_q\[(\d+)\]} $name -> lane]} {
         dict lappend lane_cells $lane $inst
@@ -131,7 +131,11 @@ dict for {lane members} $lane_cells {
 }
 set side [expr {round(sqrt($lane_area / $lane_density))}]
 set grid_x0 [expr {$spectrum_east + $halo + round($lane_grid_gap * $dbu)}]
-set grid_y0 [expr {([$core yMin] + [$core yMax]) / 2 - 2 * $side}]
+if {[info exists lane_grid_centre_y]} {
+    set grid_y0 [expr {round($lane_grid_centre_y * $dbu) - 2 * $side}]
+} else {
+    set grid_y0 [expr {([$core yMin] + [$core yMax]) / 2 - 2 * $side}]
+}
 set lane_slots {
     15 {0 2}  14 {0 3}  13 {1 3}  12 {1 2}
     11 {2 2}  10 {2 3}   9 {3 3}   8 {3 2}
@@ -161,11 +165,11 @@ set mux_width [expr {round($group_mux_width * $dbu)}]
 set strip_x0 [expr {$grid_x0 + 4 * $side}]
 set row_gates [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^u_mac_array\.g_lane\[(\d+)\]\.u_lane\.sum_q} [string map {\\ {}} [$inst getName]] -> lane]} continue
+    if {![regexp {^u_mac_array\.g_lane\[(\d+)\]\.u_lane\.sum_q} [body [$inst getName]] -> lane]} continue
     set row [lindex [dict get $lane_slots $lane] 1]
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
         set load [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match u_peak.* [$load getName]]} continue
+        if {![$iterm isInputSignal] || ![string match u_peak.* [body [$load getName]]]} continue
         dict lappend row_gates [$load getName] $row
     }
 }

@@ -33,7 +33,7 @@ foreach port [$block getBTerms] {
 # The peak stage takes the lane sums from all sixteen lanes and packs its scan multiplexers tight, and global routing
 # overflowed among them (R24, and R30 trials 8 to 15); its cells keep peak_padding sites of room on each side, which
 # cleared that spot from trial 18 on.
-set_placement_padding -instances [get_cells -hierarchical u_peak.*] -left $peak_padding -right $peak_padding
+set_placement_padding -instances [get_cells -hierarchical ${design_prefix}u_peak.*] -left $peak_padding -right $peak_padding
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $placement_density -pad_left 1 -pad_right 1
 
 # The fences of the lanes and of the capture bands have served. Buffers and legalization may now use the room inside
@@ -52,7 +52,7 @@ place_spare_groups
 set read_x 0
 set read_y 0
 for {set bit 8} {$bit < 16} {incr bit} {
-    set flop [$block findInst "u_regs.ack_rdata\\\[$bit\\\]\$_DFF_P_"]
+    set flop [$block findInst "${design_prefix}u_regs.ack_rdata\\\[$bit\\\]\$_DFF_P_"]
     if {$flop eq "NULL"} { error "no read data register for ID bit $bit" }
     lassign [$flop getLocation] x y
     incr read_x $x
@@ -63,7 +63,7 @@ set read_y [expr {$read_y / 8}]
 set version_width 0
 foreach bit {0 1 2 3 4 5 6 7} {
     foreach half {high low} {
-        incr version_width [[[$block findInst "u_regs.u_version.g_bit\\\[$bit\\\].u_$half"] getMaster] getWidth]
+        incr version_width [[[$block findInst "${design_prefix}u_regs.u_version.g_bit\\\[$bit\\\].u_$half"] getMaster] getWidth]
     }
 }
 set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
@@ -91,7 +91,7 @@ set row_box [$version_row getBBox]
 set x $version_x
 for {set bit 0} {$bit < 8} {incr bit} {
     foreach half {high low} {
-        set inst [$block findInst "u_regs.u_version.g_bit\\\[$bit\\\].u_$half"]
+        set inst [$block findInst "${design_prefix}u_regs.u_version.g_bit\\\[$bit\\\].u_$half"]
         $inst setOrient [$version_row getOrient]
         $inst setLocation $x [$row_box yMin]
         $inst setPlacementStatus FIRM
@@ -104,7 +104,7 @@ puts [format "version ties: 16 cells from %.2f %.2f um" [expr {$version_x / doub
 # tree must be free to reach
 set kept {}
 foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
+    set name [body [$inst getName]]
     if {![string match g_spare* $name] && ![string match u_regs.u_version.* $name]} continue
     if {[[$inst getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_slgcp_1}} continue
     lappend kept $inst
@@ -195,7 +195,7 @@ set removed {}
 set pending {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match g_spare* [$inst getName]] || [string match u_regs.u_version.* [$inst getName]]} continue
+    if {[string match g_spare* [body [$inst getName]]] || [string match u_regs.u_version.* [body [$inst getName]]]} continue
     if {$master eq "sg13g2_tiehi"} { lappend pending [list $inst 1] }
     if {$master eq "sg13g2_tielo"} { lappend pending [list $inst 0] }
 }

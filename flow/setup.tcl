@@ -1,21 +1,33 @@
 # Libraries, corners and parasitics shared by every stage
 
-source flow/settings.tcl
+source $::env(DESIGN_SETTINGS)
 set build $::env(FLOW_BUILD)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(FLOW_THREADS)
 
+# The macro: its top, its SRAMs, and the path of charlock_cpe's body in its flat names (empty at charlock_cpe)
+set design_top $::env(DESIGN_TOP)
+set design_prefix $::env(DESIGN_PREFIX)
+set design_macros $::env(DESIGN_MACROS)
+
+# An instance's name within charlock_cpe's body, without escapes; cells that the flow adds keep their own names
+proc body {name} {
+    set name [string map {\\ {}} $name]
+    if {$::design_prefix ne "" && [string first $::design_prefix $name] == 0} {
+        return [string range $name [string length $::design_prefix] end]
+    }
+    return $name
+}
+
 # Slow and fast corners, macros' views in both. The cells' views are the platform's, which sign-off reads. The
 # SRAMs' are the kit's, since the platform's 1P Liberty gives DOUT a capacitance limit of 6.4e-14 pF, which
 # would put a buffer on every read data pin.
 set liberty [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}[lmap macro $design_macros {
+               string cat $kit/sg13g2_sram/lib/ $macro _slow_1p08V_125C.lib }]] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib {*}[lmap macro $design_macros {
+               string cat $kit/sg13g2_sram/lib/ $macro _fast_1p32V_m55C.lib }]]]
 
 # A view of one corner is written in a session that loads that corner alone
 if {![info exists corners]} { set corners [dict keys $liberty] }
@@ -28,10 +40,9 @@ foreach corner $corners {
 if {$stage_input eq "netlist"} {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
-    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+    foreach macro $design_macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
     read_verilog $build/synth.v
-    link_design charlock_cpe
+    link_design $design_top
 } else {
     read_db $build/$stage_input.odb
 }
@@ -48,8 +59,7 @@ proc signoff_extraction {def_file spef_file} {
     set script [file rootname $spef_file]_rcx.tcl
     set channel [open $script w]
     foreach lef [list $::platform/lef/sg13g2_tech.lef $::platform/lef/sg13g2_stdcell.lef \
-                     $::kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-                     $::kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef] {
+                     {*}[lmap macro $::design_macros { string cat $::kit/sg13g2_sram/lef/ $macro .lef }]] {
         puts $channel "read_lef $lef"
     }
     puts $channel "read_def $def_file"
@@ -83,7 +93,7 @@ proc lane_setup_uncertainty {} {
     set count 0
     for {set lane 0} {$lane < [llength $::lane_setup_targets]} {incr lane} {
         set target [lindex $::lane_setup_targets $lane]
-        set pins [get_pins -of_objects [get_cells [format {u_mac_array.g_lane[%d].u_lane.accumulator*} $lane]] \
+        set pins [get_pins -of_objects [get_cells [format {%su_mac_array.g_lane[%d].u_lane.accumulator*} $::design_prefix $lane]] \
             -filter "direction == input"]
         set pins [lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] */CLK]
         if {![llength $pins]} { error "setup: no accumulator registers found in lane $lane" }
@@ -182,7 +192,7 @@ proc place_spare_groups {} {
     set control_units {u_regs u_sequencer u_input u_peak u_output u_line_stats}
     set control {}
     foreach inst [$block getInsts] {
-        if {[lindex [split [string map {\\ {}} [$inst getName]] .] 0] ni $control_units} continue
+        if {[lindex [split [body [$inst getName]] .] 0] ni $control_units} continue
         lassign [$inst getLocation] x y
 
         # The tree builder moves a clock gate to the middle of its registers, so a gate counts there
@@ -206,7 +216,7 @@ proc place_spare_groups {} {
     }
     set spare_groups [dict create]
     foreach inst [$block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
+        set name [body [$inst getName]]
         if {[regexp {^g_spare\[(\d+)\]\.u_group\.} $name -> index]} { dict lappend spare_groups $index $inst }
     }
     # Centres by a greedy cover on a grid of the control cells: each centre covers the first grid square not yet
@@ -362,10 +372,10 @@ proc clk_flop_pins {} {
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_buf_* $master]} {
                 lappend nets [[$inst getFirstOutput] getNet]
-            } elseif {$master eq "sg13g2_slgcp_1" && ![string match g_spare* [$inst getName]]} {
+            } elseif {$master eq "sg13g2_slgcp_1" && ![string match g_spare* [body [$inst getName]]]} {
                 lappend nets [[$inst findITerm GCLK] getNet]
             } elseif {[[$load getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master] && \
-                      ![string match g_spare* [$inst getName]]} {
+                      ![string match g_spare* [body [$inst getName]]]} {
                 lappend found [get_pins [$inst getName]/CLK]
             }
         }
@@ -410,7 +420,7 @@ proc balance_gated_branches {parasitics} {
     set gates {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-        if {[string match g_spare* [$inst getName]]} continue
+        if {[string match g_spare* [body [$inst getName]]]} continue
         set clock_net [[$inst findITerm CLK] getNet]
         if {[tree_root $clock_net] ne [[$block findBTerm clk] getNet]} continue
         set values [pin_arrivals [branch_flops [[$inst findITerm GCLK] getNet]]]
@@ -573,7 +583,7 @@ proc repair_clock_slews {} {
                 set master [[$inst getMaster] getName]
                 if {[string match sg13g2_buf_* $master]} {
                     lappend queue [[$inst getFirstOutput] getNet]
-                } elseif {$master eq "sg13g2_slgcp_1" && ![string match g_spare* [$inst getName]]} {
+                } elseif {$master eq "sg13g2_slgcp_1" && ![string match g_spare* [body [$inst getName]]]} {
                     lappend queue [[$inst findITerm GCLK] getNet]
                 }
             }
@@ -677,7 +687,7 @@ proc clock_tree_slews {} {
                 if {[$load isOutputSignal]} continue
                 set inst [$load getInst]
                 set master [[$inst getMaster] getName]
-                if {[string match g_spare* [$inst getName]]} continue
+                if {[string match g_spare* [body [$inst getName]]]} continue
                 set name [$inst getName]/[[$load getMTerm] getName]
                 set slew [get_property [get_pins $name] slew_max]
                 if {[string is double -strict $slew]} { lappend result $name $slew }
@@ -728,7 +738,7 @@ proc clock_tree_worst_slew {} {
                 if {[$load isOutputSignal]} continue
                 set inst [$load getInst]
                 set master [[$inst getMaster] getName]
-                if {[string match g_spare* [$inst getName]]} continue
+                if {[string match g_spare* [body [$inst getName]]]} continue
                 set slew [get_property [get_pins [$inst getName]/[[$load getMTerm] getName]] slew_max]
                 if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
                 if {[string match sg13g2_buf_* $master]} {

@@ -80,9 +80,56 @@ scheme = "qualified"
 from = ["u_cpe.u_regs.ack_rdata", "u_cpe.u_regs.ack_error"]
 reason = "held in the register file from before the acknowledge level rises until the request falls"
 
+# Static drop with the supply taken in where a chip TopMetal2 grid of about 614 um pitch would cross each
+# TopMetal1 strap (y = 307 and 921 um, a quarter and three quarters of the die's height, as at charlock_cpe)
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+sources.VDD = [
+    ["TopMetal1", 58.44, 307.0], ["TopMetal1", 118.44, 307.0], ["TopMetal1", 178.44, 307.0], ["TopMetal1", 238.44, 307.0],
+    ["TopMetal1", 298.44, 307.0], ["TopMetal1", 358.44, 307.0], ["TopMetal1", 418.44, 307.0], ["TopMetal1", 478.44, 307.0],
+    ["TopMetal1", 538.44, 307.0], ["TopMetal1", 598.44, 307.0], ["TopMetal1", 658.44, 307.0], ["TopMetal1", 718.44, 307.0],
+    ["TopMetal1", 778.44, 307.0], ["TopMetal1", 838.44, 307.0], ["TopMetal1", 898.44, 307.0], ["TopMetal1", 958.44, 307.0],
+    ["TopMetal1", 1018.44, 307.0], ["TopMetal1", 1078.44, 307.0], ["TopMetal1", 1138.44, 307.0], ["TopMetal1", 1198.44, 307.0],
+    ["TopMetal1", 1258.44, 307.0], ["TopMetal1", 1318.44, 307.0], ["TopMetal1", 1378.44, 307.0], ["TopMetal1", 1438.44, 307.0],
+    ["TopMetal1", 1498.44, 307.0], ["TopMetal1", 1558.44, 307.0], ["TopMetal1", 1618.44, 307.0], ["TopMetal1", 1678.44, 307.0],
+    ["TopMetal1", 1738.44, 307.0], ["TopMetal1", 1798.44, 307.0], ["TopMetal1", 58.44, 921.0], ["TopMetal1", 118.44, 921.0],
+    ["TopMetal1", 178.44, 921.0], ["TopMetal1", 238.44, 921.0], ["TopMetal1", 298.44, 921.0], ["TopMetal1", 358.44, 921.0],
+    ["TopMetal1", 418.44, 921.0], ["TopMetal1", 478.44, 921.0], ["TopMetal1", 538.44, 921.0], ["TopMetal1", 598.44, 921.0],
+    ["TopMetal1", 658.44, 921.0], ["TopMetal1", 718.44, 921.0], ["TopMetal1", 778.44, 921.0], ["TopMetal1", 838.44, 921.0],
+    ["TopMetal1", 898.44, 921.0], ["TopMetal1", 958.44, 921.0], ["TopMetal1", 1018.44, 921.0], ["TopMetal1", 1078.44, 921.0],
+    ["TopMetal1", 1138.44, 921.0], ["TopMetal1", 1198.44, 921.0], ["TopMetal1", 1258.44, 921.0], ["TopMetal1", 1318.44, 921.0],
+    ["TopMetal1", 1378.44, 921.0], ["TopMetal1", 1438.44, 921.0], ["TopMetal1", 1498.44, 921.0], ["TopMetal1", 1558.44, 921.0],
+    ["TopMetal1", 1618.44, 921.0], ["TopMetal1", 1678.44, 921.0], ["TopMetal1", 1738.44, 921.0], ["TopMetal1", 1798.44, 921.0],
+]
+sources.VSS = [
+    ["TopMetal1", 28.44, 307.0], ["TopMetal1", 88.44, 307.0], ["TopMetal1", 148.44, 307.0], ["TopMetal1", 208.44, 307.0],
+    ["TopMetal1", 268.44, 307.0], ["TopMetal1", 328.44, 307.0], ["TopMetal1", 388.44, 307.0], ["TopMetal1", 448.44, 307.0],
+    ["TopMetal1", 508.44, 307.0], ["TopMetal1", 568.44, 307.0], ["TopMetal1", 628.44, 307.0], ["TopMetal1", 688.44, 307.0],
+    ["TopMetal1", 748.44, 307.0], ["TopMetal1", 808.44, 307.0], ["TopMetal1", 868.44, 307.0], ["TopMetal1", 928.44, 307.0],
+    ["TopMetal1", 988.44, 307.0], ["TopMetal1", 1048.44, 307.0], ["TopMetal1", 1108.44, 307.0], ["TopMetal1", 1168.44, 307.0],
+    ["TopMetal1", 1228.44, 307.0], ["TopMetal1", 1288.44, 307.0], ["TopMetal1", 1348.44, 307.0], ["TopMetal1", 1408.44, 307.0],
+    ["TopMetal1", 1468.44, 307.0], ["TopMetal1", 1528.44, 307.0], ["TopMetal1", 1588.44, 307.0], ["TopMetal1", 1648.44, 307.0],
+    ["TopMetal1", 1708.44, 307.0], ["TopMetal1", 1768.44, 307.0], ["TopMetal1", 1828.44, 307.0], ["TopMetal1", 28.44, 921.0],
+    ["TopMetal1", 88.44, 921.0], ["TopMetal1", 148.44, 921.0], ["TopMetal1", 208.44, 921.0], ["TopMetal1", 268.44, 921.0],
+    ["TopMetal1", 328.44, 921.0], ["TopMetal1", 388.44, 921.0], ["TopMetal1", 448.44, 921.0], ["TopMetal1", 508.44, 921.0],
+    ["TopMetal1", 568.44, 921.0], ["TopMetal1", 628.44, 921.0], ["TopMetal1", 688.44, 921.0], ["TopMetal1", 748.44, 921.0],
+    ["TopMetal1", 808.44, 921.0], ["TopMetal1", 868.44, 921.0], ["TopMetal1", 928.44, 921.0], ["TopMetal1", 988.44, 921.0],
+    ["TopMetal1", 1048.44, 921.0], ["TopMetal1", 1108.44, 921.0], ["TopMetal1", 1168.44, 921.0], ["TopMetal1", 1228.44, 921.0],
+    ["TopMetal1", 1288.44, 921.0], ["TopMetal1", 1348.44, 921.0], ["TopMetal1", 1408.44, 921.0], ["TopMetal1", 1468.44, 921.0],
+    ["TopMetal1", 1528.44, 921.0], ["TopMetal1", 1588.44, 921.0], ["TopMetal1", 1648.44, 921.0], ["TopMetal1", 1708.44, 921.0],
+    ["TopMetal1", 1768.44, 921.0], ["TopMetal1", 1828.44, 921.0],
+]
+
 # Goals of the derivative: the 7.60 ns grade; cells and area at most release 1.8's closing figures, since two
 # collars, half the template observe trees and two SRAMs' pin registers go; power with 0.75 mW more for the
 # larger SRAM's reads (91.83 against 68.90 pJ, one read every four cycles at 7.60 ns)
+# Outline fixed at the derivative's RTL freeze: the die at 1.5:1 with charlock_cpe's margins, 53% starting
+# utilization on its synthesized netlist, 1842.72 x 1228.50 um (the specification's outline section)
+[[goal]]
+figure = "die_area_um2"
+max = 2263800
+
 [[goal]]
 figure = "period_ns"
 max = 7.60

@@ -1,20 +1,26 @@
-# Synthesis of charlock_cpe; the arguments are the output folder, the SDC and the RTL files
+# Synthesis of a Charlock-CPE macro; the arguments are the output folder, the SDC and the RTL files. DESIGN_TOP,
+# DESIGN_PREFIX (the path of charlock_cpe's body), DESIGN_DEFINES and DESIGN_MACROS choose the macro.
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(FLOW_THREADS)
+set top $::env(DESIGN_TOP)
+# The body's path in the kept hierarchy, whose levels a slash joins
+set prefix [string map {. /} $::env(DESIGN_PREFIX)]
 
 # Libraries, slow corner, macros last; the cells' views are the platform's, as sign-off reads them
 read_liberty -dont_use {sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*} \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $::env(DESIGN_MACROS) {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
-read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach macro $::env(DESIGN_MACROS) {
+    read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+}
 
 # Registers as written, so that sign-off pairs them by name with the RTL
 set_register_policy keep
@@ -24,11 +30,14 @@ set_keep_hierarchy -all -across
 set_flatten_separator .
 
 # Design and constraints
-read_rtl -top charlock_cpe $rtl_files
-link_design charlock_cpe
+foreach define $::env(DESIGN_DEFINES) {
+    read_rtl -define $define
+}
+read_rtl -top $top $rtl_files
+link_design $top
 
 # Spare cells and the version ties drive nothing or a constant, and stay as instantiated
-set_dont_touch [get_cells {g_spare[*].u_group u_regs/u_version}]
+set_dont_touch [get_cells [list ${prefix}g_spare\[*\].u_group ${prefix}u_regs/u_version]]
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc_file
 
 synthesize -effort medium -stages $out_dir/stages
@@ -43,7 +52,7 @@ report_checks -path_count 5 -format end
 set unit_cells [dict create]
 set unit_area [dict create]
 foreach cell [get_cells *] {
-    set path [split [get_full_name $cell] ./]
+    set path [split [string range [get_full_name $cell] [string length $prefix] end] ./]
     set unit [expr {[llength $path] > 1 ? [regsub {\[[0-9]+\]$} [lindex $path 0] {}] : "(top)"}]
     if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
     dict incr unit_cells $unit

@@ -12,7 +12,7 @@ PNR = laypnr -threads $(FLOW_THREADS) -no_splash -no_init -exit
 # Synthesis into the build folder; an SDC line that it cannot run is fatal
 define synthesize
 	rm -rf $(FLOW_BUILD)/stages
-	TMPDIR=/tmp gatesyn tools/synth.tcl $(FLOW_BUILD) $(FUNC_SDC) $(RTL_FILES) > $(FLOW_BUILD)/synth.log 2>&1 \
+	TMPDIR=/tmp gatesyn tools/synth.tcl $(FLOW_BUILD) $(SYNTH_SDC) $(RTL_FILES) > $(FLOW_BUILD)/synth.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/synth.log; exit 1; }
 	! grep -E "SDC-0|^Error" $(FLOW_BUILD)/synth.log
 endef
