@@ -25,7 +25,8 @@ include dft/dft.mk
 
 help:
 	@echo "make test      the checks that CI runs (model, SRAM models, bench, coverage, mutants, planted faults, flow to"
-	@echo "               placement, equivalence, early sign-off, floorplan)"
+	@echo "               placement, equivalence, early sign-off, floorplan), at both macros"
+	@echo "DESIGN=charlock_cpe_tpl2  any target for the derivative (build/tpl2, signoff/charlock_cpe_tpl2.toml)"
 	@echo "make bench     sign-off of the design and the bench on the RTL"
 	@echo "make signoff   the whole flow to GDS, the hand-off views and the whole sign-off with the project's own checks"
 	@echo "make vectors   regenerate tests/cases from the reference model"
@@ -44,11 +45,15 @@ bench:
 CI_JOBS ?= 8
 
 test ci: model-test
-	$(MAKE) sram-model-compare sram-model-compare-bad atpg-test atspeed-test
+	$(MAKE) sram-model-compare sram-model-compare-bad atpg-test atspeed-test base-rtl-check base-rtl-check-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(CI_JOBS)
 	$(MAKE) flow-ci
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
+	signoff run signoff/charlock_cpe_tpl2.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_JOBS)
+	$(MAKE) DESIGN=charlock_cpe_tpl2 flow-ci
+	$(MAKE) DESIGN=charlock_cpe_tpl2 equivalence
+	$(MAKE) DESIGN=charlock_cpe_tpl2 signoff-early
 
 signoff-early:
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)

@@ -29,7 +29,7 @@ from circuit import (Circuit, OP_AND, OP_BUF, OP_CONST0, OP_CONST1, OP_CONSTX, O
                      evaluate, variables)
 import patterns as vectors  # noqa: E402
 
-MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 CLOCKS = ["clk", "pclk"]
 CAPTURE_HOLD = {"scan_en": 0, "test_mode": 1, "rst_n": 1, "presetn": 1}
 SHIFT_HOLD = {"scan_en": 1, "test_mode": 1, "rst_n": 1, "presetn": 1}
@@ -805,7 +805,7 @@ def export(atpg, patterns, forced_count):
         previous = record["unload"]
     cycles.shift(None, previous)
     vectors.write_vectors(cycles, out / "patterns.vec")
-    vectors.write_stil(cycles, out / "charlock_cpe.stil", len(records), "Charlock-CPE stuck-at patterns")
+    vectors.write_stil(cycles, out / f"{c.top}.stil", len(records), "Charlock-CPE stuck-at patterns")
     (out / "patterns.json").write_text(json.dumps({"chains": [[f["instance"] for f, _ in chain]
                                                               for chain in atpg.chains],
                                                    "end_parity": atpg.end_parity, "patterns": records}))

@@ -865,7 +865,7 @@ def export(gen, patterns, forced_count, stuck_vectors, period_ns):
     cycles.shift(None, previous)
     vectors.write_vectors(cycles, out / "patterns.vec")
     stuck_rows = vectors.read_vectors(stuck_vectors)
-    vectors.write_stil_sets(out / "charlock_cpe.stil", inputs, outputs, gen.chains, gen.end_parity,
+    vectors.write_stil_sets(out / f"{c.top}.stil", inputs, outputs, gen.chains, gen.end_parity,
                             [("stuck_at", stuck_rows), ("at_speed", cycles.rows)], period_ns)
     (out / "patterns.json").write_text(json.dumps({"chains": [[f["instance"] for f, _ in chain]
                                                               for chain in gen.chains],

@@ -39,13 +39,15 @@ $(PATTERN_CELLS): $(ATPG_LIBERTY)
 	mkdir -p $(ATPG_BUILD)
 	yosys -q -p "read_liberty -ignore_miss_func $(ATPG_LIBERTY); write_verilog -noattr $@" > $(ATPG_BUILD)/cells.log 2>&1
 
-# $(1) netlist, $(2) build folder of the compiled testbench
-pattern_build = rm -rf $(2) && $(CHECK_COMPILE) --top-module pattern_tb -Mdir $(2) $(ATPG_BUILD)/pattern_tb.sv $(1) \
+# $(1) netlist, $(2) build folder of the compiled testbench, $(3) further options. The forced faults' builds alone
+# take FORCES, which compiles in the forced pins' hierarchical references that only they use.
+FORCES = +define+PATTERN_FORCES
+pattern_build = rm -rf $(2) && $(CHECK_COMPILE) $(3) --top-module pattern_tb -Mdir $(2) $(ATPG_BUILD)/pattern_tb.sv $(1) \
 	$(PATTERN_MODELS) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 # $(1) build folder, $(2) arguments, $(3) log
 pattern_run = cd $(ATPG_BUILD) && $(abspath $(1))/Vpattern_tb $(2) > $(3) 2>&1
 # The whole set in SIM_JOBS pieces side by side (dft/sim_chunks.py): $(1) build folder, $(2) vectors, $(3) pieces'
-# folder, $(4) log, $(5) further arguments. The compiled netlist of this layout runs about 600 cycles a second.
+# folder, $(4) log, $(5) further arguments. With constant delays the compiled netlist runs about 45,000 cycles a second (R50).
 SIM_JOBS ?= $(FLOW_THREADS)
 pieces_run = $(CHECK_PYTHON) dft/sim_chunks.py $(1)/Vpattern_tb $(2) $(3) $(SIM_JOBS) $(5) > $(4) 2>&1
 # Forced faults in pieces, with a verdict that signoff/pending can hold open: $(1) check name, $(2) build folder of
@@ -63,8 +65,8 @@ pattern-sim: atpg $(PATTERN_CELLS)
 # Detected faults forced onto the netlist one at a time, each over the cycles of a pattern that detects it (or of
 # the chain test), must each make a strobe fail
 pattern-sim-forced: atpg $(PATTERN_CELLS)
-	@test -x $(ATPG_BUILD)/sim_final/Vpattern_tb || { $(call pattern_build,$(ATPG_NETLIST),$(ATPG_BUILD)/sim_final); }
-	@$(call forced_run,pattern-sim-forced,$(ATPG_BUILD)/sim_final,$(ATPG_BUILD)/forced.vec,$(ATPG_BUILD)/forced_pieces,$(ATPG_BUILD)/forced.log)
+	@$(call pattern_build,$(ATPG_NETLIST),$(ATPG_BUILD)/sim_forced,$(FORCES))
+	@$(call forced_run,pattern-sim-forced,$(ATPG_BUILD)/sim_forced,$(ATPG_BUILD)/forced.vec,$(ATPG_BUILD)/forced_pieces,$(ATPG_BUILD)/forced.log)
 
 # The patterns must fail on a copy of the netlist with two flops of one chain swapped
 pattern-sim-swapped: atpg $(PATTERN_CELLS)
@@ -79,7 +81,7 @@ pattern-sim-swapped: atpg $(PATTERN_CELLS)
 
 # The STIL view read back: its vectors equal the tester cycles
 stil-check: atpg
-	$(CHECK_PYTHON) dft/stil_check.py $(ATPG_BUILD)/charlock_cpe.stil $(ATPG_BUILD)/patterns.vec
+	$(CHECK_PYTHON) dft/stil_check.py $(ATPG_BUILD)/$(DESIGN_TOP).stil $(ATPG_BUILD)/patterns.vec
 
 # The generator's own test: a small circuit whose undetected faults are known, its patterns simulated and its
 # detected faults forced, and a netlist with a broken chain, which it must refuse
@@ -92,9 +94,9 @@ atpg-test:
 	  +vectors=patterns.vec > sim.log 2>&1
 	grep -q "^PATTERNS PASS" $(ATPG_TEST)/sim.log
 	cd $(ATPG_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath tests/atpg/small.v) $(CELL_MODELS) \
-	  +vectors=forced.vec +forces > forced.log 2>&1
+	  $(FORCES) +vectors=forced.vec +forces > forced.log 2>&1
 	grep -q "^FORCED FAULTS DETECTED" $(ATPG_TEST)/forced.log
-	$(CHECK_PYTHON) dft/stil_check.py $(ATPG_TEST)/charlock_cpe.stil $(ATPG_TEST)/patterns.vec
+	$(CHECK_PYTHON) dft/stil_check.py $(ATPG_TEST)/atpg_small.stil $(ATPG_TEST)/patterns.vec
 	sed 's/\.SCD(q0)/.SCD(c)/' tests/atpg/small.v > $(ATPG_TEST)/broken.v
 	! $(CHECK_PYTHON) dft/atpg.py $(ATPG_TEST)/broken.v $(ATPG_LIBERTY) $(ATPG_TEST)/broken --threads 1 \
 	  > $(ATPG_TEST)/broken.log 2>&1
@@ -122,7 +124,7 @@ atspeed-coverage: atspeed
 # Every at-speed pattern shifted in, launched, captured and shifted out on the netlist, the functional inputs changed
 # at each launch edge; the same compiled testbench takes the forced transition faults, and the set with its capture
 # pulses left out, which must fail
-atspeed_build = rm -rf $(2) && $(CHECK_COMPILE) --top-module pattern_tb -Mdir $(2) $(ATSPEED_BUILD)/pattern_tb.sv $(1) \
+atspeed_build = rm -rf $(2) && $(CHECK_COMPILE) $(3) --top-module pattern_tb -Mdir $(2) $(ATSPEED_BUILD)/pattern_tb.sv $(1) \
 	$(PATTERN_MODELS) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 atspeed_run = cd $(ATSPEED_BUILD) && $(abspath $(1))/Vpattern_tb $(2) > $(3) 2>&1
 
@@ -135,8 +137,8 @@ atspeed-sim: atspeed $(PATTERN_CELLS)
 	@echo "PASS atspeed-sim: every at-speed pattern's unload as expected, the inputs changed at each launch edge"
 
 atspeed-sim-forced: atspeed $(PATTERN_CELLS)
-	@test -x $(ATSPEED_BUILD)/sim_final/Vpattern_tb || { $(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final); }
-	@$(call forced_run,atspeed-sim-forced,$(ATSPEED_BUILD)/sim_final,$(ATSPEED_BUILD)/forced.vec,$(ATSPEED_BUILD)/forced_pieces,$(ATSPEED_BUILD)/forced.log)
+	@$(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_forced,$(FORCES))
+	@$(call forced_run,atspeed-sim-forced,$(ATSPEED_BUILD)/sim_forced,$(ATSPEED_BUILD)/forced.vec,$(ATSPEED_BUILD)/forced_pieces,$(ATSPEED_BUILD)/forced.log)
 
 atspeed-sim-no-capture: atspeed $(PATTERN_CELLS)
 	@test -x $(ATSPEED_BUILD)/sim_final/Vpattern_tb || { $(call atspeed_build,$(ATPG_NETLIST),$(ATSPEED_BUILD)/sim_final); }
@@ -156,7 +158,7 @@ atspeed-sim-swapped: atspeed $(PATTERN_CELLS)
 
 # The STIL view of both sets read back, each Pattern block against its vectors
 atspeed-stil-check: atspeed
-	$(CHECK_PYTHON) dft/stil_check.py $(ATSPEED_BUILD)/charlock_cpe.stil stuck_at=$(ATPG_BUILD)/patterns.vec \
+	$(CHECK_PYTHON) dft/stil_check.py $(ATSPEED_BUILD)/$(DESIGN_TOP).stil stuck_at=$(ATPG_BUILD)/patterns.vec \
 	  at_speed=$(ATSPEED_BUILD)/patterns.vec
 
 # The at-speed generator's own test: a small circuit with known launchable, not-launchable, clock, held and chain
@@ -176,12 +178,12 @@ atspeed-test:
 	  +vectors=patterns.vec > sim.log 2>&1
 	grep -q "^PATTERNS PASS" $(ATSPEED_TEST)/sim.log
 	cd $(ATSPEED_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath tests/atpg/small_atspeed.v) $(CELL_MODELS) \
-	  +vectors=forced.vec +forces > forced.log 2>&1
+	  $(FORCES) +vectors=forced.vec +forces > forced.log 2>&1
 	grep -q "^FORCED FAULTS DETECTED" $(ATSPEED_TEST)/forced.log
 	cd $(ATSPEED_TEST) && $(CHECK_SIM) --top pattern_tb pattern_tb.sv $(abspath tests/atpg/small_atspeed.v) $(CELL_MODELS) \
 	  +vectors=patterns.vec +no_capture > no_capture.log 2>&1 || true
 	! grep -q "^PATTERNS PASS" $(ATSPEED_TEST)/no_capture.log
-	$(CHECK_PYTHON) dft/stil_check.py $(ATSPEED_TEST)/charlock_cpe.stil stuck_at=$(ATSPEED_TEST)/stuck/patterns.vec \
+	$(CHECK_PYTHON) dft/stil_check.py $(ATSPEED_TEST)/atpg_small_atspeed.stil stuck_at=$(ATSPEED_TEST)/stuck/patterns.vec \
 	  at_speed=$(ATSPEED_TEST)/patterns.vec
 	sed 's/\.D(n1)/.D(n0)/' tests/atpg/small_atspeed.v > $(ATSPEED_TEST)/changed.v
 	grep -q "D(n0), .SCD(q0)" $(ATSPEED_TEST)/changed.v

@@ -303,10 +303,13 @@ def write_testbench(cycles, path, top, forces, late=False):
     """A testbench that reads a vector file (+vectors=FILE) and applies it cycle by cycle; with +forces it applies
     each listed fault in turn over its own cycles, and a fault passes when at least one strobe fails. Faults are
     stuck-at faults, or with late, transition faults: the pin keeps the value that it had before the launch edge
-    through the capture edge where it would change to the other. In an at-speed cycle the functional inputs change at
-    the launch edge (they are unknown to the pattern from then on), and +no_capture leaves the capture pulse out. The
-    at-speed period of clk is +clk_period_ns (7.6 by default), of pclk 20 ns. +stop_after=N ends the run at the N-th
-    mismatch, for the runs that must fail."""
+    through the capture edge where it would change to the other. In an at-speed cycle the functional inputs change
+    0.1 ns after the launch edge (they are unknown to the pattern from then on), and +no_capture leaves the capture
+    pulse out. The at-speed period of clk is 7.6 ns, of pclk 20 ns. Every delay is a constant: a delay worked out at
+    run time, as the period from a plusarg once was, made the compiled simulation choose its general scheduler and run
+    every cycle about 40 times slower (R50). +stop_after=N ends the run at the N-th mismatch, for the runs that must
+    fail. The forced pins' hierarchical references are compiled in only with PATTERN_FORCES defined, for the forced
+    fault runs."""
     inputs = cycles.inputs
     outputs = cycles.outputs
     lines = ["// Serial pattern simulation, written by dft/patterns.py", "`timescale 1ns / 1ps", "",
@@ -336,12 +339,17 @@ def write_testbench(cycles, path, top, forces, late=False):
     free_mask = "".join("0" if name in HOLD or name == "scan_en" else "1" for name in reversed(inputs))
     lines.append(f"  localparam logic [INPUTS-1:0] FREE_INPUTS = {len(inputs)}'b{free_mask};")
     lines.append(f"  localparam bit LATE = 1'b{int(late)};")
+    lines.append("  localparam real CLK_HALF_NS = 3.8;")
+    lines.append("  localparam real PCLK_HALF_NS = 10.0;")
+    lines.append("  localparam real INPUT_LAG_NS = 0.1;")
     lines.append("")
     lines.append("  // The value of each forced pin, by number")
     lines.append("  function automatic logic read_pin(input int number);")
     lines.append("    case (number)")
+    lines.append("`ifdef PATTERN_FORCES")
     for number, (target, value) in enumerate(forces):
         lines.append(f"      {number}: return {target};")
+    lines.append("`endif")
     lines.append("      default: return 1'b0;")
     lines.append("    endcase")
     lines.append("  endfunction")
@@ -356,8 +364,10 @@ def write_testbench(cycles, path, top, forces, late=False):
     lines.append("  // Faults forced in turn, by number")
     lines.append("  task automatic apply_force(input int number, input bit on);")
     lines.append("    case (number)")
+    lines.append("`ifdef PATTERN_FORCES")
     for number, (target, value) in enumerate(forces):
         lines.append(f"      {number}: if (on) force {target} = 1'b{value}; else release {target};")
+    lines.append("`endif")
     lines.append("      default: ;")
     lines.append("    endcase")
     lines.append("  endtask")
@@ -384,7 +394,6 @@ def write_testbench(cycles, path, top, forces, late=False):
     faults_seen++;
   endtask
 
-  real clk_period = 7.6;
   int stop_after = 0;
   bit no_capture;
   bit late_on;
@@ -393,8 +402,10 @@ def write_testbench(cycles, path, top, forces, late=False):
     string name;
     bit forcing;
     forcing = $test$plusargs("forces");
+`ifndef PATTERN_FORCES
+    if (forcing) $fatal(1, "+forces needs a build with PATTERN_FORCES defined");
+`endif
     no_capture = $test$plusargs("no_capture");
-    void'($value$plusargs("clk_period_ns=%f", clk_period));
     void'($value$plusargs("stop_after=%d", stop_after));
     if (!$value$plusargs("vectors=%s", name)) $fatal(1, "give +vectors=FILE");
     file = $fopen(name, "r");
@@ -412,28 +423,36 @@ def write_testbench(cycles, path, top, forces, late=False):
       scan_en = (mode == "S");
       for (int i = 0; i < INPUTS; i++) in_vector[i] = (inputs[i] == "1");
       if (mode == "L" || mode == "M") begin
-        real period;
-        period = (mode == "L") ? clk_period : 20.0;
         #(5);
         // the transition fault: the pin keeps its value through the capture where it would change
         late_on = forcing && LATE && read_pin(fault) == forced_value(fault);
         if (late_on) apply_force(fault, 1'b1);
-        if (mode == "L") clk = 1'b1; else pclk = 1'b1;
-        #(0.001);
-        in_vector = in_vector ^ (FREE_INPUTS & {INPUTS{1'b1}});
-        #(period / 2 - 0.001);
-        clk = 1'b0;
-        pclk = 1'b0;
-        #(period / 2);
-        if (!no_capture) begin
-          if (mode == "L") clk = 1'b1; else pclk = 1'b1;
+        if (mode == "L") begin
+          clk = 1'b1;
+          #(INPUT_LAG_NS);
+          in_vector = in_vector ^ FREE_INPUTS;
+          #(CLK_HALF_NS - INPUT_LAG_NS);
+          clk = 1'b0;
+          #(CLK_HALF_NS);
+          if (!no_capture) clk = 1'b1;
+          #(CLK_HALF_NS);
+          clk = 1'b0;
+          if (late_on) apply_force(fault, 1'b0);
+          #(35 - 3 * CLK_HALF_NS);
+        end else begin
+          pclk = 1'b1;
+          #(INPUT_LAG_NS);
+          in_vector = in_vector ^ FREE_INPUTS;
+          #(PCLK_HALF_NS - INPUT_LAG_NS);
+          pclk = 1'b0;
+          #(PCLK_HALF_NS);
+          if (!no_capture) pclk = 1'b1;
+          #(PCLK_HALF_NS);
+          pclk = 1'b0;
+          if (late_on) apply_force(fault, 1'b0);
+          #(35 - 3 * PCLK_HALF_NS);
         end
-        #(period / 2);
-        clk = 1'b0;
-        pclk = 1'b0;
-        if (late_on) apply_force(fault, 1'b0);
         late_on = 1'b0;
-        #(35 - 1.5 * period);
         cycles++;
         continue;
       end

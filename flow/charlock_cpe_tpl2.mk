@@ -21,3 +21,11 @@ $(FLOW_BUILD)/shift.sdc: constraints/shift.sdc constraints/tpl2_reads.sdc | $(FL
 FLOORPLAN_FILES := flow/tpl2/floorplan.tcl flow/tpl2/pin_plan.tcl
 MODE_SDC_EXTRA := constraints/tpl2_reads.sdc
 CHECK_SDC_DIR := $(FLOW_BUILD)
+
+# Build folders of the derivative's checks and pattern sets
+CHECKS_BUILD := $(FLOW_BUILD)/checks
+ATPG_BUILD := $(FLOW_BUILD)/atpg
+ATSPEED_BUILD := $(FLOW_BUILD)/atspeed
+POWER_BUILD := $(FLOW_BUILD)/test_power
+VERSION_EXPECTED := 0x01
+SRAM_CONE_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist

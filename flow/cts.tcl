@@ -101,7 +101,7 @@ proc gates_to_loads {} {
     set moved 0
     set distances {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match g_spare* [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match g_spare* [body [$inst getName]]]} continue
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL"} continue
         set xs {}
@@ -160,7 +160,8 @@ foreach clock {clk pclk} {
 }
 detailed_placement
 
-# The SRAMs' read paths bind, so their clock pins are clocked early, as the specification plans. Each moves from its
+# The SRAMs' read paths bind, so their clock pins are clocked early, as the specification plans, those of the
+# masters in sram_clock_early_masters (a two-cycle read needs none). Each moves from its
 # leaf to a net of the same tree that arrives between sram_clock_advance and sram_clock_advance_max sooner and passes
 # within reach of the pin, with room under the fanout limit. Of those, the latest is taken; where none is, the pin
 # stays on its leaf. Hold at the SRAMs' inputs gains from it too. Without the lower bound one pin went to the root
@@ -182,6 +183,12 @@ set moves {}
 set taken {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set early 0
+    foreach pattern $sram_clock_early_masters { if {[string match $pattern [[$inst getMaster] getName]]} { set early 1 } }
+    if {!$early} {
+        puts "clock: [$inst getName] keeps its clock pins on their leaves"
+        continue
+    }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
         lassign [$iterm getAvgXY] found pin_x pin_y
@@ -337,6 +344,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 observe_retap
+restore_port_buffers
 
 # The tree and the repairs moved control logic, a cell at times by hundreds of microns (R23), so the spare groups are
 # placed again on the cells as they now stand. Each spare gate's clock pin moves to the nearest ungated leaf of the

@@ -357,6 +357,7 @@ if {[sta::worst_slack_scene $fast min] < $eco_hold_target} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
 }
 observe_retap
+restore_port_buffers
 place_changed $before
 check_placement -verbose
 lappend rerouted {*}[unroute_changed $before]

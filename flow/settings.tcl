@@ -6,6 +6,8 @@ set die_height 1273.86
 set core_width 1883.52
 set core_height 1251.18
 set core_margin 11.34
+set die_area_limit 2434200
+set template_rows {north south}
 set macro_halo 5.0
 set template_gap 40.0
 set spectrum_clearance 80.0
@@ -55,6 +57,7 @@ set clock_max_skew 0.08
 set sram_clock_reach 150.0
 set sram_clock_advance 0.4
 set sram_clock_advance_max 0.8
+set sram_clock_early_masters {RM_IHPSG13_1P_512x64* RM_IHPSG13_2P_256x32*}
 set clock_root_reach 100.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2

@@ -487,6 +487,30 @@ proc balance_gated_branches {parasitics} {
             set best $i
             set best_cost $cost
         }
+        # With clock_raise_into_range set, a branch that arrives late and that no net brings within the window may
+        # move to the net that brings its latest flop nearest the median while its earliest stays no sooner than the
+        # block's earliest flop, which narrows the spread though the branch stays outside the window
+        if {$best < 0 && $high > $median + $::clock_branch_window && [info exists ::clock_raise_into_range] && \
+                $::clock_raise_into_range} {
+            for {set i 0} {$i < [llength $candidates]} {incr i} {
+                lassign [lindex $candidates $i] candidate arrival loads
+                if {$candidate eq $net || $loads >= $::clock_cluster_size} continue
+                set shift [expr {$pin_arrival - $arrival}]
+                set new_low [expr {$low - $shift}]
+                set new_high [expr {$high - $shift}]
+                if {$shift <= 0 || $new_low < [lindex $all 0] || $new_high >= $high} continue
+                set cost [expr {abs($new_high - $median)}]
+                if {$cost >= $best_cost} continue
+                set nearest inf
+                foreach pin [$candidate getITerms] {
+                    lassign [[$pin getInst] getLocation] pin_x pin_y
+                    set nearest [expr {min($nearest, abs($gate_x - $pin_x) + abs($gate_y - $pin_y))}]
+                }
+                if {$nearest > $::clock_branch_reach * $dbu} continue
+                set best $i
+                set best_cost $cost
+            }
+        }
         if {$best >= 0} {
             lassign [lindex $candidates $best] candidate arrival loads
             lset candidates $best 2 [expr {$loads + 1}]
@@ -527,7 +551,7 @@ proc balance_gated_branches {parasitics} {
         set gated 0
         if {[set root_driver [$root getFirstOutput]] ne "NULL"} {
             set gate [$root_driver getInst]
-            if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match g_spare* [$gate getName]]} continue
+            if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match g_spare* [body [$gate getName]]]} continue
             set root [tree_root [[$gate findITerm CLK] getNet]]
             set gated 1
         }
@@ -752,6 +776,39 @@ proc clock_tree_worst_slew {} {
     return $worst
 }
 
+
+# Each input port drives one buffer (or a delay cell that hold repair made of it), so that the chip's driver sees one
+# buffer's input at every pin, as sign-off's electrical check wants. A repair may take that buffer away: in R49 trial
+# 3 one left presetn on the reset synchronizer's flops and a new buffer, and another made m_axis_tready's an inverter.
+# Such a port gets a buffer at its pin again, which takes every load of the port's net.
+proc restore_port_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set restored 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {$name in {clk pclk}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] getName] ne $::antenna_diode} { lappend loads $load }
+        }
+        if {![llength $loads]} continue
+        set first [[[lindex $loads 0] getInst] getMaster]
+        if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [$first getName]]} continue
+        lassign [[lindex [$bterm getBPins] 0] getBoxes] box
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set buffer [string map {[ _ ] _} $name]_port_restored
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] -buffer_name $buffer \
+            -net_name ${buffer}_net
+        puts "port buffers: $name drives [llength $loads] loads and gets a buffer at its pin again"
+        incr restored
+    }
+    return $restored
+}
 
 # Observe points (flow/observe_points.tcl): each XOR input that observes an SRAM pin moves onto the net that now
 # drives that pin, since a repair that buffers or delays the net leaves the XOR input ahead of the new cells, which

@@ -192,7 +192,9 @@ module cpe_bist_control (
   // Sequences
 `ifdef CPE_TPL2
   // A template SRAM's read takes two cycles. The template sequence's clock stops for the cycle after each
-  // read, in which its operation is masked, so the SRAM takes no access in that cycle.
+  // read, in which its operation is masked, so the SRAM takes no access in that cycle. Its gate takes the
+  // controller's own enable too, rather than the controller's gated clock, so that no gate follows another in
+  // the clock tree.
   logic template_gap_q;
   logic template_op_valid;
   logic template_op_write;
@@ -208,8 +210,9 @@ module cpe_bist_control (
   end
 
   cpe_clock_gate u_template_gate (
-    .clk       (bist_clk),
-    .enable    (srst | sequence_start | sequence_stop | ~template_op_read | template_gap_q),
+    .clk       (clk),
+    .enable    ((srst | start | (state != BIST_IDLE)) &
+                (srst | sequence_start | sequence_stop | ~template_op_read | template_gap_q)),
     .scan_en   (scan_en),
     .gated_clk (template_sequence_clk)
   );

@@ -1,14 +1,14 @@
 # Floorplan and scan targets, held against the flow's settings and a saved layout (DEF)
 # Environment: FLOW_BUILD, CHECK_DEF (the layout) and CHECK_STAGE (floorplan or placed)
 
-source flow/settings.tcl
+source $::env(DESIGN_SETTINGS)
 set failures {}
 proc fail {text} { lappend ::failures $text }
 
 # Settings against the targets
 set fixed_width $die_width
 set fixed_height $die_height
-if {$die_width * $die_height > 2434200} { fail "settings: die $die_width x $die_height um over the fixed 2,434,200 um2" }
+if {$die_width * $die_height > $die_area_limit} { fail "settings: die $die_width x $die_height um over the fixed $die_area_limit um2" }
 if {abs($die_width / $die_height - 1.5) > 0.005} { fail "settings: die aspect [format %.4f [expr {$die_width / $die_height}]], target 1.5" }
 if {$spectrum_clearance < 80} { fail "settings: spectrum SRAM clearance $spectrum_clearance um, target 80 um" }
 if {$signal_layer_bottom ne "Metal1" || $signal_layer_top ne "Metal5"} {
@@ -21,8 +21,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach macro $::env(DESIGN_MACROS) { read_lef $kit/sg13g2_sram/lef/$macro.lef }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -53,7 +52,8 @@ if {$stage eq "floorplan" && $utilization > 0.535} {
 }
 puts [format "die %.2f x %.2f um (aspect %.4f), utilization %.2f%% (%s)" $die_width $die_height $aspect [expr {100 * $utilization}] $stage]
 
-# Macros: template SRAMs on the north (R0) and south (MX) edges, spectrum SRAMs at the west end facing the middle
+# Macros: template SRAMs in the rows that the settings name, north (R0) and south (MX), two in each; spectrum SRAMs at
+# the west end facing the middle, clear of the template row behind them or, with no south row, of the core's edge
 set north {}
 set south {}
 set spectra {}
@@ -62,7 +62,7 @@ foreach inst $macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
     if {$orient ni {R0 MX}} { fail "macro $name is placed $orient" }
-    if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+    if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
         if {[$box yMax] > [$core yMax] - 1 * $dbu} {
             lappend north $inst
             if {$orient ne "R0"} { fail "north template SRAM $name is $orient, not R0" }
@@ -76,7 +76,11 @@ foreach inst $macros {
         lappend spectra $inst
     }
 }
-if {[llength $north] != 2 || [llength $south] != 2} { fail "template SRAMs: [llength $north] north, [llength $south] south, target 2 and 2" }
+set north_target [expr {"north" in $template_rows ? 2 : 0}]
+set south_target [expr {"south" in $template_rows ? 2 : 0}]
+if {[llength $north] != $north_target || [llength $south] != $south_target} {
+    fail "template SRAMs: [llength $north] north, [llength $south] south, target $north_target and $south_target"
+}
 if {[llength $spectra] != 2} { fail "spectrum SRAMs: [llength $spectra], target 2" }
 foreach row [list $north $south] {
     if {[llength $row] != 2} continue
@@ -94,13 +98,18 @@ foreach inst $spectra {
         set expected R0
         set behind [lindex [lsort -integer [lmap t $north { [$t getBBox] yMin }]] 0]
         set clearance [expr {($behind - [$box yMax]) / $dbu}]
-    } else {
+    } elseif {[llength $south]} {
         set expected MX
         set behind [lindex [lsort -integer -decreasing [lmap t $south { [$t getBBox] yMax }]] 0]
         set clearance [expr {([$box yMin] - $behind) / $dbu}]
+    } else {
+        set expected MX
+        set clearance [expr {([$box yMin] - [$core yMin]) / $dbu + $spectrum_clearance - $south_channel}]
     }
     if {[$inst getOrient] ne $expected} { fail "spectrum SRAM $name is [$inst getOrient], not $expected (pins toward the middle)" }
-    if {$clearance < 75} { fail "spectrum SRAM $name stands [format %.1f $clearance] um from the template row, target about 80" }
+    if {$clearance < 75} {
+        fail "spectrum SRAM $name stands [format %.1f $clearance] um from the template row or its channel's target, target about 80"
+    }
 }
 
 # Keep-outs: no cell within the halo of a macro, none in the gap between template SRAMs
@@ -120,7 +129,11 @@ foreach inst [$block getInsts] {
 if {$cells_in_keepout} { fail "$cells_in_keepout cells lie within a macro's keep-out" }
 
 # Pins by side, on signal layers
-set corner_east [tcl::mathfunc::min {*}[lmap t $south { [$t getBBox] xMin }]]
+if {[llength $south]} {
+    set corner_east [tcl::mathfunc::min {*}[lmap t $south { [$t getBBox] xMin }]]
+} else {
+    set corner_east [expr {round(($pin_corner_east + [$core xMin] / $dbu) * $dbu)}]
+}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     foreach bpin [$bterm getBPins] {

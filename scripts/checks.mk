@@ -5,19 +5,21 @@ include tools/checks-tools.mk
 CHECKS_BUILD ?= build/checks
 UNGATED_GROUPS ?= scripts/ungated_groups.txt
 CHECK_THREADS ?= 3
+SRAM_CONE_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+PORT_PATH_TOP ?= $(DESIGN_TOP)
 FLOW_BUILD ?= build/flow
 FINAL_BUILD ?= $(FLOW_BUILD)/final
-SIGNOFF_BUILD ?= build/signoff/charlock_cpe
+SIGNOFF_BUILD ?= build/signoff/$(DESIGN_TOP)
 
-CHECK_NETLIST ?= $(FINAL_BUILD)/charlock_cpe.v
-CHECK_DEF ?= $(FINAL_BUILD)/charlock_cpe.def
-CHECK_GDS ?= $(FINAL_BUILD)/charlock_cpe.gds
+CHECK_NETLIST ?= $(FINAL_BUILD)/$(DESIGN_TOP).v
+CHECK_DEF ?= $(FINAL_BUILD)/$(DESIGN_TOP).def
+CHECK_GDS ?= $(FINAL_BUILD)/$(DESIGN_TOP).gds
 FLOORPLAN_DEF ?= $(FLOW_BUILD)/2_1_floorplan.def
 SCAN_DEF ?= $(FLOW_BUILD)/2_2_scan.def
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 LANE_SPEF ?= $(SIGNOFF_BUILD)/parasitics/slow_1p08V_125C.spef
 LANE_SDC ?= constraints/func.sdc
-LANE_PATTERN ?= u_mac_array.g_lane[%d].u_lane.accumulator[*]*
+LANE_PATTERN ?= $(DESIGN_PREFIX)u_mac_array.g_lane[%d].u_lane.accumulator[*]*
 
 PLACED_NETLIST_FILE = $(FLOW_BUILD)/3_3_place.v
 PLACED_DEF_FILE = $(FLOW_BUILD)/3_3_place.def
@@ -29,7 +31,7 @@ CHECK_PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_NAMES = $(DESIGN_MACROS)
 CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/verilog/$(name).v) \
@@ -98,7 +100,7 @@ sram-model-compare-bad:
 
 # Scan shift through every chain, lengths from the stitching record
 scan_shift = $(RUN_CHECK) scan-check $(2)/scan_check.log '^chain' \
-	$(CHECK_SIM) --top scan_shift_tb scripts/scan_shift_tb.sv $(1) $(CELL_MODELS) \
+	$(CHECK_SIM) $(addprefix +define+,$(DESIGN_DEFINES)) --top scan_shift_tb scripts/scan_shift_tb.sv $(1) $(CELL_MODELS) \
 	$$(awk '/^chain/ {printf "+length%s=%s ", $$2, $$6}' $(SCAN_CHAINS))
 
 scan-check:
@@ -115,7 +117,7 @@ scan-check-bad:
 
 # Control outputs after a minimum-length reset from X
 reset_x = $(RUN_CHECK) xcheck $(2)/xcheck.log '^unknown' \
-	$(CHECK_SIM) --top xcheck_tb scripts/xcheck_tb.sv $(1) $(CELL_MODELS)
+	$(CHECK_SIM) $(addprefix +define+,$(DESIGN_DEFINES)) --top xcheck_tb scripts/xcheck_tb.sv $(1) $(CELL_MODELS)
 
 xcheck:
 	@$(call reset_x,$(CHECK_NETLIST),$(CHECKS_BUILD))
@@ -124,7 +126,7 @@ xcheck:
 # access, so it stays unknown after reset.
 xcheck-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
-	$(CHECK_PYTHON) scripts/tie_pin.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/reset_tied.v 'u_apb_bridge.apb_pslverr*' RESET_B 1
+	$(CHECK_PYTHON) scripts/tie_pin.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/reset_tied.v '$(DESIGN_PREFIX)u_apb_bridge.apb_pslverr*' RESET_B 1
 	@! $(call reset_x,$(CHECKS_BUILD)/bad/reset_tied.v,$(CHECKS_BUILD)/bad)
 	@grep -q "^unknown .*apb_pslverr x" $(CHECKS_BUILD)/bad/xcheck.log
 	@echo "PASS xcheck-bad: the reset X check fails with the bridge's error flag not reset"
@@ -140,7 +142,7 @@ lane-slack:
 # A lane pattern that matches nothing, and a clock tightened to 6 ns
 lane-slack-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
-	@! $(call lane_slack,,$(CHECKS_BUILD)/bad,$(LANE_SDC),u_mac_array.g_lane[%d].u_lane.acumulator[*]*)
+	@! $(call lane_slack,,$(CHECKS_BUILD)/bad,$(LANE_SDC),$(DESIGN_PREFIX)u_mac_array.g_lane[%d].u_lane.acumulator[*]*)
 	@grep -q "^lane 15: no register matches" $(CHECKS_BUILD)/bad/lane_slack.log
 	sed 's/-period 7.60 /-period 6.0 /' $(LANE_SDC) > $(CHECKS_BUILD)/bad/func_6ns.sdc
 	@grep -q -- "-period 6.0 " $(CHECKS_BUILD)/bad/func_6ns.sdc
@@ -181,7 +183,7 @@ utilization-bad:
 
 # Flops in the template SRAMs' address, data and enable cone
 sram_cone = $(RUN_CHECK) sram-cone-check $(2)/sram_cone.log '^asynchronous|instances of' \
-	$(CHECK_PYTHON) scripts/sram_cone.py $(1) $(addprefix --liberty ,$(SLOW_LIBERTY))
+	$(CHECK_PYTHON) scripts/sram_cone.py $(1) $(addprefix --liberty ,$(SLOW_LIBERTY)) --macro $(SRAM_CONE_MACRO)
 
 sram-cone-check:
 	@$(call sram_cone,$(CHECK_NETLIST),$(CHECKS_BUILD))
@@ -207,7 +209,7 @@ tm2-check-bad:
 
 # One buffer between each output pin and its flip-flop, as the spectrum interface demands for s_axis_tready
 port_path = $(RUN_CHECK) port-path $(2)/port_path.log '^wrong|^scan|^ports' \
-	$(CHECK_PYTHON) scripts/port_path.py $(1)
+	$(CHECK_PYTHON) scripts/port_path.py $(1) --top $(PORT_PATH_TOP)
 
 port-path:
 	@$(call port_path,$(CHECK_NETLIST),$(CHECKS_BUILD))
@@ -240,17 +242,17 @@ VIEWS_REPORT ?= $(CHECKS_BUILD)/views
 VIEWS_BAD ?= $(CHECKS_BUILD)/bad/views
 
 views_lef = $(RUN_CHECK) views-lef $(2)/views_lef.log '^\|' \
-	env VIEWS_LEF=$(1)/charlock_cpe.lef VIEWS_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/views_lef.tcl
+	env VIEWS_LEF=$(1)/$(DESIGN_TOP).lef VIEWS_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/views_lef.tcl
 
 VIEWS_HOLD_BAR ?= 0.080
 views_timing = $(RUN_CHECK) views-$(2) $(3)/views_$(2).log '^\|' \
 	env VIEWS_DIR=$(1) VIEW_CORNER=$(2) VIEWS_REPORT=$(3) VIEWS_HOLD_BAR=$(VIEWS_HOLD_BAR) $(CHECK_OPENROAD) scripts/views_timing.tcl
 
 views_netlist = { $(RUN_CHECK) views-netlist $(2)/views_netlist_read.log '^\|' \
-	env NETLIST_SOURCE=verilog NETLIST_FILE=$(1)/charlock_cpe.v NETLIST_DUMP=$(2)/netlist_records.txt \
+	env NETLIST_SOURCE=verilog NETLIST_FILE=$(1)/$(DESIGN_TOP).v NETLIST_DUMP=$(2)/netlist_records.txt \
 	$(CHECK_OPENROAD) scripts/views_netlist.tcl && \
 	$(RUN_CHECK) views-netlist $(2)/views_netlist.log '^\||^only' \
-	env NETLIST_SOURCE=db NETLIST_FILE=$(FINAL_BUILD)/charlock_cpe.odb NETLIST_DUMP=$(2)/netlist_records.txt \
+	env NETLIST_SOURCE=db NETLIST_FILE=$(FINAL_BUILD)/$(DESIGN_TOP).odb NETLIST_DUMP=$(2)/netlist_records.txt \
 	$(PNR) scripts/views_netlist.tcl; }
 
 views_spef = $(RUN_CHECK) views-spef-$(2) $(3)/views_spef_$(2).log '^\||^unannotated' \

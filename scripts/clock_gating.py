@@ -428,7 +428,13 @@ def root_port(bit):
     return where if kind == "port" else f"({where})"
 
 
+# Groups are named within charlock_cpe's body, whatever macro holds it
+PREFIX = os.environ.get("DESIGN_PREFIX", "")
+
+
 def group_of(name):
+    if PREFIX and name.startswith(PREFIX):
+        name = name[len(PREFIX):]
     return re.sub(r"\[\d+\]$", "", re.sub(r"\$.*", "", name))
 
 

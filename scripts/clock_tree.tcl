@@ -25,18 +25,14 @@ foreach input [list $def_file $spef_file $sdc_file] {
 # Views of the corner and the layout
 set libraries [dict create \
     slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+               {*}[lmap macro $::env(DESIGN_MACROS) { string cat $kit/sg13g2_sram/lib/ $macro _slow_1p08V_125C.lib }]] \
     typical [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
+               {*}[lmap macro $::env(DESIGN_MACROS) { string cat $kit/sg13g2_sram/lib/ $macro _typ_1p20V_25C.lib }]] \
     fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+               {*}[lmap macro $::env(DESIGN_MACROS) { string cat $kit/sg13g2_sram/lib/ $macro _fast_1p32V_m55C.lib }]]]
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach macro $::env(DESIGN_MACROS) { read_lef $kit/sg13g2_sram/lef/$macro.lef }
 foreach file [dict get $libraries $corner] { read_liberty $file }
 read_def $def_file
 set clock_tree_built 1

@@ -16,11 +16,9 @@ foreach input [list $def_file $spef_file $::env(PATHS_SDC)] {
 # Slow corner views, the layout and its parasitics
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach macro $::env(DESIGN_MACROS) { read_lef $kit/sg13g2_sram/lef/$macro.lef }
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $::env(DESIGN_MACROS) { read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib }
 read_def $def_file
 set clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
@@ -28,11 +26,11 @@ set_propagated_clock [all_clocks]
 read_spef $spef_file
 
 # Groups
-set template_srams [get_cells u_template_store.u_sram*.u_macro]
+set template_srams [get_cells $::env(DESIGN_PREFIX)u_template_store.u_sram*.u_macro]
 set spectrum_srams [get_cells u_spectrum_*.u_macro]
 set groups [list \
-    "product register" [list -to [get_pins u_mac_array.g_lane*.u_lane.product_q*/D]] \
-    "accumulator" [list -to [get_pins u_mac_array.g_lane*.u_lane.accumulator*/D]] \
+    "product register" [list -to [get_pins $::env(DESIGN_PREFIX)u_mac_array.g_lane*.u_lane.product_q*/D]] \
+    "accumulator" [list -to [get_pins $::env(DESIGN_PREFIX)u_mac_array.g_lane*.u_lane.accumulator*/D]] \
     "template SRAM read" [list -from $template_srams] \
     "template SRAM inputs" [list -to $template_srams] \
     "spectrum SRAM read" [list -from $spectrum_srams] \

@@ -27,7 +27,11 @@ module scan_shift_tb;
   wire         apb_pready;
   wire         apb_pslverr;
 
+`ifdef CPE_TPL2
+  charlock_cpe_tpl2 dut (
+`else
   charlock_cpe dut (
+`endif
     .clk           (clk),
     .pclk          (pclk),
     .rst_n         (rst_n),

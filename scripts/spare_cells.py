@@ -15,11 +15,18 @@ usage: spare_cells.py DEF --lef LEF [--lef LEF ...] --max-distance UM [--changed
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import Counter, defaultdict
 
 CONTROL_UNITS = ("u_regs", "u_sequencer", "u_input", "u_peak", "u_output", "u_line_stats")
+# Instances are named within charlock_cpe's body, whatever macro holds it
+PREFIX = os.environ.get("DESIGN_PREFIX", "")
+
+
+def body(name):
+    return name[len(PREFIX):] if PREFIX and name.startswith(PREFIX) else name
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
@@ -73,14 +80,14 @@ for statement in text.split(";"):
         section = words[0]
         continue
     if section == "COMPONENTS" and words[0] == "-":
-        name, master = words[1], words[2]
+        name, master = body(words[1]), words[2]
         match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
         if match:
             cells[name] = (master, int(match.group(1)) / units, int(match.group(2)) / units)
     elif section == "NETS" and words[0] == "-":
         net_name = words[1]
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("\n+")[0].split(" + ")[0]):
-            nets[net_name].append((inst, pin))
+            nets[net_name].append((body(inst), pin))
 
 if not cells or not nets:
     print("FAIL spare cells: no components or nets read from the layout")

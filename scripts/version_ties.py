@@ -6,14 +6,16 @@ connections give, and fails where it is not the expected one.
 usage: version_ties.py DEF [EXPECTED]   (EXPECTED as 0x02; default 0x02, release 1.4's version)
 """
 
+import os
 import re
 import sys
 
 text = open(sys.argv[1]).read()
 expected = int(sys.argv[2], 16) if len(sys.argv) > 2 else 0x02
+PREFIX = os.environ.get("DESIGN_PREFIX", "")
 cells = {}
 for name, master, x, y, orient in re.findall(
-        r"^\s*- (u_regs\.u_version\.g_bit\\\[(?:\d)\\\]\.u_(?:high|low)) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (\d+) (\d+) \) (\S+)",
+        r"^\s*- " + re.escape(PREFIX) + r"(u_regs\.u_version\.g_bit\\\[(?:\d)\\\]\.u_(?:high|low)) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (\d+) (\d+) \) (\S+)",
         text, re.M):
     cells[name.replace("\\", "")] = (master, int(x), int(y))
 width = {"sg13g2_tiehi": 1920, "sg13g2_tielo": 1920}
@@ -22,8 +24,10 @@ loads = {}
 for net, body in re.findall(r"^\s*- (\S+)(.*?);", nets_section, re.M | re.S):
     pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split(" + ")[0].split("\n+")[0])
     for inst, pin in pins:
-        if inst.replace("\\", "").startswith("u_regs.u_version.") and pin in ("L_HI", "L_LO"):
-            loads[inst.replace("\\", "")] = len(pins) - 1
+        inst = inst.replace("\\", "")
+        inst = inst[len(PREFIX):] if PREFIX and inst.startswith(PREFIX) else inst
+        if inst.startswith("u_regs.u_version.") and pin in ("L_HI", "L_LO"):
+            loads[inst] = len(pins) - 1
 
 failures = []
 version = 0

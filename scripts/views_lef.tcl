@@ -38,11 +38,11 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $lef_file
 set master ""
 foreach library [[ord::get_db] getLibs] {
-    set found [$library findMaster charlock_cpe]
+    set found [$library findMaster $::env(DESIGN_TOP)]
     if {$found ne "NULL" && $found ne ""} { set master $found }
 }
 if {$master eq ""} {
-    puts "FAIL views-lef: no macro charlock_cpe in $lef_file"
+    puts "FAIL views-lef: no macro $::env(DESIGN_TOP) in $lef_file"
     exit 1
 }
 set dbu [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]

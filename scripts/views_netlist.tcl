@@ -15,10 +15,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 if {$source eq "verilog"} {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
-    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+    foreach macro $::env(DESIGN_MACROS) { read_lef $kit/sg13g2_sram/lef/$macro.lef }
     read_verilog $input
-    link_design charlock_cpe
+    link_design $::env(DESIGN_TOP)
 } else {
     read_db $input
 }

@@ -3,8 +3,8 @@
 
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
-set spef_file $views/charlock_cpe_$corner.spef
-set netlist_file $views/charlock_cpe.v
+set spef_file $views/$::env(DESIGN_TOP)_$corner.spef
+set netlist_file $views/$::env(DESIGN_TOP).v
 foreach input [list $spef_file $netlist_file] {
     if {![file exists $input]} {
         puts "FAIL views-spef-$corner: $input is missing"
@@ -31,18 +31,15 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [dict create \
     slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+               {*}[lmap macro $::env(DESIGN_MACROS) { string cat $kit/sg13g2_sram/lib/ $macro _slow_1p08V_125C.lib }]] \
     fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+               {*}[lmap macro $::env(DESIGN_MACROS) { string cat $kit/sg13g2_sram/lib/ $macro _fast_1p32V_m55C.lib }]]]
 foreach file [dict get $libraries $corner] { read_liberty $file }
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach macro $::env(DESIGN_MACROS) { read_lef $kit/sg13g2_sram/lef/$macro.lef }
 read_verilog $netlist_file
-link_design charlock_cpe
+link_design $::env(DESIGN_TOP)
 read_spef $spef_file
 
 # Every net with a driver and a load must be annotated. Drivers without a load (unused SRAM outputs and clock

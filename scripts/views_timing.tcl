@@ -4,10 +4,10 @@
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set report $::env(VIEWS_REPORT)
-set liberty_file $views/charlock_cpe_$corner.lib
-set netlist_file $views/charlock_cpe.v
+set liberty_file $views/$::env(DESIGN_TOP)_$corner.lib
+set netlist_file $views/$::env(DESIGN_TOP).v
 file mkdir $report
-foreach input [list $liberty_file $netlist_file $views/charlock_cpe.lef] {
+foreach input [list $liberty_file $netlist_file $views/$::env(DESIGN_TOP).lef] {
     if {![file exists $input]} {
         puts "FAIL views-$corner: $input is missing"
         exit 1
@@ -33,7 +33,7 @@ set wrapper $report/charlock_chip.v
 set channel [open $wrapper w]
 puts $channel "module charlock_chip ([join $names {, }]);"
 puts $channel [join $declarations "\n"]
-puts $channel "  charlock_cpe u_macro ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
+puts $channel "  $::env(DESIGN_TOP) u_macro ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
 puts $channel "endmodule"
 close $channel
 
@@ -42,7 +42,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_liberty [dict get {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib} $corner]
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $views/charlock_cpe.lef
+read_lef $views/$::env(DESIGN_TOP).lef
 read_liberty $platform/lib/$cell_liberty
 read_liberty $liberty_file
 read_verilog $wrapper

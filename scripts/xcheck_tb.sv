@@ -24,7 +24,11 @@ module xcheck_tb;
   wire         apb_pslverr;
   wire  [7:0]  scan_out;
 
+`ifdef CPE_TPL2
+  charlock_cpe_tpl2 dut (
+`else
   charlock_cpe dut (
+`endif
     .clk           (clk),
     .pclk          (pclk),
     .rst_n         (rst_n),

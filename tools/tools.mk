@@ -31,23 +31,23 @@ EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
 KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 EQ_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-          $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-          $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+          $(foreach macro,$(DESIGN_MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 define equivalence_check
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top charlock_cpe $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	printf '`define %s\n' $(DESIGN_DEFINES) | grep -v '^`define $$' > $(EQ_DIR)/in/defines.sv || true
+	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/defines.sv $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	perl -0777 -pe 's/^(module charlock_cpe \(.*?\);)/$$1 =~ s{,\s*scan_out\b}{}r =~ s{\bscan_out,\s*}{}r/mse; s/^(\s*)output \[7:0\] scan_out;/$$1wire [7:0] scan_out;/m' \
+	perl -0777 -pe 's/^(module $(DESIGN_TOP) \(.*?\);)/$$1 =~ s{,\s*scan_out\b}{}r =~ s{\bscan_out,\s*}{}r/mse; s/^(\s*)output \[7:0\] scan_out;/$$1wire [7:0] scan_out;/m' \
 	  $(PLACED_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(FLOW_BUILD)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'charlock_cpe'" \
-	  "verilog_design2_top: 'charlock_cpe'" \
+	  "verilog_design1_top: '$(DESIGN_TOP)'" \
+	  "verilog_design2_top: '$(DESIGN_TOP)'" \
 	  "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
 	  "golden_x: free" \

@@ -8,9 +8,15 @@ set die_height 1228.50
 set core_width 1815.36
 set core_height 1205.82
 set core_margin 11.34
+set die_area_limit 2263800
+set template_rows {north}
+# The south-west corner's pins lie within this distance of the core's west edge
+set pin_corner_east 290.0
 set macro_halo 5.0
 set template_gap 40.0
-set spectrum_clearance 80.0
+# The channel above the upper spectrum SRAM carries template SRAM 0's pins past its east end, where 80 um overflowed
+# global routing by 30 tracks (R49 trial 1)
+set spectrum_clearance 100.0
 set spectrum_west_channel 60.0
 set route_gcell 7.2
 set channel_density 30.0
@@ -60,6 +66,8 @@ set clock_max_skew 0.08
 set sram_clock_reach 150.0
 set sram_clock_advance 0.4
 set sram_clock_advance_max 0.8
+# The template SRAMs' two-cycle reads need no early clock, and the spectrum SRAMs' reads keep over 1 ns on their leaves
+set sram_clock_early_masters {}
 set clock_root_reach 100.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2
@@ -71,6 +79,9 @@ set sum_gate_delay sg13g2_buf_1
 set sum_gate_lead 0.04
 set clock_branch_window 0.08
 set clock_branch_reach 200.0
+# The lane grid's gated branches (taps, window, peak) sit farthest from the south-west root and arrived late with no
+# net to bring them within the window (R49 trial 3)
+set clock_raise_into_range 1
 set clock_delay_step 0.08
 set setup_margin 0.50
 set setup_uncertainty 0.255
@@ -97,7 +108,8 @@ set eco_hold_target 0.09
 set clock_skew_target 0.20
 set spare_reach 205.0
 set spare_target 190.0
-set clock_extracted_aim 0.115
+# One leaf read 0.131 ns at sign-off after the routed stage's repair to 0.115 (R49 trial 3)
+set clock_extracted_aim 0.105
 set clock_slew_earlier 0.10
 set clock_slew_later 0.02
 
