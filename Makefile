@@ -21,14 +21,15 @@ include scripts/checks.mk
 include eco/eco.mk
 include dft/dft.mk
 
-.PHONY: help test ci model-test vectors bench signoff signoff-early
+.PHONY: help test ci model-test vectors bench signoff signoff-macro signoff-early
 
 help:
 	@echo "make test      the checks that CI runs (model, SRAM models, bench, coverage, mutants, planted faults, flow to"
 	@echo "               placement, equivalence, early sign-off, floorplan), at both macros"
 	@echo "DESIGN=charlock_cpe_tpl2  any target for the derivative (build/tpl2, signoff/charlock_cpe_tpl2.toml)"
 	@echo "make bench     sign-off of the design and the bench on the RTL"
-	@echo "make signoff   the whole flow to GDS, the hand-off views and the whole sign-off with the project's own checks"
+	@echo "make signoff   for both macros: the whole flow to GDS, the hand-off views and the whole sign-off with the"
+	@echo "               project's own checks"
 	@echo "make vectors   regenerate tests/cases from the reference model"
 
 # reference model and vectors
@@ -62,10 +63,17 @@ signoff-early:
 # checks run even when the sign-off command fails, and any failure fails the target. SIGNOFF_FLAGS passes --record
 # or --release to the sign-off command. The pattern sets need only the final netlist, so they are made beside the
 # sign-off run (their log in build/patterns.log).
-signoff: final views
+# Both macros, charlock_cpe first; each is signed off whole, and a failure of either fails the target
+signoff:
 	status=0; \
-	$(MAKE) atspeed > $(BUILD)/patterns.log 2>&1 & patterns=$$!; \
+	$(MAKE) --no-print-directory signoff-macro DESIGN=charlock_cpe || status=1; \
+	$(MAKE) --no-print-directory signoff-macro DESIGN=charlock_cpe_tpl2 || status=1; \
+	exit $$status
+
+signoff-macro: final views $(MODE_SDCS)
+	status=0; \
+	$(MAKE) atspeed > $(FLOW_BUILD)/patterns.log 2>&1 & patterns=$$!; \
 	signoff run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$patterns || { status=1; tail -20 $(BUILD)/patterns.log; }; \
+	wait $$patterns || { status=1; tail -20 $(FLOW_BUILD)/patterns.log; }; \
 	$(MAKE) checks || status=1; \
 	exit $$status

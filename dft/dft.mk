@@ -201,6 +201,7 @@ POWER_BUILD ?= build/test_power
 POWER_DUMP_FROM_NS ?= 770000
 POWER_SPEF ?= $(SIGNOFF_BUILD)/parasitics/typ_1p20V_25C.spef
 POWER_JOBS ?= $(FLOW_THREADS)
+POWER_SDC ?= constraints/func.sdc
 POWER_LIBS = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(foreach name,$(SRAM_NAMES),$(CHECK_KIT)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
 
@@ -208,7 +209,7 @@ POWER_LIBS = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 $(POWER_BUILD)/obj/Vpower_tb: $(ATPG_NETLIST) dft/power_tb.sv tb/charlock_cpe_tb.sv $(PATTERN_CELLS)
 	rm -rf $(POWER_BUILD)/obj && mkdir -p $(POWER_BUILD)
-	$(CHECK_COMPILE) --trace --trace-depth 3 --top-module power_tb -Mdir $(POWER_BUILD)/obj dft/power_tb.sv tb/charlock_cpe_tb.sv \
+	$(CHECK_COMPILE) $(addprefix +define+,$(DESIGN_DEFINES)) --trace --trace-depth 3 --top-module power_tb -Mdir $(POWER_BUILD)/obj dft/power_tb.sv tb/charlock_cpe_tb.sv \
 	  $(ATPG_NETLIST) $(PATTERN_MODELS) > $(POWER_BUILD)/build.log 2>&1 || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
 
 $(POWER_BUILD)/workload.vcd: $(POWER_BUILD)/obj/Vpower_tb
@@ -219,6 +220,6 @@ $(POWER_BUILD)/workload.vcd: $(POWER_BUILD)/obj/Vpower_tb
 test-power: atspeed $(POWER_BUILD)/workload.vcd
 	@$(RUN_CHECK) test-power $(POWER_BUILD)/check.log '^launch|^workload|^flip|^shift' \
 	  $(CHECK_PYTHON) dft/test_power.py $(ATPG_NETLIST) $(ATPG_LIBERTY) $(ATSPEED_BUILD) $(POWER_BUILD)/workload.vcd \
-	  $(POWER_BUILD) --spef $(POWER_SPEF) --sdc constraints/func.sdc --libs "$(POWER_LIBS)" --jobs $(POWER_JOBS) \
+	  $(POWER_BUILD) --spef $(POWER_SPEF) --sdc $(POWER_SDC) --libs "$(POWER_LIBS)" --jobs $(POWER_JOBS) \
 	  --from-ns $$(awk '/^FIGURE traffic_start_ns/ {print $$3}' $(POWER_BUILD)/workload.log) \
 	  --to-ns $$(awk '/^FIGURE traffic_end_ns/ {print $$3}' $(POWER_BUILD)/workload.log)

@@ -11,7 +11,7 @@
 
 foreach lib $::env(POWER_LIBS) { read_liberty $lib }
 read_verilog $::env(POWER_NETLIST)
-link_design charlock_cpe
+link_design $::env(DESIGN_TOP)
 read_spef $::env(POWER_SPEF)
 set clock_tree_built 1
 read_sdc $::env(POWER_SDC)

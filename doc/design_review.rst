@@ -15,7 +15,9 @@ production test (a memory self-test, stuck-at patterns and the capture mode), wa
 the kit's SRAM models and Liberty and the sign-off command's rules before the work began (rows CR7-1 to CR7-5). The
 request for release 1.8, the at-speed test and the clock tree back within its bars, was checked against the repository,
 the project's test generator, the sign-off command's rules and the kit's SRAM Liberty before the work began (rows
-CR8-1 to CR8-5).
+CR8-1 to CR8-5). The request for release 1.9, the derivative ``charlock_cpe_tpl2`` with two 1024x64 template SRAMs
+beside release 1.8's block, was checked against the repository, the sign-off command's bench, mutant and lock rules
+and the kit's SRAM Liberty before the work began (rows CR9-1 to CR9-5).
 Each row below is a fault that was shown with a concrete failing case,
 together with its fix and the run that covers it. Cycle 0 is the cycle of a spectrum's last beat. A row is closed
 when the run that covers it has passed, and the status names that run (see ``runs/``).
@@ -489,6 +491,52 @@ when the run that covers it has passed, and the status names that run (see ``run
        7.60 ns, which covers setup at every longer period, and hold does not depend on it.
      - the ``atspeed`` mode in the sign-off run (R45, R47), and the table of periods by grade in the integration notes
      - closed (R47)
+   * - CR9-1
+     - high
+     - A parameter that selects the memories needs a generate block, which renames release 1.8's instances even in its
+       default configuration (``u_template_store.u_sram0`` to ``u_sram3``, the collars, the observe points); the flow
+       finds them by name, so the base's DEF could not stay R45's and its pattern sets and record would be redone.
+     - A define of the derivative's design file and bench, ``CPE_TPL2``, selects the configuration in ``ifdef``
+       blocks, and the base's preprocessed RTL stays release 1.8's.
+     - ``make base-rtl-check`` (every base file preprocesses to release 1.8's text) and ``make base-rtl-check-bad``;
+       the base's synthesized netlist and final DEF rebuilt through the changed flow, equal to R45's (R53)
+     - closed (R53)
+   * - CR9-2
+     - medium
+     - The request asked for a design fault behind the slow netlist simulation to be fixed, while the base may not
+       change.
+     - A fault of the base is listed for release 1.8 with its effect and left for a later release of the base, and
+       kept out of the derivative.
+     - the simulation profile on release 1.8's netlist (R50): the cause is the testbench's run-time delays, not the
+       design, so nothing is listed for the base and the testbench is fixed
+     - closed (R50)
+   * - CR9-3
+     - medium
+     - The outline was worked out on the core at 1.5:1 (1,820 x 1,213 um), while the base's 1.5:1 is the die's
+       (1,910.88 x 1,273.86 um, core 1.505), so the goal fell 3.3% short of the die.
+     - Worked out on the die, 1,842.72 x 1,228.50 um from the first synthesis at 53%; a goal of the derivative's
+       configuration, which the lock takes over at the next review.
+     - the floorplan check and ``die_area_um2`` in the closing run (R51)
+     - closed (R51)
+   * - CR9-4
+     - medium
+     - The goals were copied from release 1.8: the 1024x64 read costs 91.83 pJ against 68.90 pJ, about 0.75 mW more
+       at one read every four cycles, past R45's 0.58 mW of room, while the removed collars, observe trees and pin
+       registers left the size goals 931 cells and 5,338 um2 loose.
+     - Power at most 43.5 mW, cells at most 34,900 and cell area at most 577,000 um2, with the size table by unit.
+     - the closing run's goals and the size table in the specification (R51)
+     - closed (R51)
+   * - CR9-5
+     - medium
+     - The release mutant draw meets 26 of 30 exactly, the changed RTL makes a new draw, and the new cases were
+       placed in the template access bench, which does not count at a release.
+     - The cases join the main bench's twelve runs (template reads and writes while the array reads the same SRAM,
+       in the ``registers`` and ``stalls`` runs), and the draw that binds at a release runs at both macros on the first
+       commit of the changed RTL.
+     - ``signoff run --only mutants`` at both macros on ``e46da12``, before any layout: the main bench alone 26 of 30
+       and 18 of 20 at ``charlock_cpe``, 29 of 30 and 18 of 20 at ``charlock_cpe_tpl2`` (the command refuses
+       ``--only`` with ``--release``)
+     - closed (R49)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

@@ -272,6 +272,14 @@ lands before or after the array's read of that word; each of the point's eight w
 the write and the read is free. Software loads templates before traffic, or rewrites a template only while no point
 of its number is in flight.
 
+In ``charlock_cpe_tpl2`` the templates lie in two SRAMs of 1,024 words: template ``T`` occupies words
+``{T[6:0], j}`` of SRAM ``T[7]``, so templates 0 to 127 are in SRAM 0 and 128 to 255 in SRAM 1, and the flat space of
+``TPL_ADDR`` is the same. A read of one of these SRAMs takes two core cycles, and the SRAM takes no access in the cycle
+after it. A register write of a template word therefore waits at most two cycles for its SRAM and a read at most
+three, and a read's word is ready one cycle later than in ``charlock_cpe``. The APB access takes that much longer
+(``apb_pready`` stays low for up to four more ``clk`` cycles); the outcome of a rewrite during
+traffic is as above.
+
 Registers
 ---------
 
@@ -293,10 +301,11 @@ number of lanes from bits 7:0; a version above 0x01 only adds registers and fiel
    * - 0x000
      - ``ID``
      - RO
-     - 0x4350_0410
-     - 31:16 0x4350, 15:8 version 0x04 (0x03 in releases 1.5 and 1.6, 0x02 in releases 1.3 and 1.4, 0x01 before),
-       7:0 number of lanes (16). Since release 1.4 the version comes from tie cells that a metal-only change can
-       reconnect.
+     - 0x4350_0410, or 0x4351_0110
+     - 31:16 the device, 0x4350 for ``charlock_cpe`` and 0x4351 for ``charlock_cpe_tpl2``; 15:8 version, 0x04 for
+       ``charlock_cpe`` (0x03 in releases 1.5 and 1.6, 0x02 in releases 1.3 and 1.4, 0x01 before) and 0x01 for
+       ``charlock_cpe_tpl2``; 7:0 number of lanes (16). Since release 1.4 the version comes from tie cells that a
+       metal-only change can reconnect.
    * - 0x004
      - ``CTRL``
      - RW
@@ -355,18 +364,22 @@ number of lanes from bits 7:0; a version above 0x01 only adds registers and fiel
      - RW
      - 0
      - 5:0 ``SELECT``, the SRAMs of the next self-test (bits 0 to 3 template SRAMs 0 to 3, bits 4 and 5 spectrum
-       SRAMs 0 and 1); 8 ``START`` (write 1 to start a test, reads 0). Release 1.7, see `Memory self-test`_
+       SRAMs 0 and 1); 8 ``START`` (write 1 to start a test, reads 0). In ``charlock_cpe_tpl2`` bits 0 and 1 are its
+       two template SRAMs, bits 2 and 3 are reserved (written values are dropped and read 0), and bits 4 and 5 are the
+       spectrum SRAMs. Release 1.7, see `Memory self-test`_
    * - 0x084
      - ``BIST_STATUS``
      - RO
      - 0
-     - 5:0 ``DONE``, 13:8 ``FAIL``, one bit for each SRAM as in ``SELECT``; 16 ``RUNNING``
+     - 5:0 ``DONE``, 13:8 ``FAIL``, one bit for each SRAM as in ``SELECT`` (the reserved bits read 0); 16
+       ``RUNNING``
    * - 0x088 to 0x09C
      - ``BIST_RESULT0`` to ``BIST_RESULT5``
      - RO
      - 0
-     - for SRAM ``n`` at 0x088 + 4n: 8:0 the word address of the first failing read, 12 its port (1 for port B,
-       spectrum SRAMs only); 0 while ``FAIL`` bit ``n`` is clear
+     - for SRAM ``n`` at 0x088 + 4n: 8:0 the word address of the first failing read (9:0 for the 1,024-word template
+       SRAMs of ``charlock_cpe_tpl2``), 12 its port (1 for port B, spectrum SRAMs only); 0 while ``FAIL`` bit ``n`` is
+       clear. ``BIST_RESULT2`` and ``BIST_RESULT3`` read 0 in ``charlock_cpe_tpl2``
 
 ``TPL_ADDR`` wraps from 2047 to 0. ``STATUS.BUSY`` is set while a spectrum is being received, a complete spectrum
 waits, a point is in the MAC array or the peak stage, or a result waits in the result port. A read of ``STATUS`` that
@@ -480,6 +493,11 @@ SRAMs 2 and 3 with spectrum SRAM 1, to keep the self-test's power within the blo
 15,372 cycles (3 to settle the self-test enables, 15,360 operations, 9 to drain), and a slot with no selected SRAM
 is skipped. ``RUNNING`` clears 2 + 15,372 ``S`` cycles after the cycle in which the register file carries out the
 start write, ``S`` being the number of slots used: 30,746 cycles (234 us at 7.60 ns) for all six SRAMs.
+
+In ``charlock_cpe_tpl2`` a template SRAM has 1,024 words, and each of its 14 x 1,024 reads is followed by a free
+cycle, so it takes 30 x 1,024 operations in 45,056 cycles. The two slots are template SRAM 0 with spectrum SRAM 0,
+then template SRAM 1 with spectrum SRAM 1; a slot takes 45,068 cycles, and ``RUNNING`` clears 2 + 45,068 ``S``
+cycles after the start write: 90,138 cycles (685 us at 7.60 ns) for all four SRAMs.
 
 A slot ends early once every selected SRAM in it has failed. For each SRAM, ``BIST_RESULT`` keeps the address and port
 of the first read whose word differs from the expected one; a later failure of the same SRAM changes nothing. A

@@ -958,6 +958,189 @@ then takes 2048 / 8 = 256 array cycles, the latency limit becomes 288 cycles and
 3.6 kHz. Otherwise, if the first synthesis counts far from 31,000 cells, the estimate above is corrected and the
 design is neither padded nor cut.
 
+Derivative with two template SRAMs
+----------------------------------
+
+``charlock_cpe_tpl2`` is a second flat hard macro for a sensor chip that wants the same peak engine with fewer,
+larger macros and a smaller outline. Its template store uses two RM_IHPSG13_1P_1024x64_c2_bm_bist (784.48 x 336.46
+um each, 0.528 mm2 together) in place of four 512x64 (0.600 mm2). Its ports, pin edges and pin order, function,
+registers and results are ``charlock_cpe``'s, bit for bit against the same model, at 128 cycles a point. What
+differs is the ``ID``, the self-test's selection and result fields for four SRAMs, and the waits of a register-file
+template access (:doc:`interface`).
+
+It is built from the same RTL. ``designs/charlock_cpe_tpl2.json`` defines ``CPE_TPL2``, and every difference stands
+in an ``ifdef CPE_TPL2`` block of the unit that it concerns, so that without the define each file preprocesses to
+release 1.8's text (``make base-rtl-check``). A generate block under a parameter would have renamed release 1.8's
+instances (``u_template_store.u_sram0`` to ``u_sram3``, the collars and the observe points) even in the default
+configuration, and the flow finds them by name. ``rtl/charlock_cpe_tpl2.sv`` is the derivative's top: it holds
+``charlock_cpe`` as ``u_cpe``, so every name of the body carries that prefix in the flat netlist, and the flow and
+the checks strip it where they look for units by name.
+
+Memory map
+~~~~~~~~~~
+
+Templates 0 to 127 lie in template SRAM 0 and 128 to 255 in SRAM 1. Template ``T`` occupies words ``{T[6:0], j}``
+of SRAM ``T[7]`` for ``j = 0..7``, so ``TPL_ADDR`` keeps its 2,048 words and bit 10 selects the SRAM. Points ``2p``
+and ``2p + 1`` of a line use templates ``2p`` and ``2p + 1``, so the array reads SRAM 0 for points 0 to 63 and SRAM 1
+for points 64 to 127, and a register-file access during traffic meets the array's reads of its SRAM for half a line.
+The tap broadcast selects the word with bit 1 of the tap's SRAM field, which is ``T[7]``.
+
+Two-cycle template reads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of the 1024x64 takes 7.27 to 7.58 ns from its clock at the slow corner over its Liberty table, against 6.42
+to 6.56 ns for the 512x64, 0.90 ns more with the 5% derate. At 7.60 ns a one-cycle read would need about 1.1 ns of
+clock advance, past the clock window's 0.80 ns. Every template read therefore takes two cycles:
+
+- the SRAM takes no access on either port in the cycle after a read, writes included, since the macro drives a
+  written word on ``A_DOUT``;
+- the capture register that takes the word loads on the second edge after the read, never on the first.
+
+The store keeps the free cycle with a flag of each SRAM that is set in the cycle after its pins read
+(``read_wait_q``), and the capture register's enable comes from that flag one cycle later. The self-test keeps it by
+stopping its template sequence's clock for the cycle after each read and masking the held operation, and delays the
+capture and compare tags by one more cycle. ``constraints/tpl2_reads.sdc`` then gives the paths from each template
+SRAM's ``A_CLK`` pin, from which the kit's views time every read, the self-test's too, to the two SRAMs' capture
+registers a multicycle of 2 for setup and 1 for hold, in every mode. No other path starts at ``A_DOUT``.
+
+Both conditions are checked. In every bench run on the RTL, the template store asserts that a read at a macro's pins
+(functional or self-test) is followed by a cycle without an access (``a_free_cycle``), and that a capture register
+loads only two cycles after a read (``a_capture_late``). On the netlists the derivative's SRAM model
+(``tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv``) gives the word's complement on ``A_DOUT`` until the second edge,
+which stands for the unknown value of a read in progress in a two-state simulation, so a capture on the first edge
+fails the results, and it reports an access on the edge after a read as an error. Four planted faults show each
+check fail once: an access in the free cycle and a capture on the first edge, each with the assertions in place and
+with them removed, so that the SRAM model alone must catch it (``[[fault]]`` entries of the derivative's
+configuration).
+
+Schedule and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The array needs one word every four cycles, and the tap broadcast takes the word from the capture register in the
+same cycle as in ``charlock_cpe``. The sequencer therefore issues each template read one cycle earlier, from the lead
+counter's next value (``lead_d``) rather than its present one, with the point's template of the next cycle, which a
+starting point gives by ``start``. The read reaches the pins one cycle later and the capture two cycles after that, in
+the cycle in which ``charlock_cpe`` captures its word. Everything after the capture register is unchanged, so a point
+still takes 128 cycles and the latency is the base's: the bench measures 156 cycles from the last beat to the
+accepted result for every point.
+
+Consecutive reads of one SRAM stay four cycles apart, also across the start of a point, whose first read comes at
+least four cycles after the last read of the point before. A register-file access to template SRAM ``s`` goes to the
+pins in the cycle after the arbiter grants it, and the arbiter grants it only when
+
+- the array does not read SRAM ``s`` at the pins in that cycle (``tpl_read``),
+- SRAM ``s`` had no read at its pins in the cycle before (``read_wait_q``), and
+- for a read, the array does not read SRAM ``s`` in the cycle after (``tpl_read_next``, the sequencer's next value of
+  ``tpl_read``).
+
+With an array read at the pins in cycle ``R``, a register-file write can reach the pins in cycles ``R + 2`` and
+``R + 3`` and a read in cycle ``R + 2`` only. A write therefore waits at most two cycles for its slot and a read at
+most three, against one in ``charlock_cpe``, and a read's word comes one cycle later, since it too is captured on the
+second edge. These waits add at most three ``clk`` cycles to an APB access that already takes about five ``pclk``
+cycles for the crossings. The main bench makes template reads and writes while the array reads the same SRAM in its
+``registers`` and ``stalls`` runs, and the template access testbench holds every pair of accessed and read SRAMs to
+its minimum count, the same SRAM included.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The self-test runs the same March C-, checkerboard and mask elements. A template SRAM of 1,024 words takes 30 x 1,024
+operations and a free cycle after each of its 14 x 1,024 reads, 45,056 cycles; a spectrum SRAM still takes 15,360.
+The SRAMs run in two slots, template SRAM 0 with spectrum SRAM 0 and then template SRAM 1 with spectrum SRAM 1, so
+that one 1024x64 and one two-port SRAM are tested at a time. A slot takes 45,068 cycles (3 to settle, 45,056
+operations, 9 to drain), and a test of all four SRAMs 2 + 2 x 45,068 = 90,138 cycles, 0.685 ms at 7.60 ns, against
+30,746 cycles for ``charlock_cpe``'s six. The bench measures 90,178 cycles from the start write to the APB read that
+sees ``RUNNING`` clear (its polling adds 40). The self-test's power per slot is below ``charlock_cpe``'s: a 1024x64
+access takes 91.83 pJ in the kit's typical Liberty against 68.90 pJ, one template SRAM runs where two ran, and one
+cycle in three of its sequence is the free cycle.
+
+Outline
+~~~~~~~
+
+The outline was fixed at the derivative's RTL freeze from its first synthesized netlist (commit ``e46da12``): 439,676
+um2 of standard cells and 720,425 um2 of macros (two 1024x64 and two 256x32), 1,160,101 um2 in all. At 53% the core
+takes 1,160,101 / 0.53 = 2,188,870 um2. With the die at 1.5:1 and ``charlock_cpe``'s margins (13.68 um on each side
+in x and 11.34 um in y), the die height ``H`` solves (1.5 ``H`` - 27.36)(``H`` - 22.68) = 2,188,870, so ``H`` =
+1,228.4 um. The core height is rounded to 319 rows of 3.78 um (1,205.82 um), which gives a die of 1,228.50 um, and
+the die width 1.5 x 1,228.50 = 1,842.75 um is rounded down to the 0.48 um site grid, 1,842.72 um, for a core of
+1,815.36 x 1,205.82 um. The die is 1,842.72 x 1,228.50 um (2.264 mm2, aspect 1.49998) against ``charlock_cpe``'s
+2.434 mm2, and its area is the goal ``die_area_um2`` of 2,263,800 in ``signoff/charlock_cpe_tpl2.toml``. The
+floorplan check measures cells by their LEF outlines, 443,338 um2 on that netlist, and so reads 53.16%, within its
+ceiling of 53.5%. The RTL change of the closing layout (the template sequence's clock gate, below) synthesized 3,460
+um2 larger, 53.31% by the same measure.
+
+Floorplan
+~~~~~~~~~
+
+The template SRAMs are 336 um tall. One on each long edge, as in ``charlock_cpe``, would leave a middle band of about
+540 um, less than the 700 um that the lane grid's fences take at 60% density for lanes of about 1,050 cells. Both
+side by side along the north edge (R0, pins facing south), 40 um apart and pushed east, form a row of 1,609 um and
+leave a band of 870 um below them, near ``charlock_cpe``'s 868 um, and every template word then comes from the north.
+SRAM 0 lies west, above the spectrum SRAMs and the input stage, and SRAM 1 east, above the lane grid.
+
+The spectrum SRAMs sit at the west end of the band, 60 um from the core's west edge as before. The upper one faces
+south, 100 um below the template row; with 80 um, as in ``charlock_cpe``, global routing left 30 tracks over the
+capacity at its east end, where template SRAM 0's address, data and collar nets and the register file's read data
+turn (R49 trial 1). The lower one faces north above a channel of 80 um along the south edge, which takes the place of
+the channel above ``charlock_cpe``'s south template row as the way from the south-west pin corner to the logic. The
+input stage lies between them by the west pins, in 419 um. The lane grid, its group multiplexer strip, the peak and
+the output stages follow ``charlock_cpe``'s plan east of the spectrum SRAMs, with the grid centred in the band (at
+y 443 um) rather than in the core. The die is 68 um narrower than ``charlock_cpe``'s, so the peak and output stages
+have 194 um east of the multiplexer strip, against 262.
+
+Pins keep ``charlock_cpe``'s edges and order. The south pins keep their places in the south-west corner, the
+spectrum input moves down with the input stage's band by 194.46 um (the lower spectrum SRAM's top edge), and the
+results keep their height on the new east edge (``scripts/pin_plan_tpl2.py``, ``make pin-order`` against release
+1.4's abstract). The grid is ``charlock_cpe``'s: Metal1 rails, TopMetal1 straps of 4 um at a 60 um pitch with the
+supply pins, Metal5 straps over the SRAMs, nothing on TopMetal2.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in ``charlock_cpe``, but no SRAM clock pin is moved early: the template SRAMs' reads have two
+cycles, and the spectrum SRAMs' reads keep over 0.9 ns on their leaves, so every SRAM clock and self-test clock pin
+lies within the flops' window. The template sequence's clock gate takes the core clock with the controller's enable
+folded into its own, so that no gate stands behind another (R49 trial 2 had its flops 0.1 ns behind all others).
+Where the routed stage's balance finds a late gated branch that no net brings within its window, it may move the
+branch to the net that brings its latest flop nearest the median while its earliest stays after the block's earliest
+flop (``clock_raise_into_range``), and the routed stage's clock slew aim is 0.105 ns. The closing layout has every
+``clk`` flop between 1.572 and 1.834 ns at the slow corner, a spread of 0.262 ns against the bar of 0.25 ns, and one
+of 6,803 tree pins at 132 ps against 130 ps; both stay open (``signoff/pending``, R49).
+
+Size
+~~~~
+
+Cells by unit of the derivative's synthesis beside release 1.8's (both by ``tools/synth.tcl``, area of the standard
+cells and, for the SRAM units, of their macros):
+
+==================================== ============ ============ ============ ============
+Unit                                  Release 1.8   Derivative  Release 1.8   Derivative
+                                            cells        cells   area (um2)   area (um2)
+==================================== ============ ============ ============ ============
+MAC array                                  16,891       16,870      225,300      224,610
+peak stage and divider                      3,568        3,615       47,998       48,492
+pixel window                                2,163        2,171       47,515       47,562
+template store, SRAMs and collars           1,237          700      629,924      544,958
+register file                               1,036          909       21,224       19,920
+sequencer                                     863          829       18,617       18,162
+input stage                                   725          731       11,989       12,046
+output stage                                  712          717       13,334       13,381
+self-test controller                          609          613       11,134       11,653
+tap broadcast                                 365          293        9,269        8,444
+spectrum SRAMs and their collars              386          386      200,040      200,028
+spare cells                                   252          252        3,767        3,767
+bridge, resets, line statistics, top          545          611        9,925       10,540
+total                                      29,352       28,697    1,250,035    1,163,562
+==================================== ============ ============ ============ ============
+
+The template store loses two collars, two SRAMs' pin and capture registers and half its read multiplexing (537
+cells), and its macros shrink by 72,518 um2. The register file's self-test result fields drop from six to four, and
+the tap broadcast selects between two capture words instead of four. The self-test controller gains the free cycle's
+flag, gate and tags. The layout adds 6,217 cells against synthesis (release 1.8: 5,523), most of the difference in
+hold buffers at the SRAMs' inputs (1,137 against 473), since the derivative clocks its SRAMs on their leaves
+(R49). The closing layout has 34,914 placed cells and 564,900 um2 of cells, against the goals of 34,900 and 577,000
+um2: the cell goal, which ranks last, stays open by 14 cells (``signoff/pending``).
+
 Verification
 ------------
 
@@ -1450,7 +1633,7 @@ cell towards them where no site is free; in the closing layout one inverter of t
 
 
 Release 1.8: at-speed test and the clock tree
---------------------------------------------
+---------------------------------------------
 
 Release 1.8 adds a launch-on-capture transition-delay set with its timed mode, and brings the clock tree back within
 its bars. It is an all-layer re-spin under release 1.4's outline, pins and supply straps, with release 1.7's function,

@@ -18,6 +18,20 @@ $(FLOW_BUILD)/func.sdc: constraints/func.sdc constraints/tpl2_reads.sdc | $(FLOW
 
 $(FLOW_BUILD)/shift.sdc: constraints/shift.sdc constraints/tpl2_reads.sdc | $(FLOW_BUILD)
 	cat $^ > $@
+
+$(FLOW_BUILD)/capture.sdc: constraints/capture.sdc constraints/tpl2_reads.sdc | $(FLOW_BUILD)
+	cat $^ > $@
+
+$(FLOW_BUILD)/atspeed.sdc: constraints/atspeed.sdc constraints/tpl2_reads.sdc | $(FLOW_BUILD)
+	cat $^ > $@
+
+# The checks time each mode with the same files
+LANE_SDC := $(FLOW_BUILD)/func.sdc
+TREE_SHIFT_SDC := $(FLOW_BUILD)/shift.sdc
+TREE_CAPTURE_SDC := $(FLOW_BUILD)/capture.sdc
+TREE_ATSPEED_SDC := $(FLOW_BUILD)/atspeed.sdc
+POWER_SDC := $(FLOW_BUILD)/func.sdc
+MODE_SDCS := $(LANE_SDC) $(TREE_SHIFT_SDC) $(TREE_CAPTURE_SDC) $(TREE_ATSPEED_SDC)
 FLOORPLAN_FILES := flow/tpl2/floorplan.tcl flow/tpl2/pin_plan.tcl
 MODE_SDC_EXTRA := constraints/tpl2_reads.sdc
 CHECK_SDC_DIR := $(FLOW_BUILD)
@@ -29,3 +43,15 @@ ATSPEED_BUILD := $(FLOW_BUILD)/atspeed
 POWER_BUILD := $(FLOW_BUILD)/test_power
 VERSION_EXPECTED := 0x01
 SRAM_CONE_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# The derivative's checks: charlock_cpe's, with its pin order against release 1.4's in place of the shape-for-shape
+# compare, and its views at its own balance point alone (it has no earlier release)
+CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating \
+          spare-check version-ties clock-tree overflow views-check port-margin pin-order lane-compare \
+          atpg-coverage pattern-sim pattern-sim-forced pattern-sim-swapped stil-check atspeed-coverage atspeed-sim \
+          atspeed-sim-forced atspeed-sim-no-capture atspeed-sim-swapped atspeed-stil-check test-power scan-enable-settle
+
+# The derivative's own checks are listed in signoff/pending under this prefix
+export CHECK_PREFIX := tpl2-
+LAYOUT_PICTURE := runs/layout_tpl2.png
+CLOCK_SLEW_PICTURE := runs/clock_slew_tpl2.png

@@ -177,11 +177,12 @@ $(VIEWS_DIR):
 	mkdir -p $@
 
 # Picture of the routed layout, drawn by KLayout from the GDS
-picture: runs/layout.png
+LAYOUT_PICTURE ?= runs/layout.png
+picture: $(LAYOUT_PICTURE)
 
-runs/layout.png: $(FINAL_GDS) scripts/layout_picture.py
+$(LAYOUT_PICTURE): $(FINAL_GDS) scripts/layout_picture.py
 	mkdir -p runs
-	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $(PLATFORM_DIR)/sg13g2.lyp $@ 1000 $(FINAL_DIR)/charlock_cpe.def
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $(PLATFORM_DIR)/sg13g2.lyp $@ 1000 $(FINAL_DIR)/$(DESIGN_TOP).def
 
 # Congestion map of the final layout's global routing, and the places of the spare flops
 congestion-picture: runs/congestion.png

@@ -5,6 +5,7 @@ include tools/checks-tools.mk
 CHECKS_BUILD ?= build/checks
 UNGATED_GROUPS ?= scripts/ungated_groups.txt
 CHECK_THREADS ?= 3
+MODE_SDCS ?=
 SRAM_CONE_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 PORT_PATH_TOP ?= $(DESIGN_TOP)
 FLOW_BUILD ?= build/flow
@@ -49,14 +50,14 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
         spare-check-bad version-ties-bad clock-tree-bad overflow-bad port-margin-bad lane-compare lane-compare-bad clock-slew-picture \
         overflow-report-bad
 
-# Each check runs, and any failure fails the target at the end
-CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
+# Each check runs, and any failure fails the target at the end; the derivative's list is in its make file
+CHECKS ?= scan-check xcheck lane-slack utilization sram-cone-check tm2-check port-path cell-kinds clock-gating spare-check \
           version-ties clock-tree overflow views-check views-check-release17 port-margin lef-compare lane-compare \
           atpg-coverage pattern-sim pattern-sim-forced pattern-sim-swapped stil-check atspeed-coverage atspeed-sim \
           atspeed-sim-forced atspeed-sim-no-capture atspeed-sim-swapped atspeed-stil-check test-power scan-enable-settle
 
 # A check's failure that signoff/pending lists stays open and does not fail the target
-checks:
+checks: $(MODE_SDCS)
 	@status=0; for check in $(CHECKS); do PENDING_FILE=signoff/pending $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -477,9 +478,10 @@ version-ties-bad:
 	@echo "PASS version-ties-bad: the version check fails with one tie cell moved out of its pair and on a version it does not read"
 
 # Picture of the clk tree's slew at the slow corner on the sign-off extraction, each tree pin a dot coloured by band
-clock-slew-picture: runs/clock_slew.png
+CLOCK_SLEW_PICTURE ?= runs/clock_slew.png
+clock-slew-picture: $(CLOCK_SLEW_PICTURE)
 
-runs/clock_slew.png: scripts/clock_slew_picture.py scripts/clock_tree.tcl
+$(CLOCK_SLEW_PICTURE): scripts/clock_slew_picture.py scripts/clock_tree.tcl
 	@mkdir -p $(CHECKS_BUILD)
 	env TREE_CLOCK=clk TREE_CORNER=slow TREE_DEF=$(CHECK_DEF) TREE_SPEF=$(call TREE_SPEF,slow_1p08V_125C) \
 	  TREE_SDC=$(LANE_SDC) TREE_MAX_SKEW=$(TREE_MAX_SKEW) TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) \
@@ -517,3 +519,18 @@ base-rtl-check-bad:
 	! scripts/base_rtl_check.sh --define > $(BUILD)/base_rtl_bad.log 2>&1
 	grep -q "^FAIL base-rtl: rtl/cpe_regs.sv" $(BUILD)/base_rtl_bad.log
 	@echo "PASS base-rtl-check-bad: the derivative's preprocessed RTL differs from release 1.8's"
+
+# The derivative's pins on release 1.4's edges in release 1.4's order, positions aside; a copy with two west pins
+# swapped must fail
+.PHONY: pin-order pin-order-bad
+PIN_ORDER_LEF ?= $(VIEWS_DIR)/$(DESIGN_TOP).lef
+pin-order:
+	@$(RUN_CHECK) pin-order $(CHECKS_BUILD)/pin_order.log '^[a-z]' $(CHECK_PYTHON) scripts/pin_order.py eco/release14_pins.lef $(PIN_ORDER_LEF)
+
+pin-order-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	sed 's/PIN s_axis_tdata\[0\]$$/PIN swap_placeholder/; s/PIN s_axis_tdata\[1\]$$/PIN s_axis_tdata[0]/; s/PIN swap_placeholder$$/PIN s_axis_tdata[1]/' \
+	  $(PIN_ORDER_LEF) > $(CHECKS_BUILD)/bad/pins_swapped.lef
+	@! $(CHECK_PYTHON) scripts/pin_order.py eco/release14_pins.lef $(CHECKS_BUILD)/bad/pins_swapped.lef > $(CHECKS_BUILD)/bad/pin_order.log
+	@grep -q "^FAIL pin order: west edge" $(CHECKS_BUILD)/bad/pin_order.log
+	@echo "PASS pin-order-bad: the pin order check fails with two west pins swapped"

@@ -25,7 +25,8 @@ marker_layer = layout.layer(3, 0)
 top.shapes(die_layer).insert(db.Box(x0, y0, x1, y1))
 
 # SRAMs, from their masters' sizes
-sizes = {"RM_IHPSG13_1P_512x64_c2_bm_bist": (784.48, 191.34), "RM_IHPSG13_2P_256x32_c2_bm_bist": (702.83, 136.97)}
+sizes = {"RM_IHPSG13_1P_512x64_c2_bm_bist": (784.48, 191.34), "RM_IHPSG13_1P_1024x64_c2_bm_bist": (784.48, 336.46),
+         "RM_IHPSG13_2P_256x32_c2_bm_bist": (702.83, 136.97)}
 for master, x, y in re.findall(r"- \S+ (RM_IHPSG13_\w+) \+ (?:FIXED|FIRM|PLACED) \( (\d+) (\d+) \)", text):
     w, h = sizes[master]
     top.shapes(macro_layer).insert(db.Box(int(x), int(y), int(x) + int(w * units), int(y) + int(h * units)))

@@ -1,5 +1,6 @@
 # Picture of the routed layout, drawn from the GDS with the platform's layer colours
 
+import os
 import sys
 
 import klayout.db as db
@@ -33,7 +34,10 @@ if len(sys.argv) > 5:
     boxes = {"collar": defaultdict(list), "observe": defaultdict(list)}
     text = open(sys.argv[5]).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    prefix = os.environ.get("DESIGN_PREFIX", "")
     for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+        if prefix and name.startswith(prefix):
+            name = name[len(prefix):]
         found = re.match(r"(u_template_store\.g_collar\\?\[\d\\?\]|g_spectrum_collar\\?\[\d\\?\])\.u_collar\.", name)
         if found:
             boxes["collar"][found.group(1)].append((int(x) / units, int(y) / units))

@@ -23,12 +23,14 @@ fi
 echo "$summary"
 
 # A failure that the pending list names (a row whose key is the check's name or the start of it) stays open, as
-# the sign-off command keeps its own listed failures; the bad inputs' runs give no list
+# the sign-off command keeps its own listed failures; the bad inputs' runs give no list. A macro's checks other
+# than charlock_cpe's are named with its CHECK_PREFIX in the list.
 if [[ -n $PENDING_FILE && -f $PENDING_FILE && $summary == FAIL* ]]; then
+    listed=${CHECK_PREFIX:-}$name
     while read -r key reason; do
         [[ -z $key || $key == \#* || $key == *:* ]] && continue
-        if [[ $name == "$key" || $name == "$key"-* ]]; then
-            echo "OPEN $name: listed in $PENDING_FILE as $key"
+        if [[ $listed == "$key" || $listed == "$key"-* ]]; then
+            echo "OPEN $listed: listed in $PENDING_FILE as $key"
             exit 0
         fi
     done < "$PENDING_FILE"

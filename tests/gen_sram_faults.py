@@ -15,7 +15,7 @@ def write(srams, seed, name):
     rng = random.Random(seed)
     lines = [
         "# Planted SRAM faults, written by tests/gen_sram_faults.py",
-        "# test sram port kind address bit victim (kind: 0 stuck-at-0, 1 stuck-at-1, 2 coupling, 3 mask)",
+        "# test sram port kind address bit victim (kind: 0 stuck-at-0, 1 stuck-at-1, 2 coupling, 3 mask, 4 mask for 0)",
     ]
     for test in range(TESTS):
         kind = test % 4
@@ -30,7 +30,13 @@ def write(srams, seed, name):
                 victim += 1
             if kind != 2:
                 victim = 0
-            lines.append(f"{test} {sram} {port} {kind} {address} {rng.randrange(width)} {victim}")
+            bit = rng.randrange(width)
+            planted = kind
+            # In the derivative's file the spectrum SRAMs' second mask test takes a mask that lets only a 0 through, on
+            # an odd bit, which only the mask element's write of 0 to the even bits can show
+            if srams is SRAMS_TPL2 and test == 7 and ports == 2:
+                planted, bit = 4, bit | 1
+            lines.append(f"{test} {sram} {port} {planted} {address} {bit} {victim}")
     Path(__file__).parent.joinpath("cases", name).write_text("\n".join(lines) + "\n")
 
 

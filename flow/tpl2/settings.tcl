@@ -66,8 +66,10 @@ set clock_max_skew 0.08
 set sram_clock_reach 150.0
 set sram_clock_advance 0.4
 set sram_clock_advance_max 0.8
-# The template SRAMs' two-cycle reads need no early clock, and the spectrum SRAMs' reads keep over 1 ns on their leaves
-set sram_clock_early_masters {}
+# The template SRAMs' two-cycle reads need no early clock. The spectrum SRAMs' clock pins are early as in charlock_cpe,
+# for hold at their inputs rather than for their reads: with every SRAM on its leaf the layout took 1,137 hold buffers
+# and 34,914 cells, with the spectrum SRAMs early 831 and 34,459, and a tree 9 ps tighter (R49 trials 4 and 9)
+set sram_clock_early_masters {RM_IHPSG13_2P_256x32*}
 set clock_root_reach 100.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2

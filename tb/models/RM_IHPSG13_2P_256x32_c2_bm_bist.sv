@@ -48,6 +48,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   localparam int KIND_STUCK1 = 1;
   localparam int KIND_COUPLING = 2;
   localparam int KIND_MASK = 3;
+  // A mask that lets only a written 0 through to its bit
+  localparam int KIND_MASK_ZERO = 4;
 
   reg [31:0] memory [0:WORDS-1];
   reg [31:0] a_read_q;
@@ -148,6 +150,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     logic [31:0] result = (old & ~mask) | (data & mask);
     for (int i = 0; i < fault_count; i++) begin
       if (planted(i, port, KIND_MASK, int'(address))) result[fault_bit[i]] = data[fault_bit[i]];
+      if (planted(i, port, KIND_MASK_ZERO, int'(address)) && data[fault_bit[i]] == 1'b0) result[fault_bit[i]] = 1'b0;
     end
     return result;
   endfunction
