@@ -483,6 +483,66 @@ has every capacitance at 1.12 times the nominal and the fast file at 0.88 times,
 wiring, with the resistances as extracted. Each Liberty view is timed on its own file. Sign-off's extraction also
 sets the kit's via resistances, so the views' wire delays can differ a little from sign-off's.
 
+``charlock_cpe_tpl2``
+---------------------
+
+``charlock_cpe_tpl2`` is the derivative with two 1024x64 template SRAMs, a flat hard macro of 1842.72 x 1228.50 um
+(2.264 mm2), with the core inset by 13.44 um on the west, 13.92 um on the east and 11.34 um at the top and bottom.
+Its ports, their edges and their order along each edge are ``charlock_cpe``'s, so a chip's wiring keeps its order;
+the positions are its own (``make pin-order`` compares them with release 1.4's abstract):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 10 10 22
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+     - Span
+   * - west
+     - ``s_axis_*``
+     - 68
+     - Metal3
+     - y 230.58 to 330.12 um
+   * - east
+     - ``m_axis_*``
+     - 35
+     - Metal3
+     - y 277.62 to 389.76 um
+   * - south
+     - ``apb_*``, ``line_sync``, clocks, resets, test ports
+     - 104
+     - Metal2
+     - x 13.92 to 282.72 um, as ``charlock_cpe``
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps of 4.0 um at ``charlock_cpe``'s pitch and offsets (``VDD`` at
+x = 58.44 + 60k um, ``VSS`` at x = 28.44 + 60k um, 30 and 31 straps) over the core's height; nothing lies on TopMetal2.
+The static drop with the supply taken in at y = 307 and 921 um on every strap is 0.160% on the bench workload and
+0.131% in the self-test (R51).
+
+Clocks and port margins. The Liberty views give ``clk`` insertion from 1.138 to 1.702 ns at the slow corner and
+0.505 to 0.747 ns at the fast one, and ``pclk`` 0.760 to 0.869 and 0.331 to 0.370 ns; the early end of ``clk`` is the
+spectrum SRAMs' clock pins, which lead the flops by up to 0.34 ns for hold at their inputs. The template SRAMs'
+clock pins lie within the flops' window, since their reads take two cycles. As for ``charlock_cpe``, the chip must
+balance each clock pin to its largest insertion delay. At that balance point every port group keeps its budget and
+at least 0.080 ns of hold at both corners (``make DESIGN=charlock_cpe_tpl2 views-check``, R51): the spectrum input
+leaves 0.525 ns of setup beyond its share and 0.308 ns of hold at the fast corner (0.066 ns if the chip balanced to
+the earliest pin instead), ``m_axis_tready`` 1.364 ns beyond its share, and the results' outputs 1.764 ns and 0.337
+ns.
+
+Scan and production test. Eight chains as in ``charlock_cpe``, of 606, 602, 602, 602, 602, 602 and 597 flops on
+``clk`` and 88 on ``pclk`` (4,301 flops, with the five observe flops of the four SRAMs' inputs, template SRAM 0 split in two trees at the upper spectrum SRAM's east end as in ``charlock_cpe``). The test sequence is
+``charlock_cpe``'s: the chain test and stuck-at set, the at-speed set with two pulses of the tested grade, and the
+memory self-test, whose run of all four SRAMs takes 90,138 cycles (0.685 ms at 7.60 ns). The pattern sets are made
+from the derivative's own final netlist (``make DESIGN=charlock_cpe_tpl2 atpg atspeed``, in ``build/tpl2/atpg`` and
+``build/tpl2/atspeed``).
+
+Hand-off views. ``make DESIGN=charlock_cpe_tpl2 final views`` writes the GDS, the LEF, Liberty at the slow and fast
+corners, the netlist, SPEF at both corners and the SDC of the four modes into ``build/tpl2/views/``. Its mode SDC
+adds the two-cycle template reads (``constraints/tpl2_reads.sdc``) to ``charlock_cpe``'s, so a chip that times the
+macro flat takes the derivative's hand-off SDC, not the base's.
+
 What was not checked here
 -------------------------
 

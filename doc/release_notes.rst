@@ -1,6 +1,28 @@
 Charlock-CPE releases
 =====================
 
+Release 1.9
+-----------
+
+Release 1.9 adds a second macro, ``charlock_cpe_tpl2``, for a sensor chip that wants the same peak engine with fewer,
+larger macros and a smaller outline: its template store is two 1024x64 SRAMs, read in two cycles, on a die of
+1,842.72 x 1,228.50 um (2.264 mm2). It is built from the same RTL with ``CPE_TPL2`` defined. ``charlock_cpe`` itself
+stays release 1.8's: its preprocessed RTL, synthesized netlist and final DEF are release 1.8's, rebuilt through the
+changed flow (R53).
+
+What software sees on ``charlock_cpe_tpl2``: ``ID`` 0x4351_0110; the self-test's ``SELECT``, ``DONE`` and ``FAIL``
+bits 2 and 3 are reserved and read 0, ``BIST_RESULT0`` and ``BIST_RESULT1`` give a 10-bit word address, and a test of
+all four SRAMs takes 90,138 cycles; a register write of a template word waits up to two cycles for its SRAM and a read
+up to three, and a read's word comes one cycle later. Everything else is ``charlock_cpe``'s (:doc:`interface`).
+
+What the chip sees: ``charlock_cpe``'s ports, on the same edges in the same order at new positions, its supply strap
+pitch, clocks, modes and port budgets, and hand-off views of its own; the production test is the self-test, a
+stuck-at set and an at-speed set of its own netlist (:doc:`integration`, ``charlock_cpe_tpl2``).
+
+What the project gained: the compiled pattern simulations run about 45 times faster, since the testbench's at-speed
+cycle had delays worked out at run time, which made the simulator run its general scheduler for every cycle of
+every set (R50); nothing of release 1.8's design was at fault.
+
 Release 1.8
 -----------
 

@@ -1097,15 +1097,18 @@ supply pins, Metal5 straps over the SRAMs, nothing on TopMetal2.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built as in ``charlock_cpe``, but no SRAM clock pin is moved early: the template SRAMs' reads have two
-cycles, and the spectrum SRAMs' reads keep over 0.9 ns on their leaves, so every SRAM clock and self-test clock pin
-lies within the flops' window. The template sequence's clock gate takes the core clock with the controller's enable
+The tree is built as in ``charlock_cpe``, but the template SRAMs' clock pins stay on their leaves, since their reads
+have two cycles. The spectrum SRAMs' clock pins are moved 0.4 to 0.8 ns early as in ``charlock_cpe``, here for hold at
+their inputs, whose address and data come from the input stage's and the window's flops beside them: with every SRAM
+on its leaf the layout took 1,137 hold buffers and 34,914 cells, with the spectrum SRAMs early 831 and 34,459, and its
+tree came out 9 ps tighter (R49 trials 4 and 9). Their reads keep over 1 ns either way. The template sequence's clock gate takes the core clock with the controller's enable
 folded into its own, so that no gate stands behind another (R49 trial 2 had its flops 0.1 ns behind all others).
 Where the routed stage's balance finds a late gated branch that no net brings within its window, it may move the
 branch to the net that brings its latest flop nearest the median while its earliest stays after the block's earliest
 flop (``clock_raise_into_range``), and the routed stage's clock slew aim is 0.105 ns. The closing layout has every
-``clk`` flop between 1.572 and 1.834 ns at the slow corner, a spread of 0.262 ns against the bar of 0.25 ns, and one
-of 6,803 tree pins at 132 ps against 130 ps; both stay open (``signoff/pending``, R49).
+``clk`` flop between 1.583 and 1.836 ns at the slow corner, a spread of 0.253 ns against the bar of 0.25 ns, which
+stays open (``signoff/pending``, R49), and its worst tree pin at 130 ps, within the bar. The spectrum SRAMs' clock
+pins lead the flops by 0.34 ns at most, against the 0.80 ns that the window allows.
 
 Size
 ~~~~
@@ -1136,10 +1139,9 @@ total                                      29,352       28,697    1,250,035    1
 The template store loses two collars, two SRAMs' pin and capture registers and half its read multiplexing (537
 cells), and its macros shrink by 72,518 um2. The register file's self-test result fields drop from six to four, and
 the tap broadcast selects between two capture words instead of four. The self-test controller gains the free cycle's
-flag, gate and tags. The layout adds 6,217 cells against synthesis (release 1.8: 5,523), most of the difference in
-hold buffers at the SRAMs' inputs (1,137 against 473), since the derivative clocks its SRAMs on their leaves
-(R49). The closing layout has 34,914 placed cells and 564,900 um2 of cells, against the goals of 34,900 and 577,000
-um2: the cell goal, which ranks last, stays open by 14 cells (``signoff/pending``).
+flag, gate and tags. The layout adds 5,762 cells against synthesis (release 1.8: 5,523), most of the difference in
+hold buffers at the SRAMs' inputs (831 against 473), since the template SRAMs are clocked on their leaves. The closing
+layout has 34,459 placed cells, against the goal of 34,900 (R49 trial 9).
 
 Verification
 ------------

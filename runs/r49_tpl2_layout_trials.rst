@@ -46,6 +46,9 @@ Trial Change                                         Setup   Hold   Overflow Ske
       branches raised into the flops' range, slew
       aim 0.105 ns
 5     as 4, an inverter taken as a port buffer       +0.450  +0.129 0        0.363   172 ps 1.929 ns
+7     4, every SRAM's clock early as in the base     +0.579  +0.119 0        0.288   159 ps 1.888 ns  34,488 cells
+8     4, the template SRAMs' clocks early            --      --     0        --      --     --        35,534 cells
+9     4, the spectrum SRAMs' clocks early            +0.517  +0.128 0        0.253   130 ps 1.836 ns  34,459 cells
 ===== ============================================== ======= ====== ======== ======= ====== ========= =============
 
 Trial 1. Timing and every sign-off check but the record passed on the first layout (SIGNOFF FAIL on ``record``
@@ -72,13 +75,23 @@ such a branch may now move to the net that brings its latest flop nearest the me
 the block's earliest flop. One leaf buffer read 0.131 ns at sign-off after the routed repair to 0.115, so the aim
 became 0.105 ns. Trial 4 has skew 0.262 ns and one pin at 132 ps; trial 5, which took an inverter as an input port's
 buffer where trial 4 put a buffer at ``m_axis_tready``, came out with 0.363 ns, since the different netlist after the
-tree stage drew a different tree. The closing layout is trial 4, with the port rule of trial 4.
+tree stage drew a different tree. Trial 4's rule stands: a buffer at each input port.
+
+Trials 7 to 9. Trial 4's full sign-off run missed the cell goal, 34,914 placed cells against 34,900, with 1,137 hold
+buffers against release 1.8's 473: 1,298 of the endpoints behind them are SRAM input pins, since every SRAM clock pin
+now stood on its leaf, where ``charlock_cpe`` clocks them early and gains hold at their inputs. Trial 7 put every
+SRAM's clock early as the base does: 34,488 cells, but a worse tree. Trial 8 put only the template SRAMs' clocks
+early: 35,534 cells (its tree was not measured). Trial 9 put only the spectrum SRAMs' clocks early, whose address and
+data come from the input stage's and the window's flops beside them: 831 hold buffers, 34,459 cells, and the tightest
+tree of the trials, 0.253 ns with its worst pin at 130 ps. The closing layout is trial 9 (R51).
 
 What limits the tree. The earliest flops are the input stage's and the sequencer's near the root, on leaves that hold
 port registers, which the balance never delays because the port budgets count from the clock arrival. The latest
 are the gated branches of the lane grid, 1,200 um east of the root. Across trials 3 to 5 the routed-stage repairs
-moved the spread by 0.1 ns for small changes upstream, so the figure rests on the tree that each netlist draws. The
-skew and slew bars of the clock tree stay open for the derivative with their best figures (0.262 ns against 0.25,
-132 ps at one of 6,803 pins against 130), after three attempts (a tree without a gate behind a gate, branches raised
-into range, a tighter slew aim); the bars rank below timing, power, area and stuck-at coverage, which the layout
-meets.
+moved the spread by 0.1 ns for small changes upstream, so the figure rests on the tree that each netlist draws. In
+trial 9 the latest flops are the self-test controller's, behind its gate, which sits between collars along the whole
+north row and beside the spectrum SRAMs, 1,600 um apart. The skew bar stays open for the derivative with its best
+figure, 0.253 ns against 0.25 (trial 9), after the attempts above (a tree without a gate behind a gate, branches
+raised into range, a tighter slew aim, the SRAM clocks placed for hold); it ranks below timing, power, area and
+stuck-at coverage, which the layout meets. Not tried: a region that keeps the self-test controller compact, and a
+root away from the clock pin.

@@ -136,12 +136,25 @@ spare = {}
 for inst, (master, x, y) in cells.items():
     if master == "sg13g2_slgcp_1" and tied(inst, "GATE") and tied(inst, "SCE"):
         spare[inst] = "clock gate"
+
+
+def spare_gates_behind(net):
+    # The spare gate that clocks a net, straight or through tree buffers that the clock tree put under it
+    for _ in range(4):
+        gates = [cell for cell, pin in nets[net] if cell in spare and pin == "GCLK"]
+        if gates:
+            return gates
+        drivers = [cell for cell, pin in nets[net] if cell != "PIN" and direction(cell, pin) == "OUTPUT"]
+        if len(drivers) != 1 or not cells[drivers[0]][0].startswith("sg13g2_buf_") or "A" not in pins_of[drivers[0]]:
+            return []
+        net = pins_of[drivers[0]]["A"]
+    return []
+
+
 for inst, (master, x, y) in cells.items():
     if inst in spare or "CLK" not in pins_of[inst] or master == "sg13g2_slgcp_1":
         continue
-    clock = pins_of[inst]["CLK"]
-    gates = [cell for cell, pin in nets[clock] if cell in spare and pin == "GCLK"]
-    if gates and unloaded_outputs(inst):
+    if spare_gates_behind(pins_of[inst]["CLK"]) and unloaded_outputs(inst):
         spare[inst] = "flop"
 for inst, (master, x, y) in cells.items():
     if inst in spare or master.startswith(("sg13g2_tie", "sg13g2_fill", "sg13g2_decap")) or "CLK" in pins_of[inst]:
