@@ -51,6 +51,7 @@ test ci: model-test
 	$(MAKE) flow-ci
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
+	$(MAKE) DESIGN=charlock_cpe_tpl2 sram-model-compare sram-model-compare-bad
 	signoff run signoff/charlock_cpe_tpl2.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_JOBS)
 	$(MAKE) DESIGN=charlock_cpe_tpl2 flow-ci
 	$(MAKE) DESIGN=charlock_cpe_tpl2 equivalence

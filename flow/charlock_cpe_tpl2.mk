@@ -55,3 +55,5 @@ CHECKS := scan-check xcheck lane-slack utilization sram-cone-check tm2-check por
 export CHECK_PREFIX := tpl2-
 LAYOUT_PICTURE := runs/layout_tpl2.png
 CLOCK_SLEW_PICTURE := runs/clock_slew_tpl2.png
+SRAM_COMPARE := $(FLOW_BUILD)/sram_compare
+KIT_SRAM_1P := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v

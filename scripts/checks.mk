@@ -73,15 +73,15 @@ checks-placed:
 
 # The project's SRAM models against the kit's, on random traffic with the self-test enables switching. The kit's
 # models are copied under other names into the build folder, so that both kinds can stand in one simulation.
-SRAM_COMPARE ?= build/sram_compare
+SRAM_COMPARE ?= $(BUILD)/sram_compare
 SRAM_MODELS = $(foreach name,$(SRAM_NAMES),tb/models/$(name).sv)
-KIT_SRAM_1P = $(CHECK_PLATFORM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+KIT_SRAM_1P ?= $(CHECK_PLATFORM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 KIT_SRAM_2P = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
 sram_compare = mkdir -p $(2) && \
 	sed 's/^module RM_/module kit_RM_/' $(KIT_SRAM_1P) > $(2)/kit_1p.v && \
 	sed 's/^module RM_/module kit_RM_/' $(KIT_SRAM_2P) > $(2)/kit_2p.v && \
-	$(CHECK_SIM) --top sram_model_compare_tb tests/sram_model_compare_tb.sv $(1) $(2)/kit_1p.v $(2)/kit_2p.v \
+	$(CHECK_SIM) $(addprefix +define+,$(DESIGN_DEFINES)) --top sram_model_compare_tb tests/sram_model_compare_tb.sv $(1) $(2)/kit_1p.v $(2)/kit_2p.v \
 	  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v > $(2)/compare.log 2>&1
 
@@ -90,13 +90,14 @@ sram-model-compare:
 	@grep "differences" $(SRAM_COMPARE)/compare.log
 	@grep -q "^SRAM MODELS EQUAL" $(SRAM_COMPARE)/compare.log
 
-# A copy of the 512x64 model whose masked writes store every bit
+# A copy of the single-port model whose masked writes store every bit
+SRAM_MODEL_1P = tb/models/$(firstword $(SRAM_NAMES)).sv
 sram-model-compare-bad:
 	@mkdir -p $(SRAM_COMPARE)/bad
-	sed 's/(old & ~mask) | (data & mask)/data/' tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv > $(SRAM_COMPARE)/bad/model_1p.sv
+	sed 's/(old & ~mask) | (data & mask)/data/' $(SRAM_MODEL_1P) > $(SRAM_COMPARE)/bad/model_1p.sv
 	@! grep -q "(old & ~mask)" $(SRAM_COMPARE)/bad/model_1p.sv
 	@! ( $(call sram_compare,$(SRAM_COMPARE)/bad/model_1p.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv,$(SRAM_COMPARE)/bad) )
-	@grep -q "512x64 reads" $(SRAM_COMPARE)/bad/compare.log
+	@grep -q "x64 reads" $(SRAM_COMPARE)/bad/compare.log
 	@echo "PASS sram-model-compare-bad: the comparison fails on a model whose masked writes store every bit"
 
 # Scan shift through every chain, lengths from the stitching record

@@ -1,5 +1,7 @@
 // Compares the project's SRAM models with the kit's: random traffic on every port of both SRAM types, with
-// the self-test enables switching as the design switches them. kit_* are run-time copies of the kit's models.
+// the self-test enables switching as the design switches them. kit_* are run-time copies of the kit's models. With
+// CPE_TPL2 the single-port SRAM is the 1024x64, whose model gives a read's word at the second edge: no access
+// follows a read, and the read data are compared from that edge on.
 `timescale 1ns / 1ps
 
 module sram_model_compare_tb;
@@ -14,13 +16,21 @@ module sram_model_compare_tb;
   logic        men_1p;
   logic        wen_1p;
   logic        ren_1p;
+`ifdef CPE_TPL2
+  logic [9:0]  addr_1p;
+`else
   logic [8:0]  addr_1p;
+`endif
   logic [63:0] din_1p;
   logic [63:0] bm_1p;
   logic        bist_men_1p;
   logic        bist_wen_1p;
   logic        bist_ren_1p;
+`ifdef CPE_TPL2
+  logic [9:0]  bist_addr_1p;
+`else
   logic [8:0]  bist_addr_1p;
+`endif
   logic [63:0] bist_din_1p;
   logic [63:0] bist_bm_1p;
 
@@ -45,14 +55,22 @@ module sram_model_compare_tb;
   wire [31:0] kit_dout_a;
   wire [31:0] kit_dout_b;
 
+`ifdef CPE_TPL2
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_model_1p (
+`else
   RM_IHPSG13_1P_512x64_c2_bm_bist u_model_1p (
+`endif
     .A_CLK(clk), .A_MEN(men_1p), .A_WEN(wen_1p), .A_REN(ren_1p), .A_ADDR(addr_1p), .A_DIN(din_1p), .A_DLY(1'b1),
     .A_DOUT(dout_1p), .A_BM(bm_1p), .A_BIST_CLK(clk), .A_BIST_EN(enable_1p), .A_BIST_MEN(bist_men_1p),
     .A_BIST_WEN(bist_wen_1p), .A_BIST_REN(bist_ren_1p), .A_BIST_ADDR(bist_addr_1p), .A_BIST_DIN(bist_din_1p),
     .A_BIST_BM(bist_bm_1p)
   );
 
+`ifdef CPE_TPL2
+  kit_RM_IHPSG13_1P_1024x64_c2_bm_bist u_kit_1p (
+`else
   kit_RM_IHPSG13_1P_512x64_c2_bm_bist u_kit_1p (
+`endif
     .A_CLK(clk), .A_MEN(men_1p), .A_WEN(wen_1p), .A_REN(ren_1p), .A_ADDR(addr_1p), .A_DIN(din_1p), .A_DLY(1'b1),
     .A_DOUT(kit_dout_1p), .A_BM(bm_1p), .A_BIST_CLK(clk), .A_BIST_EN(enable_1p), .A_BIST_MEN(bist_men_1p),
     .A_BIST_WEN(bist_wen_1p), .A_BIST_REN(bist_ren_1p), .A_BIST_ADDR(bist_addr_1p), .A_BIST_DIN(bist_din_1p),
@@ -89,6 +107,8 @@ module sram_model_compare_tb;
   int settle_2p = 0;
   int errors = 0;
   int reads = 0;
+  bit read_1p = 1'b0;
+  bit read_1p_edge = 1'b0;
 
   task automatic drive();
     bit go_1p;
@@ -96,6 +116,9 @@ module sram_model_compare_tb;
     bit [1:0] go_port;
 
     go_1p = (settle_1p == 0) && ($urandom_range(99) < 70);
+`ifdef CPE_TPL2
+    if (read_1p) go_1p = 1'b0;
+`endif
     if (settle_1p == 0 && quiet_1p >= 3 && $urandom_range(99) < 3) begin
       enable_1p = ~enable_1p;
       settle_1p = 3;
@@ -109,6 +132,7 @@ module sram_model_compare_tb;
     bist_ren_1p = 1'($urandom);
     addr_1p = 9'($urandom_range(15));
     bist_addr_1p = 9'($urandom_range(15));
+    read_1p = enable_1p ? (bist_men_1p && bist_ren_1p && !bist_wen_1p) : (men_1p && ren_1p && !wen_1p);
     din_1p = {$urandom, $urandom};
     bist_din_1p = {$urandom, $urandom};
     bm_1p = {$urandom, $urandom};
@@ -150,11 +174,17 @@ module sram_model_compare_tb;
   initial begin
     drive();
     for (int c = 0; c < CYCLES; c++) begin
+      read_1p_edge = read_1p;
       @(posedge clk);
       #1;
+`ifdef CPE_TPL2
+      // the first edge of a two-cycle read gives the model's stand-in for a word in progress
+      if (!read_1p_edge && dout_1p !== kit_dout_1p) begin
+`else
       if (dout_1p !== kit_dout_1p) begin
+`endif
         errors++;
-        if (errors < 10) $display("cycle %0d: 512x64 reads %h, the kit's model %h", c, dout_1p, kit_dout_1p);
+        if (errors < 10) $display("cycle %0d: the 1P x64 reads %h, the kit's model %h", c, dout_1p, kit_dout_1p);
       end
       if (dout_a !== kit_dout_a || dout_b !== kit_dout_b) begin
         errors++;
