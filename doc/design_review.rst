@@ -499,7 +499,7 @@ when the run that covers it has passed, and the status names that run (see ``run
      - A define of the derivative's design file and bench, ``CPE_TPL2``, selects the configuration in ``ifdef``
        blocks, and the base's preprocessed RTL stays release 1.8's.
      - ``make base-rtl-check`` (every base file preprocesses to release 1.8's text) and ``make base-rtl-check-bad``;
-       the base's synthesized netlist and final DEF rebuilt through the changed flow, equal to R45's (R53)
+       the base's final DEF rebuilt through the changed flow, equal to R45's byte for byte (R53)
      - closed (R53)
    * - CR9-2
      - medium

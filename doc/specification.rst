@@ -1067,7 +1067,8 @@ the die width 1.5 x 1,228.50 = 1,842.75 um is rounded down to the 0.48 um site g
 2.434 mm2, and its area is the goal ``die_area_um2`` of 2,263,800 in ``signoff/charlock_cpe_tpl2.toml``. The
 floorplan check measures cells by their LEF outlines, 443,338 um2 on that netlist, and so reads 53.16%, within its
 ceiling of 53.5%. The RTL change of the closing layout (the template sequence's clock gate, below) synthesized 3,460
-um2 larger, 53.31% by the same measure.
+um2 larger by the Liberty areas (1,163,562 um2 with the macros, Size below); on the closing layout the floorplan
+check reads 53.16% as well (R51).
 
 Floorplan
 ~~~~~~~~~

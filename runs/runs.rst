@@ -519,3 +519,33 @@ of each run is in the file named in the last column.
      - 0
      - 
      - ``r48_extra_drc.rst``
+   * - R49
+     - ``e46da12``
+     - the derivative's release draw at both macros, and its layout trials 1 to 9 (routed, sign-off timing and clock tree on each); trial 9 chosen
+     - +0.517
+     - 0
+     - +0.128
+     - 0
+     - 
+     - 34,459
+     - ``r49_tpl2_layout_trials.rst``
+   * - R50
+     - ``8078ea8``
+     - profile of the compiled pattern simulation of release 1.8's netlist: the testbench's run-time delays; about 45 times faster with constant delays
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r50_pattern_sim_profile.rst``
+   * - R51
+     - ``0f61329``
+     - ``charlock_cpe_tpl2`` closing run: ``signoff run --record`` (every check but the goals' stale pending row), project checks (clock skew 0.253 ns open)
+     - +0.517
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 34,459, 562,444 um2
+     - ``r51_tpl2_closing.rst``

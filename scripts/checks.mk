@@ -488,7 +488,7 @@ $(CLOCK_SLEW_PICTURE): scripts/clock_slew_picture.py scripts/clock_tree.tcl
 	  TREE_SDC=$(LANE_SDC) TREE_MAX_SKEW=$(TREE_MAX_SKEW) TREE_MAX_INSERTION=$(TREE_MAX_INSERTION) \
 	  TREE_MAX_SLEW=$(TREE_MAX_SLEW) TREE_JUDGE_SPREAD=1 TREE_DUMP=$(CHECKS_BUILD)/clock_slew_slow.txt \
 	  $(CHECK_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_slew_picture.log 2>&1 \
-	  || grep -q "^FAIL clock tree: slew" $(CHECKS_BUILD)/clock_slew_picture.log
+	  || grep -qE "^FAIL clock tree: (slew|skew|insertion)" $(CHECKS_BUILD)/clock_slew_picture.log
 	test -s $(CHECKS_BUILD)/clock_slew_slow.txt
 	$(KLAYOUT_PYTHON) scripts/clock_slew_picture.py $(CHECK_DEF) $(CHECKS_BUILD)/clock_slew_slow.txt $@ 1000
 

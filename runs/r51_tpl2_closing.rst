@@ -1,0 +1,102 @@
+R51: closing run of ``charlock_cpe_tpl2``
+========================================
+
+The layout of R49 trial 9, built by ``make DESIGN=charlock_cpe_tpl2 final views`` at eight threads from the flow as
+committed in ``0f61329``, then ``signoff run signoff/charlock_cpe_tpl2.toml -j 8 --record``, which wrote the figures
+to ``runs/signoff.csv``, and ``make DESIGN=charlock_cpe_tpl2 checks`` on the same layout. The stuck-at and at-speed
+sets were made by ``make DESIGN=charlock_cpe_tpl2 atpg atspeed`` on the final netlist at six workers. The self-test's
+power configuration ran on the same layout (``signoff run signoff/charlock_cpe_tpl2_bist.toml --only power,ir``).
+
+Sign-off with ``--record`` (excerpt)::
+
+    PASS  equiv        6 of 6 items passed, 63 s
+    PASS  bench        16 of 16 items passed, 184 s
+    PASS  slack        66 of 66 items passed, 247 s
+    PASS  clocks       32 of 32 items passed, 363 s
+    PASS  exceptions   3 of 3 items passed, 363 s
+    PASS  drc          3 of 3 items passed, 420 s
+    PASS  power        4 of 4 items passed, 428 s
+    PASS  gatesim      24 of 24 items passed, 438 s
+    PASS  lvs          11 of 11 items passed, 442 s
+    PASS  ir           2 of 2 items passed, 514 s
+    PASS  mutants      2 of 2 items passed, 542 s
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail pending/placed_cells: nothing fails under the pending row charlock_cpe_tpl2:goals:placed_cells: remove the row
+    PASS  faults       5 of 5 items passed, 130 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL charlock_cpe_tpl2 (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, record
+
+The one failure is the goals check's own rule on ``signoff/pending``: the row that trial 4's cell count (34,914
+against 34,900) had opened was still listed, and trial 9 meets the goal (34,459 cells, 562,444 um2), so the command
+asked for the row's removal. The closing layout's commit, ``0f61329``, removed it; the release run (R52) ran with it gone.
+Every other check passed. The figures:
+
+================================ ============================== ============================================
+Figure                           Bar                            R51
+================================ ============================== ============================================
+setup, ``func`` and ``atspeed``  +0.45 ns at 7.60 ns            +0.517 ns, TNS 0 (slow corner)
+hold, every corner and mode      +0.080 ns                      +0.128 ns
+``capture`` and ``shift``        both clocks at 25 MHz          met at every corner
+power, bench workload            43.5 mW (goal)                 43.258 mW at typical, clock 6.278 mW
+self-test power                  within 43.5 mW                 12.37 mW, static drop 0.131%
+static IR drop                   3% a rail                      0.160%
+placed cells                     34,900 (goal)                  34,459 (sign-off counts 34,455 cells)
+cell area                        577,000 um2 (goal)             562,444 um2
+die                              2,263,800 um2 (goal)           1,842.72 x 1,228.50 um, 2,263,781 um2
+mutants, all and control         26 of 30, 14 of 20             30 of 30 (one set aside by rule), 18 of 20
+coverage, lines and branches     90%                            99.6%, 99.3% by the main bench alone
+planted faults                   each caught                    5 of 5 of the derivative's own
+================================ ============================== ============================================
+
+The equivalence check notes, as at the base, that 352 of its 14,134 compare points (the lanes' product registers)
+rest on 20,000 random cycles rather than a proof. The exceptions check lists the two multicycle paths of
+``constraints/tpl2_reads.sdc`` as needing the project's own proof: the RTL assertions ``a_free_cycle`` and
+``a_capture_late`` of the template store (specification, Template store) hold them in both benches and in the planted
+faults of the two-cycle read.
+
+Project checks (excerpt)::
+
+    PASS lane slack: 16 lanes, worst 1.055 ns in lane 0
+    PASS utilization: floorplan 53.16% (at most 53.5% in the outline fixed for 53%), with scan flops 56.19%, final 58.61%
+    PASS cell-kinds: 34459 placed instances, +5762 against synthesis
+    PASS clock gating: every group of more than 4 held bits is gated or listed, 91.7% of flops behind a clock gate
+    PASS version ties: eight pairs side by side, one cell of each connected, version 0x01
+    skew over the flops 0.253 ns, largest insertion delay 1.836 ns
+    worst slew on the tree 0.130 ns at clkbuf_leaf_16_clk/A, over 6807 pins; 0 pins over 0.130 ns
+    FAIL clock tree: skew 0.253 ns over 0.250
+    OPEN tpl2-clock-tree-clk-func-slow: listed in signoff/pending as tpl2-clock-tree-clk
+    PASS clock tree: clk, func mode, typical corner within its limits
+    PASS clock tree: clk, func mode, fast corner within its limits
+    PASS clock tree: pclk, func mode, slow corner within its limits
+    PASS overflow: global routing leaves no track over the adjusted capacity
+    PASS views-slow: charlock_cpe_tpl2_slow.lib leaves the chip its budget at every port group
+    PASS views-fast: charlock_cpe_tpl2_fast.lib leaves the chip its budget at every port group
+    PASS port margin: results in leaves at least 0.80 ns beyond the share
+    PASS pin order: 207 signal pins on the released edges in the released order
+    PASS lane compare: 16 lanes within 0.100 ns of the reference or above it
+    test coverage 98.77%, fault coverage 94.94%, 1346 patterns, 818242 tester cycles, 32729.7 us at 25 MHz
+    PASS test coverage: at least 98.0%
+    818242 cycles, 0 mismatches (8 pieces, 822484 cycles simulated with the shifts at their joins twice)
+    PASS pattern-sim-forced: each of 110 forced faults makes a strobe fail
+    PASS pattern-sim-swapped: the patterns fail with two flops of chain 3 swapped
+    test coverage 95.29%, fault coverage 75.22%, 3611 patterns (3592 clk, 19 pclk), 2196094 tester cycles, 87843.8 us at 25 MHz
+    PASS at-speed coverage: at least 85.0%
+    PASS atspeed-sim: every at-speed pattern's unload as expected, the inputs changed at each launch edge
+    PASS atspeed-sim-forced: each of 110 forced faults makes a strobe fail
+    PASS atspeed-sim-no-capture: the at-speed set fails with its capture pulses left out
+    PASS atspeed-sim-swapped: the at-speed set fails with two flops of chain 3 swapped
+    PASS STIL read-back: vectors stuck_at 818242, at_speed 2196094; 8 chains of 606 cells at most
+
+The ``clk`` tree's skew at the slow corner, 0.253 ns against 0.25, is the same in all four modes and is open under
+its pending row (R49 gives the causes and the attempts); the typical and fast corners and the whole ``pclk`` tree
+meet every bar. The scan shift, reset X, SRAM pin cone, TopMetal2, port path, scan-enable settle and views read-back
+checks passed as well (``make DESIGN=charlock_cpe_tpl2 views-check``: ``clk`` insertion 1.138 to 1.702 ns at the slow
+corner and 0.505 to 0.747 ns at the fast corner, ``pclk`` 0.760 to 0.869 and 0.331 to 0.370 ns; every port group
+keeps at least 0.080 ns of hold at both corners; ``m_axis_tready`` 1.364 ns beyond its share, the spectrum input
+0.525 ns). The lane compare measures each lane against R19's figure; the closest lane, lane 0, stands 0.162 ns above
+it.
+
+The spare cell check failed on this run: a control-logic cell 231 um from the nearest spare flop. The derivative's
+fifth spare group sits under a spare gate whose leaf had become a tree buffer's input when the routed balance moved
+the branch, and the check had looked for the group's flops on the leaf alone. The check now follows tree buffers
+below a spare gate (``5a98233``); on the same layout it passes, every control cell within 194.5 um of a spare flop.

@@ -8,20 +8,19 @@ and amplitude as one 32-bit word on an AXI4-Stream output, one point every 128 c
 7.60 ns (131.6 MHz), a speed grade for an 8 kHz line rate, and the same layout serves the specification's 117.5 MHz
 and every period in between.
 
-Release 1.8 adds at-speed test: a launch-on-capture transition-delay pattern set from the project's own test
-generator, with its timed `atspeed` mode, a serial simulation of every pattern, forced late transitions and the power
-of each pattern's launch cycle against the workload's worst cycle. It brings the clock tree back within its bars at
-every corner and mode, with the SRAMs' clock pins in a planned window. It is an all-layer re-spin under release 1.4's
-outline, pins and supply straps, with release 1.7's function, RTL and `ID` 0x4350_0410. Release 1.7 gave the block
-its production test: the memory self-test, the stuck-at set with observe points at the SRAMs' inputs, and the timed
-capture mode.
+Release 1.9 adds a second macro from the same RTL and flow, `charlock_cpe_tpl2`, with the template store in two
+1024x64 SRAMs read in two cycles, on a die of 1,842.72 x 1,228.50 um (below). `charlock_cpe` stays release 1.8's:
+its RTL preprocesses to release 1.8's text, and its final DEF rebuilds to release 1.8's byte for byte. Release
+1.8 added at-speed test (a launch-on-capture transition-delay set with its timed `atspeed` mode) and brought the clock
+tree within its bars; release 1.7 gave the block its production test (the memory self-test, the stuck-at set with
+observe points at the SRAMs' inputs, and the timed capture mode).
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of release 1.8, 1911 x 1274 um: template SRAMs along the north and south edges, spectrum SRAMs at
-the west end of the middle band, the 16 lanes on a 4 x 4 grid east of them and the peak and output stages by the
-east edge. The red boxes are the self-test's collars, each along its SRAM's pin edge, and the blue ones the observe
-points at the SRAMs' inputs (`make picture`, from the GDS, run R45).
+The routed layout of `charlock_cpe` (release 1.8), 1911 x 1274 um: template SRAMs along the north and south edges,
+spectrum SRAMs at the west end of the middle band, the 16 lanes on a 4 x 4 grid east of them and the peak and output
+stages by the east edge. The red boxes are the self-test's collars, each along its SRAM's pin edge, and the blue ones
+the observe points at the SRAMs' inputs (`make picture`, from the GDS, run R45).
 
 ![Clock slew at the slow corner](runs/clock_slew.png)
 
@@ -30,7 +29,7 @@ to 110 ps, orange to 130 ps, red over the bar (`make clock-slew-picture`, run R4
 under 80 ps, 2,300 from 80 to 110 ps, 22 from 110 to 130 ps and none over the bar; the worst is 125 ps (release 1.7:
 152 ps at 2 pins).
 
-## Targets and results
+## `charlock_cpe`: targets and results
 
 Release 1.8's figures come from run R45 (`runs/r45_closing.rst`), `signoff run --record` and `make checks` on the
 layout that `make final views` builds from the tree committed as `f09fd9d` (the flow; the test generator's and the
@@ -79,25 +78,115 @@ beside them.
 | mutants | 26 of 30, 14 of 20, the main bench alone at a release | 26 of 30, 19 of 20 | R45 |
 | planted faults | each caught | 13 of 13 | R45, `faults` |
 
+## `charlock_cpe_tpl2`: the derivative with two template SRAMs
+
+`charlock_cpe_tpl2` is the same peak engine for a chip that wants fewer, larger macros and a smaller outline: the
+256 templates lie in two RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, which read in two cycles (7.27 to 7.58 ns from the
+clock at the slow corner against the 7.60 ns period), and the store, its arbiter and the self-test give the second
+cycle its place, so that a point still takes 128 cycles. Ports, pins on their edges and in their order, the
+register map but the self-test's fields, the result word, throughput and latency are `charlock_cpe`'s; `ID` reads 0x4351_0110, the self-test
+runs in two slots of one template SRAM and one spectrum SRAM each (90,178 cycles, 0.69 ms at 7.60 ns), and its result
+fields cover four SRAMs. It is built by the same flow with `DESIGN=charlock_cpe_tpl2`, from the same RTL with
+`CPE_TPL2` defined (`designs/charlock_cpe_tpl2.json`), and signed off by `signoff/charlock_cpe_tpl2.toml`. The
+specification's section "Derivative with two template SRAMs" gives its design, outline, floorplan and clock tree;
+`doc/integration.rst` and `doc/interface.rst` give what changes for the chip and for software.
+
+![Routed layout of the derivative](runs/layout_tpl2.png)
+
+The routed layout of `charlock_cpe_tpl2`, 1,842.72 x 1,228.50 um: both template SRAMs side by side along the north
+edge with their pins facing south, the spectrum SRAMs at the west end of the band below them with the input stage
+between, the lane grid, the peak and the output stages east of them, and the pins on `charlock_cpe`'s edges in its
+order. Red boxes are the self-test's collars and blue ones the observe points (`make DESIGN=charlock_cpe_tpl2
+picture`, run R51).
+
+![Clock slew of the derivative at the slow corner](runs/clock_slew_tpl2.png)
+
+The derivative's `clk` tree pins at the slow corner, coloured as above (`make DESIGN=charlock_cpe_tpl2
+clock-slew-picture`, run R51): 5,019 of 6,807 pins under 80 ps, 1,769 from 80 to 110 ps, 19 from 110 to 130 ps and
+none over the bar; the worst is 130 ps.
+
+### Targets and results
+
+The derivative's figures come from run R51 (`runs/r51_tpl2_closing.rst`): the layout that `make
+DESIGN=charlock_cpe_tpl2 final views` builds from `0f61329` at eight threads, `signoff run
+signoff/charlock_cpe_tpl2.toml --record` and `make DESIGN=charlock_cpe_tpl2 checks` on it, and from R52
+(`runs/r52_release.rst`), the release-mode run of both macros from a clean checkout. The bars are the
+specification's, as for `charlock_cpe`, with the derivative's own goals for its outline, cells, area and power.
+
+| Target | Specification | Measured (`charlock_cpe_tpl2`) | Run |
+|---|---|---|---|
+| function | `charlock_cpe`'s, with `ID` 0x4351_0110 and the self-test of four SRAMs | the sign-off bench (16 items) and the gate-level runs (24 items) pass; `equiv` and `rtl` match the netlist; the two-cycle read held by the assertions `a_free_cycle` and `a_capture_late` | R51 |
+| core clock `clk`, setup | 7.60 ns, at least +0.45 ns | WNS +0.517 ns, TNS 0 (the spectrum input, `s_axis_tuser`) | R51 |
+| hold, every corner and mode | at least +0.080 ns | WNS +0.128 ns at the fast corner | R51 |
+| `atspeed` and capture modes | as for `charlock_cpe` | `atspeed` setup +0.517 ns, hold +0.128 ns; capture setup +6.73 ns | R51 |
+| template reads | two cycles, the SRAM's read within them | multicycle 2 from each template SRAM's clock to its capture registers (`constraints/tpl2_reads.sdc`), held by the RTL assertions; the planted faults of the free cycle and the early capture caught | R51, `faults` |
+| stuck-at test coverage | at least 98% | 98.77%, fault coverage 94.94%; 1,346 patterns, 818,242 cycles (32.7 ms); serial simulation, 110 forced faults, swapped chain flops and STIL read-back pass | R51 |
+| at-speed test coverage | at least 85% | 95.29%, fault coverage 75.22%; 3,611 patterns (3,592 `clk`, 19 `pclk`), 2,196,094 cycles (87.8 ms); serial simulation with the inputs changed at the launch edge, 110 forced late transitions, the capture left out, swapped chain flops and STIL read-back pass | R51 |
+| test power | each launch cycle at most the workload's worst single cycle | measured in the release run (R52) | R51 |
+| production test time | recorded | stuck-at 32.7 ms, at-speed 87.8 ms, self-test 0.69 ms: about 121 ms a die at 25 MHz | R51 |
+| clock slew, every tree pin | at most 130 ps | `clk` 130 ps, `pclk` 94 ps at the slow corner | R51, `make clock-tree` |
+| clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns | **0.253 ns** (open, `signoff/pending`) and 1.836 ns at the slow corner in every mode; 0.164 and 0.115 ns at the typical and fast corners; `pclk` 0.074 ns | R51, R49 |
+| clock window | as for `charlock_cpe` | flops 1.583 to 1.836 ns; the template SRAMs' clock pins on their leaves, the spectrum SRAMs' at most 0.34 ns ahead as planned (at most 0.80) | R51 |
+| port hold, both corners | at least 0.080 ns | every port group | R51, `make views-check` |
+| global routing | no track over the adjusted capacity | none | R51, `make overflow` |
+| accumulator loop, every lane | at least R19's figure less 0.10 ns | every lane above, the closest 0.162 ns above (lane 0); worst +1.055 ns | R51, `make lane-compare` |
+| `m_axis_tready`, spectrum input | at least 0.80 ns beyond the share; recorded | 1.364 ns; 0.525 ns | R51, `make port-margin` |
+| pins | `charlock_cpe`'s edges and order | 207 signal pins in release 1.4's order on their edges | R51, `make pin-order` |
+| throughput, latency | 128 cycles a point, at most 160 cycles | 128, 156 | R51 bench |
+| die | 2,263,800 um2 (goal), 53% in the outline | 1,842.72 x 1,228.50 um, 2,263,781 um2; floorplan check 53.16%, final 58.61% | R51, `make utilization` |
+| placed cells | at most 34,900 (goal) | 34,459 | R51 |
+| cell area | at most 577,000 um2 (goal) | 562,444 um2 | R51 |
+| power | at most 43.5 mW (goal), bench workload at 7.60 ns | 43.26 mW at typical, clock 6.28 mW | R51 |
+| self-test power | within 43.5 mW | 12.37 mW (one template SRAM and one spectrum SRAM at a time), static drop 0.131% | R51, `charlock_cpe_tpl2_bist` |
+| static IR drop | 3% a rail | 0.160% | R51 |
+| full scan | every functional flop | 4,301 flops in 8 chains (606, 602 x 5, 597, 88); shift simulated | R51, `make scan-check` |
+| clock gating | at least 91% | 91.7% | R51, `make clock-gating` |
+| version field | 0x01 from the tie pairs | 0x01 | R51, `make version-ties` |
+| spare cells | as for `charlock_cpe` | 252 cells, 24 flops, twelve groups; every control cell within 194.5 um of a spare flop | R51, `make spare-check` |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; the kit's extra rules run apart (R54) | R51 |
+| coverage | 90% of lines and branches | 99.6% and 99.3% by the main bench alone | R51 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (draw at the release, R49: 29 of 30, 18 of 20) | R51, R49 |
+| planted faults | each caught | 5 of 5 of the two-cycle read's | R51, `faults` |
+
 ## Status
 
-Release 1.8: the sign-off command gives SIGNOFF PASS for `signoff/charlock_cpe.toml` with the `atspeed` mode (R45)
-and in release mode on a clean checkout (R47), `make signoff` ends without an error, and `signoff/pending` is empty.
-The clock tree, open at release 1.7, meets every bar at every corner and in every mode (R44 gives the causes and
-fixes), the at-speed set meets its bar, and every port group keeps at least 0.080 ns of hold at both balance points.
-The stuck-at set's forced faults found a fault of the test generator on the way: its simulation of the chain test
-counted differences at the scan outputs in cycles that the tester did not strobe (before one chain length); the flush
-now strobes every value that the good machine knows, and all 110 forced faults fail a strobe (R45, R46).
+Release 1.9, `charlock_cpe`: release 1.8's layout, rebuilt through the changed flow to R45's final DEF byte for byte
+(R53); its release-mode sign-off is release 1.8's (R47) until the release run of both macros (R52) is recorded.
 
-Open or unchecked: metal fill and density (the chip's); at-speed tests other than launch on capture (launch on shift,
-small-delay patterns that choose long paths); the faults that the SRAMs block (2,898 stuck-at and 4,621 transition
-faults after collapsing, reached by the self-test in production but not counted); retention and other SRAM tests
-beyond the self-test's algorithm; corner SPEF views scaled from one nominal extraction; five surviving mutants (each
-explained in the specification); assertions from a random start state; and the cause of the final netlist's slow
-compiled simulation (R46), which the pattern simulations work round by running in pieces. The at-speed set's test time
-(100.3 ms at 25 MHz, 3,965 patterns) is recorded, not held to a bar; R46 gives the generator's attempts at it. The kit's
-extra DRC rules are left out of the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and
-run on the same GDS apart (R48).
+Release 1.9, `charlock_cpe_tpl2`: not yet signed off in release mode. In the closing run (R51) every sign-off check passed but the goals
+check's rule on a stale row of `signoff/pending`, which the closing commit removed, and every project check passed
+but one: the `clk` tree's flop spread at the slow corner, 0.253 ns against the bar of 0.25 ns in all four modes,
+which stays open under its row in `signoff/pending` (R49 gives the causes, the attempts and what was not tried). The
+typical and fast corners and the `pclk` tree meet every bar, setup keeps +0.517 ns and hold +0.128 ns, and the tree's
+worst pin is at the slew bar, 130 ps. The kit's extra DRC rules run apart on R51's GDS (R54).
+
+Open or unchecked for the derivative, besides `charlock_cpe`'s list below: the clock skew above; two surviving
+control mutants, 97 (register writes waiting also for the array's read of the next cycle, which only delays them) and
+103 (the first-beat rule's word compare, as at the base), with no killing test (R49); the two-cycle read's
+multicycle paths rest on the RTL assertions and the SRAM model's complement word in both benches, not on a formal
+proof; and the 1024x64's read time is taken from the kit's Liberty table, which the project's SRAM model follows
+only in its cycle count. The base's release draw reaches a control mutant anew (98, which half a line abort is
+charged to), at 26 of 30 and 18 of 20 (R49).
+
+Open or unchecked for `charlock_cpe` (release 1.8's list): metal fill and density (the chip's); at-speed tests other
+than launch on capture (launch on shift, small-delay patterns that choose long paths); the faults that the SRAMs
+block (2,898 stuck-at and 4,621 transition faults after collapsing, reached by the self-test in production but not
+counted); retention and other SRAM tests beyond the self-test's algorithm; corner SPEF views scaled from one nominal
+extraction; five surviving mutants (each explained in the specification); and assertions from a random start state.
+The compiled pattern simulations no longer need their pieces for speed: the testbench's run-time delays were the
+cause of the final netlist's slow simulation (R50). The at-speed set's test time (100.3 ms at 25 MHz, 3,965 patterns)
+is recorded, not held to a bar; R46 gives the generator's attempts at it. The kit's extra DRC rules are left out of
+the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and run on the same GDS apart
+(R48 for release 1.8's).
+
+## Release 1.9
+
+Release 1.9 is built from a clean checkout by `make signoff` at eight threads, which signs off `charlock_cpe` and
+then `charlock_cpe_tpl2`; `make DESIGN=charlock_cpe_tpl2 final views` builds the derivative's layout and views alone
+in `build/tpl2/`, and `make DESIGN=charlock_cpe_tpl2 atpg atspeed` its pattern sets. The derivative's RTL is
+`e46da12`, its closing layout `0f61329` (R51), and the release run R52 (`runs/r52_release.rst`) ran `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `5a98233`: its result is recorded in that file. What changed for software and for the chip
+is in `doc/release_notes.rst`, `doc/interface.rst` and `doc/integration.rst`.
 
 ## Release 1.8
 
@@ -241,10 +330,11 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, the SRAM models against the kit's (and a bad copy), both test generators' own tests, the bench on the RTL with coverage, mutants and the thirteen planted faults, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make test` | what CI runs: model tests, the SRAM models against the kit's (and a bad copy), both test generators' own tests, the base RTL against release 1.8's text (and a bad copy), then at each macro the bench on the RTL with coverage, mutants and the planted faults, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `DESIGN=charlock_cpe_tpl2` | any target below for the derivative: its build in `build/tpl2/`, `signoff/charlock_cpe_tpl2.toml`, pictures `runs/layout_tpl2.png` and `runs/clock_slew_tpl2.png` |
 | `make bench` | the sign-off command's design and bench checks on the RTL |
 | `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`make checks`); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run, and any failure fails the target |
+| `make signoff` | for `charlock_cpe` and then `charlock_cpe_tpl2`: the flow to GDS, the whole sign-off run and the project's own checks (`make checks`); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run, and any failure fails the target |
 | `make checks` | the project's own checks on the final layout: scan shift, reset X, lane loop slack, utilization, SRAM pin cone, TopMetal2, port paths, cell kinds, clock gating, spare cells (with each spare gate's leaf), version ties, both clock trees in all four modes at every corner with the clock window and each gate's lead, global routing overflow, views readback at release 1.8's and 1.7's balance points, the result port's margin, the LEF against release 1.4's pins and straps, each lane against R19, `scan_en`'s settle, the stuck-at patterns (coverage, serial simulation, forced faults, swapped chain flops, STIL read-back), the at-speed patterns (coverage, serial simulation with the inputs changed at the launch edge, forced late transitions, the capture left out, swapped chain flops, STIL read-back of both sets) and the test power; a failure that `signoff/pending` lists is reported as open |
 | `make checks-bad` | each of the project's own checks run on a damaged copy of its input, where it must fail |
 | `make views-check` | the hand-off views read back: LEF against the die and pin plan, Liberty against the port budgets, netlist against the routed database, SPEF against the netlist (`views-check-bad` shows it failing) |
@@ -253,6 +343,8 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 | `make atspeed` | the launch-on-capture set of the same netlist in `build/atspeed/`, after `make atpg`: patterns, tester cycles, the STIL view of both sets, the classes and the undetected list; the same files at any `ATSPEED_THREADS` |
 | `make test-power` | each at-speed pattern's launch cycle against the workload's worst cycle by the timer, and the shift power |
 | `make sram-model-compare` | the project's SRAM models against the kit's on random traffic (`sram-model-compare-bad` shows it failing) |
+| `make DESIGN=charlock_cpe_tpl2 pin-order` | the derivative's signal pins against release 1.4's edges and order (`pin-order-bad` shows it failing) |
+| `make base-rtl-check` | every base RTL file preprocessed against release 1.8's text (`signoff/release18_rtl.md5`; `base-rtl-check-bad` shows it failing) |
 | `make lef-compare` | the LEF's pins and supply straps against release 1.4's (`eco/release14_pins.lef`), obstructions recorded (`lef-compare-bad` shows it failing) |
 | `make mask-compare BASE_GDS=...` | the mask layers of this GDS that differ from another layout's, for a later metal-only change |
 | `make clock-slew-picture` | `runs/clock_slew.png`, the `clk` tree's slew at the slow corner |
