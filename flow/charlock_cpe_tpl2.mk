@@ -6,7 +6,7 @@ DESIGN_PREFIX := u_cpe.
 DESIGN_DEFINES := CPE_TPL2
 DESIGN_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 DESIGN_SETTINGS := flow/tpl2/settings.tcl
-FLOW_BUILD ?= build/tpl2
+FLOW_BUILD := build/tpl2
 FUNC_SDC := $(FLOW_BUILD)/func.sdc
 # Synthesis sees the hierarchy, where the flat names of the read multicycles match nothing; the paths they relax
 # hold no logic

@@ -513,6 +513,15 @@ scan-enable-settle-bad:
 
 # The base's preprocessed RTL is release 1.8's; the same check with CPE_TPL2 defined must fail
 .PHONY: base-rtl-check base-rtl-check-bad
+# Each macro's make variables are the same when a make of either macro calls its make, as make signoff does
+make-nesting-check:
+	scripts/make_nesting_check.sh
+
+make-nesting-check-bad:
+	! scripts/make_nesting_check.sh --bad > $(BUILD)/make_nesting_bad.log 2>&1
+	grep -q "^FAIL make nesting: charlock_cpe_tpl2 called from a make of charlock_cpe differs in .*FLOW_BUILD" $(BUILD)/make_nesting_bad.log
+	@echo "PASS make-nesting-check-bad: a build folder defaulted from the environment is found"
+
 base-rtl-check:
 	scripts/base_rtl_check.sh
 
