@@ -100,3 +100,29 @@ The spare cell check failed on this run: a control-logic cell 231 um from the ne
 fifth spare group sits under a spare gate whose leaf had become a tree buffer's input when the routed balance moved
 the branch, and the check had looked for the group's flops on the leaf alone. The check now follows tree buffers
 below a spare gate (``5a98233``); on the same layout it passes, every control cell within 194.5 um of a spare flop.
+
+Pattern sets
+------------
+
+Both sets come from the project's generators with release 1.8's fault models, classes, fill and defaults, on the
+derivative's final netlist (34,447 instances, 4,325 flip-flops, 4,301 of them on 8 chains of 606, 602 x 5, 597 and 88;
+24 spare flops off the chains), at six workers.
+
+Stuck-at (``make DESIGN=charlock_cpe_tpl2 atpg``): 241,708 faults on 120,854 cell pins, 174,520 after collapsing.
+Random patterns kept 961 for ``clk`` and 54 for ``pclk`` capture, the chain test's flush of 614 shift cycles detects
+the scan, scan enable, clock and reset path faults, and SAT rounds over 4,194 faults and the classification of the
+rest leave 2,202 patterns, compacted to 1,346 with no detected fault lost. Classes: detected 151,733, chain 13,953, tied 5,682, unused 723,
+redundant 357, blocked by the SRAMs 1,980, aborted 25, undetected 67; test coverage 98.77% (the check's rounding;
+the generator prints 98.76%), fault coverage 94.94%, 818,242 tester cycles, 32.7 ms at 25 MHz.
+
+At-speed (``make DESIGN=charlock_cpe_tpl2 atspeed``): 241,708 transition faults, 198,058 after collapsing; 12 SRAM
+enables held low where a pattern does not need them, and a quiet state for each clock with none of its scan bits
+changing at the launch edge. SAT rounds over 15,782 faults give 4,932 patterns, compacted to 3,611 (3,592 ``clk``,
+19 ``pclk``) in 851 s. Classes: detected 148,973, chain 18,646, clock 11,056, held 1,772, tied 9,810, unused 78,
+redundant 364, blocked 3,087, not launchable 3,936, aborted 187, undetected 149; test coverage 95.29%, fault coverage
+75.22%, 2,196,094 tester cycles, 87.8 ms at 25 MHz. Scan flops changing at the launch edge: 111.7 on average, 472 at
+most of 4,301.
+
+The serial simulations, forced faults, swapped chains, the at-speed set without its capture and the STIL read-back
+of both sets are in the project checks above, each with the R50 testbench (constant delays), which simulated the
+818,242 stuck-at and 2,196,094 at-speed cycles in eight pieces each.

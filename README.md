@@ -330,7 +330,7 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, the SRAM models against the kit's (and a bad copy), both test generators' own tests, the base RTL against release 1.8's text (and a bad copy), then at each macro the bench on the RTL with coverage, mutants and the planted faults, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make test` | what CI runs: model tests, the make variables of each macro under the other's make, the SRAM models against the kit's (and a bad copy), both test generators' own tests, the base RTL against release 1.8's text (and a bad copy), then at each macro the bench on the RTL with coverage, mutants and the planted faults, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `DESIGN=charlock_cpe_tpl2` | any target below for the derivative: its build in `build/tpl2/`, `signoff/charlock_cpe_tpl2.toml`, pictures `runs/layout_tpl2.png` and `runs/clock_slew_tpl2.png` |
 | `make bench` | the sign-off command's design and bench checks on the RTL |
 | `make final views picture` | the flow from synthesis to the routed GDS, the hand-off views and `runs/layout.png` |
@@ -344,6 +344,7 @@ released one (its MD5 sum begins `7eacc0c5`, checked again during release 1.1).
 | `make test-power` | each at-speed pattern's launch cycle against the workload's worst cycle by the timer, and the shift power |
 | `make sram-model-compare` | the project's SRAM models against the kit's on random traffic (`sram-model-compare-bad` shows it failing) |
 | `make DESIGN=charlock_cpe_tpl2 pin-order` | the derivative's signal pins against release 1.4's edges and order (`pin-order-bad` shows it failing) |
+| `make make-nesting-check` | each macro's make variables, called from the shell and from either macro's make, compared (`make-nesting-check-bad` shows it failing) |
 | `make base-rtl-check` | every base RTL file preprocessed against release 1.8's text (`signoff/release18_rtl.md5`; `base-rtl-check-bad` shows it failing) |
 | `make lef-compare` | the LEF's pins and supply straps against release 1.4's (`eco/release14_pins.lef`), obstructions recorded (`lef-compare-bad` shows it failing) |
 | `make mask-compare BASE_GDS=...` | the mask layers of this GDS that differ from another layout's, for a later metal-only change |
