@@ -536,7 +536,9 @@ Scan and production test. Eight chains as in ``charlock_cpe``, of 606, 602, 602,
 ``charlock_cpe``'s: the chain test and stuck-at set, the at-speed set with two pulses of the tested grade, and the
 memory self-test, whose run of all four SRAMs takes 90,138 cycles (0.685 ms at 7.60 ns). The pattern sets are made
 from the derivative's own final netlist (``make DESIGN=charlock_cpe_tpl2 atpg atspeed``, in ``build/tpl2/atpg`` and
-``build/tpl2/atspeed``).
+``build/tpl2/atspeed``). On the closing layout (R51) the stuck-at set has 1,346 patterns in 818,242 tester cycles (32.7
+ms at 25 MHz) and the at-speed set 3,611 patterns in 2,196,094 cycles (87.8 ms): with the self-test, about 121 ms a
+die at 25 MHz, against about 138 ms for ``charlock_cpe``.
 
 Hand-off views. ``make DESIGN=charlock_cpe_tpl2 final views`` writes the GDS, the LEF, Liberty at the slow and fast
 corners, the netlist, SPEF at both corners and the SDC of the four modes into ``build/tpl2/views/``. Its mode SDC
@@ -547,8 +549,8 @@ What was not checked here
 -------------------------
 
 - Metal density and fill: the GDS has no fill, and the kit's density rules were not run. Fill is the chip's.
-- Transition-delay patterns and other at-speed scan tests: the pattern set is stuck-at only, and capture is timed
-  at 25 MHz.
+- At-speed scan tests other than launch on capture: no launch-on-shift or small-delay set (both macros carry a
+  launch-on-capture transition-delay set).
 - The SRAMs' inner defects beyond the self-test's algorithm (March C- on two backgrounds and the mask element), and
   any retention test.
 - The kit's extra DRC rules run in a separate DRC run of the released layout, not in the routine sign-off run.

@@ -43,6 +43,8 @@ ATSPEED_BUILD := $(FLOW_BUILD)/atspeed
 POWER_BUILD := $(FLOW_BUILD)/test_power
 VERSION_EXPECTED := 0x01
 SRAM_CONE_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
+# The bad copy of the window check moves template SRAM 1's clock pin
+WINDOW_BAD_SRAM := u_sram1
 
 # The derivative's checks: charlock_cpe's, with its pin order against release 1.4's in place of the shape-for-shape
 # compare, and its views at its own balance point alone (it has no earlier release)

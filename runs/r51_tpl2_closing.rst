@@ -126,3 +126,17 @@ most of 4,301.
 The serial simulations, forced faults, swapped chains, the at-speed set without its capture and the STIL read-back
 of both sets are in the project checks above, each with the R50 testbench (constant delays), which simulated the
 818,242 stuck-at and 2,196,094 at-speed cycles in eight pieces each.
+
+Checks on bad inputs
+--------------------
+
+``make DESIGN=charlock_cpe_tpl2 checks-bad pin-order-bad`` on the same layout. Seven of the bad copies were first
+made with ``charlock_cpe``'s names; the views, spare cell, window and clock tree copies now take the design's instance
+prefix, view names and template SRAM from the make (the base's bad copies are unchanged, and their checks still fail
+on them). At the derivative the scan shift, reset X, lane slack, utilization, TopMetal2, cell kind, clock gating,
+spare cell, version tie, clock tree, clock window, views read-back, port margin, overflow report, lane compare,
+``scan_en`` settle and pin order checks each fail on their bad input. Four bad inputs are ``charlock_cpe``'s own and
+do not apply: the SRAM pin cone's and the port path's small netlists name the base's top and SRAM cells (the checks
+are the same code, seen failing on them at the base), the overflow copy cuts the log after the first route, which
+left no track over the capacity in this layout, and the LEF shape compare is the base's alone (the derivative has
+the pin order check in its place).

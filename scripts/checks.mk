@@ -297,7 +297,7 @@ views-check:
 # A pin moved to the east edge, a setup arc 3 ns too long, the slow view under the fast name, two swapped NAND
 # inputs and a net without parasitics, each in a copy made from the real views
 views-check-bad:
-	$(CHECK_PYTHON) tests/bad/views_damage.py $(VIEWS_DIR) $(VIEWS_BAD)
+	$(CHECK_PYTHON) tests/bad/views_damage.py $(VIEWS_DIR) $(VIEWS_BAD) $(DESIGN_TOP)
 	@! $(call views_lef,$(VIEWS_BAD),$(VIEWS_BAD))
 	@grep -q "^FAIL views-lef: pin s_axis_tdata\[0\] on the east edge, planned west" $(VIEWS_BAD)/views_lef.log
 	@grep -q "^FAIL views-lef: 67 pins on the west edge, planned 68" $(VIEWS_BAD)/views_lef.log
@@ -394,13 +394,16 @@ clock-tree:
 	  $(call clock_tree,$${clock},$${mode},$${corner},$${spef},$${sdc},$(CHECKS_BUILD),1,$(TREE_MAX_SLEW),$(TREE_MAX_SKEW),$${window}) || status=1; \
 	done; done; done; exit $$status
 
+# The template SRAM whose clock pin the bad copy moves: the lower west one of charlock_cpe
+WINDOW_BAD_SRAM ?= u_sram2
+
 # The window check on a copy of the layout whose lower west template SRAM's clock pins hang on the root net, as the
 # tree stage of release 1.7 had put them: it must fail
 window-check-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
-	$(CHECK_PYTHON) tests/bad/sram_clock_to_root.py $(CHECK_DEF) $(CHECKS_BUILD)/bad/sram_clock_root.def
+	$(CHECK_PYTHON) tests/bad/sram_clock_to_root.py $(CHECK_DEF) $(CHECKS_BUILD)/bad/sram_clock_root.def $(WINDOW_BAD_SRAM)
 	@! $(call clock_tree,clk,func,slow,$(call TREE_SPEF,slow_1p08V_125C),$(LANE_SDC),$(CHECKS_BUILD)/bad,1,$(TREE_MAX_SLEW),$(TREE_MAX_SKEW),1,$(CHECKS_BUILD)/bad/sram_clock_root.def) > /dev/null
-	@grep -q "^FAIL clock tree: window: u_template_store.u_sram2.u_macro/A_CLK leads the flops" $(CHECKS_BUILD)/bad/clock_tree_clk_func_slow.log
+	@grep -q "^FAIL clock tree: window: $(DESIGN_PREFIX)u_template_store.$(WINDOW_BAD_SRAM).u_macro/A_CLK leads the flops" $(CHECKS_BUILD)/bad/clock_tree_clk_func_slow.log
 	@echo "PASS window-check-bad: the window check fails with an SRAM clock pin moved to the root net"
 
 # Bad inputs, each of which the check must fail: the skew bar halved for clk; pclk's tree against a slew bar of
@@ -412,7 +415,7 @@ clock-tree-bad:
 	@grep -q "^FAIL clock tree: skew" $(CHECKS_BUILD)/bad/clock_tree_clk_func_slow.log
 	@! $(call clock_tree,pclk,func,slow,$(call TREE_SPEF,slow_1p08V_125C),$(LANE_SDC),$(CHECKS_BUILD)/bad,0,0.05,$(TREE_MAX_SKEW)) > /dev/null
 	@grep -q "^FAIL clock tree: slew .* over 0.050" $(CHECKS_BUILD)/bad/clock_tree_pclk_func_slow.log
-	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/&\nset_case_analysis 0 [get_pins {u_regs.u_access_gate.u_cell\/SCE u_regs.u_access_gate.u_cell\/GATE}]/' \
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/&\nset_case_analysis 0 [get_pins {$(DESIGN_PREFIX)u_regs.u_access_gate.u_cell\/SCE $(DESIGN_PREFIX)u_regs.u_access_gate.u_cell\/GATE}]/' \
 	  $(TREE_SHIFT_SDC) > $(CHECKS_BUILD)/bad/shift_gate_shut.sdc
 	@grep -q "u_access_gate.u_cell/SCE" $(CHECKS_BUILD)/bad/shift_gate_shut.sdc
 	@! $(call clock_tree,clk,shift,slow,$(call TREE_SPEF,slow_1p08V_125C),$(CHECKS_BUILD)/bad/shift_gate_shut.sdc,$(CHECKS_BUILD)/bad,0,$(TREE_MAX_SLEW),$(TREE_MAX_SKEW)) > /dev/null

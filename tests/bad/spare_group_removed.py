@@ -6,16 +6,20 @@ usage: spare_group_removed.py DEF OUT_DEF
 """
 
 import math
+import os
 import re
 import sys
+
+# The design's instance prefix (u_cpe. in the derivative), from the make
+prefix = os.environ.get("DESIGN_PREFIX", "")
 
 text = open(sys.argv[1]).read()
 places = {}
 for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
     places[name] = (int(x), int(y))
-flops = {name: xy for name, xy in places.items() if re.match(r"g_spare\\\[\d+\\\]\.u_group\.u_flop_", name)}
+flops = {name: xy for name, xy in places.items() if re.match(re.escape(prefix) + r"g_spare\\\[\d+\\\]\.u_group\.u_flop_", name)}
 control = [xy for name, xy in places.items()
-           if name.replace("\\", "").split(".")[0] in ("u_regs", "u_sequencer", "u_input", "u_peak", "u_output",
+           if name.startswith(prefix) and name[len(prefix):].replace("\\", "").split(".")[0] in ("u_regs", "u_sequencer", "u_input", "u_peak", "u_output",
                                                          "u_line_stats")]
 if not flops or not control:
     sys.exit("no spare flops or control-logic cells found")
