@@ -8,7 +8,8 @@ Release 1.9 adds a second macro, ``charlock_cpe_tpl2``, for a sensor chip that w
 larger macros and a smaller outline: its template store is two 1024x64 SRAMs, read in two cycles, on a die of
 1,842.72 x 1,228.50 um (2.264 mm2). It is built from the same RTL with ``CPE_TPL2`` defined. ``charlock_cpe`` itself
 stays release 1.8's: its preprocessed RTL is release 1.8's text (``make base-rtl-check``), and its final DEF,
-rebuilt through the changed flow, is release 1.8's byte for byte (R53).
+rebuilt through the changed flow, is release 1.8's byte for byte, as are its pattern sets (R52, R53). The
+derivative's closing run is R51 and the release record of both macros R52.
 
 What software sees on ``charlock_cpe_tpl2``: ``ID`` 0x4351_0110; the self-test's ``SELECT``, ``DONE`` and ``FAIL``
 bits 2 and 3 are reserved and read 0, ``BIST_RESULT0`` and ``BIST_RESULT1`` give a 10-bit word address, and a test of

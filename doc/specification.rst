@@ -1245,6 +1245,19 @@ them apart:
   enable; a flag left at 1 by a reset makes the lanes copy their accumulators into the sum registers once, and the
   peak stage reads them only after a pass of a new point has captured them again.
 
+Release 1.9's RTL, with the derivative's ``ifdef`` blocks, gives a new draw at both macros (R49, and the same in the
+release run R52). At ``charlock_cpe`` the main bench alone catches 26 of 30 and 18 of 20: the four survivors above,
+101 (``!next_possible`` inverted, as above) and 98, ``u_sequencer.latest_half_q`` inverted where a spectrum completes,
+which changes only which half a line abort after the latest spectrum is charged to, an ordering the locked bench never
+provokes. At ``charlock_cpe_tpl2`` it catches 30 of 30 (one set aside by the command's rule) and 18 of 20, with these
+survivors, neither of which a port can tell apart:
+
+- 97, the register-file access rule ``~tpl_write & tpl_read_next`` with ``~tpl_write`` stuck at 1: register writes
+  then also wait for the array's read of the next cycle, as reads do, which only delays them; the APB bridge waits
+  for the answer either way.
+- 103, the input stage's first-beat word compare stuck at 1, the derivative's draw of the guard of the ready rule
+  above.
+
 Project scripts check what the sign-off run does not measure. A scan shift simulation passes a pattern through every
 chain. A short four-state simulation shows that no control output is unknown after reset. A timing script reports the
 worst slack of the accumulator loop in each lane. Further scripts hold the placed design and the flow settings to the

@@ -549,3 +549,33 @@ of each run is in the file named in the last column.
      - 0
      - 34,459, 562,444 um2
      - ``r51_tpl2_closing.rst``
+   * - R52
+     - ``61f49bd``
+     - clean checkout, ``make signoff --release``: SIGNOFF PASS for both macros, DEFs equal to R45's and R51's, pattern sets equal to R47's and R51's; every project check passing but the derivative's listed clock skew
+     - +0.629 / +0.517
+     - 0
+     - +0.131 / +0.128
+     - 0
+     - 0
+     - 34,869 / 34,459
+     - ``r52_release.rst``
+   * - R53
+     - ``9d7fed8``
+     - ``charlock_cpe`` rebuilt through the changed flow at three commits: final DEF equal to R45's, stuck-at set equal to R47's
+     - +0.629
+     - 0
+     - +0.131
+     - 0
+     - 
+     - 34,869, 576,662 um2
+     - ``r53_base_rebuild.rst``
+   * - R54
+     - ``0f61329``
+     - the kit's extra DRC rules on the derivative's GDS (R51's): no marker of 862 rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r54_tpl2_extra_drc.rst``

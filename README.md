@@ -37,7 +37,8 @@ checks' own commits follow it), and R47 (`runs/r47_release.rst`), which built ev
 clean checkout of `61b4ec9`, the release commit: its layout is R45's byte for byte, and the at-speed set and the test
 power are its own. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.7's figures (R41) are given
-beside them.
+beside them. Release 1.9 rebuilds this layout and both pattern sets byte for byte, and its release run gives the same
+figures (R52), so they stand for `charlock_cpe` in release 1.9.
 
 | Target | Specification | Measured (release 1.8) | Run |
 |---|---|---|---|
@@ -122,7 +123,7 @@ specification's, as for `charlock_cpe`, with the derivative's own goals for its 
 | template reads | two cycles, the SRAM's read within them | multicycle 2 from each template SRAM's clock to its capture registers (`constraints/tpl2_reads.sdc`), held by the RTL assertions; the planted faults of the free cycle and the early capture caught | R51, `faults` |
 | stuck-at test coverage | at least 98% | 98.77%, fault coverage 94.94%; 1,346 patterns, 818,242 cycles (32.7 ms); serial simulation, 110 forced faults, swapped chain flops and STIL read-back pass | R51 |
 | at-speed test coverage | at least 85% | 95.29%, fault coverage 75.22%; 3,611 patterns (3,592 `clk`, 19 `pclk`), 2,196,094 cycles (87.8 ms); serial simulation with the inputs changed at the launch edge, 110 forced late transitions, the capture left out, swapped chain flops and STIL read-back pass | R51 |
-| test power | each launch cycle at most the workload's worst single cycle | measured in the release run (R52) | R51 |
+| test power | each launch cycle at most the workload's worst single cycle | worst launch cycle 38.40 mW (pattern 2280), mean 16.54 mW over all 3,611, against the workload's worst single cycle of 54.95 mW; scan flops switching at the launch edge 11.0% at worst and 2.6% on average; shift power 10.66 mW at 25 MHz | R52, `make test-power` |
 | production test time | recorded | stuck-at 32.7 ms, at-speed 87.8 ms, self-test 0.69 ms: about 121 ms a die at 25 MHz | R51 |
 | clock slew, every tree pin | at most 130 ps | `clk` 130 ps, `pclk` 94 ps at the slow corner | R51, `make clock-tree` |
 | clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns | **0.253 ns** (open, `signoff/pending`) and 1.836 ns at the slow corner in every mode; 0.164 and 0.115 ns at the typical and fast corners; `pclk` 0.074 ns | R51, R49 |
@@ -143,36 +144,42 @@ specification's, as for `charlock_cpe`, with the derivative's own goals for its 
 | clock gating | at least 91% | 91.7% | R51, `make clock-gating` |
 | version field | 0x01 from the tie pairs | 0x01 | R51, `make version-ties` |
 | spare cells | as for `charlock_cpe` | 252 cells, 24 flops, twelve groups; every control cell within 194.5 um of a spare flop | R51, `make spare-check` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; the kit's extra rules run apart (R54) | R51 |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: 862 KLayout rules of the main and extra decks, no marker | R51, R52, R54 |
 | coverage | 90% of lines and branches | 99.6% and 99.3% by the main bench alone | R51 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (draw at the release, R49: 29 of 30, 18 of 20) | R51, R49 |
 | planted faults | each caught | 5 of 5 of the two-cycle read's | R51, `faults` |
 
 ## Status
 
-Release 1.9, `charlock_cpe`: release 1.8's layout, rebuilt through the changed flow to R45's final DEF byte for byte
-(R53); its release-mode sign-off is release 1.8's (R47) until the release run of both macros (R52) is recorded.
+Release 1.9, `charlock_cpe`: the sign-off command gives SIGNOFF PASS in release mode on a clean checkout of
+`61f49bd` (R52), every project check passes, and `signoff/pending` lists nothing for it. Its layout is release 1.8's,
+rebuilt through the changed flow to R45's final DEF byte for byte, and its stuck-at and at-speed sets are R47's byte
+for byte (R52, R53); its preprocessed RTL is release 1.8's text (`make base-rtl-check`).
 
-Release 1.9, `charlock_cpe_tpl2`: not yet signed off in release mode. In the closing run (R51) every sign-off check passed but the goals
-check's rule on a stale row of `signoff/pending`, which the closing commit removed, and every project check passed
-but one: the `clk` tree's flop spread at the slow corner, 0.253 ns against the bar of 0.25 ns in all four modes,
-which stays open under its row in `signoff/pending` (R49 gives the causes, the attempts and what was not tried). The
-typical and fast corners and the `pclk` tree meet every bar, setup keeps +0.517 ns and hold +0.128 ns, and the tree's
-worst pin is at the slew bar, 130 ps. The kit's extra DRC rules run apart on R51's GDS (R54).
+Release 1.9, `charlock_cpe_tpl2`: the sign-off command gives SIGNOFF PASS in release mode on the same clean checkout
+(R52), on R51's layout rebuilt byte for byte, and the kit's extra DRC rules pass on its GDS (862 rules, no marker,
+R54). Every project check passes but one: the `clk` tree's flop spread at the slow corner, 0.253 ns against the bar of
+0.25 ns in all four modes, which stays open under its row in `signoff/pending` with its best figure (R49 gives the
+causes, the attempts and what was not tried), and which `make checks` reports as open. The typical and fast corners
+and the `pclk` tree meet every bar, setup keeps +0.517 ns and hold +0.128 ns, and the tree's worst pin is at the slew
+bar, 130 ps. `make signoff` exits 0 over both macros (R52).
 
 Open or unchecked for the derivative, besides `charlock_cpe`'s list below: the clock skew above; two surviving
 control mutants, 97 (register writes waiting also for the array's read of the next cycle, which only delays them) and
 103 (the first-beat rule's word compare, as at the base), with no killing test (R49); the two-cycle read's
 multicycle paths rest on the RTL assertions and the SRAM model's complement word in both benches, not on a formal
-proof; and the 1024x64's read time is taken from the kit's Liberty table, which the project's SRAM model follows
-only in its cycle count. The base's release draw reaches a control mutant anew (98, which half a line abort is
-charged to), at 26 of 30 and 18 of 20 (R49).
+proof; the 1024x64's read time is taken from the kit's Liberty table, which the project's SRAM model follows only
+in its cycle count; the faults that its SRAMs block (1,980 stuck-at and 3,087 transition faults after collapsing) are
+reached by the self-test, not counted; and four of the project checks' bad inputs are the base's alone (R51). The
+base's release draw reaches a control mutant anew (98, which half a line abort is charged to), at 26 of 30 and 18 of
+20 (R49, R52).
 
 Open or unchecked for `charlock_cpe` (release 1.8's list): metal fill and density (the chip's); at-speed tests other
 than launch on capture (launch on shift, small-delay patterns that choose long paths); the faults that the SRAMs
 block (2,898 stuck-at and 4,621 transition faults after collapsing, reached by the self-test in production but not
 counted); retention and other SRAM tests beyond the self-test's algorithm; corner SPEF views scaled from one nominal
-extraction; five surviving mutants (each explained in the specification); and assertions from a random start state.
+extraction; six surviving mutants of release 1.9's draw (each explained in the specification); and assertions from a
+random start state.
 The compiled pattern simulations no longer need their pieces for speed: the testbench's run-time delays were the
 cause of the final netlist's slow simulation (R50). The at-speed set's test time (100.3 ms at 25 MHz, 3,965 patterns)
 is recorded, not held to a bar; R46 gives the generator's attempts at it. The kit's extra DRC rules are left out of
@@ -185,7 +192,10 @@ Release 1.9 is built from a clean checkout by `make signoff` at eight threads, w
 then `charlock_cpe_tpl2`; `make DESIGN=charlock_cpe_tpl2 final views` builds the derivative's layout and views alone
 in `build/tpl2/`, and `make DESIGN=charlock_cpe_tpl2 atpg atspeed` its pattern sets. The derivative's RTL is
 `e46da12`, its closing layout `0f61329` (R51), and the release run R52 (`runs/r52_release.rst`) ran `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of `5a98233`: its result is recorded in that file. What changed for software and for the chip
+SIGNOFF_FLAGS=--release` on a clean checkout of `61f49bd`: SIGNOFF PASS in release mode for both macros, the base's
+final DEF equal to R45's (`7c7e8b98`) and the derivative's to R51's (`cd5873c6`), every project check passing but the derivative's listed clock skew, and the make exiting 0 in 79
+minutes. Later commits change
+the run records and documents only. What changed for software and for the chip
 is in `doc/release_notes.rst`, `doc/interface.rst` and `doc/integration.rst`.
 
 ## Release 1.8
@@ -371,14 +381,15 @@ and python-sat and checks that the tools are present.
 |---|---|
 | `doc/` | the specification (`specification.rst`, `interface.rst`), the design review table, integration notes and release notes |
 | `model/` | the bit-exact Python reference model |
+| `designs/` | the derivative's design file (`charlock_cpe_tpl2.json`: its files, top and `CPE_TPL2` define); `charlock_cpe`'s is `design.json` |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench, and the SRAM and clock gate models that the benches run on (`tb/models/`) |
 | `tests/` | the case generator, generated vectors in `tests/cases/` (with the planted SRAM faults of `gen_sram_faults.py`), model tests, the template access testbench, the SRAM model comparison bench, the test generator's small circuit (`tests/atpg/`), the planted faults (`tests/faults/`) and bad inputs for the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`, `atspeed`) |
-| `flow/` | the layout flow's Tcl stages (floorplan, scan, power grid, placement, clock trees, global and detailed routing, ECO, finish) and settings, driven by `flow/flow.mk` |
+| `flow/` | the layout flow's Tcl stages (floorplan, scan, power grid, placement, clock trees, global and detailed routing, ECO, finish) and settings, driven by `flow/flow.mk`; each macro's make settings (`flow/charlock_cpe.mk`, `flow/charlock_cpe_tpl2.mk`) and the derivative's settings, floorplan and pin plan (`flow/tpl2/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration, the self-test's power configuration (`charlock_cpe_bist.toml`), the locked limits and the open items (`pending`) |
+| `signoff/` | each macro's sign-off configuration and self-test power configuration (`charlock_cpe.toml`, `charlock_cpe_bist.toml`, `charlock_cpe_tpl2.toml`, `charlock_cpe_tpl2_bist.toml`), the locked limits, release 1.8's preprocessed RTL sums (`release18_rtl.md5`) and the open items (`pending`) |
 | `dft/` | the project's test generators (stuck-at faults, fault simulation, SAT, chain test; transition faults on two frames, dynamic compaction, low-power fill), the pattern views (tester cycles, STIL, testbench), the pieces that run a set side by side, the test power measure and their make rules |
 | `eco/` | what a later metal-only change on this layout reuses (the route of changed nets with every other net held, the splice, blocked spare pins, the change's antenna and path checks, layout state procedures), the abstract compare against an earlier release with release 1.4's pins and straps (`release14_pins.lef`), and the mask compare |
-| `runs/` | the run table, a record of each run that decided something, the layout and clock slew pictures, and the recorded figures (`signoff.csv`) |
+| `runs/` | the run table, a record of each run that decided something, the layout and clock slew pictures of both macros, and the recorded figures (`signoff.csv`) |
