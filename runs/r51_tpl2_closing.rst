@@ -48,6 +48,10 @@ coverage, lines and branches     90%                            99.6%, 99.3% by 
 planted faults                   each caught                    5 of 5 of the derivative's own
 ================================ ============================== ============================================
 
+The main bench's twelve runs, as the sign-off run compiled them, take 21.5 s together on the derivative's RTL when
+run one after another (13.4 s on ``charlock_cpe``'s; measured beside a CI run), within the 40 s that the runs may
+take together.
+
 The equivalence check notes, as at the base, that 352 of its 14,134 compare points (the lanes' product registers)
 rest on 20,000 random cycles rather than a proof. The exceptions check lists the two multicycle paths of
 ``constraints/tpl2_reads.sdc`` as needing the project's own proof: the RTL assertions ``a_free_cycle`` and
