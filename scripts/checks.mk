@@ -521,6 +521,7 @@ make-nesting-check:
 	scripts/make_nesting_check.sh
 
 make-nesting-check-bad:
+	@mkdir -p $(BUILD)
 	! scripts/make_nesting_check.sh --bad > $(BUILD)/make_nesting_bad.log 2>&1
 	grep -q "^FAIL make nesting: charlock_cpe_tpl2 called from a make of charlock_cpe differs in .*FLOW_BUILD" $(BUILD)/make_nesting_bad.log
 	@echo "PASS make-nesting-check-bad: a build folder defaulted from the environment is found"
@@ -529,6 +530,7 @@ base-rtl-check:
 	scripts/base_rtl_check.sh
 
 base-rtl-check-bad:
+	@mkdir -p $(BUILD)
 	! scripts/base_rtl_check.sh --define > $(BUILD)/base_rtl_bad.log 2>&1
 	grep -q "^FAIL base-rtl: rtl/cpe_regs.sv" $(BUILD)/base_rtl_bad.log
 	@echo "PASS base-rtl-check-bad: the derivative's preprocessed RTL differs from release 1.8's"
