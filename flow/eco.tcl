@@ -306,11 +306,16 @@ if {$clock_slew > $clock_extracted_aim} {
 # The clk tree's balance on the extracted wiring, in a round of its own: the placement estimate that the tree stage
 # balanced on put some branches up to 0.1 ns off where the extraction finds them (R30), so a gated branch late by more
 # than the window moves a level up and an early one or an early ungated leaf takes a delay, and the changed clock
-# nets are routed and extracted again before the other repairs
-if {$spread > $clock_skew_target} {
+# nets are routed and extracted again before the other repairs. A move is judged by the arrival at the new net's
+# driver, without the new wire to the gate, so a design may take further rounds (clock_balance_rounds, 1 unless its
+# settings say otherwise) while the spread stays over the target, in which clock pins move only where
+# clock_balance_later_moves is set
+set balance_rounds [expr {[info exists clock_balance_rounds] ? $clock_balance_rounds : 1}]
+set balance_later_moves [expr {[info exists clock_balance_later_moves] ? $clock_balance_later_moves : 1}]
+for {set round 1} {$round <= $balance_rounds && $spread > $clock_skew_target} {incr round} {
     set before [layout_state]
     global_route -start_incremental
-    balance_gated_branches current
+    balance_gated_branches current [expr {$round == 1 || $balance_later_moves}]
     place_changed $before
     check_placement -verbose
     lappend rerouted {*}[unroute_changed $before]
@@ -320,8 +325,9 @@ if {$spread > $clock_skew_target} {
     corner_parasitics 5_3_eco_balanced
     set failing [expr {[eco_report $build/5_3_eco_balanced.rpt] + [llength $antenna_pins]}]
     lassign [clk_flop_spread] low high median
-    puts [format "eco: after balancing, clk flops arrive %.3f to %.3f ns, median %.3f, spread %.3f ns" $low $high \
-        $median [expr {$high - $low}]]
+    set spread [expr {$high - $low}]
+    puts [format "eco: after balancing (round %d), clk flops arrive %.3f to %.3f ns, median %.3f, spread %.3f ns" \
+        $round $low $high $median $spread]
 }
 
 # Repairs, each only where its check fails. Cells other than the new and resized ones stay where they are.

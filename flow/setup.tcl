@@ -414,7 +414,9 @@ proc pin_arrivals {pins} {
     }
     return [lsort -real $values]
 }
-proc balance_gated_branches {parasitics} {
+# With moves 0 no clock pin moves: only the delays are taken, whose effect the placement of a buffer beside the pin
+# bounds, where a move's new wire is not judged (a later round of the routed stage's balance)
+proc balance_gated_branches {parasitics {moves 1}} {
     set block [ord::get_db_block]
     if {$parasitics eq "placement"} { estimate_parasitics -placement }
     set gates {}
@@ -469,7 +471,7 @@ proc balance_gated_branches {parasitics} {
         # that have room under the fanout limit and a pin within reach
         set best -1
         set best_cost inf
-        for {set i 0} {$i < [llength $candidates]} {incr i} {
+        for {set i 0} {$moves && $i < [llength $candidates]} {incr i} {
             lassign [lindex $candidates $i] candidate arrival loads
             if {$candidate eq $net || $loads >= $::clock_cluster_size} continue
             set shift [expr {$pin_arrival - $arrival}]
@@ -490,7 +492,7 @@ proc balance_gated_branches {parasitics} {
         # With clock_raise_into_range set, a branch that arrives late and that no net brings within the window may
         # move to the net that brings its latest flop nearest the median while its earliest stays no sooner than the
         # block's earliest flop, which narrows the spread though the branch stays outside the window
-        if {$best < 0 && $high > $median + $::clock_branch_window && [info exists ::clock_raise_into_range] && \
+        if {$moves && $best < 0 && $high > $median + $::clock_branch_window && [info exists ::clock_raise_into_range] && \
                 $::clock_raise_into_range} {
             for {set i 0} {$i < [llength $candidates]} {incr i} {
                 lassign [lindex $candidates $i] candidate arrival loads

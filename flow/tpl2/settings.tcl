@@ -85,6 +85,14 @@ set clock_branch_reach 200.0
 # net to bring them within the window (R49 trial 3)
 set clock_raise_into_range 1
 set clock_delay_step 0.08
+# The routed stage's balance judges a move by the new net's driver, without the wire to the gate: in R51 the
+# self-test controller's gate moved to a net read 0.003 ns earlier and its flops came out 0.05 ns later, the latest of
+# the tree, and a one-flop leaf of the peak stage stayed the earliest (0.253 ns against 0.25). A second round judges
+# them again on the new extraction. Moves in later rounds swung the branches by up to 0.06 ns either way (R55 trial
+# 10, three rounds: 0.252, 0.297, 0.255 ns), so the second round takes only delays (trial 11: 0.246 ns). Judging a
+# move by the arrival at the candidate net's load nearest the gate made larger moves and 0.321 ns (trial 12)
+set clock_balance_rounds 2
+set clock_balance_later_moves 0
 set setup_margin 0.50
 set setup_uncertainty 0.255
 # R19's accumulator loop slack of lanes 0 to 15 less 0.05 ns (runs/r19_lane_slack.txt)
