@@ -207,15 +207,29 @@ POWER_LIBS = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 .PHONY: test-power
 
-$(POWER_BUILD)/obj/Vpower_tb: $(ATPG_NETLIST) dft/power_tb.sv tb/charlock_cpe_tb.sv $(PATTERN_CELLS)
+# Verilator dumps names that begin with an underscore only with --trace-underscore: without it charlock_cpe's dump
+# lacked 2,157 of its 34,954 driven nets, which test_power.py now refuses
+$(POWER_BUILD)/obj/Vpower_tb: $(ATPG_NETLIST) dft/power_tb.sv tb/charlock_cpe_tb.sv $(PATTERN_CELLS) dft/dft.mk
 	rm -rf $(POWER_BUILD)/obj && mkdir -p $(POWER_BUILD)
-	$(CHECK_COMPILE) $(addprefix +define+,$(DESIGN_DEFINES)) --trace --trace-depth 3 --top-module power_tb -Mdir $(POWER_BUILD)/obj dft/power_tb.sv tb/charlock_cpe_tb.sv \
+	$(CHECK_COMPILE) $(addprefix +define+,$(DESIGN_DEFINES)) --trace --trace-underscore --trace-depth 3 --top-module power_tb -Mdir $(POWER_BUILD)/obj dft/power_tb.sv tb/charlock_cpe_tb.sv \
 	  $(ATPG_NETLIST) $(PATTERN_MODELS) > $(POWER_BUILD)/build.log 2>&1 || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
 
 $(POWER_BUILD)/workload.vcd: $(POWER_BUILD)/obj/Vpower_tb
 	$(POWER_BUILD)/obj/Vpower_tb +test=workload +period_ns=7.6 +verilator+seed+1 +dump_from_ns=$(POWER_DUMP_FROM_NS) \
 	  +dump_file=$@ > $(POWER_BUILD)/workload.log 2>&1 || { tail -20 $(POWER_BUILD)/workload.log; exit 1; }
 	grep -q "^BENCH PASS" $(POWER_BUILD)/workload.log
+
+# The dump check on a copy of the workload dump's header without the input stage's nets: it must fail
+.PHONY: test-power-bad
+test-power-bad: $(POWER_BUILD)/workload.vcd
+	@mkdir -p $(POWER_BUILD)/bad
+	@awk '/^\$$enddefinitions/ {print; exit} !/^\$$var .*u_input\./ {print}' $(POWER_BUILD)/workload.vcd \
+	  > $(POWER_BUILD)/bad/workload_header.vcd
+	@! $(CHECK_PYTHON) dft/test_power.py $(ATPG_NETLIST) $(ATPG_LIBERTY) $(ATSPEED_BUILD) \
+	  $(POWER_BUILD)/bad/workload_header.vcd $(POWER_BUILD)/bad --spef $(POWER_SPEF) --sdc $(POWER_SDC) \
+	  --libs "$(POWER_LIBS)" --dump-only > $(POWER_BUILD)/bad/check.log 2>&1
+	@grep -q "^FAIL test power: .* are not in the workload dump" $(POWER_BUILD)/bad/check.log
+	@echo "PASS test-power-bad: the check fails on a workload dump without the input stage's nets"
 
 test-power: atspeed $(POWER_BUILD)/workload.vcd
 	@$(RUN_CHECK) test-power $(POWER_BUILD)/check.log '^launch|^workload|^flip|^shift' \

@@ -156,11 +156,9 @@ def shift_cases(gen, drivers, records, count):
     return cases, worst
 
 
-def workload_cases(vcd, drivers, circuit, scope, from_ns, to_ns, enable_drivers, flop_drivers, keep, weight, out):
-    """The workload's clk cycles between from_ns and to_ns, from one rising edge of clk to the next: for each its
-    switching nets, SRAM enables high and flip-flops switching, and the activity of the `keep` cycles that rank
-    highest by switching nets + weight x SRAM enables high. The dump's header is read here; its body, some 250
-    million lines, by dft/vcd_cycles.cpp."""
+def read_dump_header(vcd, drivers, circuit, scope):
+    """The dump's variables in the block's scope, each with the driver index of each bit (-1 for none), the clock's
+    code, the count of dumped bits that match no net, and the drivers whose nets the dump holds."""
     names, signals = drivers
     index_of_signal = {s: i for i, s in enumerate(signals)}
     c = circuit
@@ -168,6 +166,7 @@ def workload_cases(vcd, drivers, circuit, scope, from_ns, to_ns, enable_drivers,
     clock_code = None
     path = []
     unmatched = 0
+    dumped = set()
     with open(vcd) as handle:
         for line in handle:
             if line.startswith("$scope"):
@@ -194,6 +193,7 @@ def workload_cases(vcd, drivers, circuit, scope, from_ns, to_ns, enable_drivers,
                     indices.append(index_of_signal.get(signal, -1) if signal is not None else -1)
                     if signal is None:
                         unmatched += 1
+                dumped.update(i for i in indices if i >= 0)
                 codes.append(f"var {code} " + " ".join(str(i) for i in indices))
                 if name == "clk":
                     clock_code = code
@@ -202,6 +202,31 @@ def workload_cases(vcd, drivers, circuit, scope, from_ns, to_ns, enable_drivers,
                 break
     if clock_code is None:
         raise SystemExit("FAIL test power: no clk in the workload dump")
+    return codes, clock_code, unmatched, dumped
+
+
+def check_dump(header, drivers):
+    """Every driven net must be in the workload dump, or its switching would count as none. Verilator leaves out
+    names that begin with an underscore unless --trace-underscore is given, which dropped 2,157 of charlock_cpe's
+    34,954 driven nets, 1,917 of them flip-flop outputs, from release 1.9's first dumps."""
+    names = drivers[0]
+    missing = [names[i] for i in range(len(names)) if i not in header[3]]
+    if missing:
+        flops = sum(1 for name in missing if re.search(r"/Q$", name))
+        raise SystemExit(f"FAIL test power: {len(missing)} of {len(names)} driven nets, {flops} of them flip-flop "
+                         f"outputs, are not in the workload dump, such as {', '.join(missing[:3])}")
+    return len(names)
+
+
+def workload_cases(vcd, drivers, header, circuit, from_ns, to_ns, enable_drivers, flop_drivers, keep, weight, out):
+    """The workload's clk cycles between from_ns and to_ns, from one rising edge of clk to the next: for each its
+    switching nets, SRAM enables high and flip-flops switching, and the activity of the `keep` cycles that rank
+    highest by switching nets + weight x SRAM enables high. The dump's header is read by read_dump_header; its body,
+    some 250 million lines, by dft/vcd_cycles.cpp."""
+    names, signals = drivers
+    index_of_signal = {s: i for i, s in enumerate(signals)}
+    c = circuit
+    codes, clock_code, unmatched, _ = header
     lines = [f"clock {clock_code}"] + codes
     lines += [f"sram {index_of_signal[s]}" for s in sorted(c.macro_loads) if s in index_of_signal]
     lines += [f"enable {i}" for i in sorted(enable_drivers)]
@@ -271,6 +296,7 @@ def main():
     parser.add_argument("--from-ns", type=float, default=0.0, help="the workload's traffic start")
     parser.add_argument("--to-ns", type=float, default=1e12, help="the workload's traffic end")
     parser.add_argument("--jobs", type=int, default=8, help="timer processes side by side")
+    parser.add_argument("--dump-only", action="store_true", help="only check that the dump holds every driven net")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -284,6 +310,10 @@ def main():
     gen = atspeed.AtSpeed(args.netlist, args.liberty, out / "model", 1, 1, None)
     gen.clock_sites = gen.clock_network()
     drivers = drivers_of(gen.circuit)
+    header = read_dump_header(args.workload_vcd, drivers, gen.circuit, args.scope)
+    say(f"workload dump: every one of the {check_dump(header, drivers)} driven nets is in it")
+    if args.dump_only:
+        return
     records = json.load(open(Path(args.atspeed_dir) / "patterns.json"))["patterns"]
     say(f"{len(drivers[0])} driven nets; {len(records)} at-speed patterns")
 
@@ -293,7 +323,7 @@ def main():
     enable_drivers = {index_of_signal[s] for _, _, s in gen.enables if s in index_of_signal}
     flops = {i for i, name in enumerate(drivers[0]) if re.search(r"/Q$", name)}
     scan_flops = len(gen.scan_flops)
-    cycles, workload, unmatched = workload_cases(args.workload_vcd, drivers, gen.circuit, args.scope, args.from_ns,
+    cycles, workload, unmatched = workload_cases(args.workload_vcd, drivers, header, gen.circuit, args.from_ns,
                                                  args.to_ns, enable_drivers, flops, WORKLOAD_MEASURED,
                                                  WORKLOAD_ENABLE_WEIGHT, out)
     if not cycles:

@@ -63,7 +63,8 @@ checks: $(MODE_SDCS)
 
 checks-bad: scan-check-bad xcheck-bad lane-slack-bad utilization-bad sram-cone-check-bad tm2-check-bad port-path-bad \
             cell-kinds-bad clock-gating-bad spare-check-bad version-ties-bad clock-tree-bad overflow-bad views-check-bad \
-            port-margin-bad overflow-report-bad lane-compare-bad lef-compare-bad window-check-bad scan-enable-settle-bad
+            port-margin-bad overflow-report-bad lane-compare-bad lef-compare-bad window-check-bad scan-enable-settle-bad \
+            test-power-bad
 
 # The checks that the placed design can take before the final layout exists
 checks-placed:
