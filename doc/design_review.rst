@@ -517,16 +517,16 @@ when the run that covers it has passed, and the status names that run (see ``run
        (1,910.88 x 1,273.86 um, core 1.505), so the goal fell 3.3% short of the die.
      - Worked out on the die, 1,842.72 x 1,228.50 um from the first synthesis at 53%; a goal of the derivative's
        configuration, which the lock takes over at the next review.
-     - the floorplan check and ``die_area_um2`` in the closing run (R51)
-     - closed (R51)
+     - the floorplan check and ``die_area_um2`` in the closing runs (R51, and R55 on the layout that replaced it)
+     - closed (R51, R55)
    * - CR9-4
      - medium
      - The goals were copied from release 1.8: the 1024x64 read costs 91.83 pJ against 68.90 pJ, about 0.75 mW more
        at one read every four cycles, past R45's 0.58 mW of room, while the removed collars, observe trees and pin
        registers left the size goals 931 cells and 5,338 um2 loose.
      - Power at most 43.5 mW, cells at most 34,900 and cell area at most 577,000 um2, with the size table by unit.
-     - the closing run's goals and the size table in the specification (R51)
-     - closed (R51)
+     - the closing runs' goals (R51, and R55 on the layout that replaced it) and the size table in the specification
+     - closed (R51, R55)
    * - CR9-5
      - medium
      - The release mutant draw meets 26 of 30 exactly, the changed RTL makes a new draw, and the new cases were

@@ -521,14 +521,14 @@ x = 58.44 + 60k um, ``VSS`` at x = 28.44 + 60k um, 30 and 31 straps) over the co
 The static drop with the supply taken in at y = 307 and 921 um on every strap is 0.160% on the bench workload and
 0.131% in the self-test (R51).
 
-Clocks and port margins. The Liberty views give ``clk`` insertion from 1.138 to 1.702 ns at the slow corner and
-0.505 to 0.747 ns at the fast one, and ``pclk`` 0.760 to 0.869 and 0.331 to 0.370 ns; the early end of ``clk`` is the
+Clocks and port margins. The Liberty views give ``clk`` insertion from 1.137 to 1.702 ns at the slow corner and
+0.505 to 0.747 ns at the fast one, and ``pclk`` 0.761 to 0.867 and 0.331 to 0.370 ns; the early end of ``clk`` is the
 spectrum SRAMs' clock pins, which lead the flops by up to 0.34 ns for hold at their inputs. The template SRAMs'
 clock pins lie within the flops' window, since their reads take two cycles. As for ``charlock_cpe``, the chip must
 balance each clock pin to its largest insertion delay. At that balance point every port group keeps its budget and
-at least 0.080 ns of hold at both corners (``make DESIGN=charlock_cpe_tpl2 views-check``, R51): the spectrum input
-leaves 0.525 ns of setup beyond its share and 0.308 ns of hold at the fast corner (0.066 ns if the chip balanced to
-the earliest pin instead), ``m_axis_tready`` 1.364 ns beyond its share, and the results' outputs 1.764 ns and 0.337
+at least 0.080 ns of hold at both corners (``make DESIGN=charlock_cpe_tpl2 views-check``, R55): the spectrum input
+leaves 0.526 ns of setup beyond its share and 0.309 ns of hold at the fast corner (0.067 ns if the chip balanced to
+the earliest pin instead), ``m_axis_tready`` 1.363 ns beyond its share, and the results' outputs 1.764 ns and 0.337
 ns.
 
 Scan and production test. Eight chains as in ``charlock_cpe``, of 606, 602, 602, 602, 602, 602 and 597 flops on
@@ -536,8 +536,8 @@ Scan and production test. Eight chains as in ``charlock_cpe``, of 606, 602, 602,
 ``charlock_cpe``'s: the chain test and stuck-at set, the at-speed set with two pulses of the tested grade, and the
 memory self-test, whose run of all four SRAMs takes 90,138 cycles (0.685 ms at 7.60 ns). The pattern sets are made
 from the derivative's own final netlist (``make DESIGN=charlock_cpe_tpl2 atpg atspeed``, in ``build/tpl2/atpg`` and
-``build/tpl2/atspeed``). On the closing layout (R51) the stuck-at set has 1,346 patterns in 818,242 tester cycles (32.7
-ms at 25 MHz) and the at-speed set 3,611 patterns in 2,196,094 cycles (87.8 ms): with the self-test, about 121 ms a
+``build/tpl2/atspeed``). On the closing layout (R55) the stuck-at set has 1,340 patterns in 814,600 tester cycles (32.6
+ms at 25 MHz) and the at-speed set 3,613 patterns in 2,197,310 cycles (87.9 ms): with the self-test, about 121 ms a
 die at 25 MHz, against about 138 ms for ``charlock_cpe``.
 
 Hand-off views. ``make DESIGN=charlock_cpe_tpl2 final views`` writes the GDS, the LEF, Liberty at the slow and fast

@@ -8,8 +8,10 @@ Release 1.9 adds a second macro, ``charlock_cpe_tpl2``, for a sensor chip that w
 larger macros and a smaller outline: its template store is two 1024x64 SRAMs, read in two cycles, on a die of
 1,842.72 x 1,228.50 um (2.264 mm2). It is built from the same RTL with ``CPE_TPL2`` defined. ``charlock_cpe`` itself
 stays release 1.8's: its preprocessed RTL is release 1.8's text (``make base-rtl-check``), and its final DEF,
-rebuilt through the changed flow, is release 1.8's byte for byte, as are its pattern sets (R52, R53). The
-derivative's closing run is R51 and the release record of both macros R52.
+rebuilt through the changed flow, is release 1.8's byte for byte, as are its pattern sets (R52, R53, R56). The
+derivative's closing run is R55, whose routed stage balances the ``clk`` tree in two rounds and brings its flop
+spread at the slow corner to 0.247 ns (R51's first closing layout had 0.253 ns against the bar of 0.25), and the
+release record of both macros R56.
 
 What software sees on ``charlock_cpe_tpl2``: ``ID`` 0x4351_0110; the self-test's ``SELECT``, ``DONE`` and ``FAIL``
 bits 2 and 3 are reserved and read 0, ``BIST_RESULT0`` and ``BIST_RESULT1`` give a 10-bit word address, and a test of
@@ -22,7 +24,12 @@ stuck-at set and an at-speed set of its own netlist (:doc:`integration`, ``charl
 
 What the project gained: the compiled pattern simulations run about 45 times faster, since the testbench's at-speed
 cycle had delays worked out at run time, which made the simulator run its general scheduler for every cycle of
-every set (R50); nothing of release 1.8's design was at fault.
+every set (R50); nothing of release 1.8's design was at fault. The test power check's workload dump left out every
+net whose name begins with an underscore (Verilator dumps them only with ``--trace-underscore``): at
+``charlock_cpe`` 2,157 of 34,954 driven nets, 1,917 of them flip-flop outputs, so release 1.8's workload cycles were
+measured low and its check was stricter than it meant to be. The dump now holds every net, the check fails when one
+is missing (``make test-power-bad``), and ``charlock_cpe``'s figures are measured again (R56); its design and
+pattern sets are unchanged.
 
 Release 1.8
 -----------

@@ -562,6 +562,10 @@ it where the generator's two frames give it another value, or an unknown one (co
 the launch pulse passes switches twice, and a net that drives an SRAM input has its value's duty. The bench workload's
 cycles come from its run on the same netlist, every cycle of its traffic; the cycles with the most switching nets
 and SRAM accesses are measured the same way, and the worst pattern must stay at or under the workload's worst cycle.
+Every driven net of the netlist must be in the workload's dump, or the check fails: Verilator dumps names that begin
+with an underscore only with ``--trace-underscore``, and without it ``charlock_cpe``'s dump lacked 2,157 of its
+34,954 driven nets, 1,917 of them flip-flop outputs, so that its workload cycles were measured low until release 1.9
+(R55; the derivative's names all carry the ``u_cpe.`` prefix and were complete).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1106,10 +1110,16 @@ tree came out 9 ps tighter (R49 trials 4 and 9). Their reads keep over 1 ns eith
 folded into its own, so that no gate stands behind another (R49 trial 2 had its flops 0.1 ns behind all others).
 Where the routed stage's balance finds a late gated branch that no net brings within its window, it may move the
 branch to the net that brings its latest flop nearest the median while its earliest stays after the block's earliest
-flop (``clock_raise_into_range``), and the routed stage's clock slew aim is 0.105 ns. The closing layout has every
-``clk`` flop between 1.583 and 1.836 ns at the slow corner, a spread of 0.253 ns against the bar of 0.25 ns, which
-stays open (``signoff/pending``, R49), and its worst tree pin at 130 ps, within the bar. The spectrum SRAMs' clock
-pins lead the flops by 0.34 ns at most, against the 0.80 ns that the window allows.
+flop (``clock_raise_into_range``), and the routed stage's clock slew aim is 0.105 ns. The routed stage judges a move
+by the arrival at the new net's driver, which leaves out the new wire to the gate: on R51's layout the self-test
+controller's gate moved to a net read 0.003 ns earlier and its flops came out 0.05 ns later, the latest of the tree,
+while a leaf of one peak stage flop stayed the earliest, a spread of 0.253 ns. The derivative's routed stage
+therefore balances in two rounds, each on a new extraction, and the second takes only delays ahead of early leaves
+and gates (``clock_balance_rounds``, ``clock_balance_later_moves``), whose effect a buffer beside the pin bounds;
+moves in later rounds swung branches by up to 0.06 ns either way (R55 trials 10 to 12). The closing layout (R55) has
+every ``clk`` flop between 1.589 and 1.836 ns at the slow corner, a spread of 0.247 ns against the bar of 0.25 ns,
+and its worst tree pin at 130 ps, within the bar. The spectrum SRAMs' clock pins lead the flops by 0.35 ns at most,
+against the 0.80 ns that the window allows.
 
 Size
 ~~~~
@@ -1141,8 +1151,8 @@ The template store loses two collars, two SRAMs' pin and capture registers and h
 cells), and its macros shrink by 72,518 um2. The register file's self-test result fields drop from six to four, and
 the tap broadcast selects between two capture words instead of four. The self-test controller gains the free cycle's
 flag, gate and tags. The layout adds 5,762 cells against synthesis (release 1.8: 5,523), most of the difference in
-hold buffers at the SRAMs' inputs (831 against 473), since the template SRAMs are clocked on their leaves. The closing
-layout has 34,459 placed cells, against the goal of 34,900 (R49 trial 9).
+hold buffers at the SRAMs' inputs (831 against 473), since the template SRAMs are clocked on their leaves (R49
+trial 9). The closing layout has 34,456 placed cells, 5,759 over synthesis, against the goal of 34,900 (R55).
 
 Verification
 ------------

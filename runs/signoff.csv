@@ -45,8 +45,8 @@ charlock_cpe_tpl2,bench_cycles_per_point,128
 charlock_cpe_tpl2,bench_latency_cycles,156
 charlock_cpe_tpl2,bench_traffic_end_ns,1.02918e+06
 charlock_cpe_tpl2,bench_traffic_start_ns,778955
-charlock_cpe_tpl2,cell_area_um2,562444
-charlock_cpe_tpl2,clock_power,6.27842
+charlock_cpe_tpl2,cell_area_um2,562420
+charlock_cpe_tpl2,clock_power,6.29277
 charlock_cpe_tpl2,core_area_um2,2.189e+06
 charlock_cpe_tpl2,die_area_um2,2.26378e+06
 charlock_cpe_tpl2,excepted_endpoints,1666
@@ -55,8 +55,8 @@ charlock_cpe_tpl2,hold_slack_ns,0.128046
 charlock_cpe_tpl2,max_delays_ns,15
 charlock_cpe_tpl2,multicycles,3
 charlock_cpe_tpl2,period_ns,7.6
-charlock_cpe_tpl2,power_mw,43.2575
-charlock_cpe_tpl2,setup_slack_ns,0.516956
+charlock_cpe_tpl2,power_mw,43.2714
+charlock_cpe_tpl2,setup_slack_ns,0.518778
 charlock_cpe_tpl2,synth_cells,28681
 charlock_cpe_tpl2,timed_endpoints,38866
-charlock_cpe_tpl2,wire_length_um,2.52e+06
+charlock_cpe_tpl2,wire_length_um,2.52013e+06

@@ -98,56 +98,57 @@ The routed layout of `charlock_cpe_tpl2`, 1,842.72 x 1,228.50 um: both template 
 edge with their pins facing south, the spectrum SRAMs at the west end of the band below them with the input stage
 between, the lane grid, the peak and the output stages east of them, and the pins on `charlock_cpe`'s edges in its
 order. Red boxes are the self-test's collars and blue ones the observe points (`make DESIGN=charlock_cpe_tpl2
-picture`, run R51).
+picture`, run R55).
 
 ![Clock slew of the derivative at the slow corner](runs/clock_slew_tpl2.png)
 
 The derivative's `clk` tree pins at the slow corner, coloured as above (`make DESIGN=charlock_cpe_tpl2
-clock-slew-picture`, run R51): 5,019 of 6,807 pins under 80 ps, 1,769 from 80 to 110 ps, 19 from 110 to 130 ps and
+clock-slew-picture`, run R55): 5,026 of 6,817 pins under 80 ps, 1,770 from 80 to 110 ps, 21 from 110 to 130 ps and
 none over the bar; the worst is 130 ps.
 
 ### Targets and results
 
-The derivative's figures come from run R51 (`runs/r51_tpl2_closing.rst`): the layout that `make
-DESIGN=charlock_cpe_tpl2 final views` builds from `0f61329` at eight threads, `signoff run
-signoff/charlock_cpe_tpl2.toml --record` and `make DESIGN=charlock_cpe_tpl2 checks` on it, and from R52
-(`runs/r52_release.rst`), the release-mode run of both macros from a clean checkout. The bars are the
-specification's, as for `charlock_cpe`, with the derivative's own goals for its outline, cells, area and power.
+The derivative's figures come from run R55 (`runs/r55_tpl2_clock_balance.rst`): the layout that `make
+DESIGN=charlock_cpe_tpl2 final views` builds from `70e661d` at eight threads, with its routed stage's clock balance
+in two rounds, `signoff run signoff/charlock_cpe_tpl2.toml --record` and `make DESIGN=charlock_cpe_tpl2 checks` on
+it, and from R56 (`runs/r56_release.rst`), the release-mode run of both macros from a clean checkout. R51's layout,
+which missed the clock skew bar by 3 ps, is superseded. The bars are the specification's, as for `charlock_cpe`, with
+the derivative's own goals for its outline, cells, area and power.
 
 | Target | Specification | Measured (`charlock_cpe_tpl2`) | Run |
 |---|---|---|---|
-| function | `charlock_cpe`'s, with `ID` 0x4351_0110 and the self-test of four SRAMs | the sign-off bench (16 items) and the gate-level runs (24 items) pass; `equiv` and `rtl` match the netlist; the two-cycle read held by the assertions `a_free_cycle` and `a_capture_late` | R51 |
-| core clock `clk`, setup | 7.60 ns, at least +0.45 ns | WNS +0.517 ns, TNS 0 (the spectrum input, `s_axis_tuser`) | R51 |
-| hold, every corner and mode | at least +0.080 ns | WNS +0.128 ns at the fast corner | R51 |
-| `atspeed` and capture modes | as for `charlock_cpe` | `atspeed` setup +0.517 ns, hold +0.128 ns; capture setup +6.73 ns | R51 |
-| template reads | two cycles, the SRAM's read within them | multicycle 2 from each template SRAM's clock to its capture registers (`constraints/tpl2_reads.sdc`), held by the RTL assertions; the planted faults of the free cycle and the early capture caught | R51, `faults` |
-| stuck-at test coverage | at least 98% | 98.77%, fault coverage 94.94%; 1,346 patterns, 818,242 cycles (32.7 ms); serial simulation, 110 forced faults, swapped chain flops and STIL read-back pass | R51 |
-| at-speed test coverage | at least 85% | 95.29%, fault coverage 75.22%; 3,611 patterns (3,592 `clk`, 19 `pclk`), 2,196,094 cycles (87.8 ms); serial simulation with the inputs changed at the launch edge, 110 forced late transitions, the capture left out, swapped chain flops and STIL read-back pass | R51 |
-| test power | each launch cycle at most the workload's worst single cycle | worst launch cycle 38.40 mW (pattern 2280), mean 16.54 mW over all 3,611, against the workload's worst single cycle of 54.95 mW; scan flops switching at the launch edge 11.0% at worst and 2.6% on average; shift power 10.66 mW at 25 MHz | R52, `make test-power` |
-| production test time | recorded | stuck-at 32.7 ms, at-speed 87.8 ms, self-test 0.69 ms: about 121 ms a die at 25 MHz | R51 |
-| clock slew, every tree pin | at most 130 ps | `clk` 130 ps, `pclk` 94 ps at the slow corner | R51, `make clock-tree` |
-| clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns | **0.253 ns** (open, `signoff/pending`) and 1.836 ns at the slow corner in every mode; 0.164 and 0.115 ns at the typical and fast corners; `pclk` 0.074 ns | R51, R49 |
-| clock window | as for `charlock_cpe` | flops 1.583 to 1.836 ns; the template SRAMs' clock pins on their leaves, the spectrum SRAMs' at most 0.34 ns ahead as planned (at most 0.80) | R51 |
-| port hold, both corners | at least 0.080 ns | every port group | R51, `make views-check` |
-| global routing | no track over the adjusted capacity | none | R51, `make overflow` |
-| accumulator loop, every lane | at least R19's figure less 0.10 ns | every lane above, the closest 0.162 ns above (lane 0); worst +1.055 ns | R51, `make lane-compare` |
-| `m_axis_tready`, spectrum input | at least 0.80 ns beyond the share; recorded | 1.364 ns; 0.525 ns | R51, `make port-margin` |
-| pins | `charlock_cpe`'s edges and order | 207 signal pins in release 1.4's order on their edges | R51, `make pin-order` |
-| throughput, latency | 128 cycles a point, at most 160 cycles | 128, 156 | R51 bench |
-| die | 2,263,800 um2 (goal), 53% in the outline | 1,842.72 x 1,228.50 um, 2,263,781 um2; floorplan check 53.16%, final 58.61% | R51, `make utilization` |
-| placed cells | at most 34,900 (goal) | 34,459 | R51 |
-| cell area | at most 577,000 um2 (goal) | 562,444 um2 | R51 |
-| power | at most 43.5 mW (goal), bench workload at 7.60 ns | 43.26 mW at typical, clock 6.28 mW | R51 |
+| function | `charlock_cpe`'s, with `ID` 0x4351_0110 and the self-test of four SRAMs | the sign-off bench (16 items) and the gate-level runs (24 items) pass; `equiv` and `rtl` match the netlist; the two-cycle read held by the assertions `a_free_cycle` and `a_capture_late` | R55 |
+| core clock `clk`, setup | 7.60 ns, at least +0.45 ns | WNS +0.519 ns, TNS 0 (the spectrum input, `s_axis_tdata[60]`) | R55 |
+| hold, every corner and mode | at least +0.080 ns | WNS +0.128 ns at the fast corner | R55 |
+| `atspeed` and capture modes | as for `charlock_cpe` | `atspeed` setup +0.519 ns, hold +0.128 ns; capture setup +6.78 ns | R55 |
+| template reads | two cycles, the SRAM's read within them | multicycle 2 from each template SRAM's clock to its capture registers (`constraints/tpl2_reads.sdc`), held by the RTL assertions; the planted faults of the free cycle and the early capture caught | R55, `faults` |
+| stuck-at test coverage | at least 98% | 98.77%, fault coverage 94.94%; 1,340 patterns, 814,600 cycles (32.6 ms); serial simulation, 110 forced faults, swapped chain flops and STIL read-back pass | R55 |
+| at-speed test coverage | at least 85% | 95.29%, fault coverage 75.22%; 3,613 patterns (3,593 `clk`, 20 `pclk`), 2,197,310 cycles (87.9 ms); serial simulation with the inputs changed at the launch edge, 110 forced late transitions, the capture left out, swapped chain flops and STIL read-back pass | R55 |
+| test power | each launch cycle at most the workload's worst single cycle | worst launch cycle 38.06 mW (pattern 1520), mean 16.60 mW over all 3,613, against the workload's worst single cycle of 54.96 mW; scan flops switching at the launch edge 11.1% at worst and 2.6% on average, against 24.4% and 13.5% of the flops in a workload cycle; shift power 9.47 mW at 25 MHz | R55, `make test-power` |
+| production test time | recorded | stuck-at 32.6 ms, at-speed 87.9 ms, self-test 0.69 ms: about 121 ms a die at 25 MHz | R55 |
+| clock slew, every tree pin | at most 130 ps | `clk` 130 ps, `pclk` 94 ps at the slow corner | R55, `make clock-tree` |
+| clock skew and insertion | at most 0.25 ns over the flops and 1.87 ns | 0.247 ns and 1.836 ns at the slow corner in every mode (R51: 0.253 ns, over the bar); 0.164 and 0.115 ns at the typical and fast corners; `pclk` 0.071 ns | R55, `make clock-tree` |
+| clock window | as for `charlock_cpe` | flops 1.589 to 1.836 ns; the template SRAMs' clock pins on their leaves, the spectrum SRAMs' at most 0.35 ns ahead as planned (at most 0.80) | R55 |
+| port hold, both corners | at least 0.080 ns | every port group | R55, `make views-check` |
+| global routing | no track over the adjusted capacity | none | R55, `make overflow` |
+| accumulator loop, every lane | at least R19's figure less 0.10 ns | every lane above, the closest 0.162 ns above (lane 0); worst +1.055 ns | R55, `make lane-compare` |
+| `m_axis_tready`, spectrum input | at least 0.80 ns beyond the share; recorded | 1.363 ns; 0.526 ns | R55, `make port-margin` |
+| pins | `charlock_cpe`'s edges and order | 207 signal pins in release 1.4's order on their edges | R55, `make pin-order` |
+| throughput, latency | 128 cycles a point, at most 160 cycles | 128, 156 | R55 bench |
+| die | 2,263,800 um2 (goal), 53% in the outline | 1,842.72 x 1,228.50 um, 2,263,781 um2; floorplan check 53.16%, final 58.60% | R55, `make utilization` |
+| placed cells | at most 34,900 (goal) | 34,456 | R55 |
+| cell area | at most 577,000 um2 (goal) | 562,420 um2 | R55 |
+| power | at most 43.5 mW (goal), bench workload at 7.60 ns | 43.27 mW at typical, clock 6.29 mW | R55 |
 | self-test power | within 43.5 mW | 12.37 mW (one template SRAM and one spectrum SRAM at a time), static drop 0.131% | R51, `charlock_cpe_tpl2_bist` |
-| static IR drop | 3% a rail | 0.160% | R51 |
-| full scan | every functional flop | 4,301 flops in 8 chains (606, 602 x 5, 597, 88); shift simulated | R51, `make scan-check` |
-| clock gating | at least 91% | 91.7% | R51, `make clock-gating` |
-| version field | 0x01 from the tie pairs | 0x01 | R51, `make version-ties` |
-| spare cells | as for `charlock_cpe` | 252 cells, 24 flops, twelve groups; every control cell within 194.5 um of a spare flop | R51, `make spare-check` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: 862 KLayout rules of the main and extra decks, no marker | R51, R52, R54 |
-| coverage | 90% of lines and branches | 99.6% and 99.3% by the main bench alone | R51 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (draw at the release, R49: 29 of 30, 18 of 20) | R51, R49 |
-| planted faults | each caught | 5 of 5 of the two-cycle read's | R51, `faults` |
+| static IR drop | 3% a rail | 0.160% | R55 |
+| full scan | every functional flop | 4,301 flops in 8 chains (606, 602 x 5, 597, 88); shift simulated | R55, `make scan-check` |
+| clock gating | at least 91% | 91.7% | R55, `make clock-gating` |
+| version field | 0x01 from the tie pairs | 0x01 | R55, `make version-ties` |
+| spare cells | as for `charlock_cpe` | 252 cells, 24 flops, twelve groups; every control cell within 194.5 um of a spare flop | R55, `make spare-check` |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: 862 KLayout rules of the main and extra decks, no marker | R55, R56, R54 |
+| coverage | 90% of lines and branches | 99.6% and 99.3% by the main bench alone | R55 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (draw at the release, R49: 29 of 30, 18 of 20) | R55, R49 |
+| planted faults | each caught | 5 of 5 of the two-cycle read's | R55, `faults` |
 
 ## Status
 
