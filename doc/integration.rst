@@ -519,7 +519,7 @@ the positions are its own (``make pin-order`` compares them with release 1.4's a
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps of 4.0 um at ``charlock_cpe``'s pitch and offsets (``VDD`` at
 x = 58.44 + 60k um, ``VSS`` at x = 28.44 + 60k um, 30 and 31 straps) over the core's height; nothing lies on TopMetal2.
 The static drop with the supply taken in at y = 307 and 921 um on every strap is 0.160% on the bench workload and
-0.131% in the self-test (R51).
+0.131% in the self-test (R55).
 
 Clocks and port margins. The Liberty views give ``clk`` insertion from 1.137 to 1.702 ns at the slow corner and
 0.505 to 0.747 ns at the fast one, and ``pclk`` 0.761 to 0.867 and 0.331 to 0.370 ns; the early end of ``clk`` is the

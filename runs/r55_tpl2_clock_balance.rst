@@ -127,6 +127,10 @@ Project checks (excerpt)::
     PASS test power: every launch cycle at most the workload's worst cycle
     PASS scan-enable-settle: 34.356 ns to spare of the 40.0 ns settle time, with 1 ns for the setup
 
+The self-test's power configuration on the same layout (``signoff run signoff/charlock_cpe_tpl2_bist.toml --only
+power,ir -j 8``): 12.38 mW over the self-test's run at 7.60 ns (R51: 12.37 mW), static drop 0.126% on ``VDD`` and
+0.131% on ``VSS``.
+
 Every one of the 88 project check lines passed, none open (``signoff/pending`` is empty); the make exited 0 in 38
 minutes.
 

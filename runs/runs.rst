@@ -579,3 +579,13 @@ of each run is in the file named in the last column.
      - 0
      - 
      - ``r54_tpl2_extra_drc.rst``
+   * - R55
+     - ``70e661d``
+     - ``charlock_cpe_tpl2``: routed balance trials 10 to 12, then the closing run with the balance in two rounds: ``signoff run --record`` SIGNOFF PASS, every project check passing (clock skew 0.247 ns); the workload dump's missing nets found at the base
+     - +0.519
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 34,456, 562,420 um2
+     - ``r55_tpl2_clock_balance.rst``

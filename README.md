@@ -139,7 +139,7 @@ the derivative's own goals for its outline, cells, area and power.
 | placed cells | at most 34,900 (goal) | 34,456 | R55 |
 | cell area | at most 577,000 um2 (goal) | 562,420 um2 | R55 |
 | power | at most 43.5 mW (goal), bench workload at 7.60 ns | 43.27 mW at typical, clock 6.29 mW | R55 |
-| self-test power | within 43.5 mW | 12.37 mW (one template SRAM and one spectrum SRAM at a time), static drop 0.131% | R51, `charlock_cpe_tpl2_bist` |
+| self-test power | within 43.5 mW | 12.38 mW (one template SRAM and one spectrum SRAM at a time), static drop 0.131% | R55, `charlock_cpe_tpl2_bist` |
 | static IR drop | 3% a rail | 0.160% | R55 |
 | full scan | every functional flop | 4,301 flops in 8 chains (606, 602 x 5, 597, 88); shift simulated | R55, `make scan-check` |
 | clock gating | at least 91% | 91.7% | R55, `make clock-gating` |
