@@ -70,9 +70,9 @@ in release 1.6. The block draws 42.42 mW at 7.60 ns on the bench's functional wo
 mW of it in the clock trees (run R45; 42.67 and 6.33 mW in release 1.7). The memory self-test draws 25.11 mW over the
 test of all six SRAMs at 7.60 ns (``signoff/charlock_cpe_bist.toml``, its own ``power`` and ``ir`` checks, R45), with
 a static drop of 0.095% (1.13 mV), so the supply and grid that serve the function serve the self-test too. In the at-speed test, a pattern's launch cycle draws 19.4 mW on average and
-48.5 mW at worst at 7.60 ns (the open timer at the typical corner, every pattern's cycle alone), within the 51.1 mW of
-the bench workload's worst single cycle measured the same way, and the shift at 25 MHz about 9.5 mW (run R47,
-``make test-power``); the chip's supply must serve the workload's worst cycle in any case. A chip grid that
+48.5 mW at worst at 7.60 ns (the open timer at the typical corner, every pattern's cycle alone), within the 55.9 mW of
+the bench workload's worst single cycle measured the same way, and the shift at 25 MHz about 9.5 mW (run R56,
+``make test-power``; release 1.8's 51.1 mW came from a workload dump that lacked 2,157 nets, R55); the chip's supply must serve the workload's worst cycle in any case. A chip grid that
 joins each strap at least that often keeps the macro's share of the drop at that level. The chip's own drop adds to
 this, so the chip's budget for the supply must leave the macro that share.
 

@@ -589,3 +589,23 @@ of each run is in the file named in the last column.
      - 0
      - 34,456, 562,420 um2
      - ``r55_tpl2_clock_balance.rst``
+   * - R56
+     - ``0a75ff7``
+     - clean checkout, ``make signoff --release``: SIGNOFF PASS for both macros, DEFs equal to R45's and R55's, pattern sets equal to R47's and R55's; every project check passing at both
+     - +0.629 / +0.519
+     - 0
+     - +0.131 / +0.128
+     - 0
+     - 0
+     - 34,869 / 34,456
+     - ``r56_release.rst``
+   * - R57
+     - ``70e661d``
+     - the kit's extra DRC rules on the derivative's GDS (R55's): no marker of 862 rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r57_tpl2_extra_drc.rst``

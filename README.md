@@ -49,7 +49,7 @@ figures (R52), so they stand for `charlock_cpe` in release 1.9.
 | capture mode | both clocks at 25 MHz | setup +6.34 ns, hold +0.131 ns | R45 |
 | at-speed test coverage | at least 85%, launch-on-capture detections only | 94.44%, fault coverage 74.32%, of 203,180 transition faults after collapsing (246,468 before); chain 19,378, clock 11,474, held 1,798, tied 10,222, unused 60 and redundant 345 left out of both sides | R47, `make atspeed-coverage` |
 | at-speed patterns | recorded, simulated serially, late transitions forced, capture left out, swapped chain | 3,965 patterns (3,943 `clk`, 22 `pclk`), 2,506,510 tester cycles (100.3 ms at 25 MHz); every pattern passes serially on the final netlist with the inputs changed at each launch edge; 110 forced late transitions each fail a strobe; the set fails without its capture pulses and with two chain flops swapped; the STIL view of both sets reads back; the same files at six and eight worker processes (R46, R47) | R47, R46 |
-| test power | each launch cycle at most the workload's worst single cycle, timer at typical and 7.60 ns | worst launch cycle 48.48 mW (pattern 3761), mean 19.40 mW over all 3,965, against the workload's worst single cycle of 51.05 mW (of 32,924 cycles of its traffic); scan flops switching at the launch edge 10.7% at worst and 2.2% on average, against 14.3% and 9.1% of the flops in a workload cycle; shift power 9.45 mW at 25 MHz | R47, `make test-power` |
+| test power | each launch cycle at most the workload's worst single cycle, timer at typical and 7.60 ns | worst launch cycle 48.48 mW (pattern 3761), mean 19.40 mW over all 3,965, against the workload's worst single cycle of 55.92 mW (of 32,924 cycles of its traffic); scan flops switching at the launch edge 10.7% at worst and 2.2% on average, against 23.5% and 12.9% of the flops in a workload cycle; shift power 9.45 mW at 25 MHz. R47 had measured the workload on a dump that lacked 2,157 of the 34,954 driven nets (51.05 mW, 14.3% and 9.1%); the dump is now complete (R55) | R56, `make test-power` |
 | stuck-at test coverage | at least 98% | 98.27%, fault coverage 94.47%, of 179,550 faults after collapsing; 1,488 patterns (1,451 `clk`, 37 `pclk`), 940,196 cycles (37.6 ms); every pattern passes serially; 110 forced faults each fail a strobe; swapped chain flops fail the set; STIL reads back; the chain test strobes every value that the good machine knows | R45, `make atpg-coverage` |
 | production test time | recorded | chain test and stuck-at set 37.6 ms, at-speed set 100.3 ms (2,506,510 cycles), self-test 0.23 ms at 7.60 ns: about 138 ms a die at 25 MHz | R45 |
 | clock slew, every tree pin | at most 130 ps, every corner, both clocks, every mode | `clk` 125 ps, `pclk` 104 ps at the slow corner (release 1.7: 152 and 135) | R45, `make clock-tree` |
@@ -145,7 +145,7 @@ the derivative's own goals for its outline, cells, area and power.
 | clock gating | at least 91% | 91.7% | R55, `make clock-gating` |
 | version field | 0x01 from the tie pairs | 0x01 | R55, `make version-ties` |
 | spare cells | as for `charlock_cpe` | 252 cells, 24 flops, twelve groups; every control cell within 194.5 um of a spare flop | R55, `make spare-check` |
-| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: 862 KLayout rules of the main and extra decks, no marker | R55, R56, R54 |
+| DRC and LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: 862 KLayout rules of the main and extra decks, no marker | R55, R56, R57 |
 | coverage | 90% of lines and branches | 99.6% and 99.3% by the main bench alone | R55 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (draw at the release, R49: 29 of 30, 18 of 20) | R55, R49 |
 | planted faults | each caught | 5 of 5 of the two-cycle read's | R55, `faults` |
@@ -153,27 +153,31 @@ the derivative's own goals for its outline, cells, area and power.
 ## Status
 
 Release 1.9, `charlock_cpe`: the sign-off command gives SIGNOFF PASS in release mode on a clean checkout of
-`61f49bd` (R52), every project check passes, and `signoff/pending` lists nothing for it. Its layout is release 1.8's,
-rebuilt through the changed flow to R45's final DEF byte for byte, and its stuck-at and at-speed sets are R47's byte
-for byte (R52, R53); its preprocessed RTL is release 1.8's text (`make base-rtl-check`).
+`0a75ff7` (R56), every project check passes, and `signoff/pending` is empty. Its layout is release 1.8's, rebuilt
+through the changed flow to R45's final DEF byte for byte, and its stuck-at and at-speed sets are R47's byte for
+byte (R52, R53, R56); its preprocessed RTL is release 1.8's text (`make base-rtl-check`). Its test power is measured
+again on a complete workload dump (the workload's worst cycle 55.92 mW against R47's 51.05 mW, which lacked 2,157
+nets; the launch cycles are R47's), and still passes (R55, R56).
 
 Release 1.9, `charlock_cpe_tpl2`: the sign-off command gives SIGNOFF PASS in release mode on the same clean checkout
-(R52), on R51's layout rebuilt byte for byte, and the kit's extra DRC rules pass on its GDS (862 rules, no marker,
-R54). Every project check passes but one: the `clk` tree's flop spread at the slow corner, 0.253 ns against the bar of
-0.25 ns in all four modes, which stays open under its row in `signoff/pending` with its best figure (R49 gives the
-causes, the attempts and what was not tried), and which `make checks` reports as open. The typical and fast corners
-and the `pclk` tree meet every bar, setup keeps +0.517 ns and hold +0.128 ns, and the tree's worst pin is at the slew
-bar, 130 ps. `make signoff` exits 0 over both macros (R52).
+(R56), on R55's layout rebuilt byte for byte, and every project check passes, the clock tree's too: the `clk` flop
+spread at the slow corner is 0.247 ns against the bar of 0.25 ns in all four modes, since the routed stage balances
+the tree in two rounds (R55; R51's layout had 0.253 ns). Setup keeps +0.519 ns and hold +0.128 ns, and the tree's
+worst pin is at the slew bar, 130 ps. The kit's extra DRC rules pass on its GDS (R57). `make signoff` exits 0 over
+both macros (R56).
 
-Open or unchecked for the derivative, besides `charlock_cpe`'s list below: the clock skew above; two surviving
-control mutants, 97 (register writes waiting also for the array's read of the next cycle, which only delays them) and
-103 (the first-beat rule's word compare, as at the base), with no killing test (R49); the two-cycle read's
-multicycle paths rest on the RTL assertions and the SRAM model's complement word in both benches, not on a formal
-proof; the 1024x64's read time is taken from the kit's Liberty table, which the project's SRAM model follows only
-in its cycle count; the faults that its SRAMs block (1,980 stuck-at and 3,087 transition faults after collapsing) are
-reached by the self-test, not counted; and four of the project checks' bad inputs are the base's alone (R51). The
-base's release draw reaches a control mutant anew (98, which half a line abort is charged to), at 26 of 30 and 18 of
-20 (R49, R52).
+Open or unchecked for the derivative, besides `charlock_cpe`'s list below: two surviving control mutants, 97
+(register writes waiting also for the array's read of the next cycle, which only delays them: by reasoning, one
+`clk` cycle that reaches the ports only through the APB handshake's `pclk` edges, not measured) and 103 (the first-beat rule's word compare, as
+at the base), with no killing test (R49); the two-cycle read's multicycle paths rest on the RTL assertions and the
+SRAM model's complement word in both benches, not on a formal proof (the RTL's assertions are in a form that the
+synthesis front end's formal flow does not read, and a proof would need the sequencer's and the self-test
+controller's schedules and the relation of the two resets; not attempted); the 1024x64's read time is taken from
+the kit's Liberty table, which the project's SRAM model follows only in its cycle count; the faults that its SRAMs
+block (1,980 stuck-at and 3,087 transition faults after collapsing) are reached by the self-test, not counted; the
+clock skew's margin is 3 ps; and four of the project checks' bad inputs are the base's alone (R51). The base's
+release draw reaches a control mutant anew (98, which half a line abort is charged to), at 26 of 30 and 18 of 20
+(R49, R52).
 
 Open or unchecked for `charlock_cpe` (release 1.8's list): metal fill and density (the chip's); at-speed tests other
 than launch on capture (launch on shift, small-delay patterns that choose long paths); the faults that the SRAMs
@@ -192,12 +196,13 @@ the whole run (`[decks] extra_rules = false`, as at a release of over 10,000 cel
 Release 1.9 is built from a clean checkout by `make signoff` at eight threads, which signs off `charlock_cpe` and
 then `charlock_cpe_tpl2`; `make DESIGN=charlock_cpe_tpl2 final views` builds the derivative's layout and views alone
 in `build/tpl2/`, and `make DESIGN=charlock_cpe_tpl2 atpg atspeed` its pattern sets. The derivative's RTL is
-`e46da12`, its closing layout `0f61329` (R51), and the release run R52 (`runs/r52_release.rst`) ran `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of `61f49bd`: SIGNOFF PASS in release mode for both macros, the base's
-final DEF equal to R45's (`7c7e8b98`) and the derivative's to R51's (`cd5873c6`), every project check passing but the derivative's listed clock skew, and the make exiting 0 in 79
-minutes. Later commits change
-the run records and documents only. What changed for software and for the chip
-is in `doc/release_notes.rst`, `doc/interface.rst` and `doc/integration.rst`.
+`e46da12` and its closing layout `70e661d` (R55), whose routed stage balances the clock tree in two rounds; R51
+(`0f61329`) was its first closing layout. The release run R56 (`runs/r56_release.rst`) ran `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `0a75ff7`: SIGNOFF PASS in release mode for both macros, the base's
+final DEF equal to R45's (`7c7e8b98`) and the derivative's to R55's (`aeddbf32`), every project check passing at
+both, and the make exiting 0. R52 was the release run of the first closing layout. Later commits change the run
+records and documents only. What changed for software and for the chip is in `doc/release_notes.rst`,
+`doc/interface.rst` and `doc/integration.rst`.
 
 ## Release 1.8
 
