@@ -500,8 +500,8 @@ when the run that covers it has passed, and the status names that run (see ``run
        blocks, and the base's preprocessed RTL stays release 1.8's.
      - ``make base-rtl-check`` (every base file preprocesses to release 1.8's text) and ``make base-rtl-check-bad``;
        the base's final DEF rebuilt through the changed flow, equal to R45's byte for byte, and its pattern sets equal
-       to R47's, with SIGNOFF PASS in release mode on a clean checkout (R52, R53)
-     - closed (R52, R53)
+       to R47's, with SIGNOFF PASS in release mode on a clean checkout (R52, R53, R56)
+     - closed (R52, R53, R56)
    * - CR9-2
      - medium
      - The request asked for a design fault behind the slow netlist simulation to be fixed, while the base may not

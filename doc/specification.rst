@@ -1256,7 +1256,7 @@ them apart:
   peak stage reads them only after a pass of a new point has captured them again.
 
 Release 1.9's RTL, with the derivative's ``ifdef`` blocks, gives a new draw at both macros (R49, and the same in the
-release run R52). At ``charlock_cpe`` the main bench alone catches 26 of 30 and 18 of 20: the four survivors above,
+release runs R52 and R56). At ``charlock_cpe`` the main bench alone catches 26 of 30 and 18 of 20: the four survivors above,
 101 (``!next_possible`` inverted, as above) and 98, ``u_sequencer.latest_half_q`` inverted where a spectrum completes,
 which changes only which half a line abort after the latest spectrum is charged to, an ordering the locked bench never
 provokes. At ``charlock_cpe_tpl2`` it catches 30 of 30 (one set aside by the command's rule) and 18 of 20, with these

@@ -37,8 +37,9 @@ checks' own commits follow it), and R47 (`runs/r47_release.rst`), which built ev
 clean checkout of `61b4ec9`, the release commit: its layout is R45's byte for byte, and the at-speed set and the test
 power are its own. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 parasitics extracted from the layout; hold is also checked at the fast corner. Release 1.7's figures (R41) are given
-beside them. Release 1.9 rebuilds this layout and both pattern sets byte for byte, and its release run gives the same
-figures (R52), so they stand for `charlock_cpe` in release 1.9.
+beside them. Release 1.9 rebuilds this layout and both pattern sets byte for byte, and its release runs give the same
+figures (R52, R56), so they stand for `charlock_cpe` in release 1.9, but for the test power's workload, which is now
+measured on a complete dump (R56).
 
 | Target | Specification | Measured (release 1.8) | Run |
 |---|---|---|---|
