@@ -211,6 +211,17 @@ fails = "bench"
 patch = "tests/faults/bist_start_while_enabled.patch"
 fails = "bench"
 
+# A partial spectrum held by a cleared CTRL.ENABLE
+[[fault]]
+# counted by STATUS.BUSY
+patch = "tests/faults/busy_counts_held_spectrum.patch"
+fails = "bench"
+
+[[fault]]
+# not guarding a self-test start
+patch = "tests/faults/bist_start_while_held.patch"
+fails = "bench"
+
 # The kit's extra rules run flat, one part to a core, and take almost two hours on this 2.4 mm2 layout, the latch-up
 # part most of it. They are left out of the routine run as at a release of over 10,000 cells; a DRC run with them
 # passed on the signed-off layout (run R9).

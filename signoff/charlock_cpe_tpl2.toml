@@ -176,5 +176,16 @@ fails = "bench"
 patch = "tests/faults/tpl2_id_device.patch"
 fails = "bench"
 
+# A partial spectrum held by a cleared CTRL.ENABLE
+[[fault]]
+# counted by STATUS.BUSY
+patch = "tests/faults/busy_counts_held_spectrum.patch"
+fails = "bench"
+
+[[fault]]
+# not guarding a self-test start
+patch = "tests/faults/bist_start_while_held.patch"
+fails = "bench"
+
 [decks]
 extra_rules = false
