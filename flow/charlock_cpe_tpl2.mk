@@ -43,6 +43,11 @@ ATSPEED_BUILD := $(FLOW_BUILD)/atspeed
 POWER_BUILD := $(FLOW_BUILD)/test_power
 VERSION_EXPECTED := 0x01
 SRAM_CONE_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
+# A register access waits for the array's read of the next cycle, which comes from the next state of the
+# sequencer, the input stage's completed spectrum and the output stage's pointers. That term reaches the template
+# address and the memory and read enables alone and is masked for writes, so a core reset can change only a
+# register read, which the reset abandons.
+SRAM_CONE_ALLOW := 'u_cpe.u_sequencer.*|u_cpe.u_output.head_q*|u_cpe.u_output.tail_q*|u_cpe.u_input.done_q*|u_cpe.u_input.done_half_q*=u_cpe.u_template_store.g_address*|u_cpe.u_template_store.memory_enable_q*|u_cpe.u_template_store.read_enable_q*'
 # The bad copy of the window check moves template SRAM 1's clock pin
 WINDOW_BAD_SRAM := u_sram1
 

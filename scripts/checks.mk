@@ -184,17 +184,23 @@ utilization-bad:
 	@grep -q "^FAIL utilization: floorplan" $(CHECKS_BUILD)/bad/utilization.log
 	@echo "PASS utilization-bad: the utilization check fails on a floorplan above 53.5%"
 
-# Flops in the template SRAMs' address, data and enable cone
+# Flops at the template SRAMs' inputs and one register level behind them
+SRAM_CONE_ALLOW ?=
 sram_cone = $(RUN_CHECK) sram-cone-check $(2)/sram_cone.log '^asynchronous|instances of' \
-	$(CHECK_PYTHON) scripts/sram_cone.py $(1) $(addprefix --liberty ,$(SLOW_LIBERTY)) --macro $(SRAM_CONE_MACRO)
+	$(CHECK_PYTHON) scripts/sram_cone.py $(1) $(addprefix --liberty ,$(SLOW_LIBERTY)) --macro $(SRAM_CONE_MACRO) \
+	$(addprefix --allow ,$(3))
 
 sram-cone-check:
-	@$(call sram_cone,$(CHECK_NETLIST),$(CHECKS_BUILD))
+	@$(call sram_cone,$(CHECK_NETLIST),$(CHECKS_BUILD),$(SRAM_CONE_ALLOW))
 
+# A pin register, a flop behind a pin register's data input, and the self-test enable, each on the core reset
 sram-cone-check-bad:
-	@! $(call sram_cone,tests/bad/sram_cone_reset.v,$(CHECKS_BUILD)/bad)
-	@grep -q "^asynchronous reset in use: address_reg_0 " $(CHECKS_BUILD)/bad/sram_cone.log
-	@echo "PASS sram-cone-check-bad: the SRAM cone check fails on an address flop with a reset"
+	@! $(call sram_cone,tests/bad/sram_cone_reset.v,$(CHECKS_BUILD)/bad,)
+	@grep -q "^asynchronous reset in use: address_reg_0 (.*pin register" $(CHECKS_BUILD)/bad/sram_cone.log
+	@grep -q "^asynchronous reset in use: data_source_reg (.*behind data_reg" $(CHECKS_BUILD)/bad/sram_cone.log
+	@grep -q "^asynchronous reset in use: bist_enable_reg (.*pin register" $(CHECKS_BUILD)/bad/sram_cone.log
+	@echo "PASS sram-cone-check-bad: the SRAM cone check fails on a pin register, a flop behind one and the" \
+	  "self-test enable with a reset"
 
 # TopMetal2 outside the SRAMs, and its wide-line spacing where there is any
 tm2_check = $(RUN_CHECK) tm2-check $(2)/tm2_check.log '^space|shapes' \

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Flops in the input cone of the template SRAMs' address, data and enable pins must not use an asynchronous reset."""
+"""Flops that drive the template SRAMs' inputs, and the flops one register level behind them, must not use an
+asynchronous reset, but for the exceptions that --allow names."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -11,7 +13,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--liberty", action="append", required=True)
 parser.add_argument("--macro", default="RM_IHPSG13_1P_512x64_c2_bm_bist")
-parser.add_argument("--pins", default="A_ADDR,A_DIN,A_MEN,A_WEN,A_REN")
+parser.add_argument("--pins", default="", help="input pins to start from; every input but the clocks if not given")
+parser.add_argument("--allow", action="append", default=[],
+                    help="FLOPS=VIAS: flops matching FLOPS may use an asynchronous reset where they reach the SRAMs only "
+                         "through pin registers matching VIAS (shell patterns on instance names, each list split by |)")
 args = parser.parse_args()
 
 
@@ -29,9 +34,16 @@ for path in [args.netlist] + args.liberty:
 class Cell:
     def __init__(self):
         self.outputs = set()
+        self.inputs = set()
+        self.clocks = set()
         self.functions = {}
         self.kind = "logic"
         self.asynchronous = {}
+        self.next_state = set()
+        self.clocked_on = set()
+        self.scan = set()
+        self.gate_enable = set()
+        self.gate_clock = set()
 
 
 def read_liberty(path, cells):
@@ -61,8 +73,26 @@ def read_liberty(path, cells):
         elif cell is not None:
             key, value = match.group(3), match.group(4).strip().strip('"').strip()
             pin = next((name for group, name in reversed(stack) if group in ("pin", "bus")), None)
-            if key == "direction" and value == "output" and pin:
+            in_test_cell = any(group == "test_cell" for group, _ in stack)
+            if key == "direction" and value == "output" and pin and not in_test_cell:
                 cell.outputs.add(re.sub(r"\[.*", "", pin))
+            elif key == "direction" and value == "input" and pin and not in_test_cell:
+                cell.inputs.add(re.sub(r"\[.*", "", pin))
+            elif key == "clock" and value == "true" and pin and not in_test_cell:
+                cell.clocks.add(re.sub(r"\[.*", "", pin))
+            elif key == "signal_type" and pin and value in ("test_scan_in", "test_scan_enable",
+                                                              "test_scan_enable_inverted"):
+                cell.scan.add(pin)
+            elif key == "clock_gate_enable_pin" and value == "true" and pin:
+                cell.gate_enable.add(pin)
+            elif key == "clock_gate_clock_pin" and value == "true" and pin:
+                cell.gate_clock.add(pin)
+            elif key == "clock_gating_integrated_cell":
+                cell.kind = "gate"
+            elif key == "next_state" and stack and stack[-1][0] in ("ff", "ff_bank"):
+                cell.next_state.update(re.findall(r"[A-Za-z_]\w*", value))
+            elif key == "clocked_on" and stack and stack[-1][0] in ("ff", "ff_bank"):
+                cell.clocked_on.update(re.findall(r"[A-Za-z_]\w*", value))
             elif key == "function" and pin:
                 cell.functions[pin] = value.replace(" ", "")
             elif key in ("clear", "preset") and stack and stack[-1][0] in ("ff", "ff_bank"):
@@ -262,64 +292,168 @@ def source_of(bit):
     return f"{driver[0]}/{driver[1]}" if driver[0] != "assign" else f"assign from {driver[1]}"
 
 
-# Backward cone from the macro pins, cut at flops, latches, macros and ports
-wanted = args.pins.split(",")
+# Backward cones, cut at flops, clock gates, latches, macros and ports
+def cone(start, notes):
+    queue = deque(bit for bit in start if bit not in ("1'b0", "1'b1"))
+    seen = set(queue)
+    flops = set()
+    while queue:
+        bit = queue.popleft()
+        driver = drivers.get(bit)
+        if driver is None:
+            notes.append(f"cone reaches {source_of(bit)}")
+            continue
+        if driver[0] == "assign":
+            next_bits = [driver[1]]
+        else:
+            cell_name, connections = by_name[driver[0]]
+            kind = cells[cell_name].kind
+            if kind == "flop":
+                flops.add(driver[0])
+                continue
+            if kind in ("latch", "macro", "gate"):
+                notes.append(f"cone stops at {cell_name} {driver[0]}")
+                continue
+            next_bits = [b for pin, bits in connections.items() if pin not in cells[cell_name].outputs for b in bits]
+        for next_bit in next_bits:
+            if next_bit not in seen and next_bit not in ("1'b0", "1'b1"):
+                seen.add(next_bit)
+                queue.append(next_bit)
+    return flops, len(seen)
+
+
+def pin_bits(instance, pins):
+    cell_name, connections = by_name[instance]
+    return [bit for pin in sorted(pins) for bit in connections.get(pin, [])]
+
+
+def clock_gates(instance):
+    """Clock gates on the way from a flop's clock pin to the clock port, through buffers and inverters."""
+    cell_name, connections = by_name[instance]
+    queue = deque(pin_bits(instance, cells[cell_name].clocked_on))
+    seen = set(queue)
+    gates = set()
+    while queue:
+        bit = queue.popleft()
+        driver = drivers.get(bit)
+        if driver is None:
+            continue
+        if driver[0] == "assign":
+            next_bits = [driver[1]]
+        else:
+            cell_name, connections = by_name[driver[0]]
+            cell = cells[cell_name]
+            if cell.kind == "gate":
+                gates.add(driver[0])
+                next_bits = pin_bits(driver[0], cell.gate_clock)
+            elif cell.kind == "logic":
+                next_bits = [b for pin, bits in connections.items() if pin not in cell.outputs for b in bits]
+            else:
+                continue
+        for next_bit in next_bits:
+            if next_bit not in seen and next_bit not in ("1'b0", "1'b1"):
+                seen.add(next_bit)
+                queue.append(next_bit)
+    return gates
+
+
+def asynchronous_in_use(flop):
+    cell_name, connections = by_name[flop]
+    found = []
+    for pin, inactive in cells[cell_name].asynchronous.items():
+        bits = connections.get(pin, [])
+        if len(bits) != 1:
+            found.append(f"{pin} is not connected")
+        elif constant_of(bits[0]) != inactive:
+            found.append(f"{pin} driven by {source_of(bits[0])}")
+    return found
+
+
 macros = [(name, connections) for cell_name, name, connections in instances if cell_name == args.macro]
 if not macros:
     fail(f"no instance of {args.macro} in {args.netlist}")
-queue = deque()
+macro_cell = cells[args.macro]
+if args.pins:
+    wanted = args.pins.split(",")
+else:
+    wanted = sorted(macro_cell.inputs - macro_cell.clocks)
+    if not wanted:
+        fail(f"{args.macro} has no input pins in the Liberty files")
+start = []
 for name, connections in macros:
     for pin in wanted:
         if pin not in connections:
             fail(f"{name} has no connection on {pin}")
-        queue.extend(bit for bit in connections[pin] if bit not in ("1'b0", "1'b1"))
+        start += connections[pin]
 
-seen = set(queue)
-flops = set()
+allowed = []
+for rule in args.allow:
+    if "=" not in rule:
+        fail(f"--allow {rule} is not FLOPS=VIAS")
+    flop_patterns, via_patterns = rule.split("=", 1)
+    allowed.append((rule, flop_patterns.split("|"), via_patterns.split("|")))
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+# Pin registers, then the flops behind each: its data inputs with the scan pins at their functional values, and
+# the enables of the clock gates on its clock path
 notes = []
-while queue:
-    bit = queue.popleft()
-    driver = drivers.get(bit)
-    if driver is None:
-        notes.append(f"cone reaches {source_of(bit)}")
-        continue
-    if driver[0] == "assign":
-        next_bits = [driver[1]]
-    else:
-        cell_name, connections = by_name[driver[0]]
-        kind = cells[cell_name].kind
-        if kind == "flop":
-            flops.add(driver[0])
-            continue
-        if kind in ("latch", "macro"):
-            notes.append(f"cone stops at {cell_name} {driver[0]}")
-            continue
-        next_bits = [b for pin, bits in connections.items() if pin not in cells[cell_name].outputs for b in bits]
-    for next_bit in next_bits:
-        if next_bit not in seen and next_bit not in ("1'b0", "1'b1"):
-            seen.add(next_bit)
-            queue.append(next_bit)
+pin_registers, pin_nets = cone(start, notes)
+behind = {}
+gate_count = set()
+for register in sorted(pin_registers):
+    cell_name, _ = by_name[register]
+    cell = cells[cell_name]
+    data_pins = cell.next_state - cell.scan - cell.clocked_on
+    if not data_pins:
+        fail(f"{register} ({cell_name}) has no data pin in its Liberty next_state")
+    gates = clock_gates(register)
+    gate_count |= gates
+    bits = pin_bits(register, data_pins)
+    for gate in gates:
+        bits += pin_bits(gate, cells[by_name[gate][0]].gate_enable)
+    flops, _ = cone(bits, notes)
+    for flop in flops:
+        behind.setdefault(flop, set()).add(register)
+second_level = set(behind) - pin_registers
 
-# Each flop's asynchronous pins must be tied inactive
 violations = []
-for flop in sorted(flops):
-    cell_name, connections = by_name[flop]
-    for pin, inactive in cells[cell_name].asynchronous.items():
-        bits = connections.get(pin, [])
-        if len(bits) != 1:
-            violations.append(f"{flop} ({cell_name}): {pin} is not connected")
-        elif constant_of(bits[0]) != inactive:
-            violations.append(f"{flop} ({cell_name}): {pin} driven by {source_of(bits[0])}")
+exceptions = []
+for flop in sorted(pin_registers):
+    for found in asynchronous_in_use(flop):
+        violations.append(f"{flop} ({by_name[flop][0]}), pin register: {found}")
+for flop in sorted(second_level):
+    found = asynchronous_in_use(flop)
+    if not found:
+        continue
+    vias = sorted(behind[flop])
+    rule = next((r for r in allowed if matches(flop, r[1]) and all(matches(via, r[2]) for via in vias)), None)
+    if rule:
+        exceptions.append((flop, rule[0], len(vias)))
+        continue
+    outside = [via for via in vias if not any(matches(flop, r[1]) and matches(via, r[2]) for r in allowed)]
+    violations.append(f"{flop} ({by_name[flop][0]}), behind {', '.join(outside[:3])}"
+                      f"{' and more' if len(outside) > 3 else ''}: {'; '.join(found)}")
 
 for note in sorted(set(notes)):
     print(f"note: {note}")
-print(f"{len(macros)} instances of {args.macro}, pins {', '.join(wanted)}: {len(seen)} nets and {len(flops)} flops "
-      f"in the cone")
-if not flops:
+print(f"{len(macros)} instances of {args.macro}, pins {', '.join(wanted)}: {pin_nets} nets and {len(pin_registers)} "
+      f"pin registers; behind them {len(second_level)} flops and {len(gate_count)} clock gates")
+for flop, rule, count in exceptions:
+    print(f"allowed asynchronous reset: {flop} behind {count} pin registers, all of them in the exception")
+for rule in allowed:
+    if not any(e[1] == rule[0] for e in exceptions):
+        violations.append(f"--allow {rule[0]} matches no flop with an asynchronous reset")
+if not pin_registers:
     fail("no flop found in the cone")
+if not second_level:
+    fail("no flop found behind the pin registers")
 if violations:
     for violation in violations:
         print(f"asynchronous reset in use: {violation}")
-    fail(f"{len(violations)} of {len(flops)} flops in the cone use an asynchronous reset")
-print(f"PASS SRAM pin cone: {len(flops)} flops in the cone of {len(macros)} template SRAMs, none with an asynchronous "
-      f"reset in use")
+    fail(f"{len(violations)} asynchronous resets in use in the cone")
+print(f"PASS SRAM pin cone: {len(pin_registers)} pin registers and {len(second_level)} flops behind them at "
+      f"{len(macros)} template SRAMs, none with an asynchronous reset in use"
+      f"{f' but {len(exceptions)} allowed' if exceptions else ''}")

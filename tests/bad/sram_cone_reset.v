@@ -1,4 +1,5 @@
-// Template SRAM whose address cone holds one flop on the core reset
+// Template SRAM with flops on the core reset: an address pin register, a flop behind the data pin register and
+// the self-test enable's pin register
 module sram_cone_reset (clk, rst_n, address, data, enable);
  input clk;
  input rst_n;
@@ -10,6 +11,8 @@ module sram_cone_reset (clk, rst_n, address, data, enable);
  wire address_q1;
  wire address_gated;
  wire data_q;
+ wire data_source_q;
+ wire bist_enable_q;
  wire enable_q;
  wire tie_high;
  wire tie_high_buffered;
@@ -33,10 +36,18 @@ module sram_cone_reset (clk, rst_n, address, data, enable);
  sg13g2_nand2_1 address_gate (.Y(address_gated),
     .A(address_q0),
     .B(address_q1));
- sg13g2_dfrbpq_1 data_reg (.Q(data_q),
+ sg13g2_dfrbpq_1 data_source_reg (.Q(data_source_q),
     .CLK(clk),
     .D(data),
+    .RESET_B(rst_n));
+ sg13g2_dfrbpq_1 data_reg (.Q(data_q),
+    .CLK(clk),
+    .D(data_source_q),
     .RESET_B(tie_high));
+ sg13g2_dfrbpq_1 bist_enable_reg (.Q(bist_enable_q),
+    .CLK(clk),
+    .D(enable),
+    .RESET_B(rst_n));
  sg13g2_dfrbpq_1 enable_reg (.Q(enable_q),
     .CLK(clk),
     .D(enable),
@@ -52,7 +63,7 @@ module sram_cone_reset (clk, rst_n, address, data, enable);
     .A_DLY(tie_high),
     .A_BM({64{tie_high}}),
     .A_BIST_CLK(tie_low),
-    .A_BIST_EN(tie_low),
+    .A_BIST_EN(bist_enable_q),
     .A_BIST_MEN(tie_low),
     .A_BIST_WEN(tie_low),
     .A_BIST_REN(tie_low),
