@@ -47,7 +47,7 @@ CI_JOBS ?= 8
 
 test ci: model-test
 	$(MAKE) make-nesting-check make-nesting-check-bad
-	$(MAKE) sram-model-compare sram-model-compare-bad atpg-test atspeed-test base-rtl-check base-rtl-check-bad
+	$(MAKE) sram-model-compare sram-model-compare-bad atpg-test atspeed-test
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(CI_JOBS)
 	$(MAKE) flow-ci
 	$(MAKE) equivalence

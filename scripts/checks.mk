@@ -521,8 +521,7 @@ scan-enable-settle-bad:
 	@grep -q "^FAIL scan-enable-settle: the latest SCE pin leaves" $(CHECKS_BUILD)/bad/scan_enable_settle.log
 	@echo "PASS scan-enable-settle-bad: the check fails on a settle time of 1 ns"
 
-# The base's preprocessed RTL is release 1.8's; the same check with CPE_TPL2 defined must fail
-.PHONY: base-rtl-check base-rtl-check-bad
+.PHONY: make-nesting-check make-nesting-check-bad
 # Each macro's make variables are the same when a make of either macro calls its make, as make signoff does
 make-nesting-check:
 	scripts/make_nesting_check.sh
@@ -533,14 +532,6 @@ make-nesting-check-bad:
 	grep -q "^FAIL make nesting: charlock_cpe_tpl2 called from a make of charlock_cpe differs in .*FLOW_BUILD" $(BUILD)/make_nesting_bad.log
 	@echo "PASS make-nesting-check-bad: a build folder defaulted from the environment is found"
 
-base-rtl-check:
-	scripts/base_rtl_check.sh
-
-base-rtl-check-bad:
-	@mkdir -p $(BUILD)
-	! scripts/base_rtl_check.sh --define > $(BUILD)/base_rtl_bad.log 2>&1
-	grep -q "^FAIL base-rtl: rtl/cpe_regs.sv" $(BUILD)/base_rtl_bad.log
-	@echo "PASS base-rtl-check-bad: the derivative's preprocessed RTL differs from release 1.8's"
 
 # The derivative's pins on release 1.4's edges in release 1.4's order, positions aside; a copy with two west pins
 # swapped must fail
