@@ -84,11 +84,12 @@ when the run that covers it has passed, and the status names that run (see ``run
      - A core reset during a template write could write a word that nobody addressed, because the address and request
        flops cleared asynchronously at slightly different times while the SRAM pin registers, which have no reset,
        sampled them.
-     - Every register in the input cone of the template SRAM pin registers has no asynchronous reset and is cleared
-       synchronously by a synchronously asserted core reset. An asynchronous reset upstream can only cancel or start
-       a whole access one cycle later.
-     - ``reset_in_transfer`` (logic), ``make sram-cone-check`` on the synthesized and routed netlists (no flop in
-       that cone uses an asynchronous reset)
+     - The template SRAM pin registers and every flop one register level behind them have no asynchronous reset
+       and are cleared synchronously by a synchronously asserted core reset, the self-test pins included. An
+       asynchronous reset further upstream can only cancel or start a whole access one cycle later. The derivative's
+       read term is the one named exception (read enables and address only, masked for writes).
+     - ``reset_in_transfer`` (logic), ``make sram-cone-check`` on the placed and routed netlists (every input pin
+       but the clocks, the pin registers and the flops behind their data inputs and clock gates)
      - closed (R3, R6)
    * - SR-2
      - high
@@ -498,9 +499,10 @@ when the run that covers it has passed, and the status names that run (see ``run
        finds them by name, so the base's DEF could not stay R45's and its pattern sets and record would be redone.
      - A define of the derivative's design file and bench, ``CPE_TPL2``, selects the configuration in ``ifdef``
        blocks, and the base's preprocessed RTL stays release 1.8's.
-     - ``make base-rtl-check`` (every base file preprocesses to release 1.8's text) and ``make base-rtl-check-bad``;
-       the base's final DEF rebuilt through the changed flow, equal to R45's byte for byte, and its pattern sets equal
-       to R47's, with SIGNOFF PASS in release mode on a clean checkout (R52, R53, R56)
+     - in release 1.9, a check that every base file preprocessed to release 1.8's text (removed with release
+       1.10, whose RTL changes the base); the base's final DEF rebuilt through the changed flow, equal to R45's byte
+       for byte, and its pattern sets equal to R47's, with SIGNOFF PASS in release mode on a clean checkout (R52,
+       R53, R56)
      - closed (R52, R53, R56)
    * - CR9-2
      - medium

@@ -167,7 +167,9 @@ Resets
 
 ``rst_n`` and ``presetn`` are active low and may be asserted asynchronously. Each is released inside the macro
 through a two-stage synchronizer of its own clock, so the chip does not need to synchronize them. Each reset must
-stay low for at least 60 ns, and both clocks must run while either reset is low. No order between the two resets is
+stay low for at least 60 ns and for at least three ``pclk`` cycles, which is the longer bound with ``pclk`` slower
+than 50 MHz, and both clocks must run while either reset is low. The APB master must be reset with ``presetn`` and
+keep ``apb_psel`` low while ``presetn`` is low. No order between the two resets is
 required. In ``shift`` and ``capture`` both resets must be held high, but in the chain test's first cycle, which holds
 them low with ``test_mode`` at 1 to clear every flop that has a reset.
 
@@ -419,8 +421,9 @@ which is all zeros with ``m_axis_tlast`` set. The receiver must drop the partial
 the macro's core reset is asserted, because results not yet accepted are lost then.
 
 The receiver may hold ``m_axis_tready`` low at any time, and no result is lost. A stall stops the MAC array and then
-the input. The latency of 160 cycles from a spectrum's last beat to its accepted result holds only while
-``m_axis_tready`` stays high.
+the input. The latency of 160 cycles from a spectrum's last beat to its accepted result holds for a spectrum whose
+first beat is accepted with ``m_axis_tready`` high and that sees it held high until the result is accepted. A stall
+that ends while a spectrum arrives can delay that point's result by up to about 280 cycles.
 
 Programming sequence
 --------------------
@@ -441,7 +444,9 @@ mask bits 2 and 3. ``EDGE_PEAK`` tells that some point reached ``THRESHOLD`` at 
 its coarse maximum left the real peak outside the searched lags; the word of that point has its valid bit clear. ``LINE_STATS`` can be read
 after each ``line_sync`` pulse, or at any time, to see how many points of the last line were valid and whether it was
 cut short. A template must not be rewritten while a point that uses it is in flight. The safe way is to clear
-``CTRL.ENABLE`` and wait for ``STATUS.BUSY`` to fall.
+``CTRL.ENABLE`` and wait for ``STATUS.BUSY`` to fall. A spectrum that the cleared enable holds partway does not keep
+``BUSY`` set, and it reads its template only after its last beat, once ``ENABLE`` is set again and the source goes
+on.
 
 Hand-off views
 --------------

@@ -159,7 +159,8 @@ or until it is interrupted. Each accepted beat is checked in this order:
 When a line is interrupted, the spectrum in progress is dropped, the input stage discards beats until the next
 start of line, and the rest of the line gives no results. If at least one spectrum of the line was complete, the
 results of those points are followed by one line-abort word (``0x00000000`` with ``m_axis_tlast`` set), and
-``STATUS.LINE_ABORT`` is set. A receiver that counts results from one ``m_axis_tlast`` to the next therefore never
+``STATUS.LINE_ABORT`` is set when that word enters the result port, after the results of the line's complete points
+and possibly before the word is accepted. A receiver that counts results from one ``m_axis_tlast`` to the next therefore never
 merges an interrupted line with the next one. An interrupted line whose first spectrum was not complete has sent
 nothing, and gives no abort word.
 
@@ -266,11 +267,12 @@ Templates are written and read through the indirect registers ``TPL_ADDR``, ``TP
 half, and the write to ``TPL_WDATA_HI`` stores both halves in one SRAM write.
 
 The MAC array reads one template word every four cycles, always from one SRAM. A register access to a template word
-waits for a cycle in which its SRAM is not read by the array, which costs at most one cycle. A template word that is
-rewritten while a point uses that template gives the point the old or the new word, depending on whether the write
-lands before or after the array's read of that word; each of the point's eight words is taken whole, and the order of
-the write and the read is free. Software loads templates before traffic, or rewrites a template only while no point
-of its number is in flight.
+waits for a cycle in which its SRAM is not read by the array, which costs at most one cycle. The array reads each of
+a point's eight words once in each of its four passes. A word rewritten while the point is in flight therefore
+reaches the passes that read it after the write, and each read takes the word whole, old or new. The order of the
+write and a read is free. For example, a point can take the old word 0 for the lags of passes 0 to 2 and the new one
+for pass 3. Software loads templates before traffic, or rewrites a template only while no point of its number is in
+flight (see ``STATUS.BUSY`` below).
 
 In ``charlock_cpe_tpl2`` the templates lie in two SRAMs of 1,024 words: template ``T`` occupies words
 ``{T[6:0], j}`` of SRAM ``T[7]``, so templates 0 to 127 are in SRAM 0 and 128 to 255 in SRAM 1, and the flat space of
@@ -381,8 +383,12 @@ number of lanes from bits 7:0; a version above 0x01 only adds registers and fiel
        SRAMs of ``charlock_cpe_tpl2``), 12 its port (1 for port B, spectrum SRAMs only); 0 while ``FAIL`` bit ``n`` is
        clear. ``BIST_RESULT2`` and ``BIST_RESULT3`` read 0 in ``charlock_cpe_tpl2``
 
-``TPL_ADDR`` wraps from 2047 to 0. ``STATUS.BUSY`` is set while a spectrum is being received, a complete spectrum
-waits, a point is in the MAC array or the peak stage, or a result waits in the result port. A read of ``STATUS`` that
+``TPL_ADDR`` wraps from 2047 to 0. ``STATUS.BUSY`` is set while a spectrum is being received with ``CTRL.ENABLE``
+set, a complete spectrum waits, a point is in the MAC array or the peak stage, or a result or a line-abort word waits
+in the result port. Every accepted beat sets it for one cycle, a discarded beat too. A partial spectrum held by a
+cleared ``CTRL.ENABLE`` does not set ``BUSY``, because its template is read only after its last beat, so software
+can clear ``ENABLE``, wait for ``BUSY`` to fall and rewrite templates while the source holds its beat. A self-test
+``START`` is refused while such a spectrum is held. A read of ``STATUS`` that
 meets a flag being set returns the flag set or clear; a write of 1 that meets a new event in the same cycle leaves
 the flag set.
 
@@ -511,7 +517,8 @@ word.
 
    * - Request
      - Outcome
-   * - write of ``BIST_CTRL`` with ``START`` while ``CTRL.ENABLE`` or ``STATUS.BUSY`` is set
+   * - write of ``BIST_CTRL`` with ``START`` while ``CTRL.ENABLE`` or ``STATUS.BUSY`` is set, or while a cleared
+       ``CTRL.ENABLE`` holds a partial spectrum
      - ends with ``apb_pslverr``, no test starts and ``SELECT`` keeps its value
    * - any write of ``BIST_CTRL`` while a test runs
      - ends with ``apb_pslverr`` and has no effect
@@ -544,8 +551,31 @@ APB access
 
 The bridge takes an access when ``apb_psel`` is high, whether or not it saw the setup phase, passes it to the
 ``clk`` domain by a request and acknowledge handshake over two-stage synchronizers, and holds ``apb_pready`` low
-until the answer is back. An access takes about eight ``pclk`` cycles. Accesses are carried out one at a time, in
-order, and each register access is atomic with respect to the core.
+until the answer is back. Accesses are carried out one at a time, in order, and each register access is atomic with
+respect to the core. An access takes about eight ``pclk`` cycles. The table gives its worst case, counted from the
+first cycle of its setup phase to the cycle in which it ends, with one extra cycle for each synchronizer to resolve.
+A new request waits until the previous acknowledge has fallen, so an access whose setup phase follows the previous
+access at once can take up to 3 ``pclk`` and 4 ``clk`` cycles more. Resets aside, no access takes longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - ``charlock_cpe``
+     - ``charlock_cpe_tpl2``
+   * - register
+     - 6 ``pclk`` + 5 ``clk``
+     - 6 ``pclk`` + 5 ``clk``
+   * - template write (``TPL_WDATA_HI``)
+     - 6 ``pclk`` + 8 ``clk``
+     - 6 ``pclk`` + 9 ``clk``
+   * - template read (``TPL_RDATA_LO``)
+     - 6 ``pclk`` + 10 ``clk``
+     - 6 ``pclk`` + 13 ``clk``
+
+For example, a template read of ``charlock_cpe_tpl2`` right after another access ends within 9 ``pclk`` and 17
+``clk`` cycles, 309 ns with ``pclk`` at 20 ns and ``clk`` at 7.60 ns.
 
 Resets
 ------
@@ -574,18 +604,22 @@ domain sees the other's reset as a synchronized level and treats it as a synchro
      - Clears the bridge. An access in flight is abandoned; its register write is either done or not done, never
        partial, and a pending template write is done whole or not at all. The core's registers, templates and traffic
        are unaffected. An access that starts in the first cycle after ``presetn`` rises waits with ``apb_pready`` low
-       until the bridge leaves reset, then completes normally.
+       until the bridge leaves reset, then completes normally, or with ``apb_pslverr`` and no effect while the core
+       is in reset or the bridge has not yet seen it leave reset. The APB master must be reset with ``presetn`` and
+       hold ``apb_psel`` low while ``presetn`` is low, because an access held through ``presetn`` is taken again
+       after it and can be carried out twice.
 
-The minimum length of each reset is 60 ns, three ``pclk`` cycles: long enough for the other domain to see the level
-through its synchronizer and abort, for the core to clear every pipeline and handshake, and for the bridge to drop a
-request before the core leaves reset. A request that was pending when the core entered reset is never carried out
+Each reset must stay low for at least 60 ns and for at least three ``pclk`` cycles. That is long enough for the other
+domain to see the level through its synchronizer and abort, for the core to clear every pipeline and handshake, and
+for the bridge to drop a request before the core leaves reset. A request that was pending when the core entered reset is never carried out
 after it: the core acts on a request only after it has seen the request level low since its own reset ended.
 
 Throughput and latency
 ----------------------
 
-Cycle 0 is the cycle in which the last beat of a spectrum is accepted. With ``m_axis_tready`` held high, its result is
-accepted by cycle 160. At the full input rate the block takes one spectrum every 128 cycles with
+Cycle 0 is the cycle in which the last beat of a spectrum is accepted. With ``m_axis_tready`` held high from the cycle
+in which the spectrum's first beat is accepted until its result is accepted, the result is accepted by cycle 160. A
+stall that ends while a spectrum arrives can delay that point's result by up to about 280 cycles from its last beat. At the full input rate the block takes one spectrum every 128 cycles with
 ``s_axis_tready`` always high, and gives one result every 128 cycles on average.
 
 To keep that latency after a stall of the result port, the input stage accepts the first beat of a spectrum only

@@ -219,9 +219,10 @@ Template store
 ~~~~~~~~~~~~~~
 
 The array reads at most one template word every four cycles, and always from one SRAM. A register-file write or
-read of a template word waits for a cycle in which its SRAM is not read by the array, which is at most one cycle. A
-template that is rewritten while a point uses it gives that point each word whole, old or new, as described in
-:doc:`interface`.
+read of a template word waits for a cycle in which its SRAM is not read by the array, which is at most one cycle. The
+array reads each of a point's eight words once in each of the four passes (see `Point computation`_), so a word
+rewritten while the point is in flight reaches the passes that read it after the write, each read taking the word
+whole, as described in :doc:`interface`.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -321,15 +322,27 @@ domain's reset as a level through a two-stage synchronizer and treats it as a sy
 while the other side samples it. What each reset clears is given in the Resets section of :doc:`interface`.
 
 Registers that hold data across the boundary and registers that drive SRAM pins have no asynchronous reset, so an
-access is never cut inside an SRAM's hold window. For the template SRAMs this extends to the whole input cone of the
-pin registers. Every register in that cone has no asynchronous reset and is cleared synchronously by a synchronously
-asserted copy of the core reset. An asynchronous reset further upstream can only cancel or start a whole access one
-cycle later. Otherwise address and request flops cleared at slightly different times could write a word that nobody
-addressed.
+access is never cut inside an SRAM's hold window. For the template SRAMs the rule reaches one register level further.
+Every flop behind a pin register, through its data input or the enable of its clock gate, has no asynchronous reset
+and is cleared synchronously by ``core_srst``, the synchronously asserted copy of the core reset. This holds for the
+self-test pins too, ``A_BIST_EN`` among them, so the register file's self-test start and selection are cleared by
+``core_srst``. Otherwise address and request flops cleared at slightly different times could write a word that
+nobody addressed. An asynchronous reset further upstream can only cancel or start a whole access one cycle later.
 
-The minimum length of each reset is 60 ns. It follows from the bridge's side of a core reset, which is the slowest
-handshake to clear. The bridge sees the asserted core reset after at most two ``pclk`` cycles of its synchronizer
-(40 ns, counting the arbitrary phase of the assertion), and drops its request in the next cycle (20 ns). The core
+Two places are exceptions, and neither can harm data that outlives the reset. The spectrum SRAMs' write port takes
+``A_MEN``, ``A_WEN`` and ``A_ADDR`` through logic from the input stage's asynchronously cleared ``beat_valid_q``,
+``beat_ready_q``, ``beat_count_q``, ``write_half_q`` and ``line_open_q``, so a core reset can cut a spectrum write.
+That word belongs to a spectrum that the reset drops. In ``charlock_cpe_tpl2`` a register access also waits for the
+array's read of the next cycle (``tpl_read_next``), which is worked out from the next state of the sequencer, the
+input stage's completed spectrum and the output stage's pointers, all of them cleared asynchronously. The term
+reaches the template address and the memory and read enables alone, and it is masked for writes, so a core reset can
+change only a register read, which the reset abandons.
+
+Each reset must stay low for at least 60 ns and for at least three ``pclk`` cycles. This follows from the bridge's
+side of a core reset, which is the slowest handshake to clear. The bridge sees the asserted core reset after at most
+two ``pclk`` cycles of its synchronizer (40 ns, counting the arbitrary phase of the assertion), and drops its request
+in the next cycle (20 ns). With ``pclk`` slower than 50 MHz the three cycles are the longer bound, and a 60 ns reset
+could be missed or only half seen by the bridge. The core
 only leaves reset one to two ``clk`` cycles after ``rst_n`` rises, through its own two-stage release, which adds 7.6
 to 15.2 ns at 7.60 ns that we keep as margin. An APB reset alone reaches the core after two ``clk`` cycles and is
 acted on in the next, well inside 60 ns. No order between the two resets is required, but both clocks must run while
@@ -1271,8 +1284,10 @@ survivors, neither of which a port can tell apart:
 Project scripts check what the sign-off run does not measure. A scan shift simulation passes a pattern through every
 chain. A short four-state simulation shows that no control output is unknown after reset. A timing script reports the
 worst slack of the accumulator loop in each lane. Further scripts hold the placed design and the flow settings to the
-utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains stated here, and a netlist check
-shows that no flop in the input cone of the template SRAM pin registers uses an asynchronous reset.
+utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains stated here. A netlist check
+(``make sram-cone-check``) walks back from every input pin of the template SRAMs but the clocks, and shows that no
+pin register and no flop behind one, through its data input or its clock gate's enable, uses an asynchronous reset,
+but for the flops of the derivative's read term named above.
 
 Release 1.3: line statistics and amplitude saturation
 ------------------------------------------------------
