@@ -17,7 +17,9 @@ request for release 1.8, the at-speed test and the clock tree back within its ba
 the project's test generator, the sign-off command's rules and the kit's SRAM Liberty before the work began (rows
 CR8-1 to CR8-5). The request for release 1.9, the derivative ``charlock_cpe_tpl2`` with two 1024x64 template SRAMs
 beside release 1.8's block, was checked against the repository, the sign-off command's bench, mutant and lock rules
-and the kit's SRAM Liberty before the work began (rows CR9-1 to CR9-5).
+and the kit's SRAM Liberty before the work began (rows CR9-1 to CR9-5). The requests for release 1.10 (``STATUS.BUSY``
+with a held spectrum, the SRAM pin-cone check, and the documents) were checked against the RTL, the bench and the
+netlists before the RTL changed (rows CR10-1 to CR10-4).
 Each row below is a fault that was shown with a concrete failing case,
 together with its fix and the run that covers it. Cycle 0 is the cycle of a spectrum's last beat. A row is closed
 when the run that covers it has passed, and the status names that run (see ``runs/``).
@@ -540,6 +542,46 @@ when the run that covers it has passed, and the status names that run (see ``run
        and 18 of 20 at ``charlock_cpe``, 29 of 30 and 18 of 20 at ``charlock_cpe_tpl2`` (the command refuses
        ``--only`` with ``--release``)
      - closed (R49)
+   * - CR10-1
+     - high
+     - At the full rate a write of ``CTRL`` with 0 lands inside a spectrum in 127 of every 128 cycles, and
+       ``STATUS.BUSY`` counted the held beats whether or not the input was enabled, so it stayed set for as long as
+       ``ENABLE`` stayed 0 and the documented template rewrite never proceeded (BUSY still set 202 cycles after the
+       write, with 35 beats of point 4 held).
+     - The input stage's busy term counts a partial spectrum only with ``CTRL.ENABLE`` set; the held point reads its
+       template after its last beat, as before.
+     - the ``config`` run's held-spectrum test (BUSY reads 0 within 200 cycles, 143 measured; the held point checked
+       against its rewritten template) at both macros, and the planted fault ``busy_counts_held_spectrum``
+     - closed (R59, R60)
+   * - CR10-2
+     - high
+     - With the busy term alone mended, a self-test start of the spectrum SRAMs (``0x130``) was taken while a
+       partial spectrum was held, and the test overwrote the held beats: the point gave 0x19554580 where 0xa597554d
+       was due.
+     - A ``BIST_CTRL`` write with ``START`` is also refused while a partial spectrum is held.
+     - the same test (the start ends with ``apb_pslverr`` and starts nothing) and the planted fault
+       ``bist_start_while_held``
+     - closed (R59, R60)
+   * - CR10-3
+     - medium
+     - The SRAM pin-cone check stopped at the pin registers and read none of the self-test pins. Walked one register
+       level further and from every input pin, it met ``u_regs.bist_start`` and ``u_regs.bist_select``, cleared by
+       the core reset, behind the self-test controller's request registers at both macros.
+     - The check walks the data inputs and clock-gate enables behind each pin register, from every input pin but the
+       clocks; the self-test start and selection are cleared by ``core_srst``.
+     - ``make sram-cone-check`` on the final netlists and ``make sram-cone-check-bad`` (a pin register, a flop behind
+       one and a self-test enable, each on the reset)
+     - closed (R59, R60)
+   * - CR10-4
+     - low
+     - At ``charlock_cpe_tpl2`` the register access's wait for the array's next read brings 28 asynchronously cleared
+       flops of the sequencer, the input stage and the output stage behind the template address and the memory and
+       read enables.
+     - Named as the derivative's exception in the specification and in the check (read enables and address only,
+       masked for writes, no such flop behind the write enables and data), since a core reset then changes only a
+       register read, which it abandons.
+     - ``make DESIGN=charlock_cpe_tpl2 sram-cone-check`` (112 pin registers, 170 flops behind them, 28 allowed)
+     - closed (R60)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

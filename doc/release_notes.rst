@@ -1,13 +1,38 @@
 Charlock-CPE releases
 =====================
 
+Release 1.10
+------------
+
+Release 1.10 changes the RTL of both macros and lays both out anew. ``STATUS.BUSY`` no longer counts a partial
+spectrum that a cleared ``CTRL.ENABLE`` holds: at the full rate a write of ``CTRL`` with 0 lands inside a spectrum in
+127 of every 128 cycles, and ``BUSY`` then stayed set for as long as ``ENABLE`` stayed 0, so the documented way to
+rewrite templates during traffic never proceeded. A ``BIST_CTRL`` write with ``START`` is refused while such a
+spectrum is held, since a test of the spectrum SRAMs would overwrite its beats. The register file's self-test start
+and selection are cleared by ``core_srst`` instead of the core reset, so that no flop one register level behind the
+template SRAMs' pin registers has an asynchronous reset, the self-test pins included, and the project's netlist
+check now walks that far. ``ID`` is unchanged (0x4350_0410 and 0x4351_0110).
+
+What software sees: ``BUSY`` falls once the points ahead of a held spectrum have left (143 cycles after the write
+in the bench's case), the templates can then be rewritten and ``ENABLE`` set again, and the held point takes the new
+template. A ``START`` while a spectrum is held ends with ``apb_pslverr``. The documents now state the rules that were
+missing or wrong (:doc:`interface`): a rewritten word reaches the passes of a point in flight that read it after the
+write; each reset stays low for at least 60 ns and three ``pclk`` cycles; the APB master is reset with ``presetn``;
+the worst length of an APB access; when ``LINE_ABORT`` is set; and which points the 160-cycle latency covers.
+
+What the chip sees: the ports, pins, supply straps, budgets and modes of release 1.9, with new figures in the views
+(:doc:`integration`). ``charlock_cpe``'s layout (R59) meets its timing, clock tree, DRC and LVS bars but not its size
+and power goals (35,875 cells, 584,984 um2 and 43.34 mW against 35,800, 582,000 um2 and 43.0 mW), and global routing
+leaves 64 tracks over the flow's adjusted capacity, so it is not signed off. ``charlock_cpe_tpl2``'s layout is R60.
+The flow's clock tree steps that the new layouts needed are in R58.
+
 Release 1.9
 -----------
 
 Release 1.9 adds a second macro, ``charlock_cpe_tpl2``, for a sensor chip that wants the same peak engine with fewer,
 larger macros and a smaller outline: its template store is two 1024x64 SRAMs, read in two cycles, on a die of
 1,842.72 x 1,228.50 um (2.264 mm2). It is built from the same RTL with ``CPE_TPL2`` defined. ``charlock_cpe`` itself
-stays release 1.8's: its preprocessed RTL is release 1.8's text (``make base-rtl-check``), and its final DEF,
+stayed release 1.8's: its preprocessed RTL was release 1.8's text, and its final DEF,
 rebuilt through the changed flow, is release 1.8's byte for byte, as are its pattern sets (R52, R53, R56). The
 derivative's closing run is R55, whose routed stage balances the ``clk`` tree in two rounds and brings its flop
 spread at the slow corner to 0.247 ns (R51's first closing layout had 0.253 ns against the bar of 0.25), and the

@@ -609,3 +609,33 @@ of each run is in the file named in the last column.
      - 0
      - 
      - ``r57_tpl2_extra_drc.rst``
+   * - R58
+     - ``f7b8c59``
+     - layout trials of release 1.10's RTL at both macros, 17 trials of the clock tree's steps, two of power and one of overflow
+     - +0.539 / +0.522
+     - 0
+     - +0.110 / +0.109
+     - 64 / 1
+     - 0
+     - 35,875 / 34,331
+     - ``r58_layout_trials.rst``
+   * - R59
+     - ``f7b8c59``
+     - ``charlock_cpe`` closing run: every sign-off check but three goals (cells, area, power), listed; global routing overflow listed
+     - +0.539
+     - 0
+     - +0.110
+     - 64
+     - 0
+     - 35,875, 584,984 um2
+     - ``r59_closing.rst``
+   * - R60
+     - ``f7b8c59``
+     - ``charlock_cpe_tpl2`` closing run: SIGNOFF PASS; overflow and the spare reach listed
+     - +0.522
+     - 0
+     - +0.109
+     - 1
+     - 0
+     - 34,331, 559,964 um2
+     - ``r60_tpl2_closing.rst``

@@ -6,20 +6,20 @@ charlock_cpe,bench_cycles_per_point,128
 charlock_cpe,bench_latency_cycles,156
 charlock_cpe,bench_traffic_end_ns,1.02918e+06
 charlock_cpe,bench_traffic_start_ns,778955
-charlock_cpe,cell_area_um2,576662
-charlock_cpe,clock_power,6.22815
+charlock_cpe,cell_area_um2,584984
+charlock_cpe,clock_power,6.72543
 charlock_cpe,core_area_um2,2.35662e+06
 charlock_cpe,die_area_um2,2.43419e+06
 charlock_cpe,excepted_endpoints,642
 charlock_cpe,exceptions,32
-charlock_cpe,hold_slack_ns,0.131204
+charlock_cpe,hold_slack_ns,0.110033
 charlock_cpe,max_delays_ns,15
 charlock_cpe,period_ns,7.6
-charlock_cpe,power_mw,42.4178
-charlock_cpe,setup_slack_ns,0.628888
-charlock_cpe,synth_cells,29334
-charlock_cpe,timed_endpoints,41972
-charlock_cpe,wire_length_um,2.75711e+06
+charlock_cpe,power_mw,43.3366
+charlock_cpe,setup_slack_ns,0.538746
+charlock_cpe,synth_cells,29367
+charlock_cpe,timed_endpoints,41965
+charlock_cpe,wire_length_um,2.93053e+06
 charlock_cpe_eco2,bench_cycles_per_point,128
 charlock_cpe_eco2,bench_latency_cycles,156
 charlock_cpe_eco2,bench_traffic_end_ns,1.02918e+06
