@@ -554,8 +554,9 @@ The bridge takes an access when ``apb_psel`` is high, whether or not it saw the 
 until the answer is back. Accesses are carried out one at a time, in order, and each register access is atomic with
 respect to the core. An access takes about eight ``pclk`` cycles. The table gives its worst case, counted from the
 first cycle of its setup phase to the cycle in which it ends, with one extra cycle for each synchronizer to resolve.
-A new request waits until the previous acknowledge has fallen, so an access whose setup phase follows the previous
-access at once can take up to 3 ``pclk`` and 4 ``clk`` cycles more. Resets aside, no access takes longer.
+A new request waits until the previous acknowledge has fallen, so an access whose setup phase begins within 3
+``pclk`` and 4 ``clk`` cycles of the end of the previous access can take up to 3 ``pclk`` and 4 ``clk`` cycles more.
+Resets aside, no access takes longer.
 
 .. list-table::
    :header-rows: 1
