@@ -58,7 +58,7 @@ test ci: model-test
 	$(MAKE) DESIGN=charlock_cpe_tpl2 equivalence
 	$(MAKE) DESIGN=charlock_cpe_tpl2 signoff-early
 
-signoff-early:
+signoff-early: $(CHANGE_SYNTH)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
 
 # Whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks. The

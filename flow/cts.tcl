@@ -9,14 +9,12 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 # the gate drives within the aim; where that is not enough, a second buffer of the largest size beside it takes its
 # net. A buffer of the largest size is left to the routed stage, which judges its far loads on the extracted wiring
 # (repair_clock_slews in flow/setup.tcl). The estimate read within 7% of the extracted slew for nine in ten leaves
-# (R30), so the aim sits that far and more below the bar of 130 ps. A net of the largest buffer over the aim is split
-# (split_clock_net in flow/setup.tcl), in rounds until none is left, since each split loads the net above it.
+# (R30), so the aim sits that far and more below the bar of 130 ps.
 proc strengthen_weak_leaves {} {
     estimate_parasitics -placement
     set block [ord::get_db_block]
     set resized 0
     set staged 0
-    set largest [lindex $::clock_buffers end]
     foreach net [$block getNets] {
         if {![string match clknet_* [$net getName]]} continue
         set driver [$net getFirstOutput]
@@ -49,37 +47,12 @@ proc strengthen_weak_leaves {} {
         replace_cell [get_cells [$inst getName]] $next
         incr resized
     }
-    set split 0
-    for {set round 0} {$round < 4} {incr round} {
-        estimate_parasitics -placement
-        set found 0
-        foreach net [$block getNets] {
-            if {![string match clknet_* [$net getName]]} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $largest} continue
-            set input_driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-            if {$input_driver ne "NULL" && [[[$input_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
-            set worst 0.0
-            foreach load [$net getITerms] {
-                if {[$load isOutputSignal]} continue
-                set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
-                if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
-            }
-            if {$worst <= $::clock_leaf_aim} continue
-            if {[split_clock_net $net] ne "NULL"} { incr found }
-        }
-        incr split $found
-        if {!$found} break
-        detailed_placement
-    }
-    puts "clock: $resized tree buffers over a load slew of $::clock_leaf_aim ns take the next size, $staged behind a clock gate take a second stage, $split nets of the largest buffer are split"
+    puts "clock: $resized tree buffers over a load slew of $::clock_leaf_aim ns take the next size, $staged behind a clock gate take a second stage"
 }
 
 # A clock gate is a cell of size 1, and the tree builder may hang its first buffer hundreds of microns away. Where a
-# gate's loads see a slew over clock_gate_aim, the one tree buffer that it drives moves beside it, or a buffer at the
-# gate's output takes over its loads. The aim lies below the leaves' because the extraction read a gate's few far
-# loads up to 1.4 times the estimate (0.128 to 0.145 ns at gates that the estimate put under 0.100 ns, R58), and the
-# routed stage has no room to buffer a gate in the capture bands (a buffer landed 96 um away).
+# gate's loads see a slew over clock_leaf_aim, the one tree buffer that it drives moves beside it, or a buffer at the
+# gate's output takes over its loads.
 proc buffer_weak_gates {} {
     estimate_parasitics -placement
     set block [ord::get_db_block]
@@ -97,7 +70,7 @@ proc buffer_weak_gates {} {
             set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
             if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
         }
-        if {$worst <= $::clock_gate_aim} continue
+        if {$worst <= $::clock_leaf_aim} continue
         lassign [$inst getLocation] x y
         set dbu [$block getDbUnitsPerMicron]
         if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -116,7 +89,7 @@ proc buffer_weak_gates {} {
             -buffer_name $name -net_name clknet_${name}
         incr added
     }
-    puts "clock: of the clock gates over a load slew of $::clock_gate_aim ns, $moved have their one buffer moved beside them and $added take a buffer at their output"
+    puts "clock: of the clock gates over a load slew of $::clock_leaf_aim ns, $moved have their one buffer moved beside them and $added take a buffer at their output"
 }
 
 # Each functional clock gate stands at the middle of its loads before the tree is built, so that the builder hangs it
@@ -185,44 +158,7 @@ foreach clock {clk pclk} {
     $root setLocation $px $py
     puts [format "clock: %s's root %s moves beside its pin, from %.1f um" $clock [$root getName] $distance]
 }
-
 detailed_placement
-
-# Where clock_trunk_width is set, the nets of the largest buffer that drive only tree buffers take wires of that
-# width on every routing layer, at twice the spacing. The builder ran the trunk from the root to the tree's centre in
-# single wires of 650 to 880 um, whose far ends read 0.13 to 0.14 ns on the extraction, where no larger buffer exists
-# and the resistance of the minimum width sets the slew (R58). Its own bound on the distance between buffers added
-# 0.28 ns to the tree, and even spacing of the trunk's buffers lengthened the base's wire past the south template
-# SRAMs to 0.164 ns. A wider wire adds no level.
-if {[info exists clock_trunk_width]} {
-    set tech [[ord::get_db] getTech]
-    set dbu [$block getDbUnitsPerMicron]
-    set rule [odb::dbTechNonDefaultRule_create $block CLOCK_TRUNK]
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} continue
-        set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-        set width [expr {max(round($clock_trunk_width * $dbu), [$layer getWidth])}]
-        $layer_rule setWidth $width
-        $layer_rule setSpacing [expr {max(2 * [$layer getSpacing], $width)}]
-    }
-    set widened 0
-    foreach clock {clk pclk} {
-        set queue [list [[$block findBTerm $clock] getNet]]
-        while {[llength $queue]} {
-            set queue [lassign $queue net]
-            set driver [$net getFirstOutput]
-            set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
-            set buffers [lmap load $loads { expr {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]] ? [[$load getInst] getFirstOutput] : [continue]} }]
-            if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq [lindex $clock_buffers end] && \
-                [llength $buffers] == [llength $loads]} {
-                $net setNonDefaultRule $rule
-                incr widened
-            }
-            foreach output $buffers { lappend queue [$output getNet] }
-        }
-    }
-    puts [format "clock: %d trunk nets take %.2f um wide wires" $widened $clock_trunk_width]
-}
 
 # The SRAMs' read paths bind, so their clock pins are clocked early, as the specification plans, those of the
 # masters in sram_clock_early_masters (a two-cycle read needs none). Each moves from its

@@ -330,29 +330,6 @@ for {set round 1} {$round <= $balance_rounds && $spread > $clock_skew_target} {i
         $round $low $high $median $spread]
 }
 
-# The balance's moves add wire and load to the nets that they join, so the slews are judged again. A net over
-# clock_extracted_bar, the bar of 130 ps less the 9% that sign-off's extraction reads over this one (R30), takes the
-# next size of its buffer or is split, with no move or repeater that would undo the balance. The first round's aim
-# lies lower to keep margin, and a second round at that aim widened the derivative's spread from 0.259 to 0.283 ns
-# to mend a slew of 0.105 ns (R58).
-if {[clock_tree_worst_slew] > $clock_extracted_bar} {
-    set before [layout_state]
-    global_route -start_incremental
-    repair_clock_slews 0
-    place_changed $before
-    check_placement -verbose
-    lappend rerouted {*}[unroute_changed $before]
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
-        -output_drc $build/5_3_eco_drc.rpt
-    corner_parasitics 5_3_eco_resized
-    set failing [expr {[eco_report $build/5_3_eco_resized.rpt] + [llength $antenna_pins]}]
-    lassign [clk_flop_spread] low high median
-    set spread [expr {$high - $low}]
-    puts [format "eco: after the second slew round, worst %.3f ns; clk flops arrive %.3f to %.3f ns, spread %.3f ns" \
-        [clock_tree_worst_slew] $low $high $spread]
-}
-
 # Repairs, each only where its check fails. Cells other than the new and resized ones stay where they are.
 puts "eco: $failing items fail, repairing"
 set before [layout_state]

@@ -1,6 +1,6 @@
 # Fill, supply connections, checks of the routed layout, and the final database, DEF and netlist
 
-set stage_input 5_3_eco
+set stage_input 5_5_change
 set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]

@@ -17,11 +17,27 @@ pin-plan:
 $(FLOW_BUILD):
 	mkdir -p $@
 
-# Synthesis
-synth: $(FLOW_BUILD)/synth.v
+# Synthesis. The layout is release 1.9's, laid out from release 1.9's RTL: this RTL with eco/release19_rtl.patch
+# applied, in a copy in the build folder. Release 1.10's change is then made on its routed database (below), and
+# the synthesis of this RTL is the reference that sign-off proves the final netlist equal to.
+LAYOUT_SRC := $(FLOW_BUILD)/release19
+LAYOUT_RTL_FILES = $(addprefix $(LAYOUT_SRC)/,$(RTL_FILES))
+CHANGE_SYNTH := $(FLOW_BUILD)/change/synth.v
 
-$(FLOW_BUILD)/synth.v: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) | $(FLOW_BUILD)
-	$(synthesize)
+synth: $(FLOW_BUILD)/synth.v $(CHANGE_SYNTH)
+
+$(LAYOUT_SRC)/.patched: eco/release19_rtl.patch $(RTL_FILES) | $(FLOW_BUILD)
+	rm -rf $(LAYOUT_SRC)
+	mkdir -p $(LAYOUT_SRC)
+	cp -r rtl $(LAYOUT_SRC)/
+	patch -s -p1 -d $(LAYOUT_SRC) --no-backup-if-mismatch < eco/release19_rtl.patch
+	touch $@
+
+$(FLOW_BUILD)/synth.v: tools/synth.tcl $(LAYOUT_SRC)/.patched $(SYNTH_SDC) | $(FLOW_BUILD)
+	$(call synthesize,$(FLOW_BUILD),$(LAYOUT_RTL_FILES))
+
+$(CHANGE_SYNTH): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+	$(call synthesize,$(FLOW_BUILD)/change,$(RTL_FILES))
 
 # Stages, each from the database of the one before
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
@@ -94,7 +110,7 @@ FINAL_ODB := $(FINAL_DIR)/$(DESIGN_TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
 STAGE_SETUP := flow/setup.tcl $(DESIGN_SETTINGS)
 
-.PHONY: cts route eco final views picture congestion-picture spare-picture
+.PHONY: cts route eco change final views picture congestion-picture spare-picture
 
 $(CTS_ODB): $(FLOW_BUILD)/3_3_place.odb flow/cts.tcl $(STAGE_SETUP)
 	$(PNR) -log $(FLOW_BUILD)/4_1_cts.log flow/cts.tcl
@@ -117,7 +133,39 @@ $(ANTENNA_PINS): $(ROUTED_ODB) flow/antenna_check.tcl
 $(ECO_ODB): $(ROUTED_ODB) $(ANTENNA_PINS) flow/eco.tcl $(STAGE_SETUP)
 	$(PNR) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 
-$(FINAL_ODB): $(ECO_ODB) flow/finish.tcl
+# Release 1.10's change on release 1.9's routed database. The database must be release 1.9's byte for byte
+# (eco/release19_layout.md5, from the build of its release commit). eco/eco_plan.py finds the endpoints whose
+# function the change alters, from both synthesized netlists and the routed one, and writes the edits;
+# eco/change.tcl makes them, places the new cells with every other cell locked and routes the changed nets; and
+# eco/change_repair.tcl repairs the new cells and nets alone.
+BASE_CHECK := $(FLOW_BUILD)/5_3_eco_release19.ok
+PLAN_TCL := $(FLOW_BUILD)/5_4_plan.tcl
+CHANGE_ODB := $(FLOW_BUILD)/5_4_change.odb
+CHANGE_REPAIRED_ODB := $(FLOW_BUILD)/5_5_change.odb
+
+$(BASE_CHECK): $(ECO_ODB) eco/release19_layout.md5
+	expected=$$(awk '$$2 == "$(DESIGN_TOP)" {print $$1}' eco/release19_layout.md5); \
+	found=$$(md5sum < $(FLOW_BUILD)/5_3_eco.def | cut -d' ' -f1); \
+	test -n "$$expected" && test "$$found" = "$$expected" \
+	  || { echo "FAIL change: the rebuilt 5_3_eco.def ($$found) is not release 1.9's ($$expected)"; exit 1; }
+	touch $@
+
+$(PLAN_TCL): $(BASE_CHECK) $(FLOW_BUILD)/synth.v $(CHANGE_SYNTH) eco/eco_plan.py eco/netlist.tcl
+	$(PNR) -log $(FLOW_BUILD)/5_4_netlist.log eco/netlist.tcl
+	$(PYTHON) eco/eco_plan.py $(FLOW_BUILD)/synth.v $(CHANGE_SYNTH) $(FLOW_BUILD)/5_3_eco.v $(FLOW_BUILD)/5_3_eco.def \
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@ $(FLOW_BUILD)/5_4_plan.json $(LAYOUT_LEFS) \
+	  > $(FLOW_BUILD)/5_4_plan.log
+	cat $(FLOW_BUILD)/5_4_plan.log
+
+$(CHANGE_ODB): $(PLAN_TCL) eco/change.tcl eco/eco_state.tcl $(STAGE_SETUP)
+	ECO_PLAN=$(PLAN_TCL) $(PNR) -log $(FLOW_BUILD)/5_4_change.log eco/change.tcl
+
+$(CHANGE_REPAIRED_ODB): $(CHANGE_ODB) eco/change_repair.tcl eco/eco_state.tcl $(STAGE_SETUP)
+	$(PNR) -log $(FLOW_BUILD)/5_5_change.log eco/change_repair.tcl
+
+change: $(CHANGE_REPAIRED_ODB)
+
+$(FINAL_ODB): $(CHANGE_REPAIRED_ODB) flow/finish.tcl
 	$(PNR) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
 
 cts: $(CTS_ODB)

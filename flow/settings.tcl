@@ -62,10 +62,8 @@ set clock_root_reach 100.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2
 set clock_tree_options {-root_buf sg13g2_buf_16}
-set clock_trunk_width 0.6
 set clock_gate_buffer sg13g2_buf_8
 set clock_leaf_aim 0.100
-set clock_gate_aim 0.080
 set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set sum_gate_delay sg13g2_buf_1
 set sum_gate_lead 0.04
@@ -95,13 +93,9 @@ set eco_setup_target 0.47
 set eco_hold_margin 0.09
 set eco_hold_target 0.09
 set clock_skew_target 0.20
-set clock_balance_rounds 2
-set clock_balance_later_moves 0
-set clock_delay_first 1
 set spare_reach 205.0
 set spare_target 190.0
 set clock_extracted_aim 0.115
-set clock_extracted_bar 0.118
 set clock_slew_earlier 0.10
 set clock_slew_later 0.02
 

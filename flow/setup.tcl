@@ -333,65 +333,6 @@ proc tree_root {net} {
     return $net
 }
 
-# A net of the largest tree buffer whose loads see too slow an edge is split: a copy of its driver beside it, on the
-# same input net, takes the half of the loads that lies further along the net's wider axis. Both halves keep the
-# level and start from the same place, where a repeater would add a level to the loads behind it, and their arrival
-# moves only by the sharper edge (0.03 ns earlier for a heavily loaded net of the derivative, R58). The builder's
-# trunk nets reached 0.10 to 0.13 ns on the placement estimate and 0.13 to 0.14 ns on sign-off's extraction, which no
-# larger buffer can mend (R58). Returns the copy, or NULL.
-proc split_clock_net {net} {
-    set block [ord::get_db_block]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return NULL }
-    set inst [$driver getInst]
-    set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
-    if {[llength $loads] < 2} { return NULL }
-    # The copy is one more load of the net above, which keeps to the fanout limit: a full net above is split first
-    set feed [[$inst findITerm A] getNet]
-    if {[llength [lmap load [$feed getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]] >= \
-        $::clock_cluster_size} {
-        set feed_driver [$feed getFirstOutput]
-        if {$feed_driver eq "NULL" || ![string match sg13g2_buf_* [[[$feed_driver getInst] getMaster] getName]] || \
-            [split_clock_net $feed] eq "NULL"} { return NULL }
-        set feed [[$inst findITerm A] getNet]
-        if {[llength [lmap load [$feed getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]] >= \
-            $::clock_cluster_size} { return NULL }
-    }
-    set xs {}
-    set ys {}
-    foreach load $loads {
-        lassign [$load getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set placed {}
-    foreach load $loads x $xs y $ys { lappend placed [list $load [expr {$axis ? $y : $x}]] }
-    set placed [lsort -real -index 1 $placed]
-    set far [lrange $placed [expr {[llength $placed] / 2}] end]
-    set base [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_split
-    set name $base
-    for {set count 2} {[$block findInst $name] ne "NULL"} {incr count} { set name $base$count }
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    lassign [$inst getLocation] x y
-    $copy setLocation $x $y
-    $copy setOrient [$inst getOrient]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block clknet_$name]
-    $copy_net setSigType CLOCK
-    if {[set rule [$net getNonDefaultRule]] ne "NULL" && [$rule getName] eq "CLOCK_TRUNK"} { $copy_net setNonDefaultRule $rule }
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-    foreach item $far {
-        set load [lindex $item 0]
-        $load disconnect
-        $load connect $copy_net
-    }
-    global_connect
-    return $copy
-}
-
 # Balance of the clk tree's branches, on the placement estimate after the tree (flow/cts.tcl) or on the extracted
 # wiring of the routed layout (flow/eco.tcl). A functional gate whose flops arrive more than clock_branch_window from
 # the median flop moves its clock pin to the net of the ungated tree that brings the whole branch within the window
@@ -457,25 +398,10 @@ proc port_register {pin} {
     foreach name {D Q} {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
-        if {[functional_ports $net]} { return 1 }
+        if {[llength [$net getBTerms]]} { return 1 }
         foreach other [$net getITerms] {
-            set buffer [$other getInst]
-            if {![regexp {^(input|output)\d+$} [$buffer getName]]} continue
-            foreach buffer_pin [$buffer getITerms] {
-                set buffer_net [$buffer_pin getNet]
-                if {$buffer_net ne "NULL" && ![$buffer_net isSpecial] && [functional_ports $buffer_net]} { return 1 }
-            }
+            if {[regexp {^(input|output)\d+$} [[$other getInst] getName]]} { return 1 }
         }
-    }
-    return 0
-}
-
-# Whether a net reaches a port other than the scan chains' ends, which are timed in the shift mode alone: the last
-# flop of a chain, a capture flag alone on its leaf, arrived 0.15 ns before the median and no rule could delay it
-# (R58)
-proc functional_ports {net} {
-    foreach bterm [$net getBTerms] {
-        if {![string match scan_* [$bterm getName]]} { return 1 }
     }
     return 0
 }
@@ -522,20 +448,9 @@ proc balance_gated_branches {parasitics {moves 1}} {
     set dbu [$block getDbUnitsPerMicron]
     set raised 0
     set delayed 0
-    # A move is judged on the candidate net's arrival as it stands, without the wire and load that the moved pin
-    # adds, so a net takes one moved pin a call: three on one leaf made it 0.177 ns slow and those branches 0.1 ns late
-    # (R58)
-    set moved_onto [dict create]
     foreach item $gates {
         lassign $item inst low high
         if {$high <= $median + $::clock_branch_window && $low >= $median - $::clock_branch_window} continue
-        # Where clock_delay_first is set, an early branch of the routed layout that one delay brings within the window
-        # takes it rather than a move: the delay stands beside the pin, while a move's new wire is not judged, and one
-        # move of an early collar branch came out 0.09 ns later than judged (R58)
-        set delay_fits [expr {$low < $median - $::clock_branch_window && \
-            $high + $::clock_delay_step <= $median + $::clock_branch_window && \
-            ![llength [lsearch -all -inline -not [lmap pin [branch_flops [[$inst findITerm GCLK] getNet]] { port_register $pin }] 0]]}]
-        set prefer_delay [expr {$parasitics ne "placement" && $delay_fits && [info exists ::clock_delay_first]}]
         # The pin that moves: the gate's clock pin, or on the routed layout the input of the buffers that feed the gate
         # alone (a repeater that the routed stage put on its clock wire), so that they move with it
         set clock_pin [$inst findITerm CLK]
@@ -556,9 +471,9 @@ proc balance_gated_branches {parasitics {moves 1}} {
         # that have room under the fanout limit and a pin within reach
         set best -1
         set best_cost inf
-        for {set i 0} {$moves && !$prefer_delay && $i < [llength $candidates]} {incr i} {
+        for {set i 0} {$moves && $i < [llength $candidates]} {incr i} {
             lassign [lindex $candidates $i] candidate arrival loads
-            if {$candidate eq $net || $loads >= $::clock_cluster_size || [dict exists $moved_onto $candidate]} continue
+            if {$candidate eq $net || $loads >= $::clock_cluster_size} continue
             set shift [expr {$pin_arrival - $arrival}]
             set new_low [expr {$low - $shift}]
             set new_high [expr {$high - $shift}]
@@ -581,7 +496,7 @@ proc balance_gated_branches {parasitics {moves 1}} {
                 $::clock_raise_into_range} {
             for {set i 0} {$i < [llength $candidates]} {incr i} {
                 lassign [lindex $candidates $i] candidate arrival loads
-                if {$candidate eq $net || $loads >= $::clock_cluster_size || [dict exists $moved_onto $candidate]} continue
+                if {$candidate eq $net || $loads >= $::clock_cluster_size} continue
                 set shift [expr {$pin_arrival - $arrival}]
                 set new_low [expr {$low - $shift}]
                 set new_high [expr {$high - $shift}]
@@ -601,7 +516,6 @@ proc balance_gated_branches {parasitics {moves 1}} {
         if {$best >= 0} {
             lassign [lindex $candidates $best] candidate arrival loads
             lset candidates $best 2 [expr {$loads + 1}]
-            dict set moved_onto $candidate 1
             set driver [$net getFirstOutput]
             $clock_pin disconnect
             $clock_pin connect $candidate
@@ -617,7 +531,8 @@ proc balance_gated_branches {parasitics {moves 1}} {
                 odb::dbInst_destroy [$driver getInst]
                 odb::dbNet_destroy $net
             }
-        } elseif {$delay_fits} {
+        } elseif {$low < $median - $::clock_branch_window && $high + $::clock_delay_step <= $median + $::clock_branch_window && \
+                  ![llength [lsearch -all -inline -not [lmap pin [branch_flops [[$inst findITerm GCLK] getNet]] { port_register $pin }] 0]]} {
             set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_delay
             insert_buffer -buffer_cell $::sum_gate_delay -load_pins [get_pins [$inst getName]/CLK] \
                 -buffer_name $name -net_name ${name}_clk
@@ -666,33 +581,6 @@ proc balance_gated_branches {parasitics {moves 1}} {
         puts [format "clock: %s's flops arrive from %.3f ns, so its buffer takes a delay" [$net getName] [lindex $values 0]]
         incr early
     }
-    # Where clock_self_test_lead is set, a leaf of the routed layout that drives SRAM self-test clock pins alone, and
-    # leads the earliest flop by more than that less 0.01 ns, takes the same delay: the clock window lets a self-test
-    # pin lead the flops by 0.05 ns, and single-pin leaves of the derivative's spectrum SRAM led by 0.061 ns (R58)
-    if {$parasitics ne "placement" && [info exists ::clock_self_test_lead]} {
-        foreach net [$block getNets] {
-            if {![string match clknet_leaf_* [$net getName]]} continue
-            set pins {}
-            foreach load [$net getITerms] {
-                if {[$load isOutputSignal]} continue
-                if {![[[$load getInst] getMaster] isBlock] || [[$load getMTerm] getName] ni {A_BIST_CLK B_BIST_CLK}} {
-                    set pins {}
-                    break
-                }
-                lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            }
-            if {![llength $pins]} continue
-            set values [pin_arrivals $pins]
-            if {![llength $values] || [lindex $values 0] >= [lindex $all 0] - $::clock_self_test_lead + 0.01} continue
-            set buffer [[$net getFirstOutput] getInst]
-            set name [$buffer getName]_delay
-            insert_buffer -buffer_cell $::sum_gate_delay -load_pins [get_pins [$buffer getName]/A] \
-                -buffer_name $name -net_name ${name}_clk
-            puts [format "clock: %s's self-test clock pins arrive at %.3f ns, so its buffer takes a delay" [$net getName] \
-                [lindex $values 0]]
-            incr early
-        }
-    }
     puts "clock: $raised gated branches moved to another net, $delayed delayed, $early ungated leaves delayed"
 }
 
@@ -700,12 +588,11 @@ proc balance_gated_branches {parasitics {moves 1}} {
 # slew than the flow's on the clock nets, and the placement estimate that the tree stage sized the buffers on read
 # a 744 um net of the largest buffer 0.115 ns where sign-off found 0.139 ns (R30 trial 32). Each net of the clk and
 # pclk trees whose worst load slew is over clock_extracted_aim takes the next size of its buffer, within the rule
-# for buffers that a gate drives. A net of the largest buffer that no gate drives is split (split_clock_net). On one
-# that a gate drives, a load over the aim moves to the nearest other net of the same clock and gating, with room, that
-# arrives at most clock_slew_earlier sooner or clock_slew_later later, and where none does, a sink takes a repeater
-# halfway; the balance that follows evens out the rest. With moves 0, after the balance, only resizes and splits are
-# made. Returns the count of nets changed.
-proc repair_clock_slews {{moves 1}} {
+# for buffers that a gate drives. On a net of the largest buffer, a load over the aim moves to the nearest other net
+# of the same clock and gating, with room, that arrives at most clock_slew_earlier sooner or clock_slew_later later,
+# and where none does, a sink takes a repeater halfway; the balance that follows evens out the rest. Returns the count
+# of nets changed.
+proc repair_clock_slews {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set nets {}
@@ -757,19 +644,6 @@ proc repair_clock_slews {{moves 1}} {
             incr changed
             continue
         }
-        # A net of the largest buffer that no gate drives is split where it has two loads or more, and left where it has
-        # one: moving that load to another net left its buffer driving nothing (R58)
-        # Where clock_split_aim is set, a split waits for a slew over that aim, since it moves the subtree earlier: a
-        # split at 0.108 ns moved the derivative's tap broadcast 0.03 ns ahead of the rest (R58)
-        if {$cap eq $largest} {
-            set split_aim [expr {[info exists ::clock_split_aim] ? $::clock_split_aim : $::clock_extracted_aim}]
-            if {$worst > $split_aim && [llength $loads] >= 2 && [set copy [split_clock_net $net]] ne "NULL"} {
-                puts [format "clock: %s's loads see %.3f ns, so %s is split" [$net getName] $worst [$inst getName]]
-                incr changed
-            }
-            continue
-        }
-        if {!$moves} continue
         # A load over the aim moves to the nearest other net of the tree that arrives about when this one does
         set net_arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
         set moved 0

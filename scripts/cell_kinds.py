@@ -10,12 +10,12 @@ import sys
 KINDS = [
     ("port buffers", r"^(input|output)\d+$|^(scan_en|test_mode)_port\d*$|_port_restored\d*$"),
     ("scan enable tree", r"^scan_en_tree_\d+_\d+$"),
-    ("clock tree", r"^clkbuf_|^clkload|_clock(_\d+)?\d*$|^(clk|pclk)_(root|trunk)\d*$|_sum_delay\d*$|_u_cell_(out|stage|delay|repeat)\d*$|_clock\d*_stage\d*$|^clkbuf_\S*_(stage|repeat)\d*$|_split\d*$"),
+    ("clock tree", r"^clkbuf_|^clkload|_clock(_\d+)?\d*$|^(clk|pclk)_root\d*$|_sum_delay\d*$|_u_cell_(out|stage|delay|repeat)\d*$|_clock\d*_stage\d*$|^clkbuf_\S*_(stage|repeat)\d*$|_split\d*$"),
     ("setup repair", r"^(rebuffer|split|remap|gate_clone|sizeup)\d+"),
     ("hold buffers", r"^hold\d+"),
     ("slew, capacitance and fanout repair", r"^(fanout|load_slew|max_cap|max_length|wire)\d+"),
     ("antenna diodes", r"^(ANTENNA_|antenna_eco_)"),
-    ("functional change", r"^eco\d+_"),
+    ("functional change", r"^eco\d+_|^change_"),
     ("observe points", r"\.observe(_east)?_(xor_\d+|q|tie)$"),
     ("tie cells", None),
 ]

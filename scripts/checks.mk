@@ -228,10 +228,11 @@ port-path-bad:
 	@grep -q "^wrong path s_axis_tready: sg13g2_buf_1 output1 <- sg13g2_buf_2 rebuffer1" $(CHECKS_BUILD)/bad/port_path.log
 	@echo "PASS port-path-bad: the port path check fails on a ready output behind two buffers"
 
-# Placed cells against the synthesized netlist, by the step that added them
+# Placed cells against the synthesized netlists, release 1.9's that the layout was made from and this RTL's that its
+# change starts from, by the step that added them
 SYNTH_NETLIST ?= $(FLOW_BUILD)/synth.v
 cell_kinds = $(RUN_CHECK) cell-kinds $(2)/cell_kinds.log '^synth|^  |^added|^placed|^fill|^unknown|^hold' \
-	$(CHECK_PYTHON) scripts/cell_kinds.py $(SYNTH_NETLIST) $(1)
+	$(CHECK_PYTHON) scripts/cell_kinds.py $(SYNTH_NETLIST) $(1) --also $(CHANGE_SYNTH)
 
 cell-kinds:
 	@$(call cell_kinds,$(CHECK_DEF),$(CHECKS_BUILD))

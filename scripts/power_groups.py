@@ -10,7 +10,7 @@ import sys
 GROUPS = [
     ("SRAMs, spectrum", lambda name, cell: cell.startswith("RM_IHPSG13_2P")),
     ("SRAMs, template", lambda name, cell: cell.startswith("RM_IHPSG13_1P")),
-    ("clock tree and gates", lambda name, cell: re.match(r"clkbuf_|clkload|.*_clock(_\d+)?$|(clk|pclk)_(root|trunk)|.*_split\d*$", name)
+    ("clock tree and gates", lambda name, cell: re.match(r"clkbuf_|clkload|.*_clock(_\d+)?$|(clk|pclk)_root", name)
         or "slgcp" in cell),
     ("lanes, product and accumulator registers", lambda name, cell: name.startswith("u_mac_array")
         and re.search(r"\.(product_q|accumulator)\[", name)),

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/flow/change/synth.v"
 def = "build/flow/final/charlock_cpe.def"
 gds = "build/flow/final/charlock_cpe.gds"
 

@@ -6,7 +6,7 @@ design = "designs/charlock_cpe_tpl2.json"
 patience = 4
 
 [files]
-synth = "build/tpl2/synth.v"
+synth = "build/tpl2/change/synth.v"
 def = "build/tpl2/final/charlock_cpe_tpl2.def"
 gds = "build/tpl2/final/charlock_cpe_tpl2.gds"
 

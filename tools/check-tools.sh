@@ -3,7 +3,7 @@
 # equivalence tools are named only in tools/; the rest are the sign-off command and the open tools on the machine.
 set -euo pipefail
 missing=0
-for tool in signoff gatesyn laypnr poppy eqcheck openroad yosys verilator klayout g++; do
+for tool in signoff gatesyn laypnr poppy eqcheck openroad yosys verilator klayout g++ patch; do
     if ! command -v "$tool" >/dev/null; then
         echo "missing tool: $tool"
         missing=1

@@ -9,12 +9,13 @@ export SIGNOFF_SDC_DIR
 
 PNR = laypnr -threads $(FLOW_THREADS) -no_splash -no_init -exit
 
-# Synthesis into the build folder; an SDC line that it cannot run is fatal
+# Synthesis of RTL files (2) into a folder (1); an SDC line that it cannot run is fatal
 define synthesize
-	rm -rf $(FLOW_BUILD)/stages
-	TMPDIR=/tmp gatesyn tools/synth.tcl $(FLOW_BUILD) $(SYNTH_SDC) $(RTL_FILES) > $(FLOW_BUILD)/synth.log 2>&1 \
-	  || { tail -30 $(FLOW_BUILD)/synth.log; exit 1; }
-	! grep -E "SDC-0|^Error" $(FLOW_BUILD)/synth.log
+	mkdir -p $(1)
+	rm -rf $(1)/stages
+	TMPDIR=/tmp gatesyn tools/synth.tcl $(1) $(SYNTH_SDC) $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+	! grep -E "SDC-0|^Error" $(1)/synth.log
 endef
 
 # Checks of the placed design in one mode; a warning from the timer while it reads the constraints is fatal
@@ -24,7 +25,7 @@ define check_placed
 	! grep -E "^\[WARNING (STA|SDC|ORD)-" $(FLOW_BUILD)/check_$(CHECK_MODE).log
 endef
 
-# Equivalence of the placed netlist with the RTL. The checker refuses paths through links and inputs in its own
+# Equivalence of the placed netlist with the RTL it was laid out from, release 1.9's (flow/flow.mk). The checker refuses paths through links and inputs in its own
 # folder, so it runs in the build folder's real path with its inputs one level below. Scan is held off, and the
 # scan outputs, which the RTL ties low, are taken off both sides.
 EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
@@ -37,7 +38,7 @@ define equivalence_check
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	printf '`define %s\n' $(DESIGN_DEFINES) | grep -v '^`define $$' > $(EQ_DIR)/in/defines.sv || true
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/defines.sv $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/defines.sv $(LAYOUT_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	perl -0777 -pe 's/^(module $(DESIGN_TOP) \(.*?\);)/$$1 =~ s{,\s*scan_out\b}{}r =~ s{\bscan_out,\s*}{}r/mse; s/^(\s*)output \[7:0\] scan_out;/$$1wire [7:0] scan_out;/m' \
 	  $(PLACED_NETLIST) > $(EQ_DIR)/in/net.v

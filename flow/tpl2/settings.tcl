@@ -74,10 +74,8 @@ set clock_root_reach 100.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_2
 set clock_tree_options {-root_buf sg13g2_buf_16}
-set clock_trunk_width 0.6
 set clock_gate_buffer sg13g2_buf_8
 set clock_leaf_aim 0.100
-set clock_gate_aim 0.080
 set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set sum_gate_delay sg13g2_buf_1
 set sum_gate_lead 0.04
@@ -122,9 +120,6 @@ set spare_reach 205.0
 set spare_target 190.0
 # One leaf read 0.131 ns at sign-off after the routed stage's repair to 0.115 (R49 trial 3)
 set clock_extracted_aim 0.105
-set clock_extracted_bar 0.118
-set clock_split_aim 0.118
-set clock_self_test_lead 0.05
 set clock_slew_earlier 0.10
 set clock_slew_later 0.02
 
