@@ -552,7 +552,7 @@ when the run that covers it has passed, and the status names that run (see ``run
        template after its last beat, as before.
      - the ``config`` run's held-spectrum test (BUSY reads 0 within 200 cycles, 143 measured; the held point checked
        against its rewritten template) at both macros, and the planted fault ``busy_counts_held_spectrum``
-     - closed (R59, R60)
+     - closed (R61)
    * - CR10-2
      - high
      - With the busy term alone mended, a self-test start of the spectrum SRAMs (``0x130``) was taken while a
@@ -561,7 +561,7 @@ when the run that covers it has passed, and the status names that run (see ``run
      - A ``BIST_CTRL`` write with ``START`` is also refused while a partial spectrum is held.
      - the same test (the start ends with ``apb_pslverr`` and starts nothing) and the planted fault
        ``bist_start_while_held``
-     - closed (R59, R60)
+     - closed (R61)
    * - CR10-3
      - medium
      - The SRAM pin-cone check stopped at the pin registers and read none of the self-test pins. Walked one register
@@ -571,7 +571,7 @@ when the run that covers it has passed, and the status names that run (see ``run
        clocks; the self-test start and selection are cleared by ``core_srst``.
      - ``make sram-cone-check`` on the final netlists and ``make sram-cone-check-bad`` (a pin register, a flop behind
        one and a self-test enable, each on the reset)
-     - closed (R59, R60)
+     - closed (R61)
    * - CR10-4
      - low
      - At ``charlock_cpe_tpl2`` the register access's wait for the array's next read brings 28 asynchronously cleared
@@ -581,7 +581,7 @@ when the run that covers it has passed, and the status names that run (see ``run
        masked for writes, no such flop behind the write enables and data), since a core reset then changes only a
        register read, which it abandons.
      - ``make DESIGN=charlock_cpe_tpl2 sram-cone-check`` (112 pin registers, 170 flops behind them, 28 allowed)
-     - closed (R60)
+     - closed (R61)
 
 Two mutants that survive the bench belong here. At 16 lanes the first-beat rule of SR-2 admits a spectrum only when
 the running point reads words 12 and above, so the word rule of DR-4 never holds ``s_axis_tready`` low and a mutant

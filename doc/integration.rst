@@ -64,15 +64,15 @@ over the SRAMs to their Metal4 supply pins. The macro draws nothing on TopVia2 o
 
 The chip's grid joins the straps from TopMetal2 through TopVia2. The macro's static IR drop is within 3% of each rail
 by the specification. Sign-off computes it with each TopMetal1 strap fed at two points, y = 320 and 955 um, as a chip
-TopMetal2 grid of about 635 um pitch would cross it, and reads 0.160% (1.92 mV) of the supply at the worst instance
-(run R59). The rails join the straps through via stacks two cuts across, as in release 1.6. The block draws 43.34 mW
-at 7.60 ns on the bench's functional workload at the typical corner, 6.73 mW of it in the clock trees (run R59),
-over the goal of 43.0 mW (see the README). The memory self-test draws 25.67 mW over the
-test of all six SRAMs at 7.60 ns (``signoff/charlock_cpe_bist.toml``, its own ``power`` and ``ir`` checks, R59), with
-a static drop of 0.141% (1.69 mV), so the supply and grid that serve the function serve the self-test too. In the at-speed test, a pattern's launch cycle draws 19.4 mW on average and
+TopMetal2 grid of about 635 um pitch would cross it, and reads 0.156% (1.88 mV) of the supply at the worst instance
+(run R61, as in releases 1.7 to 1.9). The rails join the straps through via stacks two cuts across, as
+in release 1.6. The block draws 42.42 mW at 7.60 ns on the bench's functional workload at the typical corner, 6.23
+mW of it in the clock trees (run R61, as release 1.9). The memory self-test draws 25.11 mW over the
+test of all six SRAMs at 7.60 ns (``signoff/charlock_cpe_bist.toml``, its own ``power`` and ``ir`` checks, R61), with
+a static drop of 0.095% (1.14 mV), so the supply and grid that serve the function serve the self-test too. In the at-speed test, a pattern's launch cycle draws 19.5 mW on average and
 48.5 mW at worst at 7.60 ns (the open timer at the typical corner, every pattern's cycle alone), within the 55.9 mW of
-the bench workload's worst single cycle measured the same way, and the shift at 25 MHz about 9.5 mW (run R56,
-``make test-power``; release 1.8's 51.1 mW came from a workload dump that lacked 2,157 nets, R55); the chip's supply must serve the workload's worst cycle in any case. A chip grid that
+the bench workload's worst single cycle measured the same way, and the shift at 25 MHz about 10.4 mW (run R61,
+``make test-power``); the chip's supply must serve the workload's worst cycle in any case. A chip grid that
 joins each strap at least that often keeps the macro's share of the drop at that level. The chip's own drop adds to
 this, so the chip's budget for the supply must leave the macro that share.
 
@@ -94,32 +94,32 @@ paths:
 ========= ============================ ============================
 Clock     slow (1.08 V, 125 C)         fast (1.32 V, -40 C)
 ========= ============================ ============================
-``clk``   0.943 to 1.654 ns            0.446 to 0.732 ns
-``pclk``  0.753 to 0.875 ns            0.323 to 0.386 ns
+``clk``   0.994 to 1.714 ns            0.456 to 0.751 ns
+``pclk``  0.743 to 0.851 ns            0.317 to 0.371 ns
 ========= ============================ ============================
 
-These are the figures of release 1.10's views (run R59). Release 1.8 had 0.994 to 1.714 ns and 0.456 to 0.751 ns on
-``clk``, and 0.742 to 0.851 ns and 0.317 to 0.371 ns on ``pclk``. The early end of ``clk`` is the template SRAMs'
+These are the figures of release 1.10's views (run R61), release 1.8's but for 1 ps. Release 1.7 had 0.272 to 1.744 ns and 0.124 to 0.793 ns on
+``clk``, and 0.742 to 0.875 ns and 0.316 to 0.377 ns on ``pclk``. The early end of ``clk`` is the template SRAMs'
 clock pins, which the specification plans early for their read paths (between 0.40 and 0.80 ns ahead of the leaf
 that the tree built for them; Clock tree in the specification). Release 1.7's tree stage had moved the lower west
 template SRAM's pin onto the tree's root net, 1.3 ns ahead of the flops; the stage now takes no net more than 0.80 ns
 ahead, and the project's clock window check fails on a pin that leads the flops by more (``make clock-tree``,
 ``make window-check-bad``). On the sign-off extraction at the slow corner every flop of ``clk`` arrives between
-1.525 and 1.759 ns (spread 0.235 ns, against the bar of 0.25 ns), the SRAMs' functional clock pins between 1.013 and
-1.221 ns, each with its read path's slack given by the check (0.739 ns at the closest), and their self-test clock
-pins within the flops' window or up to 0.05 ns ahead of it, as planned (0.044 ns at worst). Each clock gate leads its
-flops by its own branch, 0.34 to 0.95 ns, and its enable's setup check holds it.
+1.585 and 1.822 ns (spread 0.237 ns, against the bar of 0.25 ns), the SRAMs' functional clock pins between 1.066 and
+1.332 ns, each with its read path's slack given by the check, and their self-test clock pins within the flops' window
+or up to 0.05 ns ahead of it, as planned (0.049 ns at worst; run R61). Each clock gate
+leads its flops by its own branch, 0.34 to 0.94 ns, and its enable's setup check holds it.
 
 The chip's clock tree must balance each clock pin of the macro to its largest insertion delay, that is, the chip's
 registers that talk to the macro's ports must be clocked as if the macro's pin were a register clock pin that late.
-A chip balanced to release 1.7's views and given release 1.10 keeps its balance point 0.090 ns later than 1.10's own
-for ``clk`` at the slow corner (1.744 against 1.654 ns) and 0.061 ns later at the fast one (0.793 against 0.732 ns),
-and for ``pclk`` at the same point at the slow corner and 0.009 ns earlier at the fast one. The port groups keep their
-budgets, and every hold margin is at least 0.080 ns, at both balance points and both corners (``make views-check`` at
-release 1.10's, ``make views-check-release17`` at release 1.7's, run R59), with the margins of the next section. A
-tree that balances ``clk`` to its earliest clock pin instead, the SRAMs' above, would leave the spectrum input with no
-hold at the fast corner, 80 ps short of the bar, so the chip must still balance to the largest insertion delay;
-``pclk`` balanced to its earliest register keeps the APB inputs 202 ps.
+A chip balanced to release 1.7's views and given release 1.10 keeps its balance point 0.030 ns later than 1.10's own
+for ``clk`` at the slow corner (1.744 against 1.714 ns) and 0.042 ns later at the fast one (0.793 against 0.751 ns),
+and for ``pclk`` 0.024 and 0.006 ns later. The port groups keep their budgets, and every hold margin is at least 0.080
+ns, at both balance points and both corners (``make views-check`` at release 1.10's, ``make views-check-release17``
+at release 1.7's, run R61), with the margins of the next section. A tree that balances ``clk`` to its earliest clock pin
+instead, the SRAMs' above, would leave the spectrum input 31 ps short of hold at the fast corner (331 ps in release
+1.7), so the chip must still balance to the largest insertion delay; ``pclk`` balanced to its earliest register keeps
+the APB inputs 194 ps.
 
 Port budgets
 ------------
@@ -135,19 +135,19 @@ beside the sensor receiver.
 ============================== ========= ============ ====================== ====================== ======================
 Group                          Clock     Outside      Setup slack, slow      Hold slack, slow       Hold slack, fast
 ============================== ========= ============ ====================== ====================== ======================
-spectrum input                 ``clk``   5.53 ns      0.521 ns (0.431)       0.818 ns (0.908)       0.286 ns (0.347)
-``s_axis_tready``              ``clk``   5.53 ns      1.190 ns (1.280)       0.551 ns (0.461)       0.206 ns (0.145)
-``m_axis_tready``              ``clk``   3.83 ns      1.411 ns (1.321)       0.957 ns (1.048)       0.360 ns (0.422)
-results and ``line_sync``      ``clk``   3.83 ns      1.552 ns (1.642)       0.915 ns (0.825)       0.323 ns (0.261)
-APB inputs                     ``pclk``  8 ns         8.502 ns (8.501)       0.724 ns (0.724)       0.265 ns (0.256)
-APB outputs                    ``pclk``  8 ns         10.012 ns (10.013)     0.918 ns (0.918)       0.295 ns (0.303)
+spectrum input                 ``clk``   5.53 ns      0.610 ns (0.580)       0.734 ns (0.765)       0.264 ns (0.306)
+``s_axis_tready``              ``clk``   5.53 ns      0.996 ns (1.026)       0.715 ns (0.685)       0.240 ns (0.198)
+``m_axis_tready``              ``clk``   3.83 ns      1.510 ns (1.479)       0.850 ns (0.881)       0.303 ns (0.345)
+results and ``line_sync``      ``clk``   3.83 ns      2.233 ns (2.264)       0.568 ns (0.537)       0.198 ns (0.156)
+APB inputs                     ``pclk``  8 ns         8.820 ns (8.796)       0.668 ns (0.692)       0.248 ns (0.254)
+APB outputs                    ``pclk``  8 ns         10.023 ns (10.046)     0.662 ns (0.638)       0.199 ns (0.193)
 ============================== ========= ============ ====================== ====================== ======================
 
 The slacks are what the macro leaves beyond its share, read from the Liberty views with a chip that drives every input
 through ``sg13g2_buf_4``, loads every output with 10 fF and takes no more than its budget outside: with the chip
-balanced to release 1.10's own largest insertion delay (``make views-check``, run R59), and in parentheses to release
-1.7's (``make views-check-release17``, R59). The hold columns assume an outside path of at least 0 ns; the check holds
-every one of them to 0.080 ns. At a longer period the setup slacks grow by the difference. Release 1.7 had 0.074 ns
+balanced to release 1.10's own largest insertion delay (``make views-check``, run R61), and in parentheses to release
+1.7's (``make views-check-release17``, R61). Release 1.9's views (R45, R56) differ from these by 3 ps at most. The
+hold columns assume an outside path of at least 0 ns; the check holds every one of them to 0.080 ns. At a longer period the setup slacks grow by the difference. Release 1.7 had 0.074 ns
 of hold on the result outputs at the fast corner at its own balance point; the routed stage of release 1.8 repairs
 those outputs' hold with 0.06 ns of margin, so that they keep the bar at release 1.7's balance point too.
 
@@ -190,7 +190,7 @@ Clock   ``clk``   ``clk``  ``clk`` ``clk`` ``clk`` ``clk`` ``clk`` ``pclk``
 Length  630       626      626     626     626     626     624     88
 ======= ========= ======== ======= ======= ======= ======= ======= =======
 
-These are the chains of release 1.10, stitched anew by location (run R59), 4,472 flops: the functional flops and the
+These are the chains of release 1.7, stitched anew by location (run R41), 4,472 flops: the functional flops and the
 eight observe flops of the SRAMs' inputs (below). The 24 spare flops are in no chain (see Spare cells). The order of each chain, and its inversion from ``scan_in`` to ``scan_out`` (none in this release), are
 in the STIL view's scan structures and in ``build/atpg/patterns.json``.
 
@@ -256,8 +256,8 @@ pulses; the macro has none. What the chip must give, for each pattern:
 
 1. The load: the chains shift at 25 MHz with ``scan_en`` at 1 and both clocks pulsing, as for the stuck-at set.
 2. The settle: ``scan_en`` falls and settles for at least one shift period (40 ns) with no clock pulse. It never
-   switches at speed. Its tree inside the macro reaches the last scan flop or clock gate 5.66 ns after the pin at the
-   slow corner (``make scan-enable-settle``, run R59).
+   switches at speed. Its tree inside the macro reaches the last scan flop or clock gate 4.92 ns after the pin at the
+   slow corner (``make scan-enable-settle``, run R61).
 3. Launch and capture: one clock pulses twice at its functional period, with a high time of half the period, while
    the other clock stays off: ``clk`` at the period of the grade that the die is tested for, ``pclk`` at 20 ns.
    ``test_mode`` and both resets stay at 1. The pattern's inputs are applied before the launch pulse; from the launch
@@ -523,16 +523,16 @@ the positions are its own (``make pin-order`` compares them with release 1.4's a
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps of 4.0 um at ``charlock_cpe``'s pitch and offsets (``VDD`` at
 x = 58.44 + 60k um, ``VSS`` at x = 28.44 + 60k um, 30 and 31 straps) over the core's height; nothing lies on TopMetal2.
 The static drop with the supply taken in at y = 307 and 921 um on every strap is 0.160% on the bench workload and
-0.131% in the self-test (R55).
+0.131% in the self-test (R61, as release 1.9's R55).
 
 Clocks and port margins. The Liberty views give ``clk`` insertion from 1.137 to 1.702 ns at the slow corner and
 0.505 to 0.747 ns at the fast one, and ``pclk`` 0.761 to 0.867 and 0.331 to 0.370 ns; the early end of ``clk`` is the
-spectrum SRAMs' clock pins, which lead the flops by up to 0.34 ns for hold at their inputs. The template SRAMs'
+spectrum SRAMs' clock pins, which lead the flops by up to 0.35 ns for hold at their inputs (R61). The template SRAMs'
 clock pins lie within the flops' window, since their reads take two cycles. As for ``charlock_cpe``, the chip must
 balance each clock pin to its largest insertion delay. At that balance point every port group keeps its budget and
-at least 0.080 ns of hold at both corners (``make DESIGN=charlock_cpe_tpl2 views-check``, R55): the spectrum input
+at least 0.080 ns of hold at both corners (``make DESIGN=charlock_cpe_tpl2 views-check``, R61): the spectrum input
 leaves 0.526 ns of setup beyond its share and 0.309 ns of hold at the fast corner (0.067 ns if the chip balanced to
-the earliest pin instead), ``m_axis_tready`` 1.363 ns beyond its share, and the results' outputs 1.764 ns and 0.337
+the earliest pin instead), ``m_axis_tready`` 1.364 ns beyond its share, and the results' outputs 1.765 ns and 0.336
 ns.
 
 Scan and production test. Eight chains as in ``charlock_cpe``, of 606, 602, 602, 602, 602, 602 and 597 flops on
@@ -540,9 +540,9 @@ Scan and production test. Eight chains as in ``charlock_cpe``, of 606, 602, 602,
 ``charlock_cpe``'s: the chain test and stuck-at set, the at-speed set with two pulses of the tested grade, and the
 memory self-test, whose run of all four SRAMs takes 90,138 cycles (0.685 ms at 7.60 ns). The pattern sets are made
 from the derivative's own final netlist (``make DESIGN=charlock_cpe_tpl2 atpg atspeed``, in ``build/tpl2/atpg`` and
-``build/tpl2/atspeed``). On the closing layout (R55) the stuck-at set has 1,340 patterns in 814,600 tester cycles (32.6
-ms at 25 MHz) and the at-speed set 3,613 patterns in 2,197,310 cycles (87.9 ms): with the self-test, about 121 ms a
-die at 25 MHz, against about 138 ms for ``charlock_cpe``.
+``build/tpl2/atspeed``). On release 1.10's layout (R61) the stuck-at set has 1,314 patterns in 798,818 tester cycles
+(32.0 ms at 25 MHz) and the at-speed set 3,609 patterns in 2,194,878 cycles (87.8 ms): with the self-test, about 121 ms
+a die at 25 MHz, against about 137 ms for ``charlock_cpe``.
 
 Hand-off views. ``make DESIGN=charlock_cpe_tpl2 final views`` writes the GDS, the LEF, Liberty at the slow and fast
 corners, the netlist, SPEF at both corners and the SDC of the four modes into ``build/tpl2/views/``. Its mode SDC

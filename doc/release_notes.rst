@@ -4,10 +4,10 @@ Charlock-CPE releases
 Release 1.10
 ------------
 
-Release 1.10 changes the RTL of both macros and lays both out anew. ``STATUS.BUSY`` no longer counts a partial
-spectrum that a cleared ``CTRL.ENABLE`` holds: at the full rate a write of ``CTRL`` with 0 lands inside a spectrum in
-127 of every 128 cycles, and ``BUSY`` then stayed set for as long as ``ENABLE`` stayed 0, so the documented way to
-rewrite templates during traffic never proceeded. A ``BIST_CTRL`` write with ``START`` is refused while such a
+Release 1.10 changes the RTL of both macros and makes the change on release 1.9's routed layouts. ``STATUS.BUSY``
+no longer counts a partial spectrum that a cleared ``CTRL.ENABLE`` holds: at the full rate a write of ``CTRL`` with 0
+lands inside a spectrum in 127 of every 128 cycles, and ``BUSY`` then stayed set for as long as ``ENABLE`` stayed 0,
+so the documented way to rewrite templates during traffic never proceeded. A ``BIST_CTRL`` write with ``START`` is refused while such a
 spectrum is held, since a test of the spectrum SRAMs would overwrite its beats. The register file's self-test start
 and selection are cleared by ``core_srst`` instead of the core reset, so that no flop one register level behind the
 template SRAMs' pin registers has an asynchronous reset, the self-test pins included, and the project's netlist
@@ -20,11 +20,11 @@ missing or wrong (:doc:`interface`): a rewritten word reaches the passes of a po
 write; each reset stays low for at least 60 ns and three ``pclk`` cycles; the APB master is reset with ``presetn``;
 the worst length of an APB access; when ``LINE_ABORT`` is set; and which points the 160-cycle latency covers.
 
-What the chip sees: the ports, pins, supply straps, budgets and modes of release 1.9, with new figures in the views
-(:doc:`integration`). ``charlock_cpe``'s layout (R59) meets its timing, clock tree, DRC and LVS bars but not its size
-and power goals (35,875 cells, 584,984 um2 and 43.34 mW against 35,800, 582,000 um2 and 43.0 mW), and global routing
-leaves 64 tracks over the flow's adjusted capacity, so it is not signed off. ``charlock_cpe_tpl2``'s layout is R60.
-The flow's clock tree steps that the new layouts needed are in R58.
+What the chip sees: the ports, pins, supply straps, budgets and modes of release 1.9, and release 1.9's layouts with
+a small change in each: at ``charlock_cpe`` 29 cells added and 6 removed, at ``charlock_cpe_tpl2`` 31 added and 5
+removed, placed on free sites among cells that stay where they were, and the changed nets routed again (78 and 75).
+Every mask changes, since cells are added. The hand-off views are the change's own, and their figures are within a
+few picoseconds of release 1.9's (:doc:`integration`).
 
 Release 1.9
 -----------
@@ -32,8 +32,8 @@ Release 1.9
 Release 1.9 adds a second macro, ``charlock_cpe_tpl2``, for a sensor chip that wants the same peak engine with fewer,
 larger macros and a smaller outline: its template store is two 1024x64 SRAMs, read in two cycles, on a die of
 1,842.72 x 1,228.50 um (2.264 mm2). It is built from the same RTL with ``CPE_TPL2`` defined. ``charlock_cpe`` itself
-stayed release 1.8's: its preprocessed RTL was release 1.8's text, and its final DEF,
-rebuilt through the changed flow, is release 1.8's byte for byte, as are its pattern sets (R52, R53, R56). The
+stayed release 1.8's: its preprocessed RTL was release 1.8's text, and its final DEF, rebuilt through the changed
+flow, was release 1.8's byte for byte, as are its pattern sets (R52, R53, R56). The
 derivative's closing run is R55, whose routed stage balances the ``clk`` tree in two rounds and brings its flop
 spread at the slow corner to 0.247 ns (R51's first closing layout had 0.253 ns against the bar of 0.25), and the
 release record of both macros R56.

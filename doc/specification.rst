@@ -747,21 +747,16 @@ moves each to a net of its own tree that arrives between 0.40 and 0.80 ns before
 or leaves it on that leaf; the check allows an SRAM pin up to 0.80 ns ahead of the earliest flop and gives the slack
 of each such pin's read path. The self-test clock pins (``*_BIST_CLK``) stay on the leaves that the tree built for
 their SRAM, which the tree stage balances with the flops; the routed stage's balance round then delays the earliest
-flop leaves, not these, so they may arrive up to 0.05 ns ahead of the earliest flop (one pin in R59, 0.044 ns), and
-the check gives the slack of the self-test's paths into each such port (4.1 ns and more). No other pin
+flop leaves, not these, so they may arrive up to 0.05 ns ahead of the earliest flop (two pins in R45, 0.011 and
+0.049 ns), and the check gives the slack of the self-test's paths into each such port (3.7 ns and more). No other pin
 moves ahead. A clock gate leads its flops by its own branch; the check reports each gate's
 lead and its enable's setup slack, and fails a gate that arrives after its earliest flop.
 
-How the tree meets them. Each functional clock gate stands at the middle of its loads before the tree is built, and
-each root buffer beside its port (R44). The tree stage sizes a leaf so that its loads see at most 0.100 ns on the
-placement estimate, a gate's so that they see at most 0.080 ns, since the extraction reads a gate's few far loads up
-to 1.4 times higher. A net of the largest buffer over that aim is split: a copy of its driver beside it takes the
-further half of its loads, and the net above keeps the fanout limit of 8. The trunk nets of the largest buffer, which
-run from the root at the pin to the tree's centre, take wires three times the minimum width. The tree stage and the
-routed stage each balance the gated branches against the median flop, a net taking one moved pin a round, and the
-routed stage does so in two rounds on fresh extractions, the second with delays alone, after a slew round that
-resizes or splits on the extracted wiring (R58). At ``charlock_cpe`` an early branch of the routed layout takes a
-delay before any move is tried, since a move's new wire is not judged.
+How the tree meets them (release 1.8, R44): each functional clock gate stands at the middle of its loads before the
+tree is built; each root buffer stands beside its port; the tree stage sizes a leaf so that its loads see at most
+0.100 ns on the placement estimate, which the extraction reads at most 1.2 times higher for 99 pins in 100 (so the
+routed stage adds no repeater; it compares the two for every tree pin); the routed stage balances again whatever it
+changes in the tree.
 
 Timing budgets
 --------------
@@ -992,7 +987,7 @@ template access (:doc:`interface`).
 
 It is built from the same RTL. ``designs/charlock_cpe_tpl2.json`` defines ``CPE_TPL2``, and every difference stands
 in an ``ifdef CPE_TPL2`` block of the unit that it concerns, so that without the define each file preprocesses to
-release 1.8's text (``make base-rtl-check``). A generate block under a parameter would have renamed release 1.8's
+the base's text (in release 1.9, release 1.8's text, which a project check held). A generate block under a parameter would have renamed release 1.8's
 instances (``u_template_store.u_sram0`` to ``u_sram3``, the collars and the observe points) even in the default
 configuration, and the flow finds them by name. ``rtl/charlock_cpe_tpl2.sv`` is the derivative's top: it holds
 ``charlock_cpe`` as ``u_cpe``, so every name of the body carries that prefix in the flat netlist, and the flow and
@@ -1129,14 +1124,15 @@ folded into its own, so that no gate stands behind another (R49 trial 2 had its 
 Where the routed stage's balance finds a late gated branch that no net brings within its window, it may move the
 branch to the net that brings its latest flop nearest the median while its earliest stays after the block's earliest
 flop (``clock_raise_into_range``), and the routed stage's clock slew aim is 0.105 ns. The routed stage judges a move
-by the arrival at the new net's driver, which leaves out the new wire to the gate, so it balances in two rounds,
-each on a new extraction, and the second takes only delays ahead of early leaves and gates, whose effect a buffer
-beside the pin bounds; moves in later rounds swung branches by up to 0.06 ns either way (R55 trials 10 to 12). The
-routed stage splits a net only over 0.118 ns, since a split of the tap broadcast's net at 0.108 ns moved that branch
-0.03 ns ahead of the rest, and a leaf that drives SRAM self-test clock pins alone takes a delay where it leads the
-earliest flop by more than 0.04 ns (R58 trials 14 and 15). The closing layout (R60) has every ``clk`` flop between
-1.522 and 1.760 ns at the slow corner, a spread of 0.238 ns against the bar of 0.25 ns, and its worst tree pin at
-114 ps.
+by the arrival at the new net's driver, which leaves out the new wire to the gate: on R51's layout the self-test
+controller's gate moved to a net read 0.003 ns earlier and its flops came out 0.05 ns later, the latest of the tree,
+while a leaf of one peak stage flop stayed the earliest, a spread of 0.253 ns. The derivative's routed stage
+therefore balances in two rounds, each on a new extraction, and the second takes only delays ahead of early leaves
+and gates (``clock_balance_rounds``, ``clock_balance_later_moves``), whose effect a buffer beside the pin bounds;
+moves in later rounds swung branches by up to 0.06 ns either way (R55 trials 10 to 12). The closing layout (R55) has
+every ``clk`` flop between 1.589 and 1.836 ns at the slow corner, a spread of 0.247 ns against the bar of 0.25 ns,
+and its worst tree pin at 130 ps, within the bar. The spectrum SRAMs' clock pins lead the flops by 0.35 ns at most,
+against the 0.80 ns that the window allows.
 
 Size
 ~~~~
@@ -1169,8 +1165,7 @@ cells), and its macros shrink by 72,518 um2. The register file's self-test resul
 the tap broadcast selects between two capture words instead of four. The self-test controller gains the free cycle's
 flag, gate and tags. The layout adds 5,762 cells against synthesis (release 1.8: 5,523), most of the difference in
 hold buffers at the SRAMs' inputs (831 against 473), since the template SRAMs are clocked on their leaves (R49
-trial 9). The closing layout of release 1.10 has 34,331 placed cells, 5,730 over synthesis, against the goal of
-34,900 (R60).
+trial 9). The closing layout has 34,456 placed cells, 5,759 over synthesis, against the goal of 34,900 (R55).
 
 Verification
 ------------
@@ -1286,7 +1281,7 @@ survivors, neither of which a port can tell apart:
 - 103, the input stage's first-beat word compare stuck at 1, the derivative's draw of the guard of the ready rule
   above.
 
-Release 1.10's RTL gives a new draw at both macros with the same survivors (R59, R60). At ``charlock_cpe`` the main
+Release 1.10's RTL gives a new draw at both macros with the same survivors (R61). At ``charlock_cpe`` the main
 bench alone catches 26 of 30 and 18 of 20, the control survivors now numbered 99 (``u_sequencer.latest_half_q``
 inverted) and 102 (``!next_possible`` inverted); at ``charlock_cpe_tpl2`` it catches 30 of 30 and 18 of 20, with 97
 and 103 as above.
@@ -1757,6 +1752,37 @@ capture branch the tree's latest and the flops' spread 0.283 ns against the skew
 
 Hold. Some 400 hold buffers more than in release 1.6 sit on the SRAMs' self-test data and mask pins, which the
 sequences drive across the die (852 in R34 trial 5).
+
+
+Release 1.10: a functional change on release 1.9's layouts
+----------------------------------------------------------
+
+Release 1.10 changes the RTL of both macros (``STATUS.BUSY`` with a held spectrum, the self-test start refused while
+one is held, and the self-test start and selection cleared by ``core_srst``; :doc:`interface`) and makes the change
+on release 1.9's routed databases, whose placement, clock trees and wiring stay as they were. The flow lays out
+release 1.9's RTL, which ``eco/release19_rtl.patch`` makes from this RTL in a copy in the build folder, with release
+1.9's flow, and goes on only if the routed and repaired DEF (``5_3_eco.def``) is release 1.9's byte for byte
+(``eco/release19_layout.md5``, from a build of its release commit whose final DEFs are R45's and R55's). Then:
+
+- ``eco/eco_plan.py`` simulates both synthesized netlists and the routed one on the same random vectors, with the
+  registers, clock gates, SRAMs and ports as inputs. An endpoint whose values differ has changed. An endpoint whose
+  values agree but whose cone differs in structure between the two syntheses is decided by a SAT proof on both cones,
+  in which the parts of equal structure are one variable: a register write decodes a dozen address bits, so random
+  values can agree where the functions differ (values alone missed the error flag of a refused self-test start and
+  the start's own clear). A changed endpoint takes the new synthesis's cone, copied into the routed netlist, and a
+  routed net is used in place of a cone net only where a proof shows the same function. A register whose reset the
+  change takes off is the same register under the name that synthesis gives its new kind, and is renamed in the
+  database. Cells that the edits leave without a load are removed; cells that had none before, such as the spare
+  cells, stay.
+- ``eco/change.tcl`` makes the edits, places the new cells on free sites with every other cell locked, and routes the
+  changed nets; ``eco/change_repair.tcl`` times the result on the extraction and may repair only the new cells and
+  changed nets, every other cell and net being held. The final stage then fills and writes the layout as before.
+
+The change at ``charlock_cpe``: 17 endpoints (the sequencer's busy register, the register file's error flag, the
+self-test start and the six selection bits with their resets, and the selection's clock-gate enable), 27 cells
+copied and 2 ties added, 6 cells removed, 7 registers renamed, 78 nets routed again. At ``charlock_cpe_tpl2``: 13
+endpoints, 27 cells copied, 3 cells cloned and 1 tie added, 5 removed, 5 renamed, 75 nets. Sign-off proves each final
+netlist equal to the synthesis of this RTL (``equiv``) and to the RTL (``rtl``).
 
 
 Status

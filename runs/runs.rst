@@ -639,3 +639,33 @@ of each run is in the file named in the last column.
      - 0
      - 34,331, 559,964 um2
      - ``r60_tpl2_closing.rst``
+   * - R61
+     - ``4d72dd3``
+     - release 1.10 as a change on release 1.9's routed layouts, recorded from a clean checkout: SIGNOFF PASS at both macros, every project check passing
+     - +0.629 / +0.520
+     - 0
+     - +0.131 / +0.128
+     - 0 / 0
+     - 0
+     - 34,892 / 34,478
+     - ``r61_record.rst``
+   * - R62
+     - ``88ca3fd``
+     - release mode on R61's build with its record: SIGNOFF PASS at both macros
+     - +0.629 / +0.520
+     - 0
+     - +0.131 / +0.128
+     - 0 / 0
+     - 0
+     - 576,843 / 562,642 um2
+     - ``r62_release.rst``
+   * - R63
+     - ``88ca3fd``
+     - the kit's extra DRC rules on both GDS of R61's layouts: no marker of 862 rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r63_extra_drc.rst``
